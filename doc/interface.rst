@@ -1,0 +1,225 @@
+Charleston-PLE interface
+========================
+
+This is what the chip shows at its ports and registers. The ports of ple_core
+are the same as those of ple_chip, one to one. The function behind the words
+is in the specification (doc/specification.rst).
+
+Ports
+-----
+
+=================  ===  ============  =========================================
+port               dir  clock         use
+=================  ===  ============  =========================================
+``core_clk``       in   clk_core      core clock, 133 MHz (7.5 ns)
+``rst_n``          in   async         chip reset, active low
+``cam_pclk``       in   clk_pix       pixel clock, 100 MHz
+``cam_data[15:0]`` in   clk_pix       two pixels: [7:0] even column, [15:8] odd
+``cam_lv``         in   clk_pix       line valid
+``cam_fv``         in   clk_pix       frame valid
+``host_clk``       out  clk_host_out  forwarded host clock, core_clk / 2
+``host_data[15:0]``out  clk_host_out  output word
+``host_valid``     out  clk_host_out  a word is presented
+``host_fs``        out  clk_host_out  first word of a frame
+``host_ready``     in   clk_host_out  host can take words
+``spi_sclk``       in   clk_spi       SPI clock, 25 MHz at most, mode 0
+``spi_cs_n``       in   clk_spi       SPI chip select, active low
+``spi_mosi``       in   clk_spi       SPI data in
+``spi_miso``       out  clk_spi       SPI data out
+``scan_clk``       in   clk_scan      scan shift clock, 25 MHz (shift mode)
+``scan_en``        in   static        scan shift enable, 0 in functional mode
+``test_mode``      in   static        test clock select, 0 in functional mode
+=================  ===  ============  =========================================
+
+In shift mode (``test_mode`` = 1, ``scan_en`` = 1) ``cam_data[7:0]`` are the
+scan inputs of chains 0 to 7 and ``host_data[7:0]`` their scan outputs, and
+every clock root takes ``scan_clk``.
+
+Port timing
+~~~~~~~~~~~
+
+=============================================  ========================  ============
+ports                                          reference                 delay (min/max)
+=============================================  ========================  ============
+``cam_data``, ``cam_lv``, ``cam_fv``           rising ``cam_pclk``       1.0 / 4.0 ns input
+``host_data``, ``host_valid``, ``host_fs``     rising ``host_clk``       0.0 / 9.8 ns output
+``host_ready``                                 rising ``host_clk``       0.0 / 9.8 ns input
+``spi_cs_n``, ``spi_mosi``                     rising ``spi_sclk``       0 / 45% of the period input
+``spi_miso``                                   rising ``spi_sclk``       0 / 45% of the period output
+every port, shift mode                         rising ``scan_clk``       0 / 40% of the period
+=============================================  ========================  ============
+
+Board loads are 10 pF. Outputs use 16 mA pads.
+
+Camera port
+-----------
+
+The camera port samples ``cam_data``, ``cam_lv`` and ``cam_fv`` at the rising
+edge of ``cam_pclk``. A frame starts at a rising edge where ``cam_fv`` is first
+seen high and ends where it is first seen low. Each cycle with ``cam_lv`` high
+inside a frame carries columns 2k (``cam_data[7:0]``) and 2k+1
+(``cam_data[15:8]``), k counting from 0 at the start of the line. Lines are
+at most 640 cycles (1280 pixels) and frames at most 1024 lines; more is
+discarded. The chip needs no blanking between lines for the extraction, but the
+output of a dense row takes 96 core cycles, and rows keep their slot only while
+the host takes them.
+
+Host port
+---------
+
+``host_clk`` is ``core_clk`` divided by two. It is held low while the core is
+in reset. The chip changes ``host_data``, ``host_valid`` and ``host_fs`` after
+a rising edge of ``host_clk``, and the host samples them at the next rising
+edge. A word is transferred at every rising edge at which ``host_valid`` is 1.
+
+Each peak gives three words in this order, which a host pause may split but
+never reorder:
+
+=====  ===========================================================
+word   bits
+=====  ===========================================================
+0      [15] unlabeled, [14:0] column u, unsigned 11.4 fixed point
+1      [15:6] row, [5:2] label (plane 0 to 15), [1] provisional, [0] gap
+2      [15:0] depth, 2^24 / w saturated to 65535; 0 means no depth
+=====  ===========================================================
+
+- unlabeled: the peak has no label (no plane voted for its segment, or it has
+  no candidate and no segment). The label field is then 0.
+- provisional: the row was forced out before its segments resolved.
+- gap: one or more rows before this one were dropped because their buffer slot
+  was still unsent.
+- ``host_fs`` is 1 with word 0 of the first peak of each frame that has peaks.
+
+``host_ready`` is sampled by the chip at the rising edge of ``host_clk``. When
+it is sampled 0 at edge n, ``host_valid`` is 0 at edge n+2 and after, until
+``host_ready`` is sampled 1 again at some edge m, after which words may resume
+from edge m+2. So at most two more words follow the edge after which the host
+lowered ``host_ready``. The chip never stalls the camera for the host: a pause
+of about 28 rows or more drops rows (see the meeting rules below).
+
+SPI
+---
+
+SPI mode 0, most significant bit first. A frame starts with ``spi_cs_n``
+falling and has these bits, one per rising edge of ``spi_sclk`` (edge 0 is the
+first rising edge after ``spi_cs_n`` falls):
+
+===========  ===========================================================
+edges        content
+===========  ===========================================================
+0            R/W: 1 reads, 0 writes
+1 to 15      address[14:0]
+16 to 31     write: data[15:0] on ``spi_mosi``
+16 to 23     read: turnaround, ``spi_mosi`` ignored
+24 to 39     read: data[15:0] on ``spi_miso``
+===========  ===========================================================
+
+- ``spi_mosi`` is sampled at the rising edge.
+- ``spi_miso`` changes right after a rising edge and is held for the whole
+  period: read data bit 15 is launched at edge 23 and bit 0 at edge 38, and the
+  host samples bit 15 - (k - 24) at edge k. ``spi_miso`` is 0 outside the data
+  bits and while ``spi_cs_n`` is high.
+- A write takes effect when edge 31 has been received. A frame that ends early
+  has no effect, and bits after the last one are ignored.
+- ``spi_cs_n`` must stay high for at least 80 ns between frames.
+- A read returns the register's value as it is when the request reaches the
+  core, at most 180 ns after edge 15.
+
+Registers
+---------
+
+Registers are 16 bits wide. Unlisted addresses read 0 and ignore writes.
+
+=============  ====================  ======  ========  ===============================================
+address        name                  access  reset     content
+=============  ====================  ======  ========  ===============================================
+0x0000         ID                    R       0x504C    identifies the chip
+0x0001         CONTROL               RW      0x0000    [0] enable, [1] pixel_reset, [2] datapath_reset
+0x0002         STATUS                R/W1C   0x0000    [0] fifo_overflow (sticky, write 1 to clear),
+                                                       [1] frame_open (read only)
+0x0003         THRESHOLD             RW      0x0020    [7:0] pixel threshold T
+0x0004         W_MIN                 RW      0x0000    smallest inverse depth of a candidate
+0x0005         W_MAX                 RW      0xFFFF    largest inverse depth of a candidate
+0x0006         TOLERANCE             RW      0x0010    [7:0] continuity tolerance
+0x0007         VOTE_MARGIN           RW      0x0008    [5:0] vote count that resolves a segment
+0x0008         COUNTER_CLEAR         W       -         writing any value clears every counter
+0x0010-0x001F  (reserved)            R       0x0000    per-plane tolerances, planned
+0x0020         PEAKS_TESTED_LO       R       0         peaks issued to the tester, bits 15:0
+0x0021         PEAKS_TESTED_HI       R       0         bits 31:16, as latched by the last read of _LO
+0x0022         BUSY_CYCLES_LO        R       0         tester issue cycles, bits 15:0
+0x0023         BUSY_CYCLES_HI        R       0         bits 31:16, as latched by the last read of _LO
+0x0024         PEAKS_DROPPED         R       0         peaks beyond 16 in a row or refused by the queue
+0x0025         FIFO_OVERFLOWS        R       0         rows cut by a full pixel FIFO
+0x0026         IDS_EXHAUSTED         R       0         peaks labeled alone for want of an id
+0x0027         FRAMES                R       0         frames ended normally
+0x0028         FRAMES_TRUNCATED      R       0         frames ended by truncation
+0x0029         ROWS_DROPPED          R       0         rows dropped at an unsent slot
+0x4000-0x4FFF  COEFFICIENT           RW      -         plane coefficients (below)
+=============  ====================  ======  ========  ===============================================
+
+- Counters are 16 bits (32 for the tested and busy counts) and saturate. They
+  are cleared by ``rst_n`` and by COUNTER_CLEAR, and kept by the soft resets.
+- ``peak_interval_cycles`` = BUSY_CYCLES / PEAKS_TESTED is 16 / LANES.
+- CONTROL.enable is sampled at each frame start. The two reset bits hold their
+  part of the chip in reset while they are 1.
+
+Coefficient window
+~~~~~~~~~~~~~~~~~~
+
+Address 0x4000 + plane * 256 + band * 4 + index holds coefficient a (index
+0), b (1), c (2) or d (3) of that plane and band. Writes of a, b and c go to a
+staging register shared by all planes. A write of d writes the whole word {d,
+staged c, staged b, staged a} to the plane's SRAM at once. A read returns the
+field of the word stored in the SRAM, not the staging register. The SRAMs are
+not cleared by any reset: the host loads every band that its frames use.
+
+Meeting rules
+-------------
+
+Wherever two requests meet on one address or resource, the outcome is fixed
+or the order is free, as follows.
+
+===============================  ================================================================
+where                            outcome
+===============================  ================================================================
+segment table, port A write      A read on port B of the address that port A writes in the same
+and port B read, one id          or the previous cycle returns port A's data; port B is not
+                                 enabled in a cycle where port A writes that address.
+coefficient SRAM, SPI and lanes  The SPI access takes the next peak issue slot. A peak already
+                                 issued completes with the old word; the next peak sees the new
+                                 one. A word changes only between peaks.
+depth-map buffers at the swap    The swap happens as the frame-start marker passes the scorer:
+                                 every peak of the old frame is scored and written before it,
+                                 every peak of the new frame after it.
+band clear and peak write        A band's clear passes the scorer before any peak of that band.
+peak buffer slot reuse           A row whose slot still holds an unsent row is dropped whole,
+                                 counted, and the next row stored carries the gap flag.
+peak buffer, store and read      Store and read address different entries; which goes first in
+                                 one cycle is free.
+host pause                       At most two words follow the edge after which ``host_ready``
+                                 fell; no word is lost or repeated.
+SPI during reset                 While the core is in reset, writes are dropped and reads return
+                                 0. A frame that began before ``rst_n`` rose, or before
+                                 ``spi_cs_n`` had been high for 80 ns after it, is ignored.
+counter increment and clear      The clear wins.
+STATUS set and write-1-to-clear  The new overflow wins.
+===============================  ================================================================
+
+First access after each reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================  =====================================================================
+reset that ends           first access
+========================  =====================================================================
+``rst_n``                 An SPI frame that starts in the first cycle after ``rst_n`` rises is
+                          ignored; one that starts after ``spi_cs_n`` has been high for 80 ns
+                          is served. Camera frames are ignored until CONTROL.enable is set.
+                          ``host_valid`` is 0.
+``CONTROL.pixel_reset``   A frame whose ``cam_fv`` rises within 4 ``cam_pclk`` cycles of the
+                          clearing write is dropped whole; later frames are processed. SPI is
+                          served normally.
+``CONTROL.datapath_reset`` As for the pixel reset; the first frame is scored against an empty
+                          map, and the host port starts with word 0 of the next peak.
+``spi_cs_n`` rising       The next frame is decoded from its first bit, even when it starts
+                          80 ns later.
+========================  =====================================================================

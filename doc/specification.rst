@@ -1,0 +1,474 @@
+Charleston-PLE specification
+============================
+
+Charleston-PLE is the laser-plane labeling engine of a handheld multi-line 3D
+scanner. It sits between the scanner head's 1280x1024 sensor and the host on
+the main board. The chip takes two 8-bit pixels per pixel clock, finds the laser
+peaks in each row, decides which of 16 laser planes produced each peak, and
+sends the labeled peaks with their depth to the host. It is built in IHP SG13G2
+with a 133 MHz core clock, which we time as 7.5 ns.
+
+What is seen at the ports and registers is specified in the interface
+specification (doc/interface.rst). This document covers the function, the
+units and their pipelines, clocking, resets, the floorplan and the power plan.
+Every rule that the reference model (model/) and the testbench check is stated
+here once.
+
+Levels
+------
+
+=========  ==========================================================
+level      holds
+=========  ==========================================================
+ple_chip   64 pads, corners, I/O filler, seal ring, fill, power ring
+           and mesh, and the core instance ``u_core``. No logic.
+ple_core   every unit and all 11 SRAMs. Hardened partition, used as an
+           abstract at the chip level.
+=========  ==========================================================
+
+The core ports carry the chip port names one to one, plus the supplies.
+
+Data flow
+---------
+
+Peaks move west to east, in one ordered stream. Markers for the frame start,
+each row end and the frame end travel in the same stream as the peaks, so
+every unit sees events in camera order and no unit needs a timer.
+
+.. code-block:: text
+
+   camera port -> pixel FIFO -> peak extractor -> peak queue -> plane tester
+     (clk_pix)     (pix|core)     (clk_core)                       |
+                                                                   v
+   host port <- output stage <- peak buffer <- segment linker <- continuity scorer
+   (clk_host)    (reciprocal)     (2 SRAMs)     (segment table)    (4 map SRAMs)
+
+Function
+--------
+
+The numbers below are exact. The reference model implements them bit for bit
+and the testbench compares every output word with it.
+
+Camera input and rows
+~~~~~~~~~~~~~~~~~~~~~
+
+- A frame starts when ``cam_fv`` rises and ends when it falls. A line is one
+  high period of ``cam_lv`` inside a frame. Lines outside a frame are ignored.
+- Each ``cam_pclk`` cycle with ``cam_lv`` high carries two pixels:
+  ``cam_data[7:0]`` is column 2k and ``cam_data[15:8]`` is column 2k+1.
+- Rows are numbered from 0 at each frame start. Columns beyond 1279 and rows
+  beyond 1023 are discarded. A row may be shorter than 1280 pixels, and a frame
+  may have fewer than 1024 rows, so tests run with small frames.
+- ``CONTROL.enable`` is sampled at each frame start. A frame that starts while
+  it is 0 is ignored completely (no markers, no counts).
+
+Peak extraction
+~~~~~~~~~~~~~~~
+
+For a row of N pixels p[0..N-1] and the threshold T (``THRESHOLD``):
+
+- Column c is a peak when p[c] > T, p[c] > p[c-k] for k = 1..5 where c-k >= 0,
+  and p[c] >= p[c+k] for k = 1..5 where c+k < N. Ties go to the left pixel, so
+  two peaks are always at least 6 px apart.
+- The first 16 peaks of a row, in column order, are kept. Later ones are
+  counted in ``PEAKS_DROPPED``.
+- The column is a 7-tap centroid with pixels outside the row taken as 0:
+  num = sum(k * p[c+k]) and den = sum(p[c+k]) for k = -3..3, then
+  q = (16 * num) / den rounded toward zero, and u = 16 * c + q. u is unsigned
+  11.4 fixed point (15 bits, 0 to 20527).
+- The extractor emits at most one peak every 3 cycles, so the core-side reader
+  keeps up with the FIFO at one word per cycle.
+
+Plane test
+~~~~~~~~~~
+
+Each peak is tested against all 16 planes. The band is b = row[9:4] and the
+row within the band is v = row[3:0]. Plane P in band b has four 16-bit
+coefficients: a (unsigned), and b, c, d (two's complement). The lane computes,
+in exact integer arithmetic,
+
+.. code-block:: text
+
+   e   = b + d * v                       (21 bits, signed)
+   acc = a * 65536 + u * e + c * v * 4096
+   w   = floor(acc / 65536)              (arithmetic shift right by 16)
+
+which equals a + (b u + c v 2^12 + d u v) / 2^16 before the floor. Plane P is a
+candidate when ``W_MIN`` <= w <= ``W_MAX`` (unsigned 16-bit registers, w
+compared as a signed integer). A candidate's w therefore fits 16 bits unsigned.
+
+With ``LANES`` = 4, lane L owns coefficient SRAM L, which holds planes 4L to
+4L+3, and tests plane 4L+k in cycle k of the peak's slot, so a peak enters every
+4 cycles. With ``LANES`` = 2, lane L owns SRAMs 2L and 2L+1 and a peak enters
+every 8 cycles. The SRAM address of plane P, band b is {P[1:0], b[5:0]} in SRAM
+P[3:2]. A word holds {d, c, b, a} from bit 63 down to bit 0.
+
+Continuity score and candidate choice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The depth map has 64 bands by 32 cells of 16 bits, with cell index
+  k = min(31, floor(floor(u / 16) / 40)). Four cells share one 64-bit word:
+  word {b[5:0], k[4:2]} of a buffer (512 words in two SRAMs; SRAM b[5], address
+  {b[4:0], k[4:2]}), lane k[1:0] of the word (bits 16*k[1:0] + 15 down to
+  16*k[1:0]).
+- There are two buffers, A (map SRAMs 0 and 1) and B (map SRAMs 2 and 3). At
+  every frame start they swap roles: the buffer written in the last frame
+  becomes the read buffer, and the other becomes the write buffer. After reset
+  buffer A is the read buffer and the first frame start makes it the write
+  buffer.
+- Each buffer has a valid bit per band. Reset clears all of them. At each frame
+  start all valid bits of the new write buffer are cleared. The write buffer's
+  band b is cleared (its eight words written to 0) and its valid bit set at the
+  frame start for b = 0, and at the end of row r for band (r+1)/16 when r < 1023
+  and (r+1) mod 16 = 0. A band that is not valid reads as 0.
+- The map value m of a peak is the read buffer's cell for the peak's band and
+  cell, or 0 when that band is not valid. m = 0 means an empty cell.
+- Candidates are ranked by a key: with m = 0 the key is the plane number;
+  otherwise the key is (dist > TOLERANCE, dist, plane) compared in that order,
+  where dist = |w - m|. The lowest key is best. Plane numbers make every key
+  distinct, so the result does not depend on the order in which lanes deliver.
+- The best two candidates (plane, w) are kept as best1 and best2. When there is
+  at least one candidate, best1's w is written into the write buffer's cell for
+  the peak (a masked 16-bit write). Later peaks in the same cell overwrite it.
+
+Segment linking and labels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A segment is a set of peaks on one laser line, linked row to row. Segments
+are kept as union-find trees in the segment table, one 32-bit word per id. Id 0
+is never allocated and means "no segment". Fields of a table word:
+
+===========  ======  ==========================================================
+field        bits    meaning
+===========  ======  ==========================================================
+parent       31:24   parent id; equal to the id itself for a root
+label        23:20   Boyer-Moore vote label (plane)
+count        19:14   vote count, saturating at 63
+closed       13      no new reference will be made to this id
+resolved     12      the label is fixed (roots only)
+refs         11:2    buffered peaks naming this id plus child ids naming it
+(spare)      1:0     written 0
+===========  ======  ==========================================================
+
+The linker keeps two sets of row registers, prev (the previous row's kept
+peaks) and cur (this row's), up to 16 entries each: u, root id, first_row (the
+oldest row of that root's tree) and the root's resolved bit. The registers
+always hold current roots: every merge rewrites the child id to the parent id
+in both sets, with first_row and resolved.
+
+For each peak of row r, with vote plane = best1's plane when it has a
+candidate:
+
+1. Matches are the prev entries with |u - prev.u| <= 32 (2 px), in column
+   order.
+2. No match: allocate the lowest free id. The new root gets label = vote plane
+   (0 without one), count = 1 with a vote plane else 0, refs = 1, closed = 0,
+   resolved = (count >= ``VOTE_MARGIN``). Its cur entry has first_row = r.
+   With no free id, the peak is stored with segment 0 ("alone"), counted in
+   ``IDS_EXHAUSTED``, and gets no cur entry.
+3. One match, or two matches on one root: the peak joins root X of the first
+   match.
+4. Two matches on different roots X (first) and Y (second): merge.
+
+   - If both are resolved and their labels differ, there is no merge and the
+     peak joins X.
+   - Otherwise the parent P is Y when Y is resolved and X is not, else X. The
+     other root is the child C.
+   - When P is resolved its vote stays. Otherwise the votes combine: equal
+     labels add their counts (saturating); different labels keep the label with
+     the larger count and the difference of the counts, X winning a tie. Then
+     resolved = (count >= ``VOTE_MARGIN``).
+   - C gets parent = P and closed = 1. P gets refs + 1 for the child. P's
+     first_row becomes the smaller of the two.
+   - The peak joins P.
+
+5. Joining root R: when R is not resolved and there is a vote plane, the vote
+   is updated (count 0: label = plane, count = 1; same label: count + 1,
+   saturating; other label: count - 1) and R becomes resolved when count >=
+   ``VOTE_MARGIN``. R gets refs + 1. The peak's cur entry takes R, R's
+   first_row and resolved.
+6. The peak is stored in the peak buffer with its u, its segment id (the root
+   that it joined, the new id, or 0) and best1 and best2.
+
+At the end of row r:
+
+1. Close: every root in prev that no cur entry holds is closed (closed = 1,
+   resolved = 1). A closed id with refs = 0 is freed at once.
+2. Release (below).
+3. prev takes cur, and cur is emptied.
+
+Closed and merged ids are never referenced again, and a resolved root's label
+never changes, because a resolved root always stays the parent and two
+resolved roots with different labels never merge.
+
+Release, provisional rows and the buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The peak buffer has 32 row slots of 16 peaks; row r uses slot r mod 32. Only
+rows with peaks occupy a slot. After the close step at the end of row r, the
+held rows are visited in row order:
+
+- F is the smallest first_row of the unresolved roots in cur (r+1 when there
+  are none).
+- A held row q < F is released.
+- A held row q >= F with q <= r - 30 is forced: every unresolved root in cur
+  whose first_row <= q is resolved with the vote that it has then (frozen), and
+  q is released with the provisional flag. F is then computed again.
+- The first held row that is neither ends the visit.
+
+At most one row is forced at each row end, so two slots are always free for
+the rows that follow. At the frame end, every root in prev is closed and every
+held row is released. A frame start empties prev and cur.
+
+When the first peak of a row arrives and its slot still holds a row that has
+not been sent (the host has paused for about 28 rows), the whole row is dropped
+before linking and counted in ``ROWS_DROPPED``. The linker sees it as a row
+without peaks, and the next row stored carries the gap flag.
+
+The first row stored after a frame start carries the frame-start flag, which
+becomes ``host_fs`` on its first word.
+
+Output words
+~~~~~~~~~~~~
+
+Released rows leave in release order, which is row order within a frame, and
+their peaks in column order. For a peak with segment id s:
+
+- With s = 0: label = best1's plane and unlabeled = 0 when best1 exists, else
+  label = 0 and unlabeled = 1.
+- Otherwise the root R of s is found by following parents. With R.count = 0 the
+  peak is unlabeled (label 0); else label = R.label.
+- depth = recip(w) of best1 when the peak is labeled and best1's plane equals
+  the label, else of best2 under the same rule, else 0 (no depth).
+- recip(w) = min(65535, floor(2^24 / w)), and 65535 for w = 0.
+- After the find, the peak's reference is released: s.refs - 1 (s not 0). An
+  id that is closed with refs = 0 is freed, and its parent loses one ref in the
+  same way, up the tree.
+
+The three words of each peak are defined in the interface specification,
+section Host port.
+
+Frame end and truncation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame is truncated when a frame start finds it still open (a lost frame end,
+for example after ``cam_pclk`` stopped), or when the pixel-side soft reset is
+set while it is open. The row in progress ends at the last pixel pair that the
+core has read, as if its line had ended there, and is processed as a normal
+row. The frame then ends as at a normal frame end, and it is counted in
+``FRAMES_TRUNCATED`` instead of ``FRAMES``. With R rows ended in the frame,
+the write buffer's bands from floor(R/16) up are marked not valid, since only
+the bands below are complete. The swap at the next frame start follows as
+usual.
+
+Units
+-----
+
+Camera port and pixel FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cam_data``, ``cam_lv`` and ``cam_fv`` are registered at the pins on clk_pix.
+One 18-bit entry per clock is written into a 16-entry asynchronous FIFO with
+Gray pointers and two-flop synchronizers: a pixel pair, a line end, a frame
+start or a frame end. The core side reads one entry per cycle, which is 266
+Mpixel/s against the camera's 200 Mpixel/s. A full FIFO drops the rest of that
+row, sets ``STATUS.fifo_overflow`` and counts in ``FIFO_OVERFLOWS``. Markers
+are never dropped: a marker that finds the FIFO full waits in a holding
+register. The core side reads faster than the camera writes, so the FIFO fills
+only when the core is stopped.
+
+Peak extractor and peak queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The extractor holds an 11-pixel window, decides a peak 5 columns after it, and
+runs the centroid through a pipelined divider (the quotient is at most 48 in
+magnitude, so seven quotient bits suffice). It writes peaks and markers into a
+16-entry peak queue. A peak is accepted only while the queue has at least three
+free entries, so markers always fit. A peak refused by a full queue is counted
+in ``PEAKS_DROPPED``; this needs a downstream stall of many rows and does not
+occur at the camera's rate.
+
+Plane tester
+~~~~~~~~~~~~
+
+A peak leaves the queue when the tester's slot is free, the linker's input
+FIFO has room, and no SPI coefficient access is waiting. The depth-map read for
+the peak is issued in the same cycle, so it is ready when the lanes finish.
+Each lane registers its SRAM's output at the macro pins, computes e and c*v in
+the first multiply stage and u*e in the second, and flags the candidate. The
+busy counter counts the 16/``LANES`` issue cycles of each peak, and the tested
+counter counts peaks. An SPI access to a coefficient SRAM takes the next issue
+slot, so a coefficient word changes only between peaks. Markers pass the tester
+in one cycle each, in order.
+
+Continuity scorer
+~~~~~~~~~~~~~~~~~
+
+The scorer receives ``LANES`` (candidate, w) results per cycle and keeps the
+best two in a compare tree. It writes the map cell, performs the band clears
+when a row-end or frame-start marker passes, swaps the buffers and applies the
+valid-bit rules above. It holds the ``TOLERANCE`` register, decoded from the
+registered configuration write bus, and returns it for read-back.
+
+Segment linker and segment table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The segment table is one RM_IHPSG13_2P_256x32_c2_bm_bist. Port A performs
+every write and every read-modify-write (linker updates, merges, closes,
+freezes, reference releases and frees) as one serialized stream. Port B only
+reads, for the output stage's finds. A dependent step is a read cycle and a
+compare cycle, never more. The macro has no conflict handling, so a read on
+either port of the address that port A writes in the same or the previous
+cycle takes port A's data, and port B is not enabled in a cycle where port A
+writes its address. The free list is a 256-bit map with a priority encoder, so
+allocation is the lowest free id.
+
+Peak buffer
+~~~~~~~~~~~
+
+Two RM_IHPSG13_1P_256x64_c2_bm_bist hold 32 slots of 16 entries: slot s,
+entry i is at SRAM s[4], address {s[3:0], i[3:0]}. An entry is
+{u[14:0], segment[7:0], best1 valid, best1 plane[3:0], best1 w[15:0], best2
+plane[3:0], best2 w[15:0]}; best2 is absent when its plane equals best1's. The
+slot's row number, peak count and flags sit in registers.
+
+Output stage and host port
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output stage reads a released slot entry by entry, finds the label through
+port B, computes the depth in an 8-stage pipelined reciprocal (two quotient
+bits per stage) and pushes three words into an 8-word FIFO towards clk_host.
+The host port sends one word per host clock cycle.
+
+SPI slave and register file
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A complete SPI request (address, data, read or write) is held in registers on
+clk_spi and crosses to clk_core by a toggle synchronizer. The reply returns the
+same way within the eight turnaround bits. The register file decodes the
+request, serves the registers, stages coefficients a, b and c, and writes the
+whole 64-bit coefficient word with d.
+
+Rates and sizes
+---------------
+
+- Camera: 1280 px at 2 px per 10 ns is 640 clk_pix cycles per line, about 851
+  core cycles, plus blanking.
+- Peaks: at most 16 per row, at least 6 px apart, one every 3 core cycles at
+  most from the extractor.
+- Tester: 16/``LANES`` cycles per peak, so 64 core cycles for a full row with 4
+  lanes, well inside the line time. Lines 6 px apart at 200 Mpixel/s give one
+  peak every 3.75 core cycles, which 4 lanes sustain.
+- Host: 3 words per peak at 66.5 MHz, 6 core cycles per peak, 96 per full row.
+- Segment ids: at most 16 roots are open at once; closed ids stay until their
+  peaks are sent, so 255 ids cover 30 held rows at the usual 16 new segments
+  per row only when most rows resolve early. Exhaustion is counted.
+
+Clocking
+--------
+
+=============  ==================================  =======  =======
+SDC clock      source                              period   modes
+=============  ==================================  =======  =======
+clk_core       port ``core_clk``                   7.5 ns   func
+clk_pix        port ``cam_pclk``                   10 ns    func
+clk_spi        port ``spi_sclk``                   40 ns    func
+clk_host       clk_core divided by 2               15 ns    func
+clk_host_out   generated on output ``host_clk``    15 ns    func
+clk_scan       port ``scan_clk``                   40 ns    shift
+=============  ==================================  =======  =======
+
+- clk_core, clk_pix and clk_spi are asynchronous to each other. clk_host and
+  clk_host_out are synchronous to clk_core.
+- A test clock mux at each root (core, pixel, SPI, host) selects ``scan_clk``
+  when ``test_mode`` is 1.
+- ``host_clk`` is driven straight from the divider flop. The clk_host branch
+  that reaches every host register is made about 1 ns late on purpose, because
+  host_ready has no setup margin at the slow corner otherwise (finding R8 of
+  the design review).
+- Core signals that the host port reads change only at core edges where
+  clk_host falls, so the host registers never sample them as they change.
+- Clock gates (``ple_clock_gate``, sg13g2_slgcp_1) take ``scan_en`` as their
+  test enable. Synthesis adds gates for wide enabled registers.
+- The SRAM clock pins run about 1 ns ahead of the registers around them. This
+  pays the macro input hold (0.85 to 1.03 ns at the slow corner) and adds to
+  the read path, which has a clock-to-output of 5.15 to 5.57 ns there. Every
+  read port is registered at the macro pins with no logic in front.
+
+Resets
+------
+
+=========================  ======================  ==============================
+reset                      clears                  minimum length
+=========================  ======================  ==============================
+``rst_n`` low              everything              40 ns
+``CONTROL.pixel_reset``    camera port, FIFO       4 clk_pix and 4 clk_core cycles
+``CONTROL.datapath_reset`` every unit but the      4 clk_pix and 4 clk_core cycles
+                           register file and SPI
+``spi_cs_n`` high          SPI shift logic         80 ns between frames
+=========================  ======================  ==============================
+
+- ``rst_n`` asserts asynchronously everywhere and is released through a
+  synchronizer in each free-running domain (core, pixel, host). 40 ns covers
+  the flops' reset pulse width and five core cycles, so the release of every
+  synchronizer starts from a cleared chain.
+- The soft resets are level bits of ``CONTROL``: a unit stays in reset while
+  its bit is 1. Two back-to-back SPI writes are 1.28 us apart, far above the
+  minimum.
+- The datapath soft reset keeps the register file, the coefficients and the
+  counters. It clears the linker, buffer and output state, the valid bits of
+  both map buffers and the free list, so the first frame after it is scored
+  against an empty map (finding R3).
+- Either soft reset also resets both sides of the pixel FIFO, so the pointers
+  never disagree. The pixel side leaves reset two cam_pclk cycles after the
+  core side. Camera words are dropped until the next frame start after both
+  sides are out of reset.
+- The pixel-side reset alone truncates an open frame (finding R5).
+- The SPI shift logic is held in reset while ``spi_cs_n`` is high, because
+  ``spi_sclk`` only runs inside a frame, and after ``rst_n`` until
+  ``spi_cs_n`` has been seen high (finding R4). The core samples ``spi_cs_n``
+  through a synchronizer for this, which is why ``spi_cs_n`` must stay high for
+  80 ns between frames.
+- No port accepts a transfer while the logic behind it is in reset: camera
+  words are dropped, ``host_valid`` stays low, SPI writes are dropped and reads
+  return 0 while the core is in reset.
+
+Floorplan
+---------
+
+Macros are never rotated. Their signal pins are all on one long edge (Metal2),
+and Metal1 to Metal4 are blocked over them, so rows of macros face channels of
+logic that run west to east. North-south nets cross the rows only in the west
+column, the central gap and the east column.
+
+.. code-block:: text
+
+             north edge: camera pins at the west end, host pins at the east end
+  W  | row 1    coefficient 0 (R0)  | gap | coefficient 1 (R0)      |  E
+  e  | tester channel: lanes along both rows, candidate choice at the centre    |  a
+  s  | row 2    coefficient 2 (MX)  | gap | coefficient 3 (MX)      |  s
+  t  | row 3    depth map 0 (R0)    | gap | depth map 1 (R0)        |  t
+     | map channel: map access, continuity scorer, ECO reserve                  |
+  c  | row 4    depth map 2 (MX)    | gap | depth map 3 (MX)        |  c
+  o  | row 5    peak buffer 0 (R0)  | gap | peak buffer 1 (R0)      |  o
+  l  | output channel: linker, buffer control, reciprocal, output formatter     |  l
+     | row 6    segment table (MX)        | SPI slave, register file |
+             south edge: SPI, clock, reset and test pins
+
+The west column holds the camera port, pixel FIFO and peak extractor. The east
+column holds the host port and the clk_host divider. The clk_core trunk enters
+at the south centre and climbs the central gap. Macros keep a halo of at most
+20 um on their pin side. The ECO reserve is a placement blockage of about
+30,000 um2 beside the scorer, removed only by the ECO. The outline follows from
+a 53% starting utilization of the first synthesis; the figures are in the run
+records.
+
+Power plan
+----------
+
+The 3% static IR limit is shared as 1.0% inside ple_core and 2.0% from the
+pads to the core pins in ple_chip. In ple_core, Metal1 rails follow the rows,
+TopMetal1 stripes run north-south and are the partition's supply pins, and
+Metal5 straps cross each macro row to the SRAM supply pins on Metal4. In
+ple_chip a TopMetal1/TopMetal2 ring is fed by the VDD and VSS pads and TopMetal2
+straps cross the core and join its TopMetal1 pins.

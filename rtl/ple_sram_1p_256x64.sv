@@ -1,0 +1,39 @@
+// Single-port 256x64 SRAM wrapper with BIST tied off and access blocked in test mode.
+module ple_sram_1p_256x64 (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        enable,
+  input  logic        write,
+  input  logic        read,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask,
+  output logic [63:0] read_data
+);
+
+  logic memory_enable;
+
+  // Scan shift must never write or read the array
+  assign memory_enable = enable & ~test_mode;
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (memory_enable),
+    .A_WEN       (write),
+    .A_REN       (read),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        (write_mask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+endmodule

@@ -123,10 +123,13 @@ Continuity score and candidate choice
   and (r+1) mod 16 = 0. A band that is not valid reads as 0.
 - The map value m of a peak is the read buffer's cell for the peak's band and
   cell, or 0 when that band is not valid. m = 0 means an empty cell.
-- Candidates are ranked by a key: with m = 0 the key is the plane number;
-  otherwise the key is (dist > TOLERANCE, dist, plane) compared in that order,
-  where dist = |w - m|. The lowest key is best. Plane numbers make every key
-  distinct, so the result does not depend on the order in which lanes deliver.
+- Candidates are ranked by a key, and the lowest key is best. With m = 0 the
+  key is the plane number. Otherwise, with dist = |w - m|, a candidate with
+  dist <= ``TOLERANCE`` has the key (0, 0, plane) and any other the key (1,
+  dist, plane), compared in that order. So candidates within the tolerance rank
+  first and by plane number, and the rest by distance. Plane numbers make every
+  key distinct, so the result does not depend on the order in which lanes
+  deliver.
 - The best two candidates (plane, w) are kept as best1 and best2. When there is
   at least one candidate, best1's w is written into the write buffer's cell for
   the peak (a masked 16-bit write). Later peaks in the same cell overwrite it.

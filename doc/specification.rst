@@ -361,7 +361,7 @@ Rates and sizes
   most from the extractor.
 - Tester: 16/``LANES`` cycles per peak, so 64 core cycles for a full row with 4
   lanes, well inside the line time. Lines 6 px apart at 200 Mpixel/s give one
-  peak every 3.75 core cycles, which 4 lanes sustain.
+  peak every 4 core cycles (30 ns), which 4 lanes just sustain.
 - Host: 3 words per peak at 66.5 MHz, 6 core cycles per peak, 96 per full row.
 - Segment ids: at most 16 roots are open at once; closed ids stay until their
   peaks are sent, so 255 ids cover 30 held rows at the usual 16 new segments

@@ -1,0 +1,20 @@
+// Divide-by-two toggle flop.
+module ple_clock_divider (
+  input  logic clk,
+  input  logic rst_n,
+  output logic clk_divided
+);
+
+  logic divided_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divided_q <= 1'b0;
+    end else begin
+      divided_q <= ~divided_q;
+    end
+  end
+
+  assign clk_divided = divided_q;
+
+endmodule

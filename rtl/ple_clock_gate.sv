@@ -1,0 +1,16 @@
+// Latch-based clock gate with a scan test enable.
+module ple_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,1155 @@
+#!/usr/bin/env python3
+# Writes the testbench's stimulus and expected host words, tests/cases/NAME.stim.hex and
+# tests/cases/NAME.expect.hex for each run, with the reference model. Seeds are fixed, so
+# the files only change with this script or the model.
+#
+# NAME.stim.hex holds 64-bit words, one per line: op[63:56], a[55:32], b[31:0].
+# Word 0 is the header (op 01, a = 0x504C45, b = number of entries in NAME.expect.hex).
+# The script follows and ends with op 03. Camera descriptors follow the script.
+#
+#   script op                a                          b
+#   02 watchdog              -                          run time limit in us
+#   03 end                   -                          -
+#   04 step                  -                          step number, printed
+#   10 SPI write             address                    data
+#   11 SPI read              address                    [31:16] mask, [15:0] expected data
+#   12 SPI read              address                    (the value must not be 0)
+#   13 SPI figure            -                          (reads 0x20 to 0x23, prints the figure)
+#   14 SPI raw frame         [7:0] bits, [15:8] edge    [15:0] expected read data
+#                            after which rst_n rises
+#                            (FF none, FE before edge
+#                            0), [17:16] MISO check
+#                            (0 data, 1 always 0, 2
+#                            none), [18] read
+#                            two more words follow: the frame's bits, first bit at bit 63 of
+#                            the first word
+#   15 SPI gap               -                          spi_cs_n high time before a frame, ps
+#   16 arm                   [7:0] action, [15:8] SPI   delay after that edge, ps
+#                            edge of the next frames
+#                            one more word follows, b = camera descriptor index (action 1,
+#                            start that camera frame) or rst_n low time in ps (action 2)
+#   20 camera frame          -                          descriptor index (starts it, no wait)
+#   21 wait camera idle
+#   22 wait camera row       row                        cam_pclk cycles after its line ends
+#   23 wait camera stopped
+#   30 wait                  -                          ps
+#   31 sync                  clock (0 core, 1 pixel,    number of rising edges
+#                            2 host)
+#   32 wait drain            -                          timeout, ns (every word up to the
+#                                                       next segment end must arrive)
+#   33 cut                   -                          (skip to after the next segment end)
+#   40 reset pulse           -                          rst_n low time, ps
+#   41 host ready            mode (0 level, 1 random    level, or longest pause in host
+#                            pauses)                    cycles
+#   42 quiet                 -                          1: no host word may arrive
+#   43 reset low             -                          (rst_n falls and stays low)
+#
+#   camera op                a                          b
+#   80 frame start           -                          cycles with cam_fv high before the
+#                                                       first line
+#   81 line                  [15:0] pixels, [16] no     [31:16] spans that follow,
+#                            line end (cam_lv stays     [15:0] cycles from cam_lv falling to
+#                            high)                      the next line
+#   82 span                  first column               pixels; ceil(pixels / 8) data words
+#                                                       follow, column first + k in bits
+#                                                       8 (k mod 8) + 7 to 8 (k mod 8)
+#   84 clock stop            [0] cam_lv and cam_fv      stop time, ps
+#                            low when it restarts
+#   85 frame end             -                          idle cycles after cam_fv falls
+#   86 idle                  -                          cycles
+#
+# Pixels outside the spans are 0. NAME.expect.hex holds 20-bit entries: [19:16] kind
+# (0 word, 1 word with host_fs, F end of a segment), [15:0] the host word.
+
+import math
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+import ple_model as pm  # noqa: E402
+
+LANES = 4
+
+# SCRIPT CODES
+OP_HEADER = 0x01
+OP_WATCHDOG = 0x02
+OP_END = 0x03
+OP_STEP = 0x04
+OP_SPI_WRITE = 0x10
+OP_SPI_READ = 0x11
+OP_SPI_NONZERO = 0x12
+OP_SPI_FIGURE = 0x13
+OP_SPI_RAW = 0x14
+OP_SPI_GAP = 0x15
+OP_ARM = 0x16
+OP_CAM_FRAME = 0x20
+OP_WAIT_CAM_IDLE = 0x21
+OP_WAIT_CAM_ROW = 0x22
+OP_WAIT_CAM_STOPPED = 0x23
+OP_WAIT_PS = 0x30
+OP_SYNC = 0x31
+OP_WAIT_DRAIN = 0x32
+OP_CUT = 0x33
+OP_RESET_PULSE = 0x40
+OP_HOST_READY = 0x41
+OP_QUIET = 0x42
+OP_RESET_LOW = 0x43
+
+CAM_FRAME = 0x80
+CAM_ROW = 0x81
+CAM_SPAN = 0x82
+CAM_STOP = 0x84
+CAM_END = 0x85
+CAM_IDLE = 0x86
+
+KIND_WORD = 0x0
+KIND_WORD_FS = 0x1
+KIND_SEGMENT = 0xF
+
+ARM_CAMERA = 1
+ARM_RESET = 2
+
+# TIMES IN NS
+PIXEL_CYCLE = 10.0
+SPI_BIT = 40.0
+SPI_GAP_DEFAULT = 120.0
+SPI_GAP_MIN = 80.0
+RESET_MIN = 40.0
+
+COUNTER = {name: low for name, low, _ in pm.COUNTERS}
+RW_REGISTERS = (pm.CONTROL, pm.THRESHOLD, pm.W_MIN, pm.W_MAX, pm.TOLERANCE, pm.VOTE_MARGIN)
+RESET_VALUES = {pm.CONTROL: 0x0000, pm.THRESHOLD: 0x0020, pm.W_MIN: 0x0000, pm.W_MAX: 0xFFFF,
+                pm.TOLERANCE: 0x0010, pm.VOTE_MARGIN: 0x0008}
+
+
+def coefficient_address(plane, band, index):
+    return pm.COEFFICIENT_BASE + plane * 256 + band * 4 + index
+
+
+# PIXELS
+def blank_row(width):
+    return [0] * width
+
+
+def add_spot(pixels, center, amplitude, sigma=1.1):
+    base = int(math.floor(center))
+    for column in range(base - 3, base + 5):
+        if 0 <= column < len(pixels):
+            value = amplitude * math.exp(-((column - center) ** 2) / (2.0 * sigma * sigma))
+            pixels[column] = min(255, pixels[column] + int(value))
+
+
+def draw_lines(width, row, lines, rng, jitter=0.2):
+    pixels = blank_row(width)
+    for line in lines:
+        if line["first"] <= row <= line["last"]:
+            center = line["x"] + line["slope"] * (row - line["first"]) + rng.uniform(-jitter, jitter)
+            if 2 <= center < width - 3:
+                add_spot(pixels, center, line["amplitude"] + rng.randint(-8, 8), line.get("sigma", 1.1))
+    return pixels
+
+
+def line(x, slope=0.0, amplitude=180, first=0, last=10 ** 6, sigma=1.1):
+    return {"x": x, "slope": slope, "amplitude": amplitude, "first": first, "last": last, "sigma": sigma}
+
+
+def spans_of(pixels):
+    spans = []
+    column = 0
+    while column < len(pixels):
+        if pixels[column] == 0:
+            column += 1
+            continue
+        first = column
+        last = column
+        while column < len(pixels) and (pixels[column] != 0 or any(pixels[column:column + 8])):
+            if pixels[column] != 0:
+                last = column
+            column += 1
+        spans.append((first, pixels[first:last + 1]))
+    return spans
+
+
+# PLANES
+def plane_word(center_px, half_width_px, w_low, w_high, row_drift=0, skew=0):
+    # w falls linearly with u and lies in [w_low, w_high] within half_width_px of the centre
+    b = -round((w_high - w_low) * 4096 / (2.0 * half_width_px))
+    b = max(-32768, b)
+    middle = (w_low + w_high) // 2
+    a = middle - int(round(b * center_px / 4096.0))
+    if not 0 <= a <= 0xFFFF:
+        raise ValueError("coefficient a out of range")
+    return a & 0xFFFF, b & 0xFFFF, row_drift & 0xFFFF, skew & 0xFFFF
+
+
+class Case:
+    def __init__(self, name, seed, model_class=pm.PleModel):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.model = model_class(LANES)
+        self.script = []
+        self.descriptors = []
+        self.expected = []
+        self.time = 300.0
+        self.camera_free = 0.0
+        self.frame_times = []
+        self.spi_gap = SPI_GAP_DEFAULT
+        self.steps = 0
+
+    # SCRIPT WORDS
+    def op(self, code, a=0, b=0):
+        self.script.append(["word", (code << 56) | ((a & 0xFFFFFF) << 32) | (b & 0xFFFFFFFF)])
+
+    def op_with_descriptor(self, code, a, descriptor):
+        self.script.append(["descriptor", code, a, descriptor])
+
+    def step(self):
+        self.steps += 1
+        self.op(OP_STEP, 0, self.steps)
+
+    def wait(self, ns):
+        self.op(OP_WAIT_PS, 0, int(round(ns * 1000)))
+        self.time += ns
+
+    def sync(self, clock, edges):
+        self.op(OP_SYNC, clock, edges)
+        self.time += edges * (7.5, 10.0, 15.0)[clock]
+
+    def set_gap(self, ns):
+        self.op(OP_SPI_GAP, 0, int(round(ns * 1000)))
+        self.spi_gap = ns
+
+    # SPI
+    def _spi_time(self, bits):
+        self.time += self.spi_gap + 20.0 + bits * SPI_BIT + 20.0
+
+    def write(self, address, data, model=True):
+        self.op(OP_SPI_WRITE, address, data & 0xFFFF)
+        if model:
+            self.model.write_reg(address, data)
+        self._spi_time(32)
+
+    def read(self, address, expected=None, mask=0xFFFF):
+        if expected is None:
+            expected = self.model.read_reg(address)
+        self.op(OP_SPI_READ, address, ((mask & 0xFFFF) << 16) | (expected & 0xFFFF))
+        self._spi_time(40)
+
+    def read_nonzero(self, address):
+        self.op(OP_SPI_NONZERO, address, 0)
+        self.model.read_reg(address)
+        self._spi_time(40)
+
+    def raw(self, bits, pattern, reset_edge=None, miso=1, is_read=False, expected=0):
+        if reset_edge is None:
+            edge = 0xFF
+        elif reset_edge < 0:
+            edge = 0xFE
+        else:
+            edge = reset_edge
+        a = (bits & 0xFF) | (edge << 8) | (miso << 16) | (int(is_read) << 18)
+        self.op(OP_SPI_RAW, a, expected)
+        self.script.append(["word", (pattern >> 64) & (2 ** 64 - 1)])
+        self.script.append(["word", pattern & (2 ** 64 - 1)])
+        self._spi_time(bits)
+
+    def arm(self, action, edge, delay_ns, parameter):
+        self.op(OP_ARM, action | (edge << 8), int(round(delay_ns * 1000)))
+        if action == ARM_CAMERA:
+            self.script.append(["descriptor_word", parameter])
+        else:
+            self.script.append(["word", int(round(parameter * 1000))])
+
+    def check_registers(self):
+        for address in RW_REGISTERS:
+            self.read(address)
+
+    def check_counters(self):
+        for name, low, width in pm.COUNTERS:
+            self.read(low)
+            if width == 32:
+                self.read(low + 1)
+
+    def figure(self):
+        self.op(OP_SPI_FIGURE)
+        for address in (0x20, 0x21, 0x22, 0x23):
+            self.model.read_reg(address)
+        self._spi_time(160)
+
+    def load_planes(self, words):
+        for (plane, band), word in sorted(words.items(), key=lambda item: (item[0][1], item[0][0])):
+            for index, value in enumerate(word):
+                self.write(coefficient_address(plane, band, index), value)
+
+    def configure(self, **registers):
+        for name, value in registers.items():
+            self.write(getattr(pm, name), value)
+
+    # HOST
+    def host_ready(self, level=1):
+        self.op(OP_HOST_READY, 0, level)
+
+    def host_pauses(self, longest):
+        self.op(OP_HOST_READY, 1, longest)
+
+    def quiet(self, on):
+        self.op(OP_QUIET, 0, int(on))
+
+    # EXPECTED WORDS
+    def expect_words(self, words):
+        for fs, word in words:
+            self.expected.append(((KIND_WORD_FS if fs else KIND_WORD) << 16) | word)
+
+    def drain(self, timeout_ns=60000):
+        self.op(OP_WAIT_DRAIN, 0, timeout_ns)
+        self.expected.append(KIND_SEGMENT << 16)
+        self.time += 2000.0
+
+    def cut(self):
+        self.op(OP_CUT)
+        self.expected.append(KIND_SEGMENT << 16)
+
+    # RESETS
+    def reset_pulse(self, ns=RESET_MIN):
+        self.op(OP_RESET_PULSE, 0, int(round(ns * 1000)))
+        self.model.reset()
+        self.time += ns
+
+    # CAMERA
+    def descriptor(self, rows, blank=16, start_blank=32, end_blank=64, widths=None, row_blanks=None,
+                   hold_last=False, stop_ns=None, frame=True):
+        words = []
+        cycles = 0
+        row_ends = []
+        if frame:
+            words.append((CAM_FRAME << 56) | start_blank)
+            cycles += start_blank + 1
+        for index, pixels in enumerate(rows):
+            width = len(pixels) if widths is None else widths[index]
+            row_blank = blank if row_blanks is None else row_blanks.get(index, blank)
+            hold = hold_last and index == len(rows) - 1
+            spans = spans_of(pixels[:width])
+            words.append((CAM_ROW << 56) | ((width | (int(hold) << 16)) << 32) | (len(spans) << 16) | row_blank)
+            for first, values in spans:
+                words.append((CAM_SPAN << 56) | (first << 32) | len(values))
+                for start in range(0, len(values), 8):
+                    chunk = values[start:start + 8]
+                    words.append(sum(value << (8 * k) for k, value in enumerate(chunk)))
+            cycles += width // 2
+            if not hold:
+                cycles += row_blank
+            row_ends.append(cycles)
+        if stop_ns is not None:
+            words.append((CAM_STOP << 56) | (1 << 32) | int(round(stop_ns * 1000)))
+            cycles += stop_ns / PIXEL_CYCLE
+        words.append((CAM_END << 56) | end_blank)
+        cycles += end_blank + 1
+        self.descriptors.append(words)
+        return len(self.descriptors) - 1, cycles * PIXEL_CYCLE, [end * PIXEL_CYCLE for end in row_ends]
+
+    def start_camera(self, descriptor):
+        number, duration, row_ends = descriptor
+        self.op_with_descriptor(OP_CAM_FRAME, 0, number)
+        start = max(self.time, self.camera_free)
+        self.time = start
+        self.camera_free = start + duration + 20.0
+        self.frame_times = [start + end for end in row_ends]
+
+    def wait_camera(self):
+        self.op(OP_WAIT_CAM_IDLE)
+        self.time = max(self.time, self.camera_free)
+
+    def wait_row(self, row, cycles=0):
+        self.op(OP_WAIT_CAM_ROW, row, cycles)
+        if row < len(self.frame_times):
+            self.time = max(self.time, self.frame_times[row]) + cycles * PIXEL_CYCLE
+
+    def frame(self, rows, events=None, truncate=False, model_rows=None, drain=True, wait=True, **timing):
+        """Sends a frame and expects the model's words. events maps a row to a function
+        that is called after the model has processed that row; it writes script steps
+        that wait for that row and makes the matching model calls."""
+        self.start_camera(self.descriptor(rows, **timing))
+        events = events or {}
+
+        def after_row(model, row):
+            if row in events:
+                events[row]()
+
+        words = self.model.frame(rows if model_rows is None else model_rows, truncate=truncate,
+                                 after_row=after_row)
+        self.expect_words(words)
+        if wait:
+            self.wait_camera()
+        if drain:
+            self.drain()
+        return words
+
+    def ignored_frame(self, rows, **timing):
+        self.start_camera(self.descriptor(rows, **timing))
+
+    # OUTPUT
+    def write_files(self):
+        offsets = []
+        position = 2 + len(self.script) + 1
+        for words in self.descriptors:
+            offsets.append(position)
+            position += len(words)
+        header = (OP_HEADER << 56) | (0x504C45 << 32) | len(self.expected)
+        watchdog = (OP_WATCHDOG << 56) | int((self.time * 1.5 + 200000.0) / 1000.0)
+        script = [header, watchdog]
+        for item in self.script:
+            if item[0] == "word":
+                script.append(item[1])
+            elif item[0] == "descriptor":
+                _, code, a, number = item
+                script.append((code << 56) | ((a & 0xFFFFFF) << 32) | offsets[number])
+            else:
+                script.append(offsets[item[1]])
+        script.append(OP_END << 56)
+        body = []
+        for words in self.descriptors:
+            body.extend(words)
+        lines = [f"{word:016x}" for word in script + body]
+        with open(os.path.join(HERE, f"{self.name}.stim.hex"), "w") as stream:
+            stream.write("\n".join(lines) + "\n")
+        with open(os.path.join(HERE, f"{self.name}.expect.hex"), "w") as stream:
+            stream.write("\n".join(f"{entry:05x}" for entry in self.expected) + "\n")
+        peaks = sum(1 for entry in self.expected if entry >> 16 != KIND_SEGMENT) // 3
+        print(f"{self.name}: {len(lines)} stimulus words, {peaks} peaks, about {self.time / 1000:.0f} us")
+
+
+# SHARED SET-UP
+W_LOW = 2000
+W_HIGH = 2100
+
+
+def plane_words(case, bands, centers, spread=(7.0, 20.0), drift=True):
+    words = {}
+    for band in bands:
+        for plane in range(pm.PLANES):
+            half_width = case.rng.uniform(*spread)
+            row_drift = case.rng.randint(-40, 40) if drift else 0
+            skew = case.rng.randint(-4, 4) if drift else 0
+            center = centers[plane] + case.rng.uniform(-2.0, 2.0)
+            words[(plane, band)] = plane_word(center, half_width, W_LOW, W_HIGH, row_drift, skew)
+    return words
+
+
+def setup(case, bands, centers, vote_margin=4, **registers):
+    case.step()
+    registers.setdefault("W_MIN", W_LOW)
+    registers.setdefault("W_MAX", W_HIGH)
+    registers.setdefault("VOTE_MARGIN", vote_margin)
+    case.configure(**registers)
+    case.load_planes(plane_words(case, bands, centers))
+    case.write(pm.CONTROL, pm.CONTROL_ENABLE)
+
+
+def centers_of(lines):
+    return [item["x"] for item in lines[:pm.PLANES]]
+
+
+def dense_scene(rng, start, count=16, spacing=(6.9, 8.0), slope=0.1, spread=0.01):
+    common = rng.uniform(-slope, slope)
+    lines = []
+    x = start
+    for _ in range(count):
+        lines.append(line(x, common + rng.uniform(-spread, spread), rng.randint(110, 240)))
+        x += rng.uniform(*spacing)
+    return lines
+
+
+def rows_of(lines, rng, count, width, jitter=0.2):
+    return [draw_lines(width, row, lines, rng, jitter) for row in range(count)]
+
+
+def random_scene(rng, width, rows):
+    # lines that start, end, split and merge, at random columns and slopes
+    lines = []
+    x = rng.uniform(20, 60)
+    while x < width - 40:
+        first = rng.randint(0, rows // 2)
+        last = rng.randint(first + 2, rows + 8)
+        slope = rng.choice((0.0, rng.uniform(-0.6, 0.6), rng.uniform(-4.0, 4.0)))
+        lines.append(line(x, slope, rng.randint(40, 250), first, last, rng.uniform(0.8, 1.6)))
+        x += rng.uniform(6.5, 30.0)
+    return lines
+
+
+def frame_bits(bits):
+    pattern = 0
+    for index, bit in enumerate(bits):
+        pattern |= (bit & 1) << (127 - index)
+    return pattern
+
+
+def word_bits(value, width):
+    return [(value >> (width - 1 - k)) & 1 for k in range(width)]
+
+
+def write_bits(address, data):
+    return [0] + word_bits(address, 15) + word_bits(data, 16)
+
+
+def read_bits(address):
+    return [1] + word_bits(address, 15) + [0] * 24
+
+
+# RUNS
+def workload():
+    case = Case("workload", 101)
+    rng = case.rng
+    lines = dense_scene(rng, 120.0)
+    setup(case, (0, 1), centers_of(lines))
+    case.host_ready(1)
+    for index in range(3):
+        count = 18 if index == 2 else 16
+        scene = dense_scene(rng, 120.0 + rng.uniform(-4.0, 4.0), count)
+        case.step()
+        case.frame(rows_of(scene, rng, 32, 384), drain=False, wait=False)
+    case.wait_camera()
+    case.drain()
+    case.step()
+    case.check_counters()
+    case.read(pm.STATUS)
+    case.figure()
+    return case
+
+
+def reset_rst():
+    case = Case("reset_rst", 202)
+    rng = case.rng
+    lines = dense_scene(rng, 100.0)
+    setup(case, (0, 1), centers_of(lines))
+    case.step()
+    case.frame(rows_of(lines, rng, 32, 320))
+
+    # rst_n in mid-frame, then an SPI write in the first core cycle after it
+    def reset_now():
+        case.step()
+        case.wait_row(20, 50)
+        case.reset_pulse(RESET_MIN)
+        case.sync(0, 1)
+        case.set_gap(0.0)
+        case.write(pm.THRESHOLD, 0x50, model=False)
+        case.set_gap(SPI_GAP_MIN)
+        case.read(pm.THRESHOLD)
+        case.read(pm.ID)
+        case.check_registers()
+        case.read(COUNTER["FRAMES"])
+        case.set_gap(SPI_GAP_DEFAULT)
+
+    case.frame(rows_of(lines, rng, 32, 320), events={20: reset_now}, drain=False)
+    case.cut()
+
+    # a frame that starts before CONTROL.enable is set again is ignored
+    case.step()
+    ignored = rows_of(lines, rng, 32, 320)
+    case.ignored_frame(ignored)
+    case.model.frame(ignored)
+    case.wait_row(1)
+    case.configure(W_MIN=W_LOW, W_MAX=W_HIGH, VOTE_MARGIN=4, CONTROL=pm.CONTROL_ENABLE)
+    case.wait_camera()
+
+    # the first two frames after the reset
+    case.step()
+    case.frame(rows_of(lines, rng, 32, 320))
+    case.frame(rows_of(lines, rng, 32, 320))
+    case.step()
+    case.check_counters()
+    return case
+
+
+def reset_pixel():
+    case = Case("reset_pixel", 303)
+    rng = case.rng
+    lines = dense_scene(rng, 140.0)
+    setup(case, (0, 1), centers_of(lines))
+    case.step()
+    case.frame(rows_of(lines, rng, 32, 384))
+
+    # pixel reset in the line blanking after row 20, with rows still being sent
+    def reset_now():
+        case.step()
+        case.wait_row(20, 20)
+        case.write(pm.CONTROL, pm.CONTROL_ENABLE | pm.CONTROL_PIXEL_RESET)
+        case.read(pm.CONTROL)
+        case.read(pm.THRESHOLD)
+        case.read(pm.STATUS)
+
+    case.frame(rows_of(lines, rng, 32, 384), events={20: reset_now}, row_blanks={20: 500}, drain=False)
+
+    # a frame starting in the first pixel cycle after the clearing write is dropped whole
+    case.step()
+    dropped = case.descriptor(rows_of(lines, rng, 32, 384))
+    case.arm(ARM_CAMERA, 31, 0.0, dropped[0])
+    case.write(pm.CONTROL, pm.CONTROL_ENABLE)
+    case.camera_free = case.time + dropped[1]
+    case.read(pm.CONTROL)
+    case.wait_camera()
+    case.drain()
+
+    case.step()
+    case.frame(rows_of(lines, rng, 32, 384))
+    case.frame(rows_of(lines, rng, 32, 384))
+    case.step()
+    case.check_counters()
+    return case
+
+
+def reset_datapath():
+    case = Case("reset_datapath", 404)
+    rng = case.rng
+    lines = dense_scene(rng, 90.0)
+    setup(case, (0, 1), centers_of(lines))
+    case.step()
+    case.frame(rows_of(lines, rng, 32, 384))
+
+    # datapath reset in mid-row 19, words still being sent
+    def reset_now():
+        case.step()
+        case.wait_row(18, 100)
+        case.write(pm.CONTROL, pm.CONTROL_ENABLE | pm.CONTROL_DATAPATH_RESET)
+        case.wait(300.0)
+        case.quiet(True)
+        case.read(pm.CONTROL)
+        case.read(pm.THRESHOLD)
+
+    case.frame(rows_of(lines, rng, 32, 384), events={18: reset_now}, drain=False)
+    case.cut()
+
+    case.step()
+    dropped = case.descriptor(rows_of(lines, rng, 32, 384))
+    case.arm(ARM_CAMERA, 31, 0.0, dropped[0])
+    case.write(pm.CONTROL, pm.CONTROL_ENABLE)
+    case.camera_free = case.time + dropped[1]
+    case.wait_camera()
+    case.quiet(False)
+    case.write(pm.COUNTER_CLEAR, 0)
+
+    # the first frame is scored against an empty map
+    case.step()
+    case.frame(rows_of(lines, rng, 32, 384))
+    case.frame(rows_of(lines, rng, 32, 384))
+    case.step()
+    case.check_counters()
+    return case
+
+
+def reset_spi():
+    case = Case("reset_spi", 505)
+    rng = case.rng
+    lines = dense_scene(rng, 200.0)
+    setup(case, (0, 1), centers_of(lines))
+
+    def aborted_writes():
+        case.step()
+        case.wait_row(1, 10)
+        for bits, address, check in ((1, pm.THRESHOLD, pm.THRESHOLD), (8, pm.CONTROL, pm.ID),
+                                     (16, pm.THRESHOLD, pm.THRESHOLD), (24, pm.CONTROL, pm.CONTROL),
+                                     (30, pm.W_MAX, pm.W_MAX), (31, pm.THRESHOLD, pm.THRESHOLD)):
+            case.set_gap(SPI_GAP_DEFAULT)
+            case.raw(bits, frame_bits(write_bits(address, 0x00FF if address != pm.CONTROL else 0x0006)))
+            case.set_gap(SPI_GAP_MIN)
+            case.read(check)
+
+    def aborted_reads():
+        case.step()
+        case.wait_row(12, 10)
+        for bits, check in ((12, pm.ID), (20, pm.VOTE_MARGIN), (30, pm.THRESHOLD), (39, pm.W_MIN)):
+            case.set_gap(SPI_GAP_DEFAULT)
+            case.raw(bits, frame_bits(read_bits(pm.W_MAX)), miso=2)
+            case.set_gap(SPI_GAP_MIN)
+            case.read(check)
+        # bits after the last one are ignored
+        case.set_gap(SPI_GAP_DEFAULT)
+        case.raw(48, frame_bits(write_bits(pm.W_MIN, W_LOW) + word_bits(0x0003, 16)))
+        case.set_gap(SPI_GAP_MIN)
+        case.read(pm.W_MIN)
+        case.read(pm.THRESHOLD)
+        case.set_gap(SPI_GAP_DEFAULT)
+
+    case.step()
+    case.frame(rows_of(lines, rng, 32, 640), events={1: aborted_writes, 12: aborted_reads})
+
+    # an aborted write, then a write in the next frame 80 ns later
+    case.step()
+    case.raw(31, frame_bits(write_bits(pm.VOTE_MARGIN, 0x3F)))
+    case.set_gap(SPI_GAP_MIN)
+    case.write(pm.VOTE_MARGIN, 6)
+    case.read(pm.VOTE_MARGIN)
+    case.set_gap(SPI_GAP_DEFAULT)
+    case.frame(rows_of(lines, rng, 32, 640))
+
+    # unlisted and read-only addresses
+    case.step()
+    for address in (0x0000, 0x0009, 0x0010, 0x001F, 0x002A, 0x1000, 0x3FFF):
+        case.write(address, 0x1234)
+        case.read(address)
+    case.write(pm.STATUS, 0x0003)
+    case.read(pm.STATUS)
+    case.check_registers()
+    case.check_counters()
+    return case
+
+
+def reset_min():
+    case = Case("reset_min", 606)
+    rng = case.rng
+    width = 256
+    scene = random_scene(rng, width, 32)
+    centers = sorted(rng.uniform(20, width - 20) for _ in range(pm.PLANES))
+    registers = dict(THRESHOLD=rng.randint(24, 60), TOLERANCE=rng.randint(4, 40),
+                     VOTE_MARGIN=rng.randint(2, 12), W_MIN=W_LOW, W_MAX=W_HIGH)
+    case.step()
+    case.configure(**registers)
+    case.load_planes(plane_words(case, (0, 1), centers))
+    case.write(pm.CONTROL, pm.CONTROL_ENABLE)
+
+    def restore():
+        case.configure(**registers)
+        case.write(pm.CONTROL, pm.CONTROL_ENABLE)
+
+    # random traffic with host pauses
+    case.step()
+    case.host_pauses(12)
+    case.frame(rows_of(scene, rng, 32, width))
+    case.frame(rows_of(random_scene(rng, width, 32), rng, 32, width))
+
+    # rst_n across the request toggle of a write
+    case.step()
+    for offset in range(16):
+        case.arm(ARM_RESET, 31, 2.5 * offset, RESET_MIN)
+        case.write(pm.THRESHOLD, 0x0040, model=False)
+        case.model.reset()
+        case.wait(150.0)
+        case.read(pm.THRESHOLD)
+        case.read(pm.CONTROL)
+
+    # rst_n across the request and the reply of a read
+    case.step()
+    for edge in (15, 23):
+        for offset in range(5):
+            case.arm(ARM_RESET, edge, 7.5 * offset, RESET_MIN)
+            case.raw(40, frame_bits(read_bits(pm.ID)), miso=2, is_read=True)
+            case.model.reset()
+            case.read(pm.ID)
+            case.read(pm.CONTROL)
+
+    # rst_n across pixel FIFO writes in mid-row
+    case.step()
+    for offset in range(4):
+        restore()
+
+        def reset_now(offset=offset):
+            case.wait_row(2, 40)
+            case.wait(2.5 * offset)
+            case.reset_pulse(RESET_MIN)
+
+        case.frame(rows_of(random_scene(rng, width, 8), rng, 8, width), events={2: reset_now}, drain=False)
+        case.cut()
+
+    # soft resets at their shortest, each from traffic, then checked frames
+    restore()
+    case.step()
+    case.frame(rows_of(random_scene(rng, width, 32), rng, 32, width))
+    for delay, control in ((0, pm.CONTROL_DATAPATH_RESET), (10, pm.CONTROL_DATAPATH_RESET | pm.CONTROL_PIXEL_RESET),
+                           (20, pm.CONTROL_DATAPATH_RESET)):
+        case.step()
+        traffic = rows_of(random_scene(rng, width, 32), rng, 32, width)
+
+        def soft_reset(control=control):
+            case.wait_row(9, 60)
+            case.write(pm.CONTROL, pm.CONTROL_ENABLE | control)
+
+        case.frame(traffic, events={9: soft_reset}, drain=False)
+        case.cut()
+        dropped = case.descriptor(rows_of(scene, rng, 8, width))
+        case.arm(ARM_CAMERA, 31, delay, dropped[0])
+        case.write(pm.CONTROL, pm.CONTROL_ENABLE)
+        case.camera_free = case.time + dropped[1]
+        case.wait_camera()
+        case.write(pm.COUNTER_CLEAR, 0)
+        case.frame(rows_of(random_scene(rng, width, 32), rng, 32, width))
+
+    # pixel reset alone in the zero tail of row 6
+    case.step()
+    tail = rows_of(random_scene(rng, 120, 32), rng, 32, 120)
+    tail = [pixels + [0] * (width * 2 - len(pixels)) for pixels in tail]
+
+    # The model applies the reset after row 6, which the chip ends at the reset: its
+    # pixels beyond column 130 are 0, so the peaks do not depend on where it ends.
+    def pixel_reset():
+        case.wait_row(5, 16 + 90)
+        case.write(pm.CONTROL, pm.CONTROL_ENABLE | pm.CONTROL_PIXEL_RESET)
+
+    case.frame(tail, events={6: pixel_reset}, drain=False)
+    dropped = case.descriptor(rows_of(scene, rng, 8, width))
+    case.arm(ARM_CAMERA, 31, 5.0, dropped[0])
+    case.write(pm.CONTROL, pm.CONTROL_ENABLE)
+    case.camera_free = case.time + dropped[1]
+    case.wait_camera()
+    case.drain()
+    case.frame(rows_of(random_scene(rng, width, 32), rng, 32, width))
+
+    # every reset together, then two checked frames
+    case.step()
+    case.write(pm.CONTROL, pm.CONTROL_ENABLE | pm.CONTROL_PIXEL_RESET | pm.CONTROL_DATAPATH_RESET)
+    case.reset_pulse(RESET_MIN)
+    case.set_gap(SPI_GAP_MIN)
+    case.check_registers()
+    case.set_gap(SPI_GAP_DEFAULT)
+    restore()
+    case.frame(rows_of(scene, rng, 32, width))
+    case.frame(rows_of(scene, rng, 32, width))
+    case.check_counters()
+    return case
+
+
+def reset_spi_bits():
+    case = Case("reset_spi_bits", 707)
+    targets = ((pm.THRESHOLD, 0x0077), (pm.W_MIN, 0x1234), (pm.W_MAX, 0x0F0F), (pm.TOLERANCE, 0x0055),
+               (pm.VOTE_MARGIN, 0x002A), (pm.CONTROL, 0x0001), (coefficient_address(0, 63, 3), 0xBEEF))
+    case.step()
+    case.model.load_plane(0, 63, 0x1111, 0x2222, 0x3333, 0x4444)
+    for index, value in enumerate((0x1111, 0x2222, 0x3333, 0x4444)):
+        case.write(coefficient_address(0, 63, index), value, model=False)
+
+    # A read of CONTROL whose tail, from the bit after the reset ends, is a full write
+    # frame. Every bit position of the frame is covered, and some with the write one bit
+    # later. rst_n also rises just before edge 0.
+    positions = [(-1, 0)] + [(edge, 1) for edge in range(40)] + [(edge, 2) for edge in (0, 5, 15, 23, 31, 38)]
+    for number, (edge, lag) in enumerate(positions):
+        address, value = targets[number % len(targets)]
+        head = read_bits(pm.CONTROL)[:edge + lag] if edge >= 0 else []
+        bits = head + write_bits(address, value)
+        bits += [0] * max(0, 40 - len(bits))
+        if number % 8 == 0:
+            case.step()
+        case.op(OP_RESET_LOW)
+        case.wait(60.0)
+        case.raw(len(bits), frame_bits(bits), reset_edge=edge, miso=1)
+        case.model.reset()
+        case.set_gap(SPI_GAP_MIN)
+        case.read(address)
+        case.set_gap(SPI_GAP_DEFAULT)
+        for other in RW_REGISTERS:
+            if other != address:
+                case.read(other)
+
+    # an SPI frame that starts in the first core cycle after rst_n rises
+    case.step()
+    case.reset_pulse(RESET_MIN)
+    case.sync(0, 1)
+    case.set_gap(0.0)
+    case.write(pm.THRESHOLD, 0x0066, model=False)
+    case.set_gap(SPI_GAP_MIN)
+    case.check_registers()
+    for index in range(4):
+        case.read(coefficient_address(0, 63, index))
+
+    # and later frames are served
+    case.step()
+    case.set_gap(SPI_GAP_DEFAULT)
+    for address, value in targets[:5]:
+        case.write(address, value)
+        case.read(address)
+    case.read(pm.ID)
+    return case
+
+
+def r1_meeting():
+    case = Case("r1_meeting", 808)
+    rng = case.rng
+    lines = dense_scene(rng, 8.0, spacing=(6.9, 7.2), slope=0.2)
+    setup(case, (0, 1), centers_of(lines), vote_margin=1)
+    case.host_ready(1)
+    for index in range(3):
+        case.step()
+        scene = dense_scene(rng, 8.0 + rng.uniform(-2.0, 2.0), spacing=(6.9, 7.2), slope=0.2)
+        # two neighbours run together for a few rows, so their segments merge
+        scene[5]["slope"] = 0.9
+        scene[5]["last"] = 9
+        case.frame(rows_of(scene, rng, 32, 128), blank=16, drain=False, wait=False)
+    case.wait_camera()
+    case.drain()
+    case.step()
+    case.check_counters()
+    return case
+
+
+class DroppingModel(pm.PleModel):
+    # Drives a row that the chip drops at an unsent slot: the tester and the scorer see
+    # its peaks, the linker sees a row without peaks, and the next row stored carries the
+    # gap flag.
+    dropping = False
+    gap_pending = False
+
+    def drop_row(self, row, pixels):
+        self.dropping = True
+        self.process_row(row, pixels)
+        self.dropping = False
+
+    def link_row(self, row, peaks):
+        if self.dropping:
+            self.counters["ROWS_DROPPED"] += 1
+            self.gap_pending = True
+            peaks = []
+        super().link_row(row, peaks)
+
+    def _end_row(self, row):
+        if self.gap_pending and self.held and self.held[-1].row == row:
+            self.held[-1].gap = True
+            self.gap_pending = False
+        super()._end_row(row)
+
+
+def host_pause():
+    case = Case("host_pause", 909, DroppingModel)
+    rng = case.rng
+    lines = dense_scene(rng, 300.0)
+    setup(case, (0, 1, 2), centers_of(lines))
+
+    # short pauses: nothing is lost, every word compared
+    case.step()
+    case.host_pauses(20)
+    case.frame(rows_of(lines, rng, 32, 512))
+
+    def long_stop():
+        case.wait_row(9, 10)
+        case.host_ready(0)
+        case.wait(4000.0)
+        case.host_ready(1)
+
+    case.frame(rows_of(lines, rng, 32, 512), events={9: long_stop}, row_blanks={9: 600})
+
+    # A pause from before the frame start to the blanking after row 33. Rows 0 to 31 fill
+    # every slot, rows 32 and 33 find their slots unsent and are dropped, and row 34 is
+    # stored with the gap flag. Row 34's first peak comes about 12 us after the host
+    # resumes, and the chip needs about 2.2 us to send rows 0 to 2, so rows 34 and later
+    # are kept. The check relies on that margin: every word is compared with the model
+    # driven with exactly rows 32 and 33 dropped, ROWS_DROPPED must be 2, and the ready
+    # protocol is checked throughout. Drops at other pause lengths are not tried.
+    case.step()
+    case.host_ready(0)
+    scene = dense_scene(rng, 300.0 + rng.uniform(-3.0, 3.0))
+    rows = rows_of(scene, rng, 48, 768)
+
+    def resume():
+        case.wait_row(33, 10)
+        case.host_ready(1)
+
+    case.start_camera(case.descriptor(rows, row_blanks={33: 1000}))
+    model = case.model
+    first = len(model.words)
+    model.start_frame()
+    for row, pixels in enumerate(rows):
+        if row in (32, 33):
+            model.drop_row(row, pixels)
+        else:
+            model.process_row(row, pixels)
+        if row == 33:
+            resume()
+    model.end_frame()
+    gaps = [word for fs, word in model.words[first + 1::3] if word & 1]
+    assert gaps and all(word >> 6 == 34 for word in gaps), "the gap flag must be on row 34"
+    case.expect_words(model.words[first:])
+    case.wait_camera()
+    case.drain()
+
+    case.step()
+    case.host_pauses(6)
+    case.frame(rows_of(scene, rng, 32, 512))
+    case.step()
+    case.read_nonzero(COUNTER["ROWS_DROPPED"])
+    case.check_counters()
+    return case
+
+
+def id_recycle():
+    case = Case("id_recycle", 1010)
+    rng = case.rng
+    centers = [60.0 + 9.0 * plane for plane in range(pm.PLANES)]
+    setup(case, (0, 1, 2), centers, vote_margin=63)
+    case.host_ready(1)
+
+    # steep lines never link, so every peak takes a new id, 512 in the frame
+    case.step()
+    steep = [line(40.0 + 7.0 * index, 3.5 + rng.uniform(-0.05, 0.05), rng.randint(120, 230))
+             for index in range(16)]
+    case.frame(rows_of(steep, rng, 32, 384, jitter=0.1))
+
+    # long vertical lines that never reach the margin are forced out at 30 rows
+    case.step()
+    scene = [line(60.0 + 40.0 * index, rng.uniform(-0.2, 0.2), 200, first=5 * index) for index in range(4)]
+    scene += [line(250.0 + 9.0 * index, 3.3, 150) for index in range(3)]
+    case.host_pauses(8)
+    case.frame(rows_of(scene, rng, 48, 384, jitter=0.1))
+    case.write(pm.VOTE_MARGIN, 3)
+    case.frame(rows_of(scene, rng, 48, 384, jitter=0.1))
+    case.step()
+    case.check_counters()
+    return case
+
+
+def coef_reload():
+    case = Case("coef_reload", 1111)
+    rng = case.rng
+    lines = dense_scene(rng, 150.0)
+    centers = centers_of(lines)
+    setup(case, (0, 1), centers)
+    case.step()
+    case.frame(rows_of(lines, rng, 32, 384))
+
+    # Each reload writes a, b and c while the next row is coming in (staging only) and d
+    # in the blanking after that row, once its peaks are tested. The model applies the
+    # word after that row.
+    reloads = {5: (3, 0, centers[6]), 20: (9, 1, centers[4]), 26: (0, 1, centers[15])}
+
+    def staging(plane, band, center):
+        def action():
+            case.wait_row(staging_row[(plane, band)], 20)
+            word = plane_word(center, 15.0, W_LOW, W_HIGH, rng.randint(-30, 30), rng.randint(-3, 3))
+            pending[(plane, band)] = word
+            for index in range(3):
+                case.write(coefficient_address(plane, band, index), word[index])
+        return action
+
+    def commit(plane, band):
+        def action():
+            case.wait_row(staging_row[(plane, band)] + 1, 20)
+            case.write(coefficient_address(plane, band, 3), pending[(plane, band)][3])
+        return action
+
+    pending = {}
+    staging_row = {}
+    events = {}
+    widths = {}
+    blanks = {}
+    for row, (plane, band, center) in reloads.items():
+        staging_row[(plane, band)] = row
+        events[row] = staging(plane, band, center)
+        events[row + 1] = commit(plane, band)
+        widths[row + 1] = 1280
+        blanks[row + 1] = 300
+
+    rows = rows_of(lines, rng, 32, 384)
+    rows = [pixels + [0] * (widths.get(index, 384) - len(pixels)) for index, pixels in enumerate(rows)]
+    case.step()
+    case.frame(rows, events=events, row_blanks=blanks)
+
+    # staged fields read back the stored word until d is written
+    case.step()
+    word = plane_word(centers[2], 10.0, W_LOW, W_HIGH, 12, -2)
+    for index in range(3):
+        case.write(coefficient_address(2, 1, index), word[index])
+    for index in range(4):
+        case.read(coefficient_address(2, 1, index))
+    case.write(coefficient_address(2, 1, 3), word[3])
+    for index in range(4):
+        case.read(coefficient_address(2, 1, index))
+
+    # coefficient reads while peaks are being tested
+    def reads():
+        case.wait_row(3, 5)
+        for plane in (0, 5, 15):
+            case.read(coefficient_address(plane, 0, plane % 4))
+
+    case.step()
+    case.frame(rows_of(lines, rng, 32, 384), events={3: reads})
+    case.step()
+    case.check_counters()
+    return case
+
+
+def r7_truncate():
+    case = Case("r7_truncate", 1212)
+    rng = case.rng
+    centers = [40.0 + 8.0 * plane for plane in range(pm.PLANES)]
+    setup(case, (0, 1), centers, vote_margin=3)
+    case.host_pauses(4)
+
+    # a line while cam_fv is low is ignored
+    case.step()
+    stray = blank_row(256)
+    add_spot(stray, 100.0, 250)
+    case.start_camera(case.descriptor([stray, stray], frame=False))
+
+    # lines at the plane centres and beyond every plane's working volume, and a row
+    # longer than 1280 pixels
+    case.step()
+    scene = [line(40.0 + 8.0 * index, 0.05, 180) for index in range(8)]
+    scene += [line(400.0 + 11.0 * index, 0.1, 160) for index in range(6)]
+    rows = rows_of(scene, rng, 32, 512)
+    long_row = rows[7] + [0] * (1300 - 512)
+    add_spot(long_row, 1290.0, 250)
+    add_spot(long_row, 1276.0, 200)
+    rows[7] = long_row
+    case.frame(rows)
+
+    # w near 0 saturates the depth
+    case.step()
+    case.configure(W_MIN=0, W_MAX=0x0200)
+    low = {}
+    for band in (0, 1):
+        for plane in range(pm.PLANES):
+            low[(plane, band)] = plane_word(centers[plane], 20.0, 0, 400, 0, 0)
+    case.load_planes({key: low[key] for key in ((3, 0), (3, 1), (4, 0), (4, 1))})
+    case.frame(rows_of(scene, rng, 32, 512))
+    case.configure(W_MIN=W_LOW, W_MAX=W_HIGH)
+
+    # cam_pclk stops in row 20 and the pixel reset truncates the frame while it is stopped.
+    # The reset is cleared only after cam_pclk has run again, so that the pixel side sees
+    # its minimum length.
+    case.step()
+    rows = rows_of(scene, rng, 32, 512)
+    rows[20] = rows[20] + [0] * (1280 - 512)
+    sent = rows[:20] + [rows[20][:800]]
+
+    def open_frame():
+        case.wait_row(10)
+        case.read(pm.STATUS)
+
+    def stopped():
+        case.op(OP_WAIT_CAM_STOPPED)
+        case.wait(200.0)
+        case.read(pm.STATUS)
+        case.write(pm.CONTROL, pm.CONTROL_ENABLE | pm.CONTROL_PIXEL_RESET)
+        case.read(pm.STATUS)
+        case.read(COUNTER["FRAMES_TRUNCATED"])
+
+    events = {10: open_frame, 20: stopped}
+    case.start_camera(case.descriptor(sent, hold_last=True, stop_ns=8000.0))
+    case.expect_words(case.model.frame(rows[:21], after_row=lambda model, row: events[row]() if row in events else None))
+    case.wait_camera()
+    case.write(pm.CONTROL, pm.CONTROL_ENABLE)
+    case.wait(1000.0)
+    case.drain()
+
+    # the next frame reads the bands that the truncated frame completed
+    case.step()
+    case.frame(rows_of(scene, rng, 32, 512))
+    case.frame(rows_of(scene, rng, 32, 512))
+    case.step()
+    case.check_counters()
+    return case
+
+
+RUNS = (workload, reset_rst, reset_pixel, reset_datapath, reset_spi, reset_min, reset_spi_bits, r1_meeting,
+        host_pause, id_recycle, coef_reload, r7_truncate)
+
+
+def main():
+    chosen = sys.argv[1:]
+    for run in RUNS:
+        if not chosen or run.__name__ in chosen:
+            case = run()
+            case.op(OP_WAIT_PS, 0, 1000000)
+            case.write_files()
+
+
+if __name__ == "__main__":
+    main()

@@ -2,7 +2,7 @@
 package ple_pkg;
 
   // DATAPATH SIZES
-  localparam int LANES = 4;
+  localparam int LANES = 2;
   localparam int PLANES = 16;
   localparam int COLUMNS = 1280;
   localparam int ROWS = 1024;

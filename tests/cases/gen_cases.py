@@ -63,6 +63,7 @@
 
 import math
 import os
+import re
 import random
 import sys
 
@@ -71,7 +72,9 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
 import ple_model as pm  # noqa: E402
 
-LANES = 4
+# The lane count is the RTL's, so the expected counters follow it.
+with open(os.path.join(HERE, "..", "..", "rtl", "ple_pkg.sv")) as package:
+    LANES = int(re.search(r"localparam int LANES = (\d+);", package.read()).group(1))
 
 # SCRIPT CODES
 OP_HEADER = 0x01
@@ -873,7 +876,9 @@ def r1_meeting():
         # two neighbours run together for a few rows, so their segments merge
         scene[5]["slope"] = 0.9
         scene[5]["last"] = 9
-        case.frame(rows_of(scene, rng, 32, 128), blank=16, drain=False, wait=False)
+        # 128-pixel rows of 16 peaks need 16 * 16 / LANES tester cycles, so the line
+        # blanking keeps the row rate within the tester's at either lane count
+        case.frame(rows_of(scene, rng, 32, 128), blank=16 + 16 * 16 // LANES, drain=False, wait=False)
     case.wait_camera()
     case.drain()
     case.step()

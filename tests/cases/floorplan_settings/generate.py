@@ -1,0 +1,15 @@
+import json
+import os
+import sys
+
+# WRONG ORIENTATION
+# Row 2 faces its pins away from the tester channel.
+source, folder = sys.argv[1], sys.argv[2]
+with open(source) as handle:
+    settings = json.load(handle)
+for row in settings["rows"]:
+    if row["row"] == 2:
+        row["orientation"] = "R0"
+os.makedirs(folder, exist_ok=True)
+with open(os.path.join(folder, "wrong_orientation.json"), "w") as handle:
+    json.dump(settings, handle, indent=2)

@@ -1,0 +1,78 @@
+current_design ple_chip
+
+# CORE CLOCK
+create_clock -name clk_core -period 7.5 [get_ports core_clk]
+
+# HOST CLOCKS
+# The host divider sits inside the core, whose host_clk pin is its only visible
+# point at this level, so clk_host is created there.
+create_generated_clock -name clk_host -divide_by 2 \
+    -source [get_ports core_clk] [get_pins u_core/host_clk]
+
+# The forwarded clock is the divider output after the output pad, and every
+# host port is timed against it at the pin.
+create_generated_clock -name clk_host_out -combinational \
+    -source [get_pins u_core/host_clk] [get_ports host_clk]
+
+# PIXEL AND SPI CLOCKS
+create_clock -name clk_pix -period 10.0 [get_ports cam_pclk]
+create_clock -name clk_spi -period 40.0 [get_ports spi_sclk]
+
+# MODE
+# Functional mode holds the test clock muxes on their functional input.
+set_case_analysis 0 [get_ports test_mode]
+# Scan enable is low in every functional cycle.
+set_case_analysis 0 [get_ports scan_en]
+
+# CLOCK TREE
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# BOARD
+# The board driver's own input edge is stated, and the slew at each input pad
+# follows from that driver into the pad.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X \
+    -input_transition_rise 0.5 -input_transition_fall 0.5 [all_inputs]
+set_load 10.0 [all_outputs]
+
+# LIMITS
+set_max_fanout 8 [current_design]
+
+# MARGINS
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+source /opt/signoff/sdc.tcl
+
+# CAMERA
+set camera_inputs [get_ports {cam_data[*] cam_lv cam_fv}]
+set camera_outside [at_mean_arrival clk_pix]
+set_input_delay {*}$camera_outside -max 4.0 $camera_inputs
+set_input_delay {*}$camera_outside -min 1.0 $camera_inputs
+
+# HOST
+set host_outputs [get_ports {host_data[*] host_valid host_fs}]
+set_output_delay -clock clk_host_out -max 9.8 $host_outputs
+set_output_delay -clock clk_host_out -min 0.0 $host_outputs
+set_input_delay -clock clk_host_out -max 9.8 [get_ports host_ready]
+set_input_delay -clock clk_host_out -min 0.0 [get_ports host_ready]
+
+# SPI
+set spi_budget [expr {0.45 * 40.0}]
+set spi_outside [at_mean_arrival clk_spi]
+set_input_delay {*}$spi_outside -max $spi_budget [get_ports {spi_cs_n spi_mosi}]
+set_input_delay {*}$spi_outside -min 0.0 [get_ports {spi_cs_n spi_mosi}]
+set_output_delay {*}$spi_outside -max $spi_budget [get_ports spi_miso]
+set_output_delay {*}$spi_outside -min 0.0 [get_ports spi_miso]
+
+# RESET
+# rst_n asserts asynchronously and is released through a synchronizer in each
+# domain, so it has no clock. The bound is the core's 7.5 ns plus 1.5 ns for the
+# input pad and its wire to the core, and there is no hold.
+set_max_delay 9.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,44 @@
+current_design ple_chip
+
+# SCAN CLOCK
+create_clock -name clk_scan -period 40.0 [get_ports scan_clk]
+
+# MODE
+# Shift mode selects scan_clk at every test clock mux.
+set_case_analysis 1 [get_ports test_mode]
+# Scan enable is high throughout the shift, which also holds every clock gate open.
+set_case_analysis 1 [get_ports scan_en]
+
+# CLOCK TREE
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# BOARD
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X \
+    -input_transition_rise 0.5 -input_transition_fall 0.5 [all_inputs]
+set_load 10.0 [all_outputs]
+
+# LIMITS
+set_max_fanout 8 [current_design]
+
+# MARGINS
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+source /opt/signoff/sdc.tcl
+
+# SCAN PORTS
+# Every data port takes 40% of the scan period each way. The functional clock
+# inputs reach nothing while the muxes select scan_clk.
+set scan_budget [expr {0.40 * 40.0}]
+set scan_outside [at_mean_arrival clk_scan]
+set data_inputs [get_ports {cam_data[*] cam_lv cam_fv host_ready spi_cs_n spi_mosi rst_n}]
+set_input_delay {*}$scan_outside -max $scan_budget $data_inputs
+set_input_delay {*}$scan_outside -min 0.0 $data_inputs
+set_output_delay {*}$scan_outside -max $scan_budget [all_outputs]
+set_output_delay {*}$scan_outside -min 0.0 [all_outputs]

@@ -774,6 +774,8 @@ module ple_segment_linker
       free_id_valid_q <= 1'b0;
       allocation_block <= 1'b1;
     end else begin
+      // Id 0 is written outside reset too, because a synthesis reader can leave a reset-only bit undriven.
+      free_map[0] <= 1'b0;
       for (int i = 1; i < 256; i++) begin
         if (allocate && request_id == 8'(i)) begin
           free_map[i] <= 1'b0;

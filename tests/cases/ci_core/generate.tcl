@@ -28,9 +28,13 @@ set left [find_macro u_coef_sram_0]
 set right [find_macro u_coef_sram_1]
 set home [$right getLocation]
 lassign [$left getLocation] x y
+$right setPlacementStatus PLACED
 $right setLocation [expr {$x + [[$left getMaster] getWidth] / 2}] $y
+$right setPlacementStatus FIRM
 write_db $::env(CASES)/illegal_macro.odb
+$right setPlacementStatus PLACED
 $right setLocation {*}$home
+$right setPlacementStatus FIRM
 
 # UNCONNECTED SUPPLY
 # The array supply of the segment table is left off the grid.

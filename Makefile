@@ -1,0 +1,90 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+export TMPDIR := /tmp
+
+# CORE BUILD
+CORE_CONFIG := $(CURDIR)/flow/ple_core/config.mk
+CORE_BUILD := $(CURDIR)/build/ple_core
+CORE_RESULTS := $(CORE_BUILD)/results
+CORE_REPORTS := $(CORE_BUILD)/reports
+CORE_LOGS := $(CORE_BUILD)/logs
+CORE_OBJECTS := $(CORE_BUILD)/objects
+
+ORFS_CORE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CORE_CONFIG) WORK_HOME=$(CORE_BUILD) \
+  RESULTS_DIR=$(CORE_RESULTS) REPORTS_DIR=$(CORE_REPORTS) LOG_DIR=$(CORE_LOGS) OBJECTS_DIR=$(CORE_OBJECTS) \
+  NUM_CORES=$(NUM_CORES)
+
+# A script of our own, run by the flow with its settings: $(call CORE_RUN,log,script)
+CORE_RUN = $(ORFS_CORE) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/$(2)
+
+.PHONY: core-synth core-floorplan core-place core-report-place core-check-floorplan core-picture \
+  ci-core test-check-floorplan test-ci-core core-clean
+
+core-synth:
+	$(ORFS_CORE) synth
+
+core-floorplan:
+	$(ORFS_CORE) floorplan
+
+core-place:
+	$(ORFS_CORE) place
+	$(MAKE) --no-print-directory core-report-place core-check-floorplan
+
+# PLACEMENT READING
+core-report-place:
+	CORE_ODB=$(CORE_RESULTS)/3_place.odb CORE_SDC=constraints/ple_core_func.sdc \
+	  $(call CORE_RUN,place_timing,flow/ple_core/report_timing.tcl)
+
+core-check-floorplan:
+	CHECK_ODB=$(CORE_RESULTS)/3_place.odb CHECK_SETTINGS=flow/ple_core/floorplan.json \
+	  $(call CORE_RUN,check_floorplan,scripts/check_floorplan.py)
+
+# The picture is drawn by KLayout from a DEF of the placed database.
+SRAM_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+core-picture:
+	CORE_ODB=$(CORE_RESULTS)/3_place.odb CORE_DEF=$(CORE_RESULTS)/3_place.def \
+	  $(call CORE_RUN,write_def,flow/ple_core/write_def.tcl)
+	klayout -zz -r flow/ple_core/picture.py -rd definition=$(CORE_RESULTS)/3_place.def \
+	  -rd picture=$(CORE_REPORTS)/ple_core_place.png \
+	  -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    $(SRAM_LEFS)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM_LEFS)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"
+
+# CONTINUOUS INTEGRATION
+# Synthesis to global placement, then the checks that stop a landing.
+ci-core:
+	$(ORFS_CORE) $(CORE_RESULTS)/3_3_place_gp.odb
+	CORE_ODB=$(CORE_RESULTS)/3_3_place_gp.odb CORE_SDC=constraints/ple_core_func.sdc \
+	  $(call CORE_RUN,ci_checks,flow/ple_core/ci_checks.tcl)
+	CHECK_ODB=$(CORE_RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=flow/ple_core/floorplan.json CHECK_LEGAL=0 \
+	  $(call CORE_RUN,ci_check_floorplan,scripts/check_floorplan.py)
+
+# Each check must be seen to fail on a known bad input.
+CASES := $(CORE_BUILD)/cases
+
+test-check-floorplan:
+	python3 tests/cases/floorplan_settings/generate.py flow/ple_core/floorplan.json $(CASES)
+	! CHECK_ODB=$(CORE_RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=$(CASES)/wrong_orientation.json CHECK_LEGAL=0 \
+	  $(call CORE_RUN,bad_check_floorplan,scripts/check_floorplan.py)
+	@echo "check_floorplan rejected the wrong orientation"
+
+test-ci-core:
+	mkdir -p $(CASES)
+	CORE_ODB=$(CORE_RESULTS)/3_3_place_gp.odb CORE_SDC=constraints/ple_core_func.sdc CASES=$(CASES) \
+	  $(call CORE_RUN,bad_generate,tests/cases/ci_core/generate.tcl)
+	! CORE_ODB=$(CORE_RESULTS)/3_3_place_gp.odb CORE_SDC=$(CASES)/unconstrained_endpoint.sdc \
+	  $(call CORE_RUN,bad_unconstrained_endpoint,flow/ple_core/ci_checks.tcl)
+	! CORE_ODB=$(CORE_RESULTS)/3_3_place_gp.odb CORE_SDC=tests/cases/ci_core/unmatched_constraint.sdc \
+	  $(call CORE_RUN,bad_unmatched_constraint,flow/ple_core/ci_checks.tcl)
+	! CORE_ODB=$(CASES)/illegal_macro.odb CORE_SDC=constraints/ple_core_func.sdc \
+	  $(call CORE_RUN,bad_illegal_macro,flow/ple_core/ci_checks.tcl)
+	! CORE_ODB=$(CASES)/unconnected_supply.odb CORE_SDC=constraints/ple_core_func.sdc \
+	  $(call CORE_RUN,bad_unconnected_supply,flow/ple_core/ci_checks.tcl)
+	grep -h "CI FAIL" $(CORE_LOGS)/bad_*.log
+	@echo "ci_checks rejected all four bad inputs"
+
+core-clean:
+	rm -rf $(CORE_BUILD)
+
+# CHIP LEVEL
+-include flow/ple_chip/chip.mk

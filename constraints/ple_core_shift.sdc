@@ -1,0 +1,25 @@
+current_design ple_core
+
+# SCAN CLOCK
+create_clock -name clk_scan -period 40.0 [get_ports scan_clk]
+
+# MODE
+# Shift mode selects scan_clk at every test clock mux.
+set_case_analysis 1 [get_ports test_mode]
+# Scan enable is high throughout the shift, which also holds every clock gate open.
+set_case_analysis 1 [get_ports scan_en]
+# The tester holds the functional clocks low during the shift, where no mux selects them.
+set_case_analysis 0 [get_ports {core_clk cam_pclk spi_sclk}]
+
+source constraints/ple_core_common.tcl
+source /opt/signoff/sdc.tcl
+
+# SCAN PORTS
+# Every data port takes 40% of the scan period each way.
+set scan_budget [expr {0.40 * 40.0}]
+set scan_outside [at_mean_arrival clk_scan]
+set data_inputs [get_ports {cam_data[*] cam_lv cam_fv host_ready spi_cs_n spi_mosi rst_n}]
+set_input_delay {*}$scan_outside -max $scan_budget $data_inputs
+set_input_delay {*}$scan_outside -min 0.0 $data_inputs
+set_output_delay {*}$scan_outside -max $scan_budget [all_outputs]
+set_output_delay {*}$scan_outside -min 0.0 [all_outputs]

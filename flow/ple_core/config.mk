@@ -1,0 +1,64 @@
+export DESIGN_NAME = ple_core
+export DESIGN_NICKNAME = ple_core
+export PLATFORM = ihp-sg13g2
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+CORE_FLOW := $(PROJECT_ROOT)/flow/ple_core
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# DESIGN
+# The chip top holds the pad ring and is left out.
+export VERILOG_FILES = $(filter-out %/ple_chip.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/ple_core_func.sdc
+export CORE_SDC_FUNC = $(PROJECT_ROOT)/constraints/ple_core_func.sdc
+export CORE_SDC_SHIFT = $(PROJECT_ROOT)/constraints/ple_core_shift.sdc
+
+# MACROS AND CORNERS
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lef/$(macro).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(macro)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/gds/$(macro).gds)
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+# The default ABC script maps slow logic on this kit, so the area script is used.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(CORE_FLOW)/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+export CLOCK_GATE_MIN_FLOPS = 8
+export DONT_USE_CELLS = sg13g2_IOPadIn sg13g2_IOPadOut4mA sg13g2_IOPadOut16mA sg13g2_IOPadOut30mA \
+  sg13g2_IOPadTriOut4mA sg13g2_IOPadTriOut16mA sg13g2_IOPadTriOut30mA \
+  sg13g2_IOPadInOut4mA sg13g2_IOPadInOut16mA sg13g2_IOPadInOut30mA \
+  sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss
+
+# FLOORPLAN
+export FLOORPLAN_SETTINGS = $(CORE_FLOW)/floorplan.json
+export CHIP_PAD_TCL = $(PROJECT_ROOT)/flow/ple_chip/pad.tcl
+export PRE_FLOORPLAN_TCL = $(CORE_FLOW)/outline.tcl
+export POST_FLOORPLAN_TCL = $(CORE_FLOW)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(CORE_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 15 15
+export MAKE_TRACKS = $(CORE_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(CORE_FLOW)/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+export TIE_SEPARATION = 5
+
+# POWER GRID
+export PDN_TCL = $(CORE_FLOW)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(CORE_FLOW)/scan_stitch.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,2 @@
+read_db $::env(CORE_ODB)
+write_def $::env(CORE_DEF)

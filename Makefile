@@ -88,3 +88,8 @@ core-clean:
 
 # CHIP LEVEL
 -include flow/ple_chip/chip.mk
+
+# TEST COMMAND
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

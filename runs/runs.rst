@@ -1,0 +1,52 @@
+Runs
+====
+
+One line per run that decided something. Slacks are at the slow corner
+(1.08 V, 125 C) on clk_core in ns, with 5% derates and 0.25 ns setup
+uncertainty; hold is the worst hold slack before hold repair. Area is the
+placed ple_core outline unless stated. The record of each run is in the file
+named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - first synthesis, LANES 4 and 2
+     - 5a3a85a
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1.96 and 1.86 mm2 of cells and macros
+     - 2026-12-22-first-synthesis.rst
+   * - ple_chip pad ring alone
+     - 3f9e5ae
+     - placement (no core)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - die 2686 x 2286 um for a 1.9 x 1.5 mm core
+     - 2026-12-22-chip-place.rst
+   * - ple_core, first placement
+     - c620d71, linker under edit
+     - detailed placement
+     - -24.55
+     - -4075.7
+     - -0.69
+     - not run
+     - not run
+     - 1843.7 x 1886.2 um, 59.9% placed
+     - 2026-12-22-core-place.rst

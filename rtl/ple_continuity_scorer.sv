@@ -120,6 +120,8 @@ module ple_continuity_scorer
 
   logic               out_is_peak;
   logic [4:0]         score_cell;
+  logic               score_opens_band;         // frame start, or a row end before a new band
+  logic [5:0]         score_next_band;          // score_row[9:4] + 1
   logic [5:0]         score_clear_band;
   logic               peak_write;
 
@@ -214,13 +216,13 @@ module ple_continuity_scorer
         end
         KIND_ROW_END: begin
           if (score_row[3:0] == 4'hF) begin
-            fill_band <= score_row[9:4] + 6'd1;
+            fill_band <= score_next_band;
             fill_open <= score_row[9:4] != 6'h3F;
             if (score_row[9:4] != 6'h3F) begin
               if (read_buffer) begin
-                valid_a[score_row[9:4] + 6'd1] <= 1'b1;
+                valid_a[score_next_band] <= 1'b1;
               end else begin
-                valid_b[score_row[9:4] + 6'd1] <= 1'b1;
+                valid_b[score_next_band] <= 1'b1;
               end
             end
           end
@@ -243,8 +245,8 @@ module ple_continuity_scorer
 
   // BAND CLEAR
   // A clear writes eight words in eight cycles, and the tester holds its pops to keep peak writes out.
-  assign score_clear_band = score_kind == KIND_FRAME_START ? 6'd0 : score_row[9:4] + 6'd1;
-  assign clear_start = score_valid && ((score_kind == KIND_FRAME_START) || (score_kind == KIND_ROW_END && score_row[3:0] == 4'hF && score_row[9:4] != 6'h3F));
+  assign score_clear_band = score_kind == KIND_FRAME_START ? 6'd0 : score_next_band;
+  assign clear_start = score_valid && score_opens_band;
   assign start_sram = {score_kind == KIND_FRAME_START ? read_buffer : !read_buffer, score_clear_band[5]};
   assign clear_go = clear_start || clear_active;
   assign clear_target = clear_start ? start_sram : clear_sram;
@@ -529,6 +531,8 @@ module ple_continuity_scorer
       score_u <= head.u;
       score_truncated <= head.truncated;
       score_cell <= head.map_cell;
+      score_opens_band <= (head.kind == KIND_FRAME_START) || (head.kind == KIND_ROW_END && head.row[3:0] == 4'hF && head.row[9:4] != 6'h3F);
+      score_next_band <= head.row[9:4] + 6'd1;
       score_best1_plane <= best_first_next.plane;
       score_best1_w <= best_first_next.w;
       score_best2_plane <= best_second_next.plane;

@@ -36,24 +36,26 @@ module ple_peak_buffer (
 );
 
   // SLOT STATE
-  logic [9:0]  slot_row [32];
   logic [4:0]  slot_count [32];
   logic [31:0] slot_provisional;
   logic [31:0] slot_gap;
   logic [31:0] slot_frame_start;
 
   // RELEASE QUEUE
-  // Slots enter at their claim. Entries between the output and release pointers are released, those between the
-  // release and claim pointers are held.
-  logic [4:0]  queue_slot [32];
+  // Rows enter at their claim. Entries between the output and release pointers are released, those between the
+  // release and claim pointers are held. A row's slot is its row[4:0].
+  logic [9:0]  queue_row [32];
   logic [5:0]  claim_pointer;
   logic [5:0]  release_pointer;
   logic [5:0]  output_pointer;
   logic [4:0]  held_slot;
-  logic [4:0]  head_slot;
 
-  assign held_slot = queue_slot[release_pointer[4:0]];
-  assign head_slot = queue_slot[output_pointer[4:0]];
+  // HEAD OF THE RELEASED ROWS
+  // The head row is looked up a cycle ahead of the ready registers, so a pop hides the ready row for two cycles.
+  logic        head_valid;
+  logic [9:0]  head_row;
+
+  assign held_slot = queue_row[release_pointer[4:0]][4:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -66,6 +68,8 @@ module ple_peak_buffer (
       slot_frame_start <= '0;
       held_valid <= 1'b0;
       held_row <= '0;
+      head_valid <= 1'b0;
+      head_row <= '0;
       ready_valid <= 1'b0;
       ready_slot <= '0;
       ready_count <= '0;
@@ -74,16 +78,14 @@ module ple_peak_buffer (
       ready_gap <= 1'b0;
       ready_frame_start <= 1'b0;
       for (int i = 0; i < 32; i++) begin
-        queue_slot[i] <= '0;
-        slot_row[i] <= '0;
+        queue_row[i] <= '0;
         slot_count[i] <= '0;
       end
     end else begin
       if (claim_valid) begin
-        queue_slot[claim_pointer[4:0]] <= claim_row[4:0];
+        queue_row[claim_pointer[4:0]] <= claim_row;
         claim_pointer <= claim_pointer + 6'd1;
         slot_occupied[claim_row[4:0]] <= 1'b1;
-        slot_row[claim_row[4:0]] <= claim_row;
         slot_count[claim_row[4:0]] <= '0;
         slot_provisional[claim_row[4:0]] <= 1'b0;
         slot_gap[claim_row[4:0]] <= claim_gap;
@@ -98,18 +100,20 @@ module ple_peak_buffer (
       end
       if (ready_pop) begin
         output_pointer <= output_pointer + 6'd1;
-        slot_occupied[head_slot] <= 1'b0;
+        slot_occupied[ready_slot] <= 1'b0;
       end
 
       held_valid <= (release_pointer != claim_pointer);
-      held_row <= slot_row[held_slot];
-      ready_valid <= (output_pointer != release_pointer) && !ready_pop;
-      ready_slot <= head_slot;
-      ready_count <= slot_count[head_slot];
-      ready_row <= slot_row[head_slot];
-      ready_provisional <= slot_provisional[head_slot];
-      ready_gap <= slot_gap[head_slot];
-      ready_frame_start <= slot_frame_start[head_slot];
+      held_row <= queue_row[release_pointer[4:0]];
+      head_valid <= (output_pointer != release_pointer) && !ready_pop;
+      head_row <= queue_row[output_pointer[4:0]];
+      ready_valid <= head_valid && !ready_pop;
+      ready_slot <= head_row[4:0];
+      ready_count <= slot_count[head_row[4:0]];
+      ready_row <= head_row;
+      ready_provisional <= slot_provisional[head_row[4:0]];
+      ready_gap <= slot_gap[head_row[4:0]];
+      ready_frame_start <= slot_frame_start[head_row[4:0]];
     end
   end
 

@@ -337,7 +337,7 @@ module ple_plane_tester
   ) u_lane_0 (
     .clk         (clk),
     .read_data   (lane_read_data[0]),
-    .word_select (tag_pin.phase[2]),
+    .read_select (tag_dout.phase[2]),
     .v           (lane_v),
     .u           (lane_u),
     .w_min       (cfg_w_min),
@@ -352,7 +352,7 @@ module ple_plane_tester
   ) u_lane_1 (
     .clk         (clk),
     .read_data   (lane_read_data[1]),
-    .word_select (tag_pin.phase[2]),
+    .read_select (tag_dout.phase[2]),
     .v           (lane_v),
     .u           (lane_u),
     .w_min       (cfg_w_min),
@@ -369,7 +369,7 @@ module ple_plane_tester
       ) u_lane_2 (
         .clk         (clk),
         .read_data   (lane_read_data[2]),
-        .word_select (tag_pin.phase[2]),
+        .read_select (tag_dout.phase[2]),
         .v           (lane_v),
         .u           (lane_u),
         .w_min       (cfg_w_min),
@@ -384,7 +384,7 @@ module ple_plane_tester
       ) u_lane_3 (
         .clk         (clk),
         .read_data   (lane_read_data[3]),
-        .word_select (tag_pin.phase[2]),
+        .read_select (tag_dout.phase[2]),
         .v           (lane_v),
         .u           (lane_u),
         .w_min       (cfg_w_min),

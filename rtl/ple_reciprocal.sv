@@ -16,65 +16,90 @@ module ple_reciprocal #(
 
   // PIPELINE REGISTERS
   logic                     stage_valid [STAGES];
-  logic [15:0]              stage_w [STAGES];
-  logic [16:0]              stage_remainder [STAGES];
+  logic [15:0]              stage_w [STAGES-1];
+  logic [17:0]              stage_w3 [STAGES-1];
+  logic [15:0]              stage_remainder [STAGES];
   logic [15:0]              stage_quotient [STAGES];
   logic                     stage_saturate [STAGES];
   logic [PAYLOAD_WIDTH-1:0] stage_payload [STAGES];
 
-  // STAGE INPUTS
-  // A divisor of 256 or less (zero included) gives a quotient of 65536 or more, so it saturates.
-  logic [15:0]              input_w [STAGES];
-  logic [16:0]              input_remainder [STAGES];
-  logic [15:0]              input_quotient [STAGES];
+  // FIRST STAGE
+  // The dividend 2^24 starts as the remainder 256 against a divisor above 256, so the first two quotient bits are
+  // floor(1024 / w) and come from constant compares. A divisor of 256 or less (zero included) gives a quotient of
+  // 65536 or more, so it saturates and its quotient bits are not used.
+  logic [1:0]  first_digit;
+  logic [15:0] first_remainder;
+  logic [17:0] first_w3;
+
+  assign first_w3 = {2'b00, in_w} + {1'b0, in_w, 1'b0};
 
   always_comb begin
-    input_w[0] = in_w;
-    input_remainder[0] = 17'd256;
-    input_quotient[0] = '0;
-    for (int s = 1; s < STAGES; s++) begin
-      input_w[s] = stage_w[s-1];
-      input_remainder[s] = stage_remainder[s-1];
-      input_quotient[s] = stage_quotient[s-1];
+    if (in_w <= 16'd341) begin
+      first_digit = 2'd3;
+      first_remainder = 16'd1024 - first_w3[15:0];
+    end else if (in_w <= 16'd512) begin
+      first_digit = 2'd2;
+      first_remainder = 16'd1024 - {in_w[14:0], 1'b0};
+    end else if (in_w <= 16'd1024) begin
+      first_digit = 2'd1;
+      first_remainder = 16'd1024 - in_w;
+    end else begin
+      first_digit = 2'd0;
+      first_remainder = 16'd1024;
     end
   end
 
-  // LONG DIVISION
-  logic [16:0] next_remainder [STAGES];
+  // RADIX-4 STAGES
+  // The three trial subtractions of w, 2w and 3w run side by side, so a stage has one adder in depth.
+  logic [15:0] next_remainder [STAGES];
   logic [15:0] next_quotient [STAGES];
 
   always_comb begin
-    for (int s = 0; s < STAGES; s++) begin
+    next_remainder[0] = first_remainder;
+    next_quotient[0] = {14'd0, first_digit};
+    for (int s = 1; s < STAGES; s++) begin
       logic [17:0] shifted;
-      logic [16:0] remainder;
-      logic [15:0] quotient;
-      remainder = input_remainder[s];
-      quotient = input_quotient[s];
-      for (int b = 0; b < 2; b++) begin
-        shifted = {remainder, 1'b0};
-        quotient = {quotient[14:0], 1'b0};
-        if (shifted >= {2'b00, input_w[s]}) begin
-          shifted = shifted - {2'b00, input_w[s]};
-          quotient[0] = 1'b1;
-        end
-        remainder = shifted[16:0];
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [18:0] trial_1;
+      logic [18:0] trial_2;
+      logic [18:0] trial_3;
+      /* verilator lint_on UNUSEDSIGNAL */
+      shifted = {stage_remainder[s-1], 2'b00};
+      trial_1 = {1'b0, shifted} - {3'b000, stage_w[s-1]};
+      trial_2 = {1'b0, shifted} - {2'b00, stage_w[s-1], 1'b0};
+      trial_3 = {1'b0, shifted} - {1'b0, stage_w3[s-1]};
+      if (!trial_3[18]) begin
+        next_remainder[s] = 16'(trial_3);
+        next_quotient[s] = {stage_quotient[s-1][13:0], 2'd3};
+      end else if (!trial_2[18]) begin
+        next_remainder[s] = 16'(trial_2);
+        next_quotient[s] = {stage_quotient[s-1][13:0], 2'd2};
+      end else if (!trial_1[18]) begin
+        next_remainder[s] = 16'(trial_1);
+        next_quotient[s] = {stage_quotient[s-1][13:0], 2'd1};
+      end else begin
+        next_remainder[s] = shifted[15:0];
+        next_quotient[s] = {stage_quotient[s-1][13:0], 2'd0};
       end
-      next_remainder[s] = remainder;
-      next_quotient[s] = quotient;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < STAGES; s++) begin
-      stage_w[s] <= input_w[s];
-      stage_remainder[s] <= next_remainder[s];
-      stage_quotient[s] <= next_quotient[s];
-    end
+    stage_w[0] <= in_w;
+    stage_w3[0] <= first_w3;
     stage_saturate[0] <= (in_w <= 16'd256);
     stage_payload[0] <= in_payload;
+    for (int s = 1; s < STAGES - 1; s++) begin
+      stage_w[s] <= stage_w[s-1];
+      stage_w3[s] <= stage_w3[s-1];
+    end
     for (int s = 1; s < STAGES; s++) begin
       stage_saturate[s] <= stage_saturate[s-1];
       stage_payload[s] <= stage_payload[s-1];
+    end
+    for (int s = 0; s < STAGES; s++) begin
+      stage_remainder[s] <= next_remainder[s];
+      stage_quotient[s] <= next_quotient[s];
     end
   end
 

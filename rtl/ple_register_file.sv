@@ -234,14 +234,25 @@ module ple_register_file
     endcase
   end
 
+  // The value is registered in the request cycle and answered one cycle later, so the request fans out to a
+  // single register.
+  logic        read_pending;
+  logic [15:0] read_value_q;
+
+  always_ff @(posedge clk) begin
+    read_value_q <= read_value;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_pending <= 1'b0;
       reply_valid <= 1'b0;
       reply_data <= '0;
     end else begin
-      reply_valid <= (read_request && !coefficient_access) || (coef_ack && coef_req && !coef_write);
-      if (read_request && !coefficient_access) begin
-        reply_data <= read_value;
+      read_pending <= read_request && !coefficient_access;
+      reply_valid <= read_pending || (coef_ack && coef_req && !coef_write);
+      if (read_pending) begin
+        reply_data <= read_value_q;
       end else if (coef_ack && coef_req && !coef_write) begin
         reply_data <= coef_rdata[16 * coef_index_q +: 16];
       end

@@ -4,7 +4,7 @@ module ple_tester_lane #(
 ) (
   input  logic                clk,
   input  logic [SRAMS*64-1:0] read_data,        // macro outputs
-  input  logic                word_select,      // SRAM of the word in the pin register
+  input  logic                read_select,      // SRAM of the word at the macro outputs
   input  logic [3:0]          v,
   input  logic [14:0]         u,
   input  logic [15:0]         w_min,
@@ -14,6 +14,7 @@ module ple_tester_lane #(
   output logic [15:0]         w
 );
 
+  logic               word_select;
   logic        [63:0] coefficients;
   logic        [15:0] coef_a;
   logic signed [15:0] coef_b;
@@ -64,8 +65,11 @@ module ple_tester_lane #(
   endfunction
 
   // PIN REGISTERS
+  // Every lane keeps its own copy of the word select beside its pin registers, so no register shared by the
+  // lanes drives the multiplexers in front of the first multiply stage.
   always_ff @(posedge clk) begin
     word <= read_data;
+    word_select <= read_select;
   end
 
   // WORD SELECT

@@ -995,6 +995,27 @@ def id_recycle():
     case.frame(rows_of(scene, rng, 48, 384, jitter=0.1))
     case.write(pm.VOTE_MARGIN, 3)
     case.frame(rows_of(scene, rng, 48, 384, jitter=0.1))
+
+    # Ids run out while vertical lines that never resolve hold every row. The second
+    # vertical line takes the last id at row 17, leftmost, so the steep peaks after it are
+    # stored alone. Row 17 is forced out at row 47 into an idle output stage, and its
+    # first peaks then enter the reciprocal on consecutive cycles.
+    case.step()
+    case.host_ready(1)
+    case.load_planes(plane_words(case, (3,), centers))
+    case.write(pm.VOTE_MARGIN, 63)
+    rows = []
+    for row in range(52):
+        pixels = blank_row(384)
+        if row >= 17:
+            add_spot(pixels, 20.0 + rng.uniform(-0.1, 0.1), 220)
+        steep = 13 if row == 16 else 14 if 17 <= row <= 30 else 15
+        for index in range(steep):
+            add_spot(pixels, 45.0 + (20.0 * index + 3.4 * row) % 300.0, rng.randint(150, 230))
+        if row <= 30:
+            add_spot(pixels, 370.0 + rng.uniform(-0.1, 0.1), 220)
+        rows.append(pixels)
+    case.frame(rows, row_blanks={47: 3000})
     case.step()
     case.check_counters()
     return case
@@ -1138,6 +1159,18 @@ def r7_truncate():
     case.step()
     case.frame(rows_of(scene, rng, 32, 512))
     case.frame(rows_of(scene, rng, 32, 512))
+
+    # A frame of 1030 rows, of which the chip keeps 1024. Vertical lines that are still
+    # unresolved run through the last kept row, so their rows leave only at the frame end.
+    case.step()
+    case.load_planes(plane_words(case, (62, 63), centers))
+    case.write(pm.VOTE_MARGIN, 63)
+    tall = [blank_row(16) for _ in range(1030)]
+    for row in range(1000, 1030):
+        tall[row] = draw_lines(128, row, [line(40.0 + 8.0 * index, 0.0, 200) for index in range(4)], rng, 0.1)
+    widths = [len(pixels) for pixels in tall]
+    case.frame(tall, blank=8, widths=widths)
+    case.write(pm.VOTE_MARGIN, 3)
     case.step()
     case.check_counters()
     return case

@@ -93,8 +93,7 @@ module ple_segment_linker
     logic        best1_valid;
     logic [3:0]  best1_plane;
     logic [15:0] best1_w;
-    logic        best2_valid;
-    logic [3:0]  best2_plane;
+    logic [3:0]  best2_plane;        // equal to best1_plane when best2 is absent
     logic [15:0] best2_w;
   } item_t;
 
@@ -126,7 +125,12 @@ module ple_segment_linker
   endfunction
 
   // INPUT FIFO
-  item_t       fifo_memory [16];
+  // The tester pops while its one-cycle-old copy of link_room is 1, so the count is at most 5 then, and it keeps
+  // at most 8 items in flight. The FIFO therefore never holds more than 5 + 7 + 1 = 13 items.
+  localparam int FIFO_DEPTH = 13;
+  localparam logic [4:0] ROOM_LIMIT = 5'd4;
+
+  item_t       fifo_memory [FIFO_DEPTH];
   logic [3:0]  fifo_write_pointer;
   logic [3:0]  fifo_read_pointer;
   logic [4:0]  fifo_count;
@@ -136,7 +140,8 @@ module ple_segment_linker
 
   assign fifo_input = '{kind: score_kind, row: score_row, u: score_u,
                         best1_valid: score_best1_valid, best1_plane: score_best1_plane, best1_w: score_best1_w,
-                        best2_valid: score_best2_valid, best2_plane: score_best2_plane, best2_w: score_best2_w};
+                        best2_plane: score_best2_valid ? score_best2_plane : score_best1_plane,
+                        best2_w: score_best2_w};
   assign fifo_count_next = fifo_count + {4'd0, score_valid} - {4'd0, fifo_pop};
 
   always_ff @(posedge clk) begin
@@ -153,13 +158,13 @@ module ple_segment_linker
       link_room <= 1'b0;
     end else begin
       if (score_valid) begin
-        fifo_write_pointer <= fifo_write_pointer + 4'd1;
+        fifo_write_pointer <= (fifo_write_pointer == 4'(FIFO_DEPTH - 1)) ? 4'd0 : fifo_write_pointer + 4'd1;
       end
       if (fifo_pop) begin
-        fifo_read_pointer <= fifo_read_pointer + 4'd1;
+        fifo_read_pointer <= (fifo_read_pointer == 4'(FIFO_DEPTH - 1)) ? 4'd0 : fifo_read_pointer + 4'd1;
       end
       fifo_count <= fifo_count_next;
-      link_room <= (fifo_count_next <= 5'd4);
+      link_room <= (fifo_count_next <= ROOM_LIMIT);
     end
   end
 
@@ -204,6 +209,7 @@ module ple_segment_linker
   logic        match_load;
 
   logic [15:0] hit;
+  logic        hit_ready;
   logic        hit_first_found;
   logic        hit_second_found;
   logic [3:0]  hit_first;
@@ -217,7 +223,11 @@ module ple_segment_linker
       distance_ok[i] = difference[15] ? (difference >= 16'hffe0) : (difference <= 16'd32);
     end
   end
-  assign hit = prev_valid & distance_ok;
+
+  // The match vector is registered, so a peak is matched one cycle after it is loaded or prev changes.
+  always_ff @(posedge clk) begin
+    hit <= prev_valid & distance_ok;
+  end
 
   always_comb begin
     hit_first_found = 1'b0;
@@ -255,13 +265,12 @@ module ple_segment_linker
   logic        last_write_valid;
   logic [7:0]  last_write_address;
   logic [31:0] last_write_data;
+  logic        last_write_hit;            // the last write is to compare_id
   logic [31:0] merge_x_word;
   logic        second_write_valid;
   logic [7:0]  second_write_address;
   logic [31:0] second_write_data;
   logic        merge_y_valid;
-  logic [7:0]  merge_y_id;
-  context_t    merge_y_context;
   logic        chain_valid;
   logic [7:0]  chain_id;
 
@@ -362,7 +371,7 @@ module ple_segment_linker
   always_comb begin
     if (a_enable_q && a_write_q && a_address_q == compare_id) begin
       compare_word = a_write_data_q;
-    end else if (last_write_valid && last_write_address == compare_id) begin
+    end else if (last_write_hit) begin
       compare_word = last_write_data;
     end else begin
       compare_word = a_read_data_q;
@@ -528,7 +537,6 @@ module ple_segment_linker
   logic        request_valid;
   logic [3:0]  request_op;
   logic [7:0]  request_id;
-  logic [7:0]  request_y;
   logic [31:0] request_data;
   context_t    request_context;
   logic        request_accept;
@@ -545,7 +553,6 @@ module ple_segment_linker
     request_valid = 1'b0;
     request_op = OP_NONE;
     request_id = match_x;
-    request_y = match_y;
     request_data = '0;
     request_exhausted = 1'b0;
     request_context.index = store_count[3:0];
@@ -554,7 +561,7 @@ module ple_segment_linker
     request_context.best1_valid = match_item.best1_valid;
     request_context.best1_plane = match_item.best1_plane;
     request_context.best1_w = match_item.best1_w;
-    request_context.best2_plane = match_item.best2_valid ? match_item.best2_plane : match_item.best1_plane;
+    request_context.best2_plane = match_item.best2_plane;
     request_context.best2_w = match_item.best2_w;
     request_context.x_id = match_x;
     request_context.first_row_x = match_first_row_x;
@@ -594,6 +601,17 @@ module ple_segment_linker
       request_op = OP_FREEZE;
       request_id = freeze_id;
     end
+  end
+
+  // MERGE Y CONTEXT
+  // No match is loaded while a merge is in flight, so the match registers still hold the merging peak. Only the
+  // two counters have moved on, by one each.
+  context_t merge_y_context;
+
+  always_comb begin
+    merge_y_context = request_context;
+    merge_y_context.index = store_count[3:0] - 4'd1;
+    merge_y_context.cur_index = cur_count[3:0] - 4'd1;
   end
 
   // PORT A ARBITER
@@ -644,9 +662,9 @@ module ple_segment_linker
       take_second = 1'b1;
     end else if (merge_y_valid) begin
       next_enable = 1'b1;
-      next_address = merge_y_id;
+      next_address = match_y;
       next_op = OP_MERGE_Y;
-      next_id = merge_y_id;
+      next_id = match_y;
       next_context = merge_y_context;
       take_y = 1'b1;
     end else if (read_op == OP_MERGE_X) begin
@@ -701,10 +719,6 @@ module ple_segment_linker
     if (compare_op == OP_MERGE_X) begin
       merge_x_word <= compare_word;
     end
-    if (request_accept && request_op == OP_MERGE_X) begin
-      merge_y_id <= request_y;
-      merge_y_context <= request_context;
-    end
     if (compare_second_valid) begin
       second_write_address <= compare_second_address;
       second_write_data <= compare_second_data;
@@ -714,6 +728,7 @@ module ple_segment_linker
     end
     last_write_address <= a_address_q;
     last_write_data <= a_write_data_q;
+    last_write_hit <= a_enable_q && a_write_q && a_address_q == read_id;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -821,25 +836,45 @@ module ple_segment_linker
   end
 
   // FIRST ROW OF THE OLDEST UNRESOLVED ROOT
+  // A two-stage tree: the minimum of each group of four entries, then of the groups and r + 1. The result
+  // lags the row registers by two cycles, which the settle wait before every visit covers.
+  logic [10:0] group_oldest [4];
   logic [10:0] oldest_open_row;
   logic [10:0] oldest_open_q;
 
-  always_comb begin
-    oldest_open_row = {1'b0, marker_row} + 11'd1;
-    for (int i = 0; i < 16; i++) begin
-      if (cur_valid[i] && !cur_resolved[i] && {1'b0, cur_first_row[i]} < oldest_open_row) begin
-        oldest_open_row = {1'b0, cur_first_row[i]};
+  function automatic logic [10:0] row_min(input logic [10:0] left, input logic [10:0] right);
+    return (right < left) ? right : left;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 4; g++) begin
+      logic [10:0] open_row [4];
+      for (int k = 0; k < 4; k++) begin
+        open_row[k] = (cur_valid[4*g + k] && !cur_resolved[4*g + k]) ? {1'b0, cur_first_row[4*g + k]} : 11'h7FF;
       end
+      group_oldest[g] <= row_min(row_min(open_row[0], open_row[1]), row_min(open_row[2], open_row[3]));
     end
   end
 
+  assign oldest_open_row = row_min({1'b0, marker_row} + 11'd1,
+                                   row_min(row_min(group_oldest[0], group_oldest[1]),
+                                           row_min(group_oldest[2], group_oldest[3])));
+
   // CLOSE AND FREEZE SELECTION
+  // The next root to close or freeze is picked into registers, so a step is taken only when the pick is fresh,
+  // two cycles after the mask or the resolved bits last changed.
   logic [31:0] close_mask;
   logic [7:0]  all_root [32];
-  logic        close_held;
   logic [4:0]  close_pick;
+  logic [7:0]  close_pick_id;
+  logic        close_pick_held;
+  logic        close_held;
+  logic        close_fresh;
+  logic        close_step;
   logic [15:0] freeze_mask;
   logic [3:0]  freeze_pick;
+  logic        freeze_any;
+  logic        freeze_fresh;
   logic [9:0]  visit_row;
 
   always_comb begin
@@ -853,6 +888,16 @@ module ple_segment_linker
         close_pick = 5'(i);
       end
     end
+    close_pick_id = all_root[close_pick];
+
+    // A previous-row root that a current entry still names stays open at a row end
+    close_pick_held = 1'b0;
+    for (int j = 0; j < 16; j++) begin
+      if (cur_valid[j] && cur_root[j] == close_pick_id) begin
+        close_pick_held = 1'b1;
+      end
+    end
+
     for (int i = 0; i < 16; i++) begin
       freeze_mask[i] = cur_valid[i] && !cur_resolved[i] && (cur_first_row[i] <= visit_row);
     end
@@ -864,21 +909,28 @@ module ple_segment_linker
     end
   end
 
-  assign close_id = all_root[close_pick];
+  always_ff @(posedge clk) begin
+    close_id <= close_pick_id;
+    close_held <= close_pick_held;
+    freeze_id <= cur_root[freeze_pick];
+    freeze_any <= (freeze_mask != 16'd0);
+  end
 
-  // A previous-row root that a current entry still names stays open at a row end.
-  always_comb begin
-    close_held = 1'b0;
-    for (int j = 0; j < 16; j++) begin
-      if (cur_valid[j] && cur_root[j] == close_id) begin
-        close_held = 1'b1;
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_fresh <= 1'b0;
+      freeze_fresh <= 1'b0;
+    end else begin
+      close_fresh <= (state == ST_CLOSE) && !close_step;
+      freeze_fresh <= (state == ST_FREEZE) && !(freeze_request && request_accept);
     end
   end
 
-  assign close_request = (state == ST_CLOSE) && (close_mask != 32'd0) && (marker_frame_end || !close_held);
-  assign freeze_request = (state == ST_FREEZE) && (freeze_mask != 16'd0);
-  assign freeze_id = cur_root[freeze_pick];
+  assign close_request = (state == ST_CLOSE) && close_fresh && (close_mask != 32'd0) &&
+                         (marker_frame_end || !close_held);
+  assign close_step = (state == ST_CLOSE) && close_fresh && (close_mask != 32'd0) &&
+                      (request_accept || !close_request);
+  assign freeze_request = (state == ST_FREEZE) && freeze_fresh && freeze_any;
 
   // LINKER CONTROL
   logic linker_busy;
@@ -897,7 +949,7 @@ module ple_segment_linker
   assign marker_item = item_valid && item.kind != KIND_PEAK;
   assign claim_step = item_valid && item.kind == KIND_PEAK && state == ST_RUN && !row_open;
   assign match_load = item_valid && item.kind == KIND_PEAK && state == ST_RUN && row_open && !row_drop &&
-                      !merge_busy && (!match_valid || request_accept);
+                      hit_ready && !merge_busy && (!match_valid || request_accept);
   assign item_done = (item_valid && item.kind == KIND_PEAK && state == ST_RUN && row_open && row_drop) ||
                      match_load ||
                      (state == ST_FINISH);
@@ -927,9 +979,11 @@ module ple_segment_linker
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       item_valid <= 1'b0;
+      hit_ready <= 1'b0;
       match_valid <= 1'b0;
       match_kind <= MATCH_NONE;
     end else begin
+      hit_ready <= !fifo_pop && state != ST_FINISH;
       if (fifo_pop) begin
         item_valid <= 1'b1;
       end else if (item_done) begin
@@ -1019,7 +1073,7 @@ module ple_segment_linker
           if (close_mask == 32'd0) begin
             settle_count <= 2'd2;
             state <= ST_SETTLE;
-          end else if (request_accept || !close_request) begin
+          end else if (close_step) begin
             for (int i = 0; i < 32; i++) begin
               if (all_root[i] == close_id) begin
                 close_mask[i] <= 1'b0;
@@ -1052,7 +1106,7 @@ module ple_segment_linker
         end
 
         ST_FREEZE: begin
-          if (freeze_mask == 16'd0) begin
+          if (freeze_fresh && !freeze_any) begin
             release_valid <= 1'b1;
             release_provisional <= 1'b1;
             settle_count <= 2'd1;
@@ -1159,10 +1213,16 @@ module ple_segment_linker
   /* verilator lint_on UNUSEDSIGNAL */
   logic        find_next;
   logic [7:0]  find_next_id;
+  logic        find_conflict;
 
   assign find_current = find_forward_valid_2 ? find_forward_data_2 : b_read_data_q;
   assign find_next = find_valid || (find_hop && find_current[PARENT_MSB:PARENT_LSB] != b_address_q);
   assign find_next_id = find_valid ? find_id : find_current[PARENT_MSB:PARENT_LSB];
+
+  // Port A writes in the next cycle: the compare stage's write, else a merge's second write, else a new id.
+  assign find_conflict = compare_write_valid ? (compare_write_address == find_next_id) :
+                         second_write_valid ? (second_write_address == find_next_id) :
+                         (allocate && free_id_q == find_next_id);
 
   always_ff @(posedge clk) begin
     b_read_data_q <= b_read_data;
@@ -1189,7 +1249,7 @@ module ple_segment_linker
       find_forward_valid_2 <= 1'b0;
       find_done <= 1'b0;
     end else begin
-      b_enable_q <= find_next && !(next_enable && next_write && next_address == find_next_id);
+      b_enable_q <= find_next && !find_conflict;
       if (find_next) begin
         b_address_q <= find_next_id;
       end
@@ -1205,8 +1265,9 @@ module ple_segment_linker
 
   // CHECKS
   always_ff @(posedge clk) begin
-    input_overflow_check: assert (!(score_valid && fifo_count == 5'd16));
+    input_overflow_check: assert (!(score_valid && fifo_count == 5'(FIFO_DEPTH)));
     merge_slot_check: assert (!(merge_y_valid && (compare_write_valid || second_write_valid)));
+    merge_match_check: assert (!(merge_y_valid && (match_valid || match_load)));
     join_root_check: assert (!(compare_op == OP_JOIN && compare_word[PARENT_MSB:PARENT_LSB] != compare_id));
     underflow_check: assert (!(compare_op == OP_DEREF && compare_word[REFS_MSB:REFS_LSB] == 10'd0));
     find_busy_check: assert (!(find_valid && (find_read || find_capture || find_hop)));

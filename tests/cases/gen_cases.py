@@ -61,6 +61,7 @@
 # Pixels outside the spans are 0. NAME.expect.hex holds 20-bit entries: [19:16] kind
 # (0 word, 1 word with host_fs, F end of a segment), [15:0] the host word.
 
+import collections
 import math
 import os
 import re
@@ -864,8 +865,235 @@ def reset_spi_bits():
     return case
 
 
+# SEGMENT MERGES
+MERGE_W_MIN = 1000
+MERGE_W_MAX = 1024
+SPOT = (60, 130, 200, 130, 60)
+
+# The two peaks of this shape lean towards each other (u = 16c + 23 and 16c + 73), so a
+# single peak at c + 3 in the next row is within 2 px of both and merges their segments.
+PAIR = (200, 199, 198, 190, 198, 199, 200)
+
+
+MERGE_KINDS = ("unresolved, no votes", "unresolved, equal labels", "unresolved, equal labels, saturating",
+               "unresolved, first larger", "unresolved, second larger", "unresolved, tie",
+               "resolved first, unresolved second", "unresolved first, resolved second",
+               "resolved, same label", "resolved, different labels (kept apart)")
+
+
+def merge_kind(first, second):
+    if first.resolved and second.resolved:
+        return "resolved, same label" if first.label == second.label else "resolved, different labels (kept apart)"
+    if first.resolved:
+        return "resolved first, unresolved second"
+    if second.resolved:
+        return "unresolved first, resolved second"
+    if first.count == 0 and second.count == 0:
+        return "unresolved, no votes"
+    if first.label == second.label:
+        if first.count + second.count > pm.COUNT_MAX:
+            return "unresolved, equal labels, saturating"
+        return "unresolved, equal labels"
+    if first.count == second.count:
+        return "unresolved, tie"
+    return "unresolved, first larger" if first.count > second.count else "unresolved, second larger"
+
+
+class MergeCountingModel(pm.PleModel):
+    # Counts merges by rule, the references that each child holds when it is merged, and
+    # the hops of every find. The linking itself is the reference model's.
+    def __init__(self, lanes=4):
+        super().__init__(lanes)
+        self.merges = collections.Counter()
+        self.hops = collections.Counter()
+        self.child_refs = []
+
+    def _merge(self, x, y):
+        kind = merge_kind(self.segments[x], self.segments[y])
+        self.merges[kind] += 1
+        parent = super()._merge(x, y)
+        if self.segments[x].parent != x or self.segments[y].parent != y:
+            child = y if parent == x else x
+            self.child_refs.append(self.segments[child].refs)
+        return parent
+
+    def find(self, ident):
+        hops = 0
+        while self.segments[ident].parent != ident:
+            ident = self.segments[ident].parent
+            hops += 1
+        self.hops[hops] += 1
+        return ident
+
+
+class MergeScene:
+    # Peaks drawn as symmetric spots and inward pairs, with plane zones in which exactly
+    # one plane is a candidate, so every vote is known from the column.
+    def __init__(self, rows, width):
+        self.features = [[] for _ in range(rows)]
+        self.width = width
+        self.zones = {}
+
+    def spots(self, column, first, last):
+        for row in range(first, last + 1):
+            self.features[row].append((column, SPOT))
+
+    def pair(self, row, column):
+        self.features[row].append((column, PAIR))
+
+    def zone(self, bands, first_column, last_column, plane):
+        if plane is None:
+            return
+        for band in bands:
+            low, high = self.zones.get((plane, band), (first_column, last_column))
+            self.zones[(plane, band)] = (min(low, first_column), max(high, last_column))
+
+    def rows(self, model):
+        rows = []
+        for features in self.features:
+            pixels = blank_row(self.width)
+            for column, shape in features:
+                first = column - 2 if shape is SPOT else column
+                for offset, value in enumerate(shape):
+                    pixels[first + offset] = max(pixels[first + offset], value)
+            peaks = len(features) + sum(1 for _, shape in features if shape is PAIR)
+            assert len(model.peaks_of_row(pixels)) == peaks, "features of a merge scene overlap"
+            rows.append(pixels)
+        return rows
+
+    def plane_words(self, bands):
+        # w = a + slope * u / 65536 falls from MERGE_W_MAX at the zone's left edge to MERGE_W_MIN at its right
+        for band in bands:
+            spans = sorted(span for (plane, zone_band), span in self.zones.items() if zone_band == band)
+            assert all(left[1] < right[0] for left, right in zip(spans, spans[1:])), "plane zones overlap"
+        words = {(plane, band): (0, 0, 0, 0) for plane in range(pm.PLANES) for band in bands}
+        span = MERGE_W_MAX - MERGE_W_MIN
+        for (plane, band), (first_column, last_column) in self.zones.items():
+            low, high = round(16 * first_column), round(16 * last_column)
+            slope = -min(32768, -(-span * 65536 // (high - low)))
+            a = round((MERGE_W_MIN + MERGE_W_MAX) / 2 - (low + high) / 2 * slope / 65536)
+            words[(plane, band)] = (a & 0xFFFF, slope & 0xFFFF, 0, 0)
+        return words
+
+
+def meeting(scene, column, starts, row, last, planes=(None, None), bands=(0, 1, 2)):
+    # lines at column and column + 6 pair up in row - 1 and merge at column + 3 in row;
+    # bands may be given for each line
+    line_bands = bands if isinstance(bands[0], tuple) else (bands, bands)
+    for offset, start, plane, zone_bands in zip((0, 6), starts, planes, line_bands):
+        scene.spots(column + offset, start, row - 2)
+        scene.zone(zone_bands, column + offset - 1.75, column + offset + 1.75, plane)
+    scene.pair(row - 1, column)
+    scene.spots(column + 3, row, last)
+
+
+def zipper(scene, column, starts, row, last, planes, bands=(0, 1, 2)):
+    # The two right-hand lines merge first, then every line on the left takes the merged
+    # line in turn, so the oldest child ends len(starts) - 1 hops from the root.
+    count = len(starts)
+    merge_rows = [row + 4 * stage for stage in range(count - 1)]
+    for index, start in enumerate(starts):
+        pair_row = merge_rows[max(0, count - 2 - index)] - 1
+        scene.spots(column + 6 * index, start, pair_row - 1)
+        scene.zone(bands, column + 6 * index - 1.75, column + 6 * index + 1.75, planes[index])
+    for stage, merge_row in enumerate(merge_rows):
+        left = column + 6 * (count - 2 - stage)
+        scene.pair(merge_row - 1, left)
+        if stage < count - 2:
+            scene.spots(left + 3, merge_row, merge_row)
+            scene.spots(left + 1, merge_row + 1, merge_row + 1)
+            scene.spots(left, merge_row + 2, merge_row + 2)
+        else:
+            scene.spots(left + 3, merge_row, last)
+
+
+def split_pair(scene, column, rows, last, plane):
+    # Q at column + 3 and S at column + 15 split into branches 6 px apart in row 1. A line
+    # at column - 6 takes Q's left branch at rows[0], and Q's right branch meets S's left
+    # one at rows[1], so S becomes a child while all its rows are held. Votes come in
+    # band 0 only, so the last merge alone decides whether the tree resolves.
+    first, second = rows
+    for center in (column, column + 12):
+        scene.spots(center + 3, 0, 0)
+        scene.pair(1, center)
+    scene.spots(column - 6, 0, first - 2)
+    scene.spots(column, 2, first - 2)
+    scene.pair(first - 1, column - 6)
+    scene.spots(column - 3, first, last)
+    scene.spots(column + 6, 2, second - 2)
+    scene.spots(column + 12, 2, second - 2)
+    scene.spots(column + 18, 2, last)
+    scene.pair(second - 1, column + 6)
+    scene.spots(column + 9, second, last)
+    scene.zone((0,), column - 7.75, column + 19.75, plane)
+
+
+def split_meets(scene, column, starts, row, last, planes, bands=(0, 1, 2)):
+    # X splits into column and column + 6 and its right branch meets Y at column + 12,
+    # so the child keeps a branch in the row registers left of the merge
+    scene.spots(column + 3, starts[0], starts[0])
+    scene.pair(starts[0] + 1, column)
+    scene.spots(column, starts[0] + 2, last)
+    scene.spots(column + 6, starts[0] + 2, row - 2)
+    scene.spots(column + 12, starts[1], row - 2)
+    scene.pair(row - 1, column + 6)
+    scene.spots(column + 9, row, last)
+    scene.zone(bands, column - 1.75, column + 7.75, planes[0])
+    scene.zone(bands, column + 10.25, column + 13.75, planes[1])
+
+
+def merge_scenes():
+    # all unresolved (VOTE_MARGIN 63): votes combine along chains of merges
+    chains = MergeScene(34, 160)
+    zipper(chains, 10, (4, 2, 0, 0), 8, 33, (1, 2, 2, 3))
+    zipper(chains, 45, (0, 0, 2, 0), 8, 33, (None, 4, None, 5))
+    zipper(chains, 80, (0, 3, 1, 5), 9, 33, (6, 7, 8, 8))
+
+    # A child of 33 references whose votes saturate the parent's count at 63, so the
+    # tree resolves at the merge and its rows leave at once, none of them forced.
+    saturating = MergeScene(40, 64)
+    split_pair(saturating, 20, (8, 17), 39, 9)
+
+    # Lines from row 0 are frozen by the forced release at row 30, and lines from row 6
+    # or 8 are not yet, so frozen roots meet unresolved ones after row 30. Votes in band
+    # 0 only give the frozen roots 16.
+    frozen = MergeScene(40, 160)
+    meeting(frozen, 10, (0, 6), 33, 39, (1, 2), ((0,), (0, 1, 2)))
+    meeting(frozen, 30, (6, 0), 33, 39, (3, 4), ((0, 1, 2), (0,)))
+    meeting(frozen, 50, (0, 0), 32, 39, (5, 5), ((0,), (0,)))
+    meeting(frozen, 70, (0, 0), 33, 39, (6, 7), ((0,), (0,)))
+    meeting(frozen, 90, (0, 8), 34, 39, (None, 8))
+    meeting(frozen, 110, (8, 0), 35, 39, (9, None))
+    frozen.spots(130, 6, 39)
+
+    # the parent from row 6 takes first_row 0 from its child, so rows 0 to 5 are forced
+    oldest = MergeScene(40, 64)
+    meeting(oldest, 20, (6, 0), 10, 39)
+
+    # resolved by the vote (VOTE_MARGIN 3); the line at column 6 holds every row to the end
+    voted = MergeScene(30, 224)
+    voted.spots(6, 0, 29)
+    meeting(voted, 16, (0, 10), 12, 13, (1, 2), (0,))
+    meeting(voted, 32, (10, 0), 12, 13, (3, 4), (0,))
+    meeting(voted, 48, (0, 2), 11, 13, (5, 5), (0,))
+    meeting(voted, 64, (0, 0), 12, 13, (6, 7), (0,))
+    meeting(voted, 80, (9, 10), 11, 13, (8, 8), (0,))
+    meeting(voted, 96, (10, 10), 12, 13, (9, 10), (0,))
+    meeting(voted, 112, (10, 11), 12, 13, (11, 12), (0,))
+    zipper(voted, 40, (16, 17, 17), 21, 29, (14, None, None), (1,))
+    meeting(voted, 70, (21, 20), 22, 29, (15, 0), (1,))
+    meeting(voted, 96, (18, 18), 20, 25, (1, 2), (1,))
+
+    # The unresolved child keeps a branch left of the merge for 35 rows. It must join the
+    # resolved parent, or its rows would be held and forced.
+    rewritten = MergeScene(44, 64)
+    split_meets(rewritten, 20, (0, 0), 8, 43, (None, 13))
+    return ((chains, 63, (0, 1, 2)), (saturating, 63, (0, 1, 2)), (frozen, 63, (0, 1, 2)), (oldest, 63, (0, 1, 2)),
+            (voted, 3, (0, 1)), (rewritten, 3, (0, 1, 2)))
+
+
 def r1_meeting():
-    case = Case("r1_meeting", 808)
+    case = Case("r1_meeting", 808, MergeCountingModel)
     rng = case.rng
     lines = dense_scene(rng, 8.0, spacing=(6.9, 7.2), slope=0.2)
     setup(case, (0, 1), centers_of(lines), vote_margin=1)
@@ -873,7 +1101,7 @@ def r1_meeting():
     for index in range(3):
         case.step()
         scene = dense_scene(rng, 8.0 + rng.uniform(-2.0, 2.0), spacing=(6.9, 7.2), slope=0.2)
-        # two neighbours run together for a few rows, so their segments merge
+        # two neighbours run together for a few rows
         scene[5]["slope"] = 0.9
         scene[5]["last"] = 9
         # 128-pixel rows of 16 peaks need 16 * 16 / LANES tester cycles, so the line
@@ -881,6 +1109,27 @@ def r1_meeting():
         case.frame(rows_of(scene, rng, 32, 128), blank=16 + 16 * 16 // LANES, drain=False, wait=False)
     case.wait_camera()
     case.drain()
+
+    # Segment merges. The model counts 28 merges in these frames: 2 of unresolved roots
+    # without votes, 4 with equal labels and 1 more whose counts saturate, 3 where the first
+    # root has the larger count, 5 where the second has, 3 ties, 4 of a resolved first root
+    # with an unresolved second, 4 the other way round, and 2 of resolved roots with the
+    # same label. Two meetings of resolved roots with different labels are kept apart. The
+    # largest child holds 33 references, and 20 finds take 3 hops and 42 take 2.
+    case.configure(W_MIN=MERGE_W_MIN, W_MAX=MERGE_W_MAX)
+    for scene, margin, bands in merge_scenes():
+        case.step()
+        words = scene.plane_words(bands)
+        loaded = case.model.coefficients
+        case.load_planes({key: word for key, word in words.items()
+                          if loaded.get(key) != sum(value << (16 * index) for index, value in enumerate(word))})
+        case.write(pm.VOTE_MARGIN, margin)
+        case.frame(scene.rows(case.model), blank=16 + 16 * 16 // LANES)
+    merges = case.model.merges
+    assert all(merges[kind] for kind in MERGE_KINDS), merges
+    assert sum(merges.values()) - merges[MERGE_KINDS[-1]] >= 20, merges
+    assert max(case.model.child_refs) >= 32 and max(case.model.hops) >= 3, case.model.child_refs
+
     case.step()
     case.check_counters()
     return case

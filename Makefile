@@ -40,15 +40,13 @@ core-check-floorplan:
 	CHECK_ODB=$(CORE_RESULTS)/3_place.odb CHECK_SETTINGS=flow/ple_core/floorplan.json \
 	  $(call CORE_RUN,check_floorplan,scripts/check_floorplan.py)
 
-# The picture is drawn by KLayout from a DEF of the placed database.
-SRAM_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+# The picture is drawn by KLayout from the boxes of the placed database, cells
+# coloured by unit and without the supply stripes.
 core-picture:
-	CORE_ODB=$(CORE_RESULTS)/3_place.odb CORE_DEF=$(CORE_RESULTS)/3_place.def \
-	  $(call CORE_RUN,write_def,flow/ple_core/write_def.tcl)
-	klayout -zz -r flow/ple_core/picture.py -rd definition=$(CORE_RESULTS)/3_place.def \
-	  -rd picture=$(CORE_REPORTS)/ple_core_place.png \
-	  -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	    $(SRAM_LEFS)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM_LEFS)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"
+	PICTURE_ODB=$(CORE_RESULTS)/3_place.odb PICTURE_BOXES=$(CORE_REPORTS)/ple_core_place.boxes \
+	  $(call CORE_RUN,layout_boxes,flow/ple_core/layout_boxes.tcl)
+	klayout -zz -r flow/ple_core/picture.py -rd boxes=$(CORE_REPORTS)/ple_core_place.boxes \
+	  -rd picture=$(CORE_REPORTS)/ple_core_place.png -rd supplies=0
 
 # CONTINUOUS INTEGRATION
 # Synthesis to global placement, then the checks that stop a landing.

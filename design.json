@@ -93,8 +93,7 @@
   "flow": {
     "config": "flow/ple_chip/config.mk",
     "sdc": [
-      "constraints/ple_chip_func.sdc",
-      "constraints/ple_chip_shift.sdc"
+      "constraints/ple_chip_func.sdc"
     ]
   },
   "goal": {

@@ -44,36 +44,64 @@ if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
     }
 }
 
+# PORT BUDGETS
+# The chip's budgets hold at its pins, and each one is carried here through
+# the pads at the slow corner with 5% derates, late x1.05 and early x0.95.
+# OpenSTA adds only the load-dependent part of a driving cell's delay, so each
+# input delay carries its pad's own delay. Pad delays (slow corner, 1.08 V):
+#   sg13g2_IOPadIn, p2c into 0.02 to 0.13 pF    rising 0.125 to 0.252 ns, falling 0.774 to 0.929 ns
+#   sg13g2_IOPadOut16mA, pad into 10 pF         rising 4.281 to 4.465 ns, falling 4.048 to 4.080 ns
+# The p2c loads (80 to 720 um of route) and the c2p edges (0.1 to 0.4 ns) are
+# estimates from the chip floorplan until the pad-to-pin nets are routed.
+# Maxima are rounded up and minima down to 10 ps.
+
 # CAMERA
-# The camera is source synchronous, so its budget counts from cam_pclk at the pin.
+# The camera is source synchronous, so its budget counts from cam_pclk at the
+# core pin, behind its own input pad (0.144 ns rising at 175 um of route).
+#   max 4.0 + 1.05 x 0.929 - 0.95 x 0.144 = 4.839 ns
+#   min 1.0 + 0.95 x 0.125 - 1.05 x 0.144 = 0.968 ns
 set camera_inputs [get_ports {cam_data[*] cam_lv cam_fv}]
-set_input_delay -clock clk_pix -max 4.0 $camera_inputs
-set_input_delay -clock clk_pix -min 1.0 $camera_inputs
+set_input_delay -clock clk_pix -max 4.84 $camera_inputs
+set_input_delay -clock clk_pix -min 0.96 $camera_inputs
 
 # HOST
+# The forwarded clock and the host outputs each pass a 16 mA pad into 10 pF,
+# so the clock's pad offsets the data's, less the spread of the two.
+#   max 9.8 + 1.05 x 4.465 - 0.95 x 4.281 = 10.421 ns
+#   min 0.0 - (1.05 x 4.465 - 0.95 x 4.048) = -0.843 ns
 set host_outputs [get_ports {host_data[*] host_valid host_fs}]
-set_output_delay -clock clk_host_out -max 9.8 $host_outputs
-set_output_delay -clock clk_host_out -min 0.0 $host_outputs
-set_input_delay -clock clk_host_out -max 9.8 [get_ports host_ready]
-set_input_delay -clock clk_host_out -min 0.0 [get_ports host_ready]
+set_output_delay -clock clk_host_out -max 10.43 $host_outputs
+set_output_delay -clock clk_host_out -min -0.85 $host_outputs
 
-# The host_clk pin is where clk_host_out is defined, so its delay is referred
-# to clk_core, which clocks the divider. The divider's path to the pin is the
-# forwarded clock itself, not data that the host captures, so it is not checked.
+# host_ready comes back through the forwarded clock's output pad and its own
+# input pad (0.801 ns falling, 0.144 ns rising at 165 um of route). The
+# maximum lies beyond the 15 ns period, which the late clk_host branch pays.
+#   max 9.8 + 1.05 x 4.465 + 1.05 x 0.801 = 15.329 ns
+#   min 0.0 + 0.95 x 4.281 + 0.95 x 0.144 = 4.204 ns
+set_input_delay -clock clk_host_out -max 15.33 [get_ports host_ready]
+set_input_delay -clock clk_host_out -min 4.20 [get_ports host_ready]
+
+# host_clk carries clk_host_out and no data, since the divider's path to the
+# pin is the clock network. The delay, referred to clk_core, only marks the
+# pin as constrained for check_setup.
 set_output_delay -clock clk_core 0.0 [get_ports host_clk]
-set_false_path -to [get_ports host_clk]
 
 # SPI
-set spi_budget [expr {0.45 * 40.0}]
+# spi_sclk reaches the core behind its input pad (0.163 ns rising at 270 um),
+# as do spi_cs_n and spi_mosi (0.02 to 0.05 pF). spi_miso passes an output pad.
+#   inputs max 18.0 + 1.05 x 0.827 - 0.95 x 0.163 = 18.713 ns
+#   inputs min 0.0 + 0.95 x 0.125 - 1.05 x 0.163 = -0.052 ns
+#   spi_miso max 18.0 + 1.05 x 4.465 + 1.05 x 0.163 = 22.859 ns
+#   spi_miso min 0.95 x 4.048 + 0.95 x 0.163 = 4.000 ns
 set spi_outside [at_mean_arrival clk_spi]
-set_input_delay {*}$spi_outside -max $spi_budget [get_ports {spi_cs_n spi_mosi}]
-set_input_delay {*}$spi_outside -min 0.0 [get_ports {spi_cs_n spi_mosi}]
-set_output_delay {*}$spi_outside -max $spi_budget [get_ports spi_miso]
-set_output_delay {*}$spi_outside -min 0.0 [get_ports spi_miso]
+set_input_delay {*}$spi_outside -max 18.72 [get_ports {spi_cs_n spi_mosi}]
+set_input_delay {*}$spi_outside -min -0.06 [get_ports {spi_cs_n spi_mosi}]
+set_output_delay {*}$spi_outside -max 22.86 [get_ports spi_miso]
+set_output_delay {*}$spi_outside -min 4.00 [get_ports spi_miso]
 
 # spi_cs_n also reaches a core synchronizer. Its arrival there carries the SPI
-# input delay, so the bound is that budget plus one core period.
-set_max_delay [expr {$spi_budget + 7.5}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk_core]
+# input delay, so the bound is that delay plus one core period.
+set_max_delay [expr {18.72 + 7.5}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk_core]
 set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk_core]
 
 # RESET

@@ -15,11 +15,16 @@ source constraints/ple_core_common.tcl
 source /opt/signoff/sdc.tcl
 
 # SCAN PORTS
-# Every data port takes 40% of the scan period each way.
-set scan_budget [expr {0.40 * 40.0}]
+# Every data port takes 40% of the scan period each way at the chip pins,
+# carried here through the pads as in functional mode. scan_clk reaches the
+# core behind its input pad (0.208 ns rising at 500 um of route).
+#   inputs max 16.0 + 1.05 x 0.929 - 0.95 x 0.208 = 16.778 ns
+#   inputs min 0.0 + 0.95 x 0.125 - 1.05 x 0.208 = -0.100 ns
+#   outputs max 16.0 + 1.05 x 4.465 + 1.05 x 0.208 = 20.907 ns
+#   outputs min 0.95 x 4.048 + 0.95 x 0.208 = 4.043 ns
 set scan_outside [at_mean_arrival clk_scan]
 set data_inputs [get_ports {cam_data[*] cam_lv cam_fv host_ready spi_cs_n spi_mosi rst_n}]
-set_input_delay {*}$scan_outside -max $scan_budget $data_inputs
-set_input_delay {*}$scan_outside -min 0.0 $data_inputs
-set_output_delay {*}$scan_outside -max $scan_budget [all_outputs]
-set_output_delay {*}$scan_outside -min 0.0 [all_outputs]
+set_input_delay {*}$scan_outside -max 16.78 $data_inputs
+set_input_delay {*}$scan_outside -min -0.10 $data_inputs
+set_output_delay {*}$scan_outside -max 20.91 [all_outputs]
+set_output_delay {*}$scan_outside -min 4.04 [all_outputs]

@@ -93,8 +93,7 @@
   "flow": {
     "config": "flow/ple_core/config.mk",
     "sdc": [
-      "constraints/ple_core_func.sdc",
-      "constraints/ple_core_shift.sdc"
+      "constraints/ple_core_func.sdc"
     ]
   },
   "goal": {

@@ -22,8 +22,8 @@ continue those of the chip.
 * Standard-cell rows cover the core outline plus 20 um on every side. They
   are cut under the core and stay empty until routing, when antenna diodes for
   the core's inputs are placed beside the core pins.
-* For the core size given in the architecture note (1.9 mm by 1.5 mm) the die
-  is 2686 um by 2286 um. The real figure comes from the core's floorplan.
+* The core's first placed abstract is 1856.16 um by 1873.62 um, so the die
+  is 2642.40 um by 2659.86 um. The figure follows the core's floorplan.
 
 Pad list
 --------
@@ -116,6 +116,73 @@ and east), and the south side holds the remaining pairs and the second VSS.
 Every port pin lies on its bond pad, on Metal5, since no signal may use a
 layer above Metal5. The supply ports ``VDD``, ``VSS``, ``IOVDD`` and
 ``IOVSS`` have one pin on each bond pad of their supply pads.
+
+Core port budgets
+-----------------
+
+The chip's port budgets hold at its pins, where the board's driver and 10 pF
+load are stated. The core's ports never see the board. Each core input is
+driven by the ``p2c`` pin of an input pad, and each core output drives the
+``c2p`` pin of a 16 mA output pad. The core's constraints therefore take the
+input pad as driver, with the edge that the board driver (``sg13g2_buf_4``
+from a 0.5 ns edge) gives at the pad pin, 0.53 ns rising and 0.42 ns
+falling. Each output is loaded with the pad's ``c2p`` pin (0.040 pF at most)
+and 1 mm of route at 0.17 fF/um, 0.21 pF in all. The longest pad-to-pin
+distance in the chip floorplan is 970 um.
+
+We move each budget through the pads at the slow corner (1.08 V, 125 C, I/O
+supply 3.0 V), with late delays taken 5% up and early ones 5% down. The pad
+delays come from the I/O Liberty for the loads and edges below.
+
+=======================  ============================  ==============  ==============
+Pad                      Condition                     Rising (ns)     Falling (ns)
+=======================  ============================  ==============  ==============
+``sg13g2_IOPadIn``       ``p2c`` into 0.02 to 0.13 pF  0.125 to 0.252  0.774 to 0.929
+``sg13g2_IOPadOut16mA``  pad into 10 pF, ``c2p`` edge  4.281 to 4.465  4.048 to 4.080
+                         0.1 to 0.4 ns
+=======================  ============================  ==============  ==============
+
+The ``p2c`` loads stand for 80 to 720 um of route between the pads and the
+core pins in the chip floorplan, and the ``c2p`` edges for the core's output
+buffers, which the core's constraints limit to 0.4 ns. Without that limit the
+flow drives the ports with ``sg13g2_buf_1`` at edges of 1.1 to 1.4 ns, which
+adds up to 0.5 ns in the output pad. Loads and edges are estimates until the pad-to-pin nets are routed and the chip
+is timed through the core's own views. OpenSTA adds only the load-dependent
+part of a driving cell's delay, so the input pad's own delay is written into
+each input delay. Where a clock also enters through a pad (``cam_pclk``,
+``spi_sclk``, ``scan_clk``), its pad delay is subtracted, since the core's
+clock starts at the core pin. Maxima are rounded up and minima down to 10 ps.
+
+=====================  =================  ======================================  ===================
+Ports (mode)           Chip budget (ns)   Through the pads (ns)                   Core min / max (ns)
+=====================  =================  ======================================  ===================
+camera inputs (func)   1.0 / 4.0 against  max 4.0 + 1.05 x 0.929 - 0.95 x 0.144   0.96 / 4.84
+                       ``cam_pclk``       min 1.0 + 0.95 x 0.125 - 1.05 x 0.144
+host outputs (func)    0.0 / 9.8 against  max 9.8 + 1.05 x 4.465 - 0.95 x 4.281   -0.85 / 10.43
+                       ``host_clk``       min 0.0 - 1.05 x 4.465 + 0.95 x 4.048
+``host_ready`` (func)  0.0 / 9.8 against  max 9.8 + 1.05 x 4.465 + 1.05 x 0.801   4.20 / 15.33
+                       ``host_clk``       min 0.95 x 4.281 + 0.95 x 0.144
+SPI inputs (func)      0 / 18.0           max 18.0 + 1.05 x 0.827 - 0.95 x 0.163  -0.06 / 18.72
+                                          min 0.95 x 0.125 - 1.05 x 0.163
+``spi_miso`` (func)    0 / 18.0           max 18.0 + 1.05 x 4.465 + 1.05 x 0.163  4.00 / 22.86
+                                          min 0.95 x 4.048 + 0.95 x 0.163
+data inputs (shift)    0 / 16.0           max 16.0 + 1.05 x 0.929 - 0.95 x 0.208  -0.10 / 16.78
+                                          min 0.95 x 0.125 - 1.05 x 0.208
+outputs (shift)        0 / 16.0           max 16.0 + 1.05 x 4.465 + 1.05 x 0.208  4.04 / 20.91
+                                          min 0.95 x 4.048 + 0.95 x 0.208
+=====================  =================  ======================================  ===================
+
+The clock pads are taken at their own route: ``cam_pclk`` 0.144 ns at
+175 um, ``spi_sclk`` 0.163 ns at 270 um, ``scan_clk`` 0.208 ns at 500 um and
+``host_ready`` 0.801 ns falling at 165 um. The host figures keep the port plan
+of the architecture note. ``host_clk`` leaves straight from the divider and is
+the forwarded clock, so the data outputs gain the clock pad's delay and lose
+only the spread between the two pads. ``host_ready`` comes back through both
+pads and arrives 0.33 ns after the next forwarded edge, so the ``clk_host``
+branch that reaches the host registers must be late by that much plus the
+capture flop's setup and its wire, about 1 ns as planned. The chip's own
+constraints keep the board's driver and load, and the pads are timed there as
+cells.
 
 Power
 -----

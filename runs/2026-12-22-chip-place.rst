@@ -2,11 +2,11 @@ Chip pad ring, first runs
 =========================
 
 The chip flow (``make chip-synth``, ``chip-floorplan``, ``chip-place``) was
-written before the core had a floorplan, so the chip itself has not been
-placed yet. What ran is the chip netlist from the real RTL, and the pad ring,
-supply ring and placement stages on the pad ring alone, without the core, on
-the die that the architecture note's core of 1.9 mm by 1.5 mm would give
-(2686.24 um by 2286.24 um). None of the figures below is a chip result.
+written before the core had a floorplan. What ran first is the chip netlist
+from the real RTL, and the pad ring, supply ring and placement stages on the
+pad ring alone, without the core, on the die that the architecture note's
+core of 1.9 mm by 1.5 mm would give (2686.24 um by 2286.24 um). The last
+section places the chip with the placed core.
 
 Chip netlist
 ------------
@@ -80,11 +80,48 @@ The constraints were read in OpenSTA on the netlist with the core as an
 empty black box: both modes load, and the clocks are clk_core, clk_host,
 clk_host_out, clk_pix and clk_spi (func) and clk_scan (shift).
 
+Chip with the placed core
+-------------------------
+
+``make chip-clean`` and ``make chip-place`` then ran with the abstract of the
+placed core (``build/ple_chip/core/ple_core.lef``, 1856.16 um by 1873.62 um)
+at 4 threads, in 10 min 49 s::
+
+    [INFO FLW-0911] Core u_core at (393.12, 393.12) to (2249.28, 2266.74) um in a die of 2642.40 x 2659.86 um.
+    [INFO FLW-0922] west side: 16 pads, narrowest filler 43.00 um.
+    [INFO FLW-0922] north side: 16 pads, narrowest filler 42.00 um.
+
+Two changes were needed. The macro placer, which the flow runs after our own
+script even with the core fixed, stopped with ``MPL-0006`` because the core
+and its default 40 um halo did not fit inside the rows, which reach 20 um past
+the core. The halo is now 10 um. On the first complete run, repair_design put
+an ``sg13g2_buf_8`` on each of ``host_data[13]`` to ``[15]`` between the core
+pin and its pad (750 to 970 um apart), to ease the output pads' slew into the
+board, which no buffer can mend. The nets are now held by ``set_dont_touch``
+while it runs.
+
+=============================  =====================  =====================
+chip placement                 first complete run     now
+=============================  =====================  =====================
+instances                      346                    363
+standard cells                 3 buffers              none
+check_placement                clean                  clean
+TopMetal2 straps kept          not counted            24 (12 VDD, 12 VSS)
+=============================  =====================  =====================
+
+The instance counts differ because the core's outline changed between the two
+runs, which changes the I/O filler. One VSS strap at y = 1004 um ends 66 um
+short of the west side of the ring and is fed from the east only.
+``signoff run signoff/ple_chip.toml --early build/ple_chip/results/3_place.odb
+--out build/chipearly`` gave SIGNOFF PARTIAL, with lock, constrained,
+exceptions and sdc passing. It notes that ``ple_core`` has no Liberty view, so
+no path into or out of the core was judged. The layout picture is
+``runs/ple_chip_place.png``.
+
 Not checked
 -----------
 
-* The chip with the real core: die size, core position, the macro grid's
-  vias to the core's TopMetal1 pins, and the layout picture.
+* The macro grid's vias to the core's TopMetal1 pins.
 * DRC of the supply ring, the pad feeds and the stubs (in particular the
   TopMetal1 stub 2 um from the pad's own VDD rail), seal ring and fill.
 * Static IR drop, which so far rests on the estimate in the integration notes.

@@ -50,3 +50,23 @@ named in the last column.
      - not run
      - 1843.7 x 1886.2 um, 59.9% placed
      - 2026-12-22-core-place.rst
+   * - ple_core, placement after the datapath and linker fixes, pad-side port constraints
+     - 41c8755 (RTL)
+     - detailed placement
+     - -3.13
+     - -1128.8
+     - -0.52
+     - not run
+     - not run
+     - 1845.6 x 1859.8 um, 59.8% placed
+     - 2026-12-22-core-place.rst
+   * - ple_chip around the placed core abstract
+     - 41c8755 (RTL)
+     - placement (pads and core only)
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - die 2642.4 x 2659.9 um
+     - 2026-12-22-chip-place.rst

@@ -34,3 +34,19 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+
+# CORE
+# The placed core's abstract, written by the chip flow. It has no timing view
+# yet, so paths into and out of it are not judged.
+[[macro]]
+name = "ple_core"
+lef = "build/ple_chip/core/ple_core.lef"
+
+# OUTPUT PADS INTO THE BOARD
+# The 16 mA pad lists 2.1 pF and 1.2 ns as its limits at the pad pin, below the
+# board's 10 pF, while its delay tables reach 15 pF. The pad is the only cell
+# that can drive the board, so it is held to its tables instead.
+[[timing.macro_pin]]
+name = ["u_pad_host_clk/pad", "u_pad_host_data_*/pad", "u_pad_host_valid/pad", "u_pad_host_fs/pad",
+  "u_pad_spi_miso/pad"]
+reason = "16 mA output pad into the 10 pF board load: above the pad's 2.1 pF and 1.2 ns limits, inside its delay tables (to 15 pF)"

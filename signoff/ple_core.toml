@@ -34,3 +34,48 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+
+# PORT BUDGETS
+# The core's own budgets: the chip's, carried through the pads at the slow
+# corner with 5% derates (integration notes, Core port budgets).
+[[timing.port]]
+name = ["cam_data*", "cam_lv", "cam_fv"]
+modes = ["func"]
+input_ns = [0.96, 4.84]
+against = "pin"
+
+[[timing.port]]
+name = ["host_data*", "host_valid", "host_fs"]
+modes = ["func"]
+output_ns = [-0.85, 10.43]
+against = "pin"
+
+[[timing.port]]
+name = "host_ready"
+modes = ["func"]
+input_ns = [4.20, 15.33]
+against = "pin"
+
+[[timing.port]]
+name = ["spi_cs_n", "spi_mosi"]
+modes = ["func"]
+input_ns = [-0.06, 18.72]
+
+[[timing.port]]
+name = "spi_miso"
+modes = ["func"]
+output_ns = [4.00, 22.86]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [-0.10, 16.78]
+output_ns = [4.04, 20.91]
+
+# PADS
+# Every input is driven by an input pad, and every output drives a 16 mA
+# pad's c2p pin and up to 1 mm of route.
+[[timing.port]]
+name = "*"
+driver = "sg13g2_IOPadIn"
+load_ff = 210

@@ -24,10 +24,6 @@ ORFS_CHIP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RESULTS_DIR=$(CHIP_RESULTS) REPORTS_DIR=$(CHIP_REPORTS) LOG_DIR=$(CHIP_LOGS) OBJECTS_DIR=$(CHIP_OBJECTS) \
   NUM_CORES=$(CHIP_NUM_CORES)
 
-CHIP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
-CHIP_PICTURE_LEFS := $(CHIP_PLATFORM)/lef/sg13g2_tech.lef $(CHIP_PLATFORM)/lef/sg13g2_stdcell.lef \
-  $(CHIP_PLATFORM)/lef/sg13g2_io.lef $(CHIP_PLATFORM)/lef/bondpad_70x70.lef $(CHIP_CORE_LEF)
-
 .PHONY: chip-core-lef chip-synth chip-floorplan chip-place chip-picture chip-early chip-clean
 
 # CORE ABSTRACT
@@ -39,7 +35,7 @@ chip-core-lef:
 	  || { cat $(CHIP_LOGS)/core_lef.log; exit 1; }
 	tail -1 $(CHIP_LOGS)/core_lef.log
 
-$(CHIP_CORE_LEF):
+$(CHIP_CORE_LEF): $(CHIP_CORE_ODB)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) chip-core-lef
 
 # FLOW STAGES
@@ -54,16 +50,17 @@ chip-place: $(CHIP_CORE_LEF)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) chip-picture
 
 # LAYOUT PICTURE
+# Pads, the core and the supply ring and straps as outlines, from the placed database.
 chip-picture:
-	mkdir -p $(CHIP_OBJECTS) $(CHIP_REPORTS)
-	echo "read_db $(CHIP_RESULTS)/3_place.odb; write_def $(CHIP_OBJECTS)/3_place.def" > $(CHIP_OBJECTS)/write_def.tcl
-	$(OPENROAD) -no_init -exit $(CHIP_OBJECTS)/write_def.tcl
-	$(KLAYOUT) -zz -r flow/ple_chip/image.py -rd layout=$(CHIP_OBJECTS)/3_place.def \
-	  -rd lefs="$(CHIP_PICTURE_LEFS)" -rd lyp=$(CHIP_PLATFORM)/sg13g2.lyp -rd png=$(CHIP_REPORTS)/ple_chip_place.png
+	mkdir -p $(CHIP_REPORTS)
+	PICTURE_ODB=$(CHIP_RESULTS)/3_place.odb PICTURE_BOXES=$(CHIP_REPORTS)/ple_chip_place.boxes \
+	  $(OPENROAD) -no_init -exit flow/ple_core/layout_boxes.tcl > $(CHIP_LOGS)/layout_boxes.log 2>&1
+	$(KLAYOUT) -zz -r flow/ple_core/picture.py -rd boxes=$(CHIP_REPORTS)/ple_chip_place.boxes \
+	  -rd picture=$(CHIP_REPORTS)/ple_chip_place.png -rd size=900
 
 # EARLY SIGN-OFF
 chip-early:
-	signoff run signoff/ple_chip.toml --early $(CHIP_RESULTS)/3_place.odb
+	signoff run signoff/ple_chip.toml --early $(CHIP_RESULTS)/3_place.odb --out build/chipearly
 
 chip-clean:
 	rm -rf $(CHIP_BUILD)

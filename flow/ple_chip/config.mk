@@ -64,12 +64,17 @@ ifneq ($(CORE_SIZE),)
 endif
 export FOOTPRINT_TCL = $(CHIP_FLOW)/pad.tcl
 export MACRO_PLACEMENT_TCL = $(CHIP_FLOW)/macro_place.tcl
+# The macro placer runs after our script even with the core fixed, and stops unless the core and its halo fit
+# inside the rows, which reach only 20 um past the core.
+export MACRO_PLACE_HALO = 10 10
 
 # POWER GRID
 export PDN_TCL = $(CHIP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(CHIP_FLOW)/post_pdn.tcl
 
 # PLACEMENT
+export PRE_RESIZE_TCL = $(CHIP_FLOW)/pre_resize.tcl
+export POST_RESIZE_TCL = $(CHIP_FLOW)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(CHIP_FLOW)/check_place.tcl
 
 # ROUTING LAYERS

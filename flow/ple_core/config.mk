@@ -22,7 +22,16 @@ export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/gds/$(macro).gds)
 export CORNERS = slow fast
-export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis maps to the cells and SRAMs alone.
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+
+# The constraints drive the core's inputs from the input pad, so the timing
+# steps read the I/O library at each corner as well.
+PAD_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+export SLOW_LIB_FILES = $(LIB_FILES) $(PAD_VIEWS)/sg13g2_io_slow_1p08V_3p0V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS) \
+  $(PAD_VIEWS)/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 
 # SYNTHESIS
 # The default ABC script maps slow logic on this kit, so the area script is used.
@@ -54,6 +63,11 @@ export TIE_SEPARATION = 5
 export PDN_TCL = $(CORE_FLOW)/pdn.tcl
 
 # PLACEMENT
+# Output ports drive a pad's c2p pin and up to 1 mm of route, which the port
+# budgets take with an edge of 0.4 ns at most. repair_design does not hold a
+# port to its transition limit, and sg13g2_buf_1 gives 1.1 ns there, so the
+# port buffers are sg13g2_buf_4 (0.28 ns into 0.21 pF at the slow corner).
+export BUFFER_PORTS_ARGS = -buffer_cell sg13g2_buf_4
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1

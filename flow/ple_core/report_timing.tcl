@@ -81,6 +81,51 @@ foreach entry [lsort -real -index 1 $ranked] {
   puts [format "    dominant  %s, %.3f ns" [dict get $path dominant] [expr {[dict get $path dominant_delay] * 1e9}]]
 }
 
+# SLACK BY UNIT
+# Every register data pin and output, grouped by the unit of the pin. Slack
+# is the worst over the pin's checks, setup and recovery for max, hold and
+# removal for min. host_clk carries a clock and no data, so it is left out.
+set by_unit {}
+foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+  set name [get_full_name $pin]
+  if {$name eq "host_clk"} continue
+  set unit [expr {[string first / $name] < 0 ? "(ports)" : [lindex [split $name /] 0]}]
+  if {[string match u_scan_out_mux_* $unit]} {
+    set unit u_scan_out_mux
+  }
+  set setup [get_property $pin slack_max]
+  set hold [get_property $pin slack_min]
+  if {![dict exists $by_unit $unit]} {
+    dict set by_unit $unit [dict create wns 1e30 tns 0.0 failing 0 worst_hold 1e30 hold_failing 0 pins 0]
+  }
+  dict with by_unit $unit {
+    incr pins
+    if {[string is double -strict $setup]} {
+      set wns [expr {min($wns, $setup)}]
+      if {$setup < 0} {
+        set tns [expr {$tns + $setup}]
+        incr failing
+      }
+    }
+    if {[string is double -strict $hold]} {
+      set worst_hold [expr {min($worst_hold, $hold)}]
+      if {$hold < 0} {
+        incr hold_failing
+      }
+    }
+  }
+}
+
+puts "\nSlack by unit (ns): setup WNS, TNS and failing endpoints, hold worst and failing"
+puts [format "%-16s %7s %9s %8s %7s %8s %7s" unit wns tns failing hold failing pins]
+dict for {unit figures} $by_unit {
+  dict with figures {
+    puts [format "%-16s %7.3f %9.2f %8d %7.3f %8d %7d" $unit \
+      [expr {$wns > 1e29 ? 0.0 : $wns}] $tns $failing \
+      [expr {$worst_hold > 1e29 ? 0.0 : $worst_hold}] $hold_failing $pins]
+  }
+}
+
 # WORST PATHS IN FULL
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,2 +1,0 @@
-read_db $::env(CORE_ODB)
-write_def $::env(CORE_DEF)

@@ -25,7 +25,7 @@ last column names the test or run that covers it; the testbench runs are the
        stream, port B only reads, and a read of an address that port A writes in
        the same or the previous cycle takes port A's data.
      - Bench model of the segment-table macro asserts on any same-cycle
-       cross-port access to one address; run ``crossport``.
+       cross-port access to one address; run ``r1_meeting`` (dense linking and 28 merges).
    * - R2
      - A laser line crossing every row never closes, so every row waits 32 rows,
        a slot is refilled before it drains, and a short host pause overwrites
@@ -34,7 +34,7 @@ last column names the test or run that covers it; the testbench runs are the
      - A segment resolves when it closes or its vote reaches the vote margin. A
        row is forced out at 30 rows. A slot is rewritten only after it is sent;
        otherwise the new row is dropped, counted and flagged as a gap.
-     - Runs ``host_pause`` (short and long pauses) and ``steep`` (id
+     - Runs ``host_pause`` (short and long pauses) and ``id_recycle`` (id
        recycling, forced rows).
    * - R3
      - After a reset, frame 0 reads a depth-map buffer that nobody wrote and
@@ -43,7 +43,7 @@ last column names the test or run that covers it; the testbench runs are the
      - A valid bit per band and buffer, cleared by every reset and by a
        truncated frame, set when the band is cleared. An invalid band reads as
        empty.
-     - Runs ``reset_rstn`` and ``reset_datapath`` check the first two frames
+     - Runs ``reset_rst`` and ``reset_datapath`` check the first two frames
        after the reset against the model.
    * - R4
      - A read frame whose first 4 bits fall in reset leaves 36 bits that decode
@@ -51,7 +51,7 @@ last column names the test or run that covers it; the testbench runs are the
      - high
      - After ``rst_n`` the SPI logic stays in reset until ``spi_cs_n`` has been
        seen high.
-     - Run ``spi_rstn_bits``: ``rst_n`` ends at each bit of a frame and no
+     - Run ``reset_spi_bits``: ``rst_n`` ends at each bit of a frame and no
        register changes.
    * - R5
      - A pixel-side reset at row 600 drops the rest of the frame; the core never
@@ -60,7 +60,7 @@ last column names the test or run that covers it; the testbench runs are the
      - A frame start that finds a frame open, a pixel-side reset or a lost frame
        end truncates the frame: segments close, the buffer drains, unfinished
        bands become not valid, and the truncation is counted.
-     - Runs ``reset_pixel`` and ``volume_truncate`` (``cam_pclk`` stopped mid
+     - Runs ``reset_pixel`` and ``r7_truncate`` (``cam_pclk`` stopped mid
        frame).
    * - R6
      - A coefficient load during frames lets a peak use a new a with old b, c
@@ -75,7 +75,7 @@ last column names the test or run that covers it; the testbench runs are the
        cannot tell from a real plane-0 peak.
      - medium
      - Word 0 carries an unlabeled bit, and a depth of 0 means no depth.
-     - Run ``volume_truncate``.
+     - Run ``r7_truncate``.
    * - R8
      - host_ready setup: 15 - 9.8 - 4.45 - 0.71 - 0.25 - 0.2 = -0.41 ns at the
        slow corner before any wire.

@@ -359,9 +359,11 @@ Rates and sizes
   core cycles, plus blanking.
 - Peaks: at most 16 per row, at least 6 px apart, one every 3 core cycles at
   most from the extractor.
-- Tester: 16/``LANES`` cycles per peak, so 64 core cycles for a full row with 4
-  lanes, well inside the line time. Lines 6 px apart at 200 Mpixel/s give one
-  peak every 4 core cycles (30 ns), which 4 lanes just sustain.
+- Tester: 16/``LANES`` cycles per peak. ``LANES`` is 2, the value that came
+  nearest the planned cell count at the first synthesis, so a full row of 16
+  peaks takes 128 core cycles, well inside the line time. Lines 6 px apart at
+  200 Mpixel/s give one peak every 4 core cycles (30 ns), which only 4 lanes
+  sustain within a row; with 2 lanes the 16-entry peak queue holds the burst.
 - Host: 3 words per peak at 66.5 MHz, 6 core cycles per peak, 96 per full row.
 - Segment ids: at most 16 roots are open at once; closed ids stay until their
   peaks are sent, so 255 ids cover 30 held rows at the usual 16 new segments

@@ -72,6 +72,30 @@ The host ports pass against the new budgets. The one host miss is
 The 30 hold misses in ``u_host`` are the ``clk_core`` to ``clk_host``
 registers that the 1 ns of planned latency skews against.
 
+Remaining paths and their causes
+--------------------------------
+
+Placed WNS is -3.13 ns against the aim of -0.375 ns. Global placement ran
+without timing drive and the flow repairs setup only after the clock tree, so
+these figures carry no timing repair. The worst path of each failing unit and
+its cause, read from the path reports:
+
+- u_linker, 826 failing endpoints: ``a_address_q`` to ``free_map[159]``, 30
+  cells, 9.99 ns against 4.8 ns at synthesis. The port-A address is decoded to
+  256 free-map enables, and the linker (13,724 timed endpoints) spreads over the
+  816 um output channel, so the decode fans out over long wires. The free map
+  should take its enable from a registered one-hot decode.
+- u_scorer: ``held_lane[0]`` to ``map_empty``, 19 cells. The lane select of
+  the map word feeds a 16-bit zero test through a slow ``nand3_1`` (1.23 ns
+  with its load).
+- u_tester: ``lane_u[11]`` to ``u_lane_1/sum[21]``, 20 cells. The shared peak
+  column drives both lanes' carry-save multipliers in one stage.
+- u_peak_buffer: the datapath reset's recovery at ``slot_count`` through a
+  ``buf_1`` fan-out tree (1.43 ns for one buffer).
+- u_regs: ``request_address`` to ``read_value_q``, the register decode, 0.29
+  ns short.
+- u_host: ``host_ready`` 0.11 ns short, as described above.
+
 What failed or was not checked
 ------------------------------
 

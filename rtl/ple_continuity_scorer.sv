@@ -97,6 +97,7 @@ module ple_continuity_scorer
   logic [63:0]        map_write_mask;
   logic [63:0]        map_read_data [4];
   logic [63:0]        map_word [4];
+  logic [15:0]        map_zero;                 // map_word lane is zero, by SRAM and lane
 
   logic [1:0]         lookup_sram;
   logic [1:0]         lookup_lane;
@@ -104,6 +105,7 @@ module ple_continuity_scorer
   logic [1:0]         held_sram;
   logic [1:0]         held_lane;
   logic               held_valid;
+  logic [15:0]        held_select;              // one-hot of held_sram and held_lane
   logic [6:2]         lookup_delay;
   logic [15:0]        map_value;
   logic               map_empty;
@@ -377,8 +379,15 @@ module ple_continuity_scorer
 
   // MAP LOOKUP
   // The cell value is taken six cycles after the pop, just before the first lane result.
+  // The zero test is made per lane as the word is taken and is picked with a one-hot copy of the lane select,
+  // to keep map_empty off the wide lane multiplexer.
   always_ff @(posedge clk) begin
     map_word <= map_read_data;
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        map_zero[4*i + k] <= (map_read_data[i][16*k +: 16] == 16'd0);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -391,10 +400,11 @@ module ple_continuity_scorer
       held_sram <= lookup_sram;
       held_lane <= lookup_lane;
       held_valid <= lookup_valid;
+      held_select <= 16'd1 << {lookup_sram, lookup_lane};
     end
     if (lookup_delay[6]) begin
       map_value <= held_valid ? map_word[held_sram][16*held_lane +: 16] : 16'd0;
-      map_empty <= !held_valid || map_word[held_sram][16*held_lane +: 16] == 16'd0;
+      map_empty <= !held_valid || (map_zero & held_select) != 16'd0;
     end
   end
 

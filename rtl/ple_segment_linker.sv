@@ -288,6 +288,9 @@ module ple_segment_linker
 
   // FREE MAP
   logic [255:0] free_map;
+  logic [255:0] free_view;                // free_map with the pending free applied
+  logic         release_pending;
+  logic [7:0]   release_id;
   logic [7:0]   free_id_q;
   logic         free_id_valid_q;
   logic         allocation_block;
@@ -296,12 +299,24 @@ module ple_segment_linker
   logic [15:0]  group_any;
   logic [3:0]   group_low [16];
 
+  // A free from the compare stage is registered and reaches free_map one cycle later, to keep the compare
+  // logic off the 256 map enables. The search sees it at once through free_view, so ids are allocated as if
+  // the map had been written directly.
+  always_comb begin
+    free_view = free_map;
+    for (int i = 1; i < 256; i++) begin
+      if (release_pending && release_id == 8'(i)) begin
+        free_view[i] = 1'b1;
+      end
+    end
+  end
+
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      group_any[g] = |free_map[16*g +: 16];
+      group_any[g] = |free_view[16*g +: 16];
       group_low[g] = '0;
       for (int i = 15; i >= 0; i--) begin
-        if (free_map[16*g + i]) begin
+        if (free_view[16*g + i]) begin
           group_low[g] = 4'(i);
         end
       end
@@ -785,16 +800,21 @@ module ple_segment_linker
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_map <= {{255{1'b1}}, 1'b0};
+      release_pending <= 1'b0;
+      release_id <= '0;
       free_id_q <= '0;
       free_id_valid_q <= 1'b0;
       allocation_block <= 1'b1;
     end else begin
+      release_pending <= compare_free_valid;
+      release_id <= compare_free_id;
+
       // Id 0 is written outside reset too, because a synthesis reader can leave a reset-only bit undriven.
       free_map[0] <= 1'b0;
       for (int i = 1; i < 256; i++) begin
         if (allocate && request_id == 8'(i)) begin
           free_map[i] <= 1'b0;
-        end else if (compare_free_valid && compare_free_id == 8'(i)) begin
+        end else if (release_pending && release_id == 8'(i)) begin
           free_map[i] <= 1'b1;
         end
       end

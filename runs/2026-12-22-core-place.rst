@@ -96,6 +96,35 @@ its cause, read from the path reports:
   ns short.
 - u_host: ``host_ready`` 0.11 ns short, as described above.
 
+Second placement, after the free-map and zero-test changes
+----------------------------------------------------------
+
+We placed again on commit 8537ac2 (the linker's free map takes a registered
+free, the scorer a registered zero test per map lane), with the same
+constraints, at 6 threads. Synthesis gave 48,886 cells; the outline is
+1845.6 x 1863.5 um at 53.0% starting and 59.8% placed utilization, and
+``check_floorplan`` passed (9,681 scan flops in 8 chains).
+
+==============  ==================  ==================
+unit            first WNS / TNS     second WNS / TNS
+==============  ==================  ==================
+u_linker        -3.13 / -1048.00    -3.33 / -791.81
+u_scorer        -1.80 / -15.93      -1.58 / -19.23
+u_tester        -1.47 / -31.09      -1.11 / -28.54
+u_peak_buffer   -1.25 / -32.30      -1.07 / -18.63
+u_output        0.25 / 0            -0.16 / -0.45
+u_host          -0.11 / -0.11       -0.11 / -0.10
+all             -3.13 / -1128.77    -3.33 / -858.98
+==============  ==================  ==================
+
+The linker's failing endpoints fell from 826 to 467, but its worst path moved
+to ``compare_op`` to ``cur_count`` (26 cells, 10.22 ns, a ``nor2_1`` of 1.53
+ns with its load): the compare stage's operation code steers the current-row
+count, and the linker's flops are spread over the output channel. Without
+timing-driven placement or setup repair, these placed figures move by a few
+tenths of a nanosecond from run to run, so the next step is the clock tree
+and setup repair rather than more RTL changes judged on placement alone.
+
 What failed or was not checked
 ------------------------------
 

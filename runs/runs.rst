@@ -70,3 +70,13 @@ named in the last column.
      - not run
      - die 2642.4 x 2659.9 um
      - 2026-12-22-chip-place.rst
+   * - ple_core, second placement (free-map and zero-test changes)
+     - 8537ac2
+     - detailed placement
+     - -3.33
+     - -859.0
+     - -0.52
+     - not run
+     - not run
+     - 1845.6 x 1863.5 um, 59.8% placed
+     - 2026-12-22-core-place.rst

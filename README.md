@@ -14,19 +14,18 @@ ple_core after detailed placement (run record runs/2026-12-22-core-place.rst).
 
 ## Targets and results
 
-Figures are from commit 41c8755 (RTL) with the constraints and flow of the
-commit that adds this README, unless the row says otherwise. Placement slacks
+Figures are from commit 8537ac2 unless the row says otherwise. Placement slacks
 use ideal clocks with the planned latencies, placement parasitics and 5%
 derates at the slow corner; they are not sign-off figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 7.5 ns, setup and hold in every mode at slow (1.08 V, 125 C) and fast | placed WNS -3.13 ns, TNS -1128.8 ns at slow; hold -0.52 ns before repair; no clock tree yet | core placement |
+| core clock | 7.5 ns, setup and hold in every mode at slow (1.08 V, 125 C) and fast | placed WNS -3.33 ns, TNS -859.0 ns at slow; hold -0.52 ns before repair; no clock tree yet | core placement |
 | throughput (ple_chip goal) | at most 4.0 tester cycles per peak | 8 (LANES = 2) | testbench workload |
-| cell count | about 31,000 planned, at most 93,000 (1.5 x 62,000) | 49,123 cells after synthesis, LANES = 2 | core placement |
-| starting utilization | 53% | 53.1% (59.8% placed) | core placement |
-| ple_core outline | fixed at RTL freeze | 1845.6 x 1859.8 um (not frozen) | core placement |
-| ple_chip die | follows from the core | 2642.4 x 2659.9 um, core centred, placement legal | chip placement |
+| cell count | about 31,000 planned, at most 93,000 (1.5 x 62,000) | 48,886 cells after synthesis, LANES = 2 | core placement |
+| starting utilization | 53% | 53.0% (59.8% placed) | core placement |
+| ple_core outline | fixed at RTL freeze | 1845.6 x 1863.5 um (not frozen) | core placement |
+| ple_chip die | follows from the core | 2642.4 x 2659.9 um around the previous core outline (1845.6 x 1859.8 um, commit 1eaec6f), core centred, placement legal | chip placement |
 | static IR drop | 1.0% core, 2.0% chip, 3% in all | not run (chip ring estimate 0.93%, an estimate) | integration notes |
 | testbench | every host word against the model | 12 runs pass on RTL at both levels | signoff --only bench |
 | mutants | 85% of 30, 70% of 20 in control | 70% and 80% | runs/2026-12-22-mutants.rst |
@@ -57,7 +56,7 @@ Open (signoff/pending holds each sign-off miss with its figure):
 - Throughput goal of ple_chip: 8 cycles per peak against 4.0, because the
   first synthesis set `LANES` to 2 (runs/2026-12-22-first-synthesis.rst).
 - Mutants: 21 of 30 caught against 26 (runs/2026-12-22-mutants.rst).
-- Placed setup timing of ple_core misses by 3.13 ns; the remaining paths are
+- Placed setup timing of ple_core misses by 3.33 ns; the remaining paths are
   named with their causes in runs/2026-12-22-core-place.rst.
 - Clock trees, routing, GDS, parasitic extraction and every sign-off check
   after placement have not been run. So none of timing, layout, decks, power

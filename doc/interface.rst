@@ -3,7 +3,7 @@ Charleston-PLE interface
 
 This is what the chip shows at its ports and registers. The ports of ple_core
 are the same as those of ple_chip, one to one. The function behind the words
-is in the specification (doc/specification.rst).
+is in the Charleston-PLE specification.
 
 Ports
 -----

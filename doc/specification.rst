@@ -9,7 +9,7 @@ sends the labeled peaks with their depth to the host. It is built in IHP SG13G2
 with a 133 MHz core clock, which we time as 7.5 ns.
 
 What is seen at the ports and registers is specified in the interface
-specification (doc/interface.rst). This document covers the function, the
+specification (Charleston-PLE interface). This document covers the function, the
 units and their pipelines, clocking, resets, the floorplan and the power plan.
 Every rule that the reference model (model/) and the testbench check is stated
 here once.

@@ -4,8 +4,8 @@ Runs
 One line per run that decided something. Slacks are at the slow corner
 (1.08 V, 125 C) on clk_core in ns, with 5% derates and 0.25 ns setup
 uncertainty; hold is the worst hold slack before hold repair. Area is the
-placed ple_core outline unless stated. The record of each run is in the file
-named in the last column.
+placed ple_core outline unless stated. The last column gives the title of
+each run's record in this folder.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ named in the last column.
      - n/a
      - n/a
      - 1.96 and 1.86 mm2 of cells and macros
-     - 2026-12-22-first-synthesis.rst
+     - First synthesis of ple_core and the lane count
    * - ple_chip pad ring alone
      - 3f9e5ae
      - placement (no core)
@@ -39,7 +39,7 @@ named in the last column.
      - n/a
      - not run
      - die 2686 x 2286 um for a 1.9 x 1.5 mm core
-     - 2026-12-22-chip-place.rst
+     - Chip pad ring, first runs
    * - ple_core, first placement
      - c620d71, linker under edit
      - detailed placement
@@ -49,7 +49,7 @@ named in the last column.
      - not run
      - not run
      - 1843.7 x 1886.2 um, 59.9% placed
-     - 2026-12-22-core-place.rst
+     - ple_core: placement after the datapath and linker fixes
    * - ple_core, placement after the datapath and linker fixes, pad-side port constraints
      - 41c8755 (RTL)
      - detailed placement
@@ -59,7 +59,7 @@ named in the last column.
      - not run
      - not run
      - 1845.6 x 1859.8 um, 59.8% placed
-     - 2026-12-22-core-place.rst
+     - ple_core: placement after the datapath and linker fixes
    * - ple_chip around the placed core abstract
      - 41c8755 (RTL)
      - placement (pads and core only)
@@ -69,7 +69,7 @@ named in the last column.
      - not run
      - not run
      - die 2642.4 x 2659.9 um
-     - 2026-12-22-chip-place.rst
+     - Chip pad ring, first runs
    * - ple_core, second placement (free-map and zero-test changes)
      - 8537ac2
      - detailed placement
@@ -79,4 +79,4 @@ named in the last column.
      - not run
      - not run
      - 1845.6 x 1863.5 um, 59.8% placed
-     - 2026-12-22-core-place.rst
+     - ple_core: placement after the datapath and linker fixes

@@ -10,7 +10,7 @@ hardened partition `ple_core`.
 
 ![ple_core after detailed placement: macro rows in grey, cells coloured by unit](runs/ple_core_place.png)
 
-ple_core after detailed placement (run record runs/2026-12-22-core-place.rst).
+ple_core after detailed placement (run record 'ple_core: placement after the datapath and linker fixes').
 
 ## Targets and results
 
@@ -28,7 +28,7 @@ derates at the slow corner; they are not sign-off figures.
 | ple_chip die | follows from the core | 2642.4 x 2659.9 um around the previous core outline (1845.6 x 1859.8 um, commit 1eaec6f), core centred, placement legal | chip placement |
 | static IR drop | 1.0% core, 2.0% chip, 3% in all | not run (chip ring estimate 0.93%, an estimate) | integration notes |
 | testbench | every host word against the model | 12 runs pass on RTL at both levels | signoff --only bench |
-| mutants | 85% of 30, 70% of 20 in control | 70% and 80% | runs/2026-12-22-mutants.rst |
+| mutants | 85% of 30, 70% of 20 in control | 70% and 80% | run record 'Mutants of ple_core' |
 | ECO | outline, pads and macros unchanged | not started | |
 
 
@@ -54,10 +54,10 @@ Closed:
 Open (signoff/pending holds each sign-off miss with its figure):
 
 - Throughput goal of ple_chip: 8 cycles per peak against 4.0, because the
-  first synthesis set `LANES` to 2 (runs/2026-12-22-first-synthesis.rst).
-- Mutants: 21 of 30 caught against 26 (runs/2026-12-22-mutants.rst).
+  first synthesis set `LANES` to 2 (run record 'First synthesis of ple_core and the lane count').
+- Mutants: 21 of 30 caught against 26 (run record 'Mutants of ple_core').
 - Placed setup timing of ple_core misses by 3.33 ns; the remaining paths are
-  named with their causes in runs/2026-12-22-core-place.rst.
+  named with their causes in the run record 'ple_core: placement after the datapath and linker fixes'.
 - Clock trees, routing, GDS, parasitic extraction and every sign-off check
   after placement have not been run. So none of timing, layout, decks, power
   and IR is judged yet.

@@ -146,7 +146,8 @@ chip-early:
 	signoff run signoff/ple_chip.toml --early $(CHIP_RESULTS)/3_place.odb --out build/chipearly
 
 chip-layout-signoff:
-	signoff run signoff/ple_chip.toml --only routing,antenna,grid --out build/so_chip_layout
+	signoff run signoff/ple_chip.toml --only routing,antenna,grid -j $(CHIP_NUM_CORES) \
+	  -D core_views=$(CHIP_CORE_VIEWS) -D core_gds=$(CHIP_CORE_GDS) --out build/so_chip_layout
 
 chip-clean:
 	rm -rf $(CHIP_BUILD)

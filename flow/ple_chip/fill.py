@@ -12,13 +12,19 @@ NO_METAL_FILL = (160, 0)
 
 # FILL PATTERNS
 # Each pattern is (size x, size y, pitch x, pitch y) in um, largest first. Smaller boxes go only where the
-# larger ones left room, at the fill-to-fill spacing from them.
+# larger ones left room, at the fill-to-fill spacing from them. The routed core leaves only narrow gaps
+# between its wires, so the smaller metal boxes sit 0.6 um apart to bring every 800 um window to 25%.
 METALS = {
-    "Metal1": {"layer": 8, "patterns": [(3.5, 3.5, 5.0, 5.0), (1.0, 1.0, 2.5, 2.5)], "space": 0.42, "fill_space": 1.5},
-    "Metal2": {"layer": 10, "patterns": [(3.5, 3.5, 5.0, 5.0), (1.0, 1.0, 2.5, 2.5)], "space": 0.42, "fill_space": 1.5},
-    "Metal3": {"layer": 30, "patterns": [(3.5, 3.5, 5.5, 5.5), (1.0, 1.0, 3.0, 3.0)], "space": 0.42, "fill_space": 2.0},
-    "Metal4": {"layer": 50, "patterns": [(3.5, 3.5, 5.5, 5.5), (1.0, 1.0, 3.0, 3.0)], "space": 0.42, "fill_space": 2.0},
-    "Metal5": {"layer": 67, "patterns": [(3.5, 3.5, 5.5, 5.5), (1.0, 1.0, 3.0, 3.0)], "space": 0.42, "fill_space": 2.0},
+    "Metal1": {"layer": 8, "patterns": [(3.5, 3.5, 5.0, 5.0), (2.0, 2.0, 2.6, 2.6), (1.0, 1.0, 1.6, 1.6)],
+               "space": 0.42, "fill_space": 0.6},
+    "Metal2": {"layer": 10, "patterns": [(3.5, 3.5, 5.0, 5.0), (2.0, 2.0, 2.6, 2.6), (1.0, 1.0, 1.6, 1.6)],
+               "space": 0.42, "fill_space": 0.6},
+    "Metal3": {"layer": 30, "patterns": [(3.5, 3.5, 5.5, 5.5), (2.0, 2.0, 2.6, 2.6), (1.0, 1.0, 1.6, 1.6)],
+               "space": 0.42, "fill_space": 0.6},
+    "Metal4": {"layer": 50, "patterns": [(3.5, 3.5, 5.5, 5.5), (2.0, 2.0, 2.6, 2.6), (1.0, 1.0, 1.6, 1.6)],
+               "space": 0.42, "fill_space": 0.6},
+    "Metal5": {"layer": 67, "patterns": [(3.5, 3.5, 5.5, 5.5), (2.0, 2.0, 2.6, 2.6), (1.0, 1.0, 1.6, 1.6)],
+               "space": 0.42, "fill_space": 0.6},
     "TopMetal1": {"layer": 126, "patterns": [(5.0, 10.0, 8.05, 13.05)], "space": 3.0, "fill_space": 3.05, "trans": 4.9},
     "TopMetal2": {"layer": 134, "patterns": [(5.0, 10.0, 8.05, 13.05)], "space": 3.0, "fill_space": 3.05, "trans": 4.9},
 }
@@ -116,7 +122,7 @@ def cells_near(near):
 
 # ACTIVE AND POLY
 fill_layer("Activ", 1, [(3.4, 3.4, 5.0, 5.0)], lambda near: keepout_near(ACTIV_KEEPOUT, near), 1.6, cells_near)
-fill_layer("GatPoly", 5, [(5.0, 1.4, 7.5, 2.5)], lambda near: keepout_near(GATPOLY_KEEPOUT, near), 3.6, cells_near)
+fill_layer("GatPoly", 5, [(5.0, 1.4, 6.0, 2.3)], lambda near: keepout_near(GATPOLY_KEEPOUT, near), 3.6, cells_near)
 
 
 # METALS

@@ -11,15 +11,19 @@ TRANS = (26, 0)
 NO_METAL_FILL = (160, 0)
 
 # FILL PATTERNS
-# Each pattern is (size x, size y, pitch x, pitch y) in um, largest first. Smaller boxes go only where the
+# Each pattern is (size x, size y, pitch x, pitch y) in um, largest first, with an optional lattice shift. Smaller boxes go only where the
 # larger ones left room, at the fill-to-fill spacing from them. The routed core leaves only narrow gaps
 # between its wires, so the smaller metal boxes sit 0.6 um apart to bring every 800 um window to 25%.
+# On Metal2 and Metal3 the core's wires leave gaps of about 2 um, which a 1 um box on one lattice rarely
+# meets, so the small boxes are tried again on the same lattice shifted by half a pitch.
+SHIFTED_SMALL = [(1.0, 1.0, 1.6, 1.6, 0.0, 0.0), (1.0, 1.0, 1.6, 1.6, 0.8, 0.0), (1.0, 1.0, 1.6, 1.6, 0.0, 0.8),
+                 (1.0, 1.0, 1.6, 1.6, 0.8, 0.8)]
 METALS = {
     "Metal1": {"layer": 8, "patterns": [(3.5, 3.5, 5.0, 5.0), (2.0, 2.0, 2.6, 2.6), (1.0, 1.0, 1.6, 1.6)],
                "space": 0.42, "fill_space": 0.6},
-    "Metal2": {"layer": 10, "patterns": [(3.5, 3.5, 5.0, 5.0), (2.0, 2.0, 2.6, 2.6), (1.0, 1.0, 1.6, 1.6)],
+    "Metal2": {"layer": 10, "patterns": [(3.5, 3.5, 5.0, 5.0), (2.0, 2.0, 2.6, 2.6), *SHIFTED_SMALL],
                "space": 0.42, "fill_space": 0.6},
-    "Metal3": {"layer": 30, "patterns": [(3.5, 3.5, 5.5, 5.5), (2.0, 2.0, 2.6, 2.6), (1.0, 1.0, 1.6, 1.6)],
+    "Metal3": {"layer": 30, "patterns": [(3.5, 3.5, 5.5, 5.5), (2.0, 2.0, 2.6, 2.6), *SHIFTED_SMALL],
                "space": 0.42, "fill_space": 0.6},
     "Metal4": {"layer": 50, "patterns": [(3.5, 3.5, 5.5, 5.5), (2.0, 2.0, 2.6, 2.6), (1.0, 1.0, 1.6, 1.6)],
                "space": 0.42, "fill_space": 0.6},
@@ -58,12 +62,12 @@ def keepout_near(entries, box):
     return region
 
 
-def lattice(tile, size_x, size_y, pitch_x, pitch_y):
-    """Boxes on a lattice anchored at the origin, with their lower left corner in the tile."""
+def lattice(tile, size_x, size_y, pitch_x, pitch_y, shift_x=0.0, shift_y=0.0):
+    """Boxes on a lattice anchored at (shift_x, shift_y), with their lower left corner in the tile."""
     boxes = pya.Region()
     step_x, step_y, width, height = um(pitch_x), um(pitch_y), um(size_x), um(size_y)
-    first_x = -(-tile.left // step_x) * step_x
-    first_y = -(-tile.bottom // step_y) * step_y
+    first_x = -(-(tile.left - um(shift_x)) // step_x) * step_x + um(shift_x)
+    first_y = -(-(tile.bottom - um(shift_y)) // step_y) * step_y + um(shift_y)
     for y in range(first_y, tile.top, step_y):
         for x in range(first_x, tile.right, step_x):
             boxes.insert(pya.Box(x, y, x + width, y + height))

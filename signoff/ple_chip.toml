@@ -58,12 +58,12 @@ lib = { slow = "$core_views/ple_core_slow.lib", typical = "$core_views/ple_core_
 # the ring, where it leaves the I/O cell (VDD on TopMetal2; VSS on TopMetal1,
 # except the west pad's TopMetal2 feed). The pad cells' own rails are not in
 # the database, so the bond pads cannot serve as sources. The points follow
-# the die of the current core outline.
+# the die of the routed core's outline (1952.64 um by 1779.12 um).
 [power]
-sources.VDD = [["TopMetal2", 300.75, 1033.0], ["TopMetal2", 646.0, 2362.25], ["TopMetal2", 2341.25, 1156.0],
-  ["TopMetal2", 1378.0, 300.75]]
-sources.VSS = [["TopMetal2", 310.0, 1639.655], ["TopMetal1", 1012.0, 2353.0], ["TopMetal1", 1012.0, 310.0],
-  ["TopMetal1", 1866.0, 310.0]]
+sources.VDD = [["TopMetal2", 300.75, 997.0], ["TopMetal2", 664.0, 2264.25], ["TopMetal2", 2437.25, 1114.0],
+  ["TopMetal2", 1432.0, 300.75]]
+sources.VSS = [["TopMetal2", 310.0, 1573.655], ["TopMetal1", 1048.0, 2255.0], ["TopMetal1", 1048.0, 310.0],
+  ["TopMetal1", 1944.0, 310.0]]
 
 # OUTPUT PADS INTO THE BOARD
 # The 16 mA pad lists 2.1 pF and 1.2 ns as its limits at the pad pin, below the

@@ -11,9 +11,16 @@ create_generated_clock -name clk_host -divide_by 2 -source [get_ports core_clk] 
     [get_pins u_clocks/u_host_mux/u_cell/X]
 
 # The forwarded clock leaves straight from the divider, and every host port is
-# timed against it at the pin.
-create_generated_clock -name clk_host_out -divide_by 2 \
-    -source [get_ports core_clk] [get_ports host_clk]
+# timed against it at the pin. The timing view refers the host ports to
+# clk_host instead, because a clock created on an output port gives host_clk
+# an arc to itself in the view and leaves the host ports without arcs.
+if {[info exists ::ple_core_views] && $::ple_core_views} {
+    set host_reference clk_host
+} else {
+    create_generated_clock -name clk_host_out -divide_by 2 \
+        -source [get_ports core_clk] [get_ports host_clk]
+    set host_reference clk_host_out
+}
 
 # PIXEL AND SPI CLOCKS
 create_clock -name clk_pix -period 10.0 [get_ports cam_pclk]
@@ -30,7 +37,10 @@ if {!([info exists ::ple_scan_enable_free] && $::ple_scan_enable_free)} {
     set_case_analysis 0 [get_ports scan_en]
 }
 # The tester holds scan_clk low in functional mode, where no mux selects it.
-set_case_analysis 0 [get_ports scan_clk]
+# The flow leaves it free, so that its wire to the four test muxes is buffered.
+if {!([info exists ::ple_scan_clock_free] && $::ple_scan_clock_free)} {
+    set_case_analysis 0 [get_ports scan_clk]
+}
 
 source constraints/ple_core_common.tcl
 source /opt/signoff/sdc.tcl
@@ -74,16 +84,16 @@ set_input_delay -clock clk_pix -min 0.96 $camera_inputs
 #   max 9.8 + 1.05 x 4.465 - 0.95 x 4.281 = 10.421 ns
 #   min 0.0 - (1.05 x 4.465 - 0.95 x 4.048) = -0.843 ns
 set host_outputs [get_ports {host_data[*] host_valid host_fs}]
-set_output_delay -clock clk_host_out -max 10.43 $host_outputs
-set_output_delay -clock clk_host_out -min -0.85 $host_outputs
+set_output_delay -clock $host_reference -max 10.43 $host_outputs
+set_output_delay -clock $host_reference -min -0.85 $host_outputs
 
 # host_ready comes back through the forwarded clock's output pad and its own
 # input pad (0.801 ns falling, 0.144 ns rising at 165 um of route). The
 # maximum lies beyond the 15 ns period, which the late clk_host branch pays.
 #   max 9.8 + 1.05 x 4.465 + 1.05 x 0.801 = 15.329 ns
 #   min 0.0 + 0.95 x 4.281 + 0.95 x 0.144 = 4.204 ns
-set_input_delay -clock clk_host_out -max 15.33 [get_ports host_ready]
-set_input_delay -clock clk_host_out -min 4.20 [get_ports host_ready]
+set_input_delay -clock $host_reference -max 15.33 [get_ports host_ready]
+set_input_delay -clock $host_reference -min 4.20 [get_ports host_ready]
 
 # host_clk carries clk_host_out and no data, since the divider's path to the
 # pin is the clock network. The delay, referred to clk_core, only marks the

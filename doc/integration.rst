@@ -3,40 +3,202 @@ Chip integration
 
 The chip ``ple_chip`` is the pad ring around the hardened core ``ple_core``
 (instance ``u_core``). It holds 64 pads, four corners, I/O filler, bond pads,
-the core supply ring and its straps, and no logic. Every chip port passes
-through exactly one pad to the core port of the same name.
+the core supply ring and its straps, a seal ring and fill, and no logic. Each
+signal port passes through one pad to the core port of the same name. The
+core enters the chip as a macro, built from its views, centred in the die in
+orientation R0 and locked.
 
-Floorplan
----------
+Core views
+----------
 
-The die follows from the core's outline. The platform's pad geometry puts the
-I/O cells 140 um inside the die edge (70 um of bond pad and 70 um to the seal
-ring), and they are 180 um deep. We leave a channel of 73.12 um between the
-I/O cells and the core for the supply ring and the pad-to-pin nets, so the
-core's lower-left corner lies 393.12 um from the die edge on both axes and the
-die is the core outline plus 786.24 um in each direction. The offset is a
-multiple of 3.36 um, so the core's Metal1 to Metal5 tracks (0.48 and 0.42 um)
-continue those of the chip.
+``make core-views`` writes the routed core's views into
+``build/ple_core/views``, from the core's ``6_final.odb`` and its extracted
+parasitics ``6_final.spef``.
 
-* The core is placed in the centre of the die, in orientation R0, and locked.
-* Standard-cell rows cover the core outline plus 20 um on every side. They
-  are cut under the core and stay empty until routing, when antenna diodes for
-  the core's inputs are placed beside the core pins.
-* The core's first placed abstract is 1856.16 um by 1873.62 um, so the die
-  is 2642.40 um by 2659.86 um. The figure follows the core's floorplan.
+=====================  ==============================================================
+view                   content
+=====================  ==============================================================
+``ple_core.lef``       abstract with the outline, the signal pins and the TopMetal1
+                       supply pins, with the layers in use blocked
+``ple_core_slow.lib``  timing model at the slow corner
+``ple_core_typ.lib``   timing model at the typical corner
+``ple_core_fast.lib``  timing model at the fast corner
+``ple_core.v``         netlist
+``ple_core.gds``       layout, a copy of the core's ``6_final.gds``
+=====================  ==============================================================
+
+Each Liberty view is written by ``flow/ple_core/views.tcl`` in a separate
+session with only that corner's libraries loaded. With several corners in one
+session, the fast view would take the slow corner's clock-to-output and hide
+hold misses at the chip. The session reads the functional constraints with the
+tree as built and without the pads, because the chip times its pads itself and
+a driving cell would be counted into each arc. The source latency of
+clk_core, clk_pix and clk_spi is set to zero, so the arcs count from the
+core's clock pins. The abstract and the netlist are written in the slow
+session.
+
+The abstract has no antenna areas. ``make chip-core-antenna`` runs
+``flow/ple_chip/core_antenna.py``, which copies it to
+``build/ple_chip/core/ple_core_antenna.lef`` and gives each signal port the
+gate areas (``ANTENNAGATEAREA`` under ``ANTENNAMODEL OXIDE1``) and diffusion
+areas (``ANTENNADIFFAREA``) of the cell pins that it reaches inside the core,
+layer by layer, from the core's database. The core's wiring up to the port is
+not counted. The step fails if no port gets an area. The chip flow and
+sign-off both read this copy, and the die is computed from its ``SIZE`` line.
+
+For early chip runs, ``make chip-core-lef`` writes an abstract of the core's
+latest database (routed, else placed, else floorplanned) into
+``build/ple_chip/core``, which is the default ``CHIP_CORE_VIEWS``. The routed
+core's views are passed as ``CHIP_CORE_VIEWS=build/ple_core/views``, as
+``make signoff`` does.
+
+The chip flow reads only the typical view. Sign-off reads all three
+(``[[macro]]`` ``ple_core`` in ``signoff/ple_chip.toml``). When the chip is
+streamed, the core's GDS takes the place of its abstract.
+
+Host ports in the timing views
+------------------------------
+
+The host port runs on clk_host, which the core's divider makes from clk_core.
+``write_timing_model`` relates a port only to clocks created on input ports,
+so it writes no arcs for the host ports. The views session measures them after
+the model is written and adds them to the view, related to the ``host_clk``
+pin.
+
+====================================  ===============  ============  =========================================
+core port                             arc              related pin   value
+====================================  ===============  ============  =========================================
+``host_data[15:0]``                   clock to output  ``host_clk``  late arrival at the port less that of
+                                                                     ``host_clk``, over the view's load axis
+``host_valid``, ``host_fs``           clock to output  ``host_clk``  as ``host_data``
+``host_ready``                        setup, hold      ``host_clk``  path to the clk_host registers with their
+                                                                     setup or hold time, less the capture
+                                                                     clock's delay behind ``host_clk``
+``host_clk``                          model's arc      ``core_clk``  the divider and its path to the pin, as
+                                                                     ``write_timing_model`` writes it
+====================================  ===============  ============  =========================================
+
+The chip creates clk_host at the core's ``host_clk`` pin
+(``u_core/host_clk``, ``core_clk`` divided by 2), so the host paths start
+there and the chip traces the latency of clk_host from the ``core_clk`` port
+through that arc. The forwarded clock clk_host_out is created on the
+``host_clk`` port behind its output pad, and the chip's host budgets stand
+against it.
+
+The arcs are measured without derates and with no clock uncertainty, since
+the chip applies them. The ``host_clk`` pin is taken to carry 0.1 pF at the
+chip (its pad and route) while they are measured. Output arcs have rise and
+fall tables of delay and transition. ``host_ready`` has rise and fall values
+for setup and for hold, taken at the registers with the clk_host branch as
+built. That branch trails ``host_clk`` by 1.47 ns after one delay cell (run
+record 'ple_core: clock tree and global routing trials'), which eases the
+setup value and adds to the hold value.
+
+In the core flow and the core's sign-off, clk_host_out is a generated clock
+on the core's ``host_clk`` port and the host budgets refer to it. The views session
+leaves that clock out and refers the budgets to clk_host, because a clock
+created on an output port gives ``host_clk`` an arc to itself in the view and
+leaves the host ports without arcs.
+
+Core port budgets
+-----------------
+
+The chip's port budgets hold at its pins, where the board's driver and 10 pF
+load are stated. The core's ports see the pads instead. Each core input is
+driven by the ``p2c`` pin of ``sg13g2_IOPadIn``, with the edge that the board
+driver (``sg13g2_buf_4`` from a 0.5 ns edge) gives at the pad pin, 0.53 ns
+rising and 0.42 ns falling. Each core output drives the ``c2p`` pin of
+``sg13g2_IOPadOut16mA`` (0.040 pF at most) and is loaded with 1 mm of route at
+0.17 fF/um as well, 0.21 pF in all. Around the placed core the pins of
+``host_data[13]`` to ``[15]`` lay 750 to 970 um from their pads (run record
+'Chip pad ring, first runs').
+
+We carry each budget through the pads at the slow corner (1.08 V, 125 C, I/O
+supply 3.0 V), with late delays 5% up and early ones 5% down. The pad delays
+come from the I/O Liberty.
+
+=======================  ============================  ==============  ==============
+pad                      condition                     rising (ns)     falling (ns)
+=======================  ============================  ==============  ==============
+``sg13g2_IOPadIn``       ``p2c`` into 0.02 to 0.13 pF  0.125 to 0.252  0.774 to 0.929
+``sg13g2_IOPadOut16mA``  pad into 10 pF, ``c2p`` edge  4.281 to 4.465  4.048 to 4.080
+                         0.1 to 0.4 ns
+=======================  ============================  ==============  ==============
+
+The ``p2c`` loads stand for 80 to 720 um of route and the ``c2p`` edges for
+the core's output buffers, which the core's constraints limit to 0.4 ns. Both
+are estimates until the pad-to-pin nets are routed. OpenSTA adds only the
+load-dependent part of a driving cell's delay, so each input delay carries
+the input pad's own delay. Where a clock also enters through a pad
+(``cam_pclk``, ``spi_sclk``, ``scan_clk``), its pad delay is subtracted,
+because the core's clock starts at the core pin. Maxima are rounded up and
+minima down to 10 ps.
+
+=====================  =================  ======================================  ===================
+ports (mode)           chip budget (ns)   through the pads (ns)                   core min / max (ns)
+=====================  =================  ======================================  ===================
+camera inputs (func)   1.0 / 4.0 against  max 4.0 + 1.05 x 0.929 - 0.95 x 0.144   0.96 / 4.84
+                       ``cam_pclk``       min 1.0 + 0.95 x 0.125 - 1.05 x 0.144
+host outputs (func)    0.0 / 9.8 against  max 9.8 + 1.05 x 4.465 - 0.95 x 4.281   -0.85 / 10.43
+                       ``host_clk``       min 0.0 - 1.05 x 4.465 + 0.95 x 4.048
+``host_ready`` (func)  0.0 / 9.8 against  max 9.8 + 1.05 x 4.465 + 1.05 x 0.801   4.20 / 15.33
+                       ``host_clk``       min 0.95 x 4.281 + 0.95 x 0.144
+SPI inputs (func)      0 / 18.0           max 18.0 + 1.05 x 0.827 - 0.95 x 0.163  -0.06 / 18.72
+                                          min 0.95 x 0.125 - 1.05 x 0.163
+``spi_miso`` (func)    0 / 18.0           max 18.0 + 1.05 x 4.465 + 1.05 x 0.163  4.00 / 22.86
+                                          min 0.95 x 4.048 + 0.95 x 0.163
+data inputs (shift)    0 / 16.0           max 16.0 + 1.05 x 0.929 - 0.95 x 0.208  -0.10 / 16.78
+                                          min 0.95 x 0.125 - 1.05 x 0.208
+outputs (shift)        0 / 16.0           max 16.0 + 1.05 x 4.465 + 1.05 x 0.208  4.04 / 20.91
+                                          min 0.95 x 4.048 + 0.95 x 0.208
+=====================  =================  ======================================  ===================
+
+The clock pads are taken at their estimated routes: ``cam_pclk`` 0.144 ns at
+175 um, ``spi_sclk`` 0.163 ns at 270 um, ``scan_clk`` 0.208 ns at 500 um, and
+``host_ready`` 0.801 ns falling at 165 um. ``host_clk`` leaves straight from
+the divider and is the forwarded clock, so the host outputs gain the clock
+pad's delay and lose only the spread between the two pads. ``host_ready``
+comes back through both pads, and its maximum lies beyond the 15 ns period,
+which the late clk_host branch pays. The chip's constraints keep the
+board's driver and load, and time the pads as cells.
+
+Floorplan and pad ring
+----------------------
+
+The ring holds 48 signal pads, four VDD and four VSS pads for the core, and
+four IOVDD and four IOVSS pads for the I/O cells. The I/O cells start 140 um
+inside the die edge, behind the bond pad and the
+seal ring, and are 180 um deep. The core's lower-left corner lies 393.12 um
+from the die edge on both axes (``CHIP_CORE_OFFSET``), which leaves a channel
+of 73.12 um between the I/O cells and the core for the supply ring and the
+pad-to-pin nets. The die is therefore the core outline plus 786.24 um in each
+direction. The offset is 117 times 3.36 um, so the core's Metal1 to Metal5
+tracks (0.48 um by 0.42 um) continue those of the chip.
+
+=============  ===================  ===================  ===============================================
+core           outline (um)         die (um)             run record
+=============  ===================  ===================  ===============================================
+placed         1856.16 x 1873.62    2642.40 x 2659.86    Chip pad ring, first runs
+routed         1952.64 x 1779.12    2738.88 x 2565.36    First full pass: ple_core and ple_chip to GDS
+                                                         and sign-off
+=============  ===================  ===================  ===============================================
+
+``flow/ple_chip/pad.tcl`` places the pads along each side in the order below,
+moves the four corner cells onto the corner sites, and fills every gap with
+I/O filler, so no supply pad abuts another pad. Each pad gets a bond pad. ``flow/ple_chip/check_place.tcl`` stops the flow if a pad abuts its
+neighbour or if the core is rotated or off centre. Around the placed core the
+narrowest filler was 43.00 um on the west side and 42.00 um on the north side
+(run record 'Chip pad ring, first runs').
 
 Pad list
---------
+~~~~~~~~
 
-Pads are placed evenly along each side, in the order below, with I/O filler
-in every gap, so no supply pad abuts another pad. West and east positions
-count from the south, north and south positions from the west. Inputs use
-``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. In shift mode,
-``cam_data[7:0]`` carry scan_in[7:0] and ``host_data[7:0]`` carry
-scan_out[7:0].
+West and east positions count from the south, north and south positions from
+the west. In shift mode ``cam_data[7:0]`` carry scan_in[7:0] and
+``host_data[7:0]`` carry scan_out[7:0].
 
 =====  ========  ===================  =============  ===================
-Side   Position  Pad cell             Signal         Instance
+side   position  pad cell             signal         instance
 =====  ========  ===================  =============  ===================
 West   1         sg13g2_IOPadIn       cam_lv         u_pad_cam_lv
 West   2         sg13g2_IOPadIn       cam_fv         u_pad_cam_fv
@@ -104,138 +266,239 @@ South  15        sg13g2_IOPadIOVdd    IOVDD          u_pad_iovdd_south_1
 South  16        sg13g2_IOPadIn       spi_sclk       u_pad_spi_sclk
 =====  ========  ===================  =============  ===================
 
-The order keeps each interface together as the ring runs clockwise from the
-south-west corner: the camera bus climbs the west side with ``cam_pclk`` near
-the middle of its data and continues into the west half of the north side,
-and the host bus runs from the east half of the north side down the east side
-with ``host_clk`` and ``host_ready`` side by side near the middle of the east
-side. ``core_clk`` sits at the centre of the south side, where the core's
-clock trunk enters. Two I/O supply pairs lie among the host outputs (north
-and east), and the south side holds the remaining pairs and the second VSS.
+The order keeps each interface together. The camera bus climbs the west side
+with ``cam_pclk`` near the middle of its data and continues into the west half
+of the north side. The host bus runs from the east half of the north side down
+the east side, with ``host_clk`` and ``host_ready`` side by side near the
+middle of the east side. ``core_clk`` sits at the centre of the south side,
+where the core's clock trunk enters. Two I/O supply pairs lie among the host
+outputs (north and east), and the south side holds the remaining pairs and the
+second VSS.
 
-Every port pin lies on its bond pad, on Metal5, since no signal may use a
-layer above Metal5. The supply ports ``VDD``, ``VSS``, ``IOVDD`` and
-``IOVSS`` have one pin on each bond pad of their supply pads.
-
-Core port budgets
------------------
-
-The chip's port budgets hold at its pins, where the board's driver and 10 pF
-load are stated. The core's ports never see the board. Each core input is
-driven by the ``p2c`` pin of an input pad, and each core output drives the
-``c2p`` pin of a 16 mA output pad. The core's constraints therefore take the
-input pad as driver, with the edge that the board driver (``sg13g2_buf_4``
-from a 0.5 ns edge) gives at the pad pin, 0.53 ns rising and 0.42 ns
-falling. Each output is loaded with the pad's ``c2p`` pin (0.040 pF at most)
-and 1 mm of route at 0.17 fF/um, 0.21 pF in all. The longest pad-to-pin
-distance in the chip floorplan is 970 um.
-
-We move each budget through the pads at the slow corner (1.08 V, 125 C, I/O
-supply 3.0 V), with late delays taken 5% up and early ones 5% down. The pad
-delays come from the I/O Liberty for the loads and edges below.
-
-=======================  ============================  ==============  ==============
-Pad                      Condition                     Rising (ns)     Falling (ns)
-=======================  ============================  ==============  ==============
-``sg13g2_IOPadIn``       ``p2c`` into 0.02 to 0.13 pF  0.125 to 0.252  0.774 to 0.929
-``sg13g2_IOPadOut16mA``  pad into 10 pF, ``c2p`` edge  4.281 to 4.465  4.048 to 4.080
-                         0.1 to 0.4 ns
-=======================  ============================  ==============  ==============
-
-The ``p2c`` loads stand for 80 to 720 um of route between the pads and the
-core pins in the chip floorplan, and the ``c2p`` edges for the core's output
-buffers, which the core's constraints limit to 0.4 ns. Without that limit the
-flow drives the ports with ``sg13g2_buf_1`` at edges of 1.1 to 1.4 ns, which
-adds up to 0.5 ns in the output pad. Loads and edges are estimates until the pad-to-pin nets are routed and the chip
-is timed through the core's own views. OpenSTA adds only the load-dependent
-part of a driving cell's delay, so the input pad's own delay is written into
-each input delay. Where a clock also enters through a pad (``cam_pclk``,
-``spi_sclk``, ``scan_clk``), its pad delay is subtracted, since the core's
-clock starts at the core pin. Maxima are rounded up and minima down to 10 ps.
-
-=====================  =================  ======================================  ===================
-Ports (mode)           Chip budget (ns)   Through the pads (ns)                   Core min / max (ns)
-=====================  =================  ======================================  ===================
-camera inputs (func)   1.0 / 4.0 against  max 4.0 + 1.05 x 0.929 - 0.95 x 0.144   0.96 / 4.84
-                       ``cam_pclk``       min 1.0 + 0.95 x 0.125 - 1.05 x 0.144
-host outputs (func)    0.0 / 9.8 against  max 9.8 + 1.05 x 4.465 - 0.95 x 4.281   -0.85 / 10.43
-                       ``host_clk``       min 0.0 - 1.05 x 4.465 + 0.95 x 4.048
-``host_ready`` (func)  0.0 / 9.8 against  max 9.8 + 1.05 x 4.465 + 1.05 x 0.801   4.20 / 15.33
-                       ``host_clk``       min 0.95 x 4.281 + 0.95 x 0.144
-SPI inputs (func)      0 / 18.0           max 18.0 + 1.05 x 0.827 - 0.95 x 0.163  -0.06 / 18.72
-                                          min 0.95 x 0.125 - 1.05 x 0.163
-``spi_miso`` (func)    0 / 18.0           max 18.0 + 1.05 x 4.465 + 1.05 x 0.163  4.00 / 22.86
-                                          min 0.95 x 4.048 + 0.95 x 0.163
-data inputs (shift)    0 / 16.0           max 16.0 + 1.05 x 0.929 - 0.95 x 0.208  -0.10 / 16.78
-                                          min 0.95 x 0.125 - 1.05 x 0.208
-outputs (shift)        0 / 16.0           max 16.0 + 1.05 x 4.465 + 1.05 x 0.208  4.04 / 20.91
-                                          min 0.95 x 4.048 + 0.95 x 0.208
-=====================  =================  ======================================  ===================
-
-The clock pads are taken at their own route: ``cam_pclk`` 0.144 ns at
-175 um, ``spi_sclk`` 0.163 ns at 270 um, ``scan_clk`` 0.208 ns at 500 um and
-``host_ready`` 0.801 ns falling at 165 um. The host figures keep the port plan
-of the architecture note. ``host_clk`` leaves straight from the divider and is
-the forwarded clock, so the data outputs gain the clock pad's delay and lose
-only the spread between the two pads. ``host_ready`` comes back through both
-pads and arrives 0.33 ns after the next forwarded edge, so the ``clk_host``
-branch that reaches the host registers must be late by that much plus the
-capture flop's setup and its wire, about 1 ns as planned. The chip's own
-constraints keep the board's driver and load, and the pads are timed there as
-cells.
+Each signal port has its pin on its bond pad, on Metal5, because no signal may
+use a layer above Metal5. The supply ports ``VDD``, ``VSS``, ``IOVDD`` and
+``IOVSS`` have one pin on the bond pad of each of their supply pads.
 
 Power
 -----
 
-The core is fed by a ring of two 20 um conductors (VDD outside, VSS inside,
-5 um apart) in the channel, with TopMetal2 on the north and south sides and
-TopMetal1 on the west and east sides. Only the eight core supply pads join the
-ring. TopMetal2 straps 20 um wide cross the core from the west side of the
-ring to the east side, one VDD and one VSS strap every 150 um, and reach the
-core's TopMetal1 supply pins through vias alone. The I/O supplies stay on the
-pad ring's own rails.
+Ring and straps
+~~~~~~~~~~~~~~~
+
+``flow/ple_chip/pdn.tcl`` builds the core supply in the channel. The ring is
+two 20 um conductors 5 um apart, VDD outside and VSS inside, at a core offset
+of 3 um, with TopMetal2 on the north and south sides and TopMetal1 on the west
+and east sides. TopMetal2 straps 20 um wide cross the core from the west side of the ring to
+the east side, one VDD and one VSS strap in each 150 um, 55 um apart. The core's supply pins are TopMetal1 stripes
+4 um wide every 60 um, running north to south across the core
+(``flow/ple_core/pdn.tcl``), and the straps reach them through vias alone.
+Around the placed core 24 straps were kept, 12 of each net (run record 'Chip
+pad ring, first runs'). The I/O supplies stay on the pad ring's rails.
+
+Ring feeds
+~~~~~~~~~~
+
+pdngen joins a ring to every pad pin on its net, and those stubs on TopMetal2
+would cut most straps where they meet the ring. Only the eight core supply
+pads (``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``) therefore stay on VDD and VSS
+while pdngen runs. The other pads join again afterwards and share the pad
+ring's rails. pdngen's pad connection reaches only the west and east sides.
+It joins the VSS ring on TopMetal2 to the west VSS pad and to the VSS rails of
+the west and east VDD pads, and it leaves those VDD pads short of the ring,
+whose west and east sides are TopMetal1. ``flow/ple_chip/post_pdn.tcl`` draws
+the other feeds.
+
+==================  ================================================================  ==============
+pads                feed into the ring                                                drawn by
+==================  ================================================================  ==============
+west VSS            TopMetal2 stub from the pad's VSS rail to the VSS ring            pdngen
+west and east VDD   20 um TopMetal2 stub from the pad's TopMetal2 pin to the outer    post-PDN hook
+                    ring side, with a via array onto its TopMetal1, moved along the
+                    pin by up to 20 um to keep 5 um from any other TopMetal2
+north, south VDD    20 um TopMetal2 stub from the pad's TopMetal2 pin to the VDD      post-PDN hook
+                    ring
+north, south VSS    20 um TopMetal1 stub from the pad's innermost TopMetal1 rail,     post-PDN hook
+                    under the VDD ring, with a via array onto the VSS ring
+==================  ================================================================  ==============
+
+The hook ends with ``check_power_grid`` on ``VDD``, ``VSS``, ``IOVDD`` and
+``IOVSS``.
+
+Sign-off's IR analysis takes the core supply at one point on each core supply
+pad's feed, where the feed leaves the I/O cell (``[power]`` in
+``signoff/ple_chip.toml``). The pad cells' rails are not in the database, so
+the bond pads cannot serve as sources. The points are coordinates on the die
+of the routed core, 2738.88 um by 2565.36 um, and must move with the core's
+outline.
+
+=====  =========  ========  ========  ===================
+net    layer      x (um)    y (um)    pad
+=====  =========  ========  ========  ===================
+VDD    TopMetal2  300.75    997.0     u_pad_vdd_west
+VDD    TopMetal2  664.0     2264.25   u_pad_vdd_north
+VDD    TopMetal2  2437.25   1114.0    u_pad_vdd_east
+VDD    TopMetal2  1432.0    300.75    u_pad_vdd_south
+VSS    TopMetal2  310.0     1573.655  u_pad_vss_west
+VSS    TopMetal1  1048.0    2255.0    u_pad_vss_north
+VSS    TopMetal1  1048.0    310.0     u_pad_vss_south_0
+VSS    TopMetal1  1944.0    310.0     u_pad_vss_south_1
+=====  =========  ========  ========  ===================
+
+IR budget and estimate
+~~~~~~~~~~~~~~~~~~~~~~
 
 The chip's share of the static IR limit is 2.0% of 1.2 V, that is 24 mV from
-the pad to the core pins on each rail. We size the ring and straps with the
-following estimate.
+the pads to the core pins on each rail, and the core's share is 1.0%. The
+routed core reads 0.21% (2.56 mV) with ideal supplies at its TopMetal1 pins,
+at 68.8 mW at the typical corner with the workload's activity (run record
+'First full pass: ple_core and ple_chip to GDS and sign-off'). The chip's
+drop has not been measured yet. The ring and straps were sized by the
+following estimate, made for the planned core of 1.9 mm by 1.5 mm.
 
-* Core current: 125 mA. The 11 SRAMs take 72.6 uW/MHz each at the typical
-  corner, 9.7 mW each at 133 MHz, 107 mW if all were accessed every cycle.
-  We add 40 mW for the logic and the clock tree, so 150 mW at 1.2 V.
-* Sheet resistance: TopMetal1 0.021 ohm/sq, TopMetal2 0.0145 ohm/sq. A 20 um
-  conductor is then 1.05 ohm/mm on TopMetal1 and 0.73 ohm/mm on TopMetal2.
-* A pad in the middle of the south side sends about half of its 31 mA to
-  each corner over about 1 mm, which alone costs 0.73 x 0.016 = 11 mV if the
-  other pads did not share the load.
+* The core current is taken as 125 mA. The 11 SRAMs take 72.6 uW/MHz each at
+  the typical corner, 9.7 mW each at 133 MHz, 107 mW if all were accessed in
+  each cycle. We add 40 mW for the logic and the clock tree, so 150 mW at
+  1.2 V.
+* The sheet resistance is 0.021 ohm/sq on TopMetal1 and 0.0145 ohm/sq on
+  TopMetal2, so a 20 um conductor is 1.05 ohm/mm on TopMetal1 and 0.73 ohm/mm
+  on TopMetal2.
 * A resistor network of the ring and straps in 10 um segments, with the pads
-  at their positions on a 1.9 mm by 1.5 mm core, 0.05 ohm from each pad to
-  the ring, 9 straps per net and the current drawn evenly along the straps,
-  gives a worst drop of 11.2 mV (0.93%). The same network reaches 24 mV at
-  275 mA, which is the margin for a core power above the estimate.
+  at their positions, 0.05 ohm from each pad to the ring, 9 straps per net and
+  the current drawn evenly along the straps, gives a worst drop of 11.2 mV
+  (0.93%). The same network reaches 24 mV at 275 mA.
 * The platform's own grid (a 5 um ring and 2.2 um straps) gives 39.5 mV
   (3.3%) on the same network, which is why the ring and straps are widened.
+* The current density of 31 mA per pad in a 20 um conductor is 1.6 mA/um,
+  against limits of 15 mA/um on TopMetal1 and 16 mA/um on TopMetal2.
 
-pdngen's pad connection joins only the west and east supply pads to the
-ring, so the north and south VDD and VSS pads get 20 um stubs of their own
-after pdngen. VDD, the outer ring, is reached on TopMetal2 from the pad's
-TopMetal2 pin. VSS, the inner ring, is reached on TopMetal1 from the pad's
-innermost TopMetal1 rail, under the VDD ring, with a via array onto the VSS
-ring. The other pads stay off the ring and share the I/O cells' own supply
-rails, since their stubs would cut most of the straps where those meet the
-ring.
+Pad-to-pin nets
+---------------
 
-Current density stays far below the limits: 31 mA in a 20 um conductor is
-1.6 mA/um against 15 mA/um (TopMetal1) and 16 mA/um (TopMetal2). The figure
-that counts is the drop measured by sign-off at the core's own power, which
-replaces this estimate once the core has been routed.
+The nets between the pads and the core pins are routed on Metal2 to Metal5
+(``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``), since the specification keeps
+signals on Metal5 and below and the grid on TopMetal1 and TopMetal2. The chip
+uses the core's tracks (``flow/ple_core/tracks.tcl``).
 
-Open items
+No cell is added on these nets. The chip has no registers, and each clock
+net runs from its pad to one core pin, where the core's tree begins. On the
+first complete chip run, repair_design put an ``sg13g2_buf_8`` on each of
+``host_data[13]`` to ``[15]``, between the core pin and its pad, to ease the
+output pads' slew into the board, which no buffer can mend (run record 'Chip
+pad ring, first runs'). The flow now holds all nets with ``set_dont_touch``
+while repair_design runs and releases them afterwards, buffers no port, skips
+timing repair after the tree and after global routing, and stops if the tree
+stage adds a standard cell.
+
+Rows and antenna diodes
+-----------------------
+
+Standard-cell rows cover the core outline plus 20 um on each side
+(``CHIP_ROW_MARGIN``). They hold only antenna diodes and filler. Their Metal1
+rails (0.44 um) run out to the west and east sides of the ring, where via
+stacks join them to TopMetal1. The macro placer, which the flow runs after our
+placement script, stops unless the core and its halo fit inside the
+rows, so the halo is 10 um.
+
+``flow/ple_chip/antenna_diodes.tcl`` runs before global routing. It places an
+``sg13g2_antennanp`` for each core input and for each ``c2p`` pin of an
+output pad that the core drives, in the row nearest to the pin, centred on
+the pin's projection onto that row and snapped to its sites. Each diode is
+named after its net (``u_antenna_`` and the net name). Because the diodes are
+placed before global routing, the router joins each one like any other pin.
+The script then legalizes the rows and reports the number of diodes and the
+distance of the farthest one from its pin.
+
+Filler (``sg13g2_fill_8`` down to ``sg13g2_fill_1``) is placed before detailed
+routing, so the router sees its Metal1.
+
+Seal ring
+---------
+
+``make chip-seal`` runs the kit's seal ring script in KLayout for the die
+given in the finished DEF, and writes ``sealring.gds`` into the chip's objects
+folder. The kit's cell takes its width along y, so the die's height is passed
+as the width. ``make chip-gds`` then streams the pads, bond pads and row cells, and
+places the core's GDS and the seal ring. The merge stops on any cell without a
+layout, and the target fails first if the core's GDS is missing, so a missing
+core cannot leave a hole in the chip.
+
+Metal fill
 ----------
 
-* The host paths are timed at the chip through the core's Liberty view. If
-  that view refers the host registers to ``core_clk`` rather than to the
-  divided clock, the chip sees clk_core launching data against clk_host_out
-  and loses half a host period. The chip constraints must then be revisited
-  with the core's view in hand.
-* The pad-to-pin nets are not routed yet, so antenna diodes beside the core
-  inputs, seal ring, fill and the density rules are not in place.
+``make chip-fill`` runs ``flow/ple_chip/fill.py`` in KLayout on the merged GDS
+and writes ``build/ple_chip/results/6_final.gds``. Fill is drawn on datatype
+22 of each layer, only inside the seal ring, and the script stops if the
+layout has no seal ring.
+
+The die is cut into tiles of 200 um, and each tile reads only the shapes
+within a halo of 16 um around it, which is wider than any fill spacing. Each
+layer takes its patterns largest first, and a smaller box goes only where the
+larger ones left room, at the fill-to-fill spacing from them. Active and poly
+fill stay 1.5 um outside each placed cell, the core included, so no device
+layer is drawn over a cell. Metal fill keeps its spacing from the drawn
+shapes of its layer in all datatypes but the fill's, and keeps clear of the no-fill mark and of the TRANS
+layer (1.0 um, 4.9 um on the top metals).
+
+====================  ======================  =================  ===========  ==============
+layer                 box (um)                pitch (um)         space (um)   fill to fill
+====================  ======================  =================  ===========  ==============
+Activ                 3.4 x 3.4               5.0                keep-outs    1.6
+GatPoly               5.0 x 1.4               6.0 x 2.3          keep-outs    3.6
+Metal1, Metal2        3.5, 2.0, 1.0 square    5.0, 2.6, 1.6      0.42         0.6
+Metal3 to Metal5      3.5, 2.0, 1.0 square    5.5, 2.6, 1.6      0.42         0.6
+TopMetal1, TopMetal2  5.0 x 10.0              8.05 x 13.05       3.0          3.05
+====================  ======================  =================  ===========  ==============
+
+The routed core leaves only narrow gaps between its wires, so the smaller
+metal boxes sit 0.6 um apart to bring every 800 um window to 25%. On Metal2
+and Metal3 the gaps are about 2 um, which a 1 um box on one lattice rarely
+meets, so the 1 um boxes are tried again on the same lattice shifted by half a
+pitch in x, in y and in both.
+
+``make chip-density`` runs the kit's density rules alone on the final GDS,
+with its reports in the chip's reports folder. Sign-off runs the density deck
+as well (``[decks]`` in the chip's limits).
+
+Hand-off views
+--------------
+
+=========================  ================================================================
+make target                writes
+=========================  ================================================================
+``core-views``             ``build/ple_core/views``: ``ple_core.lef``, ``ple_core_slow.lib``,
+                           ``ple_core_typ.lib``, ``ple_core_fast.lib``, ``ple_core.v``,
+                           ``ple_core.gds``
+``chip-core-lef``          ``build/ple_chip/core/ple_core.lef``, abstract of the core's
+                           latest database
+``chip-core-antenna``      ``build/ple_chip/core/ple_core_antenna.lef``
+``chip-finish``            ``6_final.sdc`` in ``build/ple_chip/results``, and the final report
+``chip-seal``              ``sealring.gds`` in the chip's objects folder
+``chip-gds``               ``6_1_merged.gds``, the streamed chip with core and seal ring
+``chip-fill``              ``build/ple_chip/results/6_final.gds``, with seal ring and fill
+``chip-all``               the filled GDS and the final layout picture
+``signoff``                both levels from an empty build folder to GDS, then sign-off at
+                           each level and the project's own checks
+=========================  ================================================================
+
+The core's SPEF is the core flow's ``6_final.spef``, which the views session
+reads. The constraints by mode are the committed files in ``constraints/``. The chip level runs on four threads (``CHIP_NUM_CORES``).
+
+Not yet checked
+---------------
+
+* The first full pass built the chip to a GDS with seal ring and fill around
+  the routed core's views in 30 minutes at 4 threads, most of it the fill. The
+  chip's full sign-off was not run, so neither were flat timing, the IR
+  shares, the supply current and the clock-structure check (run record 'First
+  full pass: ple_core and ple_chip to GDS and sign-off'). No run record holds
+  the chip's DRC, antenna or density results yet.
+* No recorded run has read core views with the host arcs yet.
+* The clock-to-output tables of the host outputs are taken from the late
+  path alone, so the chip's output hold on the host ports reads the late
+  delay of each corner's view.
+* The 0.1 pF on ``host_clk`` is a figure taken for its pad and route, not a
+  measured load.
+* The kit's placeholder I/O library holds the only Liberty cells of the corner
+  and the I/O fillers, and also defines all pads. Listed after the corner's
+  library, as in the chip flow and sign-off, it gives the pads their arcs
+  (``signoff/ple_chip.toml``, pad views).

@@ -94,11 +94,11 @@ built. That branch trails ``host_clk`` by 1.47 ns after one delay cell (run
 record 'ple_core: clock tree and global routing trials'), which eases the
 setup value and adds to the hold value.
 
-In the core flow and the core's sign-off, clk_host_out is a generated clock
-on the core's ``host_clk`` port and the host budgets refer to it. The views session
-leaves that clock out and refers the budgets to clk_host, because a clock
-created on an output port gives ``host_clk`` an arc to itself in the view and
-leaves the host ports without arcs.
+In the core flow and the core's sign-off, clk_host_out is a generated clock on
+the core's ``host_clk`` port and the host budgets refer to it. The views
+session leaves that clock out and refers the budgets to clk_host, because a
+clock created on an output port gives ``host_clk`` an arc to itself in the view
+and leaves the host ports without arcs.
 
 Core port budgets
 -----------------
@@ -184,11 +184,12 @@ routed         1952.64 x 1779.12    2738.88 x 2565.36    First full pass: ple_co
 =============  ===================  ===================  ===============================================
 
 ``flow/ple_chip/pad.tcl`` places the pads along each side in the order below,
-moves the four corner cells onto the corner sites, and fills every gap with
-I/O filler, so no supply pad abuts another pad. Each pad gets a bond pad. ``flow/ple_chip/check_place.tcl`` stops the flow if a pad abuts its
-neighbour or if the core is rotated or off centre. Around the placed core the
-narrowest filler was 43.00 um on the west side and 42.00 um on the north side
-(run record 'Chip pad ring, first runs').
+moves the four corner cells onto the corner sites, and fills every gap with I/O
+filler, so no supply pad abuts another pad. Each pad gets a bond pad.
+``flow/ple_chip/check_place.tcl`` stops the flow if a pad abuts its neighbour
+or if the core is rotated or off centre. Around the placed core the narrowest
+filler was 43.00 um on the west side and 42.00 um on the north side (run record
+'Chip pad ring, first runs').
 
 Pad list
 ~~~~~~~~
@@ -288,12 +289,13 @@ Ring and straps
 ``flow/ple_chip/pdn.tcl`` builds the core supply in the channel. The ring is
 two 20 um conductors 5 um apart, VDD outside and VSS inside, at a core offset
 of 3 um, with TopMetal2 on the north and south sides and TopMetal1 on the west
-and east sides. TopMetal2 straps 20 um wide cross the core from the west side of the ring to
-the east side, one VDD and one VSS strap in each 150 um, 55 um apart. The core's supply pins are TopMetal1 stripes
-4 um wide every 60 um, running north to south across the core
-(``flow/ple_core/pdn.tcl``), and the straps reach them through vias alone.
-Around the placed core 24 straps were kept, 12 of each net (run record 'Chip
-pad ring, first runs'). The I/O supplies stay on the pad ring's rails.
+and east sides. TopMetal2 straps 20 um wide cross the core from the west side
+of the ring to the east side, one VDD and one VSS strap in each 150 um, 55 um
+apart. The core's supply pins are TopMetal1 stripes 4 um wide every 60 um,
+running north to south across the core (``flow/ple_core/pdn.tcl``), and the
+straps reach them through vias alone. Around the placed core 24 straps were
+kept, 12 of each net (run record 'Chip pad ring, first runs'). The I/O supplies
+stay on the pad ring's rails.
 
 Ring feeds
 ~~~~~~~~~~
@@ -414,13 +416,13 @@ routing, so the router sees its Metal1.
 Seal ring
 ---------
 
-``make chip-seal`` runs the kit's seal ring script in KLayout for the die
-given in the finished DEF, and writes ``sealring.gds`` into the chip's objects
+``make chip-seal`` runs the kit's seal ring script in KLayout for the die given
+in the finished DEF, and writes ``sealring.gds`` into the chip's objects
 folder. The kit's cell takes its width along y, so the die's height is passed
-as the width. ``make chip-gds`` then streams the pads, bond pads and row cells, and
-places the core's GDS and the seal ring. The merge stops on any cell without a
-layout, and the target fails first if the core's GDS is missing, so a missing
-core cannot leave a hole in the chip.
+as the width. ``make chip-gds`` then streams the pads, bond pads and row cells,
+and places the core's GDS and the seal ring. The merge stops on any cell
+without a layout, and the target fails first if the core's GDS is missing, so a
+missing core cannot leave a hole in the chip.
 
 Metal fill
 ----------
@@ -430,14 +432,14 @@ and writes ``build/ple_chip/results/6_final.gds``. Fill is drawn on datatype
 22 of each layer, only inside the seal ring, and the script stops if the
 layout has no seal ring.
 
-The die is cut into tiles of 200 um, and each tile reads only the shapes
-within a halo of 16 um around it, which is wider than any fill spacing. Each
-layer takes its patterns largest first, and a smaller box goes only where the
-larger ones left room, at the fill-to-fill spacing from them. Active and poly
-fill stay 1.5 um outside each placed cell, the core included, so no device
-layer is drawn over a cell. Metal fill keeps its spacing from the drawn
-shapes of its layer in all datatypes but the fill's, and keeps clear of the no-fill mark and of the TRANS
-layer (1.0 um, 4.9 um on the top metals).
+The die is cut into tiles of 200 um, and each tile reads only the shapes within
+a halo of 16 um around it, which is wider than any fill spacing. Each layer
+takes its patterns largest first, and a smaller box goes only where the larger
+ones left room, at the fill-to-fill spacing from them. Active and poly fill
+stay 1.5 um outside each placed cell, the core included, so no device layer is
+drawn over a cell. Metal fill keeps its spacing from the drawn shapes of its
+layer in all datatypes but the fill's, and keeps clear of the no-fill mark and
+of the TRANS layer (1.0 um, 4.9 um on the top metals).
 
 ====================  ======================  =================  ===========  ==============
 layer                 box (um)                pitch (um)         space (um)   fill to fill
@@ -481,7 +483,8 @@ make target                writes
 =========================  ================================================================
 
 The core's SPEF is the core flow's ``6_final.spef``, which the views session
-reads. The constraints by mode are the committed files in ``constraints/``. The chip level runs on four threads (``CHIP_NUM_CORES``).
+reads. The constraints by mode are the committed files in ``constraints/``. The
+chip level runs on four threads (``CHIP_NUM_CORES``).
 
 Not yet checked
 ---------------

@@ -402,10 +402,12 @@ class Case:
         if row < len(self.frame_times):
             self.time = max(self.time, self.frame_times[row]) + cycles * PIXEL_CYCLE
 
-    def frame(self, rows, events=None, truncate=False, model_rows=None, drain=True, wait=True, **timing):
+    def frame(self, rows, events=None, truncate=False, model_rows=None, dropped=(), drain=True, wait=True,
+              **timing):
         """Sends a frame and expects the model's words. events maps a row to a function
         that is called after the model has processed that row; it writes script steps
-        that wait for that row and makes the matching model calls."""
+        that wait for that row and makes the matching model calls. dropped names the rows
+        that the chip drops at an unsent slot."""
         self.start_camera(self.descriptor(rows, **timing))
         events = events or {}
 
@@ -414,7 +416,7 @@ class Case:
                 events[row]()
 
         words = self.model.frame(rows if model_rows is None else model_rows, truncate=truncate,
-                                 after_row=after_row)
+                                 after_row=after_row, dropped=dropped)
         self.expect_words(words)
         if wait:
             self.wait_camera()
@@ -935,13 +937,13 @@ PAIR = (200, 199, 198, 190, 198, 199, 200)
 
 MERGE_KINDS = ("unresolved, no votes", "unresolved, equal labels", "unresolved, equal labels, saturating",
                "unresolved, first larger", "unresolved, second larger", "unresolved, tie",
-               "resolved first, unresolved second", "unresolved first, resolved second",
-               "resolved, same label", "resolved, different labels (kept apart)")
+               "resolved first, unresolved second", "unresolved first, resolved second")
+KEPT_APART = ("resolved, same label (kept apart)", "resolved, different labels (kept apart)")
 
 
 def merge_kind(first, second):
     if first.resolved and second.resolved:
-        return "resolved, same label" if first.label == second.label else "resolved, different labels (kept apart)"
+        return KEPT_APART[0] if first.label == second.label else KEPT_APART[1]
     if first.resolved:
         return "resolved first, unresolved second"
     if second.resolved:
@@ -958,8 +960,8 @@ def merge_kind(first, second):
 
 
 class MergeCountingModel(pm.PleModel):
-    # Counts merges by rule, the references that each child holds when it is merged, and
-    # the hops of every find. The linking itself is the reference model's.
+    # Counts the meetings of two roots by rule, the references that each child holds when
+    # it is merged, and the hops of every find. The linking itself is the reference model's.
     def __init__(self, lanes=4):
         super().__init__(lanes)
         self.merges = collections.Counter()
@@ -1168,12 +1170,13 @@ def r1_meeting():
     case.wait_camera()
     case.drain()
 
-    # Segment merges. The model counts 28 merges in these frames: 2 of unresolved roots
-    # without votes, 4 with equal labels and 1 more whose counts saturate, 3 where the first
-    # root has the larger count, 5 where the second has, 3 ties, 4 of a resolved first root
-    # with an unresolved second, 4 the other way round, and 2 of resolved roots with the
-    # same label. Two meetings of resolved roots with different labels are kept apart. The
-    # largest child holds 33 references, and 20 finds take 3 hops and 42 take 2.
+    # Segment merges. The model counts 26 merges in these frames: 2 of unresolved roots
+    # without votes, 4 with equal labels and 1 more whose counts saturate, 3 where the
+    # first root has the larger count, 5 where the second has, 3 ties, 4 of a resolved
+    # first root with an unresolved second and 4 the other way round. Two resolved roots
+    # never merge, and four such meetings are kept apart, two with the same label and two
+    # with different labels. The largest child holds 33 references, and 20 finds take 3
+    # hops and 38 take 2.
     case.configure(W_MIN=MERGE_W_MIN, W_MAX=MERGE_W_MAX)
     for scene, margin, bands in merge_scenes():
         case.step()
@@ -1184,8 +1187,8 @@ def r1_meeting():
         case.write(pm.VOTE_MARGIN, margin)
         case.frame(scene.rows(case.model), blank=16 + 16 * 16 // LANES)
     merges = case.model.merges
-    assert all(merges[kind] for kind in MERGE_KINDS), merges
-    assert sum(merges.values()) - merges[MERGE_KINDS[-1]] >= 20, merges
+    assert all(merges[kind] for kind in MERGE_KINDS + KEPT_APART), merges
+    assert sum(merges[kind] for kind in MERGE_KINDS) >= 20, merges
     assert max(case.model.child_refs) >= 32 and max(case.model.hops) >= 3, case.model.child_refs
 
     case.step()
@@ -1193,34 +1196,8 @@ def r1_meeting():
     return case
 
 
-class DroppingModel(pm.PleModel):
-    # Drives a row that the chip drops at an unsent slot: the tester and the scorer see
-    # its peaks, the linker sees a row without peaks, and the next row stored carries the
-    # gap flag.
-    dropping = False
-    gap_pending = False
-
-    def drop_row(self, row, pixels):
-        self.dropping = True
-        self.process_row(row, pixels)
-        self.dropping = False
-
-    def link_row(self, row, peaks):
-        if self.dropping:
-            self.counters["ROWS_DROPPED"] += 1
-            self.gap_pending = True
-            peaks = []
-        super().link_row(row, peaks)
-
-    def _end_row(self, row):
-        if self.gap_pending and self.held and self.held[-1].row == row:
-            self.held[-1].gap = True
-            self.gap_pending = False
-        super()._end_row(row)
-
-
 def host_pause():
-    case = Case("host_pause", 909, DroppingModel)
+    case = Case("host_pause", 909)
     rng = case.rng
     lines = dense_scene(rng, 300.0)
     centers = centers_of(lines)
@@ -1262,30 +1239,16 @@ def host_pause():
         case.wait_row(33, 10)
         case.host_ready(1)
 
-    case.start_camera(case.descriptor(rows, row_blanks={33: 1000}))
-    model = case.model
-    first = len(model.words)
-    model.start_frame()
-    for row, pixels in enumerate(rows):
-        if row in (32, 33):
-            model.drop_row(row, pixels)
-        else:
-            model.process_row(row, pixels)
-        if row == 33:
-            resume()
-    model.end_frame()
-    gaps = [word for fs, word in model.words[first + 1::3] if word & 1]
+    words = case.frame(rows, events={33: resume}, dropped={32, 33}, row_blanks={33: 1000})
+    gaps = [word for fs, word in words[1::3] if word & 1]
     assert gaps and all(word >> 6 == 34 for word in gaps), "the gap flag must be on row 34"
-    peaks = pm.decode(model.words[first:])
+    peaks = pm.decode(words)
     before = [peak for peak in peaks if peak["row"] == 31]
     after = [peak for peak in peaks if peak["row"] == 34]
     relabeled = [peak for peak in after
                  if any(abs(peak["u"] - old["u"]) <= pm.MATCH_WINDOW and peak["label"] != old["label"]
                         and not old["unlabeled"] for old in before)]
     assert len(relabeled) >= 12, "row 34 must differ in plane from the row 31 peaks beside it"
-    case.expect_words(model.words[first:])
-    case.wait_camera()
-    case.drain()
 
     case.step()
     case.host_pauses(6)
@@ -1453,9 +1416,9 @@ def id_recycle():
         leaking.frame(rows)
     assert leaking.counters["IDS_EXHAUSTED"] > 0, "the merge frame must need its merged ids back"
 
-    merged = sum(case.model.merges.values())
+    merged = sum(case.model.merges[kind] for kind in MERGE_KINDS)
     case.frame(frames[0], blank=20)
-    assert sum(case.model.merges.values()) - merged == merges
+    assert sum(case.model.merges[kind] for kind in MERGE_KINDS) - merged == merges
     case.read(COUNTER["IDS_EXHAUSTED"])
     case.frame(frames[1], blank=20)
     case.read(COUNTER["IDS_EXHAUSTED"])

@@ -29,6 +29,7 @@ module ple_tb;
   localparam logic [7:0] OP_QUIET         = 8'h42;
   localparam logic [7:0] OP_RESET_LOW     = 8'h43;
   localparam logic [7:0] OP_CORE_STOP     = 8'h44;
+  localparam logic [7:0] OP_TEST_MODE     = 8'h45;
 
   // CAMERA DESCRIPTOR OPERATIONS
   localparam logic [7:0] CAM_FRAME        = 8'h80;
@@ -126,6 +127,20 @@ module ple_tb;
         cam_pclk = 1'b0;
       else if (cam_clock_run)
         cam_pclk = 1'b1;
+    end
+  end
+
+  // The scan clock stops low when scan_clock_run falls, after its high phase.
+  logic scan_clock_run;
+
+  initial begin
+    scan_clock_run = 1'b0;
+    forever begin
+      #20.0;
+      if (scan_clk)
+        scan_clk = 1'b0;
+      else if (scan_clock_run)
+        scan_clk = 1'b1;
     end
   end
 
@@ -731,6 +746,19 @@ module ple_tb;
         end
         OP_QUIET:
           quiet_check = b[0];
+        // Host words are not defined in test mode, so the sink is off while test_mode is 1.
+        OP_TEST_MODE: begin
+          scan_clock_run = b[2];
+          if (b[0])
+            sink_enabled = 1'b0;
+          test_mode = b[0];
+          scan_en = b[1];
+          if (!b[0] && !sink_enabled) begin
+            sample_time = -1.0;
+            ready_history = {host_ready, host_ready};
+            sink_enabled = 1'b1;
+          end
+        end
         OP_END:
           done = 1'b1;
         default: begin

@@ -50,6 +50,9 @@
 #   42 quiet                 -                          1: no host word may arrive
 #   43 reset low             -                          (rst_n falls and stays low)
 #   44 core clock stop       -                          stop time, ps (from a falling edge)
+#   45 test mode             -                          [0] test_mode, [1] scan_en, [2] scan_clk
+#                                                       runs (host words are not checked while
+#                                                       test_mode is 1)
 #
 #   camera op                a                          b
 #   80 frame start           -                          cycles with cam_fv high before the
@@ -112,6 +115,7 @@ OP_HOST_READY = 0x41
 OP_QUIET = 0x42
 OP_RESET_LOW = 0x43
 OP_CORE_STOP = 0x44
+OP_TEST_MODE = 0x45
 
 CAM_FRAME = 0x80
 CAM_ROW = 0x81
@@ -329,6 +333,9 @@ class Case:
     def core_stop(self, ns):
         self.op(OP_CORE_STOP, 0, int(round(ns * 1000)))
         self.time += ns
+
+    def test_mode(self, test=False, shift=False, scan_clock=False):
+        self.op(OP_TEST_MODE, 0, int(test) | (int(shift) << 1) | (int(scan_clock) << 2))
 
     # EXPECTED WORDS
     def expect_words(self, words):
@@ -618,6 +625,46 @@ def reset_rst():
     case.wait_camera()
 
     # the first two frames after the reset
+    case.step()
+    case.frame(rows_of(lines, rng, 32, 320))
+    case.frame(rows_of(lines, rng, 32, 320))
+    case.step()
+    case.check_counters()
+
+    # Test mode inside a frame: with scan_clk running, test_mode rises 30 pixel cycles
+    # after row 12, while its peaks are still being tested and sent, and every clock root
+    # takes scan_clk. 100 cycles of scan shift follow. rst_n falls while test_mode is
+    # still 1 and ends after it has fallen, so that no functional cycle runs on the
+    # shifted state. The line blanking lasts 15 us, because a line that arrives in test
+    # mode reaches the linker while its segment table is held off, and the linker's own
+    # checks then fail. Every coefficient must read back unchanged, and the frames after
+    # the reset must match the model.
+    case.step()
+
+    def scan_now():
+        case.wait_row(12, 30)
+        case.test_mode(scan_clock=True)
+        case.wait(400.0)
+        case.test_mode(test=True, scan_clock=True)
+        case.wait(2000.0)
+        case.test_mode(test=True, shift=True, scan_clock=True)
+        case.wait(4000.0)
+        case.test_mode(test=True, scan_clock=True)
+        case.wait(400.0)
+        case.op(OP_RESET_LOW)
+        case.wait(20.0)
+        case.test_mode()
+        case.reset_pulse(RESET_MIN)
+
+    case.frame(rows_of(lines, rng, 32, 320), events={12: scan_now}, row_blanks={12: 1500}, drain=False)
+    case.cut()
+    case.step()
+    case.check_registers()
+    case.check_counters()
+    for plane, band in sorted(case.model.coefficients):
+        for index in range(4):
+            case.read(coefficient_address(plane, band, index))
+    case.configure(W_MIN=W_LOW, W_MAX=W_HIGH, VOTE_MARGIN=4, CONTROL=pm.CONTROL_ENABLE)
     case.step()
     case.frame(rows_of(lines, rng, 32, 320))
     case.frame(rows_of(lines, rng, 32, 320))

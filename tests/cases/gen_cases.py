@@ -1014,6 +1014,7 @@ class MergeCountingModel(pm.PleModel):
         self.merges = collections.Counter()
         self.hops = collections.Counter()
         self.child_refs = []
+        self.children = []
 
     def _merge(self, x, y):
         kind = merge_kind(self.segments[x], self.segments[y])
@@ -1022,6 +1023,7 @@ class MergeCountingModel(pm.PleModel):
         if self.segments[x].parent != x or self.segments[y].parent != y:
             child = y if parent == x else x
             self.child_refs.append(self.segments[child].refs)
+            self.children.append((child, parent, self.segments[child].refs, self.segments[parent].refs))
         return parent
 
     def find(self, ident):
@@ -1147,6 +1149,60 @@ def split_meets(scene, column, starts, row, last, planes, bands=(0, 1, 2)):
     scene.spots(column + 9, row, last)
     scene.zone(bands, column - 1.75, column + 7.75, planes[0])
     scene.zone(bands, column + 10.25, column + 13.75, planes[1])
+
+
+def double_meeting(scene, column, starts, row):
+    # X at column and Y at column + 12 split into two branches 6 px apart in the row after
+    # they start. X's right branch and Y's left one pair up in row - 1 and merge in row,
+    # where every branch ends.
+    for center, start in zip((column, column + 12), starts):
+        scene.spots(center, start, start)
+        scene.pair(start + 1, center - 3)
+    scene.spots(column - 3, starts[0] + 2, row)
+    scene.spots(column + 3, starts[0] + 2, row - 2)
+    scene.spots(column + 9, starts[1] + 2, row - 2)
+    scene.spots(column + 15, starts[1] + 2, row)
+    scene.pair(row - 1, column + 3)
+    scene.spots(column + 6, row, row)
+
+
+# Branch columns of a line that splits into 2, 4 and 8 branches, each split followed by
+# a row in place and by rows that move the branches apart by 2 px at most
+FAN = ((0,), "pair", (-3, 3), (-5, 5), (-6, 6), "pair", (-9, -3, 3, 9), (-11, -5, 5, 11), (-13, -6, 6, 13),
+       (-15, -6, 6, 15), (-17, -6, 6, 17), (-18, -6, 6, 18), "pair", (-21, -15, -9, -3, 3, 9, 15, 21))
+
+
+def fan_meeting(scene, column, row):
+    # The fan starts in row 0 and has 8 branches from row 13 on. A line 6 px left of its
+    # leftmost branch starts in row 1, the two pair up in row - 1 and merge in row, where
+    # every branch ends.
+    branches = FAN[0]
+    for offset in range(row + 1):
+        step = FAN[min(offset, len(FAN) - 1)]
+        if step == "pair":
+            for center in branches:
+                scene.pair(offset, column + center - 3)
+            branches = FAN[offset + 1]
+        elif offset == row - 1:
+            scene.pair(offset, column - 27)
+            for center in step[1:]:
+                scene.spots(column + center, offset, offset)
+        elif offset == row:
+            scene.spots(column - 24, offset, offset)
+            for center in step[1:]:
+                scene.spots(column + center, offset, offset)
+        else:
+            branches = step
+            for center in step:
+                scene.spots(column + center, offset, offset)
+    scene.spots(column - 27, 1, row - 2)
+
+
+def fresh_spots(scene, column, first, last, plane):
+    # one-row segments, 6 px apart from row to row so that none links to the last
+    for row in range(first, last + 1):
+        scene.spots(column + 6 * (row % 2), row, row)
+    scene.zone((0, 1, 2), column - 1.75, column + 7.75, plane)
 
 
 def merge_scenes():
@@ -1471,6 +1527,43 @@ def id_recycle():
     case.read(COUNTER["IDS_EXHAUSTED"])
     assert case.model.counters["IDS_EXHAUSTED"] == 0
     case.check_counters()
+
+    # A merge child that holds many references is freed only when its last peak has been
+    # sent. Each frame below starts with every id free, so the child has the lowest id in
+    # use, and from the merge on a one-row segment of plane 7 starts in every row. An id
+    # freed early would go to one of these while the child's peaks still wait, and those
+    # peaks would leave with label 7. Lines of two branches meet when both hold 35
+    # references, first with the right one as the child and then, with the right one
+    # resolved, the left one. Lines of eight branches give children of 117 and 165
+    # references, so that reference bits 5, 6 and 7 are each set in some child.
+    case.step()
+    case.write(pm.COUNTER_CLEAR, 0)
+    right = MergeScene(36, 128)
+    double_meeting(right, 30, (1, 0), 18)
+    left = MergeScene(36, 128)
+    double_meeting(left, 30, (0, 1), 18)
+    left.zone((0, 1, 2), 37.25, 46.75, 3)
+    scenes = [(right, 18, 63), (left, 18, 10)]
+    for row in (22, 28):
+        scenes.append((MergeScene(row + 18, 128), row, 63))
+        fan_meeting(scenes[-1][0], 40, row)
+    bits = set()
+    for scene, row, margin in scenes:
+        fresh_spots(scene, 80, row + 1, len(scene.features) - 1, 7)
+        words = scene.plane_words((0, 1, 2))
+        loaded = case.model.coefficients
+        case.load_planes({key: word for key, word in words.items()
+                          if loaded.get(key) != sum(value << (16 * index) for index, value in enumerate(word))})
+        case.write(pm.VOTE_MARGIN, margin)
+        merged = len(case.model.children)
+        peaks = pm.decode(case.frame(scene.rows(case.model)))
+        (child, parent, refs, parent_refs), = case.model.children[merged:]
+        assert (child, parent) == (1, 2), case.model.children[merged:]
+        assert all(peak["label"] == 7 for peak in peaks if peak["row"] > row)
+        assert all(peak["label"] != 7 for peak in peaks if peak["row"] <= row)
+        bits |= {bit for bit in range(5, 10) if refs >> bit & 1 and refs & ((1 << bit) - 1)}
+    assert bits == {5, 6, 7}, bits
+    case.read(COUNTER["IDS_EXHAUSTED"])
     return case
 
 

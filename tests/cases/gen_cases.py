@@ -1567,8 +1567,22 @@ def id_recycle():
     return case
 
 
+class ReloadingModel(pm.PleModel):
+    # Writes a coefficient d in the middle of a row, before the first peak of that row
+    # at or beyond a column, as the chip does when the SPI write reaches it between the two
+    # peaks.
+    reload = None
+
+    def _score(self, row, u):
+        if self.reload is not None and self.reload[0] == row and u >= 16 * self.reload[1]:
+            address, data = self.reload[2:]
+            self.write_reg(address, data)
+            self.reload = None
+        return super()._score(row, u)
+
+
 def coef_reload():
-    case = Case("coef_reload", 1111)
+    case = Case("coef_reload", 1111, ReloadingModel)
     rng = case.rng
     lines = dense_scene(rng, 150.0)
     centers = centers_of(lines)
@@ -1634,6 +1648,29 @@ def coef_reload():
     case.frame(rows_of(lines, rng, 32, 384), events={3: reads})
     case.step()
     case.check_counters()
+
+    # A word written in the middle of a row, with its peaks 540 px apart. Plane 5 of band
+    # 0 holds no candidate before the write and every column after it. The write of d
+    # ends about 1.3 us after the first peak of row 1 and 1.3 us before the second, so the
+    # first peak must see the old word and the others the new one.
+    case.step()
+    case.load_planes({(5, 0): (0, 0, 0, 0)})
+    word = ((W_LOW + W_HIGH) // 2, 0, 0, 0)
+    for index in range(3):
+        case.write(coefficient_address(5, 0, index), word[index])
+    row = blank_row(1280)
+    for column in (100, 640, 1180):
+        add_spot(row, column, 200)
+    case.model.reload = (1, 370, coefficient_address(5, 0, 3), word[3])
+
+    def commit():
+        case.wait_row(0, 15 + 58)
+        case.write(coefficient_address(5, 0, 3), word[3], model=False)
+
+    peaks = pm.decode(case.frame([blank_row(16), row], events={0: commit}))
+    assert [peak["unlabeled"] for peak in peaks] == [1, 0, 0] and case.model.reload is None
+    for index in range(4):
+        case.read(coefficient_address(5, 0, index))
     return case
 
 

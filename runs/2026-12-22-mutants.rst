@@ -12,6 +12,7 @@ run                         all modules       control logic
 after aebb511               19 of 30 (63%)    18 of 20 (90%)
 after 1bb796e               21 of 30 (70%)    16 of 20 (80%)
 after 9fb03d4               22 of 30 (73%)    19 of 20 (95%)
+after f6021c5               23 of 30 (77%)    19 of 20 (95%)
 bar                         85%               70%
 ==========================  ================  ================
 
@@ -78,3 +79,78 @@ Eight mutants survive:
 So this draw can reach at most 25 of 30, one short of the bar, unless the
 test-mode run and a test of an early-freed id are added. The miss stands in
 signoff/pending with its figure.
+
+Fourth run, after the test-mode and early-free tests
+-----------------------------------------------------
+
+We ran ``signoff run signoff/ple_core.toml --only mutants -j 3`` on f6021c5
+(462 s). Three directed cases were added to existing runs, so the bench still
+has 12 runs, which take 10 s together:
+
+- ``reset_rst`` raises test mode inside a frame. With ``scan_clk`` running,
+  ``test_mode`` rises 30 pixel cycles after row 12, while that row's peaks are
+  still being tested and sent, and 100 scan shift cycles follow. ``rst_n``
+  falls while ``test_mode`` is still 1 and ends after it has fallen. The
+  registers, counters and all 128 coefficient fields must then read back as
+  the model has them, and the next two frames must match the model.
+- ``id_recycle`` frees merge children of 35, 36, 117 and 165 references, as
+  right child and as left child of a resolved root, so reference bits 5, 6 and
+  7 are each set in some child. In the first two the parent holds 35 and 34.
+  Each frame starts with every id free, so the child holds id 1, and a one-row
+  segment of plane 7 starts in every row after the merge.
+- ``coef_reload`` writes a coefficient word between two peaks of one row, 1.3
+  us from either, so the peak before the write must see the old word and the
+  later peaks the new one.
+
+The early-free case catches ``second_write_data[7]`` stuck at 0. The stuck
+bit takes 32 from a merge word of 35 references, so an id is freed while 32 of
+its peaks still wait, a new segment takes it, and those peaks leave with that
+segment's label::
+
+  ERROR at 2038826.2 ns, step 7: segment 6 peak 10 word 0: got 0270 (unlabeled 0, u 624) fs 0, expected 8270 (unlabeled 1, u 624) fs 0
+  ERROR at 2038841.2 ns, step 7: segment 6 peak 10 word 1: got 00dc (row 3, label 7, provisional 0, gap 0) fs 0, expected 00c0 (row 3, label 0, provisional 0, gap 0) fs 0
+
+The pixel FIFO's read-pointer synchronizer was proved equivalent in this run
+and was replaced in the draw by ``store_valid`` stuck at 1 in the peak
+buffer's SRAM enable, which survives. The same draw on the bench of e8ca0e8
+gives 22 of 30, with ``second_write_data[7]`` as the only other survivor.
+Eight mutants survive:
+
+==================================================  ==========================================
+mutant                                              reason
+==================================================  ==========================================
+``d_tap_q`` never reset                             no pin shows it, as in the first run
+``ready_q`` never reset                             no pin shows it, as in the first run
+``coef_taken`` inverted                             moves an access only while peaks queue
+map SRAM 3 enabled in test mode                     hidden by the reset after test mode
+refs bit 9 of a merge child                         needs 512 references, at most 511 stored
+``completion_merge_op`` constant bit                adds only a merge stall
+``store_valid`` stuck at 1, peak buffer enable      not analysed yet
+``find_hop`` stuck at 1 (control)                   resolved votes are fixed, as before
+==================================================  ==========================================
+
+Notes on the survivors:
+
+- The map SRAM 3 mutant cannot reach a pin through the test-mode case. SRAM 3
+  holds bands 32 to 63 of buffer B, and after ``rst_n`` every band is invalid
+  until it has been cleared, so nothing that the SRAM stored or read in test
+  mode is used again. Only a chip that kept working through test mode without a
+  reset could show it, and the specification defines no function in test mode.
+  The same case would catch a coefficient SRAM enabled in test mode, since the
+  coefficients are kept through reset and are read back.
+- The line blanking of the test-mode case lasts 15 us. A line that reaches the
+  linker in test mode finds the segment table held off, and the linker's
+  ``join_root_check`` assertion fails, so the case keeps the camera between
+  lines while ``test_mode`` is 1.
+- The coefficient write between two peaks of an idle tester passes with
+  ``coef_taken`` inverted. This agrees with the reading that the mutant moves
+  an access by one slot only while peaks are queued, where the specification
+  leaves the slot free.
+
+Coverage stays at 99.0% of lines (1888 of 1907) and 98.0% of branches (670 of
+684), the same figures as before these cases.
+
+This draw can reach at most 24 of 30 with tests that the specification
+supports, if the peak buffer mutant turns out to be visible, so the bar of
+26 is not met. The miss stays in signoff/pending with its figure.
+

@@ -1532,7 +1532,7 @@ def id_recycle():
     # sent. Each frame below starts with every id free, so the child has the lowest id in
     # use, and from the merge on a one-row segment of plane 7 starts in every row. An id
     # freed early would go to one of these while the child's peaks still wait, and those
-    # peaks would leave with label 7. Lines of two branches meet when both hold 35
+    # peaks would leave with label 7. Lines of two branches meet when each holds 34 to 36
     # references, first with the right one as the child and then, with the right one
     # resolved, the left one. Lines of eight branches give children of 117 and 165
     # references, so that reference bits 5, 6 and 7 are each set in some child.
@@ -1559,6 +1559,7 @@ def id_recycle():
         peaks = pm.decode(case.frame(scene.rows(case.model)))
         (child, parent, refs, parent_refs), = case.model.children[merged:]
         assert (child, parent) == (1, 2), case.model.children[merged:]
+        assert row != 18 or refs >> 5 & 1 and parent_refs >> 5 & 1
         assert all(peak["label"] == 7 for peak in peaks if peak["row"] > row)
         assert all(peak["label"] != 7 for peak in peaks if peak["row"] <= row)
         bits |= {bit for bit in range(5, 10) if refs >> bit & 1 and refs & ((1 << bit) - 1)}

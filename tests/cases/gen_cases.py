@@ -50,6 +50,9 @@
 #   42 quiet                 -                          1: no host word may arrive
 #   43 reset low             -                          (rst_n falls and stays low)
 #   44 core clock stop       -                          stop time, ps (from a falling edge)
+#   45 test mode             -                          [0] test_mode, [1] scan_en, [2] scan_clk
+#                                                       runs (host words are not checked while
+#                                                       test_mode is 1)
 #
 #   camera op                a                          b
 #   80 frame start           -                          cycles with cam_fv high before the
@@ -112,6 +115,7 @@ OP_HOST_READY = 0x41
 OP_QUIET = 0x42
 OP_RESET_LOW = 0x43
 OP_CORE_STOP = 0x44
+OP_TEST_MODE = 0x45
 
 CAM_FRAME = 0x80
 CAM_ROW = 0x81
@@ -330,6 +334,9 @@ class Case:
         self.op(OP_CORE_STOP, 0, int(round(ns * 1000)))
         self.time += ns
 
+    def test_mode(self, test=False, shift=False, scan_clock=False):
+        self.op(OP_TEST_MODE, 0, int(test) | (int(shift) << 1) | (int(scan_clock) << 2))
+
     # EXPECTED WORDS
     def expect_words(self, words):
         for fs, word in words:
@@ -402,10 +409,12 @@ class Case:
         if row < len(self.frame_times):
             self.time = max(self.time, self.frame_times[row]) + cycles * PIXEL_CYCLE
 
-    def frame(self, rows, events=None, truncate=False, model_rows=None, drain=True, wait=True, **timing):
+    def frame(self, rows, events=None, truncate=False, model_rows=None, dropped=(), drain=True, wait=True,
+              **timing):
         """Sends a frame and expects the model's words. events maps a row to a function
         that is called after the model has processed that row; it writes script steps
-        that wait for that row and makes the matching model calls."""
+        that wait for that row and makes the matching model calls. dropped names the rows
+        that the chip drops at an unsent slot."""
         self.start_camera(self.descriptor(rows, **timing))
         events = events or {}
 
@@ -414,7 +423,7 @@ class Case:
                 events[row]()
 
         words = self.model.frame(rows if model_rows is None else model_rows, truncate=truncate,
-                                 after_row=after_row)
+                                 after_row=after_row, dropped=dropped)
         self.expect_words(words)
         if wait:
             self.wait_camera()
@@ -616,6 +625,46 @@ def reset_rst():
     case.wait_camera()
 
     # the first two frames after the reset
+    case.step()
+    case.frame(rows_of(lines, rng, 32, 320))
+    case.frame(rows_of(lines, rng, 32, 320))
+    case.step()
+    case.check_counters()
+
+    # Test mode inside a frame: with scan_clk running, test_mode rises 30 pixel cycles
+    # after row 12, while its peaks are still being tested and sent, and every clock root
+    # takes scan_clk. 100 cycles of scan shift follow. rst_n falls while test_mode is
+    # still 1 and ends after it has fallen, so that no functional cycle runs on the
+    # shifted state. The line blanking lasts 15 us, because a line that arrives in test
+    # mode reaches the linker while its segment table is held off, and the linker's own
+    # checks then fail. Every coefficient must read back unchanged, and the frames after
+    # the reset must match the model.
+    case.step()
+
+    def scan_now():
+        case.wait_row(12, 30)
+        case.test_mode(scan_clock=True)
+        case.wait(400.0)
+        case.test_mode(test=True, scan_clock=True)
+        case.wait(2000.0)
+        case.test_mode(test=True, shift=True, scan_clock=True)
+        case.wait(4000.0)
+        case.test_mode(test=True, scan_clock=True)
+        case.wait(400.0)
+        case.op(OP_RESET_LOW)
+        case.wait(20.0)
+        case.test_mode()
+        case.reset_pulse(RESET_MIN)
+
+    case.frame(rows_of(lines, rng, 32, 320), events={12: scan_now}, row_blanks={12: 1500}, drain=False)
+    case.cut()
+    case.step()
+    case.check_registers()
+    case.check_counters()
+    for plane, band in sorted(case.model.coefficients):
+        for index in range(4):
+            case.read(coefficient_address(plane, band, index))
+    case.configure(W_MIN=W_LOW, W_MAX=W_HIGH, VOTE_MARGIN=4, CONTROL=pm.CONTROL_ENABLE)
     case.step()
     case.frame(rows_of(lines, rng, 32, 320))
     case.frame(rows_of(lines, rng, 32, 320))
@@ -935,13 +984,13 @@ PAIR = (200, 199, 198, 190, 198, 199, 200)
 
 MERGE_KINDS = ("unresolved, no votes", "unresolved, equal labels", "unresolved, equal labels, saturating",
                "unresolved, first larger", "unresolved, second larger", "unresolved, tie",
-               "resolved first, unresolved second", "unresolved first, resolved second",
-               "resolved, same label", "resolved, different labels (kept apart)")
+               "resolved first, unresolved second", "unresolved first, resolved second")
+KEPT_APART = ("resolved, same label (kept apart)", "resolved, different labels (kept apart)")
 
 
 def merge_kind(first, second):
     if first.resolved and second.resolved:
-        return "resolved, same label" if first.label == second.label else "resolved, different labels (kept apart)"
+        return KEPT_APART[0] if first.label == second.label else KEPT_APART[1]
     if first.resolved:
         return "resolved first, unresolved second"
     if second.resolved:
@@ -958,13 +1007,14 @@ def merge_kind(first, second):
 
 
 class MergeCountingModel(pm.PleModel):
-    # Counts merges by rule, the references that each child holds when it is merged, and
-    # the hops of every find. The linking itself is the reference model's.
+    # Counts the meetings of two roots by rule, the references that each child holds when
+    # it is merged, and the hops of every find. The linking itself is the reference model's.
     def __init__(self, lanes=4):
         super().__init__(lanes)
         self.merges = collections.Counter()
         self.hops = collections.Counter()
         self.child_refs = []
+        self.children = []
 
     def _merge(self, x, y):
         kind = merge_kind(self.segments[x], self.segments[y])
@@ -973,6 +1023,7 @@ class MergeCountingModel(pm.PleModel):
         if self.segments[x].parent != x or self.segments[y].parent != y:
             child = y if parent == x else x
             self.child_refs.append(self.segments[child].refs)
+            self.children.append((child, parent, self.segments[child].refs, self.segments[parent].refs))
         return parent
 
     def find(self, ident):
@@ -1100,6 +1151,60 @@ def split_meets(scene, column, starts, row, last, planes, bands=(0, 1, 2)):
     scene.zone(bands, column + 10.25, column + 13.75, planes[1])
 
 
+def double_meeting(scene, column, starts, row):
+    # X at column and Y at column + 12 split into two branches 6 px apart in the row after
+    # they start. X's right branch and Y's left one pair up in row - 1 and merge in row,
+    # where every branch ends.
+    for center, start in zip((column, column + 12), starts):
+        scene.spots(center, start, start)
+        scene.pair(start + 1, center - 3)
+    scene.spots(column - 3, starts[0] + 2, row)
+    scene.spots(column + 3, starts[0] + 2, row - 2)
+    scene.spots(column + 9, starts[1] + 2, row - 2)
+    scene.spots(column + 15, starts[1] + 2, row)
+    scene.pair(row - 1, column + 3)
+    scene.spots(column + 6, row, row)
+
+
+# Branch columns of a line that splits into 2, 4 and 8 branches, each split followed by
+# a row in place and by rows that move the branches apart by 2 px at most
+FAN = ((0,), "pair", (-3, 3), (-5, 5), (-6, 6), "pair", (-9, -3, 3, 9), (-11, -5, 5, 11), (-13, -6, 6, 13),
+       (-15, -6, 6, 15), (-17, -6, 6, 17), (-18, -6, 6, 18), "pair", (-21, -15, -9, -3, 3, 9, 15, 21))
+
+
+def fan_meeting(scene, column, row):
+    # The fan starts in row 0 and has 8 branches from row 13 on. A line 6 px left of its
+    # leftmost branch starts in row 1, the two pair up in row - 1 and merge in row, where
+    # every branch ends.
+    branches = FAN[0]
+    for offset in range(row + 1):
+        step = FAN[min(offset, len(FAN) - 1)]
+        if step == "pair":
+            for center in branches:
+                scene.pair(offset, column + center - 3)
+            branches = FAN[offset + 1]
+        elif offset == row - 1:
+            scene.pair(offset, column - 27)
+            for center in step[1:]:
+                scene.spots(column + center, offset, offset)
+        elif offset == row:
+            scene.spots(column - 24, offset, offset)
+            for center in step[1:]:
+                scene.spots(column + center, offset, offset)
+        else:
+            branches = step
+            for center in step:
+                scene.spots(column + center, offset, offset)
+    scene.spots(column - 27, 1, row - 2)
+
+
+def fresh_spots(scene, column, first, last, plane):
+    # one-row segments, 6 px apart from row to row so that none links to the last
+    for row in range(first, last + 1):
+        scene.spots(column + 6 * (row % 2), row, row)
+    scene.zone((0, 1, 2), column - 1.75, column + 7.75, plane)
+
+
 def merge_scenes():
     # all unresolved (VOTE_MARGIN 63): votes combine along chains of merges
     chains = MergeScene(34, 160)
@@ -1168,12 +1273,13 @@ def r1_meeting():
     case.wait_camera()
     case.drain()
 
-    # Segment merges. The model counts 28 merges in these frames: 2 of unresolved roots
-    # without votes, 4 with equal labels and 1 more whose counts saturate, 3 where the first
-    # root has the larger count, 5 where the second has, 3 ties, 4 of a resolved first root
-    # with an unresolved second, 4 the other way round, and 2 of resolved roots with the
-    # same label. Two meetings of resolved roots with different labels are kept apart. The
-    # largest child holds 33 references, and 20 finds take 3 hops and 42 take 2.
+    # Segment merges. The model counts 26 merges in these frames: 2 of unresolved roots
+    # without votes, 4 with equal labels and 1 more whose counts saturate, 3 where the
+    # first root has the larger count, 5 where the second has, 3 ties, 4 of a resolved
+    # first root with an unresolved second and 4 the other way round. Two resolved roots
+    # never merge, and four such meetings are kept apart, two with the same label and two
+    # with different labels. The largest child holds 33 references, and 20 finds take 3
+    # hops and 38 take 2.
     case.configure(W_MIN=MERGE_W_MIN, W_MAX=MERGE_W_MAX)
     for scene, margin, bands in merge_scenes():
         case.step()
@@ -1184,8 +1290,8 @@ def r1_meeting():
         case.write(pm.VOTE_MARGIN, margin)
         case.frame(scene.rows(case.model), blank=16 + 16 * 16 // LANES)
     merges = case.model.merges
-    assert all(merges[kind] for kind in MERGE_KINDS), merges
-    assert sum(merges.values()) - merges[MERGE_KINDS[-1]] >= 20, merges
+    assert all(merges[kind] for kind in MERGE_KINDS + KEPT_APART), merges
+    assert sum(merges[kind] for kind in MERGE_KINDS) >= 20, merges
     assert max(case.model.child_refs) >= 32 and max(case.model.hops) >= 3, case.model.child_refs
 
     case.step()
@@ -1193,34 +1299,8 @@ def r1_meeting():
     return case
 
 
-class DroppingModel(pm.PleModel):
-    # Drives a row that the chip drops at an unsent slot: the tester and the scorer see
-    # its peaks, the linker sees a row without peaks, and the next row stored carries the
-    # gap flag.
-    dropping = False
-    gap_pending = False
-
-    def drop_row(self, row, pixels):
-        self.dropping = True
-        self.process_row(row, pixels)
-        self.dropping = False
-
-    def link_row(self, row, peaks):
-        if self.dropping:
-            self.counters["ROWS_DROPPED"] += 1
-            self.gap_pending = True
-            peaks = []
-        super().link_row(row, peaks)
-
-    def _end_row(self, row):
-        if self.gap_pending and self.held and self.held[-1].row == row:
-            self.held[-1].gap = True
-            self.gap_pending = False
-        super()._end_row(row)
-
-
 def host_pause():
-    case = Case("host_pause", 909, DroppingModel)
+    case = Case("host_pause", 909)
     rng = case.rng
     lines = dense_scene(rng, 300.0)
     centers = centers_of(lines)
@@ -1262,30 +1342,16 @@ def host_pause():
         case.wait_row(33, 10)
         case.host_ready(1)
 
-    case.start_camera(case.descriptor(rows, row_blanks={33: 1000}))
-    model = case.model
-    first = len(model.words)
-    model.start_frame()
-    for row, pixels in enumerate(rows):
-        if row in (32, 33):
-            model.drop_row(row, pixels)
-        else:
-            model.process_row(row, pixels)
-        if row == 33:
-            resume()
-    model.end_frame()
-    gaps = [word for fs, word in model.words[first + 1::3] if word & 1]
+    words = case.frame(rows, events={33: resume}, dropped={32, 33}, row_blanks={33: 1000})
+    gaps = [word for fs, word in words[1::3] if word & 1]
     assert gaps and all(word >> 6 == 34 for word in gaps), "the gap flag must be on row 34"
-    peaks = pm.decode(model.words[first:])
+    peaks = pm.decode(words)
     before = [peak for peak in peaks if peak["row"] == 31]
     after = [peak for peak in peaks if peak["row"] == 34]
     relabeled = [peak for peak in after
                  if any(abs(peak["u"] - old["u"]) <= pm.MATCH_WINDOW and peak["label"] != old["label"]
                         and not old["unlabeled"] for old in before)]
     assert len(relabeled) >= 12, "row 34 must differ in plane from the row 31 peaks beside it"
-    case.expect_words(model.words[first:])
-    case.wait_camera()
-    case.drain()
 
     case.step()
     case.host_pauses(6)
@@ -1453,19 +1519,71 @@ def id_recycle():
         leaking.frame(rows)
     assert leaking.counters["IDS_EXHAUSTED"] > 0, "the merge frame must need its merged ids back"
 
-    merged = sum(case.model.merges.values())
+    merged = sum(case.model.merges[kind] for kind in MERGE_KINDS)
     case.frame(frames[0], blank=20)
-    assert sum(case.model.merges.values()) - merged == merges
+    assert sum(case.model.merges[kind] for kind in MERGE_KINDS) - merged == merges
     case.read(COUNTER["IDS_EXHAUSTED"])
     case.frame(frames[1], blank=20)
     case.read(COUNTER["IDS_EXHAUSTED"])
     assert case.model.counters["IDS_EXHAUSTED"] == 0
     case.check_counters()
+
+    # A merge child that holds many references is freed only when its last peak has been
+    # sent. Each frame below starts with every id free, so the child has the lowest id in
+    # use, and from the merge on a one-row segment of plane 7 starts in every row. An id
+    # freed early would go to one of these while the child's peaks still wait, and those
+    # peaks would leave with label 7. Lines of two branches meet when each holds 34 to 36
+    # references, first with the right one as the child and then, with the right one
+    # resolved, the left one. Lines of eight branches give children of 117 and 165
+    # references, so that reference bits 5, 6 and 7 are each set in some child.
+    case.step()
+    case.write(pm.COUNTER_CLEAR, 0)
+    right = MergeScene(36, 128)
+    double_meeting(right, 30, (1, 0), 18)
+    left = MergeScene(36, 128)
+    double_meeting(left, 30, (0, 1), 18)
+    left.zone((0, 1, 2), 37.25, 46.75, 3)
+    scenes = [(right, 18, 63), (left, 18, 10)]
+    for row in (22, 28):
+        scenes.append((MergeScene(row + 18, 128), row, 63))
+        fan_meeting(scenes[-1][0], 40, row)
+    bits = set()
+    for scene, row, margin in scenes:
+        fresh_spots(scene, 80, row + 1, len(scene.features) - 1, 7)
+        words = scene.plane_words((0, 1, 2))
+        loaded = case.model.coefficients
+        case.load_planes({key: word for key, word in words.items()
+                          if loaded.get(key) != sum(value << (16 * index) for index, value in enumerate(word))})
+        case.write(pm.VOTE_MARGIN, margin)
+        merged = len(case.model.children)
+        peaks = pm.decode(case.frame(scene.rows(case.model)))
+        (child, parent, refs, parent_refs), = case.model.children[merged:]
+        assert (child, parent) == (1, 2), case.model.children[merged:]
+        assert row != 18 or refs >> 5 & 1 and parent_refs >> 5 & 1
+        assert all(peak["label"] == 7 for peak in peaks if peak["row"] > row)
+        assert all(peak["label"] != 7 for peak in peaks if peak["row"] <= row)
+        bits |= {bit for bit in range(5, 10) if refs >> bit & 1 and refs & ((1 << bit) - 1)}
+    assert bits == {5, 6, 7}, bits
+    case.read(COUNTER["IDS_EXHAUSTED"])
     return case
 
 
+class ReloadingModel(pm.PleModel):
+    # Writes a coefficient d in the middle of a row, before the first peak of that row
+    # at or beyond a column, as the chip does when the SPI write reaches it between the two
+    # peaks.
+    reload = None
+
+    def _score(self, row, u):
+        if self.reload is not None and self.reload[0] == row and u >= 16 * self.reload[1]:
+            address, data = self.reload[2:]
+            self.write_reg(address, data)
+            self.reload = None
+        return super()._score(row, u)
+
+
 def coef_reload():
-    case = Case("coef_reload", 1111)
+    case = Case("coef_reload", 1111, ReloadingModel)
     rng = case.rng
     lines = dense_scene(rng, 150.0)
     centers = centers_of(lines)
@@ -1531,6 +1649,29 @@ def coef_reload():
     case.frame(rows_of(lines, rng, 32, 384), events={3: reads})
     case.step()
     case.check_counters()
+
+    # A word written in the middle of a row, with its peaks 540 px apart. Plane 5 of band
+    # 0 holds no candidate before the write and every column after it. The write of d
+    # ends about 1.3 us after the first peak of row 1 and 1.3 us before the second, so the
+    # first peak must see the old word and the others the new one.
+    case.step()
+    case.load_planes({(5, 0): (0, 0, 0, 0)})
+    word = ((W_LOW + W_HIGH) // 2, 0, 0, 0)
+    for index in range(3):
+        case.write(coefficient_address(5, 0, index), word[index])
+    row = blank_row(1280)
+    for column in (100, 640, 1180):
+        add_spot(row, column, 200)
+    case.model.reload = (1, 370, coefficient_address(5, 0, 3), word[3])
+
+    def commit():
+        case.wait_row(0, 15 + 58)
+        case.write(coefficient_address(5, 0, 3), word[3], model=False)
+
+    peaks = pm.decode(case.frame([blank_row(16), row], events={0: commit}))
+    assert [peak["unlabeled"] for peak in peaks] == [1, 0, 0] and case.model.reload is None
+    for index in range(4):
+        case.read(coefficient_address(5, 0, index))
     return case
 
 

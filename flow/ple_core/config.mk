@@ -87,12 +87,15 @@ export MAX_ROUTING_LAYER = Metal5
 # it, and timing is repaired once the constraints are read again with the tree.
 # The tree's buffers keep off the macros, whose rows leave the central gap and
 # the side columns as the only ways north and south.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 200 \
   -sink_clustering_size 8 -sink_clustering_max_diameter 60 -obstruction_aware
 export PRE_CTS_TCL = $(CORE_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CORE_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# Cloning copied the pixel clock's test mux ahead of the tree, which then had
+# two roots.
+export SKIP_GATE_CLONING = 1
 export SETUP_SLACK_MARGIN = 0.0
 export SKIP_REPORT_METRICS = 1
 
@@ -100,8 +103,11 @@ export SKIP_REPORT_METRICS = 1
 # The layer adjustments are set at the floorplan and again ahead of global
 # routing, which reads its own copy.
 export PRE_GLOBAL_ROUTE_TCL = $(CORE_FLOW)/fastroute.tcl
-# Repair after global routing left 18 to 42 overflows in the part-blocked
-# cells where the central gap meets the macros' pin sides, and the flow then
-# stops. Timing is repaired after the tree and again on the routed database.
+# The flow's own repair after global routing stops on the 18 to 42 overflows
+# that its incremental routes leave where the central gap meets the macros'
+# pin sides. Our hook repairs on the global routes and lets detailed routing
+# clear those overflows.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(CORE_FLOW)/post_grt.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

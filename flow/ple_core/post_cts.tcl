@@ -197,8 +197,56 @@ foreach iterm $sram_pins {
   puts "SRAM clock $name leads the registers by [format %.3f [expr {$core_arrival - [clock_arrival $name]}]] ns"
 }
 
+# SCAN CLOCK BRANCHES
+# In shift mode scan_clk drives all four roots through their test muxes, and
+# the pixel, SPI and host trees are shorter than the core's. Delay cells ahead
+# of each shorter root's test input even out the shift-mode arrivals, which
+# holds the shift paths between roots, and leave the functional clocks alone.
+# The arrival at each test input is read against a temporary input delay.
+set clock_roots {
+  clk_core u_clocks/u_core_mux/u_cell
+  clk_pix u_clocks/u_pix_mux/u_cell
+  clk_spi u_clocks/u_spi_mux/u_cell
+  clk_host u_clocks/u_host_mux/u_cell
+}
+set_input_delay -clock clk_core 0.0 [get_ports scan_clk]
+
+proc shift_arrival {clock_name mux_name} {
+  return [expr {[clock_arrival $mux_name/A1] + [register_arrival $clock_name] - [clock_arrival $mux_name/X]}]
+}
+
+set latest 0.0
+foreach {clock_name mux_name} $clock_roots {
+  set latest [expr {max($latest, [shift_arrival $clock_name $mux_name])}]
+}
+foreach {clock_name mux_name} $clock_roots {
+  set delay_index 0
+  set short [expr {$latest - [shift_arrival $clock_name $mux_name]}]
+  puts "$clock_name in shift mode: [format %.3f $short] ns before the latest root"
+  while {$short > 0.35 && $delay_index < 8} {
+    set test_input [[$block findInst $mux_name] findITerm A1]
+    set feed_net [$test_input getNet]
+    lassign [$test_input getAvgXY] found x y
+    $test_input disconnect
+    set delayed_net [new_buffer scan_clock_delay_[string range $clock_name 4 end]_$delay_index \
+      sg13g2_dlygate4sd3_1 $feed_net $x $y]
+    $test_input connect $delayed_net
+    detailed_placement
+    estimate_parasitics -placement
+    set short [expr {$latest - [shift_arrival $clock_name $mux_name]}]
+    puts "$clock_name in shift mode with [incr delay_index] delay cells: [format %.3f $short] ns before the latest root"
+  }
+}
+unset_input_delay -clock clk_core [get_ports scan_clk]
+
 # TIMING REPAIR
-# Setup and hold at both corners against the propagated tree.
+# The clock gates' enables, which grew longer when the gates moved, are
+# buffered first. Then setup and hold at both corners against the propagated
+# tree.
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -18,7 +18,7 @@ ORFS_CORE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A script of our own, run by the flow with its settings: $(call CORE_RUN,log,script)
 CORE_RUN = $(ORFS_CORE) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/$(2)
 
-.PHONY: core-synth core-floorplan core-place core-cts core-grt core-route core-finish core-views \
+.PHONY: core-synth core-floorplan core-place core-cts core-grt core-route core-finish core-eco core-views \
   core-report-place core-check-floorplan core-picture ci-core test-check-floorplan test-ci-core core-clean
 
 core-synth:
@@ -42,6 +42,29 @@ core-route:
 
 core-finish:
 	$(ORFS_CORE) finish
+
+# TIMING ECO
+# Hold at the fast corner in each mode, then setup and hold at the slow corner
+# in functional mode, each on the routed core with one corner loaded, and one
+# detailed route at the end. The routed database before the ECO is kept, and
+# every run starts from it unless the core was routed again.
+CORE_ECO_ROUNDS := fast:func:hold fast:shift:hold slow:func:setup,hold
+CORE_PRE_ECO := $(CORE_RESULTS)/5_route_pre_eco.odb
+CORE_ECO_ROUTED := $(CORE_RESULTS)/5_4_eco_routed.odb
+
+core-eco:
+	cmp -s $(CORE_RESULTS)/5_route.odb $(CORE_ECO_ROUTED) || cp $(CORE_RESULTS)/5_route.odb $(CORE_PRE_ECO)
+	input=$(CORE_PRE_ECO); round=0; \
+	for step in $(CORE_ECO_ROUNDS); do \
+	  round=$$((round + 1)); corner=$${step%%:*}; rest=$${step#*:}; mode=$${rest%%:*}; repairs=$${rest#*:}; \
+	  output=$(CORE_RESULTS)/5_4_eco_$$round.odb; \
+	  ECO_CORNER=$$corner ECO_MODE=$$mode ECO_REPAIRS="$$(echo $$repairs | tr , ' ')" ECO_IN=$$input ECO_OUT=$$output \
+	    $(call CORE_RUN,5_4_eco_$${round}_$${mode}_$$corner,flow/ple_core/eco.tcl) || exit 1; \
+	  input=$$output; \
+	done; \
+	ECO_IN=$$input ECO_OUT=$(CORE_ECO_ROUTED) $(call CORE_RUN,5_4_eco_route,flow/ple_core/eco_route.tcl) || exit 1
+	cp $(CORE_ECO_ROUTED) $(CORE_RESULTS)/5_route.odb
+	grep -h "^ECO\|^worst slack\|^tns" $(CORE_LOGS)/5_4_eco_*.log
 
 # CORE VIEWS
 # The chip reads the routed core as a macro: its abstract, a timing view per
@@ -122,6 +145,8 @@ include mk/checks.mk
 .PHONY: core-all signoff signoff-core signoff-chip own-checks
 
 core-all:
+	$(ORFS_CORE) route
+	$(MAKE) --no-print-directory core-eco
 	$(ORFS_CORE) finish
 	$(MAKE) --no-print-directory core-views
 

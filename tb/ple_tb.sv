@@ -782,7 +782,7 @@ module ple_tb;
     spi_mosi = 1'b0;
     scan_clk = 1'b0;
     scan_en = 1'b0;
-    test_mode = 1'b0;
+    test_mode = 1'b1;
     spi_gap_ns = 120.0;
     spi_cs_rise_time = 0.0;
     spi_edge_number = -1;
@@ -833,8 +833,14 @@ module ple_tb;
     end
     $display("run %s: %0d expected entries", test_name, expected_count);
 
-    // Power-on reset, with the camera idle and chip select high
-    #100.0;
+    // Power-on reset, with the camera idle and chip select high. test_mode is
+    // high for the first nanosecond, so that every reset bypassed in test mode
+    // falls once while rst_n is low: a two-state simulator applies an
+    // asynchronous reset only on its edge, and a net that starts low from a
+    // random initial state would otherwise never reset its registers.
+    #1.0;
+    test_mode = 1'b0;
+    #99.0;
     rst_n = 1'b1;
     sink_enabled = 1'b1;
     #200.0;

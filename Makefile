@@ -68,13 +68,18 @@ core-eco:
 
 # CORE VIEWS
 # The chip reads the routed core as a macro: its abstract, a timing view per
-# corner (each written in a session of its own), its netlist and its GDS.
+# corner, its netlist and its GDS. Each corner's view holds both modes. The
+# shift model is written first, each mode in a session of its own, and the
+# functional session merges it.
 CORE_VIEWS := $(CORE_BUILD)/views
 
 core-views:
 	mkdir -p $(CORE_VIEWS)
 	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(CORE_VIEWS) $(call CORE_RUN,views_$$corner,flow/ple_core/views.tcl) || exit 1; \
+	  for mode in shift func; do \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_DIR=$(CORE_VIEWS) \
+	      $(call CORE_RUN,views_$${mode}_$$corner,flow/ple_core/views.tcl) || exit 1; \
+	  done; \
 	done
 	cp $(CORE_RESULTS)/6_final.gds $(CORE_VIEWS)/ple_core.gds
 	ls -l $(CORE_VIEWS)

@@ -23,6 +23,8 @@ create_clock -name clk_spi -period 40.0 [get_ports spi_sclk]
 set_case_analysis 0 [get_ports test_mode]
 # Scan enable is low in every functional cycle.
 set_case_analysis 0 [get_ports scan_en]
+# The tester holds scan_clk low in functional mode, where no mux selects it.
+set_case_analysis 0 [get_ports scan_clk]
 
 # CLOCK TREE
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -69,6 +71,12 @@ set_input_delay {*}$spi_outside -max $spi_budget [get_ports {spi_cs_n spi_mosi}]
 set_input_delay {*}$spi_outside -min 0.0 [get_ports {spi_cs_n spi_mosi}]
 set_output_delay {*}$spi_outside -max $spi_budget [get_ports spi_miso]
 set_output_delay {*}$spi_outside -min 0.0 [get_ports spi_miso]
+
+# spi_cs_n also reaches the core's two-flop synchronizer on clk_core, which
+# holds the SPI logic in reset. As in the core's constraints, that crossing is
+# bounded by the SPI input budget plus one core period and has no hold check.
+set_max_delay [expr {$spi_budget + 7.5}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk_core]
+set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk_core]
 
 # RESET
 # rst_n asserts asynchronously and is released through a synchronizer in each

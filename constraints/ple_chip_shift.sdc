@@ -8,6 +8,14 @@ create_clock -name clk_scan -period 40.0 [get_ports scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 # Scan enable is high throughout the shift, which also holds every clock gate open.
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds the functional clocks low during the shift, where no mux selects them.
+set_case_analysis 0 [get_ports {core_clk cam_pclk spi_sclk}]
+# The core view's host port arcs count from its host_clk pin, which carries the
+# divided core clock in functional mode only. During the shift that pin carries
+# the divider flop's scan bit, which no tester compare uses, while the host
+# registers take scan_clk through their test mux and the view's scan_clk arcs
+# time them. The pin is held low here to keep the functional arcs out.
+set_case_analysis 0 [get_pins u_core/host_clk]
 
 # CLOCK TREE
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -33,8 +41,7 @@ set_timing_derate -late 1.05 -net_delay
 source /opt/signoff/sdc.tcl
 
 # SCAN PORTS
-# Every data port takes 40% of the scan period each way. The functional clock
-# inputs reach nothing while the muxes select scan_clk.
+# Every data port takes 40% of the scan period each way.
 set scan_budget [expr {0.40 * 40.0}]
 set scan_outside [at_mean_arrival clk_scan]
 set data_inputs [get_ports {cam_data[*] cam_lv cam_fv host_ready spi_cs_n spi_mosi rst_n}]

@@ -53,6 +53,25 @@ lef = "build/ple_chip/core/ple_core_antenna.lef"
 gds = "$core_gds"
 lib = { slow = "$core_views/ple_core_slow.lib", typical = "$core_views/ple_core_typ.lib", fast = "$core_views/ple_core_fast.lib" }
 
+# CROSSINGS AT THE CORE PINS
+# The chip has no registers, so each asynchronous input crosses at a core pin.
+# Sign-off sees no flip-flop behind a macro pin, so the entries are of scheme
+# "other". The synchronizers behind the pins are checked by the core's own
+# sign-off, under its entries for the same inputs.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.rst_n"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and reaches only the core's reset synchronizers, one per clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n"]
+to = ["u_core.spi_cs_n"]
+modes = ["func"]
+reason = "spi_cs_n is timed on clk_spi and also enters the core's two-flop synchronizer on clk_core"
+
 # SUPPLY FEEDS
 # The core supply enters at its eight pads: one point on each pad's feed into
 # the ring, where it leaves the I/O cell (VDD on TopMetal2; VSS on TopMetal1,

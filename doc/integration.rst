@@ -56,6 +56,17 @@ The chip flow reads only the typical view. Sign-off reads all three
 (``[[macro]]`` ``ple_core`` in ``signoff/ple_chip.toml``). When the chip is
 streamed, the core's GDS takes the place of its abstract.
 
+Each view carries both modes. The shift-mode model is written first, in a
+session of its own per corner with the shift constraints, into
+``build/ple_core/views/shift``, and its timing groups (all related to
+``scan_clk``) are merged into the functional view of the same corner. In each
+mode's session the checks on the scan flops' deselected input are disabled
+(``SCD`` in functional mode, ``D`` in shift mode), once every ``SCE`` pin is
+seen held at that mode's value, because the cells' Liberty gives those checks
+no scan-enable condition. At the chip, the functional clock pins are held low
+in shift mode and ``scan_clk`` in functional mode, so each mode reads only its
+own arcs.
+
 Host ports in the timing views
 ------------------------------
 

@@ -107,7 +107,9 @@ set_output_delay -clock clk_core 0.0 [get_ports host_clk]
 #   inputs min 0.0 + 0.95 x 0.125 - 1.05 x 0.163 = -0.052 ns
 #   spi_miso max 18.0 + 1.05 x 4.465 + 1.05 x 0.163 = 22.859 ns
 #   spi_miso min 0.95 x 4.048 + 0.95 x 0.163 = 4.000 ns
-set spi_outside [at_mean_arrival clk_spi]
+# The subtracted clock pad makes these budgets count from spi_sclk at the
+# core pin, as the camera's do, so the core's SPI tree comes out of them.
+set spi_outside [list -clock clk_spi]
 set_input_delay {*}$spi_outside -max 18.72 [get_ports {spi_cs_n spi_mosi}]
 set_input_delay {*}$spi_outside -min -0.06 [get_ports {spi_cs_n spi_mosi}]
 set_output_delay {*}$spi_outside -max 22.86 [get_ports spi_miso]

@@ -63,17 +63,20 @@ against = "pin"
 name = ["spi_cs_n", "spi_mosi"]
 modes = ["func"]
 input_ns = [-0.06, 18.72]
+against = "pin"
 
 [[timing.port]]
 name = "spi_miso"
 modes = ["func"]
 output_ns = [4.00, 22.86]
+against = "pin"
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [-0.10, 16.78]
 output_ns = [4.04, 20.91]
+against = "pin"
 
 # PADS
 # Every input is driven by an input pad, and every output drives a 16 mA

@@ -93,8 +93,9 @@ export PRE_CTS_TCL = $(CORE_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CORE_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
-# Cloning copied the pixel clock's test mux ahead of the tree, which then had
-# two roots.
+# Timing repair clones no gates. This was set against a second copy of the
+# pixel clock's test mux, but that copy comes from the tree step's
+# repair_clock_inverters, which this does not stop.
 export SKIP_GATE_CLONING = 1
 export SETUP_SLACK_MARGIN = 0.0
 export SKIP_REPORT_METRICS = 1

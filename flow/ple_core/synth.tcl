@@ -31,6 +31,16 @@ proc punch_scan_enable {module} {
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# RECIPROCAL STAGE ARRAYS
+# The stage arrays become registers before coarse synthesis. Otherwise
+# memory_share merges the eight stage words into two wide words and names the
+# registers after those, and sign-off's rtl check cannot pair them with the
+# RTL's stages. The quotient registers would take the name of the
+# combinational next_quotient wire, which is hidden for the same reason.
+memory_collect ple_reciprocal*
+memory_map ple_reciprocal*
+yosys rename -hide ple_reciprocal*/w:next_quotient
+
 # COARSE SYNTHESIS
 # Every module is kept, so instance names match the hierarchy.
 set operator_map "-extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v"

@@ -42,8 +42,8 @@ METALS = {
 # ACTIVE AND POLY PATTERN
 # Poly fill lies across each Activ fill box like a wide gate: it overhangs the box by 0.3 um at both ends
 # (GFil.j asks 0.18) and leaves 0.3 um of the box free above and below. Poly boxes of the same lattice
-# keep 0.8 um apart (GFil.c). Drawn apart, as before, the two layers could not both reach their global
-# densities in the pad ring, and any partial overlap breaks GFil.j.
+# keep 0.8 um apart (GFil.c). Two independent lattices overlap partly and break GFil.j, and two kept
+# apart cannot both reach their global densities in the pad ring.
 UNIT = (4.2, 4.0, 5.0, 5.0)
 ACTIV_INSET = (0.3, 0.0)
 POLY_INSET = (0.0, 0.3)

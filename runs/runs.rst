@@ -120,3 +120,13 @@ each run's record in this folder.
      - not run
      - die 2738.88 x 2565.36 um
      - First full pass: ple_core and ple_chip to GDS and sign-off
+   * - second full pass, repair on global routes and timing ECO
+     - 4e3c0df (flow), 03303d9 (RTL)
+     - GDS, full sign-off of both levels
+     - -0.41
+     - -6.39
+     - -2.52 (shift, pin budgets), -0.76 (func)
+     - 0
+     - 0 (core); chip fill rules fail
+     - 1952.64 x 1779.12 um
+     - Second full pass: repair on global routes, timing ECO, chip sign-off

@@ -10,89 +10,69 @@ hardened partition `ple_core`.
 
 ![ple_core after routing: macro rows in grey, cells coloured by unit](runs/ple_core_route.png)
 
-ple_core after detailed routing (run record 'ple_core: clock tree and global routing trials').
+ple_core after the timing ECO and detailed routing (run record 'Second full pass: repair on global routes, timing ECO, chip sign-off').
 
 ## Targets and results
 
-Figures are from the first full pass: RTL of commit 03303d9, the core flow of
-commit 5bce455, and the ple_core sign-off run whose figures commit 4c00404
-recorded in runs/signoff.csv. Timing figures are sign-off's, with extracted parasitics and
-5% derates.
+Figures are from the second full pass (run record 'Second full pass: repair
+on global routes, timing ECO, chip sign-off'): RTL of commit 03303d9, the core
+flow and ECO of commit 4e3c0df, and the sign-off runs of both levels recorded
+in runs/signoff.csv by the commit that adds that record. Constraints changed
+after the ECO (commit c63c5a0) are the ones sign-off read. Timing figures are
+sign-off's, with extracted parasitics and 5% derates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 7.5 ns, setup and hold in every mode at slow (1.08 V, 125 C) and fast | ple_core setup WNS -9.67 ns at slow (700 endpoints, the register file's read decode and gate enables behind nets that detour around the macro rows); hold -0.02 ns slow and -0.05 ns fast in func, -1.70 ns in shift (functional D inputs between clock roots) | core sign-off |
+| core clock | 7.5 ns, setup and hold in every mode at slow (1.08 V, 125 C) and fast | ple_core setup -0.41 ns at slow (53 endpoints, -6.39 ns in all); hold -0.76 ns on spi_mosi and -2.52 ns on the scan inputs, against budgets now counted from the clock at the core pin; ple_chip setup met, hold -0.70 ns on spi_mosi | core and chip sign-off |
 | throughput (ple_chip goal) | at most 4.0 tester cycles per peak | 8 (LANES = 2) | testbench workload |
-| cell count | about 31,000 planned, at most 93,000 (1.5 x 62,000) | 48,761 cells after synthesis (45,354 logic cells), 65,589 placed after the tree and repair, LANES = 2 | core sign-off (size) |
-| starting utilization | 53% | 53.0% at the floorplan of the current outline (the own check `check-utilization` read 53.02% on the previous one) | core floorplan |
+| cell count | about 31,000 planned, at most 93,000 (1.5 x 62,000) | 48,761 after synthesis (45,354 logic cells), 66,660 placed after the tree, repair and ECO | core sign-off (size) |
+| starting utilization | 53% | 53.0% at the floorplan | core floorplan |
 | ple_core outline | fixed at RTL freeze | 1952.64 x 1779.12 um (core area 1942 x 1769 um) | core floorplan |
-| ple_chip die | follows from the core | 2738.88 x 2565.36 um (core abstract plus 393.12 um each side) | chip flow |
-| static IR drop | 1.0% core, 2.0% chip, 3% in all | ple_core 0.21% (2.56 mV), with ideal supplies at its TopMetal1 pins; ple_chip not run | core and chip sign-off |
-| testbench | every host word against the model | 12 runs pass on RTL at both levels; coverage 99.0% of lines, 98.0% of branches | signoff --only bench,coverage |
-| mutants | 85% of 30, 70% of 20 in control | 73% and 95% | run record 'Mutants of ple_core' |
-| ECO | outline, pads and macros unchanged | not started | |
-| core power | (no limit) | 68.8 mW at typical, workload activity | core sign-off (power) |
+| ple_chip die | follows from the core | 2738.88 x 2565.36 um | chip flow |
+| static IR drop | 1.0% core, 2.0% chip, 3% in all | ple_core 0.17%; the chip's ir check passes (its share not yet added up by the own script) | core and chip sign-off |
+| testbench | every host word against the model | 12 runs pass on RTL and at gate level at both levels; coverage 99.0% of lines, 98.0% of branches | sign-off bench, gatesim, coverage |
+| mutants | 85% of 30, 70% of 20 in control | core 77% and 95%, chip 73% | run record 'Mutants of ple_core' |
+| ECO | outline, pads and macros unchanged | a timing ECO stage (make core-eco) ran on the routed core | second pass record |
+| core power | (no limit) | 65.2 mW at typical, workload activity | core sign-off (power) |
 
 ## Status
 
-Not signed off. This is the first full pass: both levels are laid out at full
-size to GDS from committed files, and `signoff run` has been run in full on
-ple_core (23 checks pass, 4 fail, mutants open) but not yet on ple_chip.
-Every sign-off miss stands in signoff/pending with its figure.
+Not signed off. Both levels are laid out at full size to GDS from committed
+files and `signoff run` has been run in full on both (ple_core: 22 pass, 1
+fail, 5 open; ple_chip: 24 pass, 5 fail, goals open). Every miss stands in
+signoff/pending with its figure.
 
-RTL freeze: the RTL of commit 03303d9 is frozen. From here on an RTL change
-needs a reason from a report, a review or a failing test, recorded in runs/.
-The outline of ple_core that the 53% starting utilization gave is
-1952.64 x 1779.12 um (core area 1942 x 1769 um).
+RTL freeze: the RTL of commit 03303d9 is frozen. An RTL change needs a reason
+from a report, a review or a failing test, recorded in runs/.
 
 Closed:
 
-- Specification, interface, design review table with R1 to R11 (doc/),
-  reference model with its self-test (model/), full RTL of every unit with all
-  11 SRAMs, and the top-level testbench with twelve runs that check every host
-  word against the model.
-- ple_core to GDS: scan chains stitched channel by channel with lockup latches
-  between clock roots, clock tree with its own SRAM branch and a late clk_host
-  branch, global and detailed routing with no violations, antenna repair, fill
-  cells, and the core's views (LEF, Liberty per corner, GDS).
-- Core sign-off passes lock, design, size, bench, coverage, structure,
-  placement, crossings, grid, parasitics, corners, antenna, equiv,
-  constrained, exceptions, sdc, macros, power, IR, routing, gatesim, LVS and
-  DRC.
-- ple_chip to GDS: pad ring, supply ring and straps joining the core's
-  TopMetal1 pins, pad-to-pin routing, seal ring and tiled fill.
-- Own checks: scan shift simulation through all eight chains of the routed
-  core, four-state simulation of the chip, starting utilization, and the
-  scripts for flat timing, IR shares, supply current and clock structure, each
-  seen to fail on a bad input.
-- CI: model self-test, lock/design/bench at both levels, mutants and coverage
-  of ple_core, the four-state run and its bad input, the core flow through
-  global placement with its checks, and `signoff run --early` at both levels.
+- Specification, interface, design review (doc/), reference model, full RTL
+  with all 11 SRAMs, testbench with twelve runs against the model.
+- ple_core to GDS with scan, clock trees, repair on global routes, a
+  single-corner timing ECO, views for both modes (LEF, Liberty per corner
+  with host-port arcs, netlist, GDS). Core sign-off passes DRC, LVS, IR,
+  routing, antenna, equiv, gatesim, power and the constraint checks.
+- ple_chip to GDS with pad ring, ring and straps, seal ring and fill; chip
+  sign-off passes LVS, IR, crossings, clocks, constrained, gatesim.
+- Own checks: scan shift and four-state simulations, utilization, and the
+  scripts for flat timing, IR shares, supply current and clock structure,
+  each seen to fail on a bad input.
 
 Open:
 
-- ple_core sign-off (full run on the commit that recorded runs/signoff.csv):
-  setup misses by 9.67 ns at slow on the register file's read decode and
-  clock-gate enables, whose nets detour around the macro rows and were not
-  repaired after routing; slew and capacitance misses on the same nets; hold
-  misses in shift mode on functional D inputs between clock roots; clock-pin
-  slew at typical and port-register skew in shift mode; 110 registers not
-  shown equal to the RTL. Each stands in signoff/pending with its figure.
-- ple_chip: the chip flow reaches a GDS with seal ring and fill (chip-all),
-  but `signoff run` has not yet been run in full on it, so the chip's timing,
-  IR, DRC and LVS, flat timing, the IR shares, the supply current and the
-  clock-structure check are not judged yet.
-- The chip's pads: the kit's placeholder I/O library defines every pad as well
-  as the corner and filler cells. Listed after the corner's library, as now,
-  the timer takes the pads' arcs from the placeholder (1.06 ns for the 16 mA
-  output into 10 pF, against 4.50 ns); listed first, sign-off counts the pads
-  as typical-only views. Flat timing reads the corner's library last.
-
-- Throughput goal of ple_chip: 8 cycles per peak against 4.0, because the
-  first synthesis set `LANES` to 2 (run record 'First synthesis of ple_core
-  and the lane count').
-- Mutants: 22 of 30 caught against 26 (run record 'Mutants of ple_core').
-- The ECO for per-plane tolerances has not started.
+- Core timing: the tester's busy counter into the SRAM address (-0.41 ns),
+  the SPI and scan input hold against pin budgets (needs an ECO round), the
+  unbuffered test_mode net, SRAM output loads, the tester lanes' clock slew,
+  and a scan chain segment ending on a synchronizer's first stage.
+- The rtl check's 110 unpaired registers: the synthesis fix (commit 8208869)
+  has not been through a layout.
+- Chip DRC: the fill of this pass fails GFil.j and M2Fil.h; the fill script
+  merged afterwards clears both on the same GDS but has not been signed off.
+- Flat timing, the IR shares, supply current and clock structure were not
+  run on the second pass's sign-off views.
+- Mutants below the bar at both levels; throughput goal at 8 against 4.0.
+- The kit's placeholder I/O library (pending row pad_library).
 
 ## Test
 

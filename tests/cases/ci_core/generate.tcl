@@ -3,7 +3,7 @@
 set source [open $::env(CORE_SDC)]
 set sdc [open $::env(CASES)/unconstrained_endpoint.sdc w]
 foreach line [split [read $source] "\n"] {
-  if {![string match "set_output_delay -clock clk_host_out*" $line]} {
+  if {![string match {set_output_delay -clock $host_reference*} $line]} {
     puts $sdc $line
   }
 }

@@ -44,11 +44,13 @@ core-finish:
 	$(ORFS_CORE) finish
 
 # TIMING ECO
-# Hold at the fast corner in each mode, then setup and hold at the slow corner
-# in functional mode, each on the routed core with one corner loaded, and one
-# detailed route at the end. The routed database before the ECO is kept, and
+# Setup and hold at the slow corner in functional mode, hold at the slow
+# corner in shift mode, then hold at the fast corner in each mode, each on the
+# routed core with one corner loaded, and one detailed route at the end. The
+# fast rounds come last: a slow round after them undid part of their hold
+# repair on the second pass. The routed database before the ECO is kept, and
 # every run starts from it unless the core was routed again.
-CORE_ECO_ROUNDS := fast:func:hold fast:shift:hold slow:func:setup,hold
+CORE_ECO_ROUNDS := slow:func:setup,hold slow:shift:hold fast:func:hold fast:shift:hold
 CORE_PRE_ECO := $(CORE_RESULTS)/5_route_pre_eco.odb
 CORE_ECO_ROUTED := $(CORE_RESULTS)/5_4_eco_routed.odb
 

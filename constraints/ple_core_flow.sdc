@@ -14,6 +14,9 @@ source constraints/ple_core_func.sdc
 # keeps sign-off's 150 ps at the typical corner.
 set_max_transition 0.75 [current_design]
 set_max_transition -clock_path 0.2 [all_clocks]
+# The cells' fanout limit of 8 is held by repair as well; repair buffers
+# drove nine loads on the second pass.
+set_max_fanout 8 [current_design]
 
 # HOST PORTS
 # With both corners loaded, clk_host_out's latency at one corner is read with

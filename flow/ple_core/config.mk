@@ -72,6 +72,9 @@ export PDN_TCL = $(CORE_FLOW)/pdn.tcl
 # port to its transition limit, and sg13g2_buf_1 gives 1.1 ns there, so the
 # port buffers are sg13g2_buf_4 (0.28 ns into 0.21 pF at the slow corner).
 export BUFFER_PORTS_ARGS = -buffer_cell sg13g2_buf_4
+# Repair leaves a quarter of each capacitance limit spare: the SRAM data
+# outputs (64 fF) read 95 fF after extraction on the second pass.
+export CAP_MARGIN = 25
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -115,6 +115,35 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# CLOCK NET FANOUT AND REACH
+# The tree builder gives a gated branch with 16 or 32 registers one root
+# buffer for all of them, over the cells' fanout limit of 8, and it left a
+# branch buffer of the tester's lanes 750 um from its registers, across the
+# macro rows (456 ps of clock edge at typical). Clock nets are split into
+# groups of eight by place, and loads more than 500 um from their driver, where
+# registers are among them, go behind a buffer at their centre (about 20 nets
+# on the second pass's tree, the worst 1,375 um).
+source [file join [file dirname [info script]] fanout_trees.tcl]
+set clock_fanout 0
+foreach net [::fanout_clock_nets] {
+  incr clock_fanout [llength [::fanout_split $net 8 sg13g2_buf_8 clock_fanout]]
+}
+set clock_reach 0
+foreach net [::fanout_clock_nets] {
+  if {[::fanout_reach $net 500.0 sg13g2_buf_16 clock_reach] ne "NULL"} {
+    incr clock_reach
+  }
+}
+puts "Clock nets: $clock_fanout buffers for fanout, $clock_reach for reach"
+
+# TEST MODE NET
+# test_mode is held constant in every mode, so repair_design leaves its net
+# alone and one port drove all of its loads across the core (4.4 ns of edge
+# against the cells' 2.5 at slow). It gets a tree of eight loads a buffer.
+set test_net [[$block findBTerm test_mode] getNet]
+puts "test_mode: [llength [::fanout_loads $test_net]] loads, [llength [::fanout_split $test_net 8 sg13g2_buf_4 test_mode_fanout]] buffers"
+detailed_placement
+
 # CONSTRAINTS WITH THE TREE
 # The flow's constraints are read again with the tree built. The ideal
 # latencies that stood in for the planned skew are removed first.

@@ -176,6 +176,28 @@ proc snake {flops} {
   return $order
 }
 
+# SEGMENT ENDS
+# The last flop of each root's segment feeds a lockup latch or the chain's
+# tail, both outside its own shift path. A synchronizer's first stage (meta_q)
+# must feed only its second stage, so such a flop never ends a segment: the
+# last other flop of the segment moves to its end.
+proc synchronizer_first_stage {inst} {
+  return [string match *meta_q* [$inst getName]]
+}
+
+proc off_synchronizer_end {order} {
+  if {[llength $order] == 0 || ![synchronizer_first_stage [lindex [lindex $order end] 0]]} {
+    return $order
+  }
+  for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+    set flop [lindex $order $index]
+    if {![synchronizer_first_stage [lindex $flop 0]]} {
+      return [concat [lreplace $order $index $index] [list $flop]]
+    }
+  }
+  utl::error FLW 935 "A scan segment holds only synchronizer first stages."
+}
+
 # FLOPS BY PLACE
 set flops {}
 foreach inst [$block getInsts] {
@@ -205,7 +227,7 @@ foreach head [lsort -real -index 1 $heads] {
   foreach root [lsort -command {apply {{a b} {
     expr {[llength [dict get $::scan_roots $b]] - [llength [dict get $::scan_roots $a]]}
   }}} [dict keys [set ::scan_roots $roots]]] {
-    lappend order {*}[snake [dict get $roots $root]]
+    lappend order {*}[off_synchronizer_end [snake [dict get $roots $root]]]
   }
 
   set previous_root ""
@@ -226,6 +248,33 @@ foreach head [lsort -real -index 1 $heads] {
   join_pin [dict get $tails $chain] $net
   utl::info FLW 934 "Scan chain $chain: cam_data\[$chain\] to host_data\[$chain\], [llength $order] flops ahead of [[[dict get $tails $chain] getInst] getName], $lockups lockup latches."
 }
+
+# OUTPUT PORT BUFFERS
+# The placer pulls each output port buffer towards the logic that drives it,
+# and the wire from the buffer to the pin was then the core's output load
+# (0.24 pF on spi_miso), which the chip's route adds to at the pad. Each output
+# port buffer moves onto its pin, inside the core area, and the wire ahead of
+# it is repaired as an inner net.
+set core_box [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2 - $width / 2, [$core_box xMin]), [$core_box xMax] - $width)}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2 - $height / 2, [$core_box yMin]), [$core_box yMax] - $height)}]
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+utl::info FLW 936 "Moved $moved output port buffers onto their pins."
 
 # SUPPLIES
 # Port buffers and scan nets came after the power grid, so the supply rules

@@ -2,7 +2,7 @@
 import re
 import sys
 
-UNIT_LINES = ("*T_UNIT", "*C_UNIT", "*R_UNIT", "*L_UNIT", "*DIVIDER", "*DELIMITER", "*BUS_DELIMITER")
+UNIT_LINES = ("*T_UNIT", "*C_UNIT", "*R_UNIT", "*L_UNIT", "*DELIMITER", "*BUS_DELIMITER")
 
 
 def read(path):
@@ -53,6 +53,13 @@ def units(header):
     return {line.split()[0]: line.split()[1:] for line in header if line.startswith(UNIT_LINES)}
 
 
+def divider(header):
+    for line in header:
+        if line.startswith("*DIVIDER"):
+            return line.split()[1]
+    raise ValueError("no *DIVIDER line in the header")
+
+
 # OpenSTA keeps one network for each hierarchical net when a block's SPEF is
 # read with -path, so a core output buffer would be timed without the route to
 # its pad, and an input pad without the core side of its net. The core's file
@@ -64,6 +71,12 @@ def merge(chip_path, core_path, instance, out_path):
     core_header, _, core_nets = read(core_path)
     if units(chip_header) != units(core_header):
         raise ValueError(f"{chip_path} and {core_path} use different units or delimiters")
+    # The hierarchy dividers may differ: the core is flat, so its own divider
+    # must not stand unescaped in any of its names, and the joined file takes
+    # the chip's divider.
+    chip_divider, core_divider = divider(chip_header), divider(core_header)
+    if chip_divider != "/":
+        raise ValueError(f"{chip_path} uses the divider {chip_divider}, not /")
 
     # BOUNDARY
     # A core port appears as *P in the core's net and as INSTANCE:PORT in the chip's net.
@@ -93,6 +106,8 @@ def merge(chip_path, core_path, instance, out_path):
 
     # The core's netlist is flat, so a slash in its names is part of the name.
     def inner(name):
+        if core_divider != "/" and re.search(r"(?<!\\)" + re.escape(core_divider), name):
+            raise ValueError(f"core name {name} holds its file's divider {core_divider}")
         return f"{instance}/" + re.sub(r"(?<!\\)/", r"\\/", name)
 
     def core_token(token):

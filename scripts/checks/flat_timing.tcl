@@ -81,7 +81,10 @@ if {$mode eq "func"} {
 }
 
 # PATHS
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/hold.rpt
+# The worst paths first, over all path groups, each endpoint once.
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -format full_clock_expanded > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -format full_clock_expanded > $reports/hold.rpt
 puts $setup_report
 puts "FLAT done 1"

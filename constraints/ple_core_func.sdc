@@ -92,8 +92,27 @@ set_output_delay -clock $host_reference -min -0.85 $host_outputs
 # maximum lies beyond the 15 ns period, which the late clk_host branch pays.
 #   max 9.8 + 1.05 x 4.465 + 1.05 x 0.801 = 15.329 ns
 #   min 0.0 + 0.95 x 4.281 + 0.95 x 0.144 = 4.204 ns
-set_input_delay -clock $host_reference -max 15.33 [get_ports host_ready]
-set_input_delay -clock $host_reference -min 4.20 [get_ports host_ready]
+# This budget alone is taken at each corner. The late branch is made of
+# cells, which are about twice as fast at the fast corner, while the two
+# pads' 5.3 ns of the slow corner would stay fixed, so a slow-corner budget
+# fails at the fast corner by the amount the pads gain there. Pad delays
+# from the I/O library's tables at the same loads and edges:
+#   typical  max 9.8 + 1.05 x 2.741 + 1.05 x 0.596 = 13.304 ns
+#            min 0.0 + 0.95 x 2.604 + 0.95 x 0.092 = 2.561 ns
+#   fast     max 9.8 + 1.05 x 1.963 + 1.05 x 0.453 = 12.337 ns
+#            min 0.0 + 0.95 x 1.841 + 0.95 x 0.058 = 1.804 ns
+# Sign-off names its corner's role, the timing ECO its corner, and the flow,
+# which loads both corners at once, takes the slow budget.
+set host_ready_budget {slow {15.33 4.20} typical {13.31 2.56} fast {12.34 1.80}}
+set port_corner slow
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+    set port_corner $::env(SIGNOFF_ROLE)
+} elseif {[info exists ::env(ECO_CORNER)]} {
+    set port_corner [string map {typ typical} $::env(ECO_CORNER)]
+}
+lassign [dict get $host_ready_budget $port_corner] host_ready_max host_ready_min
+set_input_delay -clock $host_reference -max $host_ready_max [get_ports host_ready]
+set_input_delay -clock $host_reference -min $host_ready_min [get_ports host_ready]
 
 # host_clk carries clk_host_out and no data, since the divider's path to the
 # pin is the clock network. The delay, referred to clk_core, only marks the

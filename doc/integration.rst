@@ -173,6 +173,30 @@ comes back through both pads, and its maximum lies beyond the 15 ns period,
 which the late clk_host branch pays. The chip's constraints keep the
 board's driver and load, and time the pads as cells.
 
+The ``host_ready`` budget alone is taken at each corner. The late clk_host
+branch is built of cells, which run about twice as fast at the fast corner,
+while a slow-corner budget would keep the two pads' 5.3 ns there. With the
+second pass's layout that budget missed setup by 0.23 ns at the typical and
+0.31 ns at the fast corner, and by 0.04 ns at the slow corner (core sign-off,
+run record 'Second full pass: repair on global routes, timing ECO, chip
+sign-off'). The pad delays come from the I/O library's tables at the same
+loads and edges:
+
+=========  =====================================  ===================
+corner     ``host_ready`` through the pads (ns)   core min / max (ns)
+=========  =====================================  ===================
+slow       max 9.8 + 1.05 x 4.465 + 1.05 x 0.801  4.20 / 15.33
+           min 0.95 x 4.281 + 0.95 x 0.144
+typical    max 9.8 + 1.05 x 2.741 + 1.05 x 0.596  2.56 / 13.31
+           min 0.95 x 2.604 + 0.95 x 0.092
+fast       max 9.8 + 1.05 x 1.963 + 1.05 x 0.453  1.80 / 12.34
+           min 0.95 x 1.841 + 0.95 x 0.058
+=========  =====================================  ===================
+
+Sign-off gives the constraints its corner's role, and the timing ECO its
+corner. The flow loads both corners in one session and takes the slow
+budget.
+
 Floorplan and pad ring
 ----------------------
 

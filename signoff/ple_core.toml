@@ -53,10 +53,13 @@ modes = ["func"]
 output_ns = [-0.85, 10.43]
 against = "pin"
 
+# host_ready's budget is taken at each corner: 4.20 / 15.33 ns at slow,
+# 2.56 / 13.31 at typical and 1.80 / 12.34 at fast. The window holds the
+# largest minimum and the smallest maximum.
 [[timing.port]]
 name = "host_ready"
 modes = ["func"]
-input_ns = [4.20, 15.33]
+input_ns = [4.20, 12.34]
 against = "pin"
 
 [[timing.port]]

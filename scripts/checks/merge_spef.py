@@ -92,7 +92,20 @@ def merge(chip_path, core_path, instance, out_path):
         for fields in lines:
             if fields[0] == "*I" and fields[1].startswith(f"{instance}:"):
                 chip_port_net[fields[1].split(":", 1)[1]] = name
-    joined = {port: chip_port_net[port] for port in core_port_net if port in chip_port_net}
+    # Escapes are left out of the comparison, since either file may escape a
+    # bus bit. A core port net without its chip side would be timed as a
+    # second network on the same net, so it stops the join. A chip pin
+    # without a core side is kept, because the core leaves out a port net
+    # that has no load.
+    def plain(name):
+        return name.replace("\\", "")
+
+    core_by_plain = {plain(port): port for port in core_port_net}
+    core_spelling = {port: core_by_plain[plain(port)] for port in chip_port_net if plain(port) in core_by_plain}
+    unmatched = sorted(set(core_port_net) - set(core_spelling.values()))
+    if unmatched:
+        raise ValueError(f"{len(unmatched)} core port nets have no net in {chip_path}: {', '.join(unmatched[:5])}")
+    joined = {core_spelling[port]: net for port, net in chip_port_net.items() if port in core_spelling}
 
     # Each joined net meets the core's side at one new inner node, and the core
     # side's inner nodes are numbered on after the chip side's.
@@ -118,10 +131,11 @@ def merge(chip_path, core_path, instance, out_path):
             return f"{owner[net]}:{offset[net] + int(node)}"
         return inner(token)
 
+    def boundary_pin(token):
+        return token.startswith(f"{instance}:") and token.split(":", 1)[1] in core_spelling
+
     def chip_token(token):
-        if token.startswith(f"{instance}:") and token.split(":", 1)[1] in junction:
-            return junction[token.split(":", 1)[1]]
-        return token
+        return junction[core_spelling[token.split(":", 1)[1]]] if boundary_pin(token) else token
 
     # NETS
     def sections(lines, rename, drop):
@@ -157,8 +171,7 @@ def merge(chip_path, core_path, instance, out_path):
         out.write("\n")
         for name, lines in chip_nets.items():
             conn, caps, ress, total = sections(
-                lines, chip_token, lambda f: f[0] == "*I" and f[1].startswith(f"{instance}:")
-                and f[1].split(":", 1)[1] in junction)
+                lines, chip_token, lambda f: f[0] == "*I" and boundary_pin(f[1]))
             if name in core_of_chip:
                 side = sections(core_nets[core_of_chip[name]], core_token, lambda f: f[0] == "*P")
                 conn, caps, ress, total = conn + side[0], caps + side[1], ress + side[2], total + side[3]

@@ -12,6 +12,10 @@ MODES = ["func", "shift"]
 CORNERS = ["slow_1p08V_125C", "fast_1p32V_m40C"]
 SESSION = Path(__file__).with_name("flat_timing.tcl")
 SLACKS = ["setup_wns", "setup_tns", "hold_wns", "hold_tns"]
+# Drivers that need no parasitics, as flat_timing.tcl sorts them.
+WIRELESS = [("wireless_unconnected", "unconnected outputs (clock tree dummy loads)"),
+            ("wireless_no_load", "nets without a load"),
+            ("wireless_bond_pad", "port nets under bond pads")]
 HOST = ["host_ready_setup", "host_ready_hold", "host_outputs_setup", "host_outputs_hold"]
 
 parser = argparse.ArgumentParser(description="Flat timing of ple_chip with ple_core under u_core, "
@@ -70,11 +74,15 @@ def session(mode, corner):
     with open(reports / "sta.log", "w") as log:
         result = subprocess.run(["sta", "-no_splash", "-threads", "1", "-exit", str(SESSION)],
                                 env=environment, stdout=log, stderr=subprocess.STDOUT)
-    figures = {}
+    figures = {"missing": [], "spef_warnings": []}
     for line in (reports / "sta.log").read_text().splitlines():
         words = line.split()
         if len(words) == 3 and words[0] == "FLAT":
             figures[words[1]] = None if words[2] == "none" else float(words[2])
+        elif len(words) == 2 and words[0] == "FLAT_MISSING":
+            figures["missing"].append(words[1])
+        elif line.startswith("Warning") and ".spef line" in line:
+            figures["spef_warnings"].append(line)
     if result.returncode or "done" not in figures:
         figures["error"] = f"sta exited with {result.returncode}, see {reports / 'sta.log'}"
     return mode, corner, figures
@@ -93,14 +101,24 @@ for mode, corner, figures in results:
         continue
     values = [figures.get(name) for name in SLACKS]
     print(f"{mode:6} {corner:16} " + " ".join(f"{v:10.3f}" if v is not None else f"{'none':>10}" for v in values))
+    # Slack means little on a net that lost its parasitics, so those come first.
+    if merged[corner]:
+        if figures.get("missing_parasitics") is None:
+            problems.append(f"{mode}/{corner}: parasitics not checked")
+        elif figures["missing"]:
+            problems.append(f"{mode}/{corner}: {len(figures['missing'])} drivers without parasitics "
+                            f"({', '.join(figures['missing'][:4])}), see {Path(arguments.out) / mode / corner}/parasitics.rpt")
+        if figures["spef_warnings"]:
+            problems.append(f"{mode}/{corner}: {len(figures['spef_warnings'])} SPEF names not found "
+                            f"({figures['spef_warnings'][0]})")
+        wireless = [f"{figures.get(name, 0):.0f} {label}" for name, label in WIRELESS]
+        notes.append(f"{mode}/{corner}: drivers without a wire: {', '.join(wireless)}")
     for side in ("setup", "hold"):
         worst, total = figures.get(f"{side}_wns"), figures.get(f"{side}_tns")
         if worst is None or total is None:
             problems.append(f"{mode}/{corner}: no {side} path")
         elif worst < 0:
             problems.append(f"{mode}/{corner} {side} {worst:.3f} ns (TNS {total:.3f})")
-    if not arguments.development and figures.get("unannotated"):
-        notes.append(f"{mode}/{corner}: {figures['unannotated']:.0f} drivers without parasitics")
     for name in ("unclocked", "unconstrained"):
         if figures.get(name):
             problems.append(f"{mode}/{corner}: {figures[name]:.0f} {name} endpoints")

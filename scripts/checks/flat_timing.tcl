@@ -14,10 +14,6 @@ if {$::env(FLAT_SPEF) ne ""} {
 } elseif {$signoff_views} {
   error "signed-off views need their parasitics"
 }
-with_output_to_variable annotation { report_parasitic_annotation }
-set unannotated none
-regexp {Found (\d+) unannotated} $annotation -> unannotated
-puts "FLAT unannotated $unannotated"
 
 # CONSTRAINTS
 # Signed-off views carry a built tree, so the SDC takes its propagated branch.
@@ -25,6 +21,13 @@ if {$signoff_views} { set ::clock_tree_built 1 }
 read_sdc constraints/ple_chip_$mode.sdc
 flat_inner_constraints $mode
 if {$signoff_views} { set_propagated_clock [all_clocks] }
+
+# The SDC asks for clock arrivals as it is read, and the timer keeps each
+# net's reduced model from then on, which a later load or drive would not
+# reach. The parasitics are read again once every constraint stands, as the
+# sign-off sessions do.
+if {$::env(FLAT_SPEF) ne ""} { read_spef $::env(FLAT_SPEF) }
+set_operating_conditions -analysis_type on_chip_variation
 
 # SLACK
 # Figures go to flat_timing.py as lines "FLAT name value".
@@ -53,6 +56,59 @@ foreach line [split $setup_report \n] {
 }
 figure unclocked $unclocked
 figure unconstrained $unconstrained
+
+# PARASITICS
+# A driver without parasitics is accepted only where its net has no wire: it
+# drives nothing (tree dummy loads, unread macro outputs, unused tie cells), or
+# it joins a chip port to its pad cell and the bond pad above it. Any other is
+# listed, and fails the check.
+proc wireless_net {pin} {
+  set net [expr {[$pin is_top_level_port] ? [[$pin term] net] : [$pin net]}]
+  if {$net eq "NULL"} { return unconnected }
+  set others 0
+  set pins [$net connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {$other eq $pin || [$other is_top_level_port]} continue
+    incr others
+    set cell [[$other instance] liberty_cell]
+    if {$cell eq "NULL" && [string match bondpad_* [get_name [[$other instance] cell]]]} continue
+    if {$cell ne "NULL" && [string match sg13g2_IOPad* [get_name $cell]] && [get_name [$other port]] eq "pad"} continue
+    $pins finish
+    return ""
+  }
+  $pins finish
+  return [expr {$others ? "bond pad" : "no load"}]
+}
+
+if {$::env(FLAT_SPEF) ne ""} {
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set kind ""
+  set wireless [dict create]
+  set missing {}
+  set parasitics_report [open $reports/parasitics.rpt w]
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ (unannotated|partially)} $line -> kind]} continue
+    set name [string trim $line]
+    if {$kind eq "" || $name eq ""} continue
+    set pin [sta::find_pin $name]
+    set reason [expr {$kind eq "partially" ? "partial" : ($pin eq "NULL" ? "not found" : [wireless_net $pin])}]
+    if {$reason in {"" "partial" "not found"}} {
+      lappend missing $name
+      puts $parasitics_report "missing $name [expr {$reason eq "" ? "has loads" : $reason}]"
+    } else {
+      dict incr wireless $reason
+      puts $parasitics_report "no wire ($reason) $name"
+    }
+  }
+  close $parasitics_report
+  if {$kind eq ""} { error "report_parasitic_annotation gave no count" }
+  foreach reason {"no load" "bond pad" unconnected} {
+    figure "wireless_[string map {{ } _} $reason]" [expr {[dict exists $wireless $reason] ? [dict get $wireless $reason] : 0}]
+  }
+  figure missing_parasitics [llength $missing]
+  foreach name $missing { puts "FLAT_MISSING $name" }
+}
 
 # HOST PORT
 # The host port is the case of finding R8: host_ready is captured by the late

@@ -16,7 +16,13 @@ proc read_flat_netlists {chip_folder core_folder} {
 # inner pins and between its clocks is repeated here for the flat design, with
 # the chip's budgets where a port is involved.
 proc flat_inner_constraints {mode} {
-  if {$mode ne "func"} return
+  # In shift mode scan_en holds every scan flop on its scan data input, so the
+  # D input has no setup or hold check, as in the core's constraints. The
+  # cells' Liberty gives those checks no scan-enable condition.
+  if {$mode eq "shift"} {
+    set_disable_timing -from CLK -to D [get_lib_cells */sg13g2_sdfrbpq_*]
+    return
+  }
 
   # The chip creates clk_host on the core's host_clk pin, which in the flat
   # design reaches only the pad. The core creates it after its test mux, where
@@ -32,6 +38,22 @@ proc flat_inner_constraints {mode} {
     set_max_delay 7.5 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
   }
+
+  # The scan chains join the pixel and host domains through lockup latches,
+  # and no functional path does. As in the core's constraints, that link is
+  # bounded like the other crossings and has no hold check.
+  set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_host]
+  set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_host]
+
+  # The camera data inputs carry the scan inputs (cam_data[7:0]) in shift
+  # mode. In functional mode they reach clk_core registers only at the scan
+  # data pins of the chain heads,
+  # which scan_en = 0 deselects inside the cell. The timer keeps those checks,
+  # since they carry no condition, and the camera budget counts from the mean
+  # clk_pix arrival at the registers, so the crossing bound above, which
+  # ignores clock latency for a register launch, would take in the whole
+  # clk_pix tree. Shift mode times these paths.
+  set_false_path -from [get_ports {cam_data[*]}] -to [get_pins u_core/*/SCD]
 
   # spi_cs_n also reaches a core synchronizer. The bound is the chip's SPI
   # input budget (45% of 40 ns) plus one core period.

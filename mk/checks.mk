@@ -14,14 +14,14 @@ CHECKS_CASES := $(CHECKS_BUILD)/cases
 CHECKS_ODB_PYTHON = $(CHECKS_OPENROAD) -python -no_splash -exit
 CHECKS_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-.PHONY: checks checks-views flat-timing flat-timing-dev test-flat-timing-bad \
+.PHONY: checks checks-views flat-timing flat-timing-dev test-flat-timing-bad test-flat-timing-names \
   check-utilization test-utilization-bad check-ir-share test-ir-share-bad \
   check-supply-current check-supply-current-dev test-supply-current-bad \
   check-clock-structure check-clock-structure-dev test-clock-structure-bad test-checks-bad
 
 checks: flat-timing check-utilization check-ir-share check-supply-current check-clock-structure
 
-test-checks-bad: test-flat-timing-bad test-utilization-bad test-ir-share-bad test-supply-current-bad \
+test-checks-bad: test-flat-timing-bad test-flat-timing-names test-utilization-bad test-ir-share-bad test-supply-current-bad \
   test-clock-structure-bad
 
 # DEVELOPMENT VIEWS
@@ -61,6 +61,15 @@ test-flat-timing-bad: checks-views
 	! $(CHECKS_PYTHON) scripts/checks/flat_timing.py --chip $(CHECKS_CASES)/flat_timing/none --core $(CHECKS_CASES)/flat_timing/none \
 	  --out $(CHECKS_CASES)/flat_timing/none_run > $(CHECKS_CASES)/flat_timing/none.log
 	grep "^FAIL flat-timing: missing" $(CHECKS_CASES)/flat_timing/none.log
+
+# The core's sign-off views with the net behind the host_ready capture flop
+# renamed in their parasitics, so that the flop's output has none.
+test-flat-timing-names:
+	$(CHECKS_PYTHON) tests/cases/flat_timing/rename_net.py $(CHECKS_SIGNOFF)/ple_core $(CHECKS_CASES)/flat_timing/renamed
+	! $(CHECKS_PYTHON) scripts/checks/flat_timing.py --chip $(CHECKS_SIGNOFF)/ple_chip --core $(CHECKS_CASES)/flat_timing/renamed \
+	  --out $(CHECKS_CASES)/flat_timing/renamed_run --jobs $(CHECKS_THREADS) > $(CHECKS_CASES)/flat_timing/renamed.log
+	grep "^FAIL flat-timing: " $(CHECKS_CASES)/flat_timing/renamed.log | \
+	  grep -F '1 drivers without parasitics (u_core/u_host\/ready_q$$_DFF_PN0_/Q)'
 
 # STARTING UTILIZATION
 check-utilization:

@@ -384,6 +384,16 @@ following estimate, made for the planned core of 1.9 mm by 1.5 mm.
 * The current density of 31 mA per pad in a 20 um conductor is 1.6 mA/um,
   against limits of 15 mA/um on TopMetal1 and 16 mA/um on TopMetal2.
 
+On the routed chip, ``make check-supply-current`` takes the current of every
+ring, strap, stub, via array and core pin of VDD and VSS from the solution of
+signoff's IR check. A wire is held to its width times the DCCURRENTDENSITY of
+its layer in the technology LEF, and a via array to its cuts times that of its
+cut layer. Each core supply pad is held to its cell's pin limit with the
+current that leaves its cell in the solution, and the pads together must
+match signoff's power figure within 5%. The I/O supplies have no solution, so
+one pad of each is held to the whole rail. The placed chip is checked against
+the estimate above instead, with the whole rail in every element.
+
 Pad-to-pin nets
 ---------------
 

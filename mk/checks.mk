@@ -90,23 +90,35 @@ test-ir-share-bad:
 
 # SUPPLY PAD AND STRAP CURRENT
 # Signoff's ir check leaves current density unjudged. The routed chip is held
-# to signoff's power figures, and the placed chip to the specification's estimate.
+# to the currents of signoff's IR solution, and the placed chip to the
+# specification's estimate.
 check-supply-current:
 	$(CHECKS_ODB_PYTHON) scripts/checks/supply_current.py --database $(CHECKS_CHIP_RESULTS)/6_final.odb \
-	  --tech-lef $(CHECKS_TECH_LEF) --report $(CHECKS_SIGNOFF)/ple_chip/report.json
+	  --tech-lef $(CHECKS_TECH_LEF) --report $(CHECKS_SIGNOFF)/ple_chip/report.json --ir $(CHECKS_SIGNOFF)/ple_chip/ir
 
 check-supply-current-dev:
 	$(CHECKS_ODB_PYTHON) scripts/checks/supply_current.py --database $(CHECKS_CHIP_RESULTS)/3_place.odb \
 	  --tech-lef $(CHECKS_TECH_LEF) --estimate
 
-# The report was written by hand in the form of signoff's report.json, with
-# 5 W of power, so that 4.1 A flows in each core rail.
+# The first run reads an IR solution with one VDD stub via array at 1.5 A. The
+# report of the second was written by hand in the form of signoff's
+# report.json, with the core's power as signed off and 7 W in the pads, so
+# that 2121 mA flows in each I/O rail. The third has no solution at all.
 test-supply-current-bad:
-	mkdir -p $(CHECKS_CASES)/supply_current
-	! $(CHECKS_ODB_PYTHON) scripts/checks/supply_current.py --database $(CHECKS_CHIP_RESULTS)/3_place.odb \
-	  --tech-lef $(CHECKS_TECH_LEF) --report tests/cases/supply_current/ple_chip/report.json \
+	$(CHECKS_PYTHON) tests/cases/supply_current/generate.py $(CHECKS_SIGNOFF)/ple_chip/ir $(CHECKS_CASES)/supply_current/ir
+	! $(CHECKS_ODB_PYTHON) scripts/checks/supply_current.py --database $(CHECKS_CHIP_RESULTS)/6_final.odb \
+	  --tech-lef $(CHECKS_TECH_LEF) --report $(CHECKS_SIGNOFF)/ple_chip/report.json --ir $(CHECKS_CASES)/supply_current/ir \
 	  > $(CHECKS_CASES)/supply_current/run.log
-	grep "^FAIL check-supply-current: VDD 4083.3 mA over" $(CHECKS_CASES)/supply_current/run.log
+	grep -E "^FAIL check-supply-current: VDD 100-cut TopVia2 stub via array at \([0-9.]+, [0-9.]+\) um carries 15[0-9]{2}\.[0-9] mA over its 1000 mA" \
+	  $(CHECKS_CASES)/supply_current/run.log
+	! $(CHECKS_ODB_PYTHON) scripts/checks/supply_current.py --database $(CHECKS_CHIP_RESULTS)/6_final.odb \
+	  --tech-lef $(CHECKS_TECH_LEF) --report tests/cases/supply_current/ple_chip/report.json --ir $(CHECKS_SIGNOFF)/ple_chip/ir \
+	  > $(CHECKS_CASES)/supply_current/pads.log
+	grep "^FAIL check-supply-current: IOVDD 2121.2 mA over the pad's" $(CHECKS_CASES)/supply_current/pads.log
+	! $(CHECKS_ODB_PYTHON) scripts/checks/supply_current.py --database $(CHECKS_CHIP_RESULTS)/6_final.odb \
+	  --tech-lef $(CHECKS_TECH_LEF) --report $(CHECKS_SIGNOFF)/ple_chip/report.json --ir $(CHECKS_CASES)/supply_current/none \
+	  > $(CHECKS_CASES)/supply_current/none.log
+	grep "^FAIL check-supply-current: cannot read .*VDD.current.csv" $(CHECKS_CASES)/supply_current/none.log
 
 # CLOCK STRUCTURE
 check-clock-structure:

@@ -134,4 +134,4 @@ test-clock-structure-bad: checks-views
 	$(CHECKS_PYTHON) tests/cases/clock_structure/generate.py $(CHECKS_VIEWS)/ple_core $(CHECKS_CASES)/clock_structure/ple_core
 	! $(CHECKS_PYTHON) scripts/checks/clock_structure.py --core $(CHECKS_CASES)/clock_structure/ple_core \
 	  --out $(CHECKS_CASES)/clock_structure/run --jobs $(CHECKS_THREADS) --development > $(CHECKS_CASES)/clock_structure/run.log
-	grep -E "^FAIL check-clock-structure: .*clk_host branch ([2-9]|[1-9][0-9]+)\.[0-9]+ ns late" $(CHECKS_CASES)/clock_structure/run.log
+	grep -E "^FAIL check-clock-structure: .*clk_host branch ([2-9]|[1-9][0-9]+)\.[0-9]+ to ([2-9]|[1-9][0-9]+)\.[0-9]+ ns late" $(CHECKS_CASES)/clock_structure/run.log

@@ -13,13 +13,19 @@ CORNERS = ["slow_1p08V_125C", "fast_1p32V_m40C"]
 SESSION = Path(__file__).with_name("clock_structure.tcl")
 
 # PLANNED OFFSETS
-# The specification makes the clk_host branch about 1 ns later than the
-# clk_core registers (finding R8), and the SRAM clock pins about 1 ns ahead of
-# the registers around them, to pay the macro input hold of 0.85 to 1.03 ns at
-# the slow corner. "About 1 ns" is taken as 0.75 to 1.25 ns at the slow corner,
-# where those figures are given. The fast corner is reported only.
+# The SRAM clock pins run about 1 ns ahead of the registers around them, to
+# pay the macro input hold of 0.85 to 1.03 ns at the slow corner. "About 1 ns"
+# is taken as 0.75 to 1.25 ns at the slow corner, where those figures are
+# given. The fast corner is reported only.
 OFFSET_NS = (0.75, 1.25)
 JUDGED_CORNER = "slow_1p08V_125C"
+
+# The clk_host registers must trail the forwarded clock where it leaves the
+# core at host_clk (finding R8). The lag must exceed the 0.41 ns of setup that
+# host_ready lacks at the slow corner. With the planned lag of 1 ns, host_ready
+# keeps about 1 ns of hold at the fast corner, so the lag must stay below 2 ns.
+# The lag is largest at the slow corner, so both ends are judged there.
+HOST_LAG_NS = (0.41, 2.0)
 
 parser = argparse.ArgumentParser(
     description="Insertion delay and skew of each clock, the late clk_host branch and the early SRAM clock pins, "
@@ -77,7 +83,7 @@ def session(level, corner):
     with open(log, "w") as stream:
         result = subprocess.run(["sta", "-no_splash", "-threads", "1", "-exit", str(SESSION)],
                                 env=environment, stdout=stream, stderr=subprocess.STDOUT)
-    found = {"clocks": {}, "host": None, "srams": [], "error": None}
+    found = {"clocks": {}, "host": None, "forwarded": None, "pad": None, "srams": [], "error": None}
     done = False
     for line in log.read_text().splitlines():
         words = line.split()
@@ -85,6 +91,10 @@ def session(level, corner):
             found["clocks"][words[1]] = tuple([int(words[2])] + [float(word) for word in words[3:]])
         elif words[:1] == ["HOST"]:
             found["host"] = tuple(float(word) for word in words[2:])
+        elif words[:1] == ["FORWARDED"]:
+            found["forwarded"] = (words[1], float(words[2]))
+        elif words[:1] == ["PAD"]:
+            found["pad"] = float(words[2])
         elif words[:1] == ["SRAM"]:
             found["srams"].append((words[1], words[2], None if words[4] == "none" else float(words[4])))
         elif words == ["CLOCK_DONE"]:
@@ -110,14 +120,17 @@ for level, corner, found in results:
         print(f"  {name:14} {count:6d} {low:14.3f} {mean:8.3f} {high:8.3f} {high - low:8.3f}")
     judged = corner == JUDGED_CORNER
     if found["host"] is None:
-        problems.append(f"{where}: no clk_host or clk_core register")
+        problems.append(f"{where}: no clk_host register or no forwarded clock at host_clk")
     else:
         low, mean, high = found["host"]
-        print(f"  clk_host registers after the clk_core mean: {low:.3f} to {high:.3f} ns, mean {mean:.3f} ns")
+        point, forwarded = found["forwarded"]
+        print(f"  forwarded clock at {point}: {forwarded:.3f} ns" +
+              (f", at the host_clk pad output {found['pad']:.3f} ns" if found["pad"] is not None else ""))
+        print(f"  clk_host registers after it: {low:.3f} to {high:.3f} ns, mean {mean:.3f} ns")
         if judged:
-            figures.append(f"{level} clk_host {mean:+.3f} ns")
-            if not OFFSET_NS[0] <= mean <= OFFSET_NS[1]:
-                problems.append(f"{where} clk_host branch {mean:.3f} ns late")
+            figures.append(f"{level} clk_host {low:.3f} to {high:.3f} ns after host_clk")
+            if not HOST_LAG_NS[0] <= low <= high <= HOST_LAG_NS[1]:
+                problems.append(f"{where} clk_host branch {low:.3f} to {high:.3f} ns late")
     leads = [lead for _, _, lead in found["srams"] if lead is not None]
     if not found["srams"]:
         problems.append(f"{where}: no SRAM clock pin")
@@ -153,7 +166,8 @@ elif not arguments.development:
     problems.append(f"missing {report}")
 
 # VERDICT
-limits = f"offsets {OFFSET_NS[0]:g} to {OFFSET_NS[1]:g} ns at {JUDGED_CORNER}"
+limits = (f"clk_host {HOST_LAG_NS[0]:g} to {HOST_LAG_NS[1]:g} ns, SRAM pins {OFFSET_NS[0]:g} to {OFFSET_NS[1]:g} ns "
+          f"at {JUDGED_CORNER}")
 if arguments.development:
     problems.insert(0, "development mode, not sign-off (no extracted parasitics)")
 summary = "; ".join(figures) + f" ({limits})"

@@ -84,10 +84,35 @@ dict for {name times} $per_clock {
 }
 
 # HOST BRANCH
-# Every clk_host register against the mean of the clk_core registers.
-if {[dict exists $per_clock clk_host] && [dict exists $per_clock clk_core]} {
-  set core_mean [mean [dict get $per_clock clk_core]]
-  set late [lmap time [dict get $per_clock clk_host] { expr {$time - $core_mean} }]
+# Every clk_host register against the forwarded clock where it leaves the
+# core at host_clk. The chip sees that point at the input of its host_clk pad,
+# after the route from the core pin, and the pad's output is shown beside it.
+set port_pin [sta::get_port_pin_error host_clk [get_ports host_clk]]
+if {$level eq "chip"} {
+  set forwarded [list]
+  foreach cell [get_cells -of_objects [get_nets host_clk]] {
+    lappend forwarded {*}[get_pins -of_objects $cell -filter "direction == input"]
+  }
+  set forwarded_clock clk_host
+} else {
+  set forwarded [list $port_pin]
+  set forwarded_clock clk_host_out
+}
+set forwarded_time ""
+foreach pin $forwarded {
+  set time [arrival $pin $forwarded_clock]
+  if {$time ne ""} {
+    set forwarded_time $time
+    puts [format "FORWARDED %s %.4f" [get_full_name $pin] $time]
+    break
+  }
+}
+if {$level eq "chip"} {
+  set time [arrival $port_pin clk_host_out]
+  if {$time ne ""} { puts [format "PAD host_clk %.4f" $time] }
+}
+if {[dict exists $per_clock clk_host] && $forwarded_time ne ""} {
+  set late [lmap time [dict get $per_clock clk_host] { expr {$time - $forwarded_time} }]
   puts [format "HOST %d %.4f %.4f %.4f" [llength $late] \
     [tcl::mathfunc::min {*}$late] [mean $late] [tcl::mathfunc::max {*}$late]]
 }

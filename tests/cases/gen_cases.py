@@ -1645,8 +1645,28 @@ def coef_reload():
         for plane in (0, 5, 15):
             case.read(coefficient_address(plane, 0, plane % 4))
 
+    # Coefficient reads whose address arrives while the tester still has a backlog of the
+    # next row's 16 peaks. The read must take the next issue slot, because a wait for the
+    # backlog to clear (about 1 us) misses the turnaround. The offsets step by 10 pixel
+    # cycles, so the request meets the peak slots at several phases.
+    backlog_reads = {row: (offset, plane) for row, offset, plane in
+                     zip(range(8, 16), range(20, 100, 10), (1, 6, 11, 14, 2, 7, 8, 13))}
+    read_values = [case.model.read_reg(coefficient_address(plane, 0, plane % 4))
+                   for _, plane in backlog_reads.values()]
+    assert all(first != second for first, second in zip(read_values, read_values[1:]))
+
+    def backlog_read(row):
+        def action():
+            offset, plane = backlog_reads[row]
+            case.wait_row(row, offset)
+            case.read(coefficient_address(plane, 0, plane % 4))
+        return action
+
+    read_events = {3: reads}
+    for row in backlog_reads:
+        read_events[row] = backlog_read(row)
     case.step()
-    case.frame(rows_of(lines, rng, 32, 384), events={3: reads})
+    case.frame(rows_of(lines, rng, 32, 384), events=read_events)
     case.step()
     case.check_counters()
 

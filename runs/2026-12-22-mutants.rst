@@ -154,3 +154,72 @@ This draw can reach at most 24 of 30 with tests that the specification
 supports, if the peak buffer mutant turns out to be visible, so the bar of
 26 is not met. The miss stays in signoff/pending with its figure.
 
+
+Fifth run, with coefficient reads against a tester backlog
+-----------------------------------------------------------
+
+The full sign-off of the 03303d9 RTL drew a new set and caught 23 of 30
+(control 19 of 20). We went through its survivors by reading the RTL and
+found one that a pin can show. ``coef_taken`` inverted makes the hold term of
+that register ``!(coef_req_q && coef_taken)``, so a waiting coefficient access
+sees its pending flag toggle every cycle. With two lanes a slot comes every 8
+cycles, always on the same parity, so an access that first misses its slot
+misses every slot until the tester runs dry. The interface specification says
+that the SPI access takes the next peak issue slot. A coefficient read that
+waits for a 16-peak backlog (about 1 us) misses its turnaround of 8 SPI bits.
+
+``coef_reload`` now has eight coefficient reads in rows 8 to 15 of its third
+frame, each started 20 to 90 pixel cycles after the line end before, so that
+the address reaches the core while the next row's peaks are queued. The
+values read in turn all differ, so a stale reply cannot pass. The run still
+takes under half a second. With the mutant written by hand into a copy of the
+RTL outside the repository (assertions removed, as Yosys reads it), three of
+the reads fail, from a start of zeros and from all ones::
+
+  ERROR at 393005.0 ns, step 5: SPI read of 4e02 returned 0000, expected fffa (mask ffff)
+  ERROR at 395235.0 ns, step 5: SPI read of 4202 returned 0000, expected 0008 (mask ffff)
+  ERROR at 397565.0 ns, step 5: SPI read of 4703 returned 0000, expected 0004 (mask ffff)
+
+Then ``signoff run signoff/ple_core.toml --only mutants -j 3`` on 3b19f6e
+(449 s) gave:
+
+===================  ================  ================
+run                  all modules       control logic
+===================  ================  ================
+03303d9, before      23 of 30 (77%)    19 of 20 (95%)
+3b19f6e              24 of 30 (80%)    19 of 20 (95%)
+bar                  85%               70%
+===================  ================  ================
+
+Why the others stay, by reading (not proved):
+
+- Bit 11 of the merge child's word is refs bit 9, the same mutant as the
+  "refs bit 9" row above. In the branch where both roots are resolved nothing
+  is written, so the bit counts only for a child with 512 or more references.
+  A segment's refs are its stored peaks plus its live children, and every live
+  child holds at least one stored peak, so a child's refs never exceed the
+  peaks stored in its tree. That is at most 31 rows of 16 and 15 more in the
+  merging row, 511 in all.
+- ``ready_q``, ``d_tap_q`` and the read-pointer synchronizer's ``sync_q``
+  never reset. Signoff runs every mutant in Verilator, two-state, from all
+  ones (from zeros when a run fails from all ones), so a check that the
+  outputs are known after reset can never fire there, and the all-ones start
+  is already a start from an unreset state. ``d_tap_q`` and ``sync_q`` load a
+  reset value at every clock edge inside their reset, and each reset needs at
+  least two edges of that clock to end. ``ready_q`` holds ``host_ready`` when
+  its reset ends, but nothing reads it until the output FIFO has a word, which
+  takes far longer than the two host edges after the datapath reset ends. Our
+  four-state Icarus run would see none of them either, because every read of
+  these registers is gated by a valid flag that the reset clears. No check was
+  added.
+- ``completion_merge_op`` with bit 1 of the constant inverted compares against
+  ``OP_JOIN``. After a real merge ``second_write_valid`` already holds off the
+  next match for that cycle, and two resolved roots change no row register,
+  so the only effect is one stall cycle after each join. The linker then still
+  takes a peak well within the tester's 8 cycles per peak, and the
+  specification leaves the linker's cycle timing free.
+- Map SRAM 3 in test mode and ``find_hop`` stuck at 1: as in the fourth run.
+
+This draw can reach at most 24 of 30 with tests that the specification
+supports, so the bar of 26 is not met and the miss stays pending. Coverage
+was not rerun for this change.

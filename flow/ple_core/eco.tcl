@@ -41,13 +41,16 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Setup repair removes no buffers: its buffer-removal move crashed the
+# session (signal 11 in the resizer's slew estimate) on the third pass's
+# tester lanes.
 set hold_margin [expr {$corner eq "fast" ? 0.05 : 0.02}]
 if {"hold" in $repairs && "setup" in $repairs} {
-  repair_timing -setup -hold -hold_margin $hold_margin -skip_gate_cloning -verbose
+  repair_timing -setup -hold -hold_margin $hold_margin -skip_gate_cloning -skip_buffer_removal -verbose
 } elseif {"hold" in $repairs} {
   repair_timing -hold -hold_margin $hold_margin -verbose
 } else {
-  repair_timing -setup -skip_gate_cloning -verbose
+  repair_timing -setup -skip_gate_cloning -skip_buffer_removal -verbose
 }
 
 set locked [list]

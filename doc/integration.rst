@@ -101,9 +101,9 @@ the chip applies them. The ``host_clk`` pin is taken to carry 0.1 pF at the
 chip (its pad and route) while they are measured. Output arcs have rise and
 fall tables of delay and transition. ``host_ready`` has rise and fall values
 for setup and for hold, taken at the registers with the clk_host branch as
-built. That branch trails ``host_clk`` by 1.47 ns after one delay cell (run
-record 'ple_core: clock tree and global routing trials'), which eases the
-setup value and adds to the hold value.
+built. That branch trails ``host_clk`` by 1.33 to 1.35 ns at the slow corner
+after one delay cell (clock-structure check on the second pass's sign-off
+outputs), which eases the setup value and adds to the hold value.
 
 In the core flow and the core's sign-off, clk_host_out is a generated clock on
 the core's ``host_clk`` port and the host budgets refer to it. The views
@@ -534,13 +534,10 @@ chip level runs on four threads (``CHIP_NUM_CORES``).
 Not yet checked
 ---------------
 
-* The first full pass built the chip to a GDS with seal ring and fill around
-  the routed core's views in 30 minutes at 4 threads, most of it the fill. The
-  chip's full sign-off was not run, so neither were flat timing, the IR
-  shares, the supply current and the clock-structure check (run record 'First
-  full pass: ple_core and ple_chip to GDS and sign-off'). No run record holds
-  the chip's DRC, antenna or density results yet.
-* No recorded run has read core views with the host arcs yet.
+* Flat timing, the IR shares, the supply current and the clock structure were
+  first run on the second pass's sign-off outputs (run record 'Own checks on
+  the second pass'). Flat timing fails on the core's own setup miss in the
+  tester (-0.42 ns at slow); the other three pass.
 * The clock-to-output tables of the host outputs are taken from the late
   path alone, so the chip's output hold on the host ports reads the late
   delay of each corner's view.

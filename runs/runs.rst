@@ -130,3 +130,13 @@ each run's record in this folder.
      - 0 (core); chip fill rules fail
      - 1952.64 x 1779.12 um
      - Second full pass: repair on global routes, timing ECO, chip sign-off
+   * - own checks on the second pass's sign-off outputs
+     - 5c2d312 (flat), 6b0d12d (supply, clocks)
+     - flat timing, IR shares, supply current, clock structure
+     - -0.42 (flat)
+     - -6.47 (flat)
+     - 0.040 (flat, after repair)
+     - n/a
+     - n/a
+     - n/a
+     - Own checks on the second pass

@@ -55,8 +55,12 @@ the host_clk pad's input), as the host budget has it, within 0.41 to 2 ns at
 the slow corner. Measured against the clk_core mean, the old check had read
 the planned lag as 2.4 ns late.
 
-Not run
--------
+Bad inputs
+----------
 
-``test-flat-timing-bad`` (the 20 pF case) was not run again after these
-changes; the renamed-net case and the bad inputs of the other checks were.
+Each check's bad input was run again with these scripts and failed as it
+must: ``test-flat-timing-bad`` (20 pF behind the core's host_ready buffer, on
+views from the placed databases, and a run with no views),
+``test-flat-timing-names``, ``test-supply-current-bad`` (an over-limit stub
+via array, 7 W in the I/O pads, no IR solution) and
+``test-clock-structure-bad`` (1 pF on the clk_host net).

@@ -135,7 +135,7 @@ each run's record in this folder.
      - flat timing, IR shares, supply current, clock structure
      - -0.42 (flat)
      - -6.47 (flat)
-     - 0.040 (flat, after repair)
+     - 0.040 (flat)
      - n/a
      - n/a
      - n/a

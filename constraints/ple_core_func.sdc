@@ -36,6 +36,14 @@ set_case_analysis 0 [get_ports test_mode]
 if {!([info exists ::ple_scan_enable_free] && $::ple_scan_enable_free)} {
     set_case_analysis 0 [get_ports scan_en]
 }
+# With scan_en low, every scan flop's SCD input is deselected and has no
+# setup or hold in this mode. The cells' Liberty gives those checks no
+# scan-enable condition, and the shift-mode hold buffers on the scan inputs
+# would otherwise read as a 4 ns miss of the camera's crossing bound. The
+# flow keeps the checks, so that its hold repair reaches the shift paths.
+if {!([info exists ::ple_scan_enable_free] && $::ple_scan_enable_free)} {
+    set_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbpq_*]
+}
 # The tester holds scan_clk low in functional mode, where no mux selects it.
 # The flow leaves it free, so that its wire to the four test muxes is buffered.
 if {!([info exists ::ple_scan_clock_free] && $::ple_scan_clock_free)} {

@@ -170,7 +170,10 @@ set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clo
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
 
 # The scan chains join the pixel and host domains through lockup latches, and
-# no functional path does. In functional mode that link is bounded like the
-# other crossings.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_host]
-set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_host]
+# no functional path does. The flow keeps the scan data checks, so there the
+# link is bounded like the other crossings; sign-off's functional mode has no
+# such path.
+if {[info exists ::ple_scan_enable_free] && $::ple_scan_enable_free} {
+    set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_host]
+    set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_host]
+}

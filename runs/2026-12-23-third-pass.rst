@@ -115,8 +115,8 @@ hold cells off the clock-gate enables.
 ple_chip
 --------
 
-The chip flow ran 32 minutes to the GDS at 4 threads, and the fill script
-of commit 99722ef's successor (the tiled fill) took 5.8 minutes. Sign-off
+The chip flow ran 26 minutes to the GDS at 4 threads, and the tiled fill
+script merged after the second pass took 5.8 minutes. Sign-off
 read::
 
     PASS  slack (both modes, every corner), crossings, clocks, constrained, ir, gatesim (24 of 24)

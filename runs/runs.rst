@@ -140,3 +140,13 @@ each run's record in this folder.
      - n/a
      - n/a
      - Own checks on the second pass
+   * - third full pass, clock nets, test_mode tree, ECO in four rounds
+     - f6b6020 (flow), 82f26ba (constraints), 03303d9 (RTL)
+     - GDS, full sign-off of both levels
+     - -0.47
+     - -8.71
+     - +0.027 (after repair, every mode)
+     - 0
+     - 0 (core)
+     - 1952.64 x 1779.12 um
+     - Third full pass: clock nets, test_mode tree, port buffers, ECO in four rounds

@@ -127,6 +127,8 @@ read::
 
 The LVS error came from the order of the runs: the chip's run started
 while the core's sign-off, which shows the core's GDS clean, had not ended.
+``signoff run signoff/ple_chip.toml --only lvs`` after the core's run passes
+every item, with ple_core taken as clean from its sign-off report.
 ``host_data[14]`` drives 142 fF of the chip's pad-to-pin route from the
 core's sg13g2_buf_4 port buffer, now at the core pin (0.6 fF inside the
 core, against 0.24 pF on ``spi_miso`` in the second pass).
@@ -134,5 +136,10 @@ core, against 0.24 pF on ``spi_miso`` in the second pass).
 What was not run
 ----------------
 
+- The chip's DRC had not ended when this record was written, so its sign-off
+  run was not recorded. Its back-end deck had ended and lists 6,612
+  ``metal3_filler_Offgrid`` markers, which point at the tiled fill's Metal3
+  boxes, besides 10,240 ``metal1_pin_Offgrid`` and the pads' recommended
+  rules; how sign-off judges them is not known.
 - The own checks (flat timing, IR shares, supply current, clock structure)
   on this pass's sign-off outputs.

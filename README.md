@@ -42,8 +42,10 @@ Not signed off. Both levels are laid out at full size to GDS from committed
 files, and `signoff run` has been run in full on both. ple_core: 22 pass,
 2 fail, 4 open. The rtl fail is only its stale pending row (the check now
 passes and the row is gone), and the exceptions fail is fixed in the
-constraints and passes in its own run. ple_chip: see the run record. Every
-miss stands in signoff/pending with its figure.
+constraints and passes in its own run. ple_chip: slack in both modes and
+every item up to LVS pass; LVS passes in its own run after the core's; its
+DRC had not ended when the pass was recorded, so the chip's run is not in
+runs/signoff.csv. Every miss stands in signoff/pending with its figure.
 
 RTL freeze: the RTL of commit 03303d9 is frozen. An RTL change needs a reason
 from a report, a review or a failing test, recorded in runs/.
@@ -72,6 +74,8 @@ Open:
   from their registers).
 - Chip output pad edges on host_data[14] and [15] (the chip's long
   pad-to-pin routes behind sg13g2_buf_4 port buffers).
+- Chip DRC with the tiled fill (not finished; its back-end deck lists Metal3
+  fill boxes off the grid).
 - Mutants below the bar at both levels; throughput goal at 8 against 4.0.
 - Own checks not yet run on the third pass's sign-off outputs.
 - The kit's placeholder I/O library (pending row pad_library).

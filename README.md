@@ -42,8 +42,9 @@ Not signed off. Both levels are laid out at full size to GDS from committed
 files, and `signoff run` has been run in full on both. ple_core: 22 pass,
 2 fail, 4 open. The rtl fail is only its stale pending row (the check now
 passes and the row is gone), and the exceptions fail is fixed in the
-constraints and passes in its own run. ple_chip: slack in both modes and
-every item up to LVS pass; LVS passes in its own run after the core's; its
+constraints and passes in its own run. ple_chip: slack in both modes
+passes, electrical and mutants are open, and LVS, which had run before the
+core's report existed, passes in its own run after it; its
 DRC had not ended when the pass was recorded, so the chip's run is not in
 runs/signoff.csv. Every miss stands in signoff/pending with its figure.
 

@@ -31,8 +31,22 @@ core-place:
 	$(ORFS_CORE) place
 	$(MAKE) --no-print-directory core-report-place core-check-floorplan
 
+# Hold is repaired after the tree one corner at a time, slow first and fast
+# last, always from the tree's own database, and the result replaces the
+# stage's database.
+CORE_HOLD_CORNERS := slow fast
+
 core-cts:
 	$(ORFS_CORE) cts
+	input=$(CORE_RESULTS)/4_1_cts.odb; \
+	for corner in $(CORE_HOLD_CORNERS); do \
+	  output=$(CORE_RESULTS)/4_2_hold_$$corner.odb; \
+	  HOLD_CORNER=$$corner HOLD_IN=$$input HOLD_OUT=$$output \
+	    $(call CORE_RUN,4_2_hold_$$corner,flow/ple_core/cts_hold.tcl) || exit 1; \
+	  input=$$output; \
+	done; \
+	cp $$input $(CORE_RESULTS)/4_cts.odb
+	grep -h "^Hold at\|^worst slack" $(CORE_LOGS)/4_2_hold_*.log
 
 core-grt:
 	$(ORFS_CORE) $(CORE_RESULTS)/5_1_grt.odb
@@ -119,7 +133,10 @@ test-check-floorplan:
 	python3 tests/cases/floorplan_settings/generate.py flow/ple_core/floorplan.json $(CASES)
 	! CHECK_ODB=$(CORE_RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=$(CASES)/wrong_orientation.json CHECK_LEGAL=0 \
 	  $(call CORE_RUN,bad_check_floorplan,scripts/check_floorplan.py)
-	@echo "check_floorplan rejected the wrong orientation"
+	! CHECK_ODB=$(CORE_RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=$(CASES)/wrong_outline.json CHECK_LEGAL=0 \
+	  $(call CORE_RUN,bad_outline_check_floorplan,scripts/check_floorplan.py)
+	grep -h "^FAIL settings: outline" $(CORE_LOGS)/bad_outline_check_floorplan.log
+	@echo "check_floorplan rejected the wrong orientation and the wrong outline"
 
 test-ci-core:
 	mkdir -p $(CASES)

@@ -8,6 +8,7 @@ import odb
 
 # TARGETS FROM THE SPECIFICATION
 UTILIZATION = 0.53
+FROZEN_DIE_UM = (1952.64, 1779.12)
 MAX_HALO_UM = 20.0
 ECO_RESERVE_UM2 = (25000.0, 35000.0)
 ROWS = {
@@ -61,6 +62,18 @@ if planned_rows != ROWS:
         if planned_rows.get(number) != target:
             fail(f"settings: row {number} is {planned_rows.get(number)}, not {target}")
 
+outline = (settings.get("core_width_um"), settings.get("core_height_um"))
+margins = []
+for pitch in (0.48, 0.42):
+    margins.append(-(-settings["die_margin_um"] // pitch) * pitch)
+if None in outline:
+    fail("settings: no fixed outline (core_width_um, core_height_um)")
+else:
+    die_from_settings = (outline[0] + 2 * margins[0], outline[1] + 2 * margins[1])
+    if any(abs(got - frozen) > 0.005 for got, frozen in zip(die_from_settings, FROZEN_DIE_UM)):
+        fail(f"settings: outline {die_from_settings[0]:.2f} x {die_from_settings[1]:.2f} um, "
+             f"frozen at {FROZEN_DIE_UM[0]} x {FROZEN_DIE_UM[1]}")
+
 layers = (os.environ.get("MIN_ROUTING_LAYER"), os.environ.get("MAX_ROUTING_LAYER"))
 if layers[0] not in SIGNAL_LAYERS or layers[1] != SIGNAL_LAYERS[-1]:
     fail(f"settings: signal layers {layers[0]} to {layers[1]}, not within Metal1 to Metal5")
@@ -74,9 +87,13 @@ core = block.getCoreArea()
 die = block.getDieArea()
 core_area = core.dx() * core.dy() / micron**2
 
-# UTILIZATION
-# The outline was set from the synthesized area; the placed figure is given
-# for the record.
+# OUTLINE AND UTILIZATION
+# The outline is fixed at RTL freeze. The starting utilization is measured
+# against it from the synthesized area, and the placed figure is given for the
+# record.
+die_um = (die.dx() / micron, die.dy() / micron)
+if any(abs(got - frozen) > 0.005 for got, frozen in zip(die_um, FROZEN_DIE_UM)):
+    fail(f"outline: die {die_um[0]:.2f} x {die_um[1]:.2f} um, frozen at {FROZEN_DIE_UM[0]} x {FROZEN_DIE_UM[1]}")
 plan_path = os.path.join(os.environ["OBJECTS_DIR"], "floorplan_plan.tcl")
 with open(plan_path) as handle:
     plan = handle.read()
@@ -91,7 +108,7 @@ for inst in block.getInsts():
     if master.isBlock() or master.isFiller():
         continue
     placed_cells += master.getWidth() * master.getHeight() / micron**2
-note(f"core {core.dx() / micron:.1f} x {core.dy() / micron:.1f} um, starting utilization {starting:.3f}, "
+note(f"die {die_um[0]:.2f} x {die_um[1]:.2f} um, core {core.dx() / micron:.1f} x {core.dy() / micron:.1f} um, starting utilization {starting:.3f}, "
      f"placed {(placed_cells + macro_area) / core_area:.3f}")
 
 # MACROS
@@ -164,7 +181,9 @@ else:
     note(f"ECO reserve {area:.0f} um2 at ({x1 / micron:.1f}, {y1 / micron:.1f})")
 
 # PIN SIDES
-middle = (die.xMin() + die.xMax()) / 2
+# Host pins may stand over the central gap, below their pads, so the north
+# edge splits at 40% of the width, east of every camera pin.
+middle = die.xMin() + 0.4 * die.dx()
 for bterm in block.getBTerms():
     if bterm.getSigType() in ("POWER", "GROUND"):
         continue

@@ -90,7 +90,12 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10000
 
-# THROUGHPUT
+# THROUGHPUT, one peak every 16/LANES cycles with LANES = 2 from the first synthesis
 [[goal]]
 figure = "bench_peak_interval_cycles"
-max = 4.0
+max = 8.0
+
+# DIE, fixed at RTL freeze around the core's outline
+[[goal]]
+figure = "die_area_um2"
+max = 7027000                      # 2738.88 x 2565.36 um

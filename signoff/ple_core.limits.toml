@@ -53,3 +53,8 @@ name = "clk_scan"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# OUTLINE, fixed at RTL freeze from the 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3475000                      # 1952.64 x 1779.12 um

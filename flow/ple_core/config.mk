@@ -78,7 +78,7 @@ export CAP_MARGIN = 25
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(CORE_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(CORE_FLOW)/post_gpl.tcl
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = Metal2
@@ -100,7 +100,14 @@ export HOLD_SLACK_MARGIN = 0.1
 # pixel clock's test mux, but that copy comes from the tree step's
 # repair_clock_inverters, which this does not stop.
 export SKIP_GATE_CLONING = 1
-export SETUP_SLACK_MARGIN = 0.0
+# Setup is repaired to 0.3 ns on estimated parasitics. On the third pass the
+# worst path lost 1.1 ns between global and detailed routing, mostly on one
+# long detour, and the wire RC that the estimate now uses follows the
+# extraction's slow corner.
+export SETUP_SLACK_MARGIN = 0.3
+# Repair removes no buffers, which keeps the buffers at the SRAM pins. The
+# same move crashed the resizer in the third pass's ECO.
+export SKIP_BUFFER_REMOVAL = 1
 export SKIP_REPORT_METRICS = 1
 
 # ROUTING

@@ -44,6 +44,11 @@ global_route -start_incremental
 # Setup repair removes no buffers: its buffer-removal move crashed the
 # session (signal 11 in the resizer's slew estimate) on the third pass's
 # tester lanes.
+# Edges and loads are repaired first in every round, on the extracted
+# parasitics: the third pass's ECO left 15 SRAM pin edges and 5 loads that
+# only the routed nets showed.
+repair_design -slew_margin 10 -cap_margin $::env(CAP_MARGIN) -verbose
+
 set hold_margin [expr {$corner eq "fast" ? 0.05 : 0.02}]
 if {"hold" in $repairs && "setup" in $repairs} {
   repair_timing -setup -hold -hold_margin $hold_margin -skip_gate_cloning -skip_buffer_removal -verbose

@@ -106,29 +106,63 @@ proc ::fanout_split {net size master_name prefix} {
   return $added
 }
 
-# Loads further than $reach um from the driver, where some of them are not
-# buffers, go behind one buffer at their centre. Nets into macros are left
-# alone. Returns the buffer, or NULL.
+# Macro boxes in DBU, kept for the separation test.
+proc ::fanout_macro_boxes {} {
+  if {![info exists ::fanout_macros]} {
+    set ::fanout_macros [list]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      lappend ::fanout_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $::fanout_macros
+}
+
+proc ::fanout_segment_hits {x0 y0 x1 y1} {
+  set lx [expr {min($x0, $x1)}]
+  set ux [expr {max($x0, $x1)}]
+  set ly [expr {min($y0, $y1)}]
+  set uy [expr {max($y0, $y1)}]
+  foreach box [::fanout_macro_boxes] {
+    lassign $box bx0 by0 bx1 by1
+    if {$ux > $bx0 && $lx < $bx1 && $uy > $by0 && $ly < $by1} { return 1 }
+  }
+  return 0
+}
+
+# Two points are separated by a macro when both L-shaped routes between them
+# cross one.
+proc ::fanout_separated {x0 y0 x1 y1} {
+  return [expr {([::fanout_segment_hits $x0 $y0 $x1 $y0] || [::fanout_segment_hits $x1 $y0 $x1 $y1])
+    && ([::fanout_segment_hits $x0 $y0 $x0 $y1] || [::fanout_segment_hits $x0 $y1 $x1 $y1])}]
+}
+
+# Register loads further than $reach um from the driver, or separated from it
+# by a macro, go behind a buffer at their centre, one for those north of the
+# driver and one for those south. Nets into macros are left alone. Returns the
+# buffers.
 proc ::fanout_reach {net reach master_name prefix} {
   set driver [::fanout_driver $net]
-  if {$driver eq "NULL"} { return NULL }
+  if {$driver eq "NULL"} { return {} }
   lassign [$driver getAvgXY] found drive_x drive_y
   set limit [ord::microns_to_dbu $reach]
-  set far [list]
-  set registers 0
+  set far [dict create north {} south {}]
   foreach load [::fanout_loads $net] {
     lassign $load iterm x y
     # The SRAM clock branch is laid out by hand and stays as it is.
-    if {[[[$iterm getInst] getMaster] isBlock]} { return NULL }
-    if {abs($x - $drive_x) + abs($y - $drive_y) <= $limit} continue
-    lappend far $load
-    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
-        && ![string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
-      incr registers
-    }
+    if {[[[$iterm getInst] getMaster] isBlock]} { return {} }
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
+        || [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} continue
+    if {abs($x - $drive_x) + abs($y - $drive_y) <= $limit && ![::fanout_separated $drive_x $drive_y $x $y]} continue
+    dict lappend far [expr {$y >= $drive_y ? "north" : "south"}] $load
   }
-  if {$registers == 0} { return NULL }
-  return [::fanout_buffer $net $far $master_name ${prefix}_[incr ::fanout_index]]
+  set added [list]
+  foreach side {north south} {
+    if {[llength [dict get $far $side]] == 0} continue
+    lappend added [::fanout_buffer $net [dict get $far $side] $master_name ${prefix}_[incr ::fanout_index]]
+  }
+  return $added
 }
 
 # Clock nets driven by a tree buffer, an inverter or a clock gate.

@@ -116,6 +116,24 @@ odb::dbStringProperty_create $block eco_reserve \
 utl::info FLW 912 [format "ECO reserve %.1f x %.1f um at (%.1f, %.1f)." \
   $reserve_width [expr {$reserve_top - $reserve_bottom}] $gap_east $reserve_bottom]
 
+# REGISTER FENCE
+# The register file and the SPI slave go into a box in the output region, at
+# the south edge east of the central gap, and placement moves them there after
+# global placement. Left free, the placer pulled the SPI slave into the tester
+# channel and the register file into the map channel, and the SPI write
+# request reached the register file's clock-gate enables across a macro row.
+# A placement region was tried first, but the global placer's region mode
+# diverged (GPL-0305) on this floorplan.
+set fence [dict get $settings register_fence]
+set fence_x1 [snap [expr {$gap_east + 10.0}] $core_lx $site_width]
+set fence_y1 [snap [expr {$core_ly + $row_height}] $core_ly $row_height]
+set fence_x2 [snap [expr {$fence_x1 + [dict get $fence width_um]}] $core_lx $site_width]
+set fence_y2 [snap [expr {$fence_y1 + [dict get $fence height_um]}] $core_ly $row_height]
+odb::dbStringProperty_create $block register_fence \
+  [format "%.3f %.3f %.3f %.3f" $fence_x1 $fence_y1 $fence_x2 $fence_y2]
+utl::info FLW 916 [format "Register fence %.1f x %.1f um at (%.1f, %.1f)." \
+  [expr {$fence_x2 - $fence_x1}] [expr {$fence_y2 - $fence_y1}] $fence_x1 $fence_y1]
+
 # PINS
 # Each side takes its signals in the order of the chip's pads, so that no
 # pad-to-pin net crosses another. Camera pins on the north edge stay over the
@@ -125,21 +143,28 @@ set pad_file [open $::env(CHIP_PAD_TCL)]
 set pad_text [read $pad_file]
 close $pad_file
 set side_pins {}
+set pad_rows {}
 foreach side {WEST NORTH EAST SOUTH} {
   if {![regexp "place_pads -row IO_$side (.*?)\n\n" $pad_text -> pad_list]} {
     utl::error FLW 913 "No IO_$side row in $::env(CHIP_PAD_TCL)."
   }
   set names {}
+  set pads {}
   foreach pad [regexp -all -inline {u_pad_\w+} $pad_list] {
     set name [regsub {^u_pad_} $pad {}]
     regsub {_(\d+)$} $name {[\1]} bus_name
     if {[$block findBTerm $bus_name] ne "NULL"} {
       lappend names $bus_name
+      lappend pads $bus_name
     } elseif {[$block findBTerm $name] ne "NULL"} {
       lappend names $name
+      lappend pads $name
+    } else {
+      lappend pads $pad
     }
   }
   dict set side_pins [string tolower $side] $names
+  dict set pad_rows [string tolower $side] $pads
 }
 
 proc spread {names first last} {
@@ -171,7 +196,32 @@ set north_host [lsearch -all -inline [dict get $side_pins north] host_*]
 dict for {name x} [spread $north_camera $core_lx $west_edge] {
   put_pin $name Metal2 [snap $x 0 0.48] $core_uy
 }
-dict for {name x} [spread $north_host $row_right $core_ux] {
+# The north edge's host pads start at the middle of the chip, above the
+# central gap, and the chip's route from the east column to the first two of
+# them was 0.14 pF. Pins whose pad stands over the gap or within 60 um of it go
+# into the gap below their pad, and the rest spread over the east column. The
+# pad positions follow the chip's ring: 16 pads evenly along each side, whose
+# I/O row runs from 320 um inside the die corner, and the core 393.12 um inside
+# the die edge.
+set chip_offset [dict get $settings chip_core_offset_um]
+set io_row_start [dict get $settings chip_io_row_start_um]
+set north_pads [dict get $pad_rows north]
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set io_row_length [expr {$die_width + 2 * $chip_offset - 2 * $io_row_start}]
+set gap_west [expr {$gap_east - $gap}]
+set east_host {}
+foreach name $north_host {
+  set index [lsearch -exact $north_pads $name]
+  set pad_x [expr {$io_row_start + ($index + 0.5) * $io_row_length / [llength $north_pads] - $chip_offset}]
+  if {$pad_x > $gap_west - 60.0 && $pad_x < $gap_east + 60.0} {
+    set x [expr {min(max($pad_x, $gap_west + 10.0), $gap_east - 10.0)}]
+    put_pin $name Metal2 [snap $x 0 0.48] $core_uy
+    utl::info FLW 915 [format "Pin %s in the central gap at x %.1f um, below its pad at %.1f um." $name $x $pad_x]
+  } else {
+    lappend east_host $name
+  }
+}
+dict for {name x} [spread $east_host $row_right $core_ux] {
   put_pin $name Metal2 [snap $x 0 0.48] $core_uy
 }
 

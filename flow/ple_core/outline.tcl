@@ -41,8 +41,6 @@ foreach inst [$block getInsts] {
   }
   dict set unit_area $unit [expr {[dict get $unit_area $unit] + $area}]
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
 proc region_area {region} {
   upvar settings settings unit_area unit_area
   set total 0.0
@@ -83,21 +81,17 @@ foreach row [dict get $settings rows] {
 set stacked_height [expr {$stacked_height + 2 * $back_to_back}]
 
 # COLUMNS AND HEIGHT
-# The west and east columns run the full height and are sized for their units
-# at the target utilization. The rest of the area sets the height.
+# The outline is fixed at RTL freeze. The west column is sized for its units
+# at the target utilization and the east column takes the rest of the width.
+set width [dict get $settings core_width_um]
+set height [dict get $settings core_height_um]
 set west_area [region_area west]
-set east_area [region_area east]
-set height [expr {$core_area / ($row_width + 2 * $min_column)}]
-for {set pass 0} {$pass < 8} {incr pass} {
-  set west [expr {max($min_column, $west_area / ($utilization * $height))}]
-  set east [expr {max($min_column, $east_area / ($utilization * $height))}]
-  set height [expr {$core_area / ($row_width + $west + $east)}]
-}
+set west [expr {max($min_column, $west_area / ($utilization * $height))}]
 set west [expr {ceil($west / $site_width) * $site_width}]
-set east [expr {ceil($east / $site_width) * $site_width}]
-set width [expr {$west + $row_width + $east}]
-set width [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {ceil($height / $row_height) * $row_height}]
+set east [expr {$width - $row_width - $west}]
+if {$east < $min_column} {
+  utl::error FLW 904 [format "The fixed outline leaves an east column of %.1f um." $east]
+}
 
 # CHANNELS
 # The height left beside the macro rows is shared among the three channels in
@@ -118,7 +112,7 @@ foreach channel {tester map output} {
 }
 set used [expr {$stacked_height + [tcl::mathop::+ {*}[dict values $channels]]}]
 if {$used > $height} {
-  set height [expr {ceil($used / $row_height) * $row_height}]
+  utl::error FLW 905 [format "The macro rows and channels need %.1f um of the fixed %.1f um." $used $height]
 }
 dict set channels tester [expr {[dict get $channels tester] + $height - $used}]
 

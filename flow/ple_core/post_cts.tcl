@@ -117,12 +117,12 @@ detailed_placement
 
 # CLOCK NET FANOUT AND REACH
 # The tree builder gives a gated branch with 16 or 32 registers one root
-# buffer for all of them, over the cells' fanout limit of 8, and it left a
-# branch buffer of the tester's lanes 750 um from its registers, across the
-# macro rows (456 ps of clock edge at typical). Clock nets are split into
-# groups of eight by place, and loads more than 500 um from their driver, where
-# registers are among them, go behind a buffer at their centre (about 20 nets
-# on the second pass's tree, the worst 1,375 um).
+# buffer for all of them, over the cells' fanout limit of 8, and it placed
+# leaf buffers across a macro row from their registers (290 um of wire and
+# 285 ps of clock edge at typical on the third pass). Clock nets are split
+# into groups of eight by place, and register loads that a macro separates
+# from their driver, or that lie more than 500 um from it, go behind a buffer
+# in their own channel.
 source [file join [file dirname [info script]] fanout_trees.tcl]
 set clock_fanout 0
 foreach net [::fanout_clock_nets] {
@@ -130,9 +130,7 @@ foreach net [::fanout_clock_nets] {
 }
 set clock_reach 0
 foreach net [::fanout_clock_nets] {
-  if {[::fanout_reach $net 500.0 sg13g2_buf_16 clock_reach] ne "NULL"} {
-    incr clock_reach
-  }
+  incr clock_reach [llength [::fanout_reach $net 500.0 sg13g2_buf_16 clock_reach]]
 }
 puts "Clock nets: $clock_fanout buffers for fanout, $clock_reach for reach"
 
@@ -268,15 +266,62 @@ foreach {clock_name mux_name} $clock_roots {
 }
 unset_input_delay -clock clk_core [get_ports scan_clk]
 
+# SRAM PIN BUFFERS
+# Routed nets at the SRAM pins detour around the macro rows, and after the
+# third pass's ECO 15 address and control inputs had edges over the macros'
+# limits and 5 data outputs drove over 64 fF. Each SRAM input whose driver
+# stands more than 40 um off, and each output with a load that far, gets a
+# buffer at its pin, so that the macro sees only a short wire. Tie cells and
+# clock pins are left alone.
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+    if {[regexp {_CLK$} [[$iterm getMTerm] getName]]} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} continue
+    set limit [ord::microns_to_dbu 40.0]
+    if {[$iterm isInputSignal]} {
+      set driver [::fanout_driver $net]
+      if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+      lassign [$driver getAvgXY] found x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) <= $limit} continue
+      ::fanout_buffer $net [list [list $iterm $pin_x $pin_y]] sg13g2_buf_4 sram_pin_[incr ::fanout_index]
+      incr sram_buffers
+    } elseif {[$iterm isOutputSignal]} {
+      set loads [::fanout_loads $net]
+      set far 0
+      foreach load $loads {
+        lassign $load load_iterm x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) > $limit} { set far 1 }
+      }
+      if {!$far} continue
+      set buffer [::fanout_buffer $net $loads sg13g2_buf_4 sram_pin_[incr ::fanout_index]]
+      lassign [::fanout_off_macros $pin_x $pin_y] x y
+      $buffer setLocation $x $y
+      incr sram_buffers
+    }
+  }
+}
+puts "SRAM pins: $sram_buffers buffers at the pins"
+detailed_placement
+
 # TIMING REPAIR
-# The clock gates' enables, which grew longer when the gates moved, are
-# buffered first. Then setup and hold at both corners against the propagated
-# tree.
+# The clock gates' enables, which grew longer when the gates moved, and the
+# nets ahead of the SRAM pin buffers are repaired first. Then setup at both
+# corners against the propagated tree, with a margin for what extraction adds
+# to the estimate. Hold is repaired afterwards one corner at a time
+# (cts_hold.tcl): with both corners loaded, a divided clock takes the slow
+# corner's latency up to its divider at the fast corner too, and the third
+# pass put 1,600 to 2,000 hold buffers on paths that sign-off does not see
+# failing.
 estimate_parasitics -placement
 repair_design_helper
 detailed_placement
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

@@ -18,7 +18,7 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 
-repair_timing_helper
+repair_timing_helper -setup
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
@@ -31,3 +31,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# SRAM PIN EDGES AND LOADS
+# Read on the global routes ahead of detailed routing.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violators [sta::redirect_string_end]
+set sram_misses [llength [regexp -all -inline -line {^\s*\S*u_macro/\S+} $violators]]
+puts "SRAM pins over their slew or capacitance limits on the global routes: $sram_misses"

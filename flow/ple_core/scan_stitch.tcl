@@ -208,13 +208,53 @@ foreach inst [$block getInsts] {
 set flops [lsort -real -index 2 $flops]
 set count [llength $flops]
 
-set first 0
+set bands {}
+for {set rank 0} {$rank < $chains} {incr rank} {
+  lappend bands [lrange $flops [expr {$rank * $count / $chains}] [expr {($rank + 1) * $count / $chains - 1}]]
+}
+
+# A band in which a clock root has only synchronizer first stages, such as the
+# SPI slave's in the register fence, hands those flops to the nearest band
+# where the same root has other flops.
+proc root_has_ends {band root} {
+  foreach flop $band {
+    if {[clock_root [lindex $flop 0]] eq $root && ![synchronizer_first_stage [lindex $flop 0]]} {
+      return 1
+    }
+  }
+  return 0
+}
+for {set rank 0} {$rank < $chains} {incr rank} {
+  set stranded {}
+  foreach flop [lindex $bands $rank] {
+    set root [clock_root [lindex $flop 0]]
+    if {[synchronizer_first_stage [lindex $flop 0]] && ![root_has_ends [lindex $bands $rank] $root]} {
+      dict lappend stranded $root $flop
+    }
+  }
+  dict for {root moved} $stranded {
+    set target -1
+    for {set step 1} {$step < $chains && $target < 0} {incr step} {
+      foreach other [list [expr {$rank + $step}] [expr {$rank - $step}]] {
+        if {$other >= 0 && $other < $chains && [root_has_ends [lindex $bands $other] $root]} {
+          set target $other
+          break
+        }
+      }
+    }
+    if {$target < 0} {
+      utl::error FLW 935 "Clock root $root has only synchronizer first stages."
+    }
+    lset bands $rank [lmap flop [lindex $bands $rank] {expr {$flop in $moved ? [continue] : $flop}}]
+    lset bands $target [concat [lindex $bands $target] $moved]
+    utl::info FLW 938 "[llength $moved] synchronizer first stages of $root move from band $rank to band $target."
+  }
+}
+
 set rank 0
 foreach head [lsort -real -index 1 $heads] {
   lassign $head chain y net
-  set last [expr {($rank + 1) * $count / $chains}]
-  set band [lrange $flops $first [expr {$last - 1}]]
-  set first $last
+  set band [lindex $bands $rank]
   incr rank
 
   # Each clock root's flops are threaded on their own, the largest first, so
@@ -249,12 +289,41 @@ foreach head [lsort -real -index 1 $heads] {
   utl::info FLW 934 "Scan chain $chain: cam_data\[$chain\] to host_data\[$chain\], [llength $order] flops ahead of [[[dict get $tails $chain] getInst] getName], $lockups lockup latches."
 }
 
+# UNLOADED TIE CELLS
+# Synthesis ties the scan input of each scan output mux low until the chains
+# exist. The chain tails now drive those inputs, and the tie cells that are
+# left without a load are removed with their nets.
+set unloaded_ties 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  set loads 0
+  set tie_nets {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend tie_nets $net
+    incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+  }
+  if {$loads > 0} continue
+  odb::dbInst_destroy $inst
+  foreach net $tie_nets {
+    odb::dbNet_destroy $net
+  }
+  incr unloaded_ties
+}
+utl::info FLW 937 "Removed $unloaded_ties tie cells without loads."
+
 # OUTPUT PORT BUFFERS
 # The placer pulls each output port buffer towards the logic that drives it,
 # and the wire from the buffer to the pin was then the core's output load
 # (0.24 pF on spi_miso), which the chip's route adds to at the pad. Each output
 # port buffer moves onto its pin, inside the core area, and the wire ahead of
 # it is repaired as an inner net.
+# Output port buffers are sg13g2_buf_8: the chip's routes from the east
+# column to the north edge's host pads run up to 0.65 mm, which took 0.4 ns
+# of edge at the pad from sg13g2_buf_4.
+set ::ple_output_buffer sg13g2_buf_8
 set core_box [$block getCoreArea]
 set moved 0
 foreach bterm [$block getBTerms] {
@@ -271,6 +340,9 @@ foreach bterm [$block getBTerms] {
     set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2 - $width / 2, [$core_box xMin]), [$core_box xMax] - $width)}]
     set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2 - $height / 2, [$core_box yMin]), [$core_box yMax] - $height)}]
     $inst setLocation $x $y
+    if {[[$inst getMaster] getName] ne $::ple_output_buffer} {
+      $inst swapMaster [[ord::get_db] findMaster $::ple_output_buffer]
+    }
     incr moved
   }
 }

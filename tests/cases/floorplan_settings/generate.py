@@ -13,3 +13,11 @@ for row in settings["rows"]:
 os.makedirs(folder, exist_ok=True)
 with open(os.path.join(folder, "wrong_orientation.json"), "w") as handle:
     json.dump(settings, handle, indent=2)
+
+# WRONG OUTLINE
+# The core is one row taller than the outline of RTL freeze.
+with open(source) as handle:
+    settings = json.load(handle)
+settings["core_height_um"] = round(settings["core_height_um"] + 3.78, 2)
+with open(os.path.join(folder, "wrong_outline.json"), "w") as handle:
+    json.dump(settings, handle, indent=2)

@@ -41,7 +41,7 @@ ORFS_CHIP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 CHIP_TIMED = /usr/bin/time -f "$(1): %e s" -a -o $(CHIP_LOGS)/chip_stages.log
 
 .PHONY: chip-core-lef chip-core-antenna chip-synth chip-floorplan chip-place chip-cts chip-route chip-finish chip-seal chip-gds \
-  chip-fill chip-density chip-all chip-picture chip-early chip-layout-signoff chip-clean
+  chip-fill chip-density test-fill chip-all chip-picture chip-early chip-layout-signoff chip-clean
 
 # CORE ABSTRACT
 chip-core-lef:
@@ -124,6 +124,41 @@ chip-density:
 	  > $(CHIP_LOGS)/6_density.log 2>&1 || { tail -20 $(CHIP_LOGS)/6_density.log; exit 1; }
 	grep -h "Density %" $(CHIP_REPORTS)/density/6_final_ple_chip_density.log | tail -10 | sed 's/.*) : //'
 	grep -h "DRC Check" $(CHIP_LOGS)/6_density.log
+
+# FILL TEST
+# A small chip of the same build, with the seal ring's sloped corners, pads, SRAM stand-ins and channels
+# with 2 um gaps, is filled and held to the kit's fill tables, the grid of the fill layers, the density
+# rules and the extra rules. FILL_TEST_SCRIPT selects another fill script.
+FILL_TEST_BUILD ?= build/fill_test
+FILL_TEST_SCRIPT ?= flow/ple_chip/fill.py
+FILL_TEST_THREADS := 3
+FILL_TEST_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FILL_TEST_GDS := $(FILL_TEST_BUILD)/filled.gds
+FILL_TEST_TABLES := offgrid activfiller gatpolyfiller metalnfiller topmetal1filler topmetal2filler
+FILL_TEST_TABLES_RUN := $(FILL_TEST_BUILD)/tables/filled_ple_chip_$(subst $() ,_,$(FILL_TEST_TABLES))
+FILL_TEST_DENSITY_RUN := $(FILL_TEST_BUILD)/density/filled_ple_chip_density
+CHIP_KIT_DRC := $(CHIP_KIT_KLAYOUT)/tech/drc
+
+test-fill:
+	rm -rf $(FILL_TEST_BUILD)
+	mkdir -p $(FILL_TEST_BUILD)/extra
+	$(FILL_TEST_PYTHON) tests/cases/fill/generate.py $(FILL_TEST_BUILD)/chip.gds
+	$(CHIP_KIT_KLAYOUT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(FILL_TEST_SCRIPT) -rd input=$(FILL_TEST_BUILD)/chip.gds \
+	  -rd output=$(FILL_TEST_GDS) -rd top=ple_chip > $(FILL_TEST_BUILD)/fill.log 2>&1 \
+	  || { tail -20 $(FILL_TEST_BUILD)/fill.log; exit 1; }
+	$(CHIP_KIT_KLAYOUT_ENV) python3 $(CHIP_KIT_DRC)/run_drc.py --path=$(FILL_TEST_GDS) --topcell=ple_chip \
+	  --run_dir=$(FILL_TEST_BUILD)/tables --density_thr=$(FILL_TEST_THREADS) $(addprefix --table=,$(FILL_TEST_TABLES)) \
+	  > $(FILL_TEST_BUILD)/tables.log 2>&1 || echo "fill tables: run_drc.py exit $$?"
+	$(CHIP_KIT_KLAYOUT_ENV) python3 $(CHIP_KIT_DRC)/run_drc.py --path=$(FILL_TEST_GDS) --topcell=ple_chip \
+	  --run_dir=$(FILL_TEST_BUILD)/density --density_thr=$(FILL_TEST_THREADS) --density_only \
+	  > $(FILL_TEST_BUILD)/density.log 2>&1 || echo "density: run_drc.py exit $$?"
+	$(CHIP_KIT_KLAYOUT_ENV) $(KLAYOUT) -b -r $(CHIP_KIT_DRC)/rule_decks/sg13g2_maximal.drc -rd input=$(FILL_TEST_GDS) \
+	  -rd topcell=ple_chip -rd report=$(FILL_TEST_BUILD)/extra/extra.lyrdb -rd log=$(FILL_TEST_BUILD)/extra/extra.log \
+	  -rd threads=$(FILL_TEST_THREADS) > $(FILL_TEST_BUILD)/extra.log 2>&1 || echo "extra rules: klayout exit $$?"
+	grep -h "Density %" $(FILL_TEST_BUILD)/density/*_density.log | sed 's/.*) : //'
+	python3 tests/cases/fill/check.py --expected tests/cases/fill/expected.txt \
+	  --report $(FILL_TEST_TABLES_RUN).lyrdb --report $(FILL_TEST_DENSITY_RUN).lyrdb --report $(FILL_TEST_BUILD)/extra/extra.lyrdb \
+	  --log $(FILL_TEST_TABLES_RUN).log --log $(FILL_TEST_DENSITY_RUN).log --log $(FILL_TEST_BUILD)/extra.log
 
 chip-all: chip-fill
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) chip-picture CHIP_PICTURE=final

@@ -40,13 +40,11 @@ METALS = {
 }
 
 # ACTIVE AND POLY PATTERN
-# Poly fill lies across each Activ fill box like a wide gate: it overhangs the box by 0.3 um at both ends
-# (GFil.j asks 0.18) and leaves 0.3 um of the box free above and below. Poly boxes of the same lattice
-# keep 0.8 um apart (GFil.c). Two independent lattices overlap partly and break GFil.j, and two kept
-# apart cannot both reach their global densities in the pad ring.
+# Each poly fill box covers one Activ fill box and overhangs it by 0.3 um on every side (GFil.j asks 0.18).
+# Poly boxes keep 0.8 um apart (GFil.c). Two independent lattices overlap partly and break GFil.j, and two
+# kept apart cannot both reach their global densities in the pad ring.
 UNIT = (4.2, 4.0, 5.0, 5.0)
-ACTIV_INSET = (0.3, 0.0)
-POLY_INSET = (0.0, 0.3)
+ACTIV_INSET = 0.3
 UNIT_SPACE = 0.8
 
 # Keep-outs of the front-end fill, as (layer, datatype, spacing in um).
@@ -59,6 +57,7 @@ CELL_MARGIN_UM = 1.5
 # Keep-outs are sized a little beyond each spacing, because a sized 45-degree edge can land a grid step
 # short of it, and fill boxes may touch their keep-out.
 ROUNDING_UM = 0.005
+GRID_UM = 0.005
 
 
 def um(value):
@@ -91,9 +90,16 @@ scratch = pya.Layout()
 box_cells = {}
 
 
+# The fill runs in units of the 5 nm manufacturing grid. Without a fixed origin, KLayout's fill picks one
+# for each polygon at any database unit, and a free polygon with a sloped edge (the seal ring's corners,
+# keep-outs of 45-degree wires) then gets every box of it off the grid.
+def to_grid(value):
+    return int(round(value / GRID_UM))
+
+
 def place(free, pattern, space, lattice):
     """Boxes of one pattern that fit in free, and the part of free that stays at the spacing from them."""
-    size_x, size_y, pitch_x, pitch_y = [um(value) for value in pattern]
+    size_x, size_y, pitch_x, pitch_y = [to_grid(value) for value in pattern]
     if (size_x, size_y) not in box_cells:
         cell = scratch.create_cell(f"box_{size_x}_{size_y}")
         cell.shapes(scratch.layer(1, 0)).insert(pya.Box(0, 0, size_x, size_y))
@@ -101,13 +107,19 @@ def place(free, pattern, space, lattice):
     target = scratch.create_cell("placed")
     arguments = (target, box_cells[(size_x, size_y)], pya.Box(0, 0, size_x, size_y), pya.Vector(pitch_x, 0),
                  pya.Vector(0, pitch_y))
+    free_on_grid = free.transformed(to_grid_units)
     if lattice:
-        free.fill(*arguments, die.p1, None, pya.Vector(um(space), um(space)))
+        free_on_grid.fill(*arguments, to_grid_units * die.p1, None, pya.Vector(to_grid(space), to_grid(space)))
     else:
-        free.fill_multi(*arguments, pya.Vector(um(space), um(space)))
+        free_on_grid.fill_multi(*arguments, pya.Vector(to_grid(space), to_grid(space)))
     boxes = pya.Region()
     boxes.insert(target.begin_shapes_rec(scratch.layer(1, 0)))
+    boxes.transform(to_grid_units.inverted())
     scratch.delete_cell(target.cell_index())
+
+    # Vertices of free off the grid are rounded on the way in, so a box can reach a grid step past a sloped
+    # edge. Such boxes are dropped.
+    boxes -= boxes.interacting(boxes - free)
 
     # Parts of one free polygon can get different origins in the same pass, and their boxes can then come
     # closer than the spacing. Such boxes are dropped, and the smaller patterns fill their place.
@@ -140,7 +152,8 @@ layout.read(input)
 top = layout.cell(globals().get("top", "ple_chip"))
 die = top.bbox()
 die_area = die.area()
-scratch.dbu = layout.dbu
+scratch.dbu = GRID_UM
+to_grid_units = pya.ICplxTrans(layout.dbu / GRID_UM)
 
 # INSIDE THE SEAL RING
 interior = shapes_near([EDGE_SEAL], die).merged().holes()
@@ -174,8 +187,8 @@ def cells_near(near):
 units = fill_tiles("Activ and GatPoly", [UNIT], False,
                    lambda near: keepout_near(ACTIV_KEEPOUT + GATPOLY_KEEPOUT, near, outline_cells),
                    UNIT_SPACE, cells_near)
-activ = units.sized(-um(ACTIV_INSET[0]), -um(ACTIV_INSET[1]))
-gatpoly = units.sized(-um(POLY_INSET[0]), -um(POLY_INSET[1]))
+activ = units.sized(-um(ACTIV_INSET))
+gatpoly = units
 top.shapes(layout.layer(1, 22)).insert(activ)
 top.shapes(layout.layer(5, 22)).insert(gatpoly)
 print(f"Activ fill {100.0 * activ.area() / die_area:.1f}%, GatPoly fill {100.0 * gatpoly.area() / die_area:.1f}% "

@@ -62,8 +62,12 @@ foreach unit $units {
   set share_x1 $share_x2
 }
 
-global_placement -skip_initial_place -density $::env(PLACE_DENSITY) -routability_driven \
-  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+set placement_args [list -skip_initial_place -density $::env(PLACE_DENSITY) -routability_driven \
+  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)]
+if {$::env(GPL_TIMING_DRIVEN)} {
+  lappend placement_args -timing_driven
+}
+global_placement {*}$placement_args
 foreach inst $fenced {
   $inst setPlacementStatus PLACED
 }

@@ -84,6 +84,10 @@ export POST_GLOBAL_PLACE_TCL = $(CORE_FLOW)/scan_stitch.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# Max RC extraction of a routed test block read 22 ohm a via against 2 and
+# Metal5 at 0.135 fF/um against 0.086. The other layers read lower and stay.
+export LAYER_PARASITICS_FILE = $(CORE_FLOW)/set_rc.tcl
+
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree as well. The SRAM clock pins are
 # taken off before the tree is built and hung on a branch of their own after

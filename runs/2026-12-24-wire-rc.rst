@@ -108,7 +108,9 @@ upper      15 >200 um   1.30 / 1.29        1.25                 1.76 / 1.42
 At the fast corner (min RC, 0.89) every ratio is higher again, for example
 Elmore 2.93 / 2.81 on dense. The file takes effect through
 ``LAYER_PARASITICS_FILE``, which the installed flow's load step reads.
-``SET_RC_TCL`` is not read by that flow. The detailed placement step sources
+``SET_RC_TCL`` is not read by that flow. The gcd flow ran through global
+route with ``LAYER_PARASITICS_FILE`` set to the file, which every stage's log
+shows sourced without an error. The detailed placement step sources
 the platform's file again after loading, and the core's ECO, report and CI
 scripts source it by path, so those keep the platform's values.
 

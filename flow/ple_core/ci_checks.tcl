@@ -3,7 +3,7 @@ read_db $::env(CORE_ODB)
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 
 set failures 0

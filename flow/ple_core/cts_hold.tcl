@@ -8,7 +8,7 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(HOLD_IN)
 set ::clock_tree_built 1
 read_sdc $::env(CORE_SDC_FLOW)
-source $::env(SET_RC_TCL)
+source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
 set before 0

@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 read_sdc $::env(CORE_SDC_[string toupper $mode])
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
 

@@ -6,7 +6,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
 read_sdc $::env(CORE_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 # SUMMARY

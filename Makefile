@@ -143,6 +143,7 @@ core-clean:
 -include flow/ple_chip/chip.mk
 
 # OWN CHECKS
+include mk/pad_views.mk
 include mk/sims.mk
 include mk/checks.mk
 
@@ -157,10 +158,10 @@ core-all:
 	$(ORFS_CORE) finish
 	$(MAKE) --no-print-directory core-views
 
-signoff-core:
+signoff-core: pad-views
 	signoff run signoff/ple_core.toml --record
 
-signoff-chip:
+signoff-chip: pad-views
 	signoff run signoff/ple_chip.toml --record
 
 own-checks: scan-shift four-state four-state-netlist checks

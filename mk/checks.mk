@@ -30,7 +30,7 @@ test-checks-bad: test-flat-timing-bad test-flat-timing-names test-utilization-ba
 CHECKS_CORE_VIEW_ODB ?= $(lastword $(wildcard $(CHECKS_CORE_RESULTS)/3_place.odb $(CHECKS_CORE_RESULTS)/4_1_cts.odb))
 CHECKS_CHIP_VIEW_ODB ?= $(lastword $(wildcard $(CHECKS_CHIP_RESULTS)/3_place.odb $(CHECKS_CHIP_RESULTS)/4_1_cts.odb))
 
-checks-views:
+checks-views: pad-views
 	@test -n "$(CHECKS_CORE_VIEW_ODB)" -a -n "$(CHECKS_CHIP_VIEW_ODB)" || \
 	  { echo "FAIL checks-views: no placed database in $(CHECKS_CORE_RESULTS) or $(CHECKS_CHIP_RESULTS)"; exit 1; }
 	mkdir -p $(CHECKS_VIEWS)
@@ -43,7 +43,7 @@ checks-views:
 	done
 
 # FLAT TIMING
-flat-timing:
+flat-timing: pad-views
 	$(CHECKS_PYTHON) scripts/checks/flat_timing.py --chip $(CHECKS_SIGNOFF)/ple_chip --core $(CHECKS_SIGNOFF)/ple_core \
 	  --out $(CHECKS_BUILD)/flat_timing --jobs $(CHECKS_THREADS)
 
@@ -64,7 +64,7 @@ test-flat-timing-bad: checks-views
 
 # The core's sign-off views with the net behind the host_ready capture flop
 # renamed in their parasitics, so that the flop's output has none.
-test-flat-timing-names:
+test-flat-timing-names: pad-views
 	$(CHECKS_PYTHON) tests/cases/flat_timing/rename_net.py $(CHECKS_SIGNOFF)/ple_core $(CHECKS_CASES)/flat_timing/renamed
 	! $(CHECKS_PYTHON) scripts/checks/flat_timing.py --chip $(CHECKS_SIGNOFF)/ple_chip --core $(CHECKS_CASES)/flat_timing/renamed \
 	  --out $(CHECKS_CASES)/flat_timing/renamed_run --jobs $(CHECKS_THREADS) > $(CHECKS_CASES)/flat_timing/renamed.log
@@ -130,7 +130,7 @@ test-supply-current-bad:
 	grep "^FAIL check-supply-current: cannot read .*VDD.current.csv" $(CHECKS_CASES)/supply_current/none.log
 
 # CLOCK STRUCTURE
-check-clock-structure:
+check-clock-structure: pad-views
 	$(CHECKS_PYTHON) scripts/checks/clock_structure.py --core $(CHECKS_SIGNOFF)/ple_core --chip $(CHECKS_SIGNOFF)/ple_chip \
 	  --out $(CHECKS_BUILD)/clock_structure --jobs $(CHECKS_THREADS)
 

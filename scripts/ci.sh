@@ -39,6 +39,12 @@ signoff_step() {
 step model_selftest python3 model/selftest.py
 step_fails model_selftest_mutated python3 model/selftest.py --mutate
 
+# PAD VIEWS
+# Every configuration reads the stubs for the corner cell and the I/O fillers.
+step pad_views make pad-views
+step pad_views_timing make pad-views-timing
+step pad_views_bad_input make test-pad-views-bad
+
 # FUNCTION
 signoff_step core_function signoff/ple_core.toml --only lock,design,bench -j 4
 signoff_step chip_function signoff/ple_chip.toml --only lock,design,bench -j 4

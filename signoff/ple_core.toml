@@ -8,20 +8,21 @@ odb = "build/ple_core/results/6_final.odb"
 gds = "build/ple_core/results/6_final.gds"
 
 # PAD VIEWS
-# The kit's placeholder I/O library comes first, because the timer takes a
-# cell from the last library that defines it and every pad must keep its
-# corner's timing.
+# Every pad takes its Liberty from the corner's I/O library. The corner cell
+# and the I/O fillers, which that library lacks, come from a stub of our own
+# with the corner's conditions and no arcs (make pad-views), which defines no
+# pad. The kit's placeholder I/O library is not read.
 [[corner]]
 name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", "build/pad_views/ple_io_physical_slow_1p08V_125C.lib"]
 
 [[corner]]
 name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", "build/pad_views/ple_io_physical_typ_1p20V_25C.lib"]
 
 [[corner]]
 name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib", "build/pad_views/ple_io_physical_fast_1p32V_m40C.lib"]
 
 [[mode]]
 name = "func"

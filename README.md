@@ -79,7 +79,9 @@ Open:
   fill boxes off the grid).
 - Mutants below the bar at both levels; throughput goal at 8 against 4.0.
 - Own checks not yet run on the third pass's sign-off outputs.
-- The kit's placeholder I/O library (pending row pad_library).
+- I/O views: each corner's I/O library and our stub for the corner cell and
+  fillers replace the kit's placeholder library, shown in a plain sta
+  session but not yet in a sign-off run (pending row pad_library).
 
 ## Test
 
@@ -87,11 +89,12 @@ Open:
 bash .ci/run        # installs what it uses, then runs: make ci
 ```
 
-`make ci` runs the model's self-test, `signoff run --only lock,design,bench`
-at both levels, the mutants and coverage of ple_core, the four-state
-simulation and its failing case, the flow of ple_core through global placement
-with its checks, the floorplan check and its failing case, and
-`signoff run --early` at both levels. It prints one line per step and a closing
+`make ci` runs the model's self-test, the pad views with their timing run
+and bad inputs, `signoff run --only lock,design,bench` at both levels, the
+mutants and coverage of ple_core, the four-state simulation and its failing
+case, the flow of ple_core through global placement with its checks, the
+floorplan check and its failing case, and `signoff run --early` at both
+levels. It prints one line per step and a closing
 count.
 
 `make signoff` rebuilds both levels from an empty build folder to GDS, runs

@@ -67,9 +67,10 @@ it must. The two bad stubs are written from the slow stub by
 Sign-off
 --------
 
-``signoff run --early`` read each level's synthesized netlist of this commit
-(built for this run with ``make core-synth`` and ``make chip-synth``) in every
-mode at all three corners. With the stubs, sdc (23 of 23), constrained and
+``signoff run signoff/NAME.toml --early build/NAME/results/1_2_yosys.v -j 2``
+read each level's synthesized netlist, built from the frozen RTL for this run
+with ``make core-synth`` and ``make chip-synth``, in every mode at all three
+corners. With the stubs, sdc (23 of 23), constrained and
 exceptions pass at both levels, and derate holds at 3 corners. The same chip
 netlist was also run with the earlier lists, from configurations kept outside
 the repository:
@@ -78,7 +79,7 @@ the repository:
 chip I/O libraries per corner          early sdc
 =====================================  ======================================
 placeholder, then corner library       FAIL derate/func and derate/shift
-corner library, then placeholder       pass (pads timed by the placeholder)
+corner library, then placeholder       pass, with placeholder pad arcs
 corner library, then stub              pass
 =====================================  ======================================
 
@@ -87,13 +88,17 @@ The failing run names the pads::
   fail derate/func: u_pad_cam_data_0, u_pad_cam_data_1, u_pad_cam_data_10 and 45 more:
   derated 5%, with a typical view only (at least 10% each way)
 
+The chip's floorplan database (``make chip-floorplan``, after macro
+placement, with 4 corner cells and 298 fillers) also passes the early sdc,
+constrained and exceptions checks with the stubs. It passes them with the
+corner libraries alone as well, so the early run does not show which later
+check needs Liberty for the corner cell and the fillers.
+
 Not run
 -------
 
-The synthesized chip netlist holds the pads but not the corner cells and
-fillers, which the floorplan adds, so sign-off has not read the stub cells
-in a layout. No routed core or chip was in the build, so no whole sign-off
-run and no ``--only sdc,constrained`` run on a final database was made. The
+No routed core or chip was in the build, so no whole sign-off run and no
+``--only sdc,constrained`` run on a final database was made. The
 chip's slack in the third pass was timed with the placeholder's 1 ns pads,
 and it must be run again. The flat timing check, which already read the
 corner library last, and the development views were not run with the new

@@ -159,6 +159,9 @@ core-clean:
 # CHIP LEVEL
 -include flow/ple_chip/chip.mk
 
+# LATE CHANGE ON THE CLOSED CORE
+include mk/eco.mk
+
 # OWN CHECKS
 include mk/pad_views.mk
 include mk/sims.mk

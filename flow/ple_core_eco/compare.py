@@ -1,0 +1,465 @@
+import json
+import os
+import random
+import re
+import sys
+import threading
+from collections import defaultdict
+
+# Patterns come in blocks of 512, each block with its own chance of a 1, so
+# that comparators and wide ANDs see their rare cases.
+BLOCK = 512
+BIASES = [(1, 0), (1, 0), (2, 0), (2, 1), (3, 0), (3, 1), (5, 0), (5, 1)]
+WIDTH = BLOCK * len(BIASES)
+MASK = (1 << WIDTH) - 1
+SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
+
+
+# LIBERTY FUNCTIONS
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"\n\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{", text):
+            name = match.group(1)
+            start = match.end()
+            following = re.compile(r"\n\s*cell\s*\(").search(text, start)
+            body = text[start:following.start() if following else len(text)]
+            kind = "comb"
+            if "clock_gating_integrated_cell" in body:
+                kind = "gate"
+            elif re.search(r"\n\s*(ff|ff_bank|latch)\s*\(", body):
+                kind = "register"
+            functions = {}
+            for pin in re.finditer(r"\n\s*pin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)\s*\{", body):
+                pin_end = body.find("\n    }", pin.end())
+                pin_body = body[pin.end():pin_end if pin_end > 0 else len(body)]
+                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin_body)
+                direction = re.search(r"\bdirection\s*:\s*\"?(\w+)", pin_body)
+                if function and direction and direction.group(1) == "output":
+                    functions[pin.group(1)] = function.group(1)
+            area = re.search(r"\n\s*area\s*:\s*([\d.]+)", body)
+            cells[name] = {"kind": kind, "functions": functions, "area": float(area.group(1)) if area else 0.0}
+    return cells
+
+
+def python_expression(function):
+    expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
+    return compile(re.sub(r"\b([A-Za-z_]\w*)\b", r"pins['\1']", expression), function, "eval")
+
+
+# FLAT NETLIST
+class Netlist:
+    def __init__(self, path, library, present=None):
+        self.present = present
+        module = json.load(open(path))["modules"]["ple_core"]
+        self.library = library
+        self.cells = {name: cell for name, cell in module["cells"].items() if not cell["type"].startswith("$")}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for name, cell in self.cells.items():
+            for pin, bits in cell["connections"].items():
+                direction = cell["port_directions"].get(pin, "input")
+                for index, bit in enumerate(bits):
+                    pin_name = pin if len(bits) == 1 else f"{pin}[{index}]"
+                    if not isinstance(bit, int):
+                        continue
+                    if direction == "output":
+                        self.driver[bit] = (name, pin_name)
+                    else:
+                        self.loads[bit].append((name, pin_name))
+        self.ports = {}
+        self.outputs = {}
+        for port, data in module["ports"].items():
+            for index, bit in enumerate(data["bits"]):
+                port_name = port if len(data["bits"]) == 1 else f"{port}[{index}]"
+                if data["direction"] == "input":
+                    self.ports[bit] = port_name
+                else:
+                    self.outputs[port_name] = bit
+        self.names = defaultdict(list)
+        for net, data in module["netnames"].items():
+            bits = data["bits"]
+            offset = data.get("offset", 0)
+            for index, bit in enumerate(bits):
+                if not isinstance(bit, int):
+                    continue
+                net_name = net if len(bits) == 1 else f"{net}[{index + offset}]"
+                self.names[bit].append(net_name)
+        self.macros = {name for name in self.cells if self.kind(name) == "macro"}
+        self.set_aliases({})
+
+    # Synthesis names a set of equal registers after any one of them, so a
+    # register can carry another name in each netlist.
+    def set_aliases(self, aliases):
+        self.aliases = aliases
+        self.registers = {self.register_key(name): name for name in self.cells
+                          if self.kind(name) == "register" and self.in_database(name)}
+        self.gate_sinks = {}
+        for name, cell in self.cells.items():
+            if self.kind(name) == "gate" and self.in_database(name):
+                self.gate_sinks[name] = {self.register_key(sink) for sink in self.clock_sinks(cell["connections"]["GCLK"][0])}
+        self.set_gate_keys({name: "gate:" + min(sinks | {name}) for name, sinks in self.gate_sinks.items()})
+
+    def set_gate_keys(self, keys):
+        self.gate_keys = keys
+        self.gates = {key: name for name, key in keys.items()}
+
+    # The floorplan removes dead logic, so the closed netlist holds registers
+    # that the database lacks. Those count as absent.
+    def in_database(self, name):
+        return self.present is None or any(candidate in self.present for candidate in database_names([name]))
+
+    def kind(self, name):
+        cell_type = self.cells[name]["type"]
+        if cell_type not in self.library:
+            return "macro"
+        if cell_type.startswith("sg13g2_buf_"):
+            return "buffer"
+        return self.library[cell_type]["kind"]
+
+    def register_key(self, name):
+        key = SUFFIX.sub("", name)
+        return self.aliases.get(key, key)
+
+    def clock_sinks(self, bit):
+        sinks = []
+        for name, pin in self.loads[bit]:
+            if self.kind(name) == "buffer":
+                sinks.extend(self.clock_sinks(self.cells[name]["connections"]["X"][0]))
+            else:
+                sinks.append(name)
+        return sinks
+
+    def through_buffers(self, bit):
+        while bit in self.driver and self.kind(self.driver[bit][0]) == "buffer":
+            bit = self.cells[self.driver[bit][0]]["connections"]["A"][0]
+        return bit
+
+    def clock_source(self, bit):
+        bit = self.through_buffers(bit)
+        if bit in self.ports:
+            return ["port", self.ports[bit]]
+        if bit in self.driver:
+            name, pin = self.driver[bit]
+            if self.kind(name) == "gate":
+                return ["gate", self.gate_keys.get(name, "gate:absent:" + name)]
+            return ["root", name]
+        return ["none"]
+
+    # Leaves: register and gate outputs, macro outputs, input ports and constants.
+    def leaf(self, bit):
+        if not isinstance(bit, int):
+            return ["const", 1 if bit == "1" else 0]
+        if bit in self.ports:
+            return ["port", self.ports[bit]]
+        if bit not in self.driver:
+            return ["undriven", self.names[bit][0] if self.names[bit] else str(bit)]
+        name, pin = self.driver[bit]
+        kind = self.kind(name)
+        if kind == "register":
+            return ["q", self.register_key(name), pin]
+        if kind == "gate":
+            return ["gclk", self.gate_keys.get(name, "gate:absent:" + name)]
+        if kind == "macro":
+            return ["macro", name, pin]
+        if self.library[self.cells[name]["type"]]["functions"].get(pin) in ("0", "1"):
+            return ["const", int(self.library[self.cells[name]["type"]]["functions"][pin])]
+        return None
+
+    def endpoints(self):
+        points = {}
+        for key, name in self.registers.items():
+            for pin, bits in self.cells[name]["connections"].items():
+                if self.cells[name]["port_directions"].get(pin) == "input" and pin != "CLK":
+                    points[("register", key, pin)] = bits[0]
+        for key, name in self.gates.items():
+            for pin in ("GATE", "SCE"):
+                points[("gate", key, pin)] = self.cells[name]["connections"][pin][0]
+        for name in self.macros:
+            cell = self.cells[name]
+            for pin, bits in cell["connections"].items():
+                if cell["port_directions"].get(pin) != "input":
+                    continue
+                for index, bit in enumerate(bits):
+                    points[("macro", name, pin if len(bits) == 1 else f"{pin}[{index}]")] = bit
+        for port, bit in self.outputs.items():
+            points[("output", port)] = bit
+        return points
+
+
+# RANDOM PATTERNS
+# Every leaf takes the same random word in both netlists, and a net's word is
+# its function over those words. Equal words are taken as equal functions,
+# which the patterns do not prove: the equivalence check of sign-off does.
+def leaf_value(leaf):
+    if leaf[0] == "const":
+        return MASK if leaf[1] else 0
+    generator = random.Random(json.dumps(leaf))
+    value = 0
+    for index, (draws, ones) in enumerate(BIASES):
+        word = (1 << BLOCK) - 1 if not ones else 0
+        for draw in range(draws):
+            bits = generator.getrandbits(BLOCK)
+            word = word | bits if ones else word & bits
+        value |= word << (index * BLOCK)
+    return value
+
+
+class Simulation:
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.values = {}
+        self.programs = {}
+
+    def value(self, bit):
+        if bit in self.values:
+            return self.values[bit]
+        leaf = self.netlist.leaf(bit)
+        if leaf is not None:
+            result = leaf_value(leaf)
+        else:
+            name, pin = self.netlist.driver[bit]
+            cell = self.netlist.cells[name]
+            function = self.netlist.library[cell["type"]]["functions"][pin]
+            if function not in self.programs:
+                self.programs[function] = python_expression(function)
+            pins = {input_pin: self.value(bits[0]) for input_pin, bits in cell["connections"].items()
+                    if cell["port_directions"].get(input_pin) == "input"}
+            result = eval(self.programs[function], {}, {"pins": pins}) & MASK
+        self.values[bit] = result
+        return result
+
+
+def database_names(names):
+    candidates = []
+    for name in names:
+        escaped = re.sub(r"(?<!\\)([\[\]])", r"\\\1", name)
+        for candidate in (escaped, name):
+            if candidate not in candidates:
+                candidates.append(candidate)
+    return candidates
+
+
+def unit(name):
+    return name.split("/")[0] if "/" in name else ""
+
+
+# COMPARISON
+def match_gates(closed, patched):
+    keys = {}
+    for name, sinks in patched.gate_sinks.items():
+        best = max(closed.gate_sinks, key=lambda gate: len(closed.gate_sinks[gate] & sinks))
+        if closed.gate_sinks[best] & sinks and closed.gate_keys[best] not in keys.values():
+            keys[name] = closed.gate_keys[best]
+        else:
+            keys[name] = "gate:new:" + min(sinks | {name})
+    patched.set_gate_keys(keys)
+
+
+def register_inputs(netlist, simulation, key):
+    cell = netlist.cells[netlist.registers[key]]
+    words = tuple(sorted((pin, simulation.value(bits[0])) for pin, bits in cell["connections"].items()
+                         if cell["port_directions"].get(pin) == "input" and pin != "CLK"))
+    return (cell["type"], json.dumps(netlist.clock_source(cell["connections"]["CLK"][0])), words)
+
+
+def compare(closed, patched):
+    # A patched gate is the closed gate with which it shares the most
+    # registers. A new register whose inputs and clock equal those of a
+    # removed one is that register under another name.
+    aliases = {}
+    for attempt in range(4):
+        match_gates(closed, patched)
+        closed_sim = Simulation(closed)
+        patched_sim = Simulation(patched)
+        removed = {}
+        for key in set(closed.registers) - set(patched.registers):
+            removed.setdefault(register_inputs(closed, closed_sim, key), []).append(key)
+        found = {}
+        for key in sorted(set(patched.registers) - set(closed.registers)):
+            candidates = removed.get(register_inputs(patched, patched_sim, key))
+            if candidates:
+                found[key] = candidates.pop(0)
+        if not found:
+            break
+        aliases.update(found)
+        patched.set_aliases(aliases)
+    for new_name, closed_name in sorted(aliases.items()):
+        print(f"ECO compare alias: {new_name} is {closed_name}")
+
+    closed_points = closed.endpoints()
+    patched_points = patched.endpoints()
+
+    new_registers = sorted(set(patched.registers) - set(closed.registers))
+    removed_registers = sorted(set(closed.registers) - set(patched.registers))
+    new_gates = sorted(set(patched.gates) - set(closed.gates))
+    removed_gates = sorted(set(closed.gates) - set(patched.gates))
+
+    changed_points = []
+    for point, bit in sorted(patched_points.items()):
+        if point not in closed_points or patched_sim.value(bit) != closed_sim.value(closed_points[point]):
+            changed_points.append(point)
+
+    clock_changes = []
+    for key in sorted(set(patched.registers) & set(closed.registers)):
+        before = closed.clock_source(closed.cells[closed.registers[key]]["connections"]["CLK"][0])
+        after = patched.clock_source(patched.cells[patched.registers[key]]["connections"]["CLK"][0])
+        if before != after:
+            clock_changes.append(key)
+
+    # Closed nets that the database still holds, by their words
+    known = {}
+    for bit in closed.driver:
+        name, pin = closed.driver[bit]
+        if closed.kind(name) in ("buffer", "macro") or not closed.names[bit]:
+            continue
+        candidates = [candidate for candidate in database_names(closed.names[bit]) if candidate in closed.present]
+        if not candidates:
+            continue
+        word = closed_sim.value(bit)
+        if word in (0, MASK):
+            continue
+        known.setdefault(word, []).extend(candidates)
+
+    cells = []
+    resolved = {}
+    counter = [0]
+
+    def resolve(bit):
+        bit = patched.through_buffers(bit) if isinstance(bit, int) else bit
+        if bit in resolved:
+            return resolved[bit]
+        leaf = patched.leaf(bit)
+        if leaf is not None:
+            if leaf[0] == "q":
+                reference = ["newq" if leaf[1] in new_registers else "q", leaf[1]]
+            elif leaf[0] == "gclk":
+                raise SystemExit(f"ECO: clock gate output {leaf[1]} feeds data logic")
+            elif leaf[0] == "undriven":
+                reference = ["const", 0]
+            else:
+                reference = leaf
+        else:
+            word = patched_sim.value(bit)
+            if word in known:
+                reference = ["net", known[word]]
+            else:
+                name, pin = patched.driver[bit]
+                cell = patched.cells[name]
+                counter[0] += 1
+                cell_name = f"{unit(name)}/eco_cell_{counter[0]}".lstrip("/")
+                record = {"name": cell_name, "master": cell["type"], "unit": unit(name), "pins": {}}
+                for output_pin, bits in cell["connections"].items():
+                    if cell["port_directions"].get(output_pin) == "output":
+                        net = ["new", f"{unit(name)}/eco_net_{counter[0]}_{output_pin}".lstrip("/")]
+                        record["pins"][output_pin] = net
+                        resolved[bits[0]] = net
+                cells.append(record)
+                for input_pin, bits in cell["connections"].items():
+                    if cell["port_directions"].get(input_pin) == "input":
+                        record["pins"][input_pin] = resolve(bits[0])
+                return resolved[bit]
+        resolved[bit] = reference
+        return reference
+
+    def clock_reference(source):
+        if source[0] == "gate":
+            if source[1] in new_gates:
+                return ["newgate", source[1]]
+            return ["gate", database_names([closed.gates[source[1]]])[0]]
+        if source[0] == "root":
+            return ["root", database_names([source[1]])[0]]
+        return source
+
+    edits = []
+    for point in changed_points:
+        reference = resolve(patched_points[point])
+        if point[0] == "register" and point[1] in new_registers:
+            continue
+        if point[0] == "gate" and point[1] in new_gates:
+            continue
+        edits.append({"point": list(point), "net": reference})
+
+    registers = []
+    for key in new_registers:
+        name = patched.registers[key]
+        cell = patched.cells[name]
+        pins = {pin: resolve(bits[0]) for pin, bits in cell["connections"].items()
+                if cell["port_directions"].get(pin) == "input" and pin != "CLK"}
+        registers.append({"key": key, "name": database_names([name])[0], "master": cell["type"], "unit": unit(name),
+                          "pins": pins, "clock": clock_reference(patched.clock_source(cell["connections"]["CLK"][0]))})
+    gates = []
+    for key in new_gates:
+        name = patched.gates[key]
+        cell = patched.cells[name]
+        gates.append({"key": key, "master": cell["type"], "unit": unit(name),
+                      "pins": {pin: resolve(cell["connections"][pin][0]) for pin in ("GATE", "SCE")},
+                      "clock": clock_reference(patched.clock_source(cell["connections"]["CLK"][0]))})
+    clocks = [{"key": key, "clock": clock_reference(patched.clock_source(
+        patched.cells[patched.registers[key]]["connections"]["CLK"][0]))} for key in clock_changes]
+
+    # Registers that stay keep their database names, which are the closed netlist's.
+    register_names = {key: database_names([name])[0] for key, name in closed.registers.items()}
+    register_names.update({record["key"]: record["name"] for record in registers})
+
+    return {
+        "register_names": register_names,
+        "gate_names": {key: database_names([name])[0] for key, name in closed.gates.items()},
+        "registers": registers,
+        "gates": gates,
+        "cells": cells,
+        "edits": edits,
+        "clocks": clocks,
+        "removed": [database_names([closed.registers[key]])[0] for key in removed_registers]
+                   + [database_names([closed.gates[key]])[0] for key in removed_gates],
+        "summary": {
+            "registers_new": len(new_registers),
+            "registers_removed": len(removed_registers),
+            "registers_changed": len({point[1] for point in changed_points if point[0] == "register"} - set(new_registers)),
+            "clock_gates_new": len(new_gates),
+            "clock_gates_removed": len(removed_gates),
+            "endpoints_changed": len(edits),
+            "cells_copied": len(cells),
+            "cells_copied_area_um2": round(sum(patched.library[cell["master"]]["area"] for cell in cells), 2),
+        },
+    }
+
+
+def main():
+    library = read_liberty(os.environ["ECO_CELL_LIB"].split())
+    present = set()
+    for line in open(os.environ["ECO_NAMES"]):
+        present.add(line.rstrip("\n").split(" ", 1)[1])
+    closed = Netlist(os.environ["ECO_CLOSED_JSON"], library, present)
+    patched = Netlist(os.environ["ECO_PATCHED_JSON"], library)
+    changes = compare(closed, patched)
+    with open(os.environ["ECO_CHANGES"], "w") as output:
+        json.dump(changes, output, indent=1)
+    for name, value in changes["summary"].items():
+        print(f"ECO compare {name}: {value}")
+    for record in changes["registers"]:
+        print(f"ECO new register {record['key']} ({record['master']}), clock {' '.join(record['clock'])}")
+    for record in changes["gates"]:
+        print(f"ECO new clock gate {record['key']}, clock {' '.join(record['clock'])}")
+    for name in changes["removed"]:
+        print(f"ECO removed {name}")
+
+
+# The cones run a few hundred cells deep, past Python's default stack.
+def guarded():
+    try:
+        main()
+    except BaseException as error:
+        status.append(error)
+
+
+status = []
+sys.setrecursionlimit(1000000)
+threading.stack_size(512 * 1024 * 1024)
+thread = threading.Thread(target=guarded)
+thread.start()
+thread.join()
+if status:
+    print(f"ECO compare failed: {status[0]!r}")
+    sys.exit(1)

@@ -29,6 +29,14 @@ ECO_MACRO_LIBS := $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_
 ECO_FLATTEN = ECO_CELL_LIB=$(ECO_CELL_LIB) ECO_MACRO_LIBS="$(ECO_MACRO_LIBS)" ECO_NETLIST=$(1) ECO_JSON=$(2) \
   yosys -q -l $(ECO_LOGS)/$(3).log -c flow/ple_core_eco/flatten.tcl
 
+# The netlist of an ECO database against the patched synthesis, in
+# functional mode: $(call ECO_CHECK,database,name)
+ECO_CHECK = ECO_IN=$(1) ECO_NETLIST=$(ECO_OBJECTS)/$(2).v $(call ECO_RUN,$(2)_netlist,flow/ple_core_eco/netlist.tcl) && \
+  $(call ECO_FLATTEN,$(ECO_OBJECTS)/$(2).v,$(ECO_OBJECTS)/$(2).json,$(2)_flatten) && \
+  ECO_CHECK=1 ECO_CELL_LIB=$(ECO_CELL_LIB) ECO_CLOSED_JSON=$(ECO_OBJECTS)/$(2).json \
+  ECO_PATCHED_JSON=$(ECO_OBJECTS)/patched.json ECO_CHANGES=$(ECO_OBJECTS)/$(2)_left.json \
+  $(PYTHON_EXE) flow/ple_core_eco/compare.py > $(ECO_LOGS)/$(2).log; status=$$?; grep "^ECO check" $(ECO_LOGS)/$(2).log; exit $$status
+
 .PHONY: core-eco-change core-eco-change-edit core-eco-change-repair core-eco-change-finish core-eco-views core-eco-clean
 
 core-eco-change: core-eco-change-edit core-eco-change-repair core-eco-change-finish core-eco-views
@@ -57,13 +65,16 @@ core-eco-change-edit:
 	  $(call ECO_RUN,5_3_eco_clock,flow/ple_core_eco/clock.tcl)
 	ECO_IN=$(ECO_RESULTS)/5_3_eco_clock.odb ECO_OUT=$(ECO_RESULTS)/5_3_eco_scan.odb ECO_CHAINS=$(ECO_REPORTS)/scan_chains.txt \
 	  $(call ECO_RUN,5_3_eco_scan,flow/ple_core_eco/scan.tcl)
+	ECO_IN=$(ECO_RESULTS)/5_3_eco_scan.odb ECO_OUT=$(ECO_RESULTS)/5_3_eco_guides.odb \
+	  $(call ECO_RUN,5_3_eco_guides,flow/ple_core_eco/guides.tcl)
+	$(call ECO_CHECK,$(ECO_RESULTS)/5_3_eco_guides.odb,5_3_eco_check)
 	grep -h "^ECO" $(ECO_LOGS)/5_1_eco_insert.log $(ECO_LOGS)/5_2_eco_place.log $(ECO_LOGS)/5_3_eco_*.log
 
 # TIMING AND EDGES
 # The rounds of the closed core's timing ECO, in the same order and with the
 # same script, then one detailed route from the last round's guides.
 core-eco-change-repair:
-	input=$(ECO_RESULTS)/5_3_eco_scan.odb; round=0; \
+	input=$(ECO_RESULTS)/5_3_eco_guides.odb; round=0; \
 	for step in $(CORE_ECO_ROUNDS); do \
 	  round=$$((round + 1)); corner=$${step%%:*}; rest=$${step#*:}; mode=$${rest%%:*}; repairs=$${rest#*:}; \
 	  output=$(ECO_RESULTS)/5_4_eco_$$round.odb; \
@@ -81,6 +92,13 @@ core-eco-change-finish:
 	ECO_CLOSED_DB=$(ECO_RESULTS)/5_0_closed.odb ECO_FINAL_DB=$(ECO_RESULTS)/6_final.odb \
 	  $(call ECO_RUN,6_eco_cells,flow/ple_core_eco/cells.tcl)
 	grep -h "^ECO cells" $(ECO_LOGS)/6_eco_cells.log
+	$(call ECO_CHECK,$(ECO_RESULTS)/6_final.odb,6_eco_check)
+
+# The netlist check must fail on the closed database, which lacks the change.
+.PHONY: test-eco-check-bad
+test-eco-check-bad:
+	! ( $(call ECO_CHECK,$(ECO_RESULTS)/5_0_closed.odb,bad_eco_check) )
+	grep -h "^ECO check FAIL\|failed: SystemExit" $(ECO_LOGS)/bad_eco_check.log
 
 # ECO VIEWS
 # The closed core's view sessions, one corner and one mode each, on the ECO

@@ -12,6 +12,8 @@ BLOCK = 512
 BIASES = [(1, 0), (1, 0), (2, 0), (2, 1), (3, 0), (3, 1), (5, 0), (5, 1)]
 WIDTH = BLOCK * len(BIASES)
 MASK = (1 << WIDTH) - 1
+CLOCK_PINS = ("CLK", "GATE_N", "GATE")
+SCAN_PINS = ("SCD", "SCE")
 SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 
 
@@ -50,8 +52,9 @@ def python_expression(function):
 
 # FLAT NETLIST
 class Netlist:
-    def __init__(self, path, library, present=None):
+    def __init__(self, path, library, present=None, holds=None):
         self.present = present
+        self.holds = holds or {}
         module = json.load(open(path))["modules"]["ple_core"]
         self.library = library
         self.cells = {name: cell for name, cell in module["cells"].items() if not cell["type"].startswith("$")}
@@ -87,7 +90,30 @@ class Netlist:
                 net_name = net if len(bits) == 1 else f"{net}[{index + offset}]"
                 self.names[bit].append(net_name)
         self.macros = {name for name in self.cells if self.kind(name) == "macro"}
+        self.live = self.live_cells()
         self.set_aliases({})
+
+    # Cells that reach an output port or a macro, as the floorplan keeps them.
+    def live_cells(self):
+        live = set()
+        work = [bit for bit in self.outputs.values() if isinstance(bit, int)]
+        for name in self.macros:
+            live.add(name)
+            cell = self.cells[name]
+            work.extend(bit for pin, bits in cell["connections"].items()
+                        if cell["port_directions"].get(pin) == "input" for bit in bits if isinstance(bit, int))
+        while work:
+            bit = work.pop()
+            if bit not in self.driver:
+                continue
+            name = self.driver[bit][0]
+            if name in live:
+                continue
+            live.add(name)
+            cell = self.cells[name]
+            work.extend(bits[0] for pin, bits in cell["connections"].items()
+                        if cell["port_directions"].get(pin) == "input" and isinstance(bits[0], int))
+        return live
 
     # Synthesis names a set of equal registers after any one of them, so a
     # register can carry another name in each netlist.
@@ -108,6 +134,8 @@ class Netlist:
     # The floorplan removes dead logic, so the closed netlist holds registers
     # that the database lacks. Those count as absent.
     def in_database(self, name):
+        if name not in self.live:
+            return False
         return self.present is None or any(candidate in self.present for candidate in database_names([name]))
 
     def kind(self, name):
@@ -117,6 +145,11 @@ class Netlist:
         if cell_type.startswith("sg13g2_buf_"):
             return "buffer"
         return self.library[cell_type]["kind"]
+
+    # Flops clock on CLK, and the lockup latches open on GATE_N.
+    def clock_bit(self, name):
+        connections = self.cells[name]["connections"]
+        return connections[next(pin for pin in CLOCK_PINS if pin in connections)][0]
 
     def register_key(self, name):
         key = SUFFIX.sub("", name)
@@ -152,6 +185,8 @@ class Netlist:
         if not isinstance(bit, int):
             return ["const", 1 if bit == "1" else 0]
         if bit in self.ports:
+            if self.ports[bit] in self.holds:
+                return ["const", self.holds[self.ports[bit]]]
             return ["port", self.ports[bit]]
         if bit not in self.driver:
             return ["undriven", self.names[bit][0] if self.names[bit] else str(bit)]
@@ -171,7 +206,7 @@ class Netlist:
         points = {}
         for key, name in self.registers.items():
             for pin, bits in self.cells[name]["connections"].items():
-                if self.cells[name]["port_directions"].get(pin) == "input" and pin != "CLK":
+                if self.cells[name]["port_directions"].get(pin) == "input" and pin not in CLOCK_PINS:
                     points[("register", key, pin)] = bits[0]
         for key, name in self.gates.items():
             for pin in ("GATE", "SCE"):
@@ -257,11 +292,13 @@ def match_gates(closed, patched):
     patched.set_gate_keys(keys)
 
 
+# A register's inputs and clock, with the scan pins left out, so that a scan
+# flop of the database and a plain flop of the netlist can be paired.
 def register_inputs(netlist, simulation, key):
     cell = netlist.cells[netlist.registers[key]]
     words = tuple(sorted((pin, simulation.value(bits[0])) for pin, bits in cell["connections"].items()
-                         if cell["port_directions"].get(pin) == "input" and pin != "CLK"))
-    return (cell["type"], json.dumps(netlist.clock_source(cell["connections"]["CLK"][0])), words)
+                         if cell["port_directions"].get(pin) == "input" and pin not in CLOCK_PINS + SCAN_PINS))
+    return (json.dumps(netlist.clock_source(netlist.clock_bit(netlist.registers[key]))), words)
 
 
 def compare(closed, patched):
@@ -303,8 +340,8 @@ def compare(closed, patched):
 
     clock_changes = []
     for key in sorted(set(patched.registers) & set(closed.registers)):
-        before = closed.clock_source(closed.cells[closed.registers[key]]["connections"]["CLK"][0])
-        after = patched.clock_source(patched.cells[patched.registers[key]]["connections"]["CLK"][0])
+        before = closed.clock_source(closed.clock_bit(closed.registers[key]))
+        after = patched.clock_source(patched.clock_bit(patched.registers[key]))
         if before != after:
             clock_changes.append(key)
 
@@ -314,7 +351,8 @@ def compare(closed, patched):
         name, pin = closed.driver[bit]
         if closed.kind(name) in ("buffer", "macro") or not closed.names[bit]:
             continue
-        candidates = [candidate for candidate in database_names(closed.names[bit]) if candidate in closed.present]
+        candidates = [candidate for candidate in database_names(closed.names[bit])
+                      if closed.present is None or candidate in closed.present]
         if not candidates:
             continue
         word = closed_sim.value(bit)
@@ -386,9 +424,9 @@ def compare(closed, patched):
         name = patched.registers[key]
         cell = patched.cells[name]
         pins = {pin: resolve(bits[0]) for pin, bits in cell["connections"].items()
-                if cell["port_directions"].get(pin) == "input" and pin != "CLK"}
+                if cell["port_directions"].get(pin) == "input" and pin not in CLOCK_PINS}
         registers.append({"key": key, "name": database_names([name])[0], "master": cell["type"], "unit": unit(name),
-                          "pins": pins, "clock": clock_reference(patched.clock_source(cell["connections"]["CLK"][0]))})
+                          "pins": pins, "clock": clock_reference(patched.clock_source(patched.clock_bit(name)))})
     gates = []
     for key in new_gates:
         name = patched.gates[key]
@@ -397,7 +435,7 @@ def compare(closed, patched):
                       "pins": {pin: resolve(cell["connections"][pin][0]) for pin in ("GATE", "SCE")},
                       "clock": clock_reference(patched.clock_source(cell["connections"]["CLK"][0]))})
     clocks = [{"key": key, "clock": clock_reference(patched.clock_source(
-        patched.cells[patched.registers[key]]["connections"]["CLK"][0]))} for key in clock_changes]
+        patched.clock_bit(patched.registers[key])))} for key in clock_changes]
 
     # Registers that stay keep their database names, which are the closed netlist's.
     register_names = {key: database_names([name])[0] for key, name in closed.registers.items()}
@@ -428,22 +466,39 @@ def compare(closed, patched):
 
 def main():
     library = read_liberty(os.environ["ECO_CELL_LIB"].split())
-    present = set()
-    for line in open(os.environ["ECO_NAMES"]):
-        present.add(line.rstrip("\n").split(" ", 1)[1])
-    closed = Netlist(os.environ["ECO_CLOSED_JSON"], library, present)
-    patched = Netlist(os.environ["ECO_PATCHED_JSON"], library)
+    present = None
+    if os.environ.get("ECO_NAMES"):
+        present = set()
+        for line in open(os.environ["ECO_NAMES"]):
+            present.add(line.rstrip("\n").split(" ", 1)[1])
+    # The check compares functional mode: the scan chains exist only in the
+    # database, and the synthesized scan output muxes have their scan inputs tied.
+    holds = {"scan_en": 0, "test_mode": 0} if os.environ.get("ECO_CHECK") == "1" else {}
+    closed = Netlist(os.environ["ECO_CLOSED_JSON"], library, present, holds)
+    patched = Netlist(os.environ["ECO_PATCHED_JSON"], library, None, holds)
     changes = compare(closed, patched)
     with open(os.environ["ECO_CHANGES"], "w") as output:
         json.dump(changes, output, indent=1)
     for name, value in changes["summary"].items():
         print(f"ECO compare {name}: {value}")
+    # Against the ECO core's own netlist nothing may be left to change.
+    if os.environ.get("ECO_CHECK") == "1":
+        left = {name: changes["summary"][name] for name in ("registers_new", "registers_changed", "clock_gates_new",
+                                                              "endpoints_changed") if changes["summary"][name]}
+        for record in changes["registers"][:20]:
+            print(f"ECO check: register {record['key']} is missing")
+        for edit in changes["edits"][:20]:
+            print(f"ECO check: endpoint {' '.join(edit['point'])} differs")
+        if left:
+            raise SystemExit(f"ECO check FAIL: {left}")
+        print("ECO check PASS: every register, gate, macro and output port of the patched netlist has its function")
     for record in changes["registers"]:
         print(f"ECO new register {record['key']} ({record['master']}), clock {' '.join(record['clock'])}")
     for record in changes["gates"]:
         print(f"ECO new clock gate {record['key']}, clock {' '.join(record['clock'])}")
-    for name in changes["removed"]:
-        print(f"ECO removed {name}")
+    if os.environ.get("ECO_CHECK") != "1":
+        for name in changes["removed"]:
+            print(f"ECO removed {name}")
 
 
 # The cones run a few hundred cells deep, past Python's default stack.

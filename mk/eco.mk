@@ -125,5 +125,6 @@ ECO_CHIP_BUILD := $(CURDIR)/build/ple_chip_eco
 
 .PHONY: chip-eco
 chip-eco:
+	@test -f $(ECO_VIEWS)/ple_core.gds || { echo "No ECO core views in $(ECO_VIEWS): run make core-eco-change"; exit 1; }
 	$(MAKE) --no-print-directory chip-all CHIP_BUILD=$(ECO_CHIP_BUILD) CHIP_CORE_VIEWS=$(ECO_VIEWS) \
-	  CHIP_CORE_RESULTS=$(ECO_RESULTS)
+	  CHIP_CORE_RESULTS=$(ECO_RESULTS) CHIP_CORE_GDS=$(ECO_VIEWS)/ple_core.gds

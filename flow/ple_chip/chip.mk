@@ -7,7 +7,7 @@ export TMPDIR := /tmp
 # The chip level runs on four threads, whatever the core uses.
 CHIP_NUM_CORES := 4
 CHIP_CONFIG := $(CURDIR)/flow/ple_chip/config.mk
-CHIP_BUILD := $(CURDIR)/build/ple_chip
+CHIP_BUILD ?= $(CURDIR)/build/ple_chip
 CHIP_RESULTS := $(CHIP_BUILD)/results
 CHIP_REPORTS := $(CHIP_BUILD)/reports
 CHIP_LOGS := $(CHIP_BUILD)/logs
@@ -24,7 +24,7 @@ CHIP_CORE_GDS ?= $(firstword $(wildcard $(CHIP_CORE_VIEWS)/ple_core.gds $(CURDIR
   $(CHIP_CORE_VIEWS)/ple_core.gds)
 
 # The core's latest database: routed, else placed, else its floorplan.
-CHIP_CORE_RESULTS := $(CURDIR)/build/ple_core/results
+CHIP_CORE_RESULTS ?= $(CURDIR)/build/ple_core/results
 CHIP_CORE_ODB ?= $(firstword $(wildcard $(CHIP_CORE_RESULTS)/6_final.odb $(CHIP_CORE_RESULTS)/3_place.odb \
   $(CHIP_CORE_RESULTS)/2_floorplan.odb))
 

@@ -49,3 +49,23 @@ puts [format "ECO cells: %d before, %d after" [dict size $closed] [dict size $fi
 foreach {master count} [lsort -stride 2 -index 1 -integer -decreasing $by_master] {
   puts "ECO cells added as $master: $count"
 }
+
+# MACROS
+# Every macro keeps its place and orientation, which the specification holds
+# for the ECO.
+set moved 0
+set macros 0
+foreach inst [[[$closed_db getChip] getBlock] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  incr macros
+  set now [[ord::get_db_block] findInst [$inst getName]]
+  if {$now eq "NULL" || [$now getLocation] ne [$inst getLocation] || [$now getOrient] ne [$inst getOrient]} {
+    incr moved
+    puts "ECO cells: macro [$inst getName] moved or removed"
+  }
+}
+puts "ECO cells: [expr {$macros - $moved}] of $macros macros in place"
+if {$moved} {
+  utl::error FLW 991 "$moved macros moved or removed."
+}
+

@@ -38,7 +38,11 @@ proc leaf_nets {net} {
     foreach iterm [sinks $current] {
       set inst [$iterm getInst]
       if {[is_buffer $inst]} {
-        lappend work [[$inst findITerm X] getNet]
+        # The tree builder leaves buffers with no load as dummy loads.
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend work $output
+        }
       } else {
         set reaches 1
       }

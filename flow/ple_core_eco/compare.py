@@ -124,7 +124,8 @@ class Netlist:
         self.gate_sinks = {}
         for name, cell in self.cells.items():
             if self.kind(name) == "gate" and self.in_database(name):
-                self.gate_sinks[name] = {self.register_key(sink) for sink in self.clock_sinks(cell["connections"]["GCLK"][0])}
+                self.gate_sinks[name] = {self.register_key(sink) for sink in self.clock_sinks(cell["connections"].get("GCLK", [None])[0])
+                                         if self.kind(sink) == "register"}
         self.set_gate_keys({name: "gate:" + min(sinks | {name}) for name, sinks in self.gate_sinks.items()})
 
     def set_gate_keys(self, keys):
@@ -142,7 +143,8 @@ class Netlist:
         cell_type = self.cells[name]["type"]
         if cell_type not in self.library:
             return "macro"
-        if cell_type.startswith("sg13g2_buf_"):
+        # Buffers and delay cells pass their input on unchanged.
+        if self.library[cell_type]["functions"] == {"X": "A"}:
             return "buffer"
         return self.library[cell_type]["kind"]
 
@@ -159,7 +161,10 @@ class Netlist:
         sinks = []
         for name, pin in self.loads[bit]:
             if self.kind(name) == "buffer":
-                sinks.extend(self.clock_sinks(self.cells[name]["connections"]["X"][0]))
+                # Dummy loads of the clock tree are buffers without a load.
+                output = self.cells[name]["connections"].get("X")
+                if output:
+                    sinks.extend(self.clock_sinks(output[0]))
             else:
                 sinks.append(name)
         return sinks
@@ -305,6 +310,15 @@ def compare(closed, patched):
     # A patched gate is the closed gate with which it shares the most
     # registers. A new register whose inputs and clock equal those of a
     # removed one is that register under another name.
+    # A clock gate that repair cloned (clone_N_NAME) takes the key of NAME.
+    keys = dict(closed.gate_keys)
+    for name in closed.gate_keys:
+        original = re.sub(r"^clone_\d+_", "", name)
+        if original != name and original in closed.gate_keys:
+            keys[name] = closed.gate_keys[original]
+    closed.set_gate_keys(keys)
+    closed.gates = {key: name for name, key in sorted(keys.items(), reverse=True)}
+
     aliases = {}
     for attempt in range(4):
         match_gates(closed, patched)
@@ -458,6 +472,7 @@ def compare(closed, patched):
             "clock_gates_new": len(new_gates),
             "clock_gates_removed": len(removed_gates),
             "endpoints_changed": len(edits),
+            "registers_reclocked": len(clocks),
             "cells_copied": len(cells),
             "cells_copied_area_um2": round(sum(patched.library[cell["master"]]["area"] for cell in cells), 2),
         },
@@ -484,7 +499,8 @@ def main():
     # Against the ECO core's own netlist nothing may be left to change.
     if os.environ.get("ECO_CHECK") == "1":
         left = {name: changes["summary"][name] for name in ("registers_new", "registers_changed", "clock_gates_new",
-                                                              "endpoints_changed") if changes["summary"][name]}
+                                                              "endpoints_changed", "registers_reclocked")
+                if changes["summary"][name]}
         for record in changes["registers"][:20]:
             print(f"ECO check: register {record['key']} is missing")
         for edit in changes["edits"][:20]:

@@ -223,3 +223,80 @@ reset that ends           first access
 ``spi_cs_n`` rising       The next frame is decoded from its first bit, even when it starts
                           80 ns later.
 ========================  =====================================================================
+
+ECO: per-plane tolerance
+------------------------
+
+In the ECO design the single continuity tolerance gives way to sixteen
+entries, one per laser plane, and the reserved addresses 0x0010 to 0x001F
+hold them. Every other port, register and rule above is unchanged. The
+candidate rule with each plane's own entry is in the Charleston-PLE
+specification, section ECO: per-plane continuity tolerance.
+
+Registers
+~~~~~~~~~
+
+=============  =============================  ======  ========  ===============================================
+address        name                           access  reset     content
+=============  =============================  ======  ========  ===============================================
+0x0006         TOLERANCE                      RW      0x0010    [7:0] written to every entry, read from
+                                                                plane 0's entry
+0x0010 + P     TOLERANCE_0 to TOLERANCE_15    RW      0x0010    [7:0] continuity tolerance of plane P
+=============  =============================  ======  ========  ===============================================
+
+- Bits 15:8 are ignored on a write and read 0.
+- ``rst_n`` sets every entry to 0x10, the closed design's ``TOLERANCE`` reset
+  value, and the soft resets keep them. A host that never writes the entries
+  therefore sees the closed design's behaviour.
+- A write of 0x0006 loads all sixteen entries with data[7:0], and a read of
+  0x0006 returns plane 0's entry. A host written for the single register thus
+  works without change: its write sets the tolerance of every plane, as
+  before, and its read-back returns the value that it wrote. Plane 0's entry
+  answers the read because it needs no register of its own, and after a write
+  of 0x0006 every entry holds that value. Once single entries have been
+  written, 0x0006 shows plane 0's alone, so a host reads the others at their
+  own addresses.
+- The closed design reads 0 at 0x0010 to 0x001F and ignores writes there. The
+  ID is unchanged, and a host tells the two designs apart by reading 0x0010
+  before writing it (0x0010 in the ECO design, 0x0000 in the closed one).
+
+When a write takes effect
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Each peak is ranked with one set of sixteen entries. A written value is in
+  use from 3 to 16/LANES + 2 core cycles after its request reaches the core
+  (3 to 10 with two lanes), at the first boundary between two peaks in the
+  scorer. A read returns the entry in use.
+- A tolerance write takes no peak issue slot, so it never delays a peak and
+  leaves BUSY_CYCLES unchanged.
+- A write made while the peaks of a row are being scored reaches the peaks
+  from a point that depends on SPI timing. The reference model applies a write
+  at a row boundary, so a test writes a tolerance during a frame only in the
+  blanking after a row whose peaks have been scored.
+
+Meeting rules
+~~~~~~~~~~~~~
+
+These rows join the meeting rules above.
+
+===============================  ================================================================
+where                            outcome
+===============================  ================================================================
+tolerance entry, SPI write       A write that meets a peak part-way through its ranking, on the
+and peak                         entry that the peak reads in that cycle or on any other, waits
+                                 until the peak's last plane is ranked. That peak uses the old
+                                 entries throughout and the next peak uses the new ones. A write
+                                 of 0x0006 changes all sixteen entries at that same point.
+tolerance entry, SPI read        A read and a peak that read one entry in the same cycle both get
+and peak                         the entry in use. Their order is free.
+tolerance entry, SPI read        The read returns the entry in use, which is the old value while
+and a waiting write              the write waits. A read in a later SPI frame reaches the core at
+                                 least 0.7 us after the write and always returns the new value.
+===============================  ================================================================
+
+First access after each reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``rst_n`` every entry, and 0x0006, reads 0x0010. After either soft
+reset the entries read as they were written, and the first peak of the next
+frame is ranked with them.

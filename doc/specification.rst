@@ -499,3 +499,171 @@ TopMetal1 stripes run north-south and are the partition's supply pins, and
 Metal5 straps cross each macro row to the SRAM supply pins on Metal4. In
 ple_chip a TopMetal1/TopMetal2 ring is fed by the VDD and VSS pads and TopMetal2
 straps cross the core and join its TopMetal1 pins.
+
+ECO: per-plane continuity tolerance
+-----------------------------------
+
+Field data from the outer lasers needs a continuity tolerance of its own for
+each plane. The ECO replaces the single ``TOLERANCE`` register by sixteen
+8-bit entries, one per plane, loaded over SPI. It is made on the closed
+ple_core database, with the outline, pads and macro placement unchanged and
+the same limits. The frozen RTL, testbench, model and flow scripts stay as
+they are, and the changes to the first three are patches in eco/ that the
+build applies to a copy. Everything else in this specification holds for the
+ECO design. The registers and what the host sees are in the interface
+specification, section ECO: per-plane tolerance.
+
+Candidate rule
+~~~~~~~~~~~~~~
+
+- With dist = abs(w - m), the candidate of plane P is near when m is not 0
+  and dist <= ``TOLERANCE[P]``, the entry of plane P (register TOLERANCE_P).
+  A near candidate has the key (0, dist, P) and any other the key (1, 0, P).
+- The rest of the rule stands. Near candidates rank first, nearest first, the
+  rest follow by plane number, and a cell that no candidate is near leaves the
+  choice to the plane number (finding R10 of the design review).
+  ``TOLERANCE[P]`` = 0 accepts only an exact match for plane P.
+- Distances are compared as they are, whatever each plane's own entry. A near
+  candidate at distance 30 whose entry is 200 ranks ahead of one at distance 31
+  whose entry is 40.
+
+Tolerance entries in the scorer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The entries are one packed 128-bit register ``tolerance`` in the scorer,
+  plane P in bits 8P+7 down to 8P. Plane 0's entry therefore keeps the flops
+  and register names of the closed design's register, and 120 flops are new.
+- The entries are reset to 0x10 by ``rst_n`` and kept by both soft resets,
+  like the register that they replace.
+- The scorer decodes writes from the registered configuration write bus, as
+  before. A write of 0x0006 loads every entry and a write of 0x0010 + P loads
+  entry P. The write sets a pending bit, and the address and data are taken
+  from the bus when it is applied, because the bus holds them until the next
+  write. Two SPI writes are at least 1.28 us apart and a write waits at most
+  16/``LANES`` - 1 cycles, so the bus never changes under a pending write. An
+  assertion in the scorer checks this.
+- A tolerance read is answered from the scorer. The register file registers a
+  4-bit entry select from the request address (plane 0 for 0x0006), and the
+  scorer returns the chosen entry from a register. The reply therefore leaves
+  the register file one core cycle later than that of the other registers,
+  well inside the eight turnaround bits. The register file decodes the
+  tolerance addresses in the cycle after the request, from the address that
+  the SPI slave holds, so the request decode that feeds its clock-gate
+  enables, the register file's tightest paths, gains no logic.
+
+Effect point
+~~~~~~~~~~~~
+
+Each peak is ranked with one set of sixteen entries. A pending write is
+applied at the end of a cycle in which the ranking-key stage takes the last
+plane of a peak (``result_phase`` = 16/``LANES`` - 1) or takes no result. The
+tester delivers the planes of a peak in consecutive cycles, so the next cycle
+is either idle or the first plane of the next peak. A peak whose ranking has
+begun finishes with the old entries, and every later peak uses the new ones. A
+write of 0x0006 changes all sixteen entries at that same point, so no peak
+sees a mix of old and new values. Unlike a coefficient access, a tolerance
+write takes no issue slot and never delays a peak.
+
+Which peak is the first to see a write made while a row's peaks are being
+ranked depends on SPI timing, which the reference model cannot know. The model
+applies a write at a row boundary, as it does for a coefficient word (finding
+R6 of the design review). A write made in the blanking after row r, once the
+peaks of row r have been scored, applies from row r+1 on. A test that writes a
+tolerance during a frame makes the write in such a blanking, long enough for
+the write to be in use before the first peak of row r+1 reaches the scorer.
+
+Timing of the tolerance choice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane L tests plane L * 16/``LANES`` + k in phase k of a peak's slot, so it only
+ever needs its own 16/``LANES`` entries. The 16-way choice is therefore made as
+one choice per lane among that lane's entries, selected by ``result_phase``.
+With ``LANES`` = 2 these are two 8-way choices of 8 bits, each a
+``sg13g2_mux4_1`` and a ``sg13g2_mux2_1`` per bit. With ``LANES`` = 4 they would
+be four 4-way choices.
+
+The choice sits in the ranking-key stage. Its inputs are the tester's result
+registers (``result_w``, ``result_phase``) and the map value register, and its
+outputs are the key registers (``key_distant``, ``key_distance``). The map
+SRAM read ends two register stages earlier, at the registers on the macro pins
+(``map_word``) and the map value register taken six cycles after the pop, so
+the macro's read path (clock-to-output 5.15 to 5.57 ns at the slow corner) is
+not touched.
+
+In the key stage the entry meets the distance only at the final compare. The
+distance takes ``result_w`` across the central gap, a 16-bit subtraction in
+each direction and a select, about 12 levels. The entry takes
+``result_phase`` across the same gap, one select buffer and the two mux levels.
+The added logic therefore runs beside the longest path of the stage and adds no
+level to it. From the slow-corner Liberty at 10 fF loads, the choice is ready
+about 0.9 ns after ``result_phase`` and the distance about 2.5 ns after
+``result_w``. These are estimates, since the key stage has not been timed on
+the closed database for this change. Should the stage lose slack all the same,
+the choice can be registered one cycle ahead from the phase of the tester's
+stage before its result registers, for 16 more flops and that phase as a new
+tester output.
+
+The other new paths are short against the 7.5 ns period (estimates):
+
+- Write enables: the pending bit, the held address decode and the peak
+  boundary (``result_valid``, ``result_phase``) reach the 16 clock-gate
+  enables through about four levels, about 2 ns.
+- Write data: ``cfg_data[7:0]`` reaches the 128 flops through one buffer
+  level per bit, over the configuration bus that already reaches the scorer.
+- Read-back: the select register in the register file, about 1 mm of route to
+  the map channel, a 16-way choice of 8 bits (two ``sg13g2_mux4_1`` levels)
+  and the scorer's output register, then the existing eight wires back to the
+  reply register. Each leg is one cycle and under 3 ns.
+
+Cells added
+~~~~~~~~~~~
+
+Areas are from the slow-corner Liberty. Every flop is counted as
+``sg13g2_sdfrbpq_1``, since scan replacement makes every flop a scan flop.
+The counts are estimates from the planned logic, not from a synthesis run.
+
+=====================================================  =====  ===========
+part                                                   cells  area (um2)
+=====================================================  =====  ===========
+entries of planes 1 to 15, 120 flops                   120    7,620
+entry clock gates (``sg13g2_slgcp_1``)                 15     463
+write decode, pending bit and peak boundary            26     320
+lane choices, 2 x 8 bits of 8 ways                     48     1,510
+read-back choice (40 ``sg13g2_mux4_1``) and 8 flops    48     2,032
+buffers for ``cfg_data``, ``result_phase``, select     38     551
+in the ECO reserve                                     295    12,496
+register file: select, reply flag, decode              13     about 400
+=====================================================  =====  ===========
+
+The new entries and their choices take about 12,500 um2, 42% of the
+30,000 um2 reserve beside the scorer, which leaves room for the buffers that
+repair adds. The 13 register-file cells are placed beside ``u_regs`` in the
+output channel, outside the reserve.
+
+Clock tree and scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every new flop is clocked by clk_core through the register tree, never the
+  SRAM branch. The entries sit behind their clock gates, eight flops to a
+  gate, as synthesis gates every enabled register of ``CLOCK_GATE_MIN_FLOPS``
+  = 8 flops or more. The gates take ``scan_en`` as their test enable, like
+  every gate in the design. Plane 0 keeps the gate of the closed design's
+  register when synthesis gated it, and gets a sixteenth gate otherwise.
+- The gates' clock pins join the scorer's part of the tree. Two new leaf
+  buffers of the tree's own cell, up to eight gates each, hang from the net that
+  feeds the scorer's leaf buffers, so the entries are clocked at the same
+  depth as the scorer's other gated registers. The read-back and pending
+  flops join scorer leaves with spare fanout. The clk_core tree is not built
+  again.
+- The new flops belong to the core clock root, so no lockup latch is needed.
+  The 129 flops in the scorer are stitched as one segment, in the snake order
+  of their 40 um columns, between two neighbouring flops of the chain that
+  threads the reserve, or split between two chains where a band boundary
+  crosses it. The five flops in the register file join the chain that passes
+  them.
+- The chain that takes the scorer's segment grows from 1,205 to about 1,334
+  flops, 11% longer than the others (1,204 or 1,205 a chain in the run record
+  'First full pass: ple_core and ple_chip to GDS and sign-off'). Balancing them
+  again would restitch flops across the whole routed core, so the ECO accepts
+  one longer chain, which adds 129 shift cycles (5.2 us at 25 MHz) to every
+  scan load.

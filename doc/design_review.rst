@@ -113,3 +113,92 @@ last column names the test or run that covers it; the testbench runs are the
      - Run ``r1_meeting``, whose meetings of resolved roots with one label trip
        the assertion if they merge, and run ``host_pause`` (votes against a
        resolved label, sent with and without a pause).
+
+Review of the per-plane tolerance ECO
+-------------------------------------
+
+The ECO plan changes the scorer's candidate path, so it was reviewed in the
+same way before the patches were written, by a reviewer who had only the
+requirements, the specification and the ECO plan. Every finding came with a
+failing case and was fixed in the ECO sections of the specification and the
+interface and in eco/README.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - With the choice registered one stage ahead (the fallback), a write
+       applied as the key stage takes phase 7 of peak n is missed by the
+       choice registers, which take peak n+1's phase 0 at the same edge. Peak
+       n+1 is ranked with a mix of old and new entries.
+     - medium
+     - The fallback moves the apply condition to the stage that feeds the
+       choice registers, so both sides of the edge belong to one peak.
+     - Not built, since the fallback is not taken. The scorer's entry
+       assertion would check the moved condition.
+   * - E2
+     - A write of 0x0013 during ``CONTROL.datapath_reset`` and a read of
+       0x0006 during it have no stated outcome. With the new flops on the
+       scorer's datapath reset the write is lost and the read returns 0.
+     - medium
+     - The pending bit, the read-back register, the entry select and the
+       reply flag take ``rst_n`` alone, and tolerance accesses behave during
+       either soft reset as at any other time.
+     - Run ``eco_soft_reset`` (cases A and B, both soft resets).
+   * - E3
+     - After a write of 0 to 0x0006, a read of 0x0010 gives 0x0000 on both
+       designs, so a host cannot tell them apart that way.
+     - low
+     - The host writes a non-zero value to 0x0011 and reads it back.
+     - Run ``eco_entries``.
+   * - E4
+     - An RTL that applies a write at once, without waiting for the peak's
+       last plane, passes every planned test, because tests write only
+       between rows.
+     - medium
+     - A sweep of 0x0006 writes across a row of peaks in which a mixed set of
+       entries gives a third result. Every peak must match all-old or all-new
+       entries, with exactly one switch. Assertions in the scorer bound the
+       wait and check that the entries change only at a peak boundary.
+     - Run ``eco_sweep``, seen to fail on an RTL copy that applies at once.
+   * - E5
+     - Row r with 16 peaks in its last 90 px is still being ranked about
+       600 ns after ``cam_lv`` falls, so a write whose edge 31 comes 100 ns
+       after it reaches the last four peaks of row r, against the model.
+     - medium
+     - The window is given at the ports: edge 31 at least 2 us after
+       ``cam_lv`` of row r falls and 255 ns before row r+1 rises, from a
+       derivation in the specification (the linker's share is an estimate).
+     - Run ``eco_window`` (writes at both edges of the window).
+   * - E6
+     - Copying the fan-in cones of the changed key registers re-places the
+       key stage's distance logic, about 250 cells, and the register file's
+       reply cone. Those cells were neither counted nor timed, and the
+       register file's cells had no agreed place.
+     - medium
+     - The copied cones are counted and timed as new paths, the cells added
+       are taken from a synthesis of the patched RTL, and the register file's
+       cells go beside ``u_regs`` in both documents.
+     - ``make eco-synth`` against ``make core-synth``. Timing and the free
+       area beside ``u_regs`` wait for the ECO database.
+   * - E7
+     - Splicing the register file's five flops between two clk_spi flops of
+       the SPI slave puts clk_core flops between clk_spi flops with no lockup
+       latch, a hold risk in shift mode.
+     - low
+     - Both segments are spliced between two neighbouring clk_core flops of
+       one chain, or get a lockup latch at each crossing. The chain grows to
+       1,334 or 1,339 flops.
+     - Scan shift simulation on the ECO database (not run yet).
+   * - E8
+     - One ``sg13g2_mux4_1`` and one ``sg13g2_mux2_1`` per bit have five data
+       inputs and cannot make the lane's 8-way choice.
+     - low
+     - Two ``sg13g2_mux4_1`` and one ``sg13g2_mux2_1`` per bit, two levels.
+     - Text fix. Synthesis of the patched RTL maps the choice itself.

@@ -257,8 +257,10 @@ address        name                           access  reset     content
   written, 0x0006 shows plane 0's alone, so a host reads the others at their
   own addresses.
 - The closed design reads 0 at 0x0010 to 0x001F and ignores writes there. The
-  ID is unchanged, and a host tells the two designs apart by reading 0x0010
-  before writing it (0x0010 in the ECO design, 0x0000 in the closed one).
+  ID is unchanged, so a host tells the two designs apart by writing a
+  non-zero value to 0x0011 and reading it back. The ECO design returns the
+  value, and the closed design returns 0x0000. A read of 0x0010 alone does not
+  tell them apart, because a write of 0 to 0x0006 also clears plane 0's entry.
 
 When a write takes effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,10 +271,14 @@ When a write takes effect
   scorer. A read returns the entry in use.
 - A tolerance write takes no peak issue slot, so it never delays a peak and
   leaves BUSY_CYCLES unchanged.
-- A write made while the peaks of a row are being scored reaches the peaks
-  from a point that depends on SPI timing. The reference model applies a write
-  at a row boundary, so a test writes a tolerance during a frame only in the
-  blanking after a row whose peaks have been scored.
+- A write made while the peaks of a row are being ranked reaches them from a
+  peak that depends on SPI timing, but every peak sees either the old or the
+  new entries.
+- A write applies from the first peak of row r+1 on when edge 31 of its frame
+  comes at least 2 us after ``cam_lv`` of row r falls and at least 255 ns
+  before ``cam_lv`` of row r+1 rises. The reference model applies a write at a
+  row boundary, so a test writes a tolerance during a frame only in that
+  window, which needs a blanking of at least 2.255 us after row r.
 
 Meeting rules
 ~~~~~~~~~~~~~
@@ -297,6 +303,9 @@ and a waiting write              the write waits. A read in a later SPI frame re
 First access after each reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After ``rst_n`` every entry, and 0x0006, reads 0x0010. After either soft
-reset the entries read as they were written, and the first peak of the next
-frame is ranked with them.
+After ``rst_n`` every entry, and 0x0006, reads 0x0010, and a frame that
+starts in the first cycle after ``rst_n`` rises is ignored as for every
+register. Tolerance writes and reads behave during either soft reset as at any
+other time, and the entries are kept. After either soft reset the entries read
+as they were written, and the first peak of the next frame is ranked with
+them.

@@ -534,22 +534,30 @@ Tolerance entries in the scorer
   plane P in bits 8P+7 down to 8P. Plane 0's entry therefore keeps the flops
   and register names of the closed design's register, and 120 flops are new.
 - The entries are reset to 0x10 by ``rst_n`` and kept by both soft resets,
-  like the register that they replace.
+  like the register that they replace. The other new flops take ``rst_n``
+  alone as well: the pending bit and the read-back register in the scorer,
+  and the entry select and reply flag in the register file. A tolerance write
+  or read therefore behaves during either soft reset as at any other time.
+  While the datapath reset holds the tester, it delivers no result, so a
+  pending write is applied at the end of its first cycle.
 - The scorer decodes writes from the registered configuration write bus, as
   before. A write of 0x0006 loads every entry and a write of 0x0010 + P loads
   entry P. The write sets a pending bit, and the address and data are taken
   from the bus when it is applied, because the bus holds them until the next
   write. Two SPI writes are at least 1.28 us apart and a write waits at most
-  16/``LANES`` - 1 cycles, so the bus never changes under a pending write. An
-  assertion in the scorer checks this.
+  16/``LANES`` - 1 cycles, so the bus never changes under a pending write.
 - A tolerance read is answered from the scorer. The register file registers a
-  4-bit entry select from the request address (plane 0 for 0x0006), and the
-  scorer returns the chosen entry from a register. The reply therefore leaves
-  the register file one core cycle later than that of the other registers,
-  well inside the eight turnaround bits. The register file decodes the
-  tolerance addresses in the cycle after the request, from the address that
-  the SPI slave holds, so the request decode that feeds its clock-gate
-  enables, the register file's tightest paths, gains no logic.
+  4-bit entry select from the address that the SPI slave holds (plane 0 for
+  0x0006), and the scorer registers the chosen entry. The reply therefore
+  leaves the register file one core cycle later than that of the other
+  registers, well inside the eight turnaround bits. The register file decodes
+  the tolerance addresses in the cycle after the request, so the request
+  decode that feeds its clock-gate enables, the register file's tightest
+  paths, gains no logic.
+- Assertions in the scorer check that no configuration write arrives while a
+  write is pending, that a write is pending for at most 16/``LANES`` cycles, and
+  that the 128-bit entry register changes only at the end of a cycle in which
+  the key stage takes the last plane of a peak or no result.
 
 Effect point
 ~~~~~~~~~~~~
@@ -567,10 +575,26 @@ write takes no issue slot and never delays a peak.
 Which peak is the first to see a write made while a row's peaks are being
 ranked depends on SPI timing, which the reference model cannot know. The model
 applies a write at a row boundary, as it does for a coefficient word (finding
-R6 of the design review). A write made in the blanking after row r, once the
-peaks of row r have been scored, applies from row r+1 on. A test that writes a
-tolerance during a frame makes the write in such a blanking, long enough for
-the write to be in use before the first peak of row r+1 reaches the scorer.
+R6 of the design review). The interface gives the window at the ports in which
+a write applies from row r+1 on. Its edges follow from these figures, each for
+a row of 16 peaks, the last of them in the row's last columns:
+
+- Row r is ranked by at most 16 x 16/``LANES`` = 128 cycles (960 ns) after its
+  last peak enters the tester. The last peak can leave the extractor about
+  45 cycles (340 ns) after ``cam_lv`` falls, and the tester and scorer
+  pipeline adds 17 cycles (130 ns). The linker holds the tester back only
+  while its input has no room, and we allow 0.5 us for it. That is an
+  estimate, since the linker's throughput is bounded per dependent step and
+  not per row. These add up to about 1.9 us, so the earliest edge 31 is 2 us
+  after ``cam_lv`` falls.
+- A request reaches the core at most 180 ns after edge 31 and is in use at
+  most 10 cycles (75 ns) later, so the latest edge 31 is 255 ns before
+  ``cam_lv`` of row r+1 rises. A peak at column 0 of row r+1 cannot reach the
+  key stage earlier than that.
+- The blanking after row r must therefore be at least 2.255 us (226
+  ``cam_pclk`` cycles) for a test to write there. The testbench writes at both
+  edges, after a row of 16 peaks in columns 1189 to 1279 and before a row that
+  starts with a peak at column 8.
 
 Timing of the tolerance choice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -578,9 +602,9 @@ Timing of the tolerance choice
 Lane L tests plane L * 16/``LANES`` + k in phase k of a peak's slot, so it only
 ever needs its own 16/``LANES`` entries. The 16-way choice is therefore made as
 one choice per lane among that lane's entries, selected by ``result_phase``.
-With ``LANES`` = 2 these are two 8-way choices of 8 bits, each a
-``sg13g2_mux4_1`` and a ``sg13g2_mux2_1`` per bit. With ``LANES`` = 4 they would
-be four 4-way choices.
+With ``LANES`` = 2 these are two 8-way choices of 8 bits, each two
+``sg13g2_mux4_1`` and one ``sg13g2_mux2_1`` per bit, two levels. With ``LANES``
+= 4 they would be four 4-way choices.
 
 The choice sits in the ranking-key stage. Its inputs are the tester's result
 registers (``result_w``, ``result_phase``) and the map value register, and its
@@ -600,8 +624,20 @@ about 0.9 ns after ``result_phase`` and the distance about 2.5 ns after
 ``result_w``. These are estimates, since the key stage has not been timed on
 the closed database for this change. Should the stage lose slack all the same,
 the choice can be registered one cycle ahead from the phase of the tester's
-stage before its result registers, for 16 more flops and that phase as a new
-tester output.
+stage before its result registers (stage S), for 16 more flops and that phase
+as a new tester output. The apply condition then moves to stage S as well: a
+pending write is applied at the end of a cycle in which S holds the last plane
+of a peak or nothing. At that edge the last choice of the old peak still takes
+the old entries and every choice of the next peak takes the new ones, so each
+peak keeps one set. The entry assertion then checks the condition on S.
+
+The ECO copies every register-to-register cone that ends at a new or changed
+register, so the key registers' cones are placed again in full: both 16-bit
+subtractions, the select, the zero tests, the compare and the choice, about
+110 to 130 cells per lane (an estimate from the stage's logic). The copied key
+stage is therefore a new path and is timed on the ECO database with the rest,
+by the ECO's own sign-off configuration. The estimates above only say that
+the entry path is not the longer of the two.
 
 The other new paths are short against the 7.5 ns period (estimates):
 
@@ -618,27 +654,29 @@ The other new paths are short against the 7.5 ns period (estimates):
 Cells added
 ~~~~~~~~~~~
 
-Areas are from the slow-corner Liberty. Every flop is counted as
-``sg13g2_sdfrbpq_1``, since scan replacement makes every flop a scan flop.
-The counts are estimates from the planned logic, not from a synthesis run.
+The patched RTL was synthesized with the core's own script (``make
+eco-synth``) beside the frozen RTL (``make core-synth``), both in the run
+recorded as 'Per-plane tolerance ECO: patches, tests and synthesis'. Flops are
+counted before scan replacement, as ``sg13g2_dfrbpq_1``, which adds about
+14.5 um2 to each when it becomes ``sg13g2_sdfrbpq_1``.
 
-=====================================================  =====  ===========
-part                                                   cells  area (um2)
-=====================================================  =====  ===========
-entries of planes 1 to 15, 120 flops                   120    7,620
-entry clock gates (``sg13g2_slgcp_1``)                 15     463
-write decode, pending bit and peak boundary            26     320
-lane choices, 2 x 8 bits of 8 ways                     48     1,510
-read-back choice (40 ``sg13g2_mux4_1``) and 8 flops    48     2,032
-buffers for ``cfg_data``, ``result_phase``, select     38     551
-in the ECO reserve                                     295    12,496
-register file: select, reply flag, decode              13     about 400
-=====================================================  =====  ===========
+=================  ===============  ===============  ================  ==============
+module             frozen cells     ECO cells        cells added       area added
+=================  ===============  ===============  ================  ==============
+``u_scorer``       4,758            5,597            839 (129 flops)   12,860 um2
+``u_regs``         1,746            1,801            55 (5 flops)      434 um2
+``ple_core``       48,594           49,544           950               14,831 um2
+=================  ===============  ===============  ================  ==============
 
-The new entries and their choices take about 12,500 um2, 42% of the
-30,000 um2 reserve beside the scorer, which leaves room for the buffers that
-repair adds. The 13 register-file cells are placed beside ``u_regs`` in the
-output channel, outside the reserve.
+Synthesis adds 15 clock gates (233 against 218), so plane 0 keeps the gate of
+the closed design's register. After scan replacement the scorer's new cells
+take about 14,700 um2. The copied key-stage cones add about 250 cells and
+3,800 um2 that are placed again (an estimate), so the reserve beside the
+scorer takes about 18,500 um2 of its 30,000 um2 (62%), which leaves room for
+the buffers that repair adds. The register file's 55 cells (about 500 um2
+after scan) and its copied reply cone are placed beside ``u_regs`` in the
+output channel, outside the reserve. The free area there is to be read from
+the closed routed database before the ECO script places them.
 
 Clock tree and scan chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -655,15 +693,19 @@ Clock tree and scan chains
   depth as the scorer's other gated registers. The read-back and pending
   flops join scorer leaves with spare fanout. The clk_core tree is not built
   again.
-- The new flops belong to the core clock root, so no lockup latch is needed.
-  The 129 flops in the scorer are stitched as one segment, in the snake order
-  of their 40 um columns, between two neighbouring flops of the chain that
-  threads the reserve, or split between two chains where a band boundary
-  crosses it. The five flops in the register file join the chain that passes
-  them.
-- The chain that takes the scorer's segment grows from 1,205 to about 1,334
-  flops, 11% longer than the others (1,204 or 1,205 a chain in the run record
-  'First full pass: ple_core and ple_chip to GDS and sign-off'). Balancing them
-  again would restitch flops across the whole routed core, so the ECO accepts
-  one longer chain, which adds 129 shift cycles (5.2 us at 25 MHz) to every
-  scan load.
+- The new flops belong to the core clock root. The 129 flops in the scorer
+  are stitched as one segment, in the snake order of their 40 um columns, and
+  the five flops in the register file as another. Each segment is spliced
+  between two neighbouring clk_core flops of one chain, so no lockup latch is
+  needed. The register file shares row 6 with the SPI slave on the clk_spi
+  root, so a splice there between two clk_spi flops, or a clk_spi and a
+  clk_core flop, would need a lockup latch at each crossing of roots. The
+  splice point is chosen to avoid that.
+- The chain that takes the scorer's segment grows from 1,205 to 1,334 flops
+  when the register file's five flops go on another chain, and to 1,339 when
+  they join the same one (1,204 or 1,205 a chain in the run record 'First
+  full pass: ple_core and ple_chip to GDS and sign-off'). It is then about 11%
+  longer than the others and adds 129 or 134 shift cycles (5.2 or 5.4 us at
+  25 MHz) to every scan load. We accept that. Balancing the chains again would
+  restitch flops across the whole routed core, and that is outside an ECO
+  made in metal and the reserve.

@@ -145,6 +145,7 @@ core-clean:
 # OWN CHECKS
 include mk/sims.mk
 include mk/checks.mk
+include mk/eco.mk
 
 # SIGN-OFF
 # Both levels from an empty build folder to GDS, then the sign-off command at

@@ -150,3 +150,13 @@ each run's record in this folder.
      - 0 (core)
      - 1952.64 x 1779.12 um
      - Third full pass: clock nets, test_mode tree, port buffers, ECO in four rounds
+   * - per-plane tolerance ECO, patched RTL, bench and synthesis
+     - e425744 (RTL patch), 03303d9 (frozen RTL)
+     - synthesis, RTL testbench (18 runs pass)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - +950 cells, +14,831 um2 before scan
+     - Per-plane tolerance ECO: patches, tests and synthesis

@@ -185,8 +185,9 @@ interface and in eco/README.rst.
      - The copied cones are counted and timed as new paths, the cells added
        are taken from a synthesis of the patched RTL, and the register file's
        cells go beside ``u_regs`` in both documents.
-     - ``make eco-synth`` against ``make core-synth``. Timing and the free
-       area beside ``u_regs`` wait for the ECO database.
+     - ``make eco-synth`` against ``make core-synth``, with the copied cones
+       counted in both netlists. Timing and the free area beside ``u_regs``
+       wait for the ECO database.
    * - E7
      - Splicing the register file's five flops between two clk_spi flops of
        the SPI slave puts clk_core flops between clk_spi flops with no lockup

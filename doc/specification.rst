@@ -633,11 +633,10 @@ peak keeps one set. The entry assertion then checks the condition on S.
 
 The ECO copies every register-to-register cone that ends at a new or changed
 register, so the key registers' cones are placed again in full: both 16-bit
-subtractions, the select, the zero tests, the compare and the choice, about
-110 to 130 cells per lane (an estimate from the stage's logic). The copied key
-stage is therefore a new path and is timed on the ECO database with the rest,
-by the ECO's own sign-off configuration. The estimates above only say that
-the entry path is not the longer of the two.
+subtractions, the select, the zero tests, the compare and the choice. The
+copied key stage is therefore a new path and is timed on the ECO database with
+the rest, by the ECO's own sign-off configuration. The estimates above only
+say that the entry path is not the longer of the two.
 
 The other new paths are short against the 7.5 ns period (estimates):
 
@@ -670,13 +669,31 @@ module             frozen cells     ECO cells        cells added       area adde
 
 Synthesis adds 15 clock gates (233 against 218), so plane 0 keeps the gate of
 the closed design's register. After scan replacement the scorer's new cells
-take about 14,700 um2. The copied key-stage cones add about 250 cells and
-3,800 um2 that are placed again (an estimate), so the reserve beside the
-scorer takes about 18,500 um2 of its 30,000 um2 (62%), which leaves room for
-the buffers that repair adds. The register file's 55 cells (about 500 um2
-after scan) and its copied reply cone are placed beside ``u_regs`` in the
-output channel, outside the reserve. The free area there is to be read from
-the closed routed database before the ECO script places them.
+take about 14,700 um2.
+
+The cones that the ECO copies were counted in the same two netlists, as the
+cells between each changed register's D pin and the flops and clock gates that
+feed it:
+
+=================================================  ====================  ====================
+cone                                               frozen netlist        ECO netlist
+=================================================  ====================  ====================
+key registers (``key_distant``, ``key_distance``)  667 cells, 5,683 um2  956 cells, 8,295 um2
+reply register, valid, entry select, reply flag    129 cells, 1,194 um2  195 cells, 1,546 um2
+read choice (``read_value_q``)                     274 cells, 2,457 um2  267 cells, 2,378 um2
+=================================================  ====================  ====================
+
+The key cone holds the new lane choices, which are part of the scorer's 839
+new cells, and the 667 cells of the frozen key stage, which are placed again.
+The reserve beside the scorer therefore takes at most about 20,400 um2 of its
+30,000 um2 (68%), and the frozen key stage's cells are removed from their
+present place. That leaves room for the buffers that repair adds. The register
+file's new cells and its two copied cones, at most about 520 cells and
+4,400 um2, are placed beside
+``u_regs`` in the output channel, outside the reserve. The free area there is
+to be read from the closed routed database before the ECO script places them.
+The counts are from each run's own mapping, and the netlist that the ECO
+script synthesizes can map these cones differently.
 
 Clock tree and scan chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

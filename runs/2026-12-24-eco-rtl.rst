@@ -86,13 +86,21 @@ The scorer gains 839 cells, 129 of them flops, and 12,860 um2. The register
 file gains 55 cells, 5 of them flops, and 434 um2. Clock gates rise from 218
 to 233.
 
+The cones that the ECO will copy were counted in both netlists with Yosys, as
+the cells between each changed register's D pin and the flops and clock gates
+that feed it. The key registers' cone has 667 cells (5,683 um2) in the frozen
+netlist and 956 (8,295 um2) in the ECO netlist, against about 250 in the
+review's estimate. The register file's reply cone grows from 129 to 195 cells
+and its read choice goes from 274 to 267. The specification's cell table now
+carries these figures.
+
 Not run
 -------
 
 - The ECO script on the routed core, its placement, timing and sign-off, and
   the scan shift simulation of the longer chain.
-- The copied key-stage cones are counted from the plan's logic (about 250
-  cells), not from a netlist.
+- The cone counts are from the synthesis netlists, not from the ECO script,
+  which does not exist yet.
 - The free area beside ``u_regs``.
 - The linker's share of the window's 2 us is an estimate. ``eco_window``
   shows the edges of the window on the RTL, but no run places a write just

@@ -80,7 +80,9 @@ eco-bench: eco-cases
 # The generator's own checks of each scene's choice are skipped (python3 -O)
 # for the frozen model, whose choices differ on purpose.
 # The sweep's mutant is run once more without assertions, so that the
-# testbench's own check at the ports is seen to fail as well.
+# testbench's own check at the ports is seen to fail as well. eco_window is
+# also written with its early write 100 ns after cam_lv falls, outside the
+# window, where the last peaks of the row take the new entry.
 ECO_BAD := $(ECO_BUILD)/bad
 ECO_BAD_MODEL_RUNS := eco_entries eco_outer eco_soft_reset eco_first_access eco_window
 ECO_BAD_RTL := apply_at_once:eco_sweep pending_on_datapath_reset:eco_soft_reset readback_on_datapath_reset:eco_soft_reset
@@ -89,6 +91,8 @@ eco-bench-bad: eco-rtl
 	rm -rf $(ECO_BAD)
 	mkdir -p $(ECO_BAD)
 	python3 -O $(ECO_CASES)/gen_eco_cases.py --model model --out $(ECO_BAD)/frozen_model $(ECO_BAD_MODEL_RUNS)
+	python3 $(ECO_CASES)/gen_eco_cases.py --model $(ECO_BUILD)/model --out $(ECO_BAD)/early_write \
+	  --window-after-fall 100 eco_window
 	$(MAKE) --no-print-directory eco-bench-build
 	passed=0; \
 	for run in $(ECO_BAD_MODEL_RUNS); do \
@@ -111,6 +115,10 @@ eco-bench-bad: eco-rtl
 	$(ECO_BAD)/apply_at_once_ports/bench/obj/bench +test=eco_sweep +cases=$(ECO_CASES)/ +period_ns=7.5 > $$log 2>&1; \
 	if grep -q "^BENCH PASS" $$log; then echo "PASSED apply_at_once without assertions: eco_sweep"; passed=1; \
 	else echo "failed as it must, apply_at_once without assertions: eco_sweep: $$(grep -m 1 ERROR $$log)"; fi; \
+	log=$(ECO_BAD)/early_write_eco_window.log; \
+	$(ECO_BENCH)/obj/bench +test=eco_window +cases=$(ECO_BAD)/early_write/ +period_ns=7.5 > $$log 2>&1; \
+	if grep -q "^BENCH PASS" $$log; then echo "PASSED write outside the window: eco_window"; passed=1; \
+	else echo "failed as it must, write outside the window: eco_window: $$(grep -m 1 ERROR $$log)"; fi; \
 	test $$passed = 0
 
 # SYNTHESIS

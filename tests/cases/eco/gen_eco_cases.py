@@ -21,6 +21,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--model", required=True, help="folder of the ple_model.py to use")
 parser.add_argument("--out", required=True, help="folder for the .hex files")
 parser.add_argument("--old", action="store_true", help="write the frozen design's runs")
+parser.add_argument("--window-after-fall", type=float, default=2000.0,
+                    help="ns from cam_lv falling to the earliest edge 31 of eco_window")
 parser.add_argument("runs", nargs="*")
 arguments = parser.parse_args()
 
@@ -277,7 +279,7 @@ WINDOW_PLANES = {0: MAP_W + 200, 9: MAP_W + 20}
 WINDOW_LATE = list(range(1189, 1280, 6))
 WINDOW_EARLY = list(range(8, 100, 6))
 WINDOW_BLANK = 240          # cam_pclk cycles from cam_lv falling after row 14 to row 15
-WINDOW_AFTER_FALL = 2000.0  # ns from cam_lv falling to the earliest edge 31
+WINDOW_AFTER_FALL = arguments.window_after_fall
 WINDOW_BEFORE_RISE = 255.0  # ns from the latest edge 31 to cam_lv rising
 
 
@@ -295,10 +297,15 @@ def eco_window():
         case.write(pm.TOLERANCE, 10)
         case.frame(map_frame(width, [20, 60, 100, 1180, 1220, 1260]))
 
+        # A frame that must start before row 14 ends is timed from the end of row 13
         def write_now(delay=delay):
             case.step()
-            case.op(gc.OP_WAIT_CAM_ROW, 14, 0)
-            case.wait(delay)
+            if delay >= 0:
+                case.op(gc.OP_WAIT_CAM_ROW, 14, 0)
+                case.wait(delay)
+            else:
+                case.op(gc.OP_WAIT_CAM_ROW, 13, 0)
+                case.wait(delay + (16 + width // 2) * gc.PIXEL_CYCLE)
             case.write(TOLERANCE_FIRST + 9, 60)
 
         rows = scored_frame(width, {14: WINDOW_LATE, 15: WINDOW_EARLY})

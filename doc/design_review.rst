@@ -175,7 +175,8 @@ interface and in eco/README.rst.
      - The window is given at the ports: edge 31 at least 2 us after
        ``cam_lv`` of row r falls and 255 ns before row r+1 rises, from a
        derivation in the specification (the linker's share is an estimate).
-     - Run ``eco_window`` (writes at both edges of the window).
+     - Run ``eco_window`` (writes at both edges of the window), seen to fail
+       with the write 100 ns after ``cam_lv`` falls.
    * - E6
      - Copying the fan-in cones of the changed key registers re-places the
        key stage's distance logic, about 250 cells, and the register file's

@@ -64,7 +64,14 @@ write applied at once                  ``eco_sweep``          assertion ``tolera
 write applied at once, no assertions   ``eco_sweep``          peak 2 has label 6, neither old nor new
 pending bit on the datapath reset      ``eco_soft_reset``     0x0017 read 0x000a, expected 0x0012
 read-back on the datapath reset        ``eco_soft_reset``     0x0006 read 0x0010, expected 0x000a
+write 100 ns after ``cam_lv`` falls    ``eco_window``         row 14 peaks 7 to 15 take the new entry
 =====================================  =====================  ==========================================
+
+The last row is the review's case for the window, and more peaks of the row
+took the new entry than its estimate of four. With the early write moved
+instead, the run failed at 400 ns after ``cam_lv`` falls and passed from
+700 ns on, so the window's 2 us keeps more than 1.3 us in this scene, which
+has no linker back-pressure.
 
 Synthesis
 ---------
@@ -102,8 +109,7 @@ Not run
 - The cone counts are from the synthesis netlists, not from the ECO script,
   which does not exist yet.
 - The free area beside ``u_regs``.
-- The linker's share of the window's 2 us is an estimate. ``eco_window``
-  shows the edges of the window on the RTL, but no run places a write just
-  outside it.
+- The linker's share of the window's 2 us is an estimate, and no run holds
+  the tester back through the linker while the row drains.
 - The ECO bench is our own Verilator build with the kit's cell and SRAM
   models, not the sign-off bench check, and it is not run at gate level.

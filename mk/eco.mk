@@ -75,8 +75,9 @@ eco-bench: eco-cases
 
 # BAD INPUTS
 # Each new run must fail once. Five of them on cases written by the frozen
-# model, which ignores the entries, and the sweep and the soft-reset run on
-# RTL copies that tests/cases/eco/bad/MUTANT.patch breaks on top of the ECO.
+# model, which ignores the entries, and the sweep, the entries run and the
+# soft-reset run on RTL copies that tests/cases/eco/bad/MUTANT.patch breaks on
+# top of the ECO.
 # The generator's own checks of each scene's choice are skipped (python3 -O)
 # for the frozen model, whose choices differ on purpose.
 # The sweep's mutant is run once more without assertions, so that the
@@ -85,7 +86,8 @@ eco-bench: eco-cases
 # window, where the last peaks of the row take the new entry.
 ECO_BAD := $(ECO_BUILD)/bad
 ECO_BAD_MODEL_RUNS := eco_entries eco_outer eco_soft_reset eco_first_access eco_window
-ECO_BAD_RTL := apply_at_once:eco_sweep pending_on_datapath_reset:eco_soft_reset readback_on_datapath_reset:eco_soft_reset
+ECO_BAD_RTL := apply_at_once:eco_sweep apply_when_idle:eco_sweep pending_never_clears:eco_entries \
+  pending_on_datapath_reset:eco_soft_reset readback_on_datapath_reset:eco_soft_reset
 
 eco-bench-bad: eco-rtl
 	rm -rf $(ECO_BAD)

@@ -62,6 +62,8 @@ cases from the frozen model            ``eco_first_access``   row 15 label 0 whe
 cases from the frozen model            ``eco_window``         row 15 label 9 where 0 was expected
 write applied at once                  ``eco_sweep``          assertion ``tolerance_at_boundary``
 write applied at once, no assertions   ``eco_sweep``          peak 2 has label 6, neither old nor new
+write applied only when tester idle    ``eco_sweep``          assertion ``tolerance_wait_bounded``
+pending bit never cleared              ``eco_entries``        assertion ``tolerance_wait_bounded``
 pending bit on the datapath reset      ``eco_soft_reset``     0x0017 read 0x000a, expected 0x0012
 read-back on the datapath reset        ``eco_soft_reset``     0x0006 read 0x0010, expected 0x000a
 write 100 ns after ``cam_lv`` falls    ``eco_window``         row 14 peaks 7 to 15 take the new entry
@@ -109,6 +111,9 @@ Not run
 - The cone counts are from the synthesis netlists, not from the ECO script,
   which does not exist yet.
 - The free area beside ``u_regs``.
+- The assertion ``tolerance_bus_held`` was never seen to fail on its own. A
+  write that waits until the next configuration write has always tripped
+  ``tolerance_wait_bounded`` first.
 - The linker's share of the window's 2 us is an estimate, and no run holds
   the tester back through the linker while the row drains.
 - The ECO bench is our own Verilator build with the kit's cell and SRAM

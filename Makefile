@@ -159,13 +159,11 @@ core-clean:
 # CHIP LEVEL
 -include flow/ple_chip/chip.mk
 
-# LATE CHANGE ON THE CLOSED CORE
-include mk/eco.mk
-
 # OWN CHECKS
 include mk/pad_views.mk
 include mk/sims.mk
 include mk/checks.mk
+include mk/eco.mk
 
 # SIGN-OFF
 # Both levels from an empty build folder to GDS, then the sign-off command at

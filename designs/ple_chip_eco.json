@@ -1,32 +1,32 @@
 {
   "top": "ple_chip",
   "files": [
-    "build/tolerance/source/rtl/ple_pkg.sv",
-    "build/tolerance/source/rtl/ple_camera_port.sv",
-    "build/tolerance/source/rtl/ple_clock_divider.sv",
-    "build/tolerance/source/rtl/ple_clock_gate.sv",
-    "build/tolerance/source/rtl/ple_clock_mux.sv",
-    "build/tolerance/source/rtl/ple_clocks.sv",
-    "build/tolerance/source/rtl/ple_continuity_scorer.sv",
-    "build/tolerance/source/rtl/ple_core.sv",
-    "build/tolerance/source/rtl/ple_host_port.sv",
-    "build/tolerance/source/rtl/ple_output_stage.sv",
-    "build/tolerance/source/rtl/ple_peak_buffer.sv",
-    "build/tolerance/source/rtl/ple_peak_extractor.sv",
-    "build/tolerance/source/rtl/ple_peak_queue.sv",
-    "build/tolerance/source/rtl/ple_pixel_fifo.sv",
-    "build/tolerance/source/rtl/ple_plane_tester.sv",
-    "build/tolerance/source/rtl/ple_reciprocal.sv",
-    "build/tolerance/source/rtl/ple_register_file.sv",
-    "build/tolerance/source/rtl/ple_reset_sync.sv",
-    "build/tolerance/source/rtl/ple_scan_mux.sv",
-    "build/tolerance/source/rtl/ple_segment_linker.sv",
-    "build/tolerance/source/rtl/ple_spi_slave.sv",
-    "build/tolerance/source/rtl/ple_sram_1p_256x64.sv",
-    "build/tolerance/source/rtl/ple_sram_2p_256x32.sv",
-    "build/tolerance/source/rtl/ple_sync.sv",
-    "build/tolerance/source/rtl/ple_tester_lane.sv",
-    "build/tolerance/source/rtl/ple_chip.sv"
+    "build/eco/rtl/ple_pkg.sv",
+    "build/eco/rtl/ple_camera_port.sv",
+    "build/eco/rtl/ple_clock_divider.sv",
+    "build/eco/rtl/ple_clock_gate.sv",
+    "build/eco/rtl/ple_clock_mux.sv",
+    "build/eco/rtl/ple_clocks.sv",
+    "build/eco/rtl/ple_continuity_scorer.sv",
+    "build/eco/rtl/ple_core.sv",
+    "build/eco/rtl/ple_host_port.sv",
+    "build/eco/rtl/ple_output_stage.sv",
+    "build/eco/rtl/ple_peak_buffer.sv",
+    "build/eco/rtl/ple_peak_extractor.sv",
+    "build/eco/rtl/ple_peak_queue.sv",
+    "build/eco/rtl/ple_pixel_fifo.sv",
+    "build/eco/rtl/ple_plane_tester.sv",
+    "build/eco/rtl/ple_reciprocal.sv",
+    "build/eco/rtl/ple_register_file.sv",
+    "build/eco/rtl/ple_reset_sync.sv",
+    "build/eco/rtl/ple_scan_mux.sv",
+    "build/eco/rtl/ple_segment_linker.sv",
+    "build/eco/rtl/ple_spi_slave.sv",
+    "build/eco/rtl/ple_sram_1p_256x64.sv",
+    "build/eco/rtl/ple_sram_2p_256x32.sv",
+    "build/eco/rtl/ple_sync.sv",
+    "build/eco/rtl/ple_tester_lane.sv",
+    "build/eco/rtl/ple_chip.sv"
   ],
   "inc": [],
   "clocks": [
@@ -59,31 +59,32 @@
   "bench": {
     "top": "ple_tb",
     "files": [
-      "build/tolerance/source/tb/ple_tb.sv"
+      "build/eco/tb/ple_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/eco",
+      "build/eco/cases"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=reset_rst",
-      "+test=reset_pixel",
-      "+test=reset_datapath",
-      "+test=reset_min",
-      "+test=reset_spi_bits",
-      "+test=r1_meeting",
-      "+test=host_pause",
-      "+test=id_recycle",
-      "+test=coef_reload",
-      "+test=r7_truncate",
-      "+test=tolerance"
+      "+test=workload +cases=build/eco/cases/",
+      "+test=reset_rst +cases=build/eco/cases/",
+      "+test=reset_datapath +cases=build/eco/cases/",
+      "+test=reset_spi_bits +cases=build/eco/cases/",
+      "+test=coef_reload +cases=build/eco/cases/",
+      "+test=tolerance +cases=build/eco/cases/",
+      "+test=eco_entries +cases=tests/cases/eco/",
+      "+test=eco_outer +cases=tests/cases/eco/",
+      "+test=eco_soft_reset +cases=tests/cases/eco/",
+      "+test=eco_first_access +cases=tests/cases/eco/",
+      "+test=eco_window +cases=tests/cases/eco/",
+      "+test=eco_sweep +cases=tests/cases/eco/"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/tolerance/source/model/ple_model.py",
+  "model": "build/eco/model/ple_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",

@@ -105,6 +105,9 @@ foreach group [lsort -index 0 -integer [dict keys $groups]] {
 
   # Leaves with spare fanout take the sinks nearest to them.
   set leaves [leaf_nets $source_net]
+  if {![llength $leaves]} {
+    set leaves [list $source_net]
+  }
   set unplaced {}
   foreach inst $pending {
     set best NULL
@@ -133,7 +136,7 @@ foreach group [lsort -index 0 -integer [dict keys $groups]] {
   set nearest_distance 1e18
   foreach leaf $leaves {
     set gap [distance [lindex $unplaced 0] $leaf]
-    if {$gap < $nearest_distance} {
+    if {$nearest eq "NULL" || $gap < $nearest_distance} {
       set nearest $leaf
       set nearest_distance $gap
     }
@@ -179,6 +182,60 @@ foreach group [lsort -index 0 -integer [dict keys $groups]] {
     }
   }
 }
+
+# ORPHANED TREE BRANCHES
+# A removed clock gate leaves the tree's buffers below it without a driver,
+# and its registers have moved to other leaves by now. Such a branch is
+# removed, and one that still reaches a clock pin stops the step.
+proc driverless {net} {
+  if {[llength [$net getBTerms]] || [$net getSigType] in {POWER GROUND}} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return 0
+    }
+  }
+  return [expr {[llength [$net getITerms]] > 0}]
+}
+set orphans 0
+set orphan_roots {}
+foreach net [$block getNets] {
+  if {[driverless $net]} {
+    lappend orphan_roots [$net getName]
+  }
+}
+foreach name $orphan_roots {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set branch {}
+  set nets [list $net]
+  set work [list $net]
+  while {[llength $work]} {
+    set current [lindex $work 0]
+    set work [lrange $work 1 end]
+    foreach iterm [sinks $current] {
+      set inst [$iterm getInst]
+      if {![is_buffer $inst]} {
+        utl::error FLW 987 "[$inst getName] is still clocked by the undriven net [$net getName]."
+      }
+      lappend branch $inst
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend work $output
+        lappend nets $output
+      }
+    }
+  }
+  foreach inst $branch {
+    odb::dbInst_destroy $inst
+    incr orphans
+  }
+  foreach orphan $nets {
+    odb::dbNet_destroy $orphan
+  }
+}
+puts "ECO clock: $orphans buffers of orphaned tree branches removed"
 
 # Clock nets that took sinks lose their wires, like every changed net.
 foreach inst [$block getInsts] {

@@ -55,6 +55,7 @@ class Netlist:
     def __init__(self, path, library, present=None, holds=None):
         self.present = present
         self.holds = holds or {}
+        self.constants = {}
         module = json.load(open(path))["modules"]["ple_core"]
         self.library = library
         self.cells = {name: cell for name, cell in module["cells"].items() if not cell["type"].startswith("$")}
@@ -119,8 +120,10 @@ class Netlist:
     # register can carry another name in each netlist.
     def set_aliases(self, aliases):
         self.aliases = aliases
-        self.registers = {self.register_key(name): name for name in self.cells
-                          if self.kind(name) == "register" and self.in_database(name)}
+        self.registers = {}
+        for name in sorted(self.cells, key=lambda name: SUFFIX.sub("", name) in aliases):
+            if self.kind(name) == "register" and self.in_database(name):
+                self.registers.setdefault(self.register_key(name), name)
         self.gate_sinks = {}
         for name, cell in self.cells.items():
             if self.kind(name) == "gate" and self.in_database(name):
@@ -198,6 +201,8 @@ class Netlist:
         name, pin = self.driver[bit]
         kind = self.kind(name)
         if kind == "register":
+            if self.register_key(name) in self.constants:
+                return ["const", self.constants[self.register_key(name)]]
             return ["q", self.register_key(name), pin]
         if kind == "gate":
             return ["gclk", self.gate_keys.get(name, "gate:absent:" + name)]
@@ -303,7 +308,8 @@ def register_inputs(netlist, simulation, key):
     cell = netlist.cells[netlist.registers[key]]
     words = tuple(sorted((pin, simulation.value(bits[0])) for pin, bits in cell["connections"].items()
                          if cell["port_directions"].get(pin) == "input" and pin not in CLOCK_PINS + SCAN_PINS))
-    return (json.dumps(netlist.clock_source(netlist.clock_bit(netlist.registers[key]))), words)
+    return (re.sub(r"^sg13g2_s", "sg13g2_", cell["type"]),
+            json.dumps(netlist.clock_source(netlist.clock_bit(netlist.registers[key]))), words)
 
 
 def compare(closed, patched):
@@ -319,31 +325,58 @@ def compare(closed, patched):
     closed.set_gate_keys(keys)
     closed.gates = {key: name for name, key in sorted(keys.items(), reverse=True)}
 
+    # A closed register that the patched synthesis merged into an equal one
+    # that both keep is that register too.
     aliases = {}
+    merged = {}
     for attempt in range(4):
         match_gates(closed, patched)
         closed_sim = Simulation(closed)
         patched_sim = Simulation(patched)
         removed = {}
-        for key in set(closed.registers) - set(patched.registers):
+        for key in sorted(set(closed.registers) - set(patched.registers)):
             removed.setdefault(register_inputs(closed, closed_sim, key), []).append(key)
         found = {}
         for key in sorted(set(patched.registers) - set(closed.registers)):
             candidates = removed.get(register_inputs(patched, patched_sim, key))
             if candidates:
                 found[key] = candidates.pop(0)
-        if not found:
+        kept = {}
+        for key in sorted(set(closed.registers) & set(patched.registers)):
+            kept.setdefault(register_inputs(closed, closed_sim, key), key)
+        found_merged = {}
+        for signature, keys in removed.items():
+            if signature in kept:
+                for key in keys:
+                    if key not in found.values():
+                        found_merged[key] = kept[signature]
+        if not found and not found_merged:
             break
         aliases.update(found)
+        merged.update(found_merged)
         patched.set_aliases(aliases)
+        closed.set_aliases(merged)
+    # A closed register whose wire the patched synthesis ties to a constant
+    # holds that constant from reset on, and stays in the database.
+    bits = {}
+    for bit, names in patched.names.items():
+        for name in names:
+            bits.setdefault(name, bit)
+    for key in sorted(set(closed.registers) - set(patched.registers)):
+        leaf = patched.leaf(bits[key]) if key in bits else None
+        if leaf and leaf[0] == "const":
+            closed.constants[key] = leaf[1]
+            print(f"ECO compare constant: {key} is {leaf[1]} in the patched netlist")
     for new_name, closed_name in sorted(aliases.items()):
         print(f"ECO compare alias: {new_name} is {closed_name}")
+    for closed_name, kept_name in sorted(merged.items()):
+        print(f"ECO compare merged: {closed_name} equals {kept_name}, which both keep")
 
     closed_points = closed.endpoints()
     patched_points = patched.endpoints()
 
     new_registers = sorted(set(patched.registers) - set(closed.registers))
-    removed_registers = sorted(set(closed.registers) - set(patched.registers))
+    removed_registers = sorted(set(closed.registers) - set(patched.registers) - set(closed.constants))
     new_gates = sorted(set(patched.gates) - set(closed.gates))
     removed_gates = sorted(set(closed.gates) - set(patched.gates))
 

@@ -88,8 +88,8 @@ proc port_net {name} {
   }
   set net [$bterm getNet]
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getInst] getMaster] getName]]} {
-    return [[[lindex $loads 0] getInst] findITerm X] getNet]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return [[[[lindex $loads 0] getInst] findITerm X] getNet]
   }
   return $net
 }
@@ -263,8 +263,8 @@ foreach name [dict get $changes removed] {
     utl::error FLW 980 "No instance $name to remove."
   }
   set scan_in [$inst findITerm SCD]
-  set scan_out [[$inst findITerm Q] getNet]
-  if {$scan_in ne "NULL" && [$scan_in getNet] ne "NULL" && $scan_out ne "NULL"} {
+  if {$scan_in ne "NULL" && [$scan_in getNet] ne "NULL" && [[$inst findITerm Q] getNet] ne "NULL"} {
+    set scan_out [[$inst findITerm Q] getNet]
     foreach load [$scan_out getITerms] {
       set pin [[$load getMTerm] getName]
       if {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dllrq* [[[$load getInst] getMaster] getName]])} {

@@ -160,3 +160,13 @@ each run's record in this folder.
      - n/a
      - +950 cells, +14,831 um2 before scan
      - Per-plane tolerance ECO: patches, tests and synthesis
+   * - ECO stage, edits on copies of the closed core during its build
+     - this record's commit (stage), 02d90fc (patches)
+     - ECO edits, placement, clock and scan joins and guides on 4_cts and 5_1_grt
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - +1,167 and -500 cells, +17,955 and -6,271 um2
+     - ECO stage: the per-plane tolerance on the closed core's database

@@ -1,0 +1,139 @@
+ECO stage: the per-plane tolerance on the closed core's database
+================================================================
+
+``make core-eco-change`` takes the patched RTL (``make eco-rtl``) into a copy
+of the closed core's final database in build/ple_core_eco. It synthesizes the
+patched RTL with the core's script, flattens both synthesized netlists with
+Yosys and compares them by register names (flow/ple_core_eco/compare.py). The
+changed and new registers, clock gates and the cones that feed them are copied
+into the database, dead cells are swept, the new cells are placed in the
+opened ECO reserve, joined to the clock tree and spliced into the scan chains,
+and the changed nets get guides from the incremental global router. The
+timing rounds and the final route are the closed core's own scripts
+(flow/ple_core/eco.tcl, eco_route.tcl), followed by finish, the cell count and
+the views. ``make chip-eco`` builds the chip around the ECO core's views in
+build/ple_chip_eco.
+
+The closed core was still being built during this work, so the stage ran on
+copies of its placed database (3_place.odb), of the database after its clock
+tree (4_cts.odb) and after global routing (5_1_grt.odb), with the patches of
+commit 02d90fc. The repair rounds, the detailed route, finish, views and
+``make chip-eco`` were not run, because the routed database did not exist yet.
+
+Netlist comparison
+------------------
+
+No tool computes the patch. Each endpoint (register and clock gate inputs,
+macro inputs, output ports) is simulated in both netlists on 4,096 random
+patterns over the same leaves (register outputs by name, ports, macro
+outputs), and an endpoint whose words differ is changed. Its cone is copied
+from the patched netlist until it meets a net whose word a net of the closed
+netlist, still in the database, already carries. The patterns come in blocks
+with a chance of a one of 1/2, 1/4, 1/8 and 1/32 and their complements.
+
+The first versions failed in these ways, each fixed before the runs below:
+
+- With 256 uniform patterns, a test change that gave lane 1 its own
+  tolerance register compared as unchanged. The distance compare with a
+  16-bit distance against an 8-bit tolerance almost never sees a small
+  distance. The biased blocks found all nine key registers.
+- The floorplan removes dead logic, so the closed netlist holds registers
+  that the database lacks (``u_regs/cfg_data[15:8]``). Only registers that
+  reach a port or a macro, and that the database holds, count as closed.
+- Synthesis names a set of equal registers after any one of them
+  (``u_scorer/cycle_second[16]`` in one netlist is ``cycle_phase[0]`` in the
+  other). A new register with the inputs and clock of a removed one is taken
+  as that register.
+- The tree's dummy loads, delay cells, cloned clock gates (``clone_1_*``) and
+  the lockup latches' ``GATE_N`` pins broke the netlist check on the database
+  after the tree.
+- A removed clock gate left four tree buffers without a driver. The clock step
+  now removes such a branch and stops if it still reaches a clock pin.
+- The incremental global router only routes nets created or changed in its
+  own session, and 1,167 of the 1,751 changed nets came out without guides.
+  The guides step now makes each changed net again in its session.
+
+The patch also changes ``ple_pkg.sv``, and the extractor, whose RTL is
+unchanged, synthesizes differently. Five of its flops
+(``u_extractor/stage_remainder_q[31]`` and four more) are dead in the patched
+netlist, so 55 of its registers read as changed and 133 of its cells are
+copied. The result keeps the patched netlist's function, but the change is
+larger than the RTL change.
+
+Results
+-------
+
+The real patch on the database after the clock tree (4_cts.odb), from the
+stage's logs:
+
+.. code-block:: text
+
+   ECO compare registers_new: 134
+   ECO compare clock_gates_new: 16
+   ECO compare endpoints_changed: 102
+   ECO compare registers_reclocked: 8
+   ECO insert: 1166 cells added (17909.9 um2), 496 removed (6127.2 um2), 1709 nets changed
+   ECO place: 1166 new cells, 852 inside the reserve, which they fill to 49.1%
+   ECO clock: 4 buffers of orphaned tree branches removed
+   ECO clock: 158 clock pins joined, 1 leaf buffers added
+   ECO scan: 129 new flops of u_scorer between u_scorer/map_word\[19\]$_DFF_P_ and u_scorer/map_word\[23\]$_DFF_P_, on u_clocks/u_core_mux/u_cell
+   ECO check PASS: every register, gate, macro and output port of the patched netlist has its function
+
+==============================  ===============  ===============
+figure                          closed (4_cts)   ECO, edits only
+==============================  ===============  ===============
+logic cells (cells.tcl)         67,819           68,486
+cells added                     n/a              1,167 (17,955 um2)
+cells removed                   n/a              500 (6,271 um2)
+clock gates                     218              233
+scan chain 2                    1,204            1,199
+scan chain 5                    1,204            1,209
+scan chain 7                    1,205            1,334
+other chains                    1,203 to 1,205   unchanged
+macros in place                 11               11
+==============================  ===============  ===============
+
+The counts from cells.tcl include the leaf buffer and the tie cells that the
+compare step does not list. The 129 scorer flops form one segment of chain 7,
+which grows by 11%, as the specification's ECO section expects. The five
+register-file flops sit where their nets pull them, between the register file
+and the reserve, and join chain 5 there.
+
+The real patch ran the same way on 5_1_grt.odb, where every changed net got
+guides. The netlist check (``make test-eco-check-bad``) fails on the closed
+database, which lacks the change:
+
+.. code-block:: text
+
+   ECO compare failed: SystemExit("ECO check FAIL: {'registers_new': 16, 'registers_changed': 9, 'endpoints_changed': 9}")
+
+That line is from the 16-register test change (lane 1's own tolerance
+register and ``u_regs/cfg_data[15:8]``) in a copy of the frozen RTL, run the
+same way on 3_place.odb and 4_cts.odb.
+
+Sign-off configurations
+-----------------------
+
+signoff/ple_core_eco.toml and signoff/ple_chip_eco.toml pass ``signoff
+validate``. A scratch copy of the core's configuration, pointed at the edited
+placed core and at 3_place.odb as its start, ran the frozen check alone. Its
+figures (cells_added 139, cells_removed 56) matched the stage's own count,
+and a copy with one SRAM moved by 10 um failed placement on that macro. The
+except list of the core's [frozen] table (``u_*._*``, ``u_*.fanout*``) is
+taken from that run, and every entry must match a change, so it has to be
+read again on the real ECO run.
+
+Not run or open
+---------------
+
+- Repair rounds, detailed routing, finish, views and the chip around the ECO
+  core (no routed closed database yet). ``make chip-eco`` was only expanded
+  with ``make -n``.
+- Equal words on 4,096 patterns are not a proof. The ECO's own sign-off
+  (equiv against the patched synthesis) is the proof and was not run.
+- The ECO sign-off bench holds twelve runs, the six new ones and six of the
+  closed ones (workload, reset_rst, reset_datapath, reset_spi_bits,
+  coef_reload, tolerance). The other six run only in ``make eco-bench``.
+- The scan shift simulation of the longer chain 7.
+- The new runs print no figure, so the ECO's bench goal is the workload's
+  peak interval.

@@ -123,6 +123,31 @@ except list of the core's [frozen] table (``u_*._*``, ``u_*.fanout*``) is
 taken from that run, and every entry must match a change, so it has to be
 read again on the real ECO run.
 
+Timing round
+------------
+
+The first timing round (slow corner, functional mode, flow/ple_core/eco.tcl)
+was started on the edited database after global routing, to see the closed
+core's script run on it. It stopped at once:
+
+.. code-block:: text
+
+   [ERROR STA-0107] slow is not the name of a scene.
+   Error: eco.tcl, 19 STA-0107
+
+eco.tcl loads one corner's libraries and defines no corners, and it sources
+set_rc.tcl, whose lines name the slow and fast corners since the wire RC
+change. The closed core's own ``make core-eco`` runs the same script with the
+same file, so it will stop the same way. The ECO's rounds read
+flow/ple_core_eco/set_rc_corner.tcl instead, which applies the round's
+corner's lines without the name. With it the round ran on to extraction and
+stopped there, as it must on a core without detailed routes:
+
+.. code-block:: text
+
+   [WARNING RCX-0107] Nothing is extracted out of 68590 nets!
+   Error: eco.tcl, 28 cannot read file .../objects/eco_func_slow.spef.
+
 Not run or open
 ---------------
 

@@ -147,7 +147,7 @@ foreach group [lsort -index 0 -integer [dict keys $groups]] {
       [$inst findITerm CLK] connect $nearest
       incr joined
     }
-    puts "ECO clock: [llength $unplaced] sinks on [$nearest getName], which has no leaf buffer"
+    puts "ECO clock: [llength $unplaced] sinks joined to [$nearest getName] directly"
     continue
   }
   set feed [[$leaf_driver findITerm A] getNet]

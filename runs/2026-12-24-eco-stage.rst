@@ -115,7 +115,16 @@ Sign-off configurations
 -----------------------
 
 signoff/ple_core_eco.toml and signoff/ple_chip_eco.toml pass ``signoff
-validate``. A scratch copy of the core's configuration, pointed at the edited
+validate``. With the patched sources and cases in build/eco (``make
+eco-cases``), ``signoff run signoff/ple_core_eco.toml --only design,bench``
+passed:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        18 of 18 items passed, 20 s
+   figures: bench_peak_interval_cycles=8
+ A scratch copy of the core's configuration, pointed at the edited
 placed core and at 3_place.odb as its start, ran the frozen check alone. Its
 figures (cells_added 139, cells_removed 56) matched the stage's own count,
 and a copy with one SRAM moved by 10 um failed placement on that macro. The

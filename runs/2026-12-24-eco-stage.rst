@@ -124,13 +124,22 @@ passed:
    PASS  design       14 of 14 items passed, 2 s
    PASS  bench        18 of 18 items passed, 20 s
    figures: bench_peak_interval_cycles=8
- A scratch copy of the core's configuration, pointed at the edited
-placed core and at 3_place.odb as its start, ran the frozen check alone. Its
-figures (cells_added 139, cells_removed 56) matched the stage's own count,
-and a copy with one SRAM moved by 10 um failed placement on that macro. The
-except list of the core's [frozen] table (``u_*._*``, ``u_*.fanout*``) is
-taken from that run, and every entry must match a change, so it has to be
-read again on the real ECO run.
+ Scratch copies of the core's configuration ran the frozen check alone. With
+the test change on the placed core (3_place.odb as the start) its figures
+(cells_added 139, cells_removed 56) matched the stage's own count, and a copy
+with one SRAM moved by 10 um failed placement on that macro. With the real
+patch on the core after global routing, placement first failed on 103 swept
+cells outside the except list (80 ``u_regs.wire*`` repair buffers, the five
+extractor flops, the orphaned tree branch). The list now names them, and the
+check passed:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 54 s
+   figures: cells_added=1167 cells_removed=506 cells_resized=0 cells_moved=0 nets_rerouted=0
+
+Every entry of the list must match a change, so it has to be read again on
+the routed core, where repair also moves and resizes cells.
 
 Timing round
 ------------

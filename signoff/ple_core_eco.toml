@@ -11,15 +11,19 @@ gds = "build/ple_core_eco/results/6_final.gds"
 
 # FROZEN
 # Outline, ports, pins and every placed cell stand as in the closed core,
-# macros included. The exceptions are the cells that the ECO sweeps or that
-# its repair resizes: unnamed logic of the units and the fanout buffers of
-# their repair. Every entry must match a change, so the list follows the
-# ECO's own run (make core-eco-change prints what it removed).
+# macros included. The exceptions are the cells that the ECO sweeps: the
+# units' unnamed logic and repair buffers in the cones that it replaces, the
+# five extractor flops that the patched synthesis leaves dead, and the tree
+# branch below the scorer's removed clock gate. Every entry must match a
+# change, so the list follows the ECO's edits on the core after global
+# routing (run record 'ECO stage: the per-plane tolerance on the closed
+# core's database') and is read again on the routed core.
 [frozen]
 start = "build/ple_core/results/6_final.odb"
 keep = ["outline", "pins", "pin_order", "ports", "placement"]
-except = ["u_*._*", "u_*.fanout*"]
-reason = "per-plane continuity tolerance taken as an ECO on the closed core, with outline, pins and macro placement unchanged; the swept and resized cells of the units are excepted"
+except = ["u_*._*", "u_*.fanout*", "u_*.wire*", "u_*.load_slew*", "u_extractor.stage_remainder_q*",
+  "clkbuf_*_u_scorer._*", "clkload*"]
+reason = "per-plane continuity tolerance taken as an ECO on the closed core, with outline, pins and macro placement unchanged; the cells that the ECO sweeps are excepted"
 
 # ECO TARGETS
 # The patched synthesis has 950 more cells than the closed one. The stage

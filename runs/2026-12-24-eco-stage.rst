@@ -85,7 +85,7 @@ figure                          closed (4_cts)   ECO, edits only
 logic cells (cells.tcl)         67,819           68,486
 cells added                     n/a              1,167 (17,955 um2)
 cells removed                   n/a              500 (6,271 um2)
-clock gates                     218              233
+clock gates                     221              236
 scan chain 2                    1,204            1,199
 scan chain 5                    1,204            1,209
 scan chain 7                    1,205            1,334
@@ -94,7 +94,8 @@ macros in place                 11               11
 ==============================  ===============  ===============
 
 The counts from cells.tcl include the leaf buffer and the tie cells that the
-compare step does not list. The 129 scorer flops form one segment of chain 7,
+compare step does not list. The clock gates were counted on 5_1_grt.odb and
+its edited copy, and include three gates that the closed flow cloned. The 129 scorer flops form one segment of chain 7,
 which grows by 11%, as the specification's ECO section expects. The five
 register-file flops sit where their nets pull them, between the register file
 and the reserve, and join chain 5 there.
@@ -124,7 +125,8 @@ passed:
    PASS  design       14 of 14 items passed, 2 s
    PASS  bench        18 of 18 items passed, 20 s
    figures: bench_peak_interval_cycles=8
- Scratch copies of the core's configuration ran the frozen check alone. With
+
+Scratch copies of the core's configuration ran the frozen check alone. With
 the test change on the placed core (3_place.odb as the start) its figures
 (cells_added 139, cells_removed 56) matched the stage's own count, and a copy
 with one SRAM moved by 10 um failed placement on that macro. With the real
@@ -156,7 +158,8 @@ core's script run on it. It stopped at once:
 eco.tcl loads one corner's libraries and defines no corners, and it sources
 set_rc.tcl, whose lines name the slow and fast corners since the wire RC
 change. The closed core's own ``make core-eco`` runs the same script with the
-same file, so it will stop the same way. The ECO's rounds read
+same file in the same kind of session, so we expect it to stop the same way.
+We did not run it. The ECO's rounds read
 flow/ple_core_eco/set_rc_corner.tcl instead, which applies the round's
 corner's lines without the name. With it the round ran on to extraction and
 stopped there, as it must on a core without detailed routes:

@@ -185,10 +185,11 @@ signoff-chip: pad-views
 own-checks: scan-shift four-state four-state-netlist checks
 
 signoff:
-	rm -rf $(CORE_BUILD) $(CURDIR)/build/ple_chip
+	rm -rf $(CORE_BUILD) $(CURDIR)/build/ple_chip $(ECO_CORE_BUILD) $(ECO_CHIP_BUILD)
 	$(MAKE) --no-print-directory core-all
 	$(MAKE) --no-print-directory chip-all CHIP_CORE_VIEWS=$(CORE_VIEWS)
-	$(MAKE) --no-print-directory -k signoff-core signoff-chip own-checks
+	$(MAKE) --no-print-directory eco-cases core-eco-change chip-eco
+	$(MAKE) --no-print-directory -k signoff-core signoff-chip signoff-core-eco signoff-chip-eco own-checks
 
 # TEST COMMAND
 .PHONY: ci

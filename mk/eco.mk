@@ -268,3 +268,13 @@ chip-eco:
 	@test -f $(ECO_CORE_VIEWS)/ple_core.gds || { echo "No ECO core views in $(ECO_CORE_VIEWS): run make core-eco-change"; exit 1; }
 	$(MAKE) --no-print-directory chip-all CHIP_BUILD=$(ECO_CHIP_BUILD) CHIP_CORE_VIEWS=$(ECO_CORE_VIEWS) \
 	  CHIP_CORE_RESULTS=$(ECO_CORE_RESULTS) CHIP_CORE_GDS=$(ECO_CORE_VIEWS)/ple_core.gds
+
+# SIGN-OFF OF THE ECO
+.PHONY: signoff-core-eco signoff-chip-eco
+
+signoff-core-eco: pad-views
+	signoff run signoff/ple_core_eco.toml --record
+
+signoff-chip-eco: pad-views
+	signoff run signoff/ple_chip_eco.toml --record
+

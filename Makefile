@@ -163,6 +163,9 @@ core-clean:
 include mk/sims.mk
 include mk/checks.mk
 
+# HAND-OFF VIEWS
+include mk/handoff.mk
+
 # SIGN-OFF
 # Both levels from an empty build folder to GDS, then the sign-off command at
 # each level and the project's own checks. It takes hours and runs outside CI.

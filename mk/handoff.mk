@@ -1,0 +1,47 @@
+# HAND-OFF
+# The closed design is built in build/ple_core and build/ple_chip, the ECO in
+# build/ple_core_eco and build/ple_chip_eco, and each level's sign-off writes
+# build/signoff/LEVEL (LEVEL_eco for the ECO).
+HANDOFF_DESIGNS ?= closed eco
+HANDOFF_BUILD ?= build
+HANDOFF_OUT ?= $(HANDOFF_BUILD)/handoff
+HANDOFF_SIGNOFF ?= $(HANDOFF_BUILD)/signoff
+HANDOFF_RUNS ?= runs/handoff
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_OPENROAD ?= openroad
+HANDOFF_THREADS := 2
+HANDOFF_RCX_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+HANDOFF_CASES := $(HANDOFF_BUILD)/cases
+
+HANDOFF_ODB_PYTHON = $(HANDOFF_OPENROAD) -python -no_splash -exit
+
+.PHONY: handoff handoff-reports pad-list test-handoff test-handoff-reports test-pad-list
+
+handoff:
+	$(HANDOFF_PYTHON) scripts/handoff/collect.py --designs "$(HANDOFF_DESIGNS)" --build $(HANDOFF_BUILD) \
+	  --signoff $(HANDOFF_SIGNOFF) --out $(HANDOFF_OUT) --openroad $(HANDOFF_OPENROAD) --threads $(HANDOFF_THREADS) \
+	  --rcx-rules $(HANDOFF_RCX_RULES)
+
+handoff-reports:
+	$(HANDOFF_PYTHON) scripts/handoff/reports.py --designs "$(HANDOFF_DESIGNS)" --signoff $(HANDOFF_SIGNOFF) \
+	  --out $(HANDOFF_RUNS)
+
+# PAD LIST
+pad-list:
+	$(HANDOFF_ODB_PYTHON) scripts/pad_list.py --database $(HANDOFF_BUILD)/ple_chip/results/6_final.odb \
+	  --out $(HANDOFF_OUT)/pad_list.rst
+
+# Five pads and a corner on a 1 mm die must give the table typed in
+# expected.rst. The same die without pads, and with one pad that reaches no
+# port, must fail.
+test-pad-list:
+	$(HANDOFF_ODB_PYTHON) tests/cases/pad_list/generate.py $(HANDOFF_CASES)/pad_list
+	$(HANDOFF_ODB_PYTHON) scripts/pad_list.py --database $(HANDOFF_CASES)/pad_list/pads.odb \
+	  --out $(HANDOFF_CASES)/pad_list/pads.rst
+	tail -n +3 $(HANDOFF_CASES)/pad_list/pads.rst | diff tests/cases/pad_list/expected.rst -
+	! $(HANDOFF_ODB_PYTHON) scripts/pad_list.py --database $(HANDOFF_CASES)/pad_list/no_pads.odb \
+	  --out $(HANDOFF_CASES)/pad_list/no_pads.rst > $(HANDOFF_CASES)/pad_list/no_pads.log
+	grep "^FAIL pad-list: .* has no pads" $(HANDOFF_CASES)/pad_list/no_pads.log
+	! $(HANDOFF_ODB_PYTHON) scripts/pad_list.py --database $(HANDOFF_CASES)/pad_list/open_pad.odb \
+	  --out $(HANDOFF_CASES)/pad_list/open_pad.rst > $(HANDOFF_CASES)/pad_list/open_pad.log
+	grep "^FAIL pad-list: u_pad_host_clk reaches 0 chip ports" $(HANDOFF_CASES)/pad_list/open_pad.log

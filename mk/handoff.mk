@@ -45,3 +45,23 @@ test-pad-list:
 	! $(HANDOFF_ODB_PYTHON) scripts/pad_list.py --database $(HANDOFF_CASES)/pad_list/open_pad.odb \
 	  --out $(HANDOFF_CASES)/pad_list/open_pad.rst > $(HANDOFF_CASES)/pad_list/open_pad.log
 	grep "^FAIL pad-list: u_pad_host_clk reaches 0 chip ports" $(HANDOFF_CASES)/pad_list/open_pad.log
+
+# A closed build of two small databases and stand-in views, with sign-off
+# parasitics of the slow corner alone and no ECO build, must be collected
+# with the ECO skipped, a netlist without the filler, decap and diode, and a
+# manifest whose checksums hold. An empty build folder must fail.
+HANDOFF_TEST := $(HANDOFF_CASES)/handoff
+
+test-handoff:
+	rm -rf $(HANDOFF_TEST)
+	$(HANDOFF_ODB_PYTHON) tests/cases/handoff/generate.py $(HANDOFF_TEST)
+	$(MAKE) --no-print-directory handoff HANDOFF_BUILD=$(HANDOFF_TEST)/closed HANDOFF_OUT=$(HANDOFF_TEST)/out \
+	  > $(HANDOFF_TEST)/closed.log
+	grep "^NOTE handoff: eco skipped" $(HANDOFF_TEST)/closed.log
+	grep -c "extracted with the flow's rules" $(HANDOFF_TEST)/out/closed/MANIFEST.txt | grep -x 2
+	grep "u_inverter" $(HANDOFF_TEST)/out/closed/netlist/ple_core.v
+	! grep "u_fill\|u_decap\|u_antenna" $(HANDOFF_TEST)/out/closed/netlist/ple_core.v
+	awk 'NR > 1 { print $$3 "  " $$1 }' $(HANDOFF_TEST)/out/closed/MANIFEST.txt | (cd $(HANDOFF_TEST)/out/closed && sha256sum -c --quiet)
+	! $(MAKE) --no-print-directory handoff HANDOFF_BUILD=$(HANDOFF_TEST)/empty HANDOFF_OUT=$(HANDOFF_TEST)/empty_out \
+	  > $(HANDOFF_TEST)/empty.log
+	grep "^FAIL handoff: closed: no build" $(HANDOFF_TEST)/empty.log

@@ -65,3 +65,19 @@ test-handoff:
 	! $(MAKE) --no-print-directory handoff HANDOFF_BUILD=$(HANDOFF_TEST)/empty HANDOFF_OUT=$(HANDOFF_TEST)/empty_out \
 	  > $(HANDOFF_TEST)/empty.log
 	grep "^FAIL handoff: closed: no build" $(HANDOFF_TEST)/empty.log
+
+# The reports were written by hand in the form of signoff's report.json: both
+# levels of the closed design with setup, hold and pulse-width items and two
+# rails, and no ECO. The second pair has no slack check at the core.
+HANDOFF_REPORTS_TEST := $(HANDOFF_CASES)/handoff_reports
+
+test-handoff-reports:
+	rm -rf $(HANDOFF_REPORTS_TEST)
+	$(MAKE) --no-print-directory handoff-reports HANDOFF_SIGNOFF=tests/cases/handoff_reports/closed \
+	  HANDOFF_RUNS=$(HANDOFF_REPORTS_TEST)/closed > $(HANDOFF_REPORTS_TEST).log
+	grep "^NOTE handoff-reports: eco ple_chip skipped" $(HANDOFF_REPORTS_TEST).log
+	grep -c "^  setup\|^  hold" $(HANDOFF_REPORTS_TEST)/closed/closed-ple_core.txt | grep -x 4
+	grep "^  drop  VSS  pass  0.4 % (at most 2)" $(HANDOFF_REPORTS_TEST)/closed/closed-ple_chip.txt
+	! $(MAKE) --no-print-directory handoff-reports HANDOFF_SIGNOFF=tests/cases/handoff_reports/no_slack \
+	  HANDOFF_RUNS=$(HANDOFF_REPORTS_TEST)/no_slack > $(HANDOFF_REPORTS_TEST)_bad.log
+	grep "^FAIL handoff-reports: .*ple_core/report.json has no slack section" $(HANDOFF_REPORTS_TEST)_bad.log

@@ -8,195 +8,6 @@ signal port passes through one pad to the core port of the same name. The
 core enters the chip as a macro, built from its views, centred in the die in
 orientation R0 and locked.
 
-Core views
-----------
-
-``make core-views`` writes the routed core's views into
-``build/ple_core/views``, from the core's ``6_final.odb`` and its extracted
-parasitics ``6_final.spef``.
-
-=====================  ==============================================================
-view                   content
-=====================  ==============================================================
-``ple_core.lef``       abstract with the outline, the signal pins and the TopMetal1
-                       supply pins, with the layers in use blocked
-``ple_core_slow.lib``  timing model at the slow corner
-``ple_core_typ.lib``   timing model at the typical corner
-``ple_core_fast.lib``  timing model at the fast corner
-``ple_core.v``         netlist
-``ple_core.gds``       layout, a copy of the core's ``6_final.gds``
-=====================  ==============================================================
-
-Each Liberty view is written by ``flow/ple_core/views.tcl`` in a separate
-session with only that corner's libraries loaded. With several corners in one
-session, the fast view would take the slow corner's clock-to-output and hide
-hold misses at the chip. The session reads the functional constraints with the
-tree as built and without the pads, because the chip times its pads itself and
-a driving cell would be counted into each arc. The source latency of
-clk_core, clk_pix and clk_spi is set to zero, so the arcs count from the
-core's clock pins. The abstract and the netlist are written in the slow
-session.
-
-The abstract has no antenna areas. ``make chip-core-antenna`` runs
-``flow/ple_chip/core_antenna.py``, which copies it to
-``build/ple_chip/core/ple_core_antenna.lef`` and gives each signal port the
-gate areas (``ANTENNAGATEAREA`` under ``ANTENNAMODEL OXIDE1``) and diffusion
-areas (``ANTENNADIFFAREA``) of the cell pins that it reaches inside the core,
-layer by layer, from the core's database. The core's wiring up to the port is
-not counted. The step fails if no port gets an area. The chip flow and
-sign-off both read this copy, and the die is computed from its ``SIZE`` line.
-
-For early chip runs, ``make chip-core-lef`` writes an abstract of the core's
-latest database (routed, else placed, else floorplanned) into
-``build/ple_chip/core``, which is the default ``CHIP_CORE_VIEWS``. The routed
-core's views are passed as ``CHIP_CORE_VIEWS=build/ple_core/views``, as
-``make signoff`` does.
-
-The chip flow reads only the typical view. Sign-off reads all three
-(``[[macro]]`` ``ple_core`` in ``signoff/ple_chip.toml``). When the chip is
-streamed, the core's GDS takes the place of its abstract.
-
-Each view carries both modes. The shift-mode model is written first, in a
-session of its own per corner with the shift constraints, into
-``build/ple_core/views/shift``, and its timing groups (all related to
-``scan_clk``) are merged into the functional view of the same corner. In each
-mode's session the checks on the scan flops' deselected input are disabled
-(``SCD`` in functional mode, ``D`` in shift mode), once every ``SCE`` pin is
-seen held at that mode's value, because the cells' Liberty gives those checks
-no scan-enable condition. At the chip, the functional clock pins are held low
-in shift mode and ``scan_clk`` in functional mode, so each mode reads only its
-own arcs.
-
-Host ports in the timing views
-------------------------------
-
-The host port runs on clk_host, which the core's divider makes from clk_core.
-``write_timing_model`` relates a port only to clocks created on input ports,
-so it writes no arcs for the host ports. The views session measures them after
-the model is written and adds them to the view, related to the ``host_clk``
-pin.
-
-====================================  ===============  ============  =========================================
-core port                             arc              related pin   value
-====================================  ===============  ============  =========================================
-``host_data[15:0]``                   clock to output  ``host_clk``  late arrival at the port less that of
-                                                                     ``host_clk``, over the view's load axis
-``host_valid``, ``host_fs``           clock to output  ``host_clk``  as ``host_data``
-``host_ready``                        setup, hold      ``host_clk``  path to the clk_host registers with their
-                                                                     setup or hold time, less the capture
-                                                                     clock's delay behind ``host_clk``
-``host_clk``                          model's arc      ``core_clk``  the divider and its path to the pin, as
-                                                                     ``write_timing_model`` writes it
-====================================  ===============  ============  =========================================
-
-The chip creates clk_host at the core's ``host_clk`` pin
-(``u_core/host_clk``, ``core_clk`` divided by 2), so the host paths start
-there and the chip traces the latency of clk_host from the ``core_clk`` port
-through that arc. The forwarded clock clk_host_out is created on the
-``host_clk`` port behind its output pad, and the chip's host budgets stand
-against it.
-
-The arcs are measured without derates and with no clock uncertainty, since
-the chip applies them. The ``host_clk`` pin is taken to carry 0.1 pF at the
-chip (its pad and route) while they are measured. Output arcs have rise and
-fall tables of delay and transition. ``host_ready`` has rise and fall values
-for setup and for hold, taken at the registers with the clk_host branch as
-built. That branch trails ``host_clk`` by 1.33 to 1.35 ns at the slow corner
-after one delay cell (clock-structure check on the second pass's sign-off
-outputs), which eases the setup value and adds to the hold value.
-
-In the core flow and the core's sign-off, clk_host_out is a generated clock on
-the core's ``host_clk`` port and the host budgets refer to it. The views
-session leaves that clock out and refers the budgets to clk_host, because a
-clock created on an output port gives ``host_clk`` an arc to itself in the view
-and leaves the host ports without arcs.
-
-Core port budgets
------------------
-
-The chip's port budgets hold at its pins, where the board's driver and 10 pF
-load are stated. The core's ports see the pads instead. Each core input is
-driven by the ``p2c`` pin of ``sg13g2_IOPadIn``, with the edge that the board
-driver (``sg13g2_buf_4`` from a 0.5 ns edge) gives at the pad pin, 0.53 ns
-rising and 0.42 ns falling. Each core output drives the ``c2p`` pin of
-``sg13g2_IOPadOut16mA`` (0.040 pF at most) and is loaded with 1 mm of route at
-0.17 fF/um as well, 0.21 pF in all. Around the placed core the pins of
-``host_data[13]`` to ``[15]`` lay 750 to 970 um from their pads (run record
-'Chip pad ring, first runs').
-
-We carry each budget through the pads at the slow corner (1.08 V, 125 C, I/O
-supply 3.0 V), with late delays 5% up and early ones 5% down. The pad delays
-come from the I/O Liberty.
-
-=======================  ============================  ==============  ==============
-pad                      condition                     rising (ns)     falling (ns)
-=======================  ============================  ==============  ==============
-``sg13g2_IOPadIn``       ``p2c`` into 0.02 to 0.13 pF  0.125 to 0.252  0.774 to 0.929
-``sg13g2_IOPadOut16mA``  pad into 10 pF, ``c2p`` edge  4.281 to 4.465  4.048 to 4.080
-                         0.1 to 0.4 ns
-=======================  ============================  ==============  ==============
-
-The ``p2c`` loads stand for 80 to 720 um of route and the ``c2p`` edges for
-the core's output buffers, which the core's constraints limit to 0.4 ns. Both
-are estimates until the pad-to-pin nets are routed. OpenSTA adds only the
-load-dependent part of a driving cell's delay, so each input delay carries
-the input pad's own delay. Where a clock also enters through a pad
-(``cam_pclk``, ``spi_sclk``, ``scan_clk``), its pad delay is subtracted,
-because the core's clock starts at the core pin. Maxima are rounded up and
-minima down to 10 ps.
-
-=====================  =================  ======================================  ===================
-ports (mode)           chip budget (ns)   through the pads (ns)                   core min / max (ns)
-=====================  =================  ======================================  ===================
-camera inputs (func)   1.0 / 4.0 against  max 4.0 + 1.05 x 0.929 - 0.95 x 0.144   0.96 / 4.84
-                       ``cam_pclk``       min 1.0 + 0.95 x 0.125 - 1.05 x 0.144
-host outputs (func)    0.0 / 9.8 against  max 9.8 + 1.05 x 4.465 - 0.95 x 4.281   -0.85 / 10.43
-                       ``host_clk``       min 0.0 - 1.05 x 4.465 + 0.95 x 4.048
-``host_ready`` (func)  0.0 / 9.8 against  max 9.8 + 1.05 x 4.465 + 1.05 x 0.801   4.20 / 15.33
-                       ``host_clk``       min 0.95 x 4.281 + 0.95 x 0.144
-SPI inputs (func)      0 / 18.0           max 18.0 + 1.05 x 0.827 - 0.95 x 0.163  -0.06 / 18.72
-                                          min 0.95 x 0.125 - 1.05 x 0.163
-``spi_miso`` (func)    0 / 18.0           max 18.0 + 1.05 x 4.465 + 1.05 x 0.163  4.00 / 22.86
-                                          min 0.95 x 4.048 + 0.95 x 0.163
-data inputs (shift)    0 / 16.0           max 16.0 + 1.05 x 0.929 - 0.95 x 0.208  -0.10 / 16.78
-                                          min 0.95 x 0.125 - 1.05 x 0.208
-outputs (shift)        0 / 16.0           max 16.0 + 1.05 x 4.465 + 1.05 x 0.208  4.04 / 20.91
-                                          min 0.95 x 4.048 + 0.95 x 0.208
-=====================  =================  ======================================  ===================
-
-The clock pads are taken at their estimated routes: ``cam_pclk`` 0.144 ns at
-175 um, ``spi_sclk`` 0.163 ns at 270 um, ``scan_clk`` 0.208 ns at 500 um, and
-``host_ready`` 0.801 ns falling at 165 um. ``host_clk`` leaves straight from
-the divider and is the forwarded clock, so the host outputs gain the clock
-pad's delay and lose only the spread between the two pads. ``host_ready``
-comes back through both pads, and its maximum lies beyond the 15 ns period,
-which the late clk_host branch pays. The chip's constraints keep the
-board's driver and load, and time the pads as cells.
-
-The ``host_ready`` budget alone is taken at each corner. The late clk_host
-branch is built of cells, which run about twice as fast at the fast corner,
-while a slow-corner budget would keep the two pads' 5.3 ns there. With the
-second pass's layout that budget missed setup by 0.23 ns at the typical and
-0.31 ns at the fast corner, and by 0.04 ns at the slow corner (core sign-off,
-run record 'Second full pass: repair on global routes, timing ECO, chip
-sign-off'). The pad delays come from the I/O library's tables at the same
-loads and edges:
-
-=========  =====================================  ===================
-corner     ``host_ready`` through the pads (ns)   core min / max (ns)
-=========  =====================================  ===================
-slow       max 9.8 + 1.05 x 4.465 + 1.05 x 0.801  4.20 / 15.33
-           min 0.95 x 4.281 + 0.95 x 0.144
-typical    max 9.8 + 1.05 x 2.741 + 1.05 x 0.596  2.56 / 13.31
-           min 0.95 x 2.604 + 0.95 x 0.092
-fast       max 9.8 + 1.05 x 1.963 + 1.05 x 0.453  1.80 / 12.34
-           min 0.95 x 1.841 + 0.95 x 0.058
-=========  =====================================  ===================
-
-Sign-off gives the constraints its corner's role, and the timing ECO its
-corner. The flow loads both corners in one session and takes the slow
-budget.
-
 Floorplan and pad ring
 ----------------------
 
@@ -505,6 +316,195 @@ pitch in x, in y and in both.
 ``make chip-density`` runs the kit's density rules alone on the final GDS,
 with its reports in the chip's reports folder. Sign-off runs the density deck
 as well (``[decks]`` in the chip's limits).
+
+Core views
+----------
+
+``make core-views`` writes the routed core's views into
+``build/ple_core/views``, from the core's ``6_final.odb`` and its extracted
+parasitics ``6_final.spef``.
+
+=====================  ==============================================================
+view                   content
+=====================  ==============================================================
+``ple_core.lef``       abstract with the outline, the signal pins and the TopMetal1
+                       supply pins, with the layers in use blocked
+``ple_core_slow.lib``  timing model at the slow corner
+``ple_core_typ.lib``   timing model at the typical corner
+``ple_core_fast.lib``  timing model at the fast corner
+``ple_core.v``         netlist
+``ple_core.gds``       layout, a copy of the core's ``6_final.gds``
+=====================  ==============================================================
+
+Each Liberty view is written by ``flow/ple_core/views.tcl`` in a separate
+session with only that corner's libraries loaded. With several corners in one
+session, the fast view would take the slow corner's clock-to-output and hide
+hold misses at the chip. The session reads the functional constraints with the
+tree as built and without the pads, because the chip times its pads itself and
+a driving cell would be counted into each arc. The source latency of
+clk_core, clk_pix and clk_spi is set to zero, so the arcs count from the
+core's clock pins. The abstract and the netlist are written in the slow
+session.
+
+The abstract has no antenna areas. ``make chip-core-antenna`` runs
+``flow/ple_chip/core_antenna.py``, which copies it to
+``build/ple_chip/core/ple_core_antenna.lef`` and gives each signal port the
+gate areas (``ANTENNAGATEAREA`` under ``ANTENNAMODEL OXIDE1``) and diffusion
+areas (``ANTENNADIFFAREA``) of the cell pins that it reaches inside the core,
+layer by layer, from the core's database. The core's wiring up to the port is
+not counted. The step fails if no port gets an area. The chip flow and
+sign-off both read this copy, and the die is computed from its ``SIZE`` line.
+
+For early chip runs, ``make chip-core-lef`` writes an abstract of the core's
+latest database (routed, else placed, else floorplanned) into
+``build/ple_chip/core``, which is the default ``CHIP_CORE_VIEWS``. The routed
+core's views are passed as ``CHIP_CORE_VIEWS=build/ple_core/views``, as
+``make signoff`` does.
+
+The chip flow reads only the typical view. Sign-off reads all three
+(``[[macro]]`` ``ple_core`` in ``signoff/ple_chip.toml``). When the chip is
+streamed, the core's GDS takes the place of its abstract.
+
+Each view carries both modes. The shift-mode model is written first, in a
+session of its own per corner with the shift constraints, into
+``build/ple_core/views/shift``, and its timing groups (all related to
+``scan_clk``) are merged into the functional view of the same corner. In each
+mode's session the checks on the scan flops' deselected input are disabled
+(``SCD`` in functional mode, ``D`` in shift mode), once every ``SCE`` pin is
+seen held at that mode's value, because the cells' Liberty gives those checks
+no scan-enable condition. At the chip, the functional clock pins are held low
+in shift mode and ``scan_clk`` in functional mode, so each mode reads only its
+own arcs.
+
+Host ports in the timing views
+------------------------------
+
+The host port runs on clk_host, which the core's divider makes from clk_core.
+``write_timing_model`` relates a port only to clocks created on input ports,
+so it writes no arcs for the host ports. The views session measures them after
+the model is written and adds them to the view, related to the ``host_clk``
+pin.
+
+====================================  ===============  ============  =========================================
+core port                             arc              related pin   value
+====================================  ===============  ============  =========================================
+``host_data[15:0]``                   clock to output  ``host_clk``  late arrival at the port less that of
+                                                                     ``host_clk``, over the view's load axis
+``host_valid``, ``host_fs``           clock to output  ``host_clk``  as ``host_data``
+``host_ready``                        setup, hold      ``host_clk``  path to the clk_host registers with their
+                                                                     setup or hold time, less the capture
+                                                                     clock's delay behind ``host_clk``
+``host_clk``                          model's arc      ``core_clk``  the divider and its path to the pin, as
+                                                                     ``write_timing_model`` writes it
+====================================  ===============  ============  =========================================
+
+The chip creates clk_host at the core's ``host_clk`` pin
+(``u_core/host_clk``, ``core_clk`` divided by 2), so the host paths start
+there and the chip traces the latency of clk_host from the ``core_clk`` port
+through that arc. The forwarded clock clk_host_out is created on the
+``host_clk`` port behind its output pad, and the chip's host budgets stand
+against it.
+
+The arcs are measured without derates and with no clock uncertainty, since
+the chip applies them. The ``host_clk`` pin is taken to carry 0.1 pF at the
+chip (its pad and route) while they are measured. Output arcs have rise and
+fall tables of delay and transition. ``host_ready`` has rise and fall values
+for setup and for hold, taken at the registers with the clk_host branch as
+built. That branch trails ``host_clk`` by 1.33 to 1.35 ns at the slow corner
+after one delay cell (clock-structure check on the second pass's sign-off
+outputs), which eases the setup value and adds to the hold value.
+
+In the core flow and the core's sign-off, clk_host_out is a generated clock on
+the core's ``host_clk`` port and the host budgets refer to it. The views
+session leaves that clock out and refers the budgets to clk_host, because a
+clock created on an output port gives ``host_clk`` an arc to itself in the view
+and leaves the host ports without arcs.
+
+Core port budgets
+-----------------
+
+The chip's port budgets hold at its pins, where the board's driver and 10 pF
+load are stated. The core's ports see the pads instead. Each core input is
+driven by the ``p2c`` pin of ``sg13g2_IOPadIn``, with the edge that the board
+driver (``sg13g2_buf_4`` from a 0.5 ns edge) gives at the pad pin, 0.53 ns
+rising and 0.42 ns falling. Each core output drives the ``c2p`` pin of
+``sg13g2_IOPadOut16mA`` (0.040 pF at most) and is loaded with 1 mm of route at
+0.17 fF/um as well, 0.21 pF in all. Around the placed core the pins of
+``host_data[13]`` to ``[15]`` lay 750 to 970 um from their pads (run record
+'Chip pad ring, first runs').
+
+We carry each budget through the pads at the slow corner (1.08 V, 125 C, I/O
+supply 3.0 V), with late delays 5% up and early ones 5% down. The pad delays
+come from the I/O Liberty.
+
+=======================  ============================  ==============  ==============
+pad                      condition                     rising (ns)     falling (ns)
+=======================  ============================  ==============  ==============
+``sg13g2_IOPadIn``       ``p2c`` into 0.02 to 0.13 pF  0.125 to 0.252  0.774 to 0.929
+``sg13g2_IOPadOut16mA``  pad into 10 pF, ``c2p`` edge  4.281 to 4.465  4.048 to 4.080
+                         0.1 to 0.4 ns
+=======================  ============================  ==============  ==============
+
+The ``p2c`` loads stand for 80 to 720 um of route and the ``c2p`` edges for
+the core's output buffers, which the core's constraints limit to 0.4 ns. Both
+are estimates until the pad-to-pin nets are routed. OpenSTA adds only the
+load-dependent part of a driving cell's delay, so each input delay carries
+the input pad's own delay. Where a clock also enters through a pad
+(``cam_pclk``, ``spi_sclk``, ``scan_clk``), its pad delay is subtracted,
+because the core's clock starts at the core pin. Maxima are rounded up and
+minima down to 10 ps.
+
+=====================  =================  ======================================  ===================
+ports (mode)           chip budget (ns)   through the pads (ns)                   core min / max (ns)
+=====================  =================  ======================================  ===================
+camera inputs (func)   1.0 / 4.0 against  max 4.0 + 1.05 x 0.929 - 0.95 x 0.144   0.96 / 4.84
+                       ``cam_pclk``       min 1.0 + 0.95 x 0.125 - 1.05 x 0.144
+host outputs (func)    0.0 / 9.8 against  max 9.8 + 1.05 x 4.465 - 0.95 x 4.281   -0.85 / 10.43
+                       ``host_clk``       min 0.0 - 1.05 x 4.465 + 0.95 x 4.048
+``host_ready`` (func)  0.0 / 9.8 against  max 9.8 + 1.05 x 4.465 + 1.05 x 0.801   4.20 / 15.33
+                       ``host_clk``       min 0.95 x 4.281 + 0.95 x 0.144
+SPI inputs (func)      0 / 18.0           max 18.0 + 1.05 x 0.827 - 0.95 x 0.163  -0.06 / 18.72
+                                          min 0.95 x 0.125 - 1.05 x 0.163
+``spi_miso`` (func)    0 / 18.0           max 18.0 + 1.05 x 4.465 + 1.05 x 0.163  4.00 / 22.86
+                                          min 0.95 x 4.048 + 0.95 x 0.163
+data inputs (shift)    0 / 16.0           max 16.0 + 1.05 x 0.929 - 0.95 x 0.208  -0.10 / 16.78
+                                          min 0.95 x 0.125 - 1.05 x 0.208
+outputs (shift)        0 / 16.0           max 16.0 + 1.05 x 4.465 + 1.05 x 0.208  4.04 / 20.91
+                                          min 0.95 x 4.048 + 0.95 x 0.208
+=====================  =================  ======================================  ===================
+
+The clock pads are taken at their estimated routes: ``cam_pclk`` 0.144 ns at
+175 um, ``spi_sclk`` 0.163 ns at 270 um, ``scan_clk`` 0.208 ns at 500 um, and
+``host_ready`` 0.801 ns falling at 165 um. ``host_clk`` leaves straight from
+the divider and is the forwarded clock, so the host outputs gain the clock
+pad's delay and lose only the spread between the two pads. ``host_ready``
+comes back through both pads, and its maximum lies beyond the 15 ns period,
+which the late clk_host branch pays. The chip's constraints keep the
+board's driver and load, and time the pads as cells.
+
+The ``host_ready`` budget alone is taken at each corner. The late clk_host
+branch is built of cells, which run about twice as fast at the fast corner,
+while a slow-corner budget would keep the two pads' 5.3 ns there. With the
+second pass's layout that budget missed setup by 0.23 ns at the typical and
+0.31 ns at the fast corner, and by 0.04 ns at the slow corner (core sign-off,
+run record 'Second full pass: repair on global routes, timing ECO, chip
+sign-off'). The pad delays come from the I/O library's tables at the same
+loads and edges:
+
+=========  =====================================  ===================
+corner     ``host_ready`` through the pads (ns)   core min / max (ns)
+=========  =====================================  ===================
+slow       max 9.8 + 1.05 x 4.465 + 1.05 x 0.801  4.20 / 15.33
+           min 0.95 x 4.281 + 0.95 x 0.144
+typical    max 9.8 + 1.05 x 2.741 + 1.05 x 0.596  2.56 / 13.31
+           min 0.95 x 2.604 + 0.95 x 0.092
+fast       max 9.8 + 1.05 x 1.963 + 1.05 x 0.453  1.80 / 12.34
+           min 0.95 x 1.841 + 0.95 x 0.058
+=========  =====================================  ===================
+
+Sign-off gives the constraints its corner's role, and the timing ECO its
+corner. The flow loads both corners in one session and takes the slow
+budget.
 
 Hand-off views
 --------------

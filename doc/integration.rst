@@ -37,81 +37,30 @@ or if the core is rotated or off centre. Around the placed core the narrowest
 filler was 43.00 um on the west side and 42.00 um on the north side (run record
 'Chip pad ring, first runs').
 
-Pad list
-~~~~~~~~
+Pads
+~~~~
 
-West and east positions count from the south, north and south positions from
-the west. In shift mode ``cam_data[7:0]`` carry scan_in[7:0] and
-``host_data[7:0]`` carry scan_out[7:0].
+Each side holds 16 pads. The order along each side is set in
+``flow/ple_chip/pad.tcl``, west and east from the south, north and south from
+the west.
 
-=====  ========  ===================  =============  ===================
-side   position  pad cell             signal         instance
-=====  ========  ===================  =============  ===================
-West   1         sg13g2_IOPadIn       cam_lv         u_pad_cam_lv
-West   2         sg13g2_IOPadIn       cam_fv         u_pad_cam_fv
-West   3         sg13g2_IOPadIn       cam_data[0]    u_pad_cam_data_0
-West   4         sg13g2_IOPadIn       cam_data[1]    u_pad_cam_data_1
-West   5         sg13g2_IOPadIn       cam_data[2]    u_pad_cam_data_2
-West   6         sg13g2_IOPadVdd      VDD            u_pad_vdd_west
-West   7         sg13g2_IOPadIn       cam_data[3]    u_pad_cam_data_3
-West   8         sg13g2_IOPadIn       cam_data[4]    u_pad_cam_data_4
-West   9         sg13g2_IOPadIn       cam_data[5]    u_pad_cam_data_5
-West   10        sg13g2_IOPadIn       cam_data[6]    u_pad_cam_data_6
-West   11        sg13g2_IOPadVss      VSS            u_pad_vss_west
-West   12        sg13g2_IOPadIn       cam_data[7]    u_pad_cam_data_7
-West   13        sg13g2_IOPadIn       cam_pclk       u_pad_cam_pclk
-West   14        sg13g2_IOPadIn       cam_data[8]    u_pad_cam_data_8
-West   15        sg13g2_IOPadIn       cam_data[9]    u_pad_cam_data_9
-West   16        sg13g2_IOPadIn       cam_data[10]   u_pad_cam_data_10
-North  1         sg13g2_IOPadIn       cam_data[11]   u_pad_cam_data_11
-North  2         sg13g2_IOPadIn       cam_data[12]   u_pad_cam_data_12
-North  3         sg13g2_IOPadVdd      VDD            u_pad_vdd_north
-North  4         sg13g2_IOPadIn       cam_data[13]   u_pad_cam_data_13
-North  5         sg13g2_IOPadIn       cam_data[14]   u_pad_cam_data_14
-North  6         sg13g2_IOPadVss      VSS            u_pad_vss_north
-North  7         sg13g2_IOPadIn       cam_data[15]   u_pad_cam_data_15
-North  8         sg13g2_IOPadOut16mA  host_data[15]  u_pad_host_data_15
-North  9         sg13g2_IOPadOut16mA  host_data[14]  u_pad_host_data_14
-North  10        sg13g2_IOPadOut16mA  host_data[13]  u_pad_host_data_13
-North  11        sg13g2_IOPadIOVss    IOVSS          u_pad_iovss_north
-North  12        sg13g2_IOPadOut16mA  host_data[12]  u_pad_host_data_12
-North  13        sg13g2_IOPadOut16mA  host_data[11]  u_pad_host_data_11
-North  14        sg13g2_IOPadIOVdd    IOVDD          u_pad_iovdd_north
-North  15        sg13g2_IOPadOut16mA  host_data[10]  u_pad_host_data_10
-North  16        sg13g2_IOPadOut16mA  host_data[9]   u_pad_host_data_9
-East   1         sg13g2_IOPadOut16mA  host_fs        u_pad_host_fs
-East   2         sg13g2_IOPadOut16mA  host_valid     u_pad_host_valid
-East   3         sg13g2_IOPadIOVss    IOVSS          u_pad_iovss_east
-East   4         sg13g2_IOPadOut16mA  host_data[0]   u_pad_host_data_0
-East   5         sg13g2_IOPadOut16mA  host_data[1]   u_pad_host_data_1
-East   6         sg13g2_IOPadOut16mA  host_data[2]   u_pad_host_data_2
-East   7         sg13g2_IOPadVdd      VDD            u_pad_vdd_east
-East   8         sg13g2_IOPadIn       host_ready     u_pad_host_ready
-East   9         sg13g2_IOPadOut16mA  host_clk       u_pad_host_clk
-East   10        sg13g2_IOPadOut16mA  host_data[3]   u_pad_host_data_3
-East   11        sg13g2_IOPadOut16mA  host_data[4]   u_pad_host_data_4
-East   12        sg13g2_IOPadOut16mA  host_data[5]   u_pad_host_data_5
-East   13        sg13g2_IOPadIOVdd    IOVDD          u_pad_iovdd_east
-East   14        sg13g2_IOPadOut16mA  host_data[6]   u_pad_host_data_6
-East   15        sg13g2_IOPadOut16mA  host_data[7]   u_pad_host_data_7
-East   16        sg13g2_IOPadOut16mA  host_data[8]   u_pad_host_data_8
-South  1         sg13g2_IOPadIn       test_mode      u_pad_test_mode
-South  2         sg13g2_IOPadIOVss    IOVSS          u_pad_iovss_south_0
-South  3         sg13g2_IOPadIn       scan_en        u_pad_scan_en
-South  4         sg13g2_IOPadIOVdd    IOVDD          u_pad_iovdd_south_0
-South  5         sg13g2_IOPadIn       scan_clk       u_pad_scan_clk
-South  6         sg13g2_IOPadVss      VSS            u_pad_vss_south_0
-South  7         sg13g2_IOPadIn       rst_n          u_pad_rst_n
-South  8         sg13g2_IOPadIn       core_clk       u_pad_core_clk
-South  9         sg13g2_IOPadVdd      VDD            u_pad_vdd_south
-South  10        sg13g2_IOPadOut16mA  spi_miso       u_pad_spi_miso
-South  11        sg13g2_IOPadIOVss    IOVSS          u_pad_iovss_south_1
-South  12        sg13g2_IOPadIn       spi_mosi       u_pad_spi_mosi
-South  13        sg13g2_IOPadVss      VSS            u_pad_vss_south_1
-South  14        sg13g2_IOPadIn       spi_cs_n       u_pad_spi_cs_n
-South  15        sg13g2_IOPadIOVdd    IOVDD          u_pad_iovdd_south_1
-South  16        sg13g2_IOPadIn       spi_sclk       u_pad_spi_sclk
-=====  ========  ===================  =============  ===================
+=====  ===========  ===========  ===========================================
+side   signal pads  supply pads  supply pads by net
+=====  ===========  ===========  ===========================================
+West   14           2            VDD, VSS
+North  12           4            VDD, VSS, IOVSS, IOVDD
+East   13           3            IOVSS, VDD, IOVDD
+South  9            7            IOVSS, IOVDD, VSS, VDD, IOVSS, VSS, IOVDD
+=====  ===========  ===========  ===========================================
+
+``make pad-list`` runs ``scripts/pad_list.py`` on the chip's final database and
+writes ``build/handoff/pad_list.rst``. For every pad it gives the instance, the
+side, the pad centre along that side and in x and y, the cell, the chip port or
+supply net, the direction and the supply nets on the pad's ring pins. The
+table below is that file. In shift mode ``cam_data[7:0]`` carry scan_in[7:0]
+and ``host_data[7:0]`` carry scan_out[7:0].
+
+.. Table from make pad-list on the routed chip.
 
 The order keeps each interface together. The camera bus climbs the west side
 with ``cam_pclk`` near the middle of its data and continues into the west half
@@ -143,8 +92,8 @@ straps reach them through vias alone. Around the placed core 24 straps were
 kept, 12 of each net (run record 'Chip pad ring, first runs'). The I/O supplies
 stay on the pad ring's rails.
 
-Ring feeds
-~~~~~~~~~~
+Feed points
+~~~~~~~~~~~
 
 pdngen joins a ring to every pad pin on its net, and those stubs on TopMetal2
 would cut most straps where they meet the ring. Only the eight core supply
@@ -280,8 +229,8 @@ and places the core's GDS and the seal ring. The merge stops on any cell
 without a layout, and the target fails first if the core's GDS is missing, so a
 missing core cannot leave a hole in the chip.
 
-Metal fill
-----------
+Fill
+----
 
 ``make chip-fill`` runs ``flow/ple_chip/fill.py`` in KLayout on the merged GDS
 and writes ``build/ple_chip/results/6_final.gds``. Fill is drawn on datatype
@@ -317,8 +266,8 @@ pitch in x, in y and in both.
 with its reports in the chip's reports folder. Sign-off runs the density deck
 as well (``[decks]`` in the chip's limits).
 
-Core views
-----------
+Core views and their use at the chip
+------------------------------------
 
 ``make core-views`` writes the routed core's views into
 ``build/ple_core/views``, from the core's ``6_final.odb`` and its extracted
@@ -528,8 +477,113 @@ make target                writes
 =========================  ================================================================
 
 The core's SPEF is the core flow's ``6_final.spef``, which the views session
-reads. The constraints by mode are the committed files in ``constraints/``. The
-chip level runs on four threads (``CHIP_NUM_CORES``).
+reads. The chip level runs on four threads (``CHIP_NUM_CORES``).
+
+Hand-off folder
+~~~~~~~~~~~~~~~
+
+``make handoff`` (``mk/handoff.mk``, ``scripts/handoff/collect.py``) gathers
+the views of each design in ``HANDOFF_DESIGNS`` (default ``closed eco``) into
+``build/handoff/DESIGN``. The closed design is read from ``build/ple_core`` and
+``build/ple_chip``, the ECO from ``build/ple_core_eco`` and
+``build/ple_chip_eco``. A design whose build folders are absent is skipped with
+a printed note, except the closed design, whose absence fails the target. A
+missing file in a build that exists fails as well.
+
+=================================  ===============================================================
+file                               source
+=================================  ===============================================================
+``gds/ple_chip.gds``               the chip's ``results/6_final.gds``, with seal ring and fill
+``gds/ple_core.gds``               the core's ``views/ple_core.gds``
+``lef/ple_core.lef``               the core's ``views/ple_core.lef``
+``lib/ple_core_CORNER.lib``        the core's ``views``, for ``slow``, ``typ`` and ``fast``
+``netlist/LEVEL.v``                written from each level's ``results/6_final.odb``
+``spef/ple_core_CORNER.spef``      sign-off's ``build/signoff/ple_core/parasitics/CORNER.spef``
+                                   (``ple_core_eco`` for the ECO), else extracted from the core's
+                                   ``results/6_final.odb``
+``constraints/LEVEL_MODE.sdc``     the committed ``constraints/`` of both levels, ``func`` and
+                                   ``shift``, with ``ple_core_common.tcl``
+``MANIFEST.txt``                   every file above with its size in bytes, its SHA-256 and its
+                                   source
+=================================  ===============================================================
+
+The netlists are written without physical-only cells and without supply pins.
+Fill and decap cells, antenna diodes, I/O filler, the corner cells and the bond
+pads are left out, so each netlist holds only cells with a logic function.
+The supply pads stay in the chip's netlist.
+
+Where sign-off's parasitics of a corner are missing, the core is extracted by
+``scripts/handoff/views.tcl`` with the flow's rules (``rcx_patterns.rules``,
+model 0), as the timing ECO does. Those rules hold a single model, so every
+corner gets the same nominal extraction. The manifest names the source of each
+SPEF, and the target prints which corners were extracted.
+
+The core's mode constraints source ``constraints/ple_core_common.tcl`` and both
+levels source the sign-off command's own ``sdc.tcl``, by their paths, so they
+are read from the root of the hand-off folder on a machine with that command.
+
+``make pad-list`` writes the pad table (``build/handoff/pad_list.rst``) from
+the closed chip.
+
+Timing and IR excerpts
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-reports`` reads each level's ``report.json`` under
+``build/signoff/LEVEL`` (``LEVEL_eco`` for the ECO) and writes
+``runs/handoff/DESIGN-LEVEL.txt``. Each excerpt holds the verdict, the worst
+setup and hold item of every mode and corner and the static IR drop of every
+rail, as sign-off wrote them. The target prints the sign-off command that makes
+the full reports, which land in ``timing/MODE/CORNER/`` and ``ir/`` beside the
+report. As with the views, an absent ECO report is skipped with a note and an
+absent closed report fails.
+
+Tests
+~~~~~
+
+``make test-pad-list``, ``make test-handoff`` and ``make test-handoff-reports``
+run the three targets on inputs generated or written under
+``tests/cases/pad_list``, ``tests/cases/handoff`` and
+``tests/cases/handoff_reports``.
+
+* The pad list of five pads, a corner and a filler on a 1 mm die must match
+  the table typed in ``expected.rst``. The same die without pads, and with one
+  pad whose pad pin reaches no port, must fail.
+* The hand-off of a closed build of two small databases and stand-in views,
+  with sign-off parasitics for the slow corner alone and no ECO build, must
+  skip the ECO with a note, extract two corners, leave the filler, decap and
+  diode out of the netlist and give a manifest whose checksums hold. An empty
+  build folder must fail.
+* The excerpts of two hand-written reports in the form of sign-off's must list
+  the setup and hold items and both rails. A core report without its slack
+  check must fail.
+
+ECO
+---
+
+The late change gives the continuity scorer one tolerance per laser plane.
+Sixteen 8-bit registers at 0x0010 to 0x001F, loaded over SPI, replace the
+single ``TOLERANCE`` register at 0x0006. The closed design reserves those
+addresses and reads them as zero. The change is made as an ECO
+on the closed core's database. The ECO cells go into the reserve beside the
+scorer, a placement blockage that only the ECO removes.
+
+What changes for integration:
+
+* The register map at 0x0010 to 0x001F, as the interface specification gives
+  it.
+* The core's netlist, GDS, Liberty views and parasitics, and the chip's GDS and
+  netlist, all of which ``make handoff`` collects again for the ECO design.
+
+What stays:
+
+* Every port and pin at both levels, so the chip's constraints, pad list and
+  bond pads are unchanged.
+* The core outline and its pin positions, the macro placement, the die and the
+  pad placement.
+
+The ECO's builds (``build/ple_core_eco``, ``build/ple_chip_eco``) have the same
+file layout as the closed ones, so both designs pass through the same hand-off
+targets.
 
 Not yet checked
 ---------------
@@ -547,3 +601,11 @@ Not yet checked
   and the I/O fillers, and also defines all pads. Listed after the corner's
   library, as in the chip flow and sign-off, it gives the pads their arcs
   (``signoff/ple_chip.toml``, pad views).
+* ``make handoff``, ``make handoff-reports`` and ``make pad-list`` have run
+  only on the generated and hand-written inputs of their tests, not on a
+  built design. The excerpts under ``runs/handoff`` and the pad table are
+  written once the closed build and its sign-off exist.
+* Extracted SPEF is the flow's nominal extraction at every corner, not
+  sign-off's corner parasitics.
+* No target compares the ECO's core LEF, pin positions and pad list with the
+  closed design's. That they are equal rests on the ECO script.

@@ -8,8 +8,266 @@ signal port passes through one pad to the core port of the same name. The
 core enters the chip as a macro, built from its views, centred in the die in
 orientation R0 and locked.
 
-Core views
-----------
+Floorplan and pad ring
+----------------------
+
+The ring holds 48 signal pads, four VDD and four VSS pads for the core, and
+four IOVDD and four IOVSS pads for the I/O cells. The I/O cells start 140 um
+inside the die edge, behind the bond pad and the
+seal ring, and are 180 um deep. The core's lower-left corner lies 393.12 um
+from the die edge on both axes (``CHIP_CORE_OFFSET``), which leaves a channel
+of 73.12 um between the I/O cells and the core for the supply ring and the
+pad-to-pin nets. The die is therefore the core outline plus 786.24 um in each
+direction. The offset is 117 times 3.36 um, so the core's Metal1 to Metal5
+tracks (0.48 um by 0.42 um) continue those of the chip.
+
+=============  ===================  ===================  ===============================================
+core           outline (um)         die (um)             run record
+=============  ===================  ===================  ===============================================
+placed         1856.16 x 1873.62    2642.40 x 2659.86    Chip pad ring, first runs
+routed         1952.64 x 1779.12    2738.88 x 2565.36    First full pass: ple_core and ple_chip to GDS
+                                                         and sign-off
+=============  ===================  ===================  ===============================================
+
+``flow/ple_chip/pad.tcl`` places the pads along each side in the order below,
+moves the four corner cells onto the corner sites, and fills every gap with I/O
+filler, so no supply pad abuts another pad. Each pad gets a bond pad.
+``flow/ple_chip/check_place.tcl`` stops the flow if a pad abuts its neighbour
+or if the core is rotated or off centre. Around the placed core the narrowest
+filler was 43.00 um on the west side and 42.00 um on the north side (run record
+'Chip pad ring, first runs').
+
+Pads
+~~~~
+
+Each side holds 16 pads. The order along each side is set in
+``flow/ple_chip/pad.tcl``, west and east from the south, north and south from
+the west.
+
+=====  ===========  ===========  ===========================================
+side   signal pads  supply pads  supply pads by net
+=====  ===========  ===========  ===========================================
+West   14           2            VDD, VSS
+North  12           4            VDD, VSS, IOVSS, IOVDD
+East   13           3            IOVSS, VDD, IOVDD
+South  9            7            IOVSS, IOVDD, VSS, VDD, IOVSS, VSS, IOVDD
+=====  ===========  ===========  ===========================================
+
+``make pad-list`` runs ``scripts/pad_list.py`` on the chip's final database and
+writes ``build/handoff/pad_list.rst``. For every pad it gives the instance, the
+side, the pad centre along that side and in x and y, the cell, the chip port or
+supply net, the direction and the supply nets on the pad's ring pins. The
+table below is that file. In shift mode ``cam_data[7:0]`` carry scan_in[7:0]
+and ``host_data[7:0]`` carry scan_out[7:0].
+
+.. Table from make pad-list on the routed chip.
+
+The order keeps each interface together. The camera bus climbs the west side
+with ``cam_pclk`` near the middle of its data and continues into the west half
+of the north side. The host bus runs from the east half of the north side down
+the east side, with ``host_clk`` and ``host_ready`` side by side near the
+middle of the east side. ``core_clk`` sits at the centre of the south side,
+where the core's clock trunk enters. Two I/O supply pairs lie among the host
+outputs (north and east), and the south side holds the remaining pairs and the
+second VSS.
+
+Each signal port has its pin on its bond pad, on Metal5, because no signal may
+use a layer above Metal5. The supply ports ``VDD``, ``VSS``, ``IOVDD`` and
+``IOVSS`` have one pin on the bond pad of each of their supply pads.
+
+Power
+-----
+
+Ring and straps
+~~~~~~~~~~~~~~~
+
+``flow/ple_chip/pdn.tcl`` builds the core supply in the channel. The ring is
+two 20 um conductors 5 um apart, VDD outside and VSS inside, at a core offset
+of 3 um, with TopMetal2 on the north and south sides and TopMetal1 on the west
+and east sides. TopMetal2 straps 20 um wide cross the core from the west side
+of the ring to the east side, one VDD and one VSS strap in each 150 um, 55 um
+apart. The core's supply pins are TopMetal1 stripes 4 um wide every 60 um,
+running north to south across the core (``flow/ple_core/pdn.tcl``), and the
+straps reach them through vias alone. Around the placed core 24 straps were
+kept, 12 of each net (run record 'Chip pad ring, first runs'). The I/O supplies
+stay on the pad ring's rails.
+
+Feed points
+~~~~~~~~~~~
+
+pdngen joins a ring to every pad pin on its net, and those stubs on TopMetal2
+would cut most straps where they meet the ring. Only the eight core supply
+pads (``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``) therefore stay on VDD and VSS
+while pdngen runs. The other pads join again afterwards and share the pad
+ring's rails. pdngen's pad connection reaches only the west and east sides.
+It joins the VSS ring on TopMetal2 to the west VSS pad and to the VSS rails of
+the west and east VDD pads, and it leaves those VDD pads short of the ring,
+whose west and east sides are TopMetal1. ``flow/ple_chip/post_pdn.tcl`` draws
+the other feeds.
+
+==================  ================================================================  ==============
+pads                feed into the ring                                                drawn by
+==================  ================================================================  ==============
+west VSS            TopMetal2 stub from the pad's VSS rail to the VSS ring            pdngen
+west and east VDD   20 um TopMetal2 stub from the pad's TopMetal2 pin to the outer    post-PDN hook
+                    ring side, with a via array onto its TopMetal1, moved along the
+                    pin by up to 20 um to keep 5 um from any other TopMetal2
+north, south VDD    20 um TopMetal2 stub from the pad's TopMetal2 pin to the VDD      post-PDN hook
+                    ring
+north, south VSS    20 um TopMetal1 stub from the pad's innermost TopMetal1 rail,     post-PDN hook
+                    under the VDD ring, with a via array onto the VSS ring
+==================  ================================================================  ==============
+
+The hook ends with ``check_power_grid`` on ``VDD``, ``VSS``, ``IOVDD`` and
+``IOVSS``.
+
+Sign-off's IR analysis takes the core supply at one point on each core supply
+pad's feed, where the feed leaves the I/O cell (``[power]`` in
+``signoff/ple_chip.toml``). The pad cells' rails are not in the database, so
+the bond pads cannot serve as sources. The points are coordinates on the die
+of the routed core, 2738.88 um by 2565.36 um, and must move with the core's
+outline.
+
+=====  =========  ========  ========  ===================
+net    layer      x (um)    y (um)    pad
+=====  =========  ========  ========  ===================
+VDD    TopMetal2  300.75    997.0     u_pad_vdd_west
+VDD    TopMetal2  664.0     2264.25   u_pad_vdd_north
+VDD    TopMetal2  2437.25   1114.0    u_pad_vdd_east
+VDD    TopMetal2  1432.0    300.75    u_pad_vdd_south
+VSS    TopMetal2  310.0     1573.655  u_pad_vss_west
+VSS    TopMetal1  1048.0    2255.0    u_pad_vss_north
+VSS    TopMetal1  1048.0    310.0     u_pad_vss_south_0
+VSS    TopMetal1  1944.0    310.0     u_pad_vss_south_1
+=====  =========  ========  ========  ===================
+
+IR budget and estimate
+~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's share of the static IR limit is 2.0% of 1.2 V, that is 24 mV from
+the pads to the core pins on each rail, and the core's share is 1.0%. The
+routed core reads 0.21% (2.56 mV) with ideal supplies at its TopMetal1 pins,
+at 68.8 mW at the typical corner with the workload's activity (run record
+'First full pass: ple_core and ple_chip to GDS and sign-off'). The chip's
+drop has not been measured yet. The ring and straps were sized by the
+following estimate, made for the planned core of 1.9 mm by 1.5 mm.
+
+* The core current is taken as 125 mA. The 11 SRAMs take 72.6 uW/MHz each at
+  the typical corner, 9.7 mW each at 133 MHz, 107 mW if all were accessed in
+  each cycle. We add 40 mW for the logic and the clock tree, so 150 mW at
+  1.2 V.
+* The sheet resistance is 0.021 ohm/sq on TopMetal1 and 0.0145 ohm/sq on
+  TopMetal2, so a 20 um conductor is 1.05 ohm/mm on TopMetal1 and 0.73 ohm/mm
+  on TopMetal2.
+* A resistor network of the ring and straps in 10 um segments, with the pads
+  at their positions, 0.05 ohm from each pad to the ring, 9 straps per net and
+  the current drawn evenly along the straps, gives a worst drop of 11.2 mV
+  (0.93%). The same network reaches 24 mV at 275 mA.
+* The platform's own grid (a 5 um ring and 2.2 um straps) gives 39.5 mV
+  (3.3%) on the same network, which is why the ring and straps are widened.
+* The current density of 31 mA per pad in a 20 um conductor is 1.6 mA/um,
+  against limits of 15 mA/um on TopMetal1 and 16 mA/um on TopMetal2.
+
+On the routed chip, ``make check-supply-current`` takes the current of every
+ring, strap, stub, via array and core pin of VDD and VSS from the solution of
+signoff's IR check. A wire is held to its width times the DCCURRENTDENSITY of
+its layer in the technology LEF, and a via array to its cuts times that of its
+cut layer. Each core supply pad is held to its cell's pin limit with the
+current that leaves its cell in the solution, and the pads together must
+match signoff's power figure within 5%. The I/O supplies have no solution, so
+one pad of each is held to the whole rail. The placed chip is checked against
+the estimate above instead, with the whole rail in every element.
+
+Pad-to-pin nets
+---------------
+
+The nets between the pads and the core pins are routed on Metal2 to Metal5
+(``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``), since the specification keeps
+signals on Metal5 and below and the grid on TopMetal1 and TopMetal2. The chip
+uses the core's tracks (``flow/ple_core/tracks.tcl``).
+
+No cell is added on these nets. The chip has no registers, and each clock
+net runs from its pad to one core pin, where the core's tree begins. On the
+first complete chip run, repair_design put an ``sg13g2_buf_8`` on each of
+``host_data[13]`` to ``[15]``, between the core pin and its pad, to ease the
+output pads' slew into the board, which no buffer can mend (run record 'Chip
+pad ring, first runs'). The flow now holds all nets with ``set_dont_touch``
+while repair_design runs and releases them afterwards, buffers no port, skips
+timing repair after the tree and after global routing, and stops if the tree
+stage adds a standard cell.
+
+Rows and antenna diodes
+-----------------------
+
+Standard-cell rows cover the core outline plus 20 um on each side
+(``CHIP_ROW_MARGIN``). They hold only antenna diodes and filler. Their Metal1
+rails (0.44 um) run out to the west and east sides of the ring, where via
+stacks join them to TopMetal1. The macro placer, which the flow runs after our
+placement script, stops unless the core and its halo fit inside the
+rows, so the halo is 10 um.
+
+``flow/ple_chip/antenna_diodes.tcl`` runs before global routing. It places an
+``sg13g2_antennanp`` for each core input and for each ``c2p`` pin of an
+output pad that the core drives, in the row nearest to the pin, centred on
+the pin's projection onto that row and snapped to its sites. Each diode is
+named after its net (``u_antenna_`` and the net name). Because the diodes are
+placed before global routing, the router joins each one like any other pin.
+The script then legalizes the rows and reports the number of diodes and the
+distance of the farthest one from its pin.
+
+Filler (``sg13g2_fill_8`` down to ``sg13g2_fill_1``) is placed before detailed
+routing, so the router sees its Metal1.
+
+Seal ring
+---------
+
+``make chip-seal`` runs the kit's seal ring script in KLayout for the die given
+in the finished DEF, and writes ``sealring.gds`` into the chip's objects
+folder. The kit's cell takes its width along y, so the die's height is passed
+as the width. ``make chip-gds`` then streams the pads, bond pads and row cells,
+and places the core's GDS and the seal ring. The merge stops on any cell
+without a layout, and the target fails first if the core's GDS is missing, so a
+missing core cannot leave a hole in the chip.
+
+Fill
+----
+
+``make chip-fill`` runs ``flow/ple_chip/fill.py`` in KLayout on the merged GDS
+and writes ``build/ple_chip/results/6_final.gds``. Fill is drawn on datatype
+22 of each layer, only inside the seal ring, and the script stops if the
+layout has no seal ring.
+
+The die is cut into tiles of 200 um, and each tile reads only the shapes within
+a halo of 16 um around it, which is wider than any fill spacing. Each layer
+takes its patterns largest first, and a smaller box goes only where the larger
+ones left room, at the fill-to-fill spacing from them. Active and poly fill
+stay 1.5 um outside each placed cell, the core included, so no device layer is
+drawn over a cell. Metal fill keeps its spacing from the drawn shapes of its
+layer in all datatypes but the fill's, and keeps clear of the no-fill mark and
+of the TRANS layer (1.0 um, 4.9 um on the top metals).
+
+====================  ======================  =================  ===========  ==============
+layer                 box (um)                pitch (um)         space (um)   fill to fill
+====================  ======================  =================  ===========  ==============
+Activ                 3.4 x 3.4               5.0                keep-outs    1.6
+GatPoly               5.0 x 1.4               6.0 x 2.3          keep-outs    3.6
+Metal1, Metal2        3.5, 2.0, 1.0 square    5.0, 2.6, 1.6      0.42         0.6
+Metal3 to Metal5      3.5, 2.0, 1.0 square    5.5, 2.6, 1.6      0.42         0.6
+TopMetal1, TopMetal2  5.0 x 10.0              8.05 x 13.05       3.0          3.05
+====================  ======================  =================  ===========  ==============
+
+The routed core leaves only narrow gaps between its wires, so the smaller
+metal boxes sit 0.6 um apart to bring every 800 um window to 25%. On Metal2
+and Metal3 the gaps are about 2 um, which a 1 um box on one lattice rarely
+meets, so the 1 um boxes are tried again on the same lattice shifted by half a
+pitch in x, in y and in both.
+
+``make chip-density`` runs the kit's density rules alone on the final GDS,
+with its reports in the chip's reports folder. Sign-off runs the density deck
+as well (``[decks]`` in the chip's limits).
+
+Core views and their use at the chip
+------------------------------------
 
 ``make core-views`` writes the routed core's views into
 ``build/ple_core/views``, from the core's ``6_final.odb`` and its extracted
@@ -197,315 +455,6 @@ Sign-off gives the constraints its corner's role, and the timing ECO its
 corner. The flow loads both corners in one session and takes the slow
 budget.
 
-Floorplan and pad ring
-----------------------
-
-The ring holds 48 signal pads, four VDD and four VSS pads for the core, and
-four IOVDD and four IOVSS pads for the I/O cells. The I/O cells start 140 um
-inside the die edge, behind the bond pad and the
-seal ring, and are 180 um deep. The core's lower-left corner lies 393.12 um
-from the die edge on both axes (``CHIP_CORE_OFFSET``), which leaves a channel
-of 73.12 um between the I/O cells and the core for the supply ring and the
-pad-to-pin nets. The die is therefore the core outline plus 786.24 um in each
-direction. The offset is 117 times 3.36 um, so the core's Metal1 to Metal5
-tracks (0.48 um by 0.42 um) continue those of the chip.
-
-=============  ===================  ===================  ===============================================
-core           outline (um)         die (um)             run record
-=============  ===================  ===================  ===============================================
-placed         1856.16 x 1873.62    2642.40 x 2659.86    Chip pad ring, first runs
-routed         1952.64 x 1779.12    2738.88 x 2565.36    First full pass: ple_core and ple_chip to GDS
-                                                         and sign-off
-=============  ===================  ===================  ===============================================
-
-``flow/ple_chip/pad.tcl`` places the pads along each side in the order below,
-moves the four corner cells onto the corner sites, and fills every gap with I/O
-filler, so no supply pad abuts another pad. Each pad gets a bond pad.
-``flow/ple_chip/check_place.tcl`` stops the flow if a pad abuts its neighbour
-or if the core is rotated or off centre. Around the placed core the narrowest
-filler was 43.00 um on the west side and 42.00 um on the north side (run record
-'Chip pad ring, first runs').
-
-Pad list
-~~~~~~~~
-
-West and east positions count from the south, north and south positions from
-the west. In shift mode ``cam_data[7:0]`` carry scan_in[7:0] and
-``host_data[7:0]`` carry scan_out[7:0].
-
-=====  ========  ===================  =============  ===================
-side   position  pad cell             signal         instance
-=====  ========  ===================  =============  ===================
-West   1         sg13g2_IOPadIn       cam_lv         u_pad_cam_lv
-West   2         sg13g2_IOPadIn       cam_fv         u_pad_cam_fv
-West   3         sg13g2_IOPadIn       cam_data[0]    u_pad_cam_data_0
-West   4         sg13g2_IOPadIn       cam_data[1]    u_pad_cam_data_1
-West   5         sg13g2_IOPadIn       cam_data[2]    u_pad_cam_data_2
-West   6         sg13g2_IOPadVdd      VDD            u_pad_vdd_west
-West   7         sg13g2_IOPadIn       cam_data[3]    u_pad_cam_data_3
-West   8         sg13g2_IOPadIn       cam_data[4]    u_pad_cam_data_4
-West   9         sg13g2_IOPadIn       cam_data[5]    u_pad_cam_data_5
-West   10        sg13g2_IOPadIn       cam_data[6]    u_pad_cam_data_6
-West   11        sg13g2_IOPadVss      VSS            u_pad_vss_west
-West   12        sg13g2_IOPadIn       cam_data[7]    u_pad_cam_data_7
-West   13        sg13g2_IOPadIn       cam_pclk       u_pad_cam_pclk
-West   14        sg13g2_IOPadIn       cam_data[8]    u_pad_cam_data_8
-West   15        sg13g2_IOPadIn       cam_data[9]    u_pad_cam_data_9
-West   16        sg13g2_IOPadIn       cam_data[10]   u_pad_cam_data_10
-North  1         sg13g2_IOPadIn       cam_data[11]   u_pad_cam_data_11
-North  2         sg13g2_IOPadIn       cam_data[12]   u_pad_cam_data_12
-North  3         sg13g2_IOPadVdd      VDD            u_pad_vdd_north
-North  4         sg13g2_IOPadIn       cam_data[13]   u_pad_cam_data_13
-North  5         sg13g2_IOPadIn       cam_data[14]   u_pad_cam_data_14
-North  6         sg13g2_IOPadVss      VSS            u_pad_vss_north
-North  7         sg13g2_IOPadIn       cam_data[15]   u_pad_cam_data_15
-North  8         sg13g2_IOPadOut16mA  host_data[15]  u_pad_host_data_15
-North  9         sg13g2_IOPadOut16mA  host_data[14]  u_pad_host_data_14
-North  10        sg13g2_IOPadOut16mA  host_data[13]  u_pad_host_data_13
-North  11        sg13g2_IOPadIOVss    IOVSS          u_pad_iovss_north
-North  12        sg13g2_IOPadOut16mA  host_data[12]  u_pad_host_data_12
-North  13        sg13g2_IOPadOut16mA  host_data[11]  u_pad_host_data_11
-North  14        sg13g2_IOPadIOVdd    IOVDD          u_pad_iovdd_north
-North  15        sg13g2_IOPadOut16mA  host_data[10]  u_pad_host_data_10
-North  16        sg13g2_IOPadOut16mA  host_data[9]   u_pad_host_data_9
-East   1         sg13g2_IOPadOut16mA  host_fs        u_pad_host_fs
-East   2         sg13g2_IOPadOut16mA  host_valid     u_pad_host_valid
-East   3         sg13g2_IOPadIOVss    IOVSS          u_pad_iovss_east
-East   4         sg13g2_IOPadOut16mA  host_data[0]   u_pad_host_data_0
-East   5         sg13g2_IOPadOut16mA  host_data[1]   u_pad_host_data_1
-East   6         sg13g2_IOPadOut16mA  host_data[2]   u_pad_host_data_2
-East   7         sg13g2_IOPadVdd      VDD            u_pad_vdd_east
-East   8         sg13g2_IOPadIn       host_ready     u_pad_host_ready
-East   9         sg13g2_IOPadOut16mA  host_clk       u_pad_host_clk
-East   10        sg13g2_IOPadOut16mA  host_data[3]   u_pad_host_data_3
-East   11        sg13g2_IOPadOut16mA  host_data[4]   u_pad_host_data_4
-East   12        sg13g2_IOPadOut16mA  host_data[5]   u_pad_host_data_5
-East   13        sg13g2_IOPadIOVdd    IOVDD          u_pad_iovdd_east
-East   14        sg13g2_IOPadOut16mA  host_data[6]   u_pad_host_data_6
-East   15        sg13g2_IOPadOut16mA  host_data[7]   u_pad_host_data_7
-East   16        sg13g2_IOPadOut16mA  host_data[8]   u_pad_host_data_8
-South  1         sg13g2_IOPadIn       test_mode      u_pad_test_mode
-South  2         sg13g2_IOPadIOVss    IOVSS          u_pad_iovss_south_0
-South  3         sg13g2_IOPadIn       scan_en        u_pad_scan_en
-South  4         sg13g2_IOPadIOVdd    IOVDD          u_pad_iovdd_south_0
-South  5         sg13g2_IOPadIn       scan_clk       u_pad_scan_clk
-South  6         sg13g2_IOPadVss      VSS            u_pad_vss_south_0
-South  7         sg13g2_IOPadIn       rst_n          u_pad_rst_n
-South  8         sg13g2_IOPadIn       core_clk       u_pad_core_clk
-South  9         sg13g2_IOPadVdd      VDD            u_pad_vdd_south
-South  10        sg13g2_IOPadOut16mA  spi_miso       u_pad_spi_miso
-South  11        sg13g2_IOPadIOVss    IOVSS          u_pad_iovss_south_1
-South  12        sg13g2_IOPadIn       spi_mosi       u_pad_spi_mosi
-South  13        sg13g2_IOPadVss      VSS            u_pad_vss_south_1
-South  14        sg13g2_IOPadIn       spi_cs_n       u_pad_spi_cs_n
-South  15        sg13g2_IOPadIOVdd    IOVDD          u_pad_iovdd_south_1
-South  16        sg13g2_IOPadIn       spi_sclk       u_pad_spi_sclk
-=====  ========  ===================  =============  ===================
-
-The order keeps each interface together. The camera bus climbs the west side
-with ``cam_pclk`` near the middle of its data and continues into the west half
-of the north side. The host bus runs from the east half of the north side down
-the east side, with ``host_clk`` and ``host_ready`` side by side near the
-middle of the east side. ``core_clk`` sits at the centre of the south side,
-where the core's clock trunk enters. Two I/O supply pairs lie among the host
-outputs (north and east), and the south side holds the remaining pairs and the
-second VSS.
-
-Each signal port has its pin on its bond pad, on Metal5, because no signal may
-use a layer above Metal5. The supply ports ``VDD``, ``VSS``, ``IOVDD`` and
-``IOVSS`` have one pin on the bond pad of each of their supply pads.
-
-Power
------
-
-Ring and straps
-~~~~~~~~~~~~~~~
-
-``flow/ple_chip/pdn.tcl`` builds the core supply in the channel. The ring is
-two 20 um conductors 5 um apart, VDD outside and VSS inside, at a core offset
-of 3 um, with TopMetal2 on the north and south sides and TopMetal1 on the west
-and east sides. TopMetal2 straps 20 um wide cross the core from the west side
-of the ring to the east side, one VDD and one VSS strap in each 150 um, 55 um
-apart. The core's supply pins are TopMetal1 stripes 4 um wide every 60 um,
-running north to south across the core (``flow/ple_core/pdn.tcl``), and the
-straps reach them through vias alone. Around the placed core 24 straps were
-kept, 12 of each net (run record 'Chip pad ring, first runs'). The I/O supplies
-stay on the pad ring's rails.
-
-Ring feeds
-~~~~~~~~~~
-
-pdngen joins a ring to every pad pin on its net, and those stubs on TopMetal2
-would cut most straps where they meet the ring. Only the eight core supply
-pads (``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``) therefore stay on VDD and VSS
-while pdngen runs. The other pads join again afterwards and share the pad
-ring's rails. pdngen's pad connection reaches only the west and east sides.
-It joins the VSS ring on TopMetal2 to the west VSS pad and to the VSS rails of
-the west and east VDD pads, and it leaves those VDD pads short of the ring,
-whose west and east sides are TopMetal1. ``flow/ple_chip/post_pdn.tcl`` draws
-the other feeds.
-
-==================  ================================================================  ==============
-pads                feed into the ring                                                drawn by
-==================  ================================================================  ==============
-west VSS            TopMetal2 stub from the pad's VSS rail to the VSS ring            pdngen
-west and east VDD   20 um TopMetal2 stub from the pad's TopMetal2 pin to the outer    post-PDN hook
-                    ring side, with a via array onto its TopMetal1, moved along the
-                    pin by up to 20 um to keep 5 um from any other TopMetal2
-north, south VDD    20 um TopMetal2 stub from the pad's TopMetal2 pin to the VDD      post-PDN hook
-                    ring
-north, south VSS    20 um TopMetal1 stub from the pad's innermost TopMetal1 rail,     post-PDN hook
-                    under the VDD ring, with a via array onto the VSS ring
-==================  ================================================================  ==============
-
-The hook ends with ``check_power_grid`` on ``VDD``, ``VSS``, ``IOVDD`` and
-``IOVSS``.
-
-Sign-off's IR analysis takes the core supply at one point on each core supply
-pad's feed, where the feed leaves the I/O cell (``[power]`` in
-``signoff/ple_chip.toml``). The pad cells' rails are not in the database, so
-the bond pads cannot serve as sources. The points are coordinates on the die
-of the routed core, 2738.88 um by 2565.36 um, and must move with the core's
-outline.
-
-=====  =========  ========  ========  ===================
-net    layer      x (um)    y (um)    pad
-=====  =========  ========  ========  ===================
-VDD    TopMetal2  300.75    997.0     u_pad_vdd_west
-VDD    TopMetal2  664.0     2264.25   u_pad_vdd_north
-VDD    TopMetal2  2437.25   1114.0    u_pad_vdd_east
-VDD    TopMetal2  1432.0    300.75    u_pad_vdd_south
-VSS    TopMetal2  310.0     1573.655  u_pad_vss_west
-VSS    TopMetal1  1048.0    2255.0    u_pad_vss_north
-VSS    TopMetal1  1048.0    310.0     u_pad_vss_south_0
-VSS    TopMetal1  1944.0    310.0     u_pad_vss_south_1
-=====  =========  ========  ========  ===================
-
-IR budget and estimate
-~~~~~~~~~~~~~~~~~~~~~~
-
-The chip's share of the static IR limit is 2.0% of 1.2 V, that is 24 mV from
-the pads to the core pins on each rail, and the core's share is 1.0%. The
-routed core reads 0.21% (2.56 mV) with ideal supplies at its TopMetal1 pins,
-at 68.8 mW at the typical corner with the workload's activity (run record
-'First full pass: ple_core and ple_chip to GDS and sign-off'). The chip's
-drop has not been measured yet. The ring and straps were sized by the
-following estimate, made for the planned core of 1.9 mm by 1.5 mm.
-
-* The core current is taken as 125 mA. The 11 SRAMs take 72.6 uW/MHz each at
-  the typical corner, 9.7 mW each at 133 MHz, 107 mW if all were accessed in
-  each cycle. We add 40 mW for the logic and the clock tree, so 150 mW at
-  1.2 V.
-* The sheet resistance is 0.021 ohm/sq on TopMetal1 and 0.0145 ohm/sq on
-  TopMetal2, so a 20 um conductor is 1.05 ohm/mm on TopMetal1 and 0.73 ohm/mm
-  on TopMetal2.
-* A resistor network of the ring and straps in 10 um segments, with the pads
-  at their positions, 0.05 ohm from each pad to the ring, 9 straps per net and
-  the current drawn evenly along the straps, gives a worst drop of 11.2 mV
-  (0.93%). The same network reaches 24 mV at 275 mA.
-* The platform's own grid (a 5 um ring and 2.2 um straps) gives 39.5 mV
-  (3.3%) on the same network, which is why the ring and straps are widened.
-* The current density of 31 mA per pad in a 20 um conductor is 1.6 mA/um,
-  against limits of 15 mA/um on TopMetal1 and 16 mA/um on TopMetal2.
-
-On the routed chip, ``make check-supply-current`` takes the current of every
-ring, strap, stub, via array and core pin of VDD and VSS from the solution of
-signoff's IR check. A wire is held to its width times the DCCURRENTDENSITY of
-its layer in the technology LEF, and a via array to its cuts times that of its
-cut layer. Each core supply pad is held to its cell's pin limit with the
-current that leaves its cell in the solution, and the pads together must
-match signoff's power figure within 5%. The I/O supplies have no solution, so
-one pad of each is held to the whole rail. The placed chip is checked against
-the estimate above instead, with the whole rail in every element.
-
-Pad-to-pin nets
----------------
-
-The nets between the pads and the core pins are routed on Metal2 to Metal5
-(``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``), since the specification keeps
-signals on Metal5 and below and the grid on TopMetal1 and TopMetal2. The chip
-uses the core's tracks (``flow/ple_core/tracks.tcl``).
-
-No cell is added on these nets. The chip has no registers, and each clock
-net runs from its pad to one core pin, where the core's tree begins. On the
-first complete chip run, repair_design put an ``sg13g2_buf_8`` on each of
-``host_data[13]`` to ``[15]``, between the core pin and its pad, to ease the
-output pads' slew into the board, which no buffer can mend (run record 'Chip
-pad ring, first runs'). The flow now holds all nets with ``set_dont_touch``
-while repair_design runs and releases them afterwards, buffers no port, skips
-timing repair after the tree and after global routing, and stops if the tree
-stage adds a standard cell.
-
-Rows and antenna diodes
------------------------
-
-Standard-cell rows cover the core outline plus 20 um on each side
-(``CHIP_ROW_MARGIN``). They hold only antenna diodes and filler. Their Metal1
-rails (0.44 um) run out to the west and east sides of the ring, where via
-stacks join them to TopMetal1. The macro placer, which the flow runs after our
-placement script, stops unless the core and its halo fit inside the
-rows, so the halo is 10 um.
-
-``flow/ple_chip/antenna_diodes.tcl`` runs before global routing. It places an
-``sg13g2_antennanp`` for each core input and for each ``c2p`` pin of an
-output pad that the core drives, in the row nearest to the pin, centred on
-the pin's projection onto that row and snapped to its sites. Each diode is
-named after its net (``u_antenna_`` and the net name). Because the diodes are
-placed before global routing, the router joins each one like any other pin.
-The script then legalizes the rows and reports the number of diodes and the
-distance of the farthest one from its pin.
-
-Filler (``sg13g2_fill_8`` down to ``sg13g2_fill_1``) is placed before detailed
-routing, so the router sees its Metal1.
-
-Seal ring
----------
-
-``make chip-seal`` runs the kit's seal ring script in KLayout for the die given
-in the finished DEF, and writes ``sealring.gds`` into the chip's objects
-folder. The kit's cell takes its width along y, so the die's height is passed
-as the width. ``make chip-gds`` then streams the pads, bond pads and row cells,
-and places the core's GDS and the seal ring. The merge stops on any cell
-without a layout, and the target fails first if the core's GDS is missing, so a
-missing core cannot leave a hole in the chip.
-
-Metal fill
-----------
-
-``make chip-fill`` runs ``flow/ple_chip/fill.py`` in KLayout on the merged GDS
-and writes ``build/ple_chip/results/6_final.gds``. Fill is drawn on datatype
-22 of each layer, only inside the seal ring, and the script stops if the
-layout has no seal ring.
-
-The die is cut into tiles of 200 um, and each tile reads only the shapes within
-a halo of 16 um around it, which is wider than any fill spacing. Each layer
-takes its patterns largest first, and a smaller box goes only where the larger
-ones left room, at the fill-to-fill spacing from them. Active and poly fill
-stay 1.5 um outside each placed cell, the core included, so no device layer is
-drawn over a cell. Metal fill keeps its spacing from the drawn shapes of its
-layer in all datatypes but the fill's, and keeps clear of the no-fill mark and
-of the TRANS layer (1.0 um, 4.9 um on the top metals).
-
-====================  ======================  =================  ===========  ==============
-layer                 box (um)                pitch (um)         space (um)   fill to fill
-====================  ======================  =================  ===========  ==============
-Activ                 3.4 x 3.4               5.0                keep-outs    1.6
-GatPoly               5.0 x 1.4               6.0 x 2.3          keep-outs    3.6
-Metal1, Metal2        3.5, 2.0, 1.0 square    5.0, 2.6, 1.6      0.42         0.6
-Metal3 to Metal5      3.5, 2.0, 1.0 square    5.5, 2.6, 1.6      0.42         0.6
-TopMetal1, TopMetal2  5.0 x 10.0              8.05 x 13.05       3.0          3.05
-====================  ======================  =================  ===========  ==============
-
-The routed core leaves only narrow gaps between its wires, so the smaller
-metal boxes sit 0.6 um apart to bring every 800 um window to 25%. On Metal2
-and Metal3 the gaps are about 2 um, which a 1 um box on one lattice rarely
-meets, so the 1 um boxes are tried again on the same lattice shifted by half a
-pitch in x, in y and in both.
-
-``make chip-density`` runs the kit's density rules alone on the final GDS,
-with its reports in the chip's reports folder. Sign-off runs the density deck
-as well (``[decks]`` in the chip's limits).
-
 Hand-off views
 --------------
 
@@ -528,8 +477,113 @@ make target                writes
 =========================  ================================================================
 
 The core's SPEF is the core flow's ``6_final.spef``, which the views session
-reads. The constraints by mode are the committed files in ``constraints/``. The
-chip level runs on four threads (``CHIP_NUM_CORES``).
+reads. The chip level runs on four threads (``CHIP_NUM_CORES``).
+
+Hand-off folder
+~~~~~~~~~~~~~~~
+
+``make handoff`` (``mk/handoff.mk``, ``scripts/handoff/collect.py``) gathers
+the views of each design in ``HANDOFF_DESIGNS`` (default ``closed eco``) into
+``build/handoff/DESIGN``. The closed design is read from ``build/ple_core`` and
+``build/ple_chip``, the ECO from ``build/ple_core_eco`` and
+``build/ple_chip_eco``. A design whose build folders are absent is skipped with
+a printed note, except the closed design, whose absence fails the target. A
+missing file in a build that exists fails as well.
+
+=================================  ===============================================================
+file                               source
+=================================  ===============================================================
+``gds/ple_chip.gds``               the chip's ``results/6_final.gds``, with seal ring and fill
+``gds/ple_core.gds``               the core's ``views/ple_core.gds``
+``lef/ple_core.lef``               the core's ``views/ple_core.lef``
+``lib/ple_core_CORNER.lib``        the core's ``views``, for ``slow``, ``typ`` and ``fast``
+``netlist/LEVEL.v``                written from each level's ``results/6_final.odb``
+``spef/ple_core_CORNER.spef``      sign-off's ``build/signoff/ple_core/parasitics/CORNER.spef``
+                                   (``ple_core_eco`` for the ECO), else extracted from the core's
+                                   ``results/6_final.odb``
+``constraints/LEVEL_MODE.sdc``     the committed ``constraints/`` of both levels, ``func`` and
+                                   ``shift``, with ``ple_core_common.tcl``
+``MANIFEST.txt``                   every file above with its size in bytes, its SHA-256 and its
+                                   source
+=================================  ===============================================================
+
+The netlists are written without physical-only cells and without supply pins.
+Fill and decap cells, antenna diodes, I/O filler, the corner cells and the bond
+pads are left out, so each netlist holds only cells with a logic function.
+The supply pads stay in the chip's netlist.
+
+Where sign-off's parasitics of a corner are missing, the core is extracted by
+``scripts/handoff/views.tcl`` with the flow's rules (``rcx_patterns.rules``,
+model 0), as the timing ECO does. Those rules hold a single model, so every
+corner gets the same nominal extraction. The manifest names the source of each
+SPEF, and the target prints which corners were extracted.
+
+The core's mode constraints source ``constraints/ple_core_common.tcl`` and both
+levels source the sign-off command's own ``sdc.tcl``, by their paths, so they
+are read from the root of the hand-off folder on a machine with that command.
+
+``make pad-list`` writes the pad table (``build/handoff/pad_list.rst``) from
+the closed chip.
+
+Timing and IR excerpts
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-reports`` reads each level's ``report.json`` under
+``build/signoff/LEVEL`` (``LEVEL_eco`` for the ECO) and writes
+``runs/handoff/DESIGN-LEVEL.txt``. Each excerpt holds the verdict, the worst
+setup and hold item of every mode and corner and the static IR drop of every
+rail, as sign-off wrote them. The target prints the sign-off command that makes
+the full reports, which land in ``timing/MODE/CORNER/`` and ``ir/`` beside the
+report. As with the views, an absent ECO report is skipped with a note and an
+absent closed report fails.
+
+Tests
+~~~~~
+
+``make test-pad-list``, ``make test-handoff`` and ``make test-handoff-reports``
+run the three targets on inputs generated or written under
+``tests/cases/pad_list``, ``tests/cases/handoff`` and
+``tests/cases/handoff_reports``.
+
+* The pad list of five pads, a corner and a filler on a 1 mm die must match
+  the table typed in ``expected.rst``. The same die without pads, and with one
+  pad whose pad pin reaches no port, must fail.
+* The hand-off of a closed build of two small databases and stand-in views,
+  with sign-off parasitics for the slow corner alone and no ECO build, must
+  skip the ECO with a note, extract two corners, leave the filler, decap and
+  diode out of the netlist and give a manifest whose checksums hold. An empty
+  build folder must fail.
+* The excerpts of two hand-written reports in the form of sign-off's must list
+  the setup and hold items and both rails. A core report without its slack
+  check must fail.
+
+ECO
+---
+
+The late change gives the continuity scorer one tolerance per laser plane.
+Sixteen 8-bit registers at 0x0010 to 0x001F, loaded over SPI, replace the
+single ``TOLERANCE`` register at 0x0006. The closed design reserves those
+addresses and reads them as zero. The change is made as an ECO
+on the closed core's database. The ECO cells go into the reserve beside the
+scorer, a placement blockage that only the ECO removes.
+
+What changes for integration:
+
+* The register map at 0x0010 to 0x001F, as the interface specification gives
+  it.
+* The core's netlist, GDS, Liberty views and parasitics, and the chip's GDS and
+  netlist, all of which ``make handoff`` collects again for the ECO design.
+
+What stays:
+
+* Every port and pin at both levels, so the chip's constraints, pad list and
+  bond pads are unchanged.
+* The core outline and its pin positions, the macro placement, the die and the
+  pad placement.
+
+The ECO's builds (``build/ple_core_eco``, ``build/ple_chip_eco``) have the same
+file layout as the closed ones, so both designs pass through the same hand-off
+targets.
 
 Not yet checked
 ---------------
@@ -547,3 +601,11 @@ Not yet checked
   and the I/O fillers, and also defines all pads. Listed after the corner's
   library, as in the chip flow and sign-off, it gives the pads their arcs
   (``signoff/ple_chip.toml``, pad views).
+* ``make handoff``, ``make handoff-reports`` and ``make pad-list`` have run
+  only on the generated and hand-written inputs of their tests, not on a
+  built design. The excerpts under ``runs/handoff`` and the pad table are
+  written once the closed build and its sign-off exist.
+* Extracted SPEF is the flow's nominal extraction at every corner, not
+  sign-off's corner parasitics.
+* No target compares the ECO's core LEF, pin positions and pad list with the
+  closed design's. That they are equal rests on the ECO script.

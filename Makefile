@@ -136,7 +136,10 @@ test-check-floorplan:
 	! CHECK_ODB=$(CORE_RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=$(CASES)/wrong_outline.json CHECK_LEGAL=0 \
 	  $(call CORE_RUN,bad_outline_check_floorplan,scripts/check_floorplan.py)
 	grep -h "^FAIL settings: outline" $(CORE_LOGS)/bad_outline_check_floorplan.log
-	@echo "check_floorplan rejected the wrong orientation and the wrong outline"
+	! CHECK_ODB=$(CORE_RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=$(CASES)/wrong_fence.json CHECK_LEGAL=0 \
+	  $(call CORE_RUN,bad_fence_check_floorplan,scripts/check_floorplan.py)
+	grep -h "^FAIL register fence" $(CORE_LOGS)/bad_fence_check_floorplan.log
+	@echo "check_floorplan rejected the wrong orientation, the wrong outline and the wrong fence"
 
 test-ci-core:
 	mkdir -p $(CASES)

@@ -180,6 +180,33 @@ else:
         note(f"ECO reserve: {len(inside)} cells over it before legalization")
     note(f"ECO reserve {area:.0f} um2 at ({x1 / micron:.1f}, {y1 / micron:.1f})")
 
+# REGISTER FENCE
+# The fenced units' cells stand inside the fence once placement has moved
+# them there, or within 40 um of it, where legalization puts those that do
+# not fit (6% of them on the fourth pass).
+fence_property = odb.dbStringProperty.find(block, "register_fence")
+fence_units = settings.get("register_fence", {}).get("units", [])
+if fence_property is None or not fence_units:
+    fail("register fence: no register_fence record on the block or no units in the settings")
+else:
+    fx1, fy1, fx2, fy2 = (round(float(value) * micron) for value in fence_property.getValue().split())
+    reach = round(40.0 * micron)
+    fx1, fy1, fx2, fy2 = fx1 - reach, fy1 - reach, fx2 + reach, fy2 + reach
+    # Buffers that repair adds (fanout, wire and the like) keep their unit's
+    # name but stand along the nets they drive, so they are not counted.
+    repair_name = re.compile(r"/(fanout|wire|rebuffer|split|max_length|load_slew)\d+$")
+    fenced = [inst for inst in block.getInsts()
+              if inst.getName().split("/")[0] in fence_units and inst.isPlaced() and not inst.getMaster().isBlock()
+              and not repair_name.search(inst.getName())]
+    outside = [inst.getName() for inst in fenced
+               if not (fx1 <= inst.getBBox().xMin() and inst.getBBox().xMax() <= fx2
+                       and fy1 <= inst.getBBox().yMin() and inst.getBBox().yMax() <= fy2)]
+    if len(outside) > 0.02 * max(len(fenced), 1):
+        fail(f"register fence: {len(outside)} of {len(fenced)} cells outside, first {outside[0]}")
+    else:
+        note(f"register fence: {len(fenced) - len(outside)} of {len(fenced)} cells of {', '.join(fence_units)} "
+             f"within 40 um of it")
+
 # PIN SIDES
 # Host pins may stand over the central gap, below their pads, so the north
 # edge splits at 40% of the width, east of every camera pin.

@@ -21,3 +21,12 @@ with open(source) as handle:
 settings["core_height_um"] = round(settings["core_height_um"] + 3.78, 2)
 with open(os.path.join(folder, "wrong_outline.json"), "w") as handle:
     json.dump(settings, handle, indent=2)
+
+# WRONG FENCE
+# The tester's cells are named for the register fence, which they do not
+# stand in.
+with open(source) as handle:
+    settings = json.load(handle)
+settings["register_fence"]["units"] = ["u_tester"]
+with open(os.path.join(folder, "wrong_fence.json"), "w") as handle:
+    json.dump(settings, handle, indent=2)

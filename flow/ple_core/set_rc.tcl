@@ -20,20 +20,20 @@ if {"slow" in $scene_names && "fast" in $scene_names} {
   set rc_targets [list $rc_corner {}]
 }
 
-foreach {values corner} $rc_targets {
-  set corner_args [expr {$corner eq "" ? {} : [list -corner $corner]}]
-  set metal5_capacitance [dict get $rc_values $values metal5_capacitance]
-  set via_resistance [dict get $rc_values $values via_resistance]
+foreach {rc_values_name rc_scene} $rc_targets {
+  set rc_args [expr {$rc_scene eq "" ? {} : [list -corner $rc_scene]}]
+  set rc_metal5 [dict get $rc_values $rc_values_name metal5_capacitance]
+  set rc_via [dict get $rc_values $rc_values_name via_resistance]
 
   # METAL5
   # The platform gives Metal5 less capacitance than any other layer, and
   # extraction reads 58% more at max RC.
-  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance $metal5_capacitance {*}$corner_args
+  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance $rc_metal5 {*}$rc_args
 
   # VIAS
   # Extraction takes 20 ohm a cut from the technology LEF, ten times the
   # platform's 2 ohm, and scales it with the corner.
   foreach via {Via1 Via2 Via3 Via4} {
-    set_layer_rc -via $via -resistance $via_resistance {*}$corner_args
+    set_layer_rc -via $via -resistance $rc_via {*}$rc_args
   }
 }

@@ -166,6 +166,7 @@ core-clean:
 include mk/pad_views.mk
 include mk/sims.mk
 include mk/checks.mk
+include mk/eco.mk
 
 # HAND-OFF VIEWS
 include mk/handoff.mk

@@ -499,3 +499,230 @@ TopMetal1 stripes run north-south and are the partition's supply pins, and
 Metal5 straps cross each macro row to the SRAM supply pins on Metal4. In
 ple_chip a TopMetal1/TopMetal2 ring is fed by the VDD and VSS pads and TopMetal2
 straps cross the core and join its TopMetal1 pins.
+
+ECO: per-plane continuity tolerance
+-----------------------------------
+
+Field data from the outer lasers needs a continuity tolerance of its own for
+each plane. The ECO replaces the single ``TOLERANCE`` register by sixteen
+8-bit entries, one per plane, loaded over SPI. It is made on the closed
+ple_core database, with the outline, pads and macro placement unchanged and
+the same limits. The frozen RTL, testbench, model and flow scripts stay as
+they are, and the changes to the first three are patches in eco/ that the
+build applies to a copy. Everything else in this specification holds for the
+ECO design. The registers and what the host sees are in the interface
+specification, section ECO: per-plane tolerance.
+
+Candidate rule
+~~~~~~~~~~~~~~
+
+- With dist = abs(w - m), the candidate of plane P is near when m is not 0
+  and dist <= ``TOLERANCE[P]``, the entry of plane P (register TOLERANCE_P).
+  A near candidate has the key (0, dist, P) and any other the key (1, 0, P).
+- The rest of the rule stands. Near candidates rank first, nearest first, the
+  rest follow by plane number, and a cell that no candidate is near leaves the
+  choice to the plane number (finding R10 of the design review).
+  ``TOLERANCE[P]`` = 0 accepts only an exact match for plane P.
+- Distances are compared as they are, whatever each plane's own entry. A near
+  candidate at distance 30 whose entry is 200 ranks ahead of one at distance 31
+  whose entry is 40.
+
+Tolerance entries in the scorer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The entries are one packed 128-bit register ``tolerance`` in the scorer,
+  plane P in bits 8P+7 down to 8P. Plane 0's entry therefore keeps the flops
+  and register names of the closed design's register, and 120 flops are new.
+- The entries are reset to 0x10 by ``rst_n`` and kept by both soft resets,
+  like the register that they replace. The other new flops take ``rst_n``
+  alone as well: the pending bit and the read-back register in the scorer,
+  and the entry select and reply flag in the register file. A tolerance write
+  or read therefore behaves during either soft reset as at any other time.
+  While the datapath reset holds the tester, it delivers no result, so a
+  pending write is applied at the end of its first cycle.
+- The scorer decodes writes from the registered configuration write bus, as
+  before. A write of 0x0006 loads every entry and a write of 0x0010 + P loads
+  entry P. The write sets a pending bit, and the address and data are taken
+  from the bus when it is applied, because the bus holds them until the next
+  write. Two SPI writes are at least 1.28 us apart and a write waits at most
+  16/``LANES`` - 1 cycles, so the bus never changes under a pending write.
+- A tolerance read is answered from the scorer. The register file registers a
+  4-bit entry select from the address that the SPI slave holds (plane 0 for
+  0x0006), and the scorer registers the chosen entry. The reply therefore
+  leaves the register file one core cycle later than that of the other
+  registers, well inside the eight turnaround bits. The register file decodes
+  the tolerance addresses in the cycle after the request, so the request
+  decode that feeds its clock-gate enables, the register file's tightest
+  paths, gains no logic.
+- Assertions in the scorer check that no configuration write arrives while a
+  write is pending, that a write is pending for at most 16/``LANES`` cycles, and
+  that the 128-bit entry register changes only at the end of a cycle in which
+  the key stage takes the last plane of a peak or no result.
+
+Effect point
+~~~~~~~~~~~~
+
+Each peak is ranked with one set of sixteen entries. A pending write is
+applied at the end of a cycle in which the ranking-key stage takes the last
+plane of a peak (``result_phase`` = 16/``LANES`` - 1) or takes no result. The
+tester delivers the planes of a peak in consecutive cycles, so the next cycle
+is either idle or the first plane of the next peak. A peak whose ranking has
+begun finishes with the old entries, and every later peak uses the new ones. A
+write of 0x0006 changes all sixteen entries at that same point, so no peak
+sees a mix of old and new values. Unlike a coefficient access, a tolerance
+write takes no issue slot and never delays a peak.
+
+Which peak is the first to see a write made while a row's peaks are being
+ranked depends on SPI timing, which the reference model cannot know. The model
+applies a write at a row boundary, as it does for a coefficient word (finding
+R6 of the design review). The interface gives the window at the ports in which
+a write applies from row r+1 on. Its edges follow from these figures, each for
+a row of 16 peaks, the last of them in the row's last columns:
+
+- Row r is ranked by at most 16 x 16/``LANES`` = 128 cycles (960 ns) after its
+  last peak enters the tester. The last peak can leave the extractor about
+  45 cycles (340 ns) after ``cam_lv`` falls, and the tester and scorer
+  pipeline adds 17 cycles (130 ns). The linker holds the tester back only
+  while its input has no room, and we allow 0.5 us for it. That is an
+  estimate, since the linker's throughput is bounded per dependent step and
+  not per row. These add up to about 1.9 us, so the earliest edge 31 is 2 us
+  after ``cam_lv`` falls.
+- A request reaches the core at most 180 ns after edge 31 and is in use at
+  most 10 cycles (75 ns) later, so the latest edge 31 is 255 ns before
+  ``cam_lv`` of row r+1 rises. A peak at column 0 of row r+1 cannot reach the
+  key stage earlier than that.
+- The blanking after row r must therefore be at least 2.255 us (226
+  ``cam_pclk`` cycles) for a test to write there. The testbench writes at both
+  edges, after a row of 16 peaks in columns 1189 to 1279 and before a row that
+  starts with a peak at column 8.
+
+Timing of the tolerance choice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane L tests plane L * 16/``LANES`` + k in phase k of a peak's slot, so it only
+ever needs its own 16/``LANES`` entries. The 16-way choice is therefore made as
+one choice per lane among that lane's entries, selected by ``result_phase``.
+With ``LANES`` = 2 these are two 8-way choices of 8 bits, each two
+``sg13g2_mux4_1`` and one ``sg13g2_mux2_1`` per bit, two levels. With ``LANES``
+= 4 they would be four 4-way choices.
+
+The choice sits in the ranking-key stage. Its inputs are the tester's result
+registers (``result_w``, ``result_phase``) and the map value register, and its
+outputs are the key registers (``key_distant``, ``key_distance``). The map
+SRAM read ends two register stages earlier, at the registers on the macro pins
+(``map_word``) and the map value register taken six cycles after the pop, so
+the macro's read path (clock-to-output 5.15 to 5.57 ns at the slow corner) is
+not touched.
+
+In the key stage the entry meets the distance only at the final compare. The
+distance takes ``result_w`` across the central gap, a 16-bit subtraction in
+each direction and a select, about 12 levels. The entry takes
+``result_phase`` across the same gap, one select buffer and the two mux levels.
+The added logic therefore runs beside the longest path of the stage and adds no
+level to it. From the slow-corner Liberty at 10 fF loads, the choice is ready
+about 0.9 ns after ``result_phase`` and the distance about 2.5 ns after
+``result_w``. These are estimates, since the key stage has not been timed on
+the closed database for this change. Should the stage lose slack all the same,
+the choice can be registered one cycle ahead from the phase of the tester's
+stage before its result registers (stage S), for 16 more flops and that phase
+as a new tester output. The apply condition then moves to stage S as well: a
+pending write is applied at the end of a cycle in which S holds the last plane
+of a peak or nothing. At that edge the last choice of the old peak still takes
+the old entries and every choice of the next peak takes the new ones, so each
+peak keeps one set. The entry assertion then checks the condition on S.
+
+The ECO copies every register-to-register cone that ends at a new or changed
+register, so the key registers' cones are placed again in full: both 16-bit
+subtractions, the select, the zero tests, the compare and the choice. The
+copied key stage is therefore a new path and is timed on the ECO database with
+the rest, by the ECO's own sign-off configuration. The estimates above only
+say that the entry path is not the longer of the two.
+
+The other new paths are short against the 7.5 ns period (estimates):
+
+- Write enables: the pending bit, the held address decode and the peak
+  boundary (``result_valid``, ``result_phase``) reach the 16 clock-gate
+  enables through about four levels, about 2 ns.
+- Write data: ``cfg_data[7:0]`` reaches the 128 flops through one buffer
+  level per bit, over the configuration bus that already reaches the scorer.
+- Read-back: the select register in the register file, about 1 mm of route to
+  the map channel, a 16-way choice of 8 bits (two ``sg13g2_mux4_1`` levels)
+  and the scorer's output register, then the existing eight wires back to the
+  reply register. Each leg is one cycle and under 3 ns.
+
+Cells added
+~~~~~~~~~~~
+
+The patched RTL was synthesized with the core's own script (``make
+eco-synth``) beside the frozen RTL (``make core-synth``), both in the run
+recorded as 'Per-plane tolerance ECO: patches, tests and synthesis'. Flops are
+counted before scan replacement, as ``sg13g2_dfrbpq_1``, which adds about
+14.5 um2 to each when it becomes ``sg13g2_sdfrbpq_1``.
+
+=================  ===============  ===============  ================  ==============
+module             frozen cells     ECO cells        cells added       area added
+=================  ===============  ===============  ================  ==============
+``u_scorer``       4,758            5,597            839 (129 flops)   12,860 um2
+``u_regs``         1,746            1,801            55 (5 flops)      434 um2
+``ple_core``       48,594           49,544           950               14,831 um2
+=================  ===============  ===============  ================  ==============
+
+Synthesis adds 15 clock gates (233 against 218), so plane 0 keeps the gate of
+the closed design's register. After scan replacement the scorer's new cells
+take about 14,700 um2.
+
+The cones that the ECO copies were counted in the same two netlists, as the
+cells between each changed register's D pin and the flops and clock gates that
+feed it:
+
+=================================================  ====================  ====================
+cone                                               frozen netlist        ECO netlist
+=================================================  ====================  ====================
+key registers (``key_distant``, ``key_distance``)  667 cells, 5,683 um2  956 cells, 8,295 um2
+reply register, valid, entry select, reply flag    129 cells, 1,194 um2  195 cells, 1,546 um2
+read choice (``read_value_q``)                     274 cells, 2,457 um2  267 cells, 2,378 um2
+=================================================  ====================  ====================
+
+The key cone holds the new lane choices, which are part of the scorer's 839
+new cells, and the 667 cells of the frozen key stage, which are placed again.
+The reserve beside the scorer therefore takes at most about 20,400 um2 of its
+30,000 um2 (68%), and the frozen key stage's cells are removed from their
+present place. That leaves room for the buffers that repair adds. The register
+file's new cells and its two copied cones, at most about 520 cells and
+4,400 um2, are placed beside
+``u_regs`` in the output channel, outside the reserve. The free area there is
+to be read from the closed routed database before the ECO script places them.
+The counts are from each run's own mapping, and the netlist that the ECO
+script synthesizes can map these cones differently.
+
+Clock tree and scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every new flop is clocked by clk_core through the register tree, never the
+  SRAM branch. The entries sit behind their clock gates, eight flops to a
+  gate, as synthesis gates every enabled register of ``CLOCK_GATE_MIN_FLOPS``
+  = 8 flops or more. The gates take ``scan_en`` as their test enable, like
+  every gate in the design. Plane 0 keeps the gate of the closed design's
+  register when synthesis gated it, and gets a sixteenth gate otherwise.
+- The gates' clock pins join the scorer's part of the tree. Two new leaf
+  buffers of the tree's own cell, up to eight gates each, hang from the net that
+  feeds the scorer's leaf buffers, so the entries are clocked at the same
+  depth as the scorer's other gated registers. The read-back and pending
+  flops join scorer leaves with spare fanout. The clk_core tree is not built
+  again.
+- The new flops belong to the core clock root. The 129 flops in the scorer
+  are stitched as one segment, in the snake order of their 40 um columns, and
+  the five flops in the register file as another. Each segment is spliced
+  between two neighbouring clk_core flops of one chain, so no lockup latch is
+  needed. The register file shares row 6 with the SPI slave on the clk_spi
+  root, so a splice there between two clk_spi flops, or a clk_spi and a
+  clk_core flop, would need a lockup latch at each crossing of roots. The
+  splice point is chosen to avoid that.
+- The chain that takes the scorer's segment grows from 1,205 to 1,334 flops
+  when the register file's five flops go on another chain, and to 1,339 when
+  they join the same one (1,204 or 1,205 a chain in the run record 'First
+  full pass: ple_core and ple_chip to GDS and sign-off'). It is then about 11%
+  longer than the others and adds 129 or 134 shift cycles (5.2 or 5.4 us at
+  25 MHz) to every scan load. We accept that. Balancing the chains again would
+  restitch flops across the whole routed core, and that is outside an ECO
+  made in metal and the reserve.

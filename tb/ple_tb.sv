@@ -747,11 +747,23 @@ module ple_tb;
         OP_QUIET:
           quiet_check = b[0];
         // Host words are not defined in test mode, so the sink is off while test_mode is 1.
+        // The SRAM models flag any access while test_mode_steady is 1, which rises 50 ns
+        // after test_mode and falls before it, so the clock muxes switching stay outside.
         OP_TEST_MODE: begin
           scan_clock_run = b[2];
           if (b[0])
             sink_enabled = 1'b0;
+          if (!b[0])
+            ple_bench_state::test_mode_steady = 1'b0;
           test_mode = b[0];
+          if (b[0])
+            fork
+              begin
+                #50.0;
+                if (test_mode)
+                  ple_bench_state::test_mode_steady = 1'b1;
+              end
+            join_none
           scan_en = b[1];
           if (!b[0] && !sink_enabled) begin
             sample_time = -1.0;

@@ -670,6 +670,42 @@ def reset_rst():
     case.frame(rows_of(lines, rng, 32, 320))
     case.step()
     case.check_counters()
+
+    # Test mode in band 32, where the upper map SRAMs hold the cells. Row 527 has 16
+    # close lines at the end of its line, so a backlog of its peaks is still being tested
+    # when test_mode rises at the line end, and their map reads and writes fall in test
+    # mode. The SRAM models fail the run on any access then. 512 narrow empty rows lead
+    # to band 32, and the line blanking after row 527 lasts 15 us as above.
+    case.step()
+    case.load_planes(plane_words(case, (32,), centers_of(lines)))
+    late_lines = dense_scene(rng, 196.0, spacing=(6.5, 7.0))
+    tall = [blank_row(16)] * 512 + rows_of(lines, rng, 15, 320) + rows_of(late_lines, rng, 1, 320) \
+        + rows_of(lines, rng, 2, 320)
+    case.step()
+
+    def scan_in_band_32():
+        case.wait_row(527)
+        case.test_mode(scan_clock=True)
+        case.wait(40.0)
+        case.test_mode(test=True, scan_clock=True)
+        case.wait(2000.0)
+        case.test_mode(test=True, shift=True, scan_clock=True)
+        case.wait(4000.0)
+        case.test_mode(test=True, scan_clock=True)
+        case.wait(400.0)
+        case.op(OP_RESET_LOW)
+        case.wait(20.0)
+        case.test_mode()
+        case.reset_pulse(RESET_MIN)
+
+    case.frame(tall, events={527: scan_in_band_32}, row_blanks={527: 1500}, drain=False)
+    case.cut()
+    case.step()
+    case.check_registers()
+    case.check_counters()
+    for plane in range(pm.PLANES):
+        for index in range(4):
+            case.read(coefficient_address(plane, 32, index))
     return case
 
 

@@ -223,3 +223,82 @@ Why the others stay, by reading (not proved):
 This draw can reach at most 24 of 30 with tests that the specification
 supports, so the bar of 26 is not met and the miss stays pending. Coverage
 was not rerun for this change.
+
+
+Sixth run, SRAM access in test mode
+-----------------------------------
+
+We ran ``signoff run signoff/ple_core.toml --only mutants -j 4`` on bf3afce
+first, to get this draw's survivors (554 s). It caught 23 of 30 (control 19
+of 20). Next to the survivors of the fifth run, the draw holds
+``tag_m3[3]`` stuck at 1 in the plane tester, and the read-pointer
+synchronizer's ``sync_q`` was left undecided by its proof instead of being
+proved equivalent, so both count as survivors here.
+
+One of them can be shown. Every SRAM wrapper blocks its macro while
+``test_mode`` is 1, so that scan shift never changes an array. The bench now
+has its own model of RM_IHPSG13_1P_256x64_c2_bm_bist (``[[macro]]`` model at
+both levels, with the kit model's behaviour) that fails the run on any
+access while a bench flag says that ``test_mode`` has been 1 for 50 ns. The
+flag falls before ``test_mode`` does, so the clock muxes switching at either
+edge never fall inside it. The check holds for every 1P SRAM, so a
+coefficient, map or peak-buffer SRAM enabled in test mode fails the run even
+where the band valid bits hide what it stored. Note that the rule is the
+wrappers' own. The specification defines no function in test mode and does
+not state it.
+
+The map SRAM 3 mutant was still not caught by the check alone. In the
+existing test-mode window of ``reset_rst`` only band 0 is in use, which sits
+in map SRAMs 0 and 2, and by the time ``test_mode`` rose the row's peaks had
+all been scored. ``reset_rst`` now ends with a frame of 512 narrow empty rows
+and 18 rows of peaks, which loads band 32's coefficients first. Row 527 has
+16 lines 6.5 to 7 px apart at the end of its line, so some of its peaks are
+still queued at the tester when ``test_mode`` rises at the line end (the
+mutant's first access in test mode comes 0.3 us later). Their map reads fall in test mode, the reset and read-back follow as in
+the first window, and band 32's coefficients are read back. The run takes
+2.3 s (1.4 s before), and the twelve runs take 20 s together. With the
+mutant (``+signoff_mutant=6``, as its ``.log.cmd`` repeats it)::
+
+  %Error: RM_IHPSG13_1P_256x64_c2_bm_bist.sv:50: Assertion failed in ple_tb.dut.u_core.u_scorer.u_map_sram_3.u_macro:  read of address 1 while test_mode is 1
+
+On e0895f2, ``signoff run --only design,bench`` passes every run, and the
+mutants run (593 s) gave:
+
+==================  ================  ================
+run                 all modules       control logic
+==================  ================  ================
+bf3afce, before     23 of 30 (77%)    19 of 20 (95%)
+e0895f2             24 of 30 (80%)    19 of 20 (95%)
+bar                 85%               70%
+==================  ================  ================
+
+Survivors, by reading the RTL (not proved):
+
+==================================================  ==========================================
+mutant                                              reason
+==================================================  ==========================================
+``d_tap_q`` never reset                             loaded with its valid flag, as before
+``ready_q`` never reset                             no word within two host edges of reset
+``sync_q`` of the read-pointer synchronizer         reloaded before the write side leaves reset
+refs bit 9 of a merge child (bit 11)                at most 511 references, as before
+``completion_merge_op`` constant bit                adds only a stall cycle after a join
+``tag_m3[3]`` stuck at 1                            the tester is idle only at phase 0
+``find_hop`` stuck at 1 (control)                   a found root's label and count are fixed
+==================================================  ==========================================
+
+- ``tag_m3[3]`` is the valid bit of the tester's last tag stage. Stuck at 1,
+  the scorer merges a result in every cycle. A result at phase 0 restarts
+  the best two, and the tester's phase wraps to 0 after the last plane and
+  stays there while it is idle, so every real peak still starts from its own
+  phase-0 result and the extra results are never sent.
+- ``sync_q`` is reset together with the write side of the pixel FIFO by
+  ``rst_pix_n``, which is released only after two ``cam_pclk`` edges. The
+  first of them already loads ``sync_q`` from the reset ``meta_q``.
+- ``find_hop`` as the condition of the label capture reloads
+  ``find_label`` and ``find_count`` in every cycle after the find. The word
+  can change after that only through a write to the root, and a released
+  row's roots are resolved (frozen when the row is forced), so only their
+  references change while the peak waits for its issue.
+
+The bar of 26 is not met on this draw, so the miss stays in signoff/pending
+with its figure. Coverage was not rerun.

@@ -1830,10 +1830,12 @@ def r7_truncate():
     # The pixel FIFO fills, drops the rest of row 3 and keeps its line end, and drops
     # the whole of row 4, whose first pixels find the line end still waiting. Both rows
     # count as cut. Row 3's peaks lie below column 100, well before the cut, so the
-    # model takes row 3 whole and row 4 as a row without peaks. The host is paused
-    # while the clock is stopped.
+    # model takes row 3 whole and row 4 as a row without peaks. Row 4 also has a spot
+    # at column 330, which arrives after the core has restarted and must be dropped
+    # with the rest of that row. The host is paused while the clock is stopped.
     case.step()
     rows = rows_of(scene, rng, 12, 384)
+    add_spot(rows[4], 330.0, 200)
 
     def stop_core():
         case.host_ready(0)
@@ -1845,7 +1847,8 @@ def r7_truncate():
 
     cut = [pixels if row != 4 else blank_row(384) for row, pixels in enumerate(rows)]
     assert len(case.model.peaks_of_row(rows[4])) > 0
-    assert all(column < 100 for pixels in rows for column, _ in case.model.peaks_of_row(pixels))
+    assert all(column < 100 for pixels in rows[:4] + rows[5:] for column, _ in case.model.peaks_of_row(pixels))
+    assert any(column > 300 for column, _ in case.model.peaks_of_row(rows[4]))
     case.frame(rows, events={2: stop_core}, row_blanks={3: 4}, model_rows=cut)
     case.read(pm.STATUS)
     case.write(pm.STATUS, 0x0000)

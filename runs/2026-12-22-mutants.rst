@@ -254,8 +254,9 @@ all been scored. ``reset_rst`` now ends with a frame of 512 narrow empty rows
 and 18 rows of peaks, which loads band 32's coefficients first. Row 527 has
 16 lines 6.5 to 7 px apart at the end of its line, so some of its peaks are
 still queued at the tester when ``test_mode`` rises at the line end (the
-mutant's first access in test mode comes 0.3 us later). Their map reads fall in test mode, the reset and read-back follow as in
-the first window, and band 32's coefficients are read back. The run takes
+mutant's first access in test mode comes 0.3 us later). Their map reads fall
+in test mode, the reset and read-back follow as in the first window, and
+band 32's coefficients are read back. The run takes
 2.3 s (1.4 s before), and the twelve runs take 20 s together. With the
 mutant (``+signoff_mutant=6``, as its ``.log.cmd`` repeats it)::
 
@@ -300,5 +301,74 @@ refs bit 9 of a merge child (bit 11)                at most 511 references, as b
   row's roots are resolved (frozen when the row is forced), so only their
   references change while the peak waits for its issue.
 
-The bar of 26 is not met on this draw, so the miss stays in signoff/pending
-with its figure. Coverage was not rerun.
+The bar of 26 is not met on the core's draw.
+
+The chip's draw
+~~~~~~~~~~~~~~~
+
+The chip's draw comes from the whole RTL under ``ple_chip`` and shares few
+mutants with the core's. We ran ``signoff run signoff/ple_chip.toml --only
+mutants -j 4`` on e0895f2 (718 s), which has the SRAM test-mode check, and it
+caught 22 of 30, the figure of the third pass. The one SRAM enable drawn
+here (coefficient SRAM 2 enabled in test mode) fails on the new check in
+the band-32 window. The figure did not move, so the coefficient read-back
+probably caught it before. One survivor could be shown.
+``~cut_q`` stuck at 1 in the pixel FIFO's write enable lets a row that the
+FIFO has cut resume once there is room. In ``r7_truncate`` the core clock
+stops from the tail of row 3 to the middle of row 4, and row 4 is dropped
+whole, but its pixels after the restart held no peak. Row 4 now has a spot
+at column 330, which only the mutant lets through. By hand
+(``+signoff_mutant=8`` with the chip run's bench)::
+
+  ERROR at 1108728.8 ns, step 9: segment 7 peak 32 word 0: got 8e00 (unlabeled 1, u 3584) fs 0, expected 0281 (unlabeled 0, u 641) fs 0
+  ERROR at 1108743.8 ns, step 9: segment 7 peak 32 word 1: got 0100 (row 4, label 0, provisional 0, gap 0) fs 0, expected 0140 (row 5, label 0, provisional 0, gap 0) fs 0
+
+``signoff run --only design,bench`` passes every run on 1989cd6 at both
+levels, and the mutants run on it (675 s) gave:
+
+==================  ================  ================
+run                 all modules       control logic
+==================  ================  ================
+e0895f2             22 of 30 (73%)    18 of 20 (90%)
+1989cd6             23 of 30 (77%)    18 of 20 (90%)
+bar                 85%               70%
+==================  ================  ================
+
+Survivors, by reading the RTL (not proved):
+
+=====================================================  ==========================================
+mutant                                                 reason
+=====================================================  ==========================================
+``d_tap_q`` never reset                                as at the core
+``queue_row`` never reset (peak buffer)                written at each claim before it is read
+``bit_count_q != 6'd40`` constant bit 4 (SPI)          bits past 39 decide nothing
+frame-end entry data bit 2 (camera port)               the extractor uses only the entry's kind
+core clock mux test input stuck at 0                   stops clk_core in test mode only
+``busy_cycles_hi_q[6]`` stuck at 0                     needs 2^22 busy cycles (31 ms)
+``release_id == i`` constant bit 3 (free view)         one cycle early free of one id pair
+prev ``first_row`` kept on a merge (control)           not analysed in this round
+``pop_allowed`` stuck at 1 (control)                   not analysed in this round
+=====================================================  ==========================================
+
+- The SPI bit counter stops at 40, and the mutant lets it run on to 56.
+  Every decision in the shift logic is taken below bit 40, and the 6-bit
+  counter wraps in neither case, so the frame decodes the same.
+- With the core clock mux's test input at 0, clk_core stops while
+  ``test_mode`` is 1. The bench checks no host word in test mode, and
+  ``rst_n`` clears the core before functional cycles resume. The scan shift
+  simulation on the netlist covers the test clock.
+- The free view shows a released id in the search one cycle before the free
+  map has it. The mutant shows the release of id i^8 as a release of i for
+  that one cycle, which matters only when an allocation in that cycle would
+  take one of the two.
+- ``pop_allowed`` stuck at 1 lets peaks leave the queue while the linker's
+  input FIFO is full, while eight items are in flight, before the map
+  buffers swap after a frame start, and while the scorer clears a band. A
+  probe with a backlog of 16 peaks before a band-opening row end and a peak
+  at column 4 of the next row, one cycle of blanking apart, passed with the
+  mutant. A test will need a peak that pops while one of these holds and a
+  map or linker result that differs for it.
+
+The bar of 26 is met at neither level, so both misses stay in
+signoff/pending with their figures. Coverage was not rerun, and gatesim was
+not run with the new SRAM model, because this worktree has no netlists.

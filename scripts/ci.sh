@@ -60,6 +60,7 @@ step ci_checks_bad_input make test-ci-core
 signoff_step core_early signoff/ple_core.toml --early build/ple_core/results/3_3_place_gp.odb -j 4
 
 # PLE_CHIP
+step fill_test make test-fill
 step chip_synth make chip-synth NUM_CORES=4
 signoff_step chip_early signoff/ple_chip.toml --early build/ple_chip/results/1_2_yosys.v -j 4
 

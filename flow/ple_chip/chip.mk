@@ -129,7 +129,7 @@ chip-density:
 # A small chip of the same build, with the seal ring's sloped corners, pads, SRAM stand-ins and channels
 # with 2 um gaps, is filled and held to the kit's fill tables, the grid of the fill layers, the density
 # rules and the extra rules. FILL_TEST_SCRIPT selects another fill script.
-FILL_TEST_BUILD ?= build/fill_test
+FILL_TEST_BUILD ?= $(CURDIR)/build/fill_test
 FILL_TEST_SCRIPT ?= flow/ple_chip/fill.py
 FILL_TEST_THREADS := 3
 FILL_TEST_PYTHON ?= $(or $(PYTHON_EXE),python3)

@@ -54,9 +54,9 @@ eco-bench-build:
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -j 4 --top-module ple_tb \
 	  --Mdir $(ECO_BENCH)/obj -o bench -I$(ECO_BENCH_RTL) \
 	  $(ECO_BENCH_RTL)/ple_pkg.sv $(filter-out %/ple_pkg.sv,$(wildcard $(ECO_BENCH_RTL)/*.sv)) \
+	  $(ECO_BENCH_TB)/models/ple_bench_state.sv \
 	  $(ECO_BENCH_TB)/ple_tb.sv $(ECO_BENCH_TB)/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv \
-	  $(ECO_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-	  $(ECO_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(ECO_BENCH_TB)/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv \
 	  $(ECO_BENCH)/pads.v scripts/sim/clock_gates.v \
 	  $(ECO_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(ECO_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	  > $(ECO_BENCH)/build.log 2>&1 || { grep "%Error" $(ECO_BENCH)/build.log | head -5; exit 1; }

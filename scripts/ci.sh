@@ -50,6 +50,8 @@ signoff_step core_function signoff/ple_core.toml --only lock,design,bench -j 4
 signoff_step chip_function signoff/ple_chip.toml --only lock,design,bench -j 4
 signoff_step core_mutants signoff/ple_core.toml --only mutants -j 8
 signoff_step core_coverage signoff/ple_core.toml --only coverage -j 4
+step eco_bench make eco-bench
+step eco_bench_bad_inputs make eco-bench-bad
 step four_state make four-state
 step four_state_bad_input make test-four-state-bad
 
@@ -58,6 +60,11 @@ step core_flow make ci-core NUM_CORES=8
 step floorplan_check_bad_input make test-check-floorplan
 step ci_checks_bad_input make test-ci-core
 signoff_step core_early signoff/ple_core.toml --early build/ple_core/results/3_3_place_gp.odb -j 4
+
+# HAND-OFF SCRIPTS ON SMALL CASES
+step pad_list_test make test-pad-list
+step handoff_test make test-handoff
+step handoff_reports_test make test-handoff-reports
 
 # PLE_CHIP
 step fill_test make test-fill

@@ -209,17 +209,14 @@ core-eco-change-edit:
 
 # TIMING AND EDGES
 # The rounds of the closed core's timing ECO, in the same order and with the
-# same script, then one detailed route from the last round's guides. Each
-# round reads the wire RC of its own corner: set_rc.tcl names the corners,
-# which a one-corner session does not define (STA-0107).
+# same script, then one detailed route from the last round's guides.
 core-eco-change-repair:
 	input=$(ECO_CORE_RESULTS)/5_3_eco_guides.odb; round=0; \
 	for step in $(CORE_ECO_ROUNDS); do \
 	  round=$$((round + 1)); corner=$${step%%:*}; rest=$${step#*:}; mode=$${rest%%:*}; repairs=$${rest#*:}; \
 	  output=$(ECO_CORE_RESULTS)/5_4_eco_$$round.odb; \
 	  ECO_CORNER=$$corner ECO_MODE=$$mode ECO_REPAIRS="$$(echo $$repairs | tr , ' ')" ECO_IN=$$input ECO_OUT=$$output \
-	    $(call ECO_CORE_RUN,5_4_eco_$${round}_$${mode}_$$corner,flow/ple_core/eco.tcl) \
-	    LAYER_PARASITICS_FILE=$(CURDIR)/flow/ple_core_eco/set_rc_corner.tcl || exit 1; \
+	    $(call ECO_CORE_RUN,5_4_eco_$${round}_$${mode}_$$corner,flow/ple_core/eco.tcl) || exit 1; \
 	  input=$$output; \
 	done; \
 	ECO_IN=$$input ECO_OUT=$(ECO_CORE_RESULTS)/5_4_eco_routed.odb $(call ECO_CORE_RUN,5_4_eco_route,flow/ple_core/eco_route.tcl) || exit 1

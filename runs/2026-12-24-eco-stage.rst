@@ -148,26 +148,27 @@ Timing round
 
 The first timing round (slow corner, functional mode, flow/ple_core/eco.tcl)
 was started on the edited database after global routing, to see the closed
-core's script run on it. It stopped at once:
+core's script run on it. On this branch's first base it stopped at once,
+because set_rc.tcl then named both corners and a one-corner session defines
+none:
 
 .. code-block:: text
 
    [ERROR STA-0107] slow is not the name of a scene.
    Error: eco.tcl, 19 STA-0107
 
-eco.tcl loads one corner's libraries and defines no corners, and it sources
-set_rc.tcl, whose lines name the slow and fast corners since the wire RC
-change. The closed core's own ``make core-eco`` runs the same script with the
-same file in the same kind of session, so we expect it to stop the same way.
-We did not run it. The ECO's rounds read
-flow/ple_core_eco/set_rc_corner.tcl instead, which applies the round's
-corner's lines without the name. With it the round ran on to extraction and
-stopped there, as it must on a core without detailed routes:
+The wire RC file on main takes one-corner sessions (commit f20aa01). After
+merging it, the round ran with the closed script as it is and stopped at
+extraction, as it must on a core without detailed routes:
 
 .. code-block:: text
 
    [WARNING RCX-0107] Nothing is extracted out of 68590 nets!
    Error: eco.tcl, 28 cannot read file .../objects/eco_func_slow.spef.
+
+A detailed route of the edited core after global routing (eco_route.tcl, four
+threads) was started and stopped by us after 12 minutes in pin access, since
+it could not end within this work.
 
 Not run or open
 ---------------

@@ -52,12 +52,14 @@ sdc = ["constraints/ple_chip_func.sdc"]
 name = "shift"
 sdc = ["constraints/ple_chip_shift.sdc"]
 
+# The bench models are the patched bench's copies.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["build/eco/tb/models/ple_bench_state.sv", "build/eco/tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+model = ["build/eco/tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 # CORE
 # The chip flow's abstract of the core carries the antenna areas of its ports,

@@ -123,8 +123,11 @@ passed:
 .. code-block:: text
 
    PASS  design       14 of 14 items passed, 2 s
-   PASS  bench        18 of 18 items passed, 20 s
+   PASS  bench        18 of 18 items passed, 21 s
    figures: bench_peak_interval_cycles=8
+
+signoff/ple_chip_eco.toml passed the same two checks (bench 18 of 18, peak
+interval 8), both on the bench models of main's commit 9edd9d4.
 
 Scratch copies of the core's configuration ran the frozen check alone. With
 the test change on the placed core (3_place.odb as the start) its figures

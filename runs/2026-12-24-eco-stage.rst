@@ -110,7 +110,16 @@ database, which lacks the change:
 
 That line is from the 16-register test change (lane 1's own tolerance
 register and ``u_regs/cfg_data[15:8]``) in a copy of the frozen RTL, run the
-same way on 3_place.odb and 4_cts.odb.
+same way on 3_place.odb and 4_cts.odb. With the real patch on 5_1_grt.odb it
+fails as well:
+
+.. code-block:: text
+
+   ECO check FAIL: {'registers_new': 134, 'registers_changed': 101, 'clock_gates_new': 16, 'endpoints_changed': 102, 'registers_reclocked': 8}
+
+The last run of the edit steps (``make core-eco-change-edit`` on 5_1_grt.odb,
+commit a09e456 with main merged) gave the same figures as above, 0 changed
+nets without guides and the check passing.
 
 Sign-off configurations
 -----------------------

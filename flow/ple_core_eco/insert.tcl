@@ -9,7 +9,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set ::touched [dict create]
 set ::released [dict create]
-set ::new_nets [dict create]
 
 # New cells and nets carry a property, so that the later steps find them.
 proc mark {object name value} {
@@ -45,7 +44,6 @@ proc new_net {name} {
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $name]
     mark $net eco_touched 1
-    dict set ::new_nets $name $net
   }
   return $net
 }
@@ -138,7 +136,6 @@ proc join_pin {iterm net} {
 
 set register_names [dict get $changes register_names]
 set area_added 0.0
-set dbu [$block getDbUnitsPerMicron]
 proc area {inst} {
   set master [$inst getMaster]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -161,7 +161,7 @@ each run's record in this folder.
      - +950 cells, +14,831 um2 before scan
      - Per-plane tolerance ECO: patches, tests and synthesis
    * - ECO stage, edits on copies of the closed core during its build
-     - d851812 (stage), 02d90fc (patches)
+     - a09e456 (stage, main merged), 02d90fc (patches)
      - ECO edits, placement, clock and scan joins and guides on 4_cts and 5_1_grt
      - n/a
      - n/a

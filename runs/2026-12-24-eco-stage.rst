@@ -101,7 +101,16 @@ register-file flops sit where their nets pull them, between the register file
 and the reserve, and join chain 5 there.
 
 The real patch ran the same way on 5_1_grt.odb, where every changed net got
-guides. The netlist check (``make test-eco-check-bad``) fails on the closed
+guides. The project's scan shift simulation (``make scan-shift`` with
+``SCAN_ODB`` set to a copy of that edited core) counts the same lengths and
+passes:
+
+.. code-block:: text
+
+   Scan flops: 9762, on the chains: 9762.
+   chain 7: length 1334 (database 1334), 1462 bits intact
+   SCAN SHIFT PASS: 8 chains of 1199 to 1334 flops, every bit intact and known, 4194 shift cycles at 40.0 ns
+ The netlist check (``make test-eco-check-bad``) fails on the closed
 database, which lacks the change:
 
 .. code-block:: text
@@ -193,6 +202,7 @@ Not run or open
 - The ECO sign-off bench holds twelve runs, the six new ones and six of the
   closed ones (workload, reset_rst, reset_datapath, reset_spi_bits,
   coef_reload, tolerance). The other six run only in ``make eco-bench``.
-- The scan shift simulation of the longer chain 7.
+- The scan shift simulation ran on the edited core before repair and routing,
+  not on a final ECO database.
 - The new runs print no figure, so the ECO's bench goal is the workload's
   peak interval.

@@ -24,12 +24,13 @@ Netlist comparison
 ------------------
 
 No tool computes the patch. Each endpoint (register and clock gate inputs,
-macro inputs, output ports) is simulated in both netlists on 4,096 random
+macro inputs, output ports) is simulated in both netlists on 5,120 random
 patterns over the same leaves (register outputs by name, ports, macro
 outputs), and an endpoint whose words differ is changed. Its cone is copied
 from the patched netlist until it meets a net whose word a net of the closed
 netlist, still in the database, already carries. The patterns come in blocks
-with a chance of a one of 1/2, 1/4, 1/8 and 1/32 and their complements.
+with a chance of a one of 1/2, 1/4, 1/8 and 1/32 and their complements, and
+two blocks in which every bus holds a small number.
 
 The first versions failed in these ways, each fixed before the runs below:
 
@@ -164,6 +165,41 @@ check passed:
 Every entry of the list must match a change, so it has to be read again on
 the routed core, where repair also moves and resizes cells.
 
+Equivalence against the patched synthesis
+-----------------------------------------
+
+A scratch copy of the core's ECO configuration, pointed at the edited core
+after global routing, ran sign-off's equivalence check alone. It failed, so
+the edited core does not yet compute the patched netlist:
+
+.. code-block:: text
+
+   FAIL  equiv        4 of 6 items passed, 76 s
+           fail registers: 10 of 9762 registers' next states differ from the synthesised netlist: u_regs.read_value_q[0], ...
+           fail resets: 1 of 9762 registers' resets and sets differ from the synthesised netlist: u_scorer.tolerance_value[4]
+
+The differing registers are the register file's read value, bit 4 of its
+reply and the scorer's read-back register, whose closed flop (bit 4 resets to
+one) the stage keeps and rewires. The random patterns had taken these cones as
+equal, and the stage's own netlist check, which uses the same patterns,
+passed. Two more pattern blocks, in which every bus holds a small number
+(below 64, then below 16), made 31 more endpoints of the register file and
+the read-back register change (106 in all, 1,206 cells added, 550 removed).
+The equivalence check then still failed, on fewer registers:
+
+.. code-block:: text
+
+   FAIL  equiv        4 of 6 items passed, 54 s
+           fail registers: 6 of 9762 registers' next states differ from the synthesised netlist: u_regs.read_value_q[2], u_regs.read_value_q[3], u_regs.read_value_q[6], u_regs.read_value_q[7], u_regs.reply_data[4] and 1 more
+           fail resets: 1 of 9762 registers' resets and sets differ from the synthesised netlist: u_scorer.tolerance_value[4]
+
+The cause was not found within this work. A comparison by cone shape (same
+cells, pins and leaves) was tried as the proof, and took 2,453 endpoints that
+the patterns call equal as changed, 20,637 cells to copy, because every unit
+that imports the patched package is synthesized anew. The comparison needs a
+proof of the endpoints whose cones differ in shape, and the reset of
+``tolerance_value[4]`` needs to be understood, before the stage is used.
+
 Timing round
 ------------
 
@@ -197,8 +233,10 @@ Not run or open
 - Repair rounds, detailed routing, finish, views and the chip around the ECO
   core (no routed closed database yet). ``make chip-eco`` was only expanded
   with ``make -n``.
-- Equal words on 4,096 patterns are not a proof. The ECO's own sign-off
-  (equiv against the patched synthesis) is the proof and was not run.
+- Equal words on random patterns are not a proof, and sign-off's
+  equivalence check fails on the edited core (six registers and one reset,
+  above). The stage's own netlist check passes there, so it is weak against
+  exactly this fault.
 - The ECO sign-off bench holds twelve runs, the six new ones and six of the
   closed ones (workload, reset_rst, reset_datapath, reset_spi_bits,
   coef_reload, tolerance). The other six run only in ``make eco-bench``.

@@ -10,7 +10,10 @@ from collections import defaultdict
 # that comparators and wide ANDs see their rare cases.
 BLOCK = 512
 BIASES = [(1, 0), (1, 0), (2, 0), (2, 1), (3, 0), (3, 1), (5, 0), (5, 1)]
-WIDTH = BLOCK * len(BIASES)
+# Two more blocks give each bus a small number (below 64, then below 16) in
+# every pattern, so that address decodes of low addresses are met.
+BUS_LIMITS = [64, 16]
+WIDTH = BLOCK * (len(BIASES) + len(BUS_LIMITS))
 MASK = (1 << WIDTH) - 1
 CLOCK_PINS = ("CLK", "GATE_N", "GATE")
 SCAN_PINS = ("SCD", "SCE")
@@ -237,6 +240,23 @@ class Netlist:
 # Every leaf takes the same random word in both netlists, and a net's word is
 # its function over those words. Equal words are taken as equal functions,
 # which the patterns do not prove: the equivalence check of sign-off does.
+BUS_VALUES = {}
+
+
+def bus_bits(name, limit):
+    match = re.match(r"(.*)\[(\d+)\]$", name)
+    if not match:
+        return None
+    base, index = match.group(1), int(match.group(2))
+    if (base, limit) not in BUS_VALUES:
+        generator = random.Random(f"{base} {limit}")
+        BUS_VALUES[(base, limit)] = [generator.randrange(limit) for pattern in range(BLOCK)]
+    word = 0
+    for pattern, number in enumerate(BUS_VALUES[(base, limit)]):
+        word |= ((number >> index) & 1) << pattern
+    return word
+
+
 def leaf_value(leaf):
     if leaf[0] == "const":
         return MASK if leaf[1] else 0
@@ -248,6 +268,12 @@ def leaf_value(leaf):
             bits = generator.getrandbits(BLOCK)
             word = word | bits if ones else word & bits
         value |= word << (index * BLOCK)
+    name = leaf[1] if leaf[0] != "macro" else f"{leaf[1]}/{leaf[2]}"
+    for offset, limit in enumerate(BUS_LIMITS):
+        word = bus_bits(name, limit)
+        if word is None:
+            word = generator.getrandbits(BLOCK)
+        value |= word << ((len(BIASES) + offset) * BLOCK)
     return value
 
 

@@ -2,7 +2,9 @@ import json
 import os
 import random
 import re
+import subprocess
 import sys
+import tempfile
 import threading
 from collections import defaultdict
 
@@ -238,8 +240,8 @@ class Netlist:
 
 # RANDOM PATTERNS
 # Every leaf takes the same random word in both netlists, and a net's word is
-# its function over those words. Equal words are taken as equal functions,
-# which the patterns do not prove: the equivalence check of sign-off does.
+# its function over those words. Different words show a change, and equal
+# words only nominate a pair for the proof below.
 BUS_VALUES = {}
 
 
@@ -300,6 +302,169 @@ class Simulation:
             result = eval(self.programs[function], {}, {"pins": pins}) & MASK
         self.values[bit] = result
         return result
+
+
+# PROOF
+# Equal words only nominate a pair of nets. A pair counts as equal when ABC
+# proves it over the shared leaves (registers cut by key), and a pair that
+# ABC refutes or leaves undecided counts as different.
+PROOF_CONFLICTS = int(os.environ.get("ECO_PROOF_CONFLICTS", "2000"))
+PROOF_SECONDS = int(os.environ.get("ECO_PROOF_SECONDS", "1200"))
+
+
+class Literal:
+    def __init__(self, graph, value):
+        self.graph = graph
+        self.value = value
+
+    def __invert__(self):
+        return Literal(self.graph, self.value ^ 1)
+
+    def __and__(self, other):
+        return Literal(self.graph, self.graph.conjunction(self.value, other.value))
+
+    def __or__(self, other):
+        return ~(~self & ~other)
+
+    def __xor__(self, other):
+        return (self & ~other) | (~self & other)
+
+
+class Graph:
+    def __init__(self):
+        self.inputs = {}
+        self.nodes = [None]
+        self.table = {}
+
+    def input(self, key):
+        if key not in self.inputs:
+            self.nodes.append(("input", key))
+            self.inputs[key] = 2 * (len(self.nodes) - 1)
+        return self.inputs[key]
+
+    def conjunction(self, left, right):
+        if left > right:
+            left, right = right, left
+        if left == 0 or left == right ^ 1:
+            return 0
+        if left == 1 or left == right:
+            return right
+        if (left, right) not in self.table:
+            self.nodes.append(("and", left, right))
+            self.table[(left, right)] = 2 * (len(self.nodes) - 1)
+        return self.table[(left, right)]
+
+    # Binary AIGER wants the inputs first, so the nodes are numbered again.
+    def write(self, path, outputs):
+        order = [index for index, node in enumerate(self.nodes) if node and node[0] == "input"]
+        order += [index for index, node in enumerate(self.nodes) if node and node[0] == "and"]
+        number = {index: position + 1 for position, index in enumerate(order)}
+
+        def renumber(literal):
+            return 2 * number[literal >> 1] + (literal & 1) if literal > 1 else literal
+
+        inputs = len(self.inputs)
+        with open(path, "wb") as output:
+            output.write(f"aig {len(order)} {inputs} 0 {len(outputs)} {len(order) - inputs}\n".encode())
+            for literal in outputs:
+                output.write(f"{renumber(literal)}\n".encode())
+            for index in order[inputs:]:
+                left, right = sorted((renumber(self.nodes[index][1]), renumber(self.nodes[index][2])), reverse=True)
+                for delta in (2 * number[index] - left, left - right):
+                    while delta >= 0x80:
+                        output.write(bytes([(delta & 0x7F) | 0x80]))
+                        delta >>= 7
+                    output.write(bytes([delta]))
+
+
+class Cones:
+    def __init__(self, netlist, graph):
+        self.netlist = netlist
+        self.graph = graph
+        self.literals = {}
+        self.programs = {}
+
+    # Q_N is taken as the inverse of Q, and every other leaf as an input of
+    # its own, shared by both netlists where the leaves match.
+    def leaf_literal(self, leaf):
+        if leaf[0] == "const":
+            return leaf[1]
+        if leaf[0] == "q" and leaf[2] == "Q_N":
+            return self.graph.input(json.dumps(["q", leaf[1], "Q"])) ^ 1
+        return self.graph.input(json.dumps(leaf))
+
+    def literal(self, bit):
+        if bit in self.literals:
+            return self.literals[bit]
+        leaf = self.netlist.leaf(bit)
+        if leaf is not None:
+            result = self.leaf_literal(leaf)
+        else:
+            name, pin = self.netlist.driver[bit]
+            cell = self.netlist.cells[name]
+            function = self.netlist.library[cell["type"]]["functions"][pin]
+            if function not in self.programs:
+                self.programs[function] = python_expression(function)
+            pins = {input_pin: Literal(self.graph, self.literal(bits[0])) for input_pin, bits in cell["connections"].items()
+                    if cell["port_directions"].get(input_pin) == "input"}
+            result = eval(self.programs[function], {}, {"pins": pins}).value
+        self.literals[bit] = result
+        return result
+
+
+class Prover:
+    def __init__(self, closed, patched):
+        self.graph = Graph()
+        self.cones = {"closed": Cones(closed, self.graph), "patched": Cones(patched, self.graph)}
+        self.results = {}
+        self.counts = {"proved_by_structure": 0, "proved_by_abc": 0, "refuted_or_undecided": 0}
+
+    # pairs: ((side, bit), (side, bit)); returns the set of pairs proved equal.
+    def prove(self, pairs):
+        open_pairs = []
+        outputs = []
+        for pair in pairs:
+            if pair in self.results:
+                continue
+            first = self.cones[pair[0][0]].literal(pair[0][1])
+            second = self.cones[pair[1][0]].literal(pair[1][1])
+            if first == second:
+                self.results[pair] = True
+                self.counts["proved_by_structure"] += 1
+                continue
+            open_pairs.append(pair)
+            outputs.append((Literal(self.graph, first) ^ Literal(self.graph, second)).value)
+        if open_pairs:
+            proved = self.run_abc(outputs)
+            for pair, result in zip(open_pairs, proved):
+                self.results[pair] = result
+                self.counts["proved_by_abc" if result else "refuted_or_undecided"] += 1
+        return {pair for pair in pairs if self.results.get(pair)}
+
+    # &fraig merges proved nodes, and &sat -z sets each output that it proves
+    # to constant 0. An output left other than 0 is not proved, and a failed
+    # or timed-out run proves nothing.
+    def run_abc(self, outputs):
+        with tempfile.TemporaryDirectory(prefix="eco_proof_") as folder:
+            miter = os.path.join(folder, "miter.aig")
+            rest = os.path.join(folder, "rest.aig")
+            self.graph.write(miter, outputs)
+            script = (f"&r {miter}; &st; &fraig -x -C {PROOF_CONFLICTS}; "
+                      f"&sat -a -z -C {PROOF_CONFLICTS}; &w {rest}")
+            try:
+                run = subprocess.run(["yosys-abc", "-c", script], capture_output=True, text=True, timeout=PROOF_SECONDS)
+            except subprocess.TimeoutExpired:
+                print(f"ECO proof: ABC timed out after {PROOF_SECONDS} s, {len(outputs)} pairs left unproved")
+                return [False] * len(outputs)
+            if run.returncode != 0 or not os.path.exists(rest):
+                print(f"ECO proof: ABC failed, {len(outputs)} pairs left unproved: {run.stdout[-300:]}{run.stderr[-300:]}")
+                return [False] * len(outputs)
+            with open(rest, "rb") as result:
+                header = result.readline().split()
+                if header[0] != b"aig" or int(header[3]) != 0 or int(header[4]) != len(outputs):
+                    print(f"ECO proof: unexpected ABC output header {header}, {len(outputs)} pairs left unproved")
+                    return [False] * len(outputs)
+                return [int(result.readline()) == 0 for output in outputs]
 
 
 def database_names(names):
@@ -406,10 +571,30 @@ def compare(closed, patched):
     new_gates = sorted(set(patched.gates) - set(closed.gates))
     removed_gates = sorted(set(closed.gates) - set(patched.gates))
 
-    changed_points = []
-    for point, bit in sorted(patched_points.items()):
-        if point not in closed_points or patched_sim.value(bit) != closed_sim.value(closed_points[point]):
-            changed_points.append(point)
+    # An endpoint is unchanged only where its two cones are proved equal.
+    prover = Prover(closed, patched)
+    candidates = {point: (("closed", closed_points[point]), ("patched", bit)) for point, bit in patched_points.items()
+                  if point in closed_points and patched_sim.value(bit) == closed_sim.value(closed_points[point])}
+    proved = prover.prove(list(candidates.values()))
+    changed_points = sorted(point for point in patched_points if point not in candidates or candidates[point] not in proved)
+    unproved = sorted(point for point in candidates if candidates[point] not in proved)
+    for point in unproved:
+        print(f"ECO proof: endpoint {' '.join(point)} has equal words but is not proved equal")
+
+    # A merged register stands for the one it equals only if its inputs are
+    # proved equal to that register's.
+    merged_pairs = {}
+    for closed_name, kept_name in merged.items():
+        first = closed.cells[next(name for name in closed.cells if closed.kind(name) == "register"
+                                  and SUFFIX.sub("", name) == closed_name)]
+        second = closed.cells[closed.registers[kept_name]]
+        for pin, bits in first["connections"].items():
+            if first["port_directions"].get(pin) == "input" and pin not in CLOCK_PINS + SCAN_PINS:
+                merged_pairs[(("closed", bits[0]), ("closed", second["connections"][pin][0]))] = closed_name
+    merged_proved = prover.prove(list(merged_pairs))
+    for pair, closed_name in merged_pairs.items():
+        if pair not in merged_proved:
+            raise SystemExit(f"ECO: merged register {closed_name} is not proved equal to {merged[closed_name]}")
 
     clock_changes = []
     for key in sorted(set(patched.registers) & set(closed.registers)):
@@ -431,11 +616,62 @@ def compare(closed, patched):
         word = closed_sim.value(bit)
         if word in (0, MASK):
             continue
-        known.setdefault(word, []).extend(candidates)
+        known.setdefault(word, []).append((bit, candidates))
 
+    # A copied cone stops at a closed net only where the two are proved
+    # equal. Nets nominated by their words are proved after each pass, and
+    # the pass is made again without those that fail.
+    refuted = set()
+    for attempt in range(20):
+        cells, edits, registers, gates, clocks, used = copy_cones(
+            closed, patched, patched_sim, patched_points, changed_points, new_registers, new_gates, clock_changes,
+            known, refuted)
+        proved = prover.prove(sorted(used))
+        failed = used - proved
+        print(f"ECO proof: pass {attempt + 1}, {len(used)} closed nets reused, {len(failed)} of them not proved")
+        if not failed:
+            break
+        refuted |= failed
+    else:
+        raise SystemExit("ECO: reused closed nets still unproved after 20 passes")
+    for name, value in prover.counts.items():
+        print(f"ECO proof {name}: {value}")
+
+    # Registers that stay keep their database names, which are the closed netlist's.
+    register_names = {key: database_names([name])[0] for key, name in closed.registers.items()}
+    register_names.update({record["key"]: record["name"] for record in registers})
+
+    return {
+        "register_names": register_names,
+        "gate_names": {key: database_names([name])[0] for key, name in closed.gates.items()},
+        "registers": registers,
+        "gates": gates,
+        "cells": cells,
+        "edits": edits,
+        "clocks": clocks,
+        "removed": [database_names([closed.registers[key]])[0] for key in removed_registers]
+                   + [database_names([closed.gates[key]])[0] for key in removed_gates],
+        "summary": {
+            "registers_new": len(new_registers),
+            "registers_removed": len(removed_registers),
+            "registers_changed": len({point[1] for point in changed_points if point[0] == "register"} - set(new_registers)),
+            "clock_gates_new": len(new_gates),
+            "clock_gates_removed": len(removed_gates),
+            "endpoints_changed": len(edits),
+            "endpoints_unproved": len(unproved),
+            "registers_reclocked": len(clocks),
+            "cells_copied": len(cells),
+            "cells_copied_area_um2": round(sum(patched.library[cell["master"]]["area"] for cell in cells), 2),
+        },
+    }
+
+
+def copy_cones(closed, patched, patched_sim, patched_points, changed_points, new_registers, new_gates, clock_changes,
+               known, refuted):
     cells = []
     resolved = {}
     counter = [0]
+    used = set()
 
     def resolve(bit):
         bit = patched.through_buffers(bit) if isinstance(bit, int) else bit
@@ -453,8 +689,11 @@ def compare(closed, patched):
                 reference = leaf
         else:
             word = patched_sim.value(bit)
-            if word in known:
-                reference = ["net", known[word]]
+            match = next((candidate for candidate in known.get(word, [])
+                          if (("closed", candidate[0]), ("patched", bit)) not in refuted), None)
+            if match:
+                used.add((("closed", match[0]), ("patched", bit)))
+                reference = ["net", match[1]]
             else:
                 name, pin = patched.driver[bit]
                 cell = patched.cells[name]
@@ -509,33 +748,7 @@ def compare(closed, patched):
                       "clock": clock_reference(patched.clock_source(cell["connections"]["CLK"][0]))})
     clocks = [{"key": key, "clock": clock_reference(patched.clock_source(
         patched.clock_bit(patched.registers[key])))} for key in clock_changes]
-
-    # Registers that stay keep their database names, which are the closed netlist's.
-    register_names = {key: database_names([name])[0] for key, name in closed.registers.items()}
-    register_names.update({record["key"]: record["name"] for record in registers})
-
-    return {
-        "register_names": register_names,
-        "gate_names": {key: database_names([name])[0] for key, name in closed.gates.items()},
-        "registers": registers,
-        "gates": gates,
-        "cells": cells,
-        "edits": edits,
-        "clocks": clocks,
-        "removed": [database_names([closed.registers[key]])[0] for key in removed_registers]
-                   + [database_names([closed.gates[key]])[0] for key in removed_gates],
-        "summary": {
-            "registers_new": len(new_registers),
-            "registers_removed": len(removed_registers),
-            "registers_changed": len({point[1] for point in changed_points if point[0] == "register"} - set(new_registers)),
-            "clock_gates_new": len(new_gates),
-            "clock_gates_removed": len(removed_gates),
-            "endpoints_changed": len(edits),
-            "registers_reclocked": len(clocks),
-            "cells_copied": len(cells),
-            "cells_copied_area_um2": round(sum(patched.library[cell["master"]]["area"] for cell in cells), 2),
-        },
-    }
+    return cells, edits, registers, gates, clocks, used
 
 
 def main():

@@ -12,17 +12,20 @@ gds = "build/ple_core_eco/results/6_final.gds"
 # FROZEN
 # Outline, ports, pins and every placed cell stand as in the closed core,
 # macros included. The exceptions are the cells that the ECO sweeps: the
-# units' unnamed logic and repair buffers in the cones that it replaces, the
+# units' unnamed logic and repair buffers in the cones that it replaces
+# (wire10791 on the read-back value sits outside the units), the
 # five extractor flops that the patched synthesis leaves dead, and the tree
-# branch below the scorer's removed clock gate. Every entry must match a
-# change, so the list follows the ECO's edits on the core after global
-# routing (run record 'ECO stage: the per-plane tolerance on the closed
-# core's database') and is read again on the routed core.
+# branch below the scorer's removed clock gate. The scorer's read-back flops
+# take the patched synthesis's names, so they read as removed and added.
+# Every entry must match a change, so the list follows the ECO's edits on the
+# core after global routing (run record 'ECO stage: the per-plane tolerance
+# on the closed core's database') and is read again on the routed core.
 [frozen]
 start = "build/ple_core/results/6_final.odb"
 keep = ["outline", "pins", "pin_order", "ports", "placement"]
 except = ["u_*._*", "u_*.fanout*", "u_*.wire*", "u_*.load_slew*", "u_extractor.stage_remainder_q*",
-  "clkbuf_*_u_scorer._*", "clkload*"]
+  "clkbuf_*_u_scorer._*", "clkload*", "u_scorer.tolerance_value*",
+  "wire10791"]
 reason = "per-plane continuity tolerance taken as an ECO on the closed core, with outline, pins and macro placement unchanged; the cells that the ECO sweeps are excepted"
 
 # ECO TARGETS

@@ -637,9 +637,19 @@ def compare(closed, patched):
     for name, value in prover.counts.items():
         print(f"ECO proof {name}: {value}")
 
-    # Registers that stay keep their database names, which are the closed netlist's.
+    # Registers that stay keep their database names, which are the closed
+    # netlist's. A kept register that the patched synthesis maps as another
+    # kind (with its enable gone, say) takes the patched name, which carries
+    # that kind and the reset value, so that sign-off's equivalence check
+    # pairs the flop with the synthesized one, inverted flops included.
     register_names = {key: database_names([name])[0] for key, name in closed.registers.items()}
     register_names.update({record["key"]: record["name"] for record in registers})
+    renamed = []
+    for key in sorted(set(closed.registers) & set(patched.registers)):
+        before, after = closed.registers[key], patched.registers[key]
+        if before != after and SUFFIX.sub("", before) == SUFFIX.sub("", after):
+            register_names[key] = database_names([after])[0]
+            renamed.append({"from": database_names([before])[0], "to": register_names[key]})
 
     return {
         "register_names": register_names,
@@ -649,6 +659,7 @@ def compare(closed, patched):
         "cells": cells,
         "edits": edits,
         "clocks": clocks,
+        "renamed": renamed,
         "removed": [database_names([closed.registers[key]])[0] for key in removed_registers]
                    + [database_names([closed.gates[key]])[0] for key in removed_gates],
         "summary": {
@@ -660,6 +671,7 @@ def compare(closed, patched):
             "endpoints_changed": len(edits),
             "endpoints_unproved": len(unproved),
             "registers_reclocked": len(clocks),
+            "registers_renamed": len(renamed),
             "cells_copied": len(cells),
             "cells_copied_area_um2": round(sum(patched.library[cell["master"]]["area"] for cell in cells), 2),
         },

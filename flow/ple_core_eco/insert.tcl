@@ -142,6 +142,16 @@ proc area {inst} {
   return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
+# RENAMED REGISTERS
+foreach record [dict get $changes renamed] {
+  set inst [$block findInst [dict get $record from]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 981 "No register [dict get $record from] to rename."
+  }
+  $inst rename [dict get $record to]
+  puts "ECO renamed [dict get $record from] to [dict get $record to]"
+}
+
 # NEW REGISTERS
 # Every register of the closed core is a scan flop, so each new one takes the
 # scan twin of its synthesized cell. The scan pins are joined by scan.tcl.

@@ -193,12 +193,111 @@ The equivalence check then still failed, on fewer registers:
            fail registers: 6 of 9762 registers' next states differ from the synthesised netlist: u_regs.read_value_q[2], u_regs.read_value_q[3], u_regs.read_value_q[6], u_regs.read_value_q[7], u_regs.reply_data[4] and 1 more
            fail resets: 1 of 9762 registers' resets and sets differ from the synthesised netlist: u_scorer.tolerance_value[4]
 
-The cause was not found within this work. A comparison by cone shape (same
-cells, pins and leaves) was tried as the proof, and took 2,453 endpoints that
-the patterns call equal as changed, 20,637 cells to copy, because every unit
-that imports the patched package is synthesized anew. The comparison needs a
-proof of the endpoints whose cones differ in shape, and the reset of
-``tolerance_value[4]`` needs to be understood, before the stage is used.
+A comparison by cone shape (same cells, pins and leaves) was tried as the
+proof, and took 2,453 endpoints that the patterns call equal as changed,
+20,637 cells to copy, because every unit that imports the patched package is
+synthesized anew.
+
+Proof of unchanged cones
+------------------------
+
+We found two causes for the read values and one for the read-back register:
+
+- ``read_value_q[6]`` was never copied, because its cone differs only in
+  cases that no pattern block met.
+- ``read_value_q[2]``, ``[3]`` and ``[7]`` were copied, but their copies
+  stopped at closed nets whose words matched the patched nets on every
+  pattern without being equal to them. ABC's counterexample for
+  ``read_value_q[2]`` on the edited core reads address 0x26. The stage reuses
+  291 closed nets in this way, and 16 of the nets it first chose are not
+  proved equal.
+- ``tolerance_value[4]`` and ``reply_data[4]``. Both syntheses build the set
+  flop (reset value 0x10) as a flop that resets to zero, holds the inverted
+  bit and drives an inverter. The stage kept the closed flop under its
+  closed name (``tolerance_value[4]$_DFFE_PN1P_``), while the patched
+  synthesis names it ``tolerance_value[4]$_DFF_PN1_``, since its enable is
+  gone. The cones of both registers were proved equal to the patched ones
+  with the registers paired by name without that suffix. Sign-off appears to
+  pair the inverted flop by its full name, and so compared the state with
+  the wrong polarity. We did not isolate this with a separate run. The
+  evidence is that renaming the flop, with the two cones already proved
+  equal, made both pass.
+
+compare.py now proves every endpoint whose words are equal before calling it
+unchanged. It also proves every closed net that a copied cone reuses. The
+cones of both netlists are built into one and-inverter graph over shared
+leaves. Register outputs are leaves named by register, and ``Q_N`` is the
+inverse of ``Q``. Pairs that are not equal by structure go through ABC
+(``&fraig -x``, then ``&sat -a -z``, 2,000 conflicts per node, 20-minute
+time-out). Only an output that ABC sets to constant 0 is proved. A refuted
+or undecided endpoint is changed. A reused net that is not proved is never
+used again, and the copy is made again until every reused net is proved. A
+register that the patched synthesis merges into another must have its inputs
+proved equal, or the stage stops. A kept register whose synthesized kind
+changed takes the patched netlist's name in insert.tcl. This applies to the
+eight read-back flops.
+
+Edit steps on a copy of the closed core after global routing
+(``make core-eco-change-edit``, 5_1_grt.odb of the closed build, three
+threads, 2 min 11 s):
+
+.. code-block:: text
+
+   ECO proof: endpoint register u_regs/read_value_q[6] D has equal words but is not proved equal
+   ECO proof: pass 8, 291 closed nets reused, 0 of them not proved
+   ECO proof proved_by_structure: 5133
+   ECO proof proved_by_abc: 2234
+   ECO proof refuted_or_undecided: 17
+   ECO compare registers_renamed: 8
+   ECO insert: 1218 cells added (18501.4 um2), 567 removed (6951.0 um2), 1849 nets changed
+   ECO guides: 1889 changed nets routed globally, 0 of them without guides
+   ECO check PASS: every register, gate, macro and output port of the patched netlist has its function
+
+Sign-off's equivalence and frozen checks then ran on a copy of that edited
+database, with a scratch copy of the ECO configuration (``--only
+equiv,frozen``, then ``--only frozen``, ``-j 3``):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 44 s
+   FAIL  frozen       5 of 6 items passed, 48 s
+           fail placement: 1 changes: wire10791 (removed)
+   PASS  frozen       6 of 6 items passed, 61 s
+
+``wire10791`` is a repair buffer on the read-back value, outside the units,
+whose loads are all in replaced cones. The except list names it and the
+renamed flops.
+
+==================================  ===================  ==================
+figure                              words only           proved
+==================================  ===================  ==================
+endpoints changed                   106                  107
+closed nets reused by a copy        (not counted)        291, all proved
+cells copied                        1,056                1,068
+cells added, removed (insert)       1,206, 550           1,218, 567
+frozen cells_added, cells_removed   (not run)            1,227, 579
+sign-off equiv registers            6 differ             9,762 proved
+sign-off equiv resets               1 differs            9,762 proved
+==================================  ===================  ==================
+
+The stage's own check with the proof fails on the edited core of the
+previous version, where the words-only check had passed:
+
+.. code-block:: text
+
+   ECO check: endpoint register u_regs/read_value_q[2] D differs
+   ECO check: endpoint register u_regs/read_value_q[3] D differs
+   ECO check: endpoint register u_regs/read_value_q[6] D differs
+   ECO check: endpoint register u_regs/read_value_q[7] D differs
+   ECO compare failed: SystemExit("ECO check FAIL: {'registers_changed': 4, 'endpoints_changed': 4}")
+
+The stage's check does not see the name of the read-back flop, because it
+pairs registers without the suffix. Only sign-off's check covers that.
+``make test-eco-check-bad`` still fails on the closed database, as it must:
+
+.. code-block:: text
+
+   ECO check FAIL: {'registers_new': 134, 'registers_changed': 106, 'clock_gates_new': 16, 'endpoints_changed': 107, 'registers_reclocked': 8}
 
 Timing round
 ------------
@@ -233,10 +332,14 @@ Not run or open
 - Repair rounds, detailed routing, finish, views and the chip around the ECO
   core (no routed closed database yet). ``make chip-eco`` was only expanded
   with ``make -n``.
-- Equal words on random patterns are not a proof, and sign-off's
-  equivalence check fails on the edited core (six registers and one reset,
-  above). The stage's own netlist check passes there, so it is weak against
-  exactly this fault.
+- The edit steps and sign-off's equivalence check ran on the core after
+  global routing, not on a routed or final ECO database. Repair and routing
+  may change the cones again.
+- A closed register that the patched synthesis ties to a constant is still
+  taken as that constant without a proof (none in the real patch). Renamed
+  and merged registers rest on the endpoint proofs and on the merge proof.
+- The stage's check pairs registers by name without the flop suffix, so it
+  cannot see a flop kept under another kind's name.
 - The ECO sign-off bench holds twelve runs, the six new ones and six of the
   closed ones (workload, reset_rst, reset_datapath, reset_spi_bits,
   coef_reload, tolerance). The other six run only in ``make eco-bench``.

@@ -111,7 +111,8 @@ passes:
    Scan flops: 9762, on the chains: 9762.
    chain 7: length 1334 (database 1334), 1462 bits intact
    SCAN SHIFT PASS: 8 chains of 1199 to 1334 flops, every bit intact and known, 4194 shift cycles at 40.0 ns
- The netlist check (``make test-eco-check-bad``) fails on the closed
+
+The netlist check (``make test-eco-check-bad``) fails on the closed
 database, which lacks the change:
 
 .. code-block:: text

@@ -600,6 +600,17 @@ module ple_tb;
     end
   end
 
+  // LINKER RESETS
+  // The segment table model frees every id at each release of rst_n and of the datapath
+  // soft reset. The release of CONTROL.datapath_reset is taken at its SPI write, while
+  // the linker is still held.
+  logic [15:0] control_written;
+
+  always @(posedge rst_n) begin
+    control_written = 16'h0000;
+    ple_bench_state::linker_resets++;
+  end
+
   // SCRIPT
   task automatic run_script(input int start);
     int index;
@@ -622,8 +633,14 @@ module ple_tb;
           step = b;
           $display("%0.1f ns: step %0d", $realtime, b);
         end
-        OP_SPI_WRITE:
+        OP_SPI_WRITE: begin
           spi_write(a[14:0], b[15:0]);
+          if (a[14:0] == 15'h0001) begin
+            if (control_written[2] && !b[2])
+              ple_bench_state::linker_resets++;
+            control_written = b[15:0];
+          end
+        end
         OP_SPI_READ: begin
           spi_read(a[14:0], data);
           if ((data & b[31:16]) !== (b[15:0] & b[31:16]))
@@ -819,6 +836,7 @@ module ple_tb;
     segment_start = 0;
     segment_number = 0;
     reset_fall_time = 0.0;
+    control_written = 16'h0000;
 
     for (int k = 0; k < STIMULUS_WORDS; k++)
       stimulus[k] = '1;

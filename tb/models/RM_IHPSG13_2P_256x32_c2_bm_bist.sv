@@ -87,6 +87,54 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     end
   end
 
+  // SEGMENT RULES
+  // Port A's writes are held to the table rules of the specification (Segment linking and
+  // labels). An id is live from its allocation until a write leaves it closed with refs 0,
+  // and each reset release that the bench reports frees every id. The refs bound is the
+  // peak buffer's 512 entries, so a count that wraps below 0 is seen.
+  bit          live [0:255];
+  int unsigned resets_seen = 0;
+
+  function automatic string describe_word(input logic [31:0] word);
+    return $sformatf("parent %0d label %0d count %0d closed %0d resolved %0d refs %0d",
+                     word[31:24], word[23:20], word[19:14], word[13], word[12], word[11:2]);
+  endfunction
+
+  always @(posedge a_clk) begin
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    string       fault;
+    if (resets_seen != ple_bench_state::linker_resets) begin
+      resets_seen = ple_bench_state::linker_resets;
+      for (int id = 0; id < 256; id++)
+        live[id] = 1'b0;
+    end
+    if (a_men && a_wen) begin
+      old_word = memory[a_address];
+      new_word = (old_word & ~a_mask) | (a_data & a_mask);
+      fault = "";
+      if (a_address == 8'd0)
+        fault = "id 0 is written";
+      else if (new_word[1:0] != 2'b00)
+        fault = "spare bits are not 0";
+      else if (new_word[11:2] > 10'd512)
+        fault = "refs exceed the peak buffer's 512 entries";
+      else if (!live[a_address] && !(new_word[31:24] == a_address && new_word[11:2] == 10'd1 && !new_word[13]))
+        fault = "a free id is written other than as a new root with refs 1";
+      else if (live[a_address] && old_word[13] && !new_word[13])
+        fault = "a closed id reopens";
+      else if (live[a_address] && old_word[13] && new_word[11:2] > old_word[11:2])
+        fault = "a closed id gains a reference";
+      else if (live[a_address] && old_word[12] && old_word[31:24] == a_address
+               && (new_word[31:14] != old_word[31:14] || !new_word[12]))
+        fault = "a resolved root changes its parent, label or count";
+      if (fault != "")
+        $error("segment table: %s at id %0d, old word %s, new word %s", fault, a_address,
+               describe_word(old_word), describe_word(new_word));
+      live[a_address] = !(new_word[13] && new_word[11:2] == 10'd0);
+    end
+  end
+
   // PORT B
   // A read that meets a write of port A returns inverted data, because the macro has no
   // conflict handling and its output is undefined then.

@@ -4,4 +4,8 @@ package ple_bench_state;
   // clock mux switching at either edge of test_mode is never inside the window.
   bit test_mode_steady = 1'b0;
 
+  // The bench counts every release of rst_n and of the datapath soft reset, after which
+  // the linker holds no segment.
+  int unsigned linker_resets = 0;
+
 endpackage

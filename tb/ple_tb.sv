@@ -611,6 +611,24 @@ module ple_tb;
     ple_bench_state::linker_resets++;
   end
 
+  // HOST CLOCK IN TEST MODE
+  // Every clock root takes scan_clk in test mode and host_clk comes straight from the
+  // divider on the core root, so host_clk must change at every rising scan_clk edge.
+  // The divider is a scan flop in the netlist, so shift cycles are left out.
+  logic host_clk_before;
+  bit   host_clk_known;
+
+  always @(negedge scan_clk) begin
+    if (ple_bench_state::test_mode_steady && !scan_en) begin
+      if (host_clk_known && host_clk === host_clk_before)
+        report_error($sformatf("host_clk stays %b over a scan_clk cycle in test mode", host_clk));
+      host_clk_before = host_clk;
+      host_clk_known = 1'b1;
+    end else begin
+      host_clk_known = 1'b0;
+    end
+  end
+
   // SCRIPT
   task automatic run_script(input int start);
     int index;
@@ -837,6 +855,7 @@ module ple_tb;
     segment_number = 0;
     reset_fall_time = 0.0;
     control_written = 16'h0000;
+    host_clk_known = 1'b0;
 
     for (int k = 0; k < STIMULUS_WORDS; k++)
       stimulus[k] = '1;

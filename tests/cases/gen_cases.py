@@ -1921,6 +1921,40 @@ def tolerance():
     case.step()
     case.write(pm.TOLERANCE, edge)
     case.frame(scored_frame)
+
+    # Frame start behind a tester backlog. Peaks after a frame start must wait for the
+    # buffer swap, so that their map reads see the last frame's map. Plane 1 is a
+    # candidate from 6 to 22 px and plane 2 up to 64 px. The first frame writes plane 2's
+    # w at 30 px into cell 0. The second frame leaves cell 0 empty and ends with 16 peaks
+    # 6.5 to 7 px apart from 70 px on, in row 1 so that the next row 0 finds its slot
+    # free. The third frame starts a few pixel cycles later, and its peak at 20 px reaches
+    # the tester while those 16 are still being tested. Against the empty cell it takes
+    # plane 1. Against the first frame's map, read before the swap, plane 2 would be near
+    # and plane 1 far.
+    case.step()
+    case.configure(W_MIN=1000, W_MAX=1100, TOLERANCE=20)
+    words = {(plane, 0): (0, 0, 0, 0) for plane in (0, 9)}
+    words[(1, 0)] = plane_word(14.0, 8.0, 1000, 1100)
+    words[(2, 0)] = plane_word(24.0, 40.0, 1000, 1100)
+    case.load_planes(words, staged=True)
+    old_map_row = blank_row(width)
+    add_spot(old_map_row, 30.0, 200)
+    backlog_lines = dense_scene(rng, 70.0, spacing=(6.5, 7.0), slope=0.0, spread=0.0)
+    backlog_width = int(backlog_lines[-1]["x"]) // 2 * 2 + 12
+    backlog_row = draw_lines(backlog_width, 1, backlog_lines, rng)
+    late_row = blank_row(width)
+    add_spot(late_row, 20.0, 200)
+    u_late = model.peaks_of_row(late_row)[0][1]
+    u_old = model.peaks_of_row(old_map_row)[0][1]
+    old_map = model.lane_w(2, 0, u_old, 0)
+    near = abs(model.lane_w(2, 0, u_late, 0) - old_map)
+    far = abs(model.lane_w(1, 0, u_late, 0) - old_map)
+    assert near <= 20 < far, (near, far)
+    assert len(model.peaks_of_row(backlog_row)) == 16
+    case.frame([old_map_row])
+    case.frame([blank_row(16), backlog_row], blank=1, end_blank=2, drain=False, wait=False)
+    words = case.frame([late_row], start_blank=2)
+    assert pm.decode(words)[-1]["label"] == 1
     case.step()
     case.check_counters()
     return case

@@ -1330,6 +1330,31 @@ def r1_meeting():
     assert sum(merges[kind] for kind in MERGE_KINDS) >= 20, merges
     assert max(case.model.child_refs) >= 32 and max(case.model.hops) >= 3, case.model.child_refs
 
+    # A merge that moves the tree's first row back, with a later peak of the same row on
+    # the child's other branch. X starts in row 0 at 20 px. Y starts in row 4 at 29 px and
+    # splits in row 5, and its left branch meets X in row 10, where X becomes the parent
+    # with first row 0. Y's right branch at 32 px goes on alone, and its entries must
+    # carry first row 0 from the merge on. Votes come in band 1 only, so X's rows 0 to 3
+    # are held until row 0 is forced and then leave with plane 5. Taken from Y's first
+    # row 4, they would leave before any vote, unlabeled.
+    case.step()
+    scene = MergeScene(40, 64)
+    scene.spots(20, 0, 8)
+    scene.spots(29, 4, 4)
+    scene.pair(5, 26)
+    scene.spots(26, 6, 8)
+    scene.spots(32, 6, 39)
+    scene.pair(9, 20)
+    scene.spots(23, 10, 10)
+    scene.zone((1,), 30.25, 33.75, 5)
+    words = scene.plane_words((0, 1, 2))
+    loaded = case.model.coefficients
+    case.load_planes({key: word for key, word in words.items()
+                      if loaded.get(key) != sum(value << (16 * index) for index, value in enumerate(word))})
+    case.write(pm.VOTE_MARGIN, 63)
+    peaks = pm.decode(case.frame(scene.rows(case.model), blank=16 + 16 * 16 // LANES))
+    assert all(peak["label"] == 5 and not peak["unlabeled"] for peak in peaks if peak["row"] < 4), peaks[:6]
+
     case.step()
     case.check_counters()
     return case

@@ -121,6 +121,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
         fault = "refs exceed the peak buffer's 512 entries";
       else if (!live[a_address] && !(new_word[31:24] == a_address && new_word[11:2] == 10'd1 && !new_word[13]))
         fault = "a free id is written other than as a new root with refs 1";
+      else if (new_word[12] && new_word[31:24] != a_address)
+        fault = "a child is marked resolved";
       else if (live[a_address] && old_word[13] && !new_word[13])
         fault = "a closed id reopens";
       else if (live[a_address] && old_word[13] && new_word[11:2] > old_word[11:2])

@@ -372,3 +372,150 @@ prev ``first_row`` kept on a merge (control)           not analysed in this roun
 The bar of 26 is met at neither level, so both misses stay in
 signoff/pending with their figures. Coverage was not rerun, and gatesim was
 not run with the new SRAM model, because this worktree has no netlists.
+
+
+Seventh run, rules on the segment table and test-mode clocks
+------------------------------------------------------------
+
+Most survivors of the sixth run change only internal state that no host
+word shows, so we looked at what the bench can check inside the design.
+Sign-off's bench may not reach inside ``dut``, and gatesim runs the same
+bench on netlists, where the RTL's register names are gone. What the bench
+does see inside is the SRAM pins, through its own macro models, which stay
+in the netlists. The runs are also two-state. Sign-off builds the bench with
+``--x-initial unique`` and repeats every mutant run from all ones
+(``+verilator+rand+reset+1`` in each ``.log.cmd``), so there is never an X
+to find, and a register that is never reset already starts from a stale
+value. A check of register values after each reset was therefore not
+added, and the never-reset survivors (``d_tap_q``, ``ready_q``, ``sync_q``,
+``queue_row``) stay, for the reasons given in the earlier runs.
+
+Checks added:
+
+- The segment table model holds every port A write to the rules of the
+  specification (Segment linking and labels). Ids are tracked as live from
+  their allocation until a write leaves them closed with refs 0, and the
+  bench reports each release of ``rst_n`` and of the datapath soft reset,
+  after which every id is free. A free id may only be written as a new root
+  with refs 1, a closed id never reopens or gains a reference, a resolved
+  root keeps its parent, label and count, only a root is marked resolved,
+  refs stay within the peak buffer's 512 entries, and id 0 and the spare
+  bits are never written.
+- The bench checks ``host_clk`` in test mode (specification, Clocking).
+  With ``scan_clk`` on every root and ``scan_en`` low, the divider runs on
+  ``scan_clk``, so ``host_clk`` must change in every ``scan_clk`` cycle.
+  Shift cycles are left out, because the divider is a scan flop in the
+  netlist.
+- ``tolerance`` has a frame start behind a tester backlog. A frame that ends
+  with 16 peaks 6.5 to 7 px apart is followed within a few pixel cycles by
+  one whose first peak must wait for the buffer swap and is scored against
+  an empty cell. Read before the swap, the map written two frames before
+  would make another plane near.
+- ``r1_meeting`` has a merge that moves the tree's first row back (X from
+  row 0 meets the left branch of Y from row 4). Y's right branch goes on
+  alone, so X's rows 0 to 3 must wait for the vote of band 1. With Y's first
+  row they would leave at once, unlabeled.
+
+Each check was seen to fail on a copy of the RTL outside the repository,
+with the RTL's assertions removed as the mutants run reads it, and every
+run passes on the RTL from zeros, from all ones and from a random start.
+The rule on resolved children was seen to fail on the chip run's own
+mutated RTL (``+signoff_mutant=106``, from all ones).
+
+===================================================  ==============================================
+bad copy                                             first failure
+===================================================  ==============================================
+free view takes ``release_id ^ 8`` for every id      a closed id reopens at id 9 (``id_recycle``)
+                                                     and three more runs
+merge rewrite of prev entry 1 off (chip mutant 106)  a child is marked resolved at id 31
+                                                     (``id_recycle``)
+core clock mux test input at 0 (the survivor)        host_clk stays 0 over a scan_clk cycle
+                                                     (``reset_rst``)
+``pop_allowed`` at 1 (the survivor)                  row 0 label 2, expected 1 (``tolerance``)
+prev ``first_row`` kept on every merge               row 0 unlabeled, expected label 5, provisional
+                                                     (``r1_meeting``)
+join writes spare bit 0                              spare bits are not 0 (11 runs)
+reference release takes 2                            refs exceed the peak buffer's 512 entries
+                                                     (12 runs)
+reference release adds 1                             a closed id gains a reference (12 runs)
+alone peak writes id 0                               id 0 is written (``id_recycle``)
+new root with refs 2                                 a free id is written other than as a new root
+                                                     with refs 1 (12 runs)
+===================================================  ==============================================
+
+The rule on a resolved root fired on the ``release_id`` copy in
+``workload``::
+
+  segment table: a resolved root changes its parent, label or count at id 6, old word parent 6 label 5 count 1 closed 0 resolved 1 refs 1, new word parent 6 label 7 count 1 closed 0 resolved 1 refs 1
+
+No host word showed that copy in any run.
+
+Two of the bad copies are wider than the drawn mutants. The drawn
+``release_id`` mutant inverts the constant for one id of the loop only
+(id 183 is shown free when id 191 is released), and the drawn merge
+mutant switches off the rewrite of prev entry 1 alone, root and first row
+together. Entry 1 is never read by a later peak of the merging row,
+because a peak that merges on entries 0 and 1 leaves no room within 2 px
+for another. What it does change is the row end, which finds the merged
+child in prev and closes it again with resolved set, and the new rule on
+resolved children catches that. The ``r1_meeting`` case stays, because it
+covers the first row of every entry and is the only test of it.
+
+Survivors that stay, by reading the RTL (not proved):
+
+- The free view's compare of ``release_id`` with 183, whose constant bit 3
+  makes it 191 (chip). Id 183 shows free for the one cycle in which id 191
+  is released, and 191 stays hidden for that cycle. That is seen only when
+  every id up to 183 is in use at that moment and an allocation takes that
+  cycle's search result. No run comes near it, and a case for it would have
+  to set the linker's id order and cycle timing from outside, which the
+  model cannot predict.
+- ``busy_cycles_hi_q[6]`` (chip) is bit 22 of the busy count, which needs
+  2^22 busy cycles (31 ms). The bench simulates about 0.37 ms per CPU
+  second, so one such run would take about 85 s against the 40 s that all
+  twelve runs may take. The counter can only be cleared, not loaded. A
+  comparison of its low bits against the bench's own count would not show a
+  stuck bit 22, so none was added.
+- Refs bit 9 of a merge child (core) stays below the new bound of 512 and
+  is still reached only by a child of 512 references.
+- ``completion_merge_op`` and ``find_hop`` (core) change no SRAM write, so
+  the segment rules do not see them.
+- The never-reset registers at both levels, the SPI bit counter's stop
+  value and the frame-end entry's data bit (chip), as in the sixth run.
+
+The rules do not check that an allocation takes the lowest free id. The
+search sees a release one or two cycles after its table write, so that
+check would depend on the linker's cycle timing, which the specification
+leaves free.
+
+Then ``signoff run --only mutants -j 4`` on 8a43e81 at both levels (core
+484 s, chip 515 s) gave:
+
+=========================  ================  ================
+run                        all modules       control logic
+=========================  ================  ================
+ple_core, 029d604 bench    25 of 30 (83%)    19 of 20 (95%)
+ple_core, 8a43e81          25 of 30 (83%)    19 of 20 (95%)
+ple_chip, 029d604 bench    23 of 30 (77%)    18 of 20 (90%)
+ple_chip, 8a43e81          24 of 30 (80%)    20 of 20 (100%)
+bar                        85%               70%
+=========================  ================  ================
+
+The 029d604 rows are the bench before this round, run with today's
+sign-off on the same draw. At the core it gives 25 where the sixth run
+had 24, because ``tag_m3[3]`` stuck at 1 is now proved equivalent and
+leaves the draw. The new checks catch no mutant of the core's draw, and
+its five survivors are those listed above. At the chip they catch the
+clock mux (``reset_rst``), ``pop_allowed`` (``tolerance``) and the merge
+rewrite of prev entry 1 (``id_recycle``).
+Its six survivors are the never-reset ``d_tap_q`` and ``queue_row``, the
+SPI bit counter's stop value, the frame-end entry's data bit,
+``busy_cycles_hi_q[6]`` and the free view's compare with id 183.
+
+``signoff run --only design,bench`` passes at both levels on 8a43e81, and
+the twelve runs take 22 s of CPU together (20 s before). The bar of 26 is
+met at neither level, so both misses stay in signoff/pending. Gatesim was
+not run with the new checks, because this worktree has no netlists. The
+``host_clk`` check leaves shift cycles out for that reason, and the segment
+rules read only the SRAM pins, which the netlists keep. Coverage was not
+rerun.

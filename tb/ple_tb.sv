@@ -600,6 +600,35 @@ module ple_tb;
     end
   end
 
+  // LINKER RESETS
+  // The segment table model frees every id at each release of rst_n and of the datapath
+  // soft reset. The release of CONTROL.datapath_reset is taken at its SPI write, while
+  // the linker is still held.
+  logic [15:0] control_written;
+
+  always @(posedge rst_n) begin
+    control_written = 16'h0000;
+    ple_bench_state::linker_resets++;
+  end
+
+  // HOST CLOCK IN TEST MODE
+  // Every clock root takes scan_clk in test mode and host_clk comes straight from the
+  // divider on the core root, so host_clk must change at every rising scan_clk edge.
+  // The divider is a scan flop in the netlist, so shift cycles are left out.
+  logic host_clk_before;
+  bit   host_clk_known;
+
+  always @(negedge scan_clk) begin
+    if (ple_bench_state::test_mode_steady && !scan_en) begin
+      if (host_clk_known && host_clk === host_clk_before)
+        report_error($sformatf("host_clk stays %b over a scan_clk cycle in test mode", host_clk));
+      host_clk_before = host_clk;
+      host_clk_known = 1'b1;
+    end else begin
+      host_clk_known = 1'b0;
+    end
+  end
+
   // SCRIPT
   task automatic run_script(input int start);
     int index;
@@ -622,8 +651,14 @@ module ple_tb;
           step = b;
           $display("%0.1f ns: step %0d", $realtime, b);
         end
-        OP_SPI_WRITE:
+        OP_SPI_WRITE: begin
           spi_write(a[14:0], b[15:0]);
+          if (a[14:0] == 15'h0001) begin
+            if (control_written[2] && !b[2])
+              ple_bench_state::linker_resets++;
+            control_written = b[15:0];
+          end
+        end
         OP_SPI_READ: begin
           spi_read(a[14:0], data);
           if ((data & b[31:16]) !== (b[15:0] & b[31:16]))
@@ -819,6 +854,8 @@ module ple_tb;
     segment_start = 0;
     segment_number = 0;
     reset_fall_time = 0.0;
+    control_written = 16'h0000;
+    host_clk_known = 1'b0;
 
     for (int k = 0; k < STIMULUS_WORDS; k++)
       stimulus[k] = '1;

@@ -1,0 +1,81 @@
+Fourth full pass: fixed outline, register fence, SRAM pin buffers, hold by corner
+===============================================================================
+
+The third pass left the core 0.47 ns short of setup into the register file's
+clock-gate enables, with 285 ps of clock edge at 145 register pins, 15 SRAM
+input edges and 5 SRAM data loads over their limits, and the chip with two
+long pad-to-pin routes and an unfinished DRC. This pass takes each class at
+its cause. The machine had been replaced, so the core was built again from
+synthesis, with the RTL of commit 03303d9 unchanged.
+
+::
+
+    make core-synth core-floorplan core-place core-cts core-grt core-route NUM_CORES=8
+    make core-eco core-finish core-views NUM_CORES=8
+
+Flow changes
+------------
+
+- The core outline is a number in the floorplan settings (core 1942.08 x
+  1769.04 um, die 1952.64 x 1779.12 um), and the floorplan check fails on
+  any other (case ``wrong_outline``). The starting utilization is measured
+  against it: 0.530.
+- The register file and the SPI slave are moved after global placement into
+  a box of 559.7 x 196.6 um in the output region, at the south edge east of
+  the central gap, each unit mapped from its own placed box, and a second
+  global placement from the present positions moves the other cells off it.
+  The placer had spread the register file over the whole core
+  ((182, 248) to (1053, 1622) um) and put the SPI slave in the tester
+  channel. A placement region was tried first, and the global placer's
+  region mode diverged (GPL-0305, the region's utilization read as
+  -43.5%). 1,999 of the 2,000 fenced cells end within 40 um of the box, and
+  the floorplan check holds them there (case ``wrong_fence``).
+- ``host_data[15]`` and ``host_data[14]`` have their pins in the central gap
+  below their pads (x 922.2 and 1041.9 um, pads at 910.7 and 1041.9 um).
+  The other north host pins stay on the east column. Output port buffers are
+  sg13g2_buf_8, for the chip's routes of up to 0.65 mm from the east column.
+- The 8 tie cells left without a load after scan stitching are removed.
+- After the tree, every register load that a macro separates from its
+  driver goes behind a buffer in its own channel (122 buffers), besides
+  the split to fanout 8 (12) and the 500 um reach.
+- Each SRAM input whose driver stands more than 40 um off, and each data
+  output with a load that far, gets a buffer at its pin (1,390 buffers).
+- Hold is repaired after the tree one corner at a time (``cts_hold.tcl``),
+  slow then fast, and the flow's own repair is setup only, with a margin of
+  0.3 ns and no buffer removal.
+- The estimate's wire RC takes the via resistance of the technology LEF
+  and the extraction's Metal5 capacitance per corner (run record 'Wire RC
+  of the estimate against extraction').
+- Every ECO round runs repair_design first, and the ECO's final route moves
+  the cells under the first route's left violations.
+
+Timing-driven placement
+-----------------------
+
+A copy of the floorplan was placed with GPL_TIMING_DRIVEN = 1. It ran
+without a fault but took 38 minutes for global placement and the fence
+step, against about 3 minutes without it, and its own timing step read
+-3.85 ns. The pass went on without it, because the time would have pushed
+the sign-off runs past the session. This is left for a later pass.
+
+Before the route
+----------------
+
+=====================================  ==========================================
+step                                   result
+=====================================  ==========================================
+placement, slow, ideal clocks          WNS -2.97 ns (u_linker, before timing
+                                       repair), register file -0.05, SPI +6.2
+after the tree, both corners           setup -0.19 ns, TNS -0.34
+hold at slow, one corner               -1.55 to +0.05 ns, 168 delay cells
+hold at fast, one corner               -0.31 to +0.10 ns, 1,806 delay cells
+global route                           0 overflow, 31.7% of the resources
+global route, repaired                 setup -0.68 ns (estimate), TNS -1.50
+SRAM pins over limits, global routes   0
+=====================================  ==========================================
+
+Of the 1,974 delay cells, 1,556 drive scan inputs. One corner at a time did
+not lower the count (the third pass had 1,608 from both corners at once):
+the fast corner's own shift paths need them, and they stay off the
+functional paths. The worst path at global route runs inside the segment
+linker (``u_linker/match_kind[1]``, 40 levels).

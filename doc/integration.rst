@@ -60,7 +60,76 @@ supply net, the direction and the supply nets on the pad's ring pins. The
 table below is that file. In shift mode ``cam_data[7:0]`` carry scan_in[7:0]
 and ``host_data[7:0]`` carry scan_out[7:0].
 
-.. Table from make pad-list on the routed chip.
+.. Written by make pad-list (scripts/pad_list.py) from the fourth pass's chip database.
+
+===================  =====  ==========  =======  =======  ===================  =============  =========  ====================
+pad                  side   along (um)  x (um)   y (um)   cell                 signal         direction  supply domain
+===================  =====  ==========  =======  =======  ===================  =============  =========  ====================
+u_pad_cam_lv         West   397.00      230.00   397.00   sg13g2_IOPadIn       cam_lv         input      VDD/VSS, IOVDD/IOVSS
+u_pad_cam_fv         West   514.00      230.00   514.00   sg13g2_IOPadIn       cam_fv         input      VDD/VSS, IOVDD/IOVSS
+u_pad_cam_data_0     West   631.00      230.00   631.00   sg13g2_IOPadIn       cam_data[0]    input      VDD/VSS, IOVDD/IOVSS
+u_pad_cam_data_1     West   748.00      230.00   748.00   sg13g2_IOPadIn       cam_data[1]    input      VDD/VSS, IOVDD/IOVSS
+u_pad_cam_data_2     West   865.00      230.00   865.00   sg13g2_IOPadIn       cam_data[2]    input      VDD/VSS, IOVDD/IOVSS
+u_pad_vdd_west       West   982.00      230.00   982.00   sg13g2_IOPadVdd      VDD            power      VDD/VSS, IOVDD/IOVSS
+u_pad_cam_data_3     West   1099.00     230.00   1099.00  sg13g2_IOPadIn       cam_data[3]    input      VDD/VSS, IOVDD/IOVSS
+u_pad_cam_data_4     West   1216.00     230.00   1216.00  sg13g2_IOPadIn       cam_data[4]    input      VDD/VSS, IOVDD/IOVSS
+u_pad_cam_data_5     West   1333.00     230.00   1333.00  sg13g2_IOPadIn       cam_data[5]    input      VDD/VSS, IOVDD/IOVSS
+u_pad_cam_data_6     West   1450.00     230.00   1450.00  sg13g2_IOPadIn       cam_data[6]    input      VDD/VSS, IOVDD/IOVSS
+u_pad_vss_west       West   1567.00     230.00   1567.00  sg13g2_IOPadVss      VSS            ground     VDD/VSS, IOVDD/IOVSS
+u_pad_cam_data_7     West   1684.00     230.00   1684.00  sg13g2_IOPadIn       cam_data[7]    input      VDD/VSS, IOVDD/IOVSS
+u_pad_cam_pclk       West   1801.00     230.00   1801.00  sg13g2_IOPadIn       cam_pclk       input      VDD/VSS, IOVDD/IOVSS
+u_pad_cam_data_8     West   1918.00     230.00   1918.00  sg13g2_IOPadIn       cam_data[8]    input      VDD/VSS, IOVDD/IOVSS
+u_pad_cam_data_9     West   2035.00     230.00   2035.00  sg13g2_IOPadIn       cam_data[9]    input      VDD/VSS, IOVDD/IOVSS
+u_pad_cam_data_10    West   2152.00     230.00   2152.00  sg13g2_IOPadIn       cam_data[10]   input      VDD/VSS, IOVDD/IOVSS
+u_pad_cam_data_11    North  408.00      408.00   2335.00  sg13g2_IOPadIn       cam_data[11]   input      VDD/VSS, IOVDD/IOVSS
+u_pad_cam_data_12    North  536.00      536.00   2335.00  sg13g2_IOPadIn       cam_data[12]   input      VDD/VSS, IOVDD/IOVSS
+u_pad_vdd_north      North  664.00      664.00   2335.00  sg13g2_IOPadVdd      VDD            power      VDD/VSS, IOVDD/IOVSS
+u_pad_cam_data_13    North  792.00      792.00   2335.00  sg13g2_IOPadIn       cam_data[13]   input      VDD/VSS, IOVDD/IOVSS
+u_pad_cam_data_14    North  920.00      920.00   2335.00  sg13g2_IOPadIn       cam_data[14]   input      VDD/VSS, IOVDD/IOVSS
+u_pad_vss_north      North  1048.00     1048.00  2335.00  sg13g2_IOPadVss      VSS            ground     VDD/VSS, IOVDD/IOVSS
+u_pad_cam_data_15    North  1176.00     1176.00  2335.00  sg13g2_IOPadIn       cam_data[15]   input      VDD/VSS, IOVDD/IOVSS
+u_pad_host_data_15   North  1304.00     1304.00  2335.00  sg13g2_IOPadOut16mA  host_data[15]  output     VDD/VSS, IOVDD/IOVSS
+u_pad_host_data_14   North  1432.00     1432.00  2335.00  sg13g2_IOPadOut16mA  host_data[14]  output     VDD/VSS, IOVDD/IOVSS
+u_pad_host_data_13   North  1560.00     1560.00  2335.00  sg13g2_IOPadOut16mA  host_data[13]  output     VDD/VSS, IOVDD/IOVSS
+u_pad_iovss_north    North  1688.00     1688.00  2335.00  sg13g2_IOPadIOVss    IOVSS          ground     VDD/VSS, IOVDD/IOVSS
+u_pad_host_data_12   North  1816.00     1816.00  2335.00  sg13g2_IOPadOut16mA  host_data[12]  output     VDD/VSS, IOVDD/IOVSS
+u_pad_host_data_11   North  1944.00     1944.00  2335.00  sg13g2_IOPadOut16mA  host_data[11]  output     VDD/VSS, IOVDD/IOVSS
+u_pad_iovdd_north    North  2072.00     2072.00  2335.00  sg13g2_IOPadIOVdd    IOVDD          power      VDD/VSS, IOVDD/IOVSS
+u_pad_host_data_10   North  2200.00     2200.00  2335.00  sg13g2_IOPadOut16mA  host_data[10]  output     VDD/VSS, IOVDD/IOVSS
+u_pad_host_data_9    North  2328.00     2328.00  2335.00  sg13g2_IOPadOut16mA  host_data[9]   output     VDD/VSS, IOVDD/IOVSS
+u_pad_host_fs        East   397.00      2508.00  397.00   sg13g2_IOPadOut16mA  host_fs        output     VDD/VSS, IOVDD/IOVSS
+u_pad_host_valid     East   514.00      2508.00  514.00   sg13g2_IOPadOut16mA  host_valid     output     VDD/VSS, IOVDD/IOVSS
+u_pad_iovss_east     East   631.00      2508.00  631.00   sg13g2_IOPadIOVss    IOVSS          ground     VDD/VSS, IOVDD/IOVSS
+u_pad_host_data_0    East   748.00      2508.00  748.00   sg13g2_IOPadOut16mA  host_data[0]   output     VDD/VSS, IOVDD/IOVSS
+u_pad_host_data_1    East   865.00      2508.00  865.00   sg13g2_IOPadOut16mA  host_data[1]   output     VDD/VSS, IOVDD/IOVSS
+u_pad_host_data_2    East   982.00      2508.00  982.00   sg13g2_IOPadOut16mA  host_data[2]   output     VDD/VSS, IOVDD/IOVSS
+u_pad_vdd_east       East   1099.00     2508.00  1099.00  sg13g2_IOPadVdd      VDD            power      VDD/VSS, IOVDD/IOVSS
+u_pad_host_ready     East   1216.00     2508.00  1216.00  sg13g2_IOPadIn       host_ready     input      VDD/VSS, IOVDD/IOVSS
+u_pad_host_clk       East   1333.00     2508.00  1333.00  sg13g2_IOPadOut16mA  host_clk       output     VDD/VSS, IOVDD/IOVSS
+u_pad_host_data_3    East   1450.00     2508.00  1450.00  sg13g2_IOPadOut16mA  host_data[3]   output     VDD/VSS, IOVDD/IOVSS
+u_pad_host_data_4    East   1567.00     2508.00  1567.00  sg13g2_IOPadOut16mA  host_data[4]   output     VDD/VSS, IOVDD/IOVSS
+u_pad_host_data_5    East   1684.00     2508.00  1684.00  sg13g2_IOPadOut16mA  host_data[5]   output     VDD/VSS, IOVDD/IOVSS
+u_pad_iovdd_east     East   1801.00     2508.00  1801.00  sg13g2_IOPadIOVdd    IOVDD          power      VDD/VSS, IOVDD/IOVSS
+u_pad_host_data_6    East   1918.00     2508.00  1918.00  sg13g2_IOPadOut16mA  host_data[6]   output     VDD/VSS, IOVDD/IOVSS
+u_pad_host_data_7    East   2035.00     2508.00  2035.00  sg13g2_IOPadOut16mA  host_data[7]   output     VDD/VSS, IOVDD/IOVSS
+u_pad_host_data_8    East   2152.00     2508.00  2152.00  sg13g2_IOPadOut16mA  host_data[8]   output     VDD/VSS, IOVDD/IOVSS
+u_pad_test_mode      South  408.00      408.00   230.00   sg13g2_IOPadIn       test_mode      input      VDD/VSS, IOVDD/IOVSS
+u_pad_iovss_south_0  South  536.00      536.00   230.00   sg13g2_IOPadIOVss    IOVSS          ground     VDD/VSS, IOVDD/IOVSS
+u_pad_scan_en        South  664.00      664.00   230.00   sg13g2_IOPadIn       scan_en        input      VDD/VSS, IOVDD/IOVSS
+u_pad_iovdd_south_0  South  792.00      792.00   230.00   sg13g2_IOPadIOVdd    IOVDD          power      VDD/VSS, IOVDD/IOVSS
+u_pad_scan_clk       South  920.00      920.00   230.00   sg13g2_IOPadIn       scan_clk       input      VDD/VSS, IOVDD/IOVSS
+u_pad_vss_south_0    South  1048.00     1048.00  230.00   sg13g2_IOPadVss      VSS            ground     VDD/VSS, IOVDD/IOVSS
+u_pad_rst_n          South  1176.00     1176.00  230.00   sg13g2_IOPadIn       rst_n          input      VDD/VSS, IOVDD/IOVSS
+u_pad_core_clk       South  1304.00     1304.00  230.00   sg13g2_IOPadIn       core_clk       input      VDD/VSS, IOVDD/IOVSS
+u_pad_vdd_south      South  1432.00     1432.00  230.00   sg13g2_IOPadVdd      VDD            power      VDD/VSS, IOVDD/IOVSS
+u_pad_spi_miso       South  1560.00     1560.00  230.00   sg13g2_IOPadOut16mA  spi_miso       output     VDD/VSS, IOVDD/IOVSS
+u_pad_iovss_south_1  South  1688.00     1688.00  230.00   sg13g2_IOPadIOVss    IOVSS          ground     VDD/VSS, IOVDD/IOVSS
+u_pad_spi_mosi       South  1816.00     1816.00  230.00   sg13g2_IOPadIn       spi_mosi       input      VDD/VSS, IOVDD/IOVSS
+u_pad_vss_south_1    South  1944.00     1944.00  230.00   sg13g2_IOPadVss      VSS            ground     VDD/VSS, IOVDD/IOVSS
+u_pad_spi_cs_n       South  2072.00     2072.00  230.00   sg13g2_IOPadIn       spi_cs_n       input      VDD/VSS, IOVDD/IOVSS
+u_pad_iovdd_south_1  South  2200.00     2200.00  230.00   sg13g2_IOPadIOVdd    IOVDD          power      VDD/VSS, IOVDD/IOVSS
+u_pad_spi_sclk       South  2328.00     2328.00  230.00   sg13g2_IOPadIn       spi_sclk       input      VDD/VSS, IOVDD/IOVSS
+===================  =====  ==========  =======  =======  ===================  =============  =========  ====================
 
 The order keeps each interface together. The camera bus climbs the west side
 with ``cam_pclk`` near the middle of its data and continues into the west half

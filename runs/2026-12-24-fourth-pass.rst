@@ -79,3 +79,17 @@ not lower the count (the third pass had 1,608 from both corners at once):
 the fast corner's own shift paths need them, and they stay off the
 functional paths. The worst path at global route runs inside the segment
 linker (``u_linker/match_kind[1]``, 40 levels).
+
+Route and finish
+----------------
+
+The first detailed route took 93 minutes at 8 threads (5,567 s), beside the
+continuous integration run and the helpers' sign-off runs, and held 16
+shorts at one pin in the register fence (``u_regs/_1729_``) for several
+iterations before it reached 0. Antenna repair then took three rounds of
+the router (19, 3 and 0 violations). The timing ECO (``make core-eco``),
+whose final route sends every net through the router again, was not run in
+this pass: with a route of this length it would not have ended in time for
+the sign-off runs. The core's sign-off below is therefore on the routed
+core straight from the flow, and the ECO's own fixes (repair_design in each
+round, the moves at the route's left violations) are untried.

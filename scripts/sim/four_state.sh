@@ -87,7 +87,7 @@ iverilog -g2012 -DFUNCTIONAL -s four_state_tb -o "$work/four_state.vvp" \
   "$kit/sg13g2_io/verilog/sg13g2_io.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv >"$work/compile.log" 2>&1 \
+  tb/models/ple_bench_state.sv tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv >"$work/compile.log" 2>&1 \
   || fail "the design does not compile in Icarus (see $work/compile.log)"
 started=$SECONDS
 vvp -n "$work/four_state.vvp" >"$work/four_state.log" 2>&1

@@ -48,7 +48,7 @@ iverilog -g2012 -DFUNCTIONAL -s scan_shift_tb -o "$work/scan_shift.vvp" \
   tb/scan_shift_tb.sv "$netlist" "$work/cells.v" scripts/sim/clock_gates.v \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv >"$work/compile.log" 2>&1 \
+  tb/models/ple_bench_state.sv tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv >"$work/compile.log" 2>&1 \
   || fail "$netlist does not compile (see $work/compile.log)"
 started=$SECONDS
 vvp -n "$work/scan_shift.vvp" +lengths="$work/chain_lengths.txt" >"$work/scan_shift.log" 2>&1

@@ -1,5 +1,5 @@
 Fourth full pass: fixed outline, register fence, SRAM pin buffers, hold by corner
-===============================================================================
+=================================================================================
 
 The third pass left the core 0.47 ns short of setup into the register file's
 clock-gate enables, with 285 ps of clock edge at 145 register pins, 15 SRAM
@@ -93,3 +93,80 @@ this pass: with a route of this length it would not have ended in time for
 the sign-off runs. The core's sign-off below is therefore on the routed
 core straight from the flow, and the ECO's own fixes (repair_design in each
 round, the moves at the route's left violations) are untried.
+
+ple_core sign-off
+-----------------
+
+::
+
+    signoff run signoff/ple_core.toml --record -j 8
+
+    PASS  lock, design, size, bench (18 of 18), structure, placement, coverage, antenna,
+          crossings, grid, equiv, parasitics, corners, macros, exceptions, constrained, sdc,
+          power, routing, lvs, ir, gatesim (24 of 24), rtl
+    OPEN  electrical   slew 1 pin at slow, test_mode 1.78 ns (at most 1.2); port_buffers: 8 ports
+                       (cam_data[7:0]) meet logic with no buffer
+    OPEN  slack        setup/func/slow -0.86552 ns, u_linker/hit[1] to u_linker/match_kind[1],
+                       20 of 10914 endpoints; hold/func/slow -2.4052 ns, u_output/out_word[15] to
+                       u_host/host_data[15], 19 endpoints; removal/func/slow -1.5004 ns on
+                       u_clocks/u_host_rst_sync/meta_q
+    OPEN  clocks       slew/func/typ 447.1 ps, u_scorer/entries[4][4]/CLK, 8 of 9641 pins
+    OPEN  mutants      24 of 30 (80%) on this draw
+
+=================================  ======================  ======================
+figure                             third pass (with ECO)   fourth pass (no ECO)
+=================================  ======================  ======================
+setup WNS, slow (ns)               -0.47                   -0.87
+setup endpoints missing            55                      20
+register file enables, slow        -0.47                   pass
+hold WNS (ns)                      +0.027                  -2.41 (clk_core to clk_host)
+SRAM slew / load violations        15 / 5                  0 / 0
+clock-pin slew, typical            285 ps on 145 pins      447 ps on 8 pins
+delay cells after the tree         1,608 (both corners)    1,974 (168 slow, 1,806 fast)
+=================================  ======================  ======================
+
+The hold and removal misses run from clk_core into the clk_host branch,
+which is 1.6 ns late by plan. The flow's constraints leave hold between the
+two clocks to the timing ECO, because with both corners loaded the divided
+clock's latency mixes corners; ``cts_hold.tcl`` read those constraints in its
+single-corner sessions, so it did not repair them either. The next pass
+repairs hold after the tree with the functional and shift constraints, one
+mode and corner a session, as the ECO does. The scan inputs lost their port
+buffer as a load when the fast-corner hold repair put a delay cell on the
+port net, and the test_mode port net, which drives the buffer tree directly,
+carries the antenna diodes of its long route. Both want a port buffer kept
+at the pin (dont_touch) ahead of the hold repair.
+
+The setup miss is the segment linker's own 40-level path, which the
+third pass closed in its ECO; the register file's paths, the third pass's
+worst, are gone with the fence.
+
+ple_chip
+--------
+
+``make chip-all`` took 53 minutes at 4 threads beside the core's sign-off
+(the grid-step fill 12 minutes). ``signoff run signoff/ple_chip.toml
+--record -j 6`` passed every timing item in functional mode and the output
+pad edges (0.399 ns on ``host_data[14]`` before), and read:
+
+::
+
+    FAIL  slack        hold/shift/slow -3.1647 ns, cam_data[7] to u_core/cam_data[7], 8 of 8
+    OPEN  electrical   u_pad_test_mode/p2c 2.002 ns at slow (at most 1.2)
+    ERROR lvs          the core's report did not exist yet
+    OPEN  mutants      24 of 30
+
+Its DRC decks ran 40 minutes beside the core's sign-off and were stopped,
+with the run, so that the core's run could end within the session. The
+chip's run is not recorded.
+
+What was not run
+----------------
+
+- The timing ECO stage, the chip's DRC with the new fill, and the chip's
+  LVS after the core's report.
+- Flat timing, IR shares, supply current and clock structure on this pass.
+  Scan shift ran on the routed core: 8 chains of 1,203 to 1,205 flops, every
+  bit intact.
+- The per-plane tolerance ECO was not routed or signed off (run record
+  'ECO stage: the per-plane tolerance on the closed core's database').

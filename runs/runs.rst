@@ -170,3 +170,13 @@ each run's record in this folder.
      - n/a
      - +1,167 and -500 cells, +17,955 and -6,271 um2
      - ECO stage: the per-plane tolerance on the closed core's database
+   * - fourth full pass, fixed outline, register fence, SRAM pin buffers, hold by corner
+     - dc8fbbf (flow), 03303d9 (RTL)
+     - GDS of both levels, core sign-off (timing ECO not run), chip sign-off stopped in DRC
+     - -0.87
+     - -3.63
+     - -2.41 (clk_core to clk_host, left to the ECO)
+     - 0
+     - 0 (core)
+     - 1952.64 x 1779.12 um
+     - Fourth full pass: fixed outline, register fence, SRAM pin buffers, hold by corner

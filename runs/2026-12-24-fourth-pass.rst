@@ -111,7 +111,11 @@ ple_core sign-off
                        u_host/host_data[15], 19 endpoints; removal/func/slow -1.5004 ns on
                        u_clocks/u_host_rst_sync/meta_q
     OPEN  clocks       slew/func/typ 447.1 ps, u_scorer/entries[4][4]/CLK, 8 of 9641 pins
+                       hold/shift/slow -3.2918 ns, cam_data[7] to u_extractor/d_row_q[0]/SCD,
+                       11 endpoints
     OPEN  mutants      24 of 30 (80%) on this draw
+    PASS  drc          3 of 3 items (7,803 s)
+    SIGNOFF OPEN ple_core (not signed off): 25 passed; open: mutants, slack, clocks, electrical
 
 =================================  ======================  ======================
 figure                             third pass (with ECO)   fourth pass (no ECO)
@@ -119,7 +123,7 @@ figure                             third pass (with ECO)   fourth pass (no ECO)
 setup WNS, slow (ns)               -0.47                   -0.87
 setup endpoints missing            55                      20
 register file enables, slow        -0.47                   pass
-hold WNS (ns)                      +0.027                  -2.41 (clk_core to clk_host)
+hold WNS (ns)                      +0.027                  -3.29 (shift, scan inputs)
 SRAM slew / load violations        15 / 5                  0 / 0
 clock-pin slew, typical            285 ps on 145 pins      447 ps on 8 pins
 delay cells after the tree         1,608 (both corners)    1,974 (168 slow, 1,806 fast)

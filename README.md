@@ -29,9 +29,9 @@ Timing figures are sign-off's, with extracted parasitics and 5% derates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 7.5 ns, setup and hold in every mode at slow (1.08 V, 125 C) and fast | ple_core setup -0.87 ns at slow (20 endpoints in the segment linker); hold -2.41 ns at slow on 19 clk_core to clk_host endpoints, removal -1.50 ns on the host reset synchronizer; shift mode and the fast corner's setup pass | core sign-off |
+| core clock | 7.5 ns, setup and hold in every mode at slow (1.08 V, 125 C) and fast | ple_core setup -0.87 ns at slow (20 endpoints in the segment linker); hold -2.41 ns at slow on 19 clk_core to clk_host endpoints and -3.29 ns in shift mode on the scan inputs (11 endpoints), removal -1.50 ns on the host reset synchronizer; typical and fast setup pass | core sign-off |
 | throughput (ple_chip goal) | at most 8.0 cycles per peak (LANES = 2) | 8 | testbench workload |
-| cell count | about 31,000 planned, at most 93,000 (1.5 x 62,000) | 48,594 after synthesis | core sign-off (size) |
+| cell count | about 31,000 planned, at most 93,000 (1.5 x 62,000) | 48,583 after synthesis | core sign-off (size) |
 | starting utilization | 53% | 0.530 against the fixed outline | check_floorplan |
 | ple_core outline | 1952.64 x 1779.12 um, fixed at RTL freeze | 1952.64 x 1779.12 um, from the floorplan settings | check_floorplan, size goal |
 | ple_chip die | 2738.88 x 2565.36 um | 2738.88 x 2565.36 um | chip flow |
@@ -41,15 +41,15 @@ Timing figures are sign-off's, with extracted parasitics and 5% derates.
 | testbench | every host word against the model | 12 runs on RTL and gate level pass at both levels (gatesim 24 of 24) | sign-off bench, gatesim |
 | mutants | 85% of 30, 70% of 20 in control | core 24 of 30 (80%), chip see status | core and chip sign-off |
 | ECO (per-plane tolerance) | registers 0x0010 to 0x001F, outline, pins, macros and pads unchanged | patched RTL, model and bench: 18 runs pass; ECO stage edits the routed core with sign-off's equiv and frozen checks passing after global route; not routed | run records 'Per-plane tolerance ECO: patches, tests and synthesis' and 'ECO stage: the per-plane tolerance on the closed core's database' |
-| core power | (no limit) | see runs/signoff.csv | core sign-off (power) |
+| core power | (no limit) | 66.8 mW at typical, workload activity | core sign-off (power) |
 
 ## Status
 
 Not signed off. Both levels were built again from synthesis in the fourth
 pass, with the outline of RTL freeze fixed in the floorplan settings.
-ple_core's sign-off run is recorded in runs/signoff.csv; its open items are
+ple_core's sign-off run is recorded in runs/signoff.csv (SIGNOFF OPEN, 25 passed, DRC and LVS among them); its open items are
 setup in the segment linker (-0.87 ns at slow), hold from clk_core into the
-late clk_host branch (-2.41 ns), the test_mode port's edge, the scan inputs'
+late clk_host branch (-2.41 ns), shift-mode hold on the scan inputs (-3.29 ns), the test_mode port's edge, the scan inputs'
 missing port buffers, 8 clock pins over 150 ps and mutants (24 of 30). The
 timing ECO stage, which repaired the clk_host hold in the third pass, was
 not run. ple_chip's run was stopped during its DRC so that the core's run

@@ -21,10 +21,39 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
 
 # EXTRACTION
+# The flow's set_layer_rc leaves the platform's 2 ohm a cut in the database.
+# Extraction takes each cut layer's resistance from the technology LEF
+# instead (20 ohm for Via1 to Via4), which is what cost the fourth pass
+# 0.3 ns of setup between the ECO's view and sign-off's.
+set lef_file [open $::env(TECH_LEF)]
+set lef_layer ""
+foreach line [split [read $lef_file] "\n"] {
+  if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+    set lef_layer $name
+  } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $lef_layer} {
+    set lef_layer ""
+  } elseif {$lef_layer ne "" && [regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+    set layer [[ord::get_db_tech] findLayer $lef_layer]
+    if {[$layer getType] eq "CUT"} {
+      $layer setResistance $ohms
+    }
+  }
+}
+close $lef_file
+puts "Cut resistance for extraction: [join [lmap name {Cont Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+  format "%s %s" $name [[[ord::get_db_tech] findLayer $name] getResistance]}] {, }]"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(OBJECTS_DIR)/eco_${mode}_${corner}.spef
 write_spef $spef
+
+# Sign-off times the slow corner at max RC and the fast corner at min RC,
+# which its SPEF headers give as capacitance 12% above and below the nominal
+# extraction (C_UNIT 1.12 and 0.88 PF). Without this the fourth pass's
+# routed core read -0.56 ns here against sign-off's -0.87 ns.
+set cap_scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+exec sed -i "s/^\\*C_UNIT 1 PF\$/*C_UNIT $cap_scale PF/" $spef
+puts "Capacitance unit for $corner: [exec grep -m 1 {^\*C_UNIT} $spef]"
 read_spef $spef
 puts "ECO $mode at $corner, before"
 report_worst_slack -max
@@ -41,6 +70,74 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# PORT BUFFERS
+# Each data input port drives one buffer at its pin and nothing else, as
+# sign-off's port check asks. On the fourth pass the hold repair after the
+# tree took the port buffer of the eight scan inputs (cam_data[7:0]) and
+# left the chains' first SCD pins on the port nets, and the test_mode port
+# net ran to its four fanout buffers with 16 antenna diodes on it (1.78 ns
+# at the slow corner). test_mode is held by case analysis, so repair_design
+# leaves it alone. Clock ports are left to the tree.
+set clock_ports {core_clk cam_pclk spi_sclk scan_clk}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || $port in $clock_ports} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set loads [lmap iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+    set iterm
+  }]
+  if {[llength $loads] == 1} {
+    set master [[[lindex $loads 0] getInst] getMaster]
+    set cell [sta::find_liberty_cell [$master getName]]
+    if {$cell ne "" && [$cell is_buffer]} continue
+  }
+  if {[llength $loads] == 0} continue
+  set box [$bterm getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+    -location [list $x $y] -buffer_name eco_port_[regsub -all {[][]} $port _]
+  incr port_buffers
+  puts "ECO port buffer on $port ([llength $loads] loads)"
+}
+puts "ECO port buffers inserted: $port_buffers"
+
+# CLOCK PINS FAR FROM THEIR LEAF BUFFER
+# Sign-off holds every register clock pin to 150 ps at the typical corner.
+# On the fourth pass 8 pins in the scorer read up to 447 ps: flops that sit
+# 300 um from their leaf buffer, across a macro. Here each register clock pin
+# whose edge at the slow corner exceeds 160 ps (about 130 ps at typical, by
+# the fourth pass's ratio of 1.2) gets a buffer at the centre of the far pins
+# of its net.
+if {$corner eq "slow" && $mode eq "func"} {
+  set far_pins [dict create]
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= 0.160} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    dict lappend far_pins [[$iterm getNet] getName] $pin
+  }
+  set clock_reach 0
+  dict for {net_name pins} $far_pins {
+    set xs 0.0; set ys 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set xs [expr {$xs + $x}]; set ys [expr {$ys + $y}]
+    }
+    set n [llength $pins]
+    set location [list [ord::dbu_to_microns [expr {round($xs / $n)}]] [ord::dbu_to_microns [expr {round($ys / $n)}]]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins $pins \
+      -location $location -buffer_name eco_clock_reach_$clock_reach
+    puts "ECO clock reach buffer on $net_name for $n pins at $location: [join [lmap pin $pins {get_full_name $pin}] {, }]"
+    incr clock_reach
+  }
+  puts "ECO clock reach buffers inserted: $clock_reach"
+}
+
 # Setup repair removes no buffers: its buffer-removal move crashed the
 # session (signal 11 in the resizer's slew estimate) on the third pass's
 # tester lanes.
@@ -51,11 +148,63 @@ repair_design -slew_margin 10 -cap_margin $::env(CAP_MARGIN) -verbose
 
 set hold_margin [expr {$corner eq "fast" ? 0.05 : 0.02}]
 if {"hold" in $repairs && "setup" in $repairs} {
-  repair_timing -setup -hold -hold_margin $hold_margin -skip_gate_cloning -skip_buffer_removal -verbose
+  repair_timing -setup -hold -setup_margin 0.1 -hold_margin $hold_margin -skip_gate_cloning -skip_buffer_removal -verbose
 } elseif {"hold" in $repairs} {
   repair_timing -hold -hold_margin $hold_margin -verbose
 } else {
-  repair_timing -setup -skip_gate_cloning -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_buffer_removal -verbose
+}
+
+puts "ECO $mode at $corner, after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# WEAK DRIVERS ON FAILING PATHS
+# The kit has nand3, o21ai and several other gates in one size only, and the
+# rebuffering move of repair_timing fails on the routed core (RSZ-0075), so
+# on the fourth pass a sg13g2_nand3_1 drove 50 fF with a 0.70 ns edge on the
+# worst path. After repair, each logic output on a failing path whose edge
+# exceeds 0.35 ns and 1.3 times its input edge gets a sg13g2_buf_4 beside
+# it, and a buffer there is made sg13g2_buf_4. This is done last in the
+# round: the new buffer's input net keeps the old wire's parasitics in this
+# session, so timing here reads it worse than it will be once routed.
+proc ::eco_weak_drivers {} {
+  set buffered 0
+  set resized 0
+  set seen [dict create]
+  foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+    set input_slew 0.0
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set slew [get_property $pin slew_max]
+      if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} {
+        set input_slew $slew
+        continue
+      }
+      set name [get_full_name $pin]
+      if {[dict exists $seen $name] || $slew <= 0.35 || $slew <= 1.3 * $input_slew} continue
+      dict set seen $name 1
+      set inst [get_cells -of_objects $pin]
+      set cell [get_property $inst ref_name]
+      if {[regexp {^sg13g2_buf_[12]$} $cell]} {
+        replace_cell $inst sg13g2_buf_4
+        incr resized
+        puts "ECO weak driver $name ($cell, [format %.2f $slew] ns): made sg13g2_buf_4"
+      } elseif {![regexp {^sg13g2_(buf|dlygate|sdf|df|dl|slgcp|lgcp)} $cell]} {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_drive
+        incr buffered
+        puts "ECO weak driver $name ($cell, [format %.2f $slew] ns against [format %.2f $input_slew] in): buffered"
+      }
+    }
+  }
+  puts "ECO weak drivers: $buffered buffered, $resized buffers made sg13g2_buf_4"
+}
+
+if {"setup" in $repairs} {
+  ::eco_weak_drivers
 }
 
 set locked [list]

@@ -830,6 +830,21 @@ def spi_cs_aborts(case):
     case.set_gap(SPI_GAP_DEFAULT)
     case.frame(rows_of(lines, rng, 32, 640))
 
+    # Frames of 128 edges carry a second access from edge 64 on. A bit count that wrapped
+    # after 64 edges would serve it, against the rule that bits after the last are ignored.
+    case.step()
+    threshold = case.model.read_reg(pm.THRESHOLD)
+    case.raw(128, frame_bits(write_bits(pm.W_MIN, W_LOW + 1) + [0] * 32 + write_bits(pm.THRESHOLD, threshold ^ 0x0011)))
+    case.model.write_reg(pm.W_MIN, W_LOW + 1)
+    case.set_gap(SPI_GAP_MIN)
+    case.read(pm.W_MIN)
+    case.read(pm.THRESHOLD)
+    case.set_gap(SPI_GAP_DEFAULT)
+    case.raw(128, frame_bits(read_bits(pm.W_MIN) + [0] * 24 + read_bits(pm.THRESHOLD)), miso=0, is_read=True,
+             expected=W_LOW + 1)
+    case.write(pm.W_MIN, W_LOW)
+    case.read(pm.W_MIN)
+
     # unlisted and read-only addresses
     case.step()
     for address in (0x0000, 0x0009, 0x0010, 0x001F, 0x002A, 0x1000, 0x3FFF):

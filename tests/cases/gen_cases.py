@@ -1641,7 +1641,46 @@ def id_recycle():
         bits |= {bit for bit in range(5, 10) if refs >> bit & 1 and refs & ((1 << bit) - 1)}
     assert bits == {5, 6, 7}, bits
     case.read(COUNTER["IDS_EXHAUSTED"])
+    late_free(case, 16.5)
     return case
+
+
+def late_free(case, column):
+    # A forced row frees id 191 while every lower id but 184 to 190 is in use, and the
+    # next row's first new segments are linked in the same cycles (Segment linking and
+    # labels). Rows 0 to 26 take ids 1 to 190 and are forced out at row 30, rows 31 to 56
+    # take the low ids again, and row 27, whose leftmost new segment has id 191, is held
+    # by a vertical line from row 27 until row 57. A free that showed another id in use
+    # as free would give it to one of row 58's first peaks.
+    rng = case.rng
+    case.step()
+    case.write(pm.VOTE_MARGIN, 63)
+    rows = []
+    for row in range(62):
+        pixels = blank_row(400)
+        if row == 58:
+            for index in range(4):
+                add_spot(pixels, column + 7.0 * index, 200)
+        for index in range(7):
+            add_spot(pixels, 45.0 + (300.0 / 7 * index + 3.4 * row) % 300.0, rng.randint(150, 230))
+        for first, center in ((0, 355.0), (27, 370.0), (29, 385.0)):
+            if row >= first:
+                add_spot(pixels, center + rng.uniform(-0.1, 0.1), 220)
+        rows.append(pixels)
+
+    frees = []
+    free = case.model._free
+
+    def noted_free(ident):
+        if ident == 191:
+            frees.append(all(not case.model.free[other] for other in range(1, 184)))
+        free(ident)
+
+    case.model._free = noted_free
+    case.frame(rows)
+    del case.model._free
+    assert frees[0], "ids below 184 must all be in use when id 191 is freed"
+    case.check_counters()
 
 
 class ReloadingModel(pm.PleModel):

@@ -831,7 +831,7 @@ def spi_cs_aborts(case):
     case.frame(rows_of(lines, rng, 32, 640))
 
     # Frames of 128 edges carry a second access from edge 64 on. A bit count that wrapped
-    # after 64 edges would serve it, against the rule that bits after the last are ignored.
+    # after 64 edges would serve it, although bits after the last one are ignored (interface, SPI).
     case.step()
     threshold = case.model.read_reg(pm.THRESHOLD)
     case.raw(128, frame_bits(write_bits(pm.W_MIN, W_LOW + 1) + [0] * 32 + write_bits(pm.THRESHOLD, threshold ^ 0x0011)))

@@ -519,3 +519,156 @@ not run with the new checks, because this worktree has no netlists. The
 ``host_clk`` check leaves shift cycles out for that reason, and the segment
 rules read only the SRAM pins, which the netlists keep. Coverage was not
 rerun.
+
+
+Eighth run, long SPI frames and an id freed below a full table
+---------------------------------------------------------------
+
+We first ran ``signoff run signoff/ple_core.toml --only mutants -j 3`` on
+f2f5794 to see this draw on the bench as it stood (788 s). It caught 25 of
+30 (control 19 of 20). ``tag_m3[3]`` stuck at 1 was proved equivalent
+again, as in the seventh run, while the core's fourth-pass sign-off had it as
+a survivor, so the proof of that mutant ends within its minute in some runs
+and not in others. Its replacement in the draw (``reply_toggle_q`` stuck at
+0 in the SPI slave) is caught.
+
+We then read each survivor of the fourth-pass draws again:
+
+- Core, bit 11 of ``compare_second_data`` after ``if (x_word[RESOLVED_BIT]
+  && y_word[RESOLVED_BIT])``. Yosys puts the branch under the ``if`` on pin
+  B of its ``$mux`` (seen on a small module read with ``read_slang`` and
+  ``proc``). The mutant therefore clears the bit only where both roots are
+  resolved, and there ``compare_second_valid`` is 0, so ``second_write_data``
+  never loads it. No input shows it. The fifth run took it for refs bit 9 of
+  a merge child, which is the other branch.
+- Core, ``completion_merge_op`` with bit 1 of the constant inverted. The
+  ``$eq`` compares the 4-bit ``compare_op`` with the 2-bit constant 11, so
+  the mutant compares with ``OP_JOIN``. The register feeds only
+  ``merge_busy``, which holds back the next ``match_load``. The mutant adds
+  one hold cycle after every join and drops the one after a merge that keeps
+  two resolved roots apart. That completion writes only the current-row
+  entry, and a match reads only the previous row and ``hit``, so the match is
+  the same one cycle earlier. A compare cannot be in flight beside a merge,
+  because ``merge_busy`` holds every match from the merge request to its
+  completion. What is left is one cycle per join, against a tester that
+  sends a peak every 8 cycles, and the specification leaves the linker's
+  cycle timing free.
+- Core, ``tag_m3[3]`` stuck at 1. Bit 3 is the valid bit of the tag, not a
+  plane bit. The tester's phase is 0 whenever it is idle, because it wraps
+  from the last phase as ``busy`` falls, and a phase-0 result restarts the
+  scorer's best two. A real peak's results arrive in 8 consecutive cycles
+  from phase 0, so the extra results never reach a score. With four lanes
+  the last phase is 3 and the same holds. The mutant is equivalent in every
+  state reachable from reset.
+- Chip, the SPI bit counter stopping at 56 instead of 40. Every decision of
+  the shift logic uses a count below 40 (0, 2, 15, 23, 31, below 32, and 24
+  to 38), and from reset the count never passes the stop, so the two stops
+  decode every frame the same. The rule that bits after the last one are
+  ignored (interface, SPI) was tested only with a frame of 48 edges,
+  which does not reach the 6-bit wrap.
+- Chip, bit 2 of the frame-end entry's data. The pixel FIFO rewrites only
+  line-end entries, its overflow count reads only line ends, and the
+  extractor reads data only from pixel entries. No output depends on it.
+- Chip, the free view's compare of ``release_id`` with 183, which the
+  mutant makes 191. Id 183 shows free in the cycle after id 191's release
+  is registered. That gives 183 away only if no lower id is free then and
+  an allocation takes that cycle's search result.
+
+Tests added:
+
+- ``reset_spi_bits`` sends a write frame and a read frame of 128 edges,
+  each with a second access from edge 64 on. The write frame writes W_MIN
+  and then THRESHOLD, and the read frame reads W_MIN and then THRESHOLD.
+  Only the first access may be served, and ``spi_miso`` must stay 0 outside
+  edges 24 to 39.
+- ``id_recycle`` ends with a 62-row frame of seven one-row segments per row
+  and three vertical lines that never resolve (from rows 0, 27 and 29).
+  Rows 0 to 26 take ids 1 to 190 and are forced out at row 30, rows 31 to
+  56 take the low ids again, and row 27, whose leftmost new segment has id
+  191, is forced out at row 57. Id 191 is then the first id freed, while
+  every id below 184 is in use. Four new segments at the start of row 58
+  are linked in the cycles around that free. The generator checks in the model that ids 1 to 183 are in use when
+  191 is freed. The segment table rules (specification, Segment linking and
+  labels) do the checking in the bench.
+
+Each test was seen to fail on a copy of the RTL outside the repository,
+with the RTL's assertions removed, from all ones with ``+verilator+seed+1``
+as sign-off runs it. Both runs pass on the RTL from zeros, from all ones
+and from a random start.
+
+============================================  ==============================================
+bad copy                                      first failure
+============================================  ==============================================
+SPI bit counter without its stop              ``reset_spi_bits``: the second write of a
+(wraps after 64 edges)                        128-edge frame lands, and the second read
+                                              drives ``spi_miso``
+SPI bit counter stopping at 56 (the drawn     passes, as read above
+mutant)
+free view compares 191 for id 183 (the        ``id_recycle``: a closed id reopens at id 183
+drawn mutant)
+============================================  ==============================================
+
+::
+
+  ERROR at 438148.8 ns, step 6: SPI read of 0003 returned 0031, expected 0020 (mask ffff)
+  ERROR at 442188.8 ns, step 6: spi_miso is 1 before edge 98, outside the read data bits
+  segment table: a closed id reopens at id 183, old word parent 183 label 0 count 0 closed 1 resolved 1 refs 1, new word parent 183 label 1 count 1 closed 0 resolved 0 refs 1
+
+The ``id_recycle`` case depends on the linker's cycle timing. With the four
+peaks of row 58 starting anywhere from column 15.75 to 17.5 the mutant is
+caught, and outside that window it is not. The case uses 16.5. A change to
+the linker's timing would move the window without failing the run on the
+RTL, so the case would then stop catching the mutant silently.
+
+``signoff run --only design,bench`` passes every run at both levels on
+d1021a7. The case adds 156 us of simulated time to ``id_recycle`` (2362 us
+against 2206 us) and 17 us to ``reset_spi_bits``. The twelve runs took 16 s
+of CPU together in the chip's bench run and 29 s in the core's, which ran
+while the machine was loaded by other jobs. Then ``signoff run --only
+mutants`` on d1021a7 gave:
+
+=================================  ================  ================
+run                                all modules       control logic
+=================================  ================  ================
+ple_core, f2f5794 (``-j 3``)       25 of 30 (83%)    19 of 20 (95%)
+ple_core, d1021a7 (``-j 4``)       24 of 30 (80%)    19 of 20 (95%)
+ple_core, d1021a7 (``-j 3``)       24 of 30 (80%)    19 of 20 (95%)
+ple_chip, fourth-pass sign-off     24 of 30 (80%)    20 of 20 (100%)
+ple_chip, d1021a7 (``-j 4``)       25 of 30 (83%)    20 of 20 (100%)
+bar                                85%               70%
+=================================  ================  ================
+
+The core's runs took 583 s and 794 s, the chip's 635 s. The core's draw is
+the same in all three runs. None of the new tests touches its survivors,
+and the figure moves between 24 and 25 only with the proof of
+``tag_m3[3]``, which ended in the run on f2f5794 and not in the two on
+d1021a7. At the chip, the ``id_recycle`` case catches the free view's
+compare with 183 (mutant 29), which brings it to 25.
+
+Survivors, by reading the RTL (not proved):
+
+=====================================================  ==========================================
+mutant                                                 reason
+=====================================================  ==========================================
+``d_tap_q`` never reset (both levels)                  loaded with its valid flag, as before
+``ready_q`` never reset (core)                         no word within two host edges of reset
+``sync_q`` of the read-pointer synchronizer (core)     reloaded before the write side leaves reset
+``queue_row`` never reset (chip)                       written at each claim before it is read
+bit 11 of ``compare_second_data``, both resolved       never loaded, ``compare_second_valid`` is 0
+(core)
+``completion_merge_op`` compares with ``OP_JOIN``      one hold cycle per join, no data change
+(core)
+``tag_m3[3]`` stuck at 1 (core, when not proved)       idle results are phase 0 and restart
+``find_hop`` stuck at 1 (core, control)                a found root's label and count are fixed
+SPI bit counter stops at 56 (chip)                     every decision is below 40
+frame-end entry data bit 2 (chip)                      no reader of a frame-end entry's data
+``busy_cycles_hi_q[6]`` stuck at 0 (chip)              needs 2^22 busy cycles (31 ms)
+=====================================================  ==========================================
+
+The compare-data bit, the SPI stop value and the frame-end data bit change
+no output under any input from reset, and ``tag_m3[3]`` changes none from
+any reachable state, so no test can catch them. Each level's draw can
+therefore reach at most 25 of 30 with the tests that the specification
+supports, one short of the bar, and both misses stay in signoff/pending.
+Gatesim was not run, because this worktree has no netlists, and coverage
+was not rerun.

@@ -830,6 +830,21 @@ def spi_cs_aborts(case):
     case.set_gap(SPI_GAP_DEFAULT)
     case.frame(rows_of(lines, rng, 32, 640))
 
+    # Frames of 128 edges carry a second access from edge 64 on. A bit count that wrapped
+    # after 64 edges would serve it, although bits after the last one are ignored (interface, SPI).
+    case.step()
+    threshold = case.model.read_reg(pm.THRESHOLD)
+    case.raw(128, frame_bits(write_bits(pm.W_MIN, W_LOW + 1) + [0] * 32 + write_bits(pm.THRESHOLD, threshold ^ 0x0011)))
+    case.model.write_reg(pm.W_MIN, W_LOW + 1)
+    case.set_gap(SPI_GAP_MIN)
+    case.read(pm.W_MIN)
+    case.read(pm.THRESHOLD)
+    case.set_gap(SPI_GAP_DEFAULT)
+    case.raw(128, frame_bits(read_bits(pm.W_MIN) + [0] * 24 + read_bits(pm.THRESHOLD)), miso=0, is_read=True,
+             expected=W_LOW + 1)
+    case.write(pm.W_MIN, W_LOW)
+    case.read(pm.W_MIN)
+
     # unlisted and read-only addresses
     case.step()
     for address in (0x0000, 0x0009, 0x0010, 0x001F, 0x002A, 0x1000, 0x3FFF):
@@ -1626,7 +1641,46 @@ def id_recycle():
         bits |= {bit for bit in range(5, 10) if refs >> bit & 1 and refs & ((1 << bit) - 1)}
     assert bits == {5, 6, 7}, bits
     case.read(COUNTER["IDS_EXHAUSTED"])
+    late_free(case, 16.5)
     return case
+
+
+def late_free(case, column):
+    # A forced row frees id 191 while every lower id but 184 to 190 is in use, and the
+    # next row's first new segments are linked in the same cycles (Segment linking and
+    # labels). Rows 0 to 26 take ids 1 to 190 and are forced out at row 30, rows 31 to 56
+    # take the low ids again, and row 27, whose leftmost new segment has id 191, is held
+    # by a vertical line from row 27 until row 57. A free that showed another id in use
+    # as free would give it to one of row 58's first peaks.
+    rng = case.rng
+    case.step()
+    case.write(pm.VOTE_MARGIN, 63)
+    rows = []
+    for row in range(62):
+        pixels = blank_row(400)
+        if row == 58:
+            for index in range(4):
+                add_spot(pixels, column + 7.0 * index, 200)
+        for index in range(7):
+            add_spot(pixels, 45.0 + (300.0 / 7 * index + 3.4 * row) % 300.0, rng.randint(150, 230))
+        for first, center in ((0, 355.0), (27, 370.0), (29, 385.0)):
+            if row >= first:
+                add_spot(pixels, center + rng.uniform(-0.1, 0.1), 220)
+        rows.append(pixels)
+
+    frees = []
+    free = case.model._free
+
+    def noted_free(ident):
+        if ident == 191:
+            frees.append(all(not case.model.free[other] for other in range(1, 184)))
+        free(ident)
+
+    case.model._free = noted_free
+    case.frame(rows)
+    del case.model._free
+    assert frees[0], "ids below 184 must all be in use when id 191 is freed"
+    case.check_counters()
 
 
 class ReloadingModel(pm.PleModel):

@@ -17,7 +17,8 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 set ::clock_tree_built 1
 set ::ple_core_views 1
 read_sdc $::env(CORE_SDC_[string toupper $mode])
-read_spef $::env(RESULTS_DIR)/6_final.spef
+set spef $::env(OBJECTS_DIR)/views_${mode}_${corner}.spef
+source [file join [file dirname [info script]] extract.tcl]
 set_clock_latency -source 0 [get_clocks [dict get {func {clk_core clk_pix clk_spi} shift clk_scan} $mode]]
 
 # SCAN FLOP CHECKS

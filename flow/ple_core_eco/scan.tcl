@@ -14,10 +14,11 @@ proc pass_through {inst} {
 }
 
 # The next scan cell on a chain: a scan input or a lockup latch, looking
-# through buffers and delay cells.
+# through buffers and delay cells. Shift-mode hold repair puts up to a
+# dozen delay cells in a row on a scan input.
 proc next_scan_pin {net} {
   set work [list $net]
-  for {set depth 0} {$depth < 6 && [llength $work]} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $work]} {incr depth} {
     set following {}
     foreach current $work {
       foreach iterm [$current getITerms] {
@@ -196,4 +197,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 close $report
 puts "ECO scan: chain lengths before $before"
 puts "ECO scan: chain lengths after $after"
+foreach length [concat $before $after] {
+  if {$length == 0} {
+    utl::error FLW 992 "A scan chain could not be traced from its scan input port."
+  }
+}
 write_db $::env(ECO_OUT)

@@ -68,9 +68,15 @@ CORE_ECO_ROUNDS := slow:func:setup,hold slow:shift:hold fast:func:hold fast:shif
 CORE_PRE_ECO := $(CORE_RESULTS)/5_route_pre_eco.odb
 CORE_ECO_ROUTED := $(CORE_RESULTS)/5_4_eco_routed.odb
 
+# CORE_ECO_AGAIN=1 starts from the last ECO's routed core instead, so that a
+# second pass repairs with the wires of the first pass's own cells.
+CORE_ECO_AGAIN ?= 0
+
 core-eco:
 	cmp -s $(CORE_RESULTS)/5_route.odb $(CORE_ECO_ROUTED) || cp $(CORE_RESULTS)/5_route.odb $(CORE_PRE_ECO)
-	input=$(CORE_PRE_ECO); round=0; \
+	input=$(CORE_PRE_ECO); \
+	if [ "$(CORE_ECO_AGAIN)" = 1 ]; then cp $(CORE_ECO_ROUTED) $(CORE_RESULTS)/5_4_eco_again.odb; input=$(CORE_RESULTS)/5_4_eco_again.odb; fi; \
+	round=0; \
 	for step in $(CORE_ECO_ROUNDS); do \
 	  round=$$((round + 1)); corner=$${step%%:*}; rest=$${step#*:}; mode=$${rest%%:*}; repairs=$${rest#*:}; \
 	  output=$(CORE_RESULTS)/5_4_eco_$$round.odb; \

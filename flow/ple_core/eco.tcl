@@ -18,6 +18,13 @@ set ::clock_tree_built 1
 read_sdc $::env(CORE_SDC_[string toupper $mode])
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# A net that a round changes has no wire until the final route, so this
+# session times it without one. On the fourth pass's ECO, repair_design
+# chose sg13g2_buf_1 for such nets, and one of them drove 176 fF with a
+# 1.1 ns edge once routed. New and resized buffers are therefore at least
+# sg13g2_buf_4.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 source $::env(FASTROUTE_TCL)
 
 # EXTRACTION

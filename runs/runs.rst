@@ -180,3 +180,13 @@ each run's record in this folder.
      - 0 (core)
      - 1952.64 x 1779.12 um
      - Fourth full pass: fixed outline, register fence, SRAM pin buffers, hold by corner
+   * - timing ECO on the fourth pass, sign-off's RC corners, port buffers, clock reach
+     - 249fa62 (ECO), c67fb61 (views), 03303d9 (RTL)
+     - routed and finished core, core sign-off, chip rebuilt around it
+     - -0.59
+     - -3.75
+     - -3.22 (shift, before the ECO's repair)
+     - 0
+     - 0 (core)
+     - 1952.64 x 1779.12 um
+     - Timing ECO on the fourth pass: sign-off's RC corners, port buffers, clock reach

@@ -182,9 +182,12 @@ include mk/handoff.mk
 # each level and the project's own checks. It takes hours and runs outside CI.
 .PHONY: core-all signoff signoff-core signoff-chip own-checks
 
+# The timing ECO runs twice: the second pass repairs with the wires of the
+# first pass's own cells, which the first pass timed unrouted.
 core-all:
 	$(ORFS_CORE) route
 	$(MAKE) --no-print-directory core-eco
+	$(MAKE) --no-print-directory core-eco CORE_ECO_AGAIN=1
 	$(ORFS_CORE) finish
 	$(MAKE) --no-print-directory core-views
 

@@ -178,8 +178,54 @@ proc ::eco_weak_drivers {} {
   puts "ECO weak drivers: $buffered buffered, $resized buffers made sg13g2_buf_4"
 }
 
+# USEFUL SKEW AT THE LAST SETUP MISSES
+# On the second pass the setup repair stopped at -0.09 ns on
+# u_linker/match_kind[1]: its rebuffering move fails on the routed core
+# (RSZ-0075), and the capturing flop's clock arrives 0.30 ns before the
+# launching flop's (2.99 against 3.29 ns at slow), while the paths that the
+# flop launches have 1.17 ns to spare. Each flop endpoint still under the
+# setup margin therefore gets sg13g2_buf_4 clock buffers in front of its own
+# clock pin, one at a time, while its setup slack is under the margin, the
+# paths that it launches keep 0.3 ns more than the buffers add, and its own
+# hold at this corner keeps 0.05 ns. The fast rounds after this one repair
+# the hold that the later clock costs there.
+proc ::eco_useful_skew {margin} {
+  set delayed 0
+  # The endpoint pins are read before any edit: an insertion invalidates the
+  # path ends, not the pins.
+  set ends [lmap end [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -slack_max $margin] {
+    get_property $end endpoint
+  }]
+  foreach pin $ends {
+    if {[$pin is_top_level_port]} continue
+    set inst [get_cells -of_objects $pin]
+    if {![regexp {^sg13g2_sdf} [get_property $inst ref_name]]} continue
+    set name [get_full_name $inst]
+    for {set added 0} {$added < 3} {incr added} {
+      set clock_pin [get_pins -of_objects $inst -filter "is_clock == 1"]
+      set setup [get_property $pin slack_max]
+      set launched [get_property [get_pins -of_objects $inst -filter "direction == output"] slack_max]
+      set hold [get_property $pin slack_min]
+      if {$setup >= $margin || [lindex $launched 0] < 0.5 || $hold < 0.20} break
+      lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_skew
+      incr delayed
+    }
+    if {$added > 0} {
+      puts "ECO useful skew on $name: $added clock buffers, setup [format %.3f [get_property $pin slack_max]] ns, launched paths [format %.3f [get_property [get_pins -of_objects $inst -filter "direction == output"] slack_max]] ns, hold [format %.3f [get_property $pin slack_min]] ns"
+    }
+  }
+  puts "ECO useful skew: $delayed clock buffers"
+}
+
 if {"setup" in $repairs} {
   ::eco_weak_drivers
+  ::eco_useful_skew 0.1
+  puts "ECO $mode at $corner, after useful skew"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
 }
 
 set locked [list]

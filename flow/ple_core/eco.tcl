@@ -25,6 +25,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 # 1.1 ns edge once routed. New and resized buffers are therefore at least
 # sg13g2_buf_4.
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+
+# With those two barred, repair_design of the second pass took the delay cell
+# sg13g2_dlygate4sd3_1 as its fanout buffer: two of them drove 228 and 85 fF
+# on the tester's lane_v nets, 1.58 and 1.50 ns, and setup fell to -1.70 ns
+# once routed. Delay cells serve hold repair only, and a design-repair buffer
+# that is one becomes sg13g2_buf_8 before this round repairs (below).
+set delay_cells [get_lib_cells sg13g2_dlygate*]
+set_dont_use $delay_cells
 source $::env(FASTROUTE_TCL)
 
 # EXTRACTION
@@ -44,6 +52,17 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# DESIGN BUFFERS THAT ARE DELAY CELLS
+set design_delay_cells 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
+  if {![regexp {(^|/)(fanout|wire|load_slew|max_cap|max_length|split|rebuffer)[0-9]+$} [$inst getName]]} continue
+  puts "ECO design buffer [$inst getName] ([[$inst getMaster] getName]) made sg13g2_buf_8"
+  replace_cell [get_cells [$inst getName]] sg13g2_buf_8
+  incr design_delay_cells
+}
+puts "ECO design buffers that were delay cells: $design_delay_cells"
 
 # PORT BUFFERS
 # Each data input port drives one buffer at its pin and nothing else, as
@@ -121,13 +140,15 @@ if {$corner eq "slow" && $mode eq "func"} {
 # only the routed nets showed.
 repair_design -slew_margin 10 -cap_margin $::env(CAP_MARGIN) -verbose
 
+# Setup first, without delay cells, then hold with them.
 set hold_margin [expr {$corner eq "fast" ? 0.05 : 0.02}]
-if {"hold" in $repairs && "setup" in $repairs} {
-  repair_timing -setup -hold -setup_margin 0.1 -hold_margin $hold_margin -skip_gate_cloning -skip_buffer_removal -verbose
-} elseif {"hold" in $repairs} {
-  repair_timing -hold -hold_margin $hold_margin -verbose
-} else {
+if {"setup" in $repairs} {
   repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_buffer_removal -verbose
+}
+if {"hold" in $repairs} {
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  set_dont_use $delay_cells
 }
 
 puts "ECO $mode at $corner, after repair"
@@ -162,7 +183,7 @@ proc ::eco_weak_drivers {} {
       dict set seen $name 1
       set inst [get_cells -of_objects $pin]
       set cell [get_property $inst ref_name]
-      if {[regexp {^sg13g2_buf_[12]$} $cell]} {
+      if {[regexp {^sg13g2_(buf_[12]|dlygate\w+)$} $cell]} {
         replace_cell $inst sg13g2_buf_4
         incr resized
         puts "ECO weak driver $name ($cell, [format %.2f $slew] ns): made sg13g2_buf_4"

@@ -190,3 +190,13 @@ each run's record in this folder.
      - 0 (core)
      - 1952.64 x 1779.12 um
      - Timing ECO on the fourth pass: sign-off's RC corners, port buffers, clock reach
+   * - second and third timing ECO passes, useful skew, no delay cells in design repair
+     - 9a94e38 (second), 3cc87ad (third), 03303d9 (RTL)
+     - second pass routed, finished and viewed (not signed off); third pass in detailed routing at the end of the session
+     - -1.70 (second, views); +0.10 (third, first round before routing)
+     - -40.7 (second, views)
+     - -0.13 (shift at fast, before the third pass's repair)
+     - 0
+     - 0 (core, both routes)
+     - 1952.64 x 1779.12 um
+     - Second and third timing ECO passes: useful skew, and no delay cells in design repair

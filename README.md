@@ -41,12 +41,13 @@ sign-off's, with extracted parasitics and 5% derates.
 
 ## Status
 
-Not signed off. ple_core's last run is SIGNOFF FAIL only because two pending
-rows that the ECO settled were still listed when it started (clocks and
-electrical now pass); its open items are setup (-0.594 ns), shift-mode hold
-in the scorer (-0.13 ns) and mutants (25 of 30). ple_chip was rebuilt around
-the ECO core, and its sign-off was not run on it. Every miss stands in
-signoff/pending with its figure.
+Not signed off. ple_core's last recorded run (first timing ECO) is SIGNOFF
+FAIL; its open items were setup (-0.594 ns), shift-mode hold in the scorer
+(-0.13 ns) and mutants (25 of 30), and two pending rows that the ECO
+settled, since removed. ple_chip was rebuilt around that core, and a timing
+run of the chip alone (slack, electrical and clocks, not a sign-off) passed
+every item, so its slack and electrical rows are removed; its full sign-off
+was not run. Every miss stands in signoff/pending with its figure.
 
 Closed by the timing ECO: functional hold into clk_host and removal at the
 host reset synchronizer, shift hold on the scan inputs, port buffers,
@@ -55,14 +56,19 @@ fill.
 
 Open:
 
-- Core setup and the scorer's shift hold. The causes are buffers of the
-  ECO itself, timed without wires before the route; a second ECO pass from
-  the routed result (make core-eco CORE_ECO_AGAIN=1) read -0.09 ns after its
-  first round and has not been routed to its end.
+- Core setup and the scorer's shift hold. The last sign-off figures are the
+  first ECO's (above). Two more ECO passes followed from its routed core
+  (run record 'Second and third timing ECO passes: useful skew, and no
+  delay cells in design repair'). The second pass added useful skew at
+  the last setup endpoints, but its design repair took delay cells for its
+  fanout buffers, and once routed its views read -1.70 ns; it was not
+  signed off. The third pass, with delay cells kept out of design repair,
+  was routing when the session ended; its first round read +0.10 ns at slow
+  before the route, and it has no routed figure yet.
 - Mutants below the bar at both levels; the survivors are argued equivalent
   in the mutants record.
-- The chip's sign-off on this core, the own checks, the routed and signed
-  off per-plane tolerance ECO, the hand-off views and release 1.0.
+- The chip's sign-off on the final core, the own checks, the routed and
+  signed-off per-plane tolerance ECO, the hand-off views and release 1.0.
 
 RTL freeze: the RTL of commit 03303d9 is frozen. An RTL change needs a reason
 from a report, a review or a failing test, recorded in runs/.

@@ -96,9 +96,9 @@ fast, func, hold             hold -0.07                  +0.05                  
 fast, shift, hold            hold -0.11                  +0.05                        7
 ===========================  ==========================  ===========================  ========================
 
-Its route (every signal net again, at 12 threads) was still in detailed
-routing when the session ended: 64 violations after its tenth iteration, 80
-minutes in. It has no result here: the third pass is neither finished nor
+Its route (every signal net again, at 12 threads) reached no violation
+after about 100 minutes and was in its antenna round (6 nets) when the
+session ended. It has no result here: the third pass is neither finished nor
 timed after the route, and it is not signed off. The next step is to let it
 finish, run ``make core-finish core-views``, read the views' timing and sign
 off the core.

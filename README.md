@@ -63,7 +63,7 @@ Open:
   the last setup endpoints, but its design repair took delay cells for its
   fanout buffers, and once routed its views read -1.70 ns; it was not
   signed off. The third pass, with delay cells kept out of design repair,
-  was routing when the session ended; its first round read +0.10 ns at slow
+  was in its route's antenna round when the session ended; its first round read +0.10 ns at slow
   before the route, and it has no routed figure yet.
 - Mutants below the bar at both levels; the survivors are argued equivalent
   in the mutants record.

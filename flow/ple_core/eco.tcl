@@ -141,9 +141,14 @@ if {$corner eq "slow" && $mode eq "func"} {
 repair_design -slew_margin 10 -cap_margin $::env(CAP_MARGIN) -verbose
 
 # Setup first, without delay cells, then hold with them.
+# The setup margin covers the detailed route: the route removes every signal
+# wire and routes the core again, and on the third pass the worst endpoint
+# moved from at least +0.10 ns in the rounds (margin 0.1 ns) to -0.145 ns
+# once routed (u_regs/rows_dropped_q[3]), so the rounds now repair to 0.3 ns.
+set setup_margin 0.3
 set hold_margin [expr {$corner eq "fast" ? 0.05 : 0.02}]
 if {"setup" in $repairs} {
-  repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal -verbose
 }
 if {"hold" in $repairs} {
   unset_dont_use $delay_cells
@@ -160,16 +165,16 @@ report_tns
 # The kit has nand3, o21ai and several other gates in one size only, and the
 # rebuffering move of repair_timing fails on the routed core (RSZ-0075), so
 # on the fourth pass a sg13g2_nand3_1 drove 50 fF with a 0.70 ns edge on the
-# worst path. After repair, each logic output on a failing path whose edge
-# exceeds 0.35 ns and 1.3 times its input edge gets a sg13g2_buf_4 beside
-# it, and a buffer there is made sg13g2_buf_4. This is done last in the
+# worst path. After repair, each logic output on a path under the setup
+# margin whose edge exceeds 0.35 ns and 1.3 times its input edge gets a
+# sg13g2_buf_4 beside it, and a buffer there is made sg13g2_buf_4. This is done last in the
 # round: the new buffer's input net keeps the old wire's parasitics in this
 # session, so timing here reads it worse than it will be once routed.
-proc ::eco_weak_drivers {} {
+proc ::eco_weak_drivers {margin} {
   set buffered 0
   set resized 0
   set seen [dict create]
-  foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+  foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
     set input_slew 0.0
     foreach point [get_property $end points] {
       set pin [get_property $point pin]
@@ -214,7 +219,7 @@ proc ::eco_useful_skew {margin} {
   set delayed 0
   # The endpoint pins are read before any edit: an insertion invalidates the
   # path ends, not the pins.
-  set ends [lmap end [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -slack_max $margin] {
+  set ends [lmap end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
     get_property $end endpoint
   }]
   foreach pin $ends {
@@ -241,8 +246,8 @@ proc ::eco_useful_skew {margin} {
 }
 
 if {"setup" in $repairs} {
-  ::eco_weak_drivers
-  ::eco_useful_skew 0.1
+  ::eco_weak_drivers $setup_margin
+  ::eco_useful_skew $setup_margin
   puts "ECO $mode at $corner, after useful skew"
   report_worst_slack -max
   report_worst_slack -min

@@ -190,13 +190,13 @@ each run's record in this folder.
      - 0 (core)
      - 1952.64 x 1779.12 um
      - Timing ECO on the fourth pass: sign-off's RC corners, port buffers, clock reach
-   * - second and third timing ECO passes, useful skew, no delay cells in design repair
-     - 9a94e38 (second), 3cc87ad (third), 03303d9 (RTL)
-     - second pass routed, finished and viewed (not signed off); third pass in detailed routing at the end of the session
-     - -1.70 (second, views); +0.10 (third, first round before routing)
-     - -40.7 (second, views)
-     - -0.13 (shift at fast, before the third pass's repair)
+   * - second to fourth timing ECO passes, useful skew, no delay cells in design repair, 0.3 ns setup margin
+     - 9a94e38 (second), 3cc87ad (third), 77aab8f (fourth, sign-off), 03303d9 (RTL)
+     - second pass routed and viewed (not signed off); third pass routed, finished and signed off (FAIL); fourth pass's rounds only
+     - -1.70 (second, views); -0.145 (third, sign-off)
+     - -40.7 (second, views); -0.82 (third, sign-off)
+     - -0.11 (shift at fast, before the third pass's repair); third pass: every hold item passes
      - 0
-     - 0 (core, both routes)
+     - 0 (third pass: core route and sign-off drc)
      - 1952.64 x 1779.12 um
-     - Second and third timing ECO passes: useful skew, and no delay cells in design repair
+     - Second to fourth timing ECO passes: useful skew, no delay cells in design repair, a setup margin for the route

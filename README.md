@@ -17,58 +17,57 @@ straps as outlines, and the routed ple_core in the middle.
 
 ## Targets and results
 
-Figures are from the timing ECO on the fourth pass (run record 'Timing ECO
-on the fourth pass: sign-off's RC corners, port buffers, clock reach'):
-RTL of commit 03303d9 (frozen), the ECO stage of commit 249fa62 and the core
-views of commit c67fb61, with the core's sign-off run recorded in
-runs/signoff.csv by commit f996c91 and later. Timing figures are
-sign-off's, with extracted parasitics and 5% derates.
+Figures are from the third timing ECO pass (run record 'Second to fourth
+timing ECO passes: useful skew, no delay cells in design repair, a setup
+margin for the route'): RTL of commit 03303d9 (frozen), the core routed and
+finished with the ECO stage of commit 3cc87ad, and the core's sign-off run
+recorded in runs/signoff.csv at commit 77aab8f. Timing figures are
+sign-off's, with extracted parasitics and 5% derates. The chip figures are
+older: they come from the chip built around the first timing ECO's core.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 7.5 ns, setup and hold in every mode and corner | setup -0.594 ns at slow (22 endpoints, linker and register file); hold -0.13 ns in shift mode at fast (7 scorer scan inputs); functional hold and removal pass | core sign-off |
+| core clock | 7.5 ns, setup and hold in every mode and corner | setup -0.145 ns at slow (11 endpoints, register-file counters and one linker flop); every hold, removal and recovery item passes | core sign-off |
 | throughput (ple_chip goal) | at most 8.0 cycles per peak | 8 | testbench workload |
 | cell count | at most 93,000 | 48,583 after synthesis | core sign-off (size) |
 | ple_core outline | 1952.64 x 1779.12 um | as specified | check_floorplan, size goal |
 | ple_chip die | 2738.88 x 2565.36 um | as specified | chip flow |
 | static IR drop | 1.0% core, 3% in all | core ir items pass | core sign-off |
-| clock-pin slew | at most 150 ps at typical | pass | core sign-off (clocks) |
+| clock-pin slew | at most 150 ps at typical | 188.7 ps on one pin (u_scorer/entries[2][4]) | core sign-off (clocks) |
 | ports and SRAM pins | Liberty and SDC limits, a buffer at each port | pass | core sign-off (electrical) |
 | testbench | every host word against the model | 12 runs, gatesim 24 of 24 | core sign-off |
+| RTL against the final netlist | every register's next state | fails: 1 register differs, 1,364 not matched (cause not found) | core sign-off (rtl) |
 | mutants | 85% of 30 | core 25 of 30, chip 25 of 30 (mutants-only run) | core sign-off, mutants record |
-| chip DRC | the kit's decks | pass on the fourth pass's chip (DRC-only run) | run record above |
-| core power | (no limit) | 66.9 mW at typical | core sign-off (power) |
+| core DRC | the kit's decks | pass (3 of 3 items; the item notes that density was not checked) | core sign-off |
+| chip DRC | the kit's decks | pass on the fourth pass's chip (DRC-only run) | chip fill record |
+| core power | (no limit) | 67.0 mW at typical | core sign-off (power) |
 
 ## Status
 
-Not signed off. ple_core's last recorded run (first timing ECO) is SIGNOFF
-FAIL; its open items were setup (-0.594 ns), shift-mode hold in the scorer
-(-0.13 ns) and mutants (25 of 30), and two pending rows that the ECO
-settled, since removed. ple_chip was rebuilt around that core, and a timing
-run of the chip alone (slack, electrical and clocks, not a sign-off) passed
-every item, so its slack and electrical rows are removed; its full sign-off
-was not run. Every miss stands in signoff/pending with its figure.
+Not signed off. ple_core's last recorded run (third timing ECO pass, commit
+77aab8f) is SIGNOFF FAIL. Its misses are setup at slow
+(-0.145 ns on 11 endpoints), the clock-pin slew of one scorer flop (188.7
+ps at typical), the RTL comparison of the final netlist (which the first
+ECO's netlist passed) and mutants (25 of 30). ple_chip was last built and
+timed around the first ECO's core; its full sign-off was not run. Every
+miss stands in signoff/pending with its figure.
 
-Closed by the timing ECO: functional hold into clk_host and removal at the
-host reset synchronizer, shift hold on the scan inputs, port buffers,
-test_mode's edge and clock-pin slew. The chip's DRC passes with the grid
-fill.
+Closed since the first timing ECO: shift-mode hold in the scorer (-0.13 ns
+then) and the core's setup from -0.594 ns to -0.145 ns.
 
 Open:
 
-- Core setup and the scorer's shift hold. The last sign-off figures are the
-  first ECO's (above). Two more ECO passes followed from its routed core
-  (run record 'Second and third timing ECO passes: useful skew, and no
-  delay cells in design repair'). The second pass added useful skew at
-  the last setup endpoints, but its design repair took delay cells for its
-  fanout buffers, and once routed its views read -1.70 ns; it was not
-  signed off. The third pass, with delay cells kept out of design repair,
-  was in its route's antenna round when the session ended; its first round read +0.10 ns at slow
-  before the route, and it has no routed figure yet.
+- Core setup and the one slow clock pin. The third ECO pass's rounds read
+  +0.10 ns before the route, and the route, which lays every signal wire
+  again, took 0.25 ns. The fourth pass repairs to a 0.3 ns margin and
+  buffers the slow clock pin; its rounds are done, its route is not.
+- The sign-off's RTL comparison of the final netlist: cause not found; the
+  useful-skew clock buffers are a guess that was not tested.
 - Mutants below the bar at both levels; the survivors are argued equivalent
   in the mutants record.
-- The chip's sign-off on the final core, the own checks, the routed and
-  signed-off per-plane tolerance ECO, the hand-off views and release 1.0.
+- The chip's sign-off on the final core, the own checks on the final
+  databases, the routed and signed-off per-plane tolerance ECO, the
+  hand-off views and release 1.0.
 
 RTL freeze: the RTL of commit 03303d9 is frozen. An RTL change needs a reason
 from a report, a review or a failing test, recorded in runs/.

@@ -32,3 +32,59 @@ the RTL) 80 minutes later, whose register names do not meet the netlist's
 came from the second reading. We read this as the first comparison giving
 up under load, but did not prove it. The alone runs above were made with
 the fourth pass's route (12 threads) and a chip build (4 threads) running.
+
+Route of the fourth pass
+------------------------
+
+The fourth pass's rounds (recorded in 'Second to fourth timing ECO passes')
+were left at their last database. Its route was run alone from there at 12
+threads, with two rtl-only sign-off runs and a chip build beside it:
+
+::
+
+    ECO_IN=5_4_eco_4.odb ECO_OUT=5_4_eco_routed.odb  flow/ple_core/eco_route.tcl   NUM_CORES=12
+    make core-finish core-views NUM_CORES=8
+
+The first detailed route reached no violation after 1 h 49 min (29,445 at
+the first iteration, 1,059 at the fourth, 31 to 1 in the stubborn-tile
+iterations), and two antenna rounds took the run to 2 h 13 min. The last
+antenna check found none.
+
+The view sessions, one corner and one mode each, read:
+
+=====================  ===================  ===================
+session                worst setup (ns)     worst hold (ns)
+=====================  ===================  ===================
+func, slow             -0.08                +0.14
+shift, slow            +13.92               +0.18
+func, typ              +0.17                +0.12
+shift, typ             +15.73               +0.10
+func, fast             -0.06 (see below)    +0.05
+shift, fast            +16.73               +0.06
+=====================  ===================  ===================
+
+The fast session's setup figure is the host_ready budget of the slow corner,
+which a view session without the sign-off role applies at every corner; it
+is not a fast-corner miss (the third pass's sign-off passed the same item).
+
+One endpoint misses at slow, against 11 in the third pass. A session of its
+own on the finished database (sign-off's RC rules, one corner) gives the
+same -0.081 ns, TNS -0.08 ns:
+
+::
+
+    Startpoint: u_regs/peaks_tested_q[1]$_DFFE_PN0P_ (clk_core)
+    Endpoint:   u_regs/_2611_ (rising clock gating-check end-point clocked by clk_core)
+      3.438  clock network delay (launch)
+      ... 14 stages of the counter's saturation chain (nand2, nor3, nand4,
+          three rebuffer and two eco_drive buffers) ...
+      9.970  data arrival time
+      2.598  clock network delay (the gate's own clock), 0.275 CRPR, -0.235 setup
+     -0.081  slack (VIOLATED)
+
+The next endpoints are u_regs/peaks_dropped_q[7] (+0.077 ns) and a scorer
+clock gate (+0.101 ns). The path ends in the enable of the register file's
+clock gate, whose clock arrives 0.84 ns before the launching flop's, so
+the saturation chain has 6.7 ns instead of 7.5 ns. The 0.3 ns margin of the
+rounds went from +0.31 ns (fresh extraction of the first round) to -0.08
+ns once routed.

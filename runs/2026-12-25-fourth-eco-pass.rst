@@ -88,3 +88,29 @@ clock gate, whose clock arrives 0.84 ns before the launching flop's, so
 the saturation chain has 6.7 ns instead of 7.5 ns. The 0.3 ns margin of the
 rounds went from +0.31 ns (fresh extraction of the first round) to -0.08
 ns once routed.
+
+A chip around the third pass's core
+-----------------------------------
+
+While the fourth pass routed, the chip was built in a separate work tree
+around copies of the third pass's views and final database, and signed off
+there without recording (``make chip-all``, 52 minutes at 4 threads, then
+``signoff run signoff/ple_chip.toml -j 3`` with its own output folder).
+Every item that ended passed, apart from one:
+
+::
+
+    PASS  slack        24 of 24 items passed      (timed by the core's Liberty views as given)
+    PASS  electrical   19 of 19 items passed
+    PASS  corners      18 of 18 items passed      (each corner's I/O library and the project's spacer stub)
+    PASS  clocks, constrained, exceptions, sdc, grid, routing, parasitics, antenna, placement,
+          crossings, rtl, equiv, structure, size, design, macros, bench, power, coverage, ir
+    ERROR lvs          24 of 25 items passed
+          error inside/ple_core: nothing shows that this macro is clean: give its SPICE as
+          netlist, or give its gds and sign that off first
+
+The LVS error is expected there: the work tree held no sign-off report of
+the core, which is where the chip's check looks for the core's GDS to be
+signed off. The run was stopped
+in its DRC after 1 h 40 min, to leave the machine to the fourth pass's
+sign-off, so DRC, gatesim and mutants have no figure from it.

@@ -114,3 +114,65 @@ the core, which is where the chip's check looks for the core's GDS to be
 signed off. The run was stopped
 in its DRC after 1 h 40 min, to leave the machine to the fourth pass's
 sign-off, so DRC, gatesim and mutants have no figure from it.
+
+Sign-off of the fourth pass
+---------------------------
+
+::
+
+    signoff run signoff/ple_core.toml --record -j 10      (commit f6c9521)
+    signoff run signoff/ple_chip.toml --record -j 5       (commit 91da80a, started 25 minutes later)
+
+A first start of the core's run was stopped after its slack item (224 s),
+because the clocks item failed on the pending row of the scorer's clock
+pin, which the fourth pass had closed. The row was removed and the run
+started again; the recorded run is the second.
+
+ple_core::
+
+    OPEN  slack        35 of 36 items passed
+          fail setup/func/slow_1p08V_125C: -0.08096 ns (at least 0),
+          u_regs/peaks_tested_q[1]$_DFFE_PN0P_/Q to u_regs/_2611_/GATE; 1 of 10914 endpoints miss
+    PASS  clocks       16 of 16 items passed
+    PASS  rtl          7 of 7 items passed, 2232 s
+    PASS  lvs          11 of 11 items passed
+    PASS  gatesim      24 of 24 items passed
+    OPEN  mutants      1 of 2 items passed
+          fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+    PASS  lock, design, size, bench, structure, coverage, crossings, antenna, placement,
+          parasitics, electrical, equiv, corners, macros, grid, constrained, exceptions, sdc,
+          routing, power, ir
+    PASS  drc          3 of 3 items passed, 7793 s
+          note: density was not checked
+    figures: ... power_mw=67.278 period_ns=7.5 setup_slack_ns=-0.08096 hold_slack_ns=0.050497
+    SIGNOFF OPEN ple_core (not signed off): 27 passed; open: mutants, slack
+
+ple_chip::
+
+    PASS  slack        24 of 24 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  corners      18 of 18 items passed
+    PASS  gatesim      24 of 24 items passed
+    OPEN  lvs          24 of 25 items passed
+          error inside/ple_core: nothing shows that this macro is clean [open: pending row]
+    OPEN  mutants      1 of 2 items passed
+          fail all: 83.333 % (at least 85), 25 of 30 caught
+    PASS  lock, size, structure, equiv, crossings, rtl, placement, antenna, parasitics, grid,
+          clocks, constrained, sdc, exceptions, macros, design, routing, power, coverage, ir, bench
+    drc          still running after 2 h 10 min when this record was written
+
+Once the core's run had ended, the chip's LVS was run again on its own::
+
+    signoff run signoff/ple_chip.toml --only lvs -j 4 --out ...
+    FAIL  lvs          24 of 25 items passed, 323 s
+          fail pending/inside/ple_core: nothing fails under the pending row ple_chip:lvs:inside/ple_core: remove the row
+
+So the core macro's item passes once the core's report is there, and the
+row is removed. Both runs must go one after the other for the chip's run
+to pass it, as ``make signoff`` orders them.
+
+The mutants' survivors at the core are the five of the third pass's run:
+three registers that are never reset and two linker mutants, with the
+reasons in the mutants record. The RTL comparison, which failed inside the
+third pass's sign-off, passes here in 37 minutes, so that failure did not
+come from the netlist.

@@ -200,3 +200,13 @@ each run's record in this folder.
      - 0 (third pass: core route and sign-off drc)
      - 1952.64 x 1779.12 um
      - Second to fourth timing ECO passes: useful skew, no delay cells in design repair, a setup margin for the route
+   * - fourth timing ECO pass routed, finished and signed off at both levels
+     - 77aab8f (ECO stage), f6c9521 and 91da80a (sign-off), 03303d9 (RTL)
+     - core and chip signed off (OPEN or FAIL, see record)
+     - -0.081
+     - -0.081
+     - every hold item passes
+     - 0
+     - 0 (core sign-off drc)
+     - 1952.64 x 1779.12 um
+     - Fourth timing ECO pass: routed, finished and signed off

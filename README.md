@@ -17,59 +17,58 @@ straps as outlines, and the routed ple_core in the middle.
 
 ## Targets and results
 
-Figures are from the third timing ECO pass (run record 'Second to fourth
-timing ECO passes: useful skew, no delay cells in design repair, a setup
-margin for the route'): RTL of commit 03303d9 (frozen), the core routed and
-finished with the ECO stage of commit 3cc87ad, and the core's sign-off run
-recorded in runs/signoff.csv at commit 77aab8f. Timing figures are
-sign-off's, with extracted parasitics and 5% derates. The chip figures are
-older: they come from the chip built around the first timing ECO's core.
+Figures are from the fourth timing ECO pass (run record 'Fourth timing ECO
+pass: routed, finished and signed off'): RTL of commit 03303d9 (frozen), the
+core's rounds made with the ECO stage of commit 77aab8f and routed from
+there, and the sign-off runs of both levels recorded in runs/signoff.csv at
+commit 91da80a. Timing figures are sign-off's, with extracted parasitics and
+5% derates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 7.5 ns, setup and hold in every mode and corner | setup -0.145 ns at slow (11 endpoints, register-file counters and one linker flop); every hold, removal and recovery item passes | core sign-off |
+| core clock | 7.5 ns, setup and hold in every mode and corner | setup -0.081 ns at slow on 1 endpoint (a register-file clock-gate enable); every other setup, hold, removal and recovery item passes | core sign-off |
 | throughput (ple_chip goal) | at most 8.0 cycles per peak | 8 | testbench workload |
 | cell count | at most 93,000 | 48,583 after synthesis | core sign-off (size) |
 | ple_core outline | 1952.64 x 1779.12 um | as specified | check_floorplan, size goal |
 | ple_chip die | 2738.88 x 2565.36 um | as specified | chip flow |
 | static IR drop | 1.0% core, 3% in all | core ir items pass | core sign-off |
-| clock-pin slew | at most 150 ps at typical | 188.7 ps on one pin (u_scorer/entries[2][4]) | core sign-off (clocks) |
+| clock-pin slew | at most 150 ps at typical | pass (16 of 16 items) | core sign-off (clocks) |
 | ports and SRAM pins | Liberty and SDC limits, a buffer at each port | pass | core sign-off (electrical) |
 | testbench | every host word against the model | 12 runs, gatesim 24 of 24 | core sign-off |
-| RTL against the final netlist | every register's next state | passes alone on the third pass's core (`--only rtl`, 425 s); failed inside that core's full sign-off, where a second reading of the RTL matched no names | rtl-only run, core sign-off |
-| mutants | 85% of 30 | core 25 of 30, chip 25 of 30 (mutants-only run) | core sign-off, mutants record |
+| RTL against the final netlist | every register's next state | pass (7 of 7 items; 11 of 32,455 points rest on random cycles) | core sign-off (rtl) |
+| mutants | 85% of 30 | core 25 of 30, chip 25 of 30 | core and chip sign-off |
 | core DRC | the kit's decks | pass (3 of 3 items; the item notes that density was not checked) | core sign-off |
 | chip DRC | the kit's decks | pass on the fourth pass's chip (DRC-only run) | chip fill record |
 | core power | (no limit) | 67.0 mW at typical | core sign-off (power) |
 
 ## Status
 
-Not signed off. ple_core's last recorded run (third timing ECO pass, commit
-77aab8f) is SIGNOFF FAIL. Its misses are setup at slow
-(-0.145 ns on 11 endpoints), the clock-pin slew of one scorer flop (188.7
-ps at typical), the RTL comparison of the final netlist (which the first
-ECO's netlist passed) and mutants (25 of 30). ple_chip was last built and
-timed around the first ECO's core; its full sign-off was not run. Every
-miss stands in signoff/pending with its figure.
+Not signed off. ple_core's last recorded run (fourth timing ECO pass,
+commit f6c9521) is SIGNOFF OPEN: everything passes but setup at slow
+(-0.081 ns on one endpoint) and mutants (25 of 30), both in
+signoff/pending. ple_chip's run around that core (commit 91da80a) had passed or left
+open every item but DRC, which was still running, at this commit.
 
-Closed since the first timing ECO: shift-mode hold in the scorer (-0.13 ns
-then) and the core's setup from -0.594 ns to -0.145 ns.
+Closed since the third ECO pass: the scorer's clock-pin slew (188.7 ps
+then) and the RTL comparison, which passes in the full run. The third
+pass's RTL failure did not come from its netlist: run alone on the same
+database, the item passes.
 
 Open:
 
-- Core setup and the one slow clock pin. The third ECO pass's rounds read
-  +0.10 ns before the route, and the route, which lays every signal wire
-  again, took 0.25 ns. The fourth pass repairs to a 0.3 ns margin and
-  buffers the slow clock pin; its rounds are done, its route is not.
-- The sign-off's RTL comparison of the final netlist failed inside the
-  third pass's full sign-off. Run alone on the same database it passes
-  (425 s), so its pending row is removed; the full run's report came from
-  a second reading of the RTL whose names did not match.
-- Mutants below the bar at both levels; the survivors are argued equivalent
-  in the mutants record.
-- The chip's sign-off on the final core, the own checks on the final
-  databases, the routed and signed-off per-plane tolerance ECO, the
-  hand-off views and release 1.0.
+- Core setup at slow, -0.081 ns on the enable of one register-file clock
+  gate (u_regs/_2611_). The path is the saturation chain of a counter, and
+  the gate's clock arrives 0.84 ns before the launching flop's. The ECO
+  rounds repaired it to a 0.3 ns margin, and the route, which lays every
+  signal wire again, took that margin.
+- Mutants below the bar at both levels; the survivors are argued in the
+  mutants record.
+- The chip's LVS of the core macro, which its run could not see signed off
+  while the core's run went beside it (an LVS-only run after it is in the
+  run record).
+- The own checks on the final databases (flat timing is still the second
+  pass's), the routed and signed-off per-plane tolerance ECO, the hand-off
+  views and release 1.0.
 
 RTL freeze: the RTL of commit 03303d9 is frozen. An RTL change needs a reason
 from a report, a review or a failing test, recorded in runs/.

@@ -176,3 +176,50 @@ three registers that are never reset and two linker mutants, with the
 reasons in the mutants record. The RTL comparison, which failed inside the
 third pass's sign-off, passes here in 37 minutes, so that failure did not
 come from the netlist.
+
+Flat timing on the signed-off databases
+---------------------------------------
+
+``make checks`` was run on the two sign-off folders while the chip's DRC
+was still running (its netlists and parasitics were written by then):
+
+::
+
+    mode   corner            setup WNS  setup TNS   hold WNS   hold TNS
+    func   slow_1p08V_125C      -1.174     -7.487      0.137      0.000
+           host ready setup: 0.456 ns, host outputs setup: 1.156 ns
+    func   fast_1p32V_m40C       2.874      0.000      0.056      0.000
+    shift  slow_1p08V_125C      16.470      0.000      0.179      0.000
+    shift  fast_1p32V_m40C      18.692      0.000      0.056      0.000
+    FAIL flat-timing: setup WNS -1.174 ns, hold WNS 0.056 ns, ...
+
+Eight of the nine failing endpoints are the camera inputs, cam_data[0] to
+[7] into ``u_camera/data_q`` (-0.61 to -1.17 ns); the ninth is the core's
+own clock-gate enable (-0.08 ns). Each camera path runs through the hold
+delay cells that the core's repair put on these inputs (up to seven
+sg13g2_dlygate4sd3_1, about 4.4 ns in all), behind the 4.00 ns input
+delay. The chip's sign-off, which times the core by its Liberty views,
+passes the same inputs, so the core's view and the flat netlist disagree
+on these arcs, or on the clock they are referred to. We have not yet found
+which; the flat_timing row carries the figures. The make stopped at this
+check, so utilization, IR shares, supply current and clock structure were
+run after it on their own (below).
+
+::
+
+    make -k check-utilization check-ir-share check-supply-current check-clock-structure
+
+    PASS check-utilization: 53.04% = (790,193 um2 of cells + 1,028,072 um2 in 11 macros) / 3,428,276 um2 of core
+    FAIL check-ir-share: ple_chip: cannot read build/signoff/ple_chip/report.json
+    FAIL check-supply-current: cannot read build/signoff/ple_chip/report.json
+    FAIL check-clock-structure: core clk_host 1.532 to 1.654 ns after host_clk; core SRAM pins 1.002 to
+         1.391 ns ahead; chip clk_host 1.634 to 1.756 ns after host_clk; ...; signoff's port skew 12 of 12 pass
+
+The IR-share and supply-current checks read the chip's sign-off report,
+which is written when its run ends, so they could not run yet. The clock
+structure fails on the planned SRAM offset: six of the eleven SRAM clock
+pins are more than 1.25 ns ahead of the clk_core registers' mean at slow
+(up to 1.391 ns at ``u_scorer/u_map_sram_0``), where the ECO's useful-skew
+and weak-driver buffers and the clock gates have spread clk_core's
+insertion from 2.832 to 4.010 ns. Sign-off's hold and setup at these pins
+pass. The clock_structure row carries the figures.

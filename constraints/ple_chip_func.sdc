@@ -52,10 +52,20 @@ set_timing_derate -late 1.05 -net_delay
 source /opt/signoff/sdc.tcl
 
 # CAMERA
+# The camera is source synchronous, and its budget holds at the pins (the port
+# plan's "input 1.0 / 4.0 ns at the pin"): data and cam_pclk leave the camera
+# together, so the delays count from cam_pclk at its own pin, and the capture
+# clock carries its input pad and the core's tree. This is pin timing, which
+# the sign-off's port rules take at pads. The core's constraints carry the
+# same budget through the pads to cam_pclk at the core pin, and the core was
+# closed against that reference, with the delay cells that its hold repair
+# put on these inputs.
+# Referred to the mean clk_pix arrival at the registers instead, the budget
+# would lose the tree's insertion delay (about 3 ns at slow), which the camera
+# never sees, and would no longer be the budget the core was built to.
 set camera_inputs [get_ports {cam_data[*] cam_lv cam_fv}]
-set camera_outside [at_mean_arrival clk_pix]
-set_input_delay {*}$camera_outside -max 4.0 $camera_inputs
-set_input_delay {*}$camera_outside -min 1.0 $camera_inputs
+set_input_delay -clock clk_pix -max 4.0 $camera_inputs
+set_input_delay -clock clk_pix -min 1.0 $camera_inputs
 
 # HOST
 set host_outputs [get_ports {host_data[*] host_valid host_fs}]

@@ -1,0 +1,113 @@
+Camera reference and incremental ECO route
+==========================================
+
+Flat timing's camera misses
+---------------------------
+
+The own flat-timing check on the fourth pass's sign-off outputs failed at
+-1.174 ns on ``cam_data[0]`` to ``[7]`` into ``u_camera/data_q``, while the
+chip's sign-off passed the same inputs (run record 'Fourth timing ECO pass:
+routed, finished and signed off'). Both read the chip's functional
+constraints, which referred the camera budget to ``[at_mean_arrival
+clk_pix]``. The sign-off's SDC helper returns ``-clock clk_pix
+-reference_pin PIN``, where PIN is the clk_pix register clock pin nearest the
+mean arrival:
+
+- flat, the registers inside the core are visible, and the reference was
+  ``u_pixel_fifo/u_read_pointer_sync/meta_q[3]/CLK``, behind the input pad and
+  the core's clk_pix tree (about 3 ns at slow). The budget then counts from
+  the clock at the core's registers, and the tree's insertion is no longer
+  available to the capture;
+- at the chip's sign-off the core is a macro timed by its Liberty view, so
+  the reference falls on the core's ``cam_pclk`` pin, behind the pad only,
+  and the view's setup arcs carry the core's tree as a credit.
+
+So the two runs timed the same budget against two different edges. The
+core's own constraints carry the camera budget through the pads to
+``cam_pclk`` at the core pin (pin timing), and the core was closed against
+that reference, with up to seven ``sg13g2_dlygate4sd3_1`` (about 4.4 ns)
+that its hold repair put on these inputs (``cam_data[7:0]`` are also the
+scan inputs of shift mode). Counted from the mean register arrival, the
+paths through those cells missed setup by up to 1.174 ns.
+
+The specification's port plan gives the camera budget "at the pin", and the
+interface is source synchronous: data and ``cam_pclk`` leave the camera
+together and the capture clock runs through the chip's pad and tree. The
+sign-off's port rules take pin timing as the default at pads. The chip's
+functional constraints (commit 862574b) now set the camera's input delays
+on ``-clock clk_pix`` without a reference pin, which is the reference that
+the core was closed against. The budget figures (1.0 / 4.0 ns) are unchanged.
+
+Flat timing on the same sign-off outputs (fourth pass core, chip sign-off
+folder of the stopped run) with the new constraints::
+
+    python3 scripts/checks/flat_timing.py --chip <chip sign-off copy> --core build/signoff/ple_core --jobs 4   (173 s)
+
+    mode   corner            setup WNS  setup TNS   hold WNS   hold TNS
+    func   slow_1p08V_125C      -0.081     -0.081      0.137      0.000
+    func   fast_1p32V_m40C       2.874      0.000      0.056      0.000
+    shift  slow_1p08V_125C      16.470      0.000      0.179      0.000
+    shift  fast_1p32V_m40C      18.692      0.000      0.056      0.000
+    FAIL flat-timing: setup WNS -0.081 ns, hold WNS 0.056 ns, ...
+
+The only failing endpoint left is the core's own clock-gate enable
+(``u_regs/_2611_``, -0.081 ns), which the core's sign-off also reports.
+Hold and the host port figures did not move.
+
+The chip flow writes its synthesis SDC before the tree, where the helper
+gives ``-clock clk_pix`` alone, so the chip's layout does not depend on this
+change. A chip built from this commit into a scratch folder
+(``make chip-all CHIP_BUILD=...``, 4 threads, 55 minutes) gave the same
+``6_final.def`` and ``6_final.v`` as the chip in build/ple_chip, byte for
+byte. The chip sign-off of this session therefore judges the layout that
+the commit builds.
+
+ple_chip sign-off around the fourth pass's core
+-----------------------------------------------
+
+The chip of build/ple_chip (built around the fourth pass's views in the
+last session) was signed off at commit 862574b, after the core's recorded
+run had written its report::
+
+    signoff run signoff/ple_chip.toml --record -j 8
+
+    PASS  slack        24 of 24 items passed   (timed by the project's Liberty views as given, not flat: ple_core)
+    PASS  corners      18 of 18 items passed   (each corner's I/O library, then the project's stub)
+    PASS  electrical   19 of 19 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  lvs          24 of 24 items passed, 823 s
+    PASS  drc          3 of 3 items passed, 3596 s
+    OPEN  mutants      1 of 2 items passed     (25 of 30, 83.3%, bar 85%)
+    OPEN  levels       0 of 1 items passed     (ple_core's report says OPEN)
+    figures: setup_slack_ns=0.63882 hold_slack_ns=0.29778 power_mw=79.453 wire_length_um=10803
+    SIGNOFF OPEN ple_chip (not signed off): 28 passed; open: mutants, levels
+
+The DRC ran to its end in an hour, with the machine otherwise lightly
+loaded; the stopped run of the last session had been in DRC for over three
+hours beside the core's route. Every pad took its Liberty from its corner's
+I/O library in this run, with the corner cell and fillers from the stub, so
+the pad views are settled for sign-off, and the pad_library row is removed.
+The chip flow's own timing still reads the kit's placeholder I/O library at
+typical; its figures are estimates, and no sign-off figure rests on them.
+
+Own checks on these outputs
+---------------------------
+
+::
+
+    make -k flat-timing check-utilization check-ir-share check-supply-current check-clock-structure
+
+    FAIL flat-timing: setup WNS -0.081 ns, hold WNS 0.056 ns, host_ready setup at slow 0.456 ns,
+         host outputs setup at slow 1.156 ns; func/slow_1p08V_125C setup -0.081 ns (TNS -0.081)
+    PASS check-utilization: 53.04% = (790,193 um2 of cells + 1,028,072 um2 in 11 macros) / 3,428,276 um2 of core
+    PASS check-ir-share: VDD ple_core 0.089% + ple_chip 0.299% = 0.389%; VSS ple_core 0.091% + ple_chip 0.456% = 0.546%
+    PASS check-supply-current: ... VDD 56.2 mA in 4 pads (worst u_pad_vdd_west 24.0 of 374 mA) ...
+         VSS 56.8 mA in 4 pads (worst u_pad_vss_west 30.2 of 374 mA), stub 22.00 of 213.3 mA ...
+    FAIL check-clock-structure: core SRAM pins 1.002 to 1.391 ns ahead; chip SRAM pins 1.002 to 1.391 ns
+         ahead; signoff's port skew 12 of 12 pass, worst 0.379 ns (SRAM pins 0.75 to 1.25 ns at slow);
+         6 of 12 SRAM clock pins outside the offsets at each level
+
+Flat timing fails only on the core's own endpoint. The IR shares and the
+supply currents pass for the first time on a chip with every item but
+mutants and levels passed. The clock structure's SRAM offsets are as in the
+last session's record.

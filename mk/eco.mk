@@ -142,7 +142,7 @@ ECO_CLOSED ?= $(CORE_BUILD)
 ECO_CLOSED_ODB ?= $(ECO_CLOSED)/results/6_final.odb
 ECO_CORE_SOURCES ?= $(ECO_BUILD)
 ECO_CORE_RTL = $(filter-out %/ple_chip.sv,$(sort $(wildcard $(ECO_CORE_SOURCES)/rtl/*.sv)))
-ECO_NUM_CORES ?= 4
+ECO_NUM_CORES ?= 8
 # Cells of these units go into the ECO reserve, others beside their unit.
 export ECO_RESERVE_UNITS ?= u_scorer
 

@@ -111,3 +111,80 @@ Flat timing fails only on the core's own endpoint. The IR shares and the
 supply currents pass for the first time on a chip with every item but
 mutants and levels passed. The clock structure's SRAM offsets are as in the
 last session's record.
+
+Per-plane tolerance ECO on the fourth pass's core
+-------------------------------------------------
+
+Issue-level rule: with setup and mutants missed after more than three
+attempts each, the ECO is taken on the best routed core, the fourth timing
+ECO pass (build/ple_core/results/6_final.odb).
+
+::
+
+    make core-eco-clean && make eco-rtl && make core-eco-change-edit ECO_NUM_CORES=4
+
+    ECO compare registers_new: 134, clock_gates_new: 16, endpoints_changed: 107, endpoints_unproved: 1
+    ECO insert: 1218 cells added (18501.4 um2), 567 removed (6951.0 um2), 1849 nets changed
+    ECO place: 1218 new cells, 853 inside the reserve, which they fill to 48.6%
+    ECO scan: chain lengths after 1204 1204 1199 1203 1205 1209 1204 1334
+    ECO guides: 1885 changed nets routed globally, 0 of them without guides
+    ECO check PASS: every register, gate, macro and output port of the patched netlist has its function
+
+The one unproved endpoint (``u_regs/read_value_q[6]``, equal on every
+random word but not proved) is taken as changed and copied. The four timing
+rounds then ran on the edited core (``make core-eco-change-repair``,
+8 threads), each with one corner and one mode loaded:
+
+=====================  =====================  =====================  ==============================
+round                  before (setup, hold)   after (setup, hold)    cells new, resized or moved
+=====================  =====================  =====================  ==============================
+func, slow             +0.06, -0.35           +0.30, +0.04           203 (273 nets routed again)
+shift, slow            +13.78, -0.35          +13.78, +0.03          35 (70 nets)
+func, fast             +2.67, -0.17           +2.67, +0.05           26 (51 nets)
+shift, fast            +16.68, -0.06          +16.68, +0.05          56 (112 nets)
+=====================  =====================  =====================  ==============================
+
+These are the rounds' own figures, with the changed nets timed without
+wires; nothing after them was signed off.
+
+Extraction and the router's read-back
+-------------------------------------
+
+The first route of these rounds stopped with ``[ERROR DRT-1010]
+Unsupported non-orthogonal wire`` on 42 nets at SRAM pins (``sram_pin_*``
+and ``net*`` ties of the BIST pins). The same nets read back without error
+from the fourth pass's routed core. Their wires differ in encoding only: in
+the routed core each segment is a path of its own, while after the first
+round every net is one path from its driver. The rounds extracted in their
+own session, and extraction orders each net's wire so; the write at the end
+of the round kept that order. The rounds now extract in a session of their
+own (flow/ple_core/extract_session.tcl) and read only its SPEF, so a
+round's database keeps the router's encoding. Rerun so, the rounds read
+the same figures as above and the route passed the read-back.
+
+Incremental route: tried and stopped
+------------------------------------
+
+Up to now the ECO route removed every signal wire and routed the core
+afresh (2 h 13 min at 12 threads on the fourth pass), which also lays the
+nets that no round touched again: on the fourth pass the rounds' +0.31 ns
+came out at -0.08 ns. A route that keeps the untouched wires was tried:
+
+- On the fourth pass's routed core, with fillers removed and nothing
+  changed, ``detailed_route`` (4 threads) kept every wire: after its first
+  iteration the wire length (4,476,204 um) and the via count (484,922) were
+  those of the route. It marked 1,033 Metal1 and Metal2 spacing violations,
+  mostly between the unchanged wires of clock nets and the cells' supply
+  rails, and its second iteration cleared none. The sign-off's routing and
+  DRC items had passed this layout.
+- On the ECO's rounds (2,237 nets to route, 66,967 kept, 8 threads), the
+  first iteration marked 30,764 violations (19,600 shorts) and the wire
+  length rose to 5,154,928 um; the next two left 8,192 and 7,239. The run
+  was stopped after 45 minutes. Of 1,712 nets sampled by name, only 12 had
+  other guides than in the closed core, all of them nets that the ECO
+  changed, so new guides are not the cause; the cause was not found.
+
+The incremental mode stays in flow/ple_core/eco_route.tcl behind
+``ECO_ROUTE_INCREMENTAL=1`` and is off by default. The route, finish, views,
+sign-off of the ECO design at both levels, the hand-off and release 1.0 did
+not run this session.

@@ -36,8 +36,17 @@ set_dont_use $delay_cells
 source $::env(FASTROUTE_TCL)
 
 # EXTRACTION
+# In a session of its own (extract_session.tcl), so that this round's
+# database keeps the router's own encoding of every wire that it does not
+# change, and the final route can keep those wires.
 set spef $::env(OBJECTS_DIR)/eco_${mode}_${corner}.spef
-source [file join [file dirname [info script]] extract.tcl]
+set ::env(EXTRACT_DB) $::env(ECO_IN)
+set ::env(EXTRACT_CORNER) $corner
+set ::env(EXTRACT_SPEF) $spef
+exec $::env(OPENROAD_EXE) -no_init -no_splash -threads 1 -exit \
+  [file join [file dirname [info script]] extract_session.tcl] > $::env(LOG_DIR)/extract_${mode}_${corner}.log 2>@1
+puts [exec grep -E {^(Cut resistance|Capacitance unit)} $::env(LOG_DIR)/extract_${mode}_${corner}.log]
+read_spef $spef
 puts "ECO $mode at $corner, before"
 report_worst_slack -max
 report_worst_slack -min

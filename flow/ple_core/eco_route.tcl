@@ -1,15 +1,48 @@
 # ECO ROUTING
-# In a new session the detailed router routes every net again, and it cannot
-# read back the off-grid jogs of its own wires at the SRAM pins and the core's
-# ports (DRT-1010). Every signal wire is therefore removed and the core routed
-# afresh from the guides of the last ECO round.
+# By default every signal wire is removed and the core is routed afresh from
+# the guides of the last ECO round, as in every pass so far.
+#
+# ECO_ROUTE_INCREMENTAL=1 keeps the wires instead and routes only the nets
+# that the rounds or the ECO's edits left without one. The detailed router
+# reads a routed core's wires back and keeps every wire that breaks no rule:
+# on the fourth pass's routed core, with fillers removed and nothing changed,
+# its first iteration left the wire length (4,476,204 um) and the via count
+# (484,922) as they were. On the per-plane tolerance ECO, with 2,237 nets to
+# route beside 66,967 kept ones, it did not: the first iteration marked
+# 30,764 violations (mostly shorts) and laid 5,154,928 um of wire, and the
+# next two left 8,192 and 7,239, so the run was stopped. The kept nets still
+# had the closed core's guides (of 1,712 nets sampled by name, only 12 had
+# other guides after the rounds), so new guides were not the cause; the
+# cause is not found. Until it is, the mode stays off.
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
+set afresh [expr {!([info exists ::env(ECO_ROUTE_INCREMENTAL)] && $::env(ECO_ROUTE_INCREMENTAL))}]
+
+proc ::eco_signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc ::eco_wire_length {net} {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {$wire eq "NULL"} {
+    return -1
+  }
+  return [$wire getLength]
+}
+
+if {$afresh} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
 
@@ -17,8 +50,8 @@ foreach net [$block getNets] {
 # The first detailed route of the fourth pass kept 16 shorts at one pin of a
 # cell in the register fence for many iterations. Each cell under a violation
 # that the last route left moves two sites west and is legalized again,
-# which gives the router new pin access there. The wires are all routed again
-# below.
+# which gives the router new pin access there, and the nets on its pins are
+# routed again.
 set left_report $::env(REPORTS_DIR)/5_route_drc.rpt
 set nudged {}
 if {[file exists $left_report]} {
@@ -44,10 +77,42 @@ if {[file exists $left_report]} {
 if {[llength $nudged] > 0} {
   detailed_placement
   check_placement -verbose
+  foreach name $nudged {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
 }
 puts "Cells moved at the last route's violations: [llength $nudged] ([join [lrange $nudged 0 9] {, }])"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+# The nets that keep their wires, with each wire's length, so that the run
+# can count how many of them the router laid again.
+set kept [dict create]
+set open 0
+foreach net [::eco_signal_nets $block] {
+  set length [::eco_wire_length $net]
+  if {$length < 0} {
+    incr open
+  } else {
+    dict set kept [$net getName] $length
+  }
+}
+puts "ECO route: [expr {$afresh ? "afresh" : "incremental"}], [dict size $kept] nets keep their wires, $open nets to route"
+
+# On the fourth pass's routed core, read back with nothing changed, the router
+# marked 1,033 Metal1 and Metal2 spacing violations between the unchanged
+# wires of clock nets and the cells' supply rails or pins, and its next
+# iteration cleared none of them. The sign-off's DRC and routing checks had
+# passed that same layout. An incremental route therefore stops after
+# ECO_ROUTE_END_ITER iterations (default 16) and reports how many of the
+# markers it leaves touch a net that this run routed.
+set end_iter [expr {$afresh ? 64 : ([info exists ::env(ECO_ROUTE_END_ITER)] ? $::env(ECO_ROUTE_END_ITER) : 16)}]
+set drc_report $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt
+set route_args [list -output_drc $drc_report -droute_end_iter $end_iter -verbose 1]
 detailed_route {*}$route_args
 set antenna_round 0
 while {[check_antennas] && $antenna_round < 3} {
@@ -56,6 +121,42 @@ while {[check_antennas] && $antenna_round < 3} {
   incr antenna_round
 }
 check_antennas
+
+set relaid 0
+set unrouted 0
+dict for {name length} $kept {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [::eco_wire_length $net] != $length} {
+    incr relaid
+  }
+}
+foreach net [::eco_signal_nets $block] {
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "ECO route: of [dict size $kept] nets that kept their wires, $relaid were laid again (another length); $unrouted nets have no wire"
+
+# Markers that the route leaves, by whether they touch a net that this run
+# routed (one without a kept wire) or only kept wires, supplies and cells.
+set markers 0
+set on_routed 0
+if {[file exists $drc_report]} {
+  set report_file [open $drc_report]
+  set text [read $report_file]
+  close $report_file
+  foreach {match sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
+    incr markers
+    foreach {net_match name} [regexp -all -inline {net:(\S+)} $sources] {
+      set name [string map {\\ ""} $name]
+      if {$name ni {VDD VSS} && ![dict exists $kept $name]} {
+        incr on_routed
+        break
+      }
+    }
+  }
+}
+puts "ECO route: $markers markers left, $on_routed of them on nets routed in this run"
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -31,4 +31,6 @@ write_spef $spef
 set cap_scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
 exec sed -i "s/^\\*C_UNIT 1 PF\$/*C_UNIT $cap_scale PF/" $spef
 puts "Capacitance unit for $corner: [exec grep -m 1 {^\*C_UNIT} $spef]"
-read_spef $spef
+if {!([info exists ::extract_only] && $::extract_only)} {
+  read_spef $spef
+}

@@ -10,8 +10,10 @@ hardened partition `ple_core`.
 
 ![ple_chip after fill: pad ring, supply ring and straps around the core](runs/ple_chip_final_eco.png)
 
-ple_chip rebuilt around the timing-ECO core: 64 pads, the supply ring and
-straps as outlines, and the routed ple_core in the middle.
+ple_chip after fill: 64 pads, the supply ring and straps as outlines, and the
+routed ple_core in the middle. The chip around the fourth timing ECO pass's
+core draws the same picture, byte for byte, as this one of the first ECO
+pass. The core below is the first ECO pass's.
 
 ![ple_core after routing: macro rows in grey, cells coloured by unit](runs/ple_core_route_eco.png)
 
@@ -20,54 +22,61 @@ straps as outlines, and the routed ple_core in the middle.
 Figures are from the fourth timing ECO pass (run record 'Fourth timing ECO
 pass: routed, finished and signed off'): RTL of commit 03303d9 (frozen), the
 core's rounds made with the ECO stage of commit 77aab8f and routed from
-there, and the sign-off runs of both levels recorded in runs/signoff.csv at
-commit 91da80a. Timing figures are sign-off's, with extracted parasitics and
-5% derates.
+there. ple_core's sign-off is recorded at commit f6c9521 and ple_chip's, around
+that core, at commit 862574b (run record 'Camera reference and incremental ECO
+route'), both in runs/signoff.csv. Timing figures are sign-off's, with
+extracted parasitics and 5% derates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 7.5 ns, setup and hold in every mode and corner | setup -0.081 ns at slow on 1 endpoint (a register-file clock-gate enable); every other setup, hold, removal and recovery item passes | core sign-off |
+| chip timing | port budgets, setup and hold | setup +0.639 ns, hold +0.298 ns (the core by its Liberty views) | chip sign-off |
+| flat timing (own check) | both levels flat, both modes | setup -0.081 ns (the core's endpoint above), hold +0.056 ns | own check on the sign-off outputs |
 | throughput (ple_chip goal) | at most 8.0 cycles per peak | 8 | testbench workload |
 | cell count | at most 93,000 | 48,583 after synthesis | core sign-off (size) |
 | ple_core outline | 1952.64 x 1779.12 um | as specified | check_floorplan, size goal |
-| ple_chip die | 2738.88 x 2565.36 um | as specified | chip flow |
-| static IR drop | 1.0% core, 3% in all | core ir items pass | core sign-off |
+| ple_chip die | 2738.88 x 2565.36 um | as specified | chip sign-off (goals) |
+| static IR drop | 1.0% core plus 2.0% chip, 3% in all | VDD 0.089% + 0.299%, VSS 0.091% + 0.456% | own check on the sign-off outputs |
+| supply pads and straps | the technology LEF's current limits | pass (worst pad 30.2 of 374 mA) | own check |
 | clock-pin slew | at most 150 ps at typical | pass (16 of 16 items) | core sign-off (clocks) |
-| ports and SRAM pins | Liberty and SDC limits, a buffer at each port | pass | core sign-off (electrical) |
-| testbench | every host word against the model | 12 runs, gatesim 24 of 24 | core sign-off |
-| RTL against the final netlist | every register's next state | pass (7 of 7 items; 11 of 32,455 points rest on random cycles) | core sign-off (rtl) |
+| ports and SRAM pins | Liberty and SDC limits, a buffer at each port | pass at both levels | sign-off (electrical) |
+| testbench | every host word against the model | 12 runs, gatesim 24 of 24 at both levels | sign-off |
+| RTL against the final netlist | every register's next state | pass (11 of 32,455 points rest on random cycles) | core sign-off (rtl) |
 | mutants | 85% of 30 | core 25 of 30, chip 25 of 30 | core and chip sign-off |
-| core DRC | the kit's decks | pass (3 of 3 items; the item notes that density was not checked) | core sign-off |
-| chip DRC | the kit's decks | pass on the fourth pass's chip (DRC-only run) | chip fill record |
-| core power | (no limit) | 67.0 mW at typical | core sign-off (power) |
+| DRC | the kit's decks | pass at both levels (core 7,793 s, chip 3,596 s) | sign-off |
+| LVS | layout against netlist | pass at both levels | sign-off |
+| power | (no limit) | core 67.3 mW, chip 79.5 mW at typical | sign-off (power) |
 
 ## Status
 
-Not signed off. ple_core's last recorded run (fourth timing ECO pass,
-commit f6c9521) is SIGNOFF OPEN: everything passes but setup at slow
-(-0.081 ns on one endpoint) and mutants (25 of 30), both in
-signoff/pending. ple_chip's run around that core (commit 91da80a) had passed or left
-open every item but DRC, which was still running, at this commit.
+Not signed off. Both levels' recorded runs are SIGNOFF OPEN:
 
-Closed since the third ECO pass: the scorer's clock-pin slew (188.7 ps
-then) and the RTL comparison, which passes in the full run. The third
-pass's RTL failure did not come from its netlist: run alone on the same
-database, the item passes.
+- ple_core (commit f6c9521): open are setup at slow (-0.081 ns on one
+  endpoint) and mutants (25 of 30).
+- ple_chip (commit 862574b): 28 items pass, DRC and LVS among them; open are
+  mutants (25 of 30) and levels, since ple_core is not PASS.
+
+Closed this session: the chip's DRC, run to its end inside the full
+sign-off; the pad views, with every pad timed by its corner's I/O library in
+that run; flat timing's camera misses (-1.174 ns), which came from the
+chip's constraints referring the camera budget to the mean clk_pix arrival
+at the core's registers, where the core was closed against the clock at the
+pin; the IR shares and supply currents, which pass.
 
 Open:
 
 - Core setup at slow, -0.081 ns on the enable of one register-file clock
   gate (u_regs/_2611_). The path is the saturation chain of a counter, and
   the gate's clock arrives 0.84 ns before the launching flop's. The ECO
-  rounds repaired it to a 0.3 ns margin, and the route, which lays every
-  signal wire again, took that margin.
+  rounds repaired it to a 0.3 ns margin, and the route, which laid every
+  signal wire again, took that margin. Five attempts (the fourth full pass
+  and four timing ECO passes) missed it; the best figure is this one.
 - Mutants below the bar at both levels; the survivors are argued in the
   mutants record.
-- The chip's LVS of the core macro, which its run could not see signed off
-  while the core's run went beside it (an LVS-only run after it is in the
-  run record).
-- The own checks on the final databases (flat timing is still the second
-  pass's), the routed and signed-off per-plane tolerance ECO, the hand-off
+- The clock structure's planned SRAM clock offsets (0.75 to 1.25 ns ahead):
+  six SRAM clock pins are up to 1.391 ns ahead (own check).
+- The per-plane tolerance ECO on the fourth pass's core: edited and checked,
+  its route, sign-off and the chip around it are not finished; the hand-off
   views and release 1.0.
 
 RTL freeze: the RTL of commit 03303d9 is frozen. An RTL change needs a reason

@@ -115,8 +115,8 @@ last session's record.
 Per-plane tolerance ECO on the fourth pass's core
 -------------------------------------------------
 
-Issue-level rule: with setup and mutants missed after more than three
-attempts each, the ECO is taken on the best routed core, the fourth timing
+With setup and mutants missed after more than three attempts each, the
+ECO is taken on the best routed core, the fourth timing
 ECO pass (build/ple_core/results/6_final.odb).
 
 ::
@@ -178,7 +178,7 @@ came out at -0.08 ns. A route that keeps the untouched wires was tried:
   rails, and its second iteration cleared none. The sign-off's routing and
   DRC items had passed this layout.
 - On the ECO's rounds (2,237 nets to route, 66,967 kept, 8 threads), the
-  first iteration marked 30,764 violations (19,600 shorts) and the wire
+  first iteration marked 30,764 violations (19,447 shorts) and the wire
   length rose to 5,154,928 um; the next two left 8,192 and 7,239. The run
   was stopped after 45 minutes. Of 1,712 nets sampled by name, only 12 had
   other guides than in the closed core, all of them nets that the ECO

@@ -9,7 +9,7 @@ The own flat-timing check on the fourth pass's sign-off outputs failed at
 chip's sign-off passed the same inputs (run record 'Fourth timing ECO pass:
 routed, finished and signed off'). Both read the chip's functional
 constraints, which referred the camera budget to ``[at_mean_arrival
-clk_pix]``. The sign-off's SDC helper returns ``-clock clk_pix
+clk_pix]``. The sign-off's SDC procedure at_mean_arrival returns ``-clock clk_pix
 -reference_pin PIN``, where PIN is the clk_pix register clock pin nearest the
 mean arrival:
 
@@ -54,7 +54,7 @@ The only failing endpoint left is the core's own clock-gate enable
 (``u_regs/_2611_``, -0.081 ns), which the core's sign-off also reports.
 Hold and the host port figures did not move.
 
-The chip flow writes its synthesis SDC before the tree, where the helper
+The chip flow writes its synthesis SDC before the tree, where that procedure
 gives ``-clock clk_pix`` alone, so the chip's layout does not depend on this
 change. A chip built from this commit into a scratch folder
 (``make chip-all CHIP_BUILD=...``, 4 threads, 55 minutes) gave the same

@@ -188,3 +188,7 @@ The incremental mode stays in flow/ple_core/eco_route.tcl behind
 ``ECO_ROUTE_INCREMENTAL=1`` and is off by default. The route, finish, views,
 sign-off of the ECO design at both levels, the hand-off and release 1.0 did
 not run this session.
+
+The picture of the fourth pass's routed core (drawn from its
+6_final.odb by flow/ple_core/layout_boxes.tcl and picture.py) is
+ple_core_route_fourth_eco.png in this folder.

@@ -13,9 +13,11 @@ hardened partition `ple_core`.
 ple_chip after fill: 64 pads, the supply ring and straps as outlines, and the
 routed ple_core in the middle. The chip around the fourth timing ECO pass's
 core draws the same picture, byte for byte, as this one of the first ECO
-pass. The core below is the first ECO pass's.
+pass. Below, the fourth timing ECO pass's routed core, drawn from its final
+database; the white box is the reserve that the per-plane tolerance ECO
+fills.
 
-![ple_core after routing: macro rows in grey, cells coloured by unit](runs/ple_core_route_eco.png)
+![ple_core after routing: macro rows in grey, cells coloured by unit](runs/ple_core_route_fourth_eco.png)
 
 ## Targets and results
 

@@ -210,3 +210,13 @@ each run's record in this folder.
      - 0 (core sign-off drc)
      - 1952.64 x 1779.12 um
      - Fourth timing ECO pass: routed, finished and signed off
+   * - ple_chip around the fourth pass's core, camera budget at the pin; per-plane tolerance ECO edited and repaired
+     - 862574b (chip sign-off), c2dcf40 (ECO rounds), 03303d9 (RTL)
+     - chip signed off (OPEN: mutants, levels); ECO rounds only
+     - +0.639 (chip); -0.081 (flat, the core's endpoint)
+     - 0.000 (chip)
+     - +0.298 (chip); +0.056 (flat)
+     - n/a
+     - 0 (chip sign-off drc)
+     - die 2738.88 x 2565.36 um
+     - Camera reference and incremental ECO route

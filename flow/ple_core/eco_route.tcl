@@ -13,7 +13,10 @@
 # next two left 8,192 and 7,239, so the run was stopped. The kept nets still
 # had the closed core's guides (of 1,712 nets sampled by name, only 12 had
 # other guides after the rounds), so new guides were not the cause; the
-# cause is not found. Until it is, the mode stays off.
+# cause is not found. On a trial fifth timing ECO pass of the closed core
+# (92 nets to route beside 68,153 kept), it kept the wires: 4,479,111 um
+# after the first iteration. Until the ECO's case is understood, the mode
+# stays off by default.
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 set afresh [expr {!([info exists ::env(ECO_ROUTE_INCREMENTAL)] && $::env(ECO_ROUTE_INCREMENTAL))}]
@@ -89,8 +92,7 @@ if {[llength $nudged] > 0} {
 }
 puts "Cells moved at the last route's violations: [llength $nudged] ([join [lrange $nudged 0 9] {, }])"
 
-# The nets that keep their wires, with each wire's length, so that the run
-# can count how many of them the router laid again.
+# The nets that keep their wires.
 set kept [dict create]
 set open 0
 foreach net [::eco_signal_nets $block] {
@@ -105,11 +107,12 @@ puts "ECO route: [expr {$afresh ? "afresh" : "incremental"}], [dict size $kept] 
 
 # On the fourth pass's routed core, read back with nothing changed, the router
 # marked 1,033 Metal1 and Metal2 spacing violations between the unchanged
-# wires of clock nets and the cells' supply rails or pins, and its next
-# iteration cleared none of them. The sign-off's DRC and routing checks had
-# passed that same layout. An incremental route therefore stops after
-# ECO_ROUTE_END_ITER iterations (default 16) and reports how many of the
-# markers it leaves touch a net that this run routed.
+# wires of clock nets and the cells' supply rails or pins, which the
+# sign-off's DRC and routing checks had passed on that same layout. Its first
+# three iterations keep them; on the fifth pass's trial (92 nets to route)
+# they went 1,569, 1,149, 1,129, then 40 and 32. An incremental route stops
+# after ECO_ROUTE_END_ITER iterations (default 16) and reports how many of
+# the markers it leaves touch a net that this run routed.
 set end_iter [expr {$afresh ? 64 : ([info exists ::env(ECO_ROUTE_END_ITER)] ? $::env(ECO_ROUTE_END_ITER) : 16)}]
 set drc_report $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter $end_iter -verbose 1]
@@ -122,20 +125,16 @@ while {[check_antennas] && $antenna_round < 3} {
 }
 check_antennas
 
-set relaid 0
+# The router writes every wire back, so a kept net's wire cannot be told
+# from a new one here; the router's total wire length in the log shows how
+# much was laid again.
 set unrouted 0
-dict for {name length} $kept {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [::eco_wire_length $net] != $length} {
-    incr relaid
-  }
-}
 foreach net [::eco_signal_nets $block] {
   if {[$net getWire] eq "NULL"} {
     incr unrouted
   }
 }
-puts "ECO route: of [dict size $kept] nets that kept their wires, $relaid were laid again (another length); $unrouted nets have no wire"
+puts "ECO route: [dict size $kept] nets kept their wires before the route; $unrouted nets have no wire after it"
 
 # Markers that the route leaves, by whether they touch a net that this run
 # routed (one without a kept wire) or only kept wires, supplies and cells.

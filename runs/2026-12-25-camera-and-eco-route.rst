@@ -192,3 +192,44 @@ not run this session.
 The picture of the fourth pass's routed core (drawn from its
 6_final.odb by flow/ple_core/layout_boxes.tcl and picture.py) is
 ple_core_route_fourth_eco.png in this folder.
+
+Trial fifth timing ECO pass with the incremental route
+------------------------------------------------------
+
+To see whether keeping the untouched wires keeps the rounds' margin, the
+closed core's timing ECO was run once more on a copy of build/ple_core in a
+scratch folder, from the fourth pass's routed core (``make core-eco
+CORE_ECO_AGAIN=1``, 4 threads for the rounds), with
+``ECO_ROUTE_INCREMENTAL=1``. The first round read -0.08 ns, as sign-off
+did; repair took it to +0.15 ns, and the weak-driver step then buffered two
+gates of the register file's saturation chain (``u_regs/_2218_`` nor3,
+``u_regs/_2225_`` nand4), after which the round read -0.17 ns, with the new
+nets timed without wires. The hold rounds changed nothing. 17 cells were
+new, resized or moved, and 92 nets were left to route beside 68,153 kept
+ones.
+
+The route (10 threads, ``ECO_ROUTE_END_ITER=4``) kept the wires: 4,479,111
+um after its first iteration against 4,476,204 um in the fourth pass, and
+the violations went 1,569, 1,149, 1,129, 40 and 32; after one antenna round
+48 markers were left, 34 of them on the routed nets. The finish and the
+view sessions (one corner and one mode each) then read:
+
+=====================  ===================  ===================
+session                worst setup (ns)     worst hold (ns)
+=====================  ===================  ===================
+func, slow             -0.01                +0.13
+func, typ              +0.17                +0.11
+func, fast             -0.06                +0.05
+shift, slow            +13.92               +0.17
+shift, typ             +15.73               +0.10
+shift, fast            +16.73               +0.05
+=====================  ===================  ===================
+
+The fourth pass's own view session at func, fast read the same -0.06 and
++0.05, where its sign-off passed every fast item, so that figure belongs to
+the view session's constraints and is not a change. So the route no longer
+costs the margin: the round's -0.17 ns estimate came
+out at -0.01 ns, against the fourth pass's +0.31 ns estimate that came out
+at -0.08 ns. The trial is not a closure and was not signed off: the route
+was stopped early and left router markers. Its database stays outside the
+project's build folder.

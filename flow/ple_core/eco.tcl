@@ -255,7 +255,13 @@ proc ::eco_useful_skew {margin} {
 }
 
 if {"setup" in $repairs} {
-  ::eco_weak_drivers $setup_margin
+  # ECO_WEAK_DRIVERS=0 leaves this step out. On a trial fifth pass of the
+  # closed core it took setup from +0.15 to -0.17 ns (on the new nets, timed
+  # without wires), buffering two gates of the register file's saturation
+  # chain.
+  if {!([info exists ::env(ECO_WEAK_DRIVERS)] && $::env(ECO_WEAK_DRIVERS) == 0)} {
+    ::eco_weak_drivers $setup_margin
+  }
   ::eco_useful_skew $setup_margin
   puts "ECO $mode at $corner, after useful skew"
   report_worst_slack -max

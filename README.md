@@ -72,7 +72,10 @@ Open:
   the gate's clock arrives 0.84 ns before the launching flop's. The ECO
   rounds repaired it to a 0.3 ns margin, and the route, which laid every
   signal wire again, took that margin. Five attempts (the fourth full pass
-  and four timing ECO passes) missed it; the best figure is this one.
+  and four timing ECO passes) missed it; the best figure is this one. A
+  trial route that keeps the untouched wires (`ECO_ROUTE_INCREMENTAL=1`)
+  came out at -0.01 ns on a scratch copy, not signed off (run record
+  'Camera reference and incremental ECO route').
 - Mutants below the bar at both levels; the survivors are argued in the
   mutants record.
 - The clock structure's planned SRAM clock offsets (0.75 to 1.25 ns ahead):

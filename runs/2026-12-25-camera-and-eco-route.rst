@@ -233,3 +233,16 @@ out at -0.01 ns, against the fourth pass's +0.31 ns estimate that came out
 at -0.08 ns. The trial is not a closure and was not signed off: the route
 was stopped early and left router markers. Its database stays outside the
 project's build folder.
+
+A second trial, without the weak-driver step (``ECO_WEAK_DRIVERS=0``) and
+with the route's default 16 iterations (10 threads), from the same start:
+the first round again went from -0.08 to +0.15 ns (15 cells new, resized or
+moved), the fast functional round changed 2 more, and 88 nets were routed
+beside 68,155 kept ones. The violations went 1,649, 1,191, 1,159, 55, 36,
+36 and 0 at the sixth iteration; one antenna round followed, and the route
+ended with 0 markers, no antenna violation and 4,479,261 um of wire (about
+26 minutes). After the finish, the view session at func, slow read setup
+-0.01 ns and hold +0.13 ns. So the route kept the untouched wires and cost
+0.16 ns on the repaired paths, against 0.39 ns when every wire was laid
+again; the repair's +0.15 ns was not enough margin. Neither trial was signed
+off, and the path that limits the second one was not read.

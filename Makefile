@@ -204,7 +204,7 @@ signoff:
 	$(MAKE) --no-print-directory core-all
 	$(MAKE) --no-print-directory chip-all CHIP_CORE_VIEWS=$(CORE_VIEWS)
 	$(MAKE) --no-print-directory eco-cases core-eco-change chip-eco
-	$(MAKE) --no-print-directory -k signoff-core signoff-chip signoff-core-eco signoff-chip-eco own-checks
+	$(MAKE) --no-print-directory -k signoff-core signoff-chip signoff-core-eco signoff-chip-eco own-checks own-checks-eco
 
 # TEST COMMAND
 .PHONY: ci

@@ -3,6 +3,10 @@
 CHECKS_PYTHON ?= python3
 CHECKS_OPENROAD ?= openroad
 CHECKS_SIGNOFF ?= build/signoff
+# Sign-off folders of the two levels under CHECKS_SIGNOFF (the ECO design's
+# are ple_core_eco and ple_chip_eco).
+CHECKS_CORE_NAME ?= ple_core
+CHECKS_CHIP_NAME ?= ple_chip
 CHECKS_BUILD ?= build/checks
 CHECKS_CORE_RESULTS ?= build/ple_core/results
 CHECKS_CHIP_RESULTS ?= build/ple_chip/results
@@ -44,7 +48,7 @@ checks-views: pad-views
 
 # FLAT TIMING
 flat-timing: pad-views
-	$(CHECKS_PYTHON) scripts/checks/flat_timing.py --chip $(CHECKS_SIGNOFF)/ple_chip --core $(CHECKS_SIGNOFF)/ple_core \
+	$(CHECKS_PYTHON) scripts/checks/flat_timing.py --chip $(CHECKS_SIGNOFF)/$(CHECKS_CHIP_NAME) --core $(CHECKS_SIGNOFF)/$(CHECKS_CORE_NAME) \
 	  --out $(CHECKS_BUILD)/flat_timing --jobs $(CHECKS_THREADS)
 
 flat-timing-dev: checks-views
@@ -65,8 +69,8 @@ test-flat-timing-bad: checks-views
 # The core's sign-off views with the net behind the host_ready capture flop
 # renamed in their parasitics, so that the flop's output has none.
 test-flat-timing-names: pad-views
-	$(CHECKS_PYTHON) tests/cases/flat_timing/rename_net.py $(CHECKS_SIGNOFF)/ple_core $(CHECKS_CASES)/flat_timing/renamed
-	! $(CHECKS_PYTHON) scripts/checks/flat_timing.py --chip $(CHECKS_SIGNOFF)/ple_chip --core $(CHECKS_CASES)/flat_timing/renamed \
+	$(CHECKS_PYTHON) tests/cases/flat_timing/rename_net.py $(CHECKS_SIGNOFF)/$(CHECKS_CORE_NAME) $(CHECKS_CASES)/flat_timing/renamed
+	! $(CHECKS_PYTHON) scripts/checks/flat_timing.py --chip $(CHECKS_SIGNOFF)/$(CHECKS_CHIP_NAME) --core $(CHECKS_CASES)/flat_timing/renamed \
 	  --out $(CHECKS_CASES)/flat_timing/renamed_run --jobs $(CHECKS_THREADS) > $(CHECKS_CASES)/flat_timing/renamed.log
 	grep "^FAIL flat-timing: " $(CHECKS_CASES)/flat_timing/renamed.log | \
 	  grep -F '1 drivers without parasitics (u_core/u_host\/ready_q$$_DFF_PN0_/Q)'
@@ -87,7 +91,7 @@ test-utilization-bad:
 # IR DROP SHARES
 check-ir-share:
 	$(CHECKS_PYTHON) scripts/checks/ir_share.py \
-	  --core $(CHECKS_SIGNOFF)/ple_core/report.json --chip $(CHECKS_SIGNOFF)/ple_chip/report.json
+	  --core $(CHECKS_SIGNOFF)/$(CHECKS_CORE_NAME)/report.json --chip $(CHECKS_SIGNOFF)/$(CHECKS_CHIP_NAME)/report.json
 
 # The two reports were written by hand in the form of signoff's report.json,
 # with the core's VDD drop at 1.3% and the chip's at 1.8%.
@@ -103,7 +107,7 @@ test-ir-share-bad:
 # specification's estimate.
 check-supply-current:
 	$(CHECKS_ODB_PYTHON) scripts/checks/supply_current.py --database $(CHECKS_CHIP_RESULTS)/6_final.odb \
-	  --tech-lef $(CHECKS_TECH_LEF) --report $(CHECKS_SIGNOFF)/ple_chip/report.json --ir $(CHECKS_SIGNOFF)/ple_chip/ir
+	  --tech-lef $(CHECKS_TECH_LEF) --report $(CHECKS_SIGNOFF)/$(CHECKS_CHIP_NAME)/report.json --ir $(CHECKS_SIGNOFF)/$(CHECKS_CHIP_NAME)/ir
 
 check-supply-current-dev:
 	$(CHECKS_ODB_PYTHON) scripts/checks/supply_current.py --database $(CHECKS_CHIP_RESULTS)/3_place.odb \
@@ -114,24 +118,24 @@ check-supply-current-dev:
 # report.json, with the core's power as signed off and 7 W in the pads, so
 # that 2121 mA flows in each I/O rail. The third has no solution at all.
 test-supply-current-bad:
-	$(CHECKS_PYTHON) tests/cases/supply_current/generate.py $(CHECKS_SIGNOFF)/ple_chip/ir $(CHECKS_CASES)/supply_current/ir
+	$(CHECKS_PYTHON) tests/cases/supply_current/generate.py $(CHECKS_SIGNOFF)/$(CHECKS_CHIP_NAME)/ir $(CHECKS_CASES)/supply_current/ir
 	! $(CHECKS_ODB_PYTHON) scripts/checks/supply_current.py --database $(CHECKS_CHIP_RESULTS)/6_final.odb \
-	  --tech-lef $(CHECKS_TECH_LEF) --report $(CHECKS_SIGNOFF)/ple_chip/report.json --ir $(CHECKS_CASES)/supply_current/ir \
+	  --tech-lef $(CHECKS_TECH_LEF) --report $(CHECKS_SIGNOFF)/$(CHECKS_CHIP_NAME)/report.json --ir $(CHECKS_CASES)/supply_current/ir \
 	  > $(CHECKS_CASES)/supply_current/run.log
 	grep -E "^FAIL check-supply-current: VDD 100-cut TopVia2 stub via array at \([0-9.]+, [0-9.]+\) um carries 15[0-9]{2}\.[0-9] mA over its 1000 mA" \
 	  $(CHECKS_CASES)/supply_current/run.log
 	! $(CHECKS_ODB_PYTHON) scripts/checks/supply_current.py --database $(CHECKS_CHIP_RESULTS)/6_final.odb \
-	  --tech-lef $(CHECKS_TECH_LEF) --report tests/cases/supply_current/ple_chip/report.json --ir $(CHECKS_SIGNOFF)/ple_chip/ir \
+	  --tech-lef $(CHECKS_TECH_LEF) --report tests/cases/supply_current/ple_chip/report.json --ir $(CHECKS_SIGNOFF)/$(CHECKS_CHIP_NAME)/ir \
 	  > $(CHECKS_CASES)/supply_current/pads.log
 	grep "^FAIL check-supply-current: IOVDD 2121.2 mA over the pad's" $(CHECKS_CASES)/supply_current/pads.log
 	! $(CHECKS_ODB_PYTHON) scripts/checks/supply_current.py --database $(CHECKS_CHIP_RESULTS)/6_final.odb \
-	  --tech-lef $(CHECKS_TECH_LEF) --report $(CHECKS_SIGNOFF)/ple_chip/report.json --ir $(CHECKS_CASES)/supply_current/none \
+	  --tech-lef $(CHECKS_TECH_LEF) --report $(CHECKS_SIGNOFF)/$(CHECKS_CHIP_NAME)/report.json --ir $(CHECKS_CASES)/supply_current/none \
 	  > $(CHECKS_CASES)/supply_current/none.log
 	grep "^FAIL check-supply-current: cannot read .*VDD.current.csv" $(CHECKS_CASES)/supply_current/none.log
 
 # CLOCK STRUCTURE
 check-clock-structure: pad-views
-	$(CHECKS_PYTHON) scripts/checks/clock_structure.py --core $(CHECKS_SIGNOFF)/ple_core --chip $(CHECKS_SIGNOFF)/ple_chip \
+	$(CHECKS_PYTHON) scripts/checks/clock_structure.py --core $(CHECKS_SIGNOFF)/$(CHECKS_CORE_NAME) --chip $(CHECKS_SIGNOFF)/$(CHECKS_CHIP_NAME) \
 	  --out $(CHECKS_BUILD)/clock_structure --jobs $(CHECKS_THREADS)
 
 check-clock-structure-dev: checks-views

@@ -275,3 +275,19 @@ signoff-core-eco: pad-views
 signoff-chip-eco: pad-views
 	signoff run signoff/ple_chip_eco.toml --record
 
+
+# OWN CHECKS ON THE ECO DESIGN
+# The closed design's own checks on the ECO databases and their sign-off
+# folders: scan shift through the ECO core's chains, four-state on the
+# patched RTL and on the chip around the ECO core's synthesized netlist, flat
+# timing, IR shares, supply current and clock structure. The starting
+# utilization belongs to the closed floorplan, which the ECO keeps.
+.PHONY: own-checks-eco
+ECO_CHECKS = CHECKS_CORE_NAME=ple_core_eco CHECKS_CHIP_NAME=ple_chip_eco CHECKS_BUILD=build/checks_eco \
+  CHECKS_CORE_RESULTS=$(ECO_CORE_RESULTS) CHECKS_CHIP_RESULTS=$(ECO_CHIP_BUILD)/results
+
+own-checks-eco:
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(ECO_CORE_RESULTS)/6_final.odb SIM_BUILD=build/sims_eco
+	bash scripts/sim/four_state.sh $(foreach file,$(ECO_CORE_RTL),-r $(file)) build/sims_eco/four_state
+	bash scripts/sim/four_state.sh -n $(ECO_CORE_RESULTS)/1_2_yosys.v build/sims_eco/four_state_netlist
+	$(MAKE) --no-print-directory -k flat-timing check-ir-share check-supply-current check-clock-structure $(ECO_CHECKS)

@@ -156,8 +156,20 @@ repair_design -slew_margin 10 -cap_margin $::env(CAP_MARGIN) -verbose
 # once routed (u_regs/rows_dropped_q[3]), so the rounds now repair to 0.3 ns.
 set setup_margin 0.3
 set hold_margin [expr {$corner eq "fast" ? 0.05 : 0.02}]
+# On a core routed incrementally by the last pass, a net's global route can
+# miss some of its pins, and the rebuffering move then stops the repair with
+# RSZ-0074 (the sixth pass, on u_regs/_0730_, which the fifth pass's rounds
+# had failed to rebuffer). The repair is then run again without buffering,
+# which leaves sizing, pin swaps and load splitting.
 if {"setup" in $repairs} {
-  repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal -verbose
+  set setup_args [list -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal -verbose]
+  if {[catch {repair_timing {*}$setup_args} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    puts "ECO setup repair stopped ($message); repaired again without buffering"
+    repair_timing {*}$setup_args -skip_buffering
+  }
 }
 if {"hold" in $repairs} {
   unset_dont_use $delay_cells

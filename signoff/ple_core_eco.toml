@@ -20,8 +20,12 @@ gds = "build/ple_core_eco/results/6_final.gds"
 # Every entry must match a change, so the list follows the ECO's edits on the
 # core after global routing (run record 'ECO stage: the per-plane tolerance
 # on the closed core's database') and is read again on the routed core.
+# The start is the copy of the closed core's final database that
+# make core-eco-change took when it began, so that the closed core can be
+# rebuilt or replaced in build/ple_core without changing what the ECO is
+# compared with.
 [frozen]
-start = "build/ple_core/results/6_final.odb"
+start = "build/ple_core_eco/results/5_0_closed.odb"
 keep = ["outline", "pins", "pin_order", "ports", "placement"]
 except = ["u_*._*", "u_*.fanout*", "u_*.wire*", "u_*.load_slew*", "u_extractor.stage_remainder_q*",
   "clkbuf_*_u_scorer._*", "clkload*", "u_scorer.tolerance_value*",

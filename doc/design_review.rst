@@ -197,7 +197,11 @@ interface and in eco/README.rst.
      - Both segments are spliced between two neighbouring clk_core flops of
        one chain, or get a lockup latch at each crossing. The chain grows to
        1,334 or 1,339 flops.
-     - Scan shift simulation on the ECO database (not run yet).
+     - Scan shift simulation on the ECO core after its four rounds
+       (``make scan-shift`` on that database, before its route, which
+       changes no chain): 8 chains of 1,199 to 1,334 flops, every bit
+       intact and known (run record 'Fifth and sixth timing ECO passes, and
+       the tolerance ECO's route').
    * - E8
      - One ``sg13g2_mux4_1`` and one ``sg13g2_mux2_1`` per bit have five data
        inputs and cannot make the lane's 8-way choice.

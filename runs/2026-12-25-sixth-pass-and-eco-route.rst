@@ -1,0 +1,86 @@
+Fifth and sixth timing ECO passes, and the tolerance ECO's route
+=================================================================
+
+Fifth pass in sign-off's timing
+-------------------------------
+
+The trial fifth timing ECO pass (run record 'Camera reference and
+incremental ECO route': rounds without the weak-driver step, incremental
+route, finished in a scratch folder) had read -0.01 ns in its own view
+session. Sign-off's timing on its final database, from a copy of
+signoff/ple_core.toml whose ``[files]`` point at the scratch folder::
+
+    signoff run <copy of ple_core.toml> --only slack -j 1 --out <scratch>   (789 s)
+
+    FAIL  slack        35 of 36 items passed
+          fail setup/func/slow_1p08V_125C: -0.005471 ns (at least 0),
+          u_scorer/held_lane[0]$_DFFE_PP_/Q to u_scorer/map_value[14]$_SDFFCE_PN0P_/D;
+          2 of 10914 endpoints miss, by 0.007138 ns in all
+    figures: setup_slack_ns=-0.005471 hold_slack_ns=0.050446
+
+This is a partial run, not a sign-off. The register-file clock-gate enable
+of the fourth pass (-0.081 ns) passes here. The two endpoints left are
+scorer map values (-0.0055 and -0.0017 ns). The worst path runs from
+``held_lane[0]`` through three fanout buffers, a 0.60 ns ``nand3_1`` into
+four ``buf_2`` wire repeaters (1.14 ns together) and three more repeaters
+before the flop. The launching flop's clock arrives 0.20 ns after the
+capturing flop's (3.198 against 2.998 ns, both behind scorer clock gates).
+
+Sixth pass
+----------
+
+The sixth pass started from the fifth pass's routed core in a scratch
+folder, with the rounds and route of the fifth::
+
+    ECO_WEAK_DRIVERS=0 ECO_ROUTE_INCREMENTAL=1 make core-eco CORE_BUILD=<scratch> CORE_ECO_AGAIN=1 NUM_CORES=4
+
+Its first round stopped inside setup repair::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_regs/_2225_/Y' and
+    net 'u_regs/_0730_' at grid (1069200, 140400): found route to 1 pins, expected 3
+
+The fifth pass's rounds had warned on the same driver (RSZ-0075,
+makeBufferedNet failed) and gone on. After the incremental route the net's
+global route reaches one of its three pins, and the rebuffering move stops
+there. The rounds now catch RSZ-0074 and repair again without buffering
+(commit f4b0a7d). The first round then read +0.14 ns (5 resizes, 24 pin
+swaps, 10 nets routed again), the other rounds changed nothing, and the
+route laid 59 nets beside 68,184 kept ones: 1,007 markers after the first
+iteration (the read-back markers), 4 after the fourth, none after the
+sixth. Finished with ``do-finish do-gds`` in the scratch folder, sign-off's
+timing read::
+
+    signoff run <copy of ple_core.toml> --only slack -j 4 --out <scratch>   (237 s)
+
+    FAIL  slack        35 of 36 items passed
+          fail setup/func/slow_1p08V_125C: -0.087654 ns (at least 0),
+          u_regs/peaks_tested_q[1]$_DFFE_PN0P_/Q to u_regs/_2611_/GATE;
+          1 of 10914 endpoints miss, by 0.08765 ns in all
+
+The scorer endpoints pass, and the register file's clock-gate enable, which
+read -0.0017 ns on the fifth pass, is back at -0.088 ns. Its path is the
+same chain of cells on both passes; the arrival at the gate moved from
+9.888 to 9.975 ns, spread over the chain's gates (``_2218_`` nor3 0.392 to
+0.431 ns, ``_2322_`` nand4 0.367 to 0.391 ns, others by a few ps). The
+round's estimate had the gate at +0.137 ns. The swaps put the late inputs on
+other pins of the chain's nand4 and nor3 gates, and their nets were routed
+again among kept wires.
+
+Scan shift on the tolerance ECO's core
+--------------------------------------
+
+The scan chains of the tolerance ECO are stitched by its edit stage and no
+later step changes them, so the shift simulation ran on the database after
+its four rounds, before the route::
+
+    make scan-shift SCAN_ODB=build/ple_core_eco/results/5_4_eco_4.odb SIM_BUILD=<scratch>   (5 min 39 s)
+
+    chain 7: length 1334 (database 1334), 1462 bits intact
+    SCAN SHIFT PASS: 8 chains of 1199 to 1334 flops, every bit intact and known,
+    4194 shift cycles at 40.0 ns
+
+Chain 7 holds the scorer's new flops with 1,334 flops, as the review of the
+ECO plan asked (finding E7). Four-state on the patched RTL and on the chip
+around the ECO core's synthesized netlist passed as well (24 host words,
+ID 504c), both run by hand with the commands that ``make own-checks-eco``
+now runs.

@@ -182,12 +182,19 @@ include mk/handoff.mk
 # each level and the project's own checks. It takes hours and runs outside CI.
 .PHONY: core-all signoff signoff-core signoff-chip own-checks
 
-# The timing ECO runs twice: the second pass repairs with the wires of the
-# first pass's own cells, which the first pass timed unrouted.
+# The timing ECO runs five times, as the closed core was made: each pass
+# after the first repairs with the wires of the last pass's own cells, which
+# that pass timed unrouted. The fifth leaves out the weak-driver step and
+# routes incrementally (run record 'Camera reference and incremental ECO
+# route'). The passes of the closed core ran with the scripts of their own
+# commits; this sequence has not been run end to end with today's scripts.
 core-all:
 	$(ORFS_CORE) route
 	$(MAKE) --no-print-directory core-eco
 	$(MAKE) --no-print-directory core-eco CORE_ECO_AGAIN=1
+	$(MAKE) --no-print-directory core-eco CORE_ECO_AGAIN=1
+	$(MAKE) --no-print-directory core-eco CORE_ECO_AGAIN=1
+	ECO_WEAK_DRIVERS=0 ECO_ROUTE_INCREMENTAL=1 $(MAKE) --no-print-directory core-eco CORE_ECO_AGAIN=1
 	$(ORFS_CORE) finish
 	$(MAKE) --no-print-directory core-views
 

@@ -161,8 +161,16 @@ set hold_margin [expr {$corner eq "fast" ? 0.05 : 0.02}]
 # RSZ-0074 (the sixth pass, on u_regs/_0730_, which the fifth pass's rounds
 # had failed to rebuffer). The repair is then run again without buffering,
 # which leaves sizing, pin swaps and load splitting.
+# ECO_SKIP_PIN_SWAP=1 leaves out pin swaps. On the sixth pass the round's 24
+# swaps and 5 resizes read +0.14 ns, and sign-off's timing of the routed
+# result put the register file's clock-gate enable at -0.088 ns, 0.086 ns
+# later than before the round, with the swapped gates of its saturation
+# chain slower once routed.
 if {"setup" in $repairs} {
   set setup_args [list -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal -verbose]
+  if {[info exists ::env(ECO_SKIP_PIN_SWAP)] && $::env(ECO_SKIP_PIN_SWAP)} {
+    lappend setup_args -skip_pin_swap
+  }
   if {[catch {repair_timing {*}$setup_args} message]} {
     if {![string match *RSZ-0074* $message]} {
       error $message

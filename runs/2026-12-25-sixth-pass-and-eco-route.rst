@@ -84,3 +84,79 @@ ECO plan asked (finding E7). Four-state on the patched RTL and on the chip
 around the ECO core's synthesized netlist passed as well (24 host words,
 ID 504c), both run by hand with the commands that ``make own-checks-eco``
 now runs.
+
+Seventh pass, without pin swaps
+-------------------------------
+
+The seventh pass started again from the fifth pass's routed core, with pin
+swaps left out of the setup repair (``ECO_SKIP_PIN_SWAP=1``, commit
+654251a)::
+
+    ECO_SKIP_PIN_SWAP=1 ECO_WEAK_DRIVERS=0 ECO_ROUTE_INCREMENTAL=1 make core-eco CORE_BUILD=<scratch> CORE_ECO_AGAIN=1 NUM_CORES=4
+
+Its first round stopped on RSZ-0074 at the same net and repaired again
+without buffering: 16 resizes, +0.074 ns estimated, with two endpoints
+still under the 0.3 ns margin (the worst the clock-gate enable). The other
+rounds changed nothing. The route laid 40 nets beside 68,203 kept ones:
+916 markers after the first iteration, 12 after the fourth, then 9, 2 and
+1 through the stubborn-tile iterations.
+
+The tolerance ECO's route, stopped
+----------------------------------
+
+The per-plane tolerance ECO on the fourth pass's core (edit stage and four
+rounds of the last session) was routed afresh from the last round's
+guides, 10 threads (``eco_route.tcl``, the default mode). Markers after
+each iteration, against the fourth pass's own first route:
+
+=========  ======================  =========================
+iteration  tolerance ECO, afresh   fourth pass, first route
+=========  ======================  =========================
+0          45,583                  28,093
+1          16,422                  10,087
+2          14,753                  9,025
+3          4,748                   850
+4          4,144                   279
+5          3,713                   200
+6          3,464                   111
+7          3,110                   80
+8          2,969                   69
+=========  ======================  =========================
+
+The iterations took 11 to 27 minutes each, and the run was stopped at the
+start of the ninth, 2 h 45 min in, since at a tenth less each iteration it
+would not end in this session and since the closed core changed (below).
+The guides that it routes from were written with congestion: the edit
+stage's global route ends with ``GRT-0115 Global routing finished with
+congestion``, and the rounds keep ``-allow_congestion``. The edit stage put
+853 of its 1,218 new cells into the reserve (48.6% of it) and the rest
+beside their units. Where the remaining markers lie was not read, because
+the router writes them only at its end. A route of this ECO needs its
+congestion read first: the global route's overflow by layer and region at
+the edit stage, and the density of the new cells around the scorer.
+
+Finished with ``do-finish``, sign-off's timing read::
+
+    signoff run <copy of ple_core.toml> --only slack -j 3 --out <scratch>   (244 s)
+
+    FAIL  slack        35 of 36 items passed
+          fail setup/func/slow_1p08V_125C: -0.27058 ns (at least 0),
+          u_regs/peaks_tested_q[1]$_DFFE_PN0P_/Q to u_regs/_2611_/GATE
+
+The chain's cells are the same, but ``u_regs/_2223_`` (``sg13g2_nand4_1``,
+one size only) now drives 22.2 fF with a 0.46 ns edge, where it drove
+4.6 fF on the fifth pass: the round made its load ``rebuffer17710`` a
+``buf_4``, the wider cell found room only away from its old site in the
+register file's fence, and the net was routed again to it. ``eco_drive18001``
+(``buf_4`` to ``buf_8``) moved the same way. In this dense fence a resize
+moves the cell, and the round's estimate of the moved cell's nets does not
+see the new wire. On the sixth pass the pin swaps did the same with nets
+routed again among kept wires.
+
+Result: the fifth pass stays the best routed core. Its sign-off figure
+(-0.0055 ns) is 0.075 ns better than the fourth pass's (-0.081 ns). Both
+later passes repaired to a positive estimate and came out worse, each on
+the register file's clock-gate enable, so the repair steps cannot close
+that path in the routed fence: the path needs either room around its cells
+before the route or the shorter enable logic that a registered decode of the
+saturation would give (an RTL change, which needs a new full pass).

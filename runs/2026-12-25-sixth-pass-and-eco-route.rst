@@ -160,3 +160,109 @@ the register file's clock-gate enable, so the repair steps cannot close
 that path in the routed fence: the path needs either room around its cells
 before the route or the shorter enable logic that a registered decode of the
 saturation would give (an RTL change, which needs a new full pass).
+
+The tolerance ECO's frozen items and goals
+------------------------------------------
+
+A partial run on the ECO core after its four rounds (a copy of
+signoff/ple_core_eco.toml whose ``files.odb`` is ``5_4_eco_4.odb``; not a
+sign-off)::
+
+    signoff run <copy> --only frozen,goals -j 1 --out <scratch>
+
+    PASS  frozen       6 of 6 items passed, 193 s
+            note: placement: frozen.except allows 581 changes
+    FAIL  goals        0 of 3 items passed
+            fail cells_added: 1543 (at most 1500)
+
+The frozen list matches every change (``wire10791``, kept from the third
+pass, names a cell of the fourth pass too). The ECO adds 1,543 cells: 1,218
+from the edit stage and 325 from the rounds' repair, over the ECO's own
+target of 1,500, which was set from the edit of the third pass (1,167 cells)
+with room for repair. The two other goals have no figure in a partial run.
+The ECO core's ``[frozen]`` start is now the copy of the closed core that
+the edit stage takes (``results/5_0_closed.odb``, byte-identical to the
+fourth pass's ``6_final.odb``), so that ``build/ple_core`` can hold another
+closed core.
+
+The fifth pass as the closed core
+---------------------------------
+
+The fifth pass is the best routed core by sign-off's timing, so it replaced
+the fourth in ``build/ple_core`` (the fourth pass's build is kept outside
+the checkout). Its GDS was written (``do-gds``), its views written again
+(``make core-views``, 4 threads; the functional session at slow reads
+-0.01 / +0.13 ns), and it was signed off::
+
+    signoff run signoff/ple_core.toml --record -j 5      (commit 654251a, 2 h 0 min)
+
+    OPEN  slack        35 of 36 items passed
+          fail setup/func/slow_1p08V_125C: -0.005471 ns (at least 0),
+          u_scorer/held_lane[0]$_DFFE_PP_/Q to u_scorer/map_value[14]$_SDFFCE_PN0P_/D;
+          2 of 10914 endpoints miss, by 0.007138 ns in all
+    FAIL  rtl          4 of 6 items passed, 6331 s
+          fail registers: 1365 of 9678 registers' next states differ from the RTL:
+          store_slot, u_linker.all_root[103], ... and 1360 more
+          fail macros: 82 of 3128 macro inputs differ from the RTL:
+          u_peak_buffer.u_buffer_sram_1.u_macro/A_DIN[0], ... and 77 more
+    OPEN  mutants      1 of 2 items passed, 6824 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+    PASS  equiv        6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed, 6631 s
+    figures: ... wire_length_um=4.4793e+06 power_mw=67.28 setup_slack_ns=-0.005471 hold_slack_ns=0.050446
+    SIGNOFF FAIL ple_core (not signed off): 26 passed; failed: rtl; open: mutants, slack
+
+Every other check passes, as on the fourth pass. The rtl failure was read
+in the check's points.txt: 1,364 registers are "unmatched", 24 undecided
+and one, ``store_slot``, "differs"; the RTL names that register after the
+top-level signal (``store_slot``) and the netlist after its flop in the
+linker (``u_linker.store_slot``), and the two were not paired here, after
+which the registers that it feeds were left unpaired. The same run's equiv
+proves all 9,633 registers and 3,128 SRAM inputs of the layout equal to the
+synthesized netlist, and that netlist (``1_2_yosys.v``) is byte for byte the
+one whose fourth-pass layout passed rtl (11 of 32,455 points on random
+cycles). Both layouts have the same 9,873 flops with the same names and
+masters, and the ``store_slot`` flops drive the same nets to the same loads.
+So the failure is taken as the check's (pending row ``ple_core:rtl:*``,
+reason 'tool:'). The rtl check was not run a second time on the fifth pass
+(it takes 1 h 45 min).
+
+The chip around the fifth pass's core was built from its views::
+
+    make chip-all CHIP_CORE_VIEWS=build/ple_core/views NUM_CORES=4   (floorplan 819 s, place 542 s,
+                                                                     cts 170 s, route 394 s, finish 282 s,
+                                                                     gds 49 s, fill 619 s)
+
+Its ``6_final.def``, ``6_final.v`` and ``6_final.odb`` are byte for byte
+those of the chip around the fourth pass's core (the core's LEF is the
+same). It was not signed off: its sign-off reads the core's report and
+takes about two hours, which did not fit after the core's. Flat timing,
+IR shares, supply current and clock structure were not run on it.
+
+Hand-off of the closed design
+-----------------------------
+
+``make handoff HANDOFF_DESIGNS=closed`` collected the fourth pass's design
+(16 files with checksums: both GDS, the core's LEF, Liberty per corner,
+netlists without physical-only cells, the core's SPEF per corner from its
+sign-off, and the SDC by mode). ``make handoff-reports`` wrote
+runs/handoff/closed-ple_core.txt and closed-ple_chip.txt from the same
+sign-off reports (worst setup and hold by mode and corner, IR drop by
+rail). ``make pad-list`` from the chip's database gives the same 64 rows as
+the pad table in the integration notes. These are the fourth pass's; the
+fifth pass's hand-off was not collected.
+
+A ``signoff run signoff/ple_core.toml --release`` on the fourth pass was
+started and stopped after 20 minutes, before the closed core changed; no
+release run has a result.
+
+Weakness found
+--------------
+
+Our own view and ECO sessions read back their own SPEF with 70 STA-1650
+warnings: coupling entries to pins of 7 cloned cells whose names begin
+with ``clone_1_`` and hold a ``/`` (for example
+``clone_1_u_output/_3193_``) are dropped. Those couplings are a few fF at
+most, and sign-off extracts its own parasitics, but the ECO rounds and the
+core's Liberty views leave them out.

@@ -220,3 +220,13 @@ each run's record in this folder.
      - 0 (chip sign-off drc)
      - die 2738.88 x 2565.36 um
      - Camera reference and incremental ECO route
+   * - fifth timing ECO pass signed off as the closed core; sixth and seventh passes; tolerance ECO route stopped
+     - 654251a (fifth pass sign-off, ECO scripts), 03303d9 (RTL)
+     - core signed off (FAIL: rtl, taken as the check's; open: slack, mutants); chip rebuilt, same layout, not signed off
+     - -0.0055 (fifth); -0.088 (sixth) and -0.271 (seventh), sign-off's timing only
+     - -0.007 (fifth)
+     - every hold item passes (+0.050)
+     - tolerance ECO route: 2,969 markers after 9 iterations, stopped
+     - 0 (core sign-off drc)
+     - 1952.64 x 1779.12 um
+     - Fifth and sixth timing ECO passes, and the tolerance ECO's route

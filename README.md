@@ -11,78 +11,85 @@ hardened partition `ple_core`.
 ![ple_chip after fill: pad ring, supply ring and straps around the core](runs/ple_chip_final_eco.png)
 
 ple_chip after fill: 64 pads, the supply ring and straps as outlines, and the
-routed ple_core in the middle. The chip around the fourth timing ECO pass's
-core draws the same picture, byte for byte, as this one of the first ECO
-pass. Below, the fourth timing ECO pass's routed core, drawn from its final
-database; the white box is the reserve that the per-plane tolerance ECO
-fills.
+routed ple_core in the middle. The chip rebuilt around the fifth timing ECO
+pass's core has the same 6_final.def, 6_final.v and 6_final.odb, byte for
+byte, as the chip around the fourth, and draws this same picture. Below, the
+fifth timing ECO pass's routed core, drawn from its final database; the
+white box is the reserve that the per-plane tolerance ECO fills.
 
-![ple_core after routing: macro rows in grey, cells coloured by unit](runs/ple_core_route_fourth_eco.png)
+![ple_core after routing: macro rows in grey, cells coloured by unit](runs/ple_core_route_fifth_eco.png)
 
 ## Targets and results
 
-Figures are from the fourth timing ECO pass (run record 'Fourth timing ECO
-pass: routed, finished and signed off'): RTL of commit 03303d9 (frozen), the
-core's rounds made with the ECO stage of commit 77aab8f and routed from
-there. ple_core's sign-off is recorded at commit f6c9521 and ple_chip's, around
-that core, at commit 862574b (run record 'Camera reference and incremental ECO
-route'), both in runs/signoff.csv. Timing figures are sign-off's, with
-extracted parasitics and 5% derates.
+The closed core is the fifth timing ECO pass (run record 'Fifth and sixth
+timing ECO passes, and the tolerance ECO's route'): RTL of commit 03303d9
+(frozen), the fourth pass's core with one more pass of ECO rounds and an
+incremental route. Its sign-off is recorded at commit 654251a. The chip's
+recorded sign-off is the one around the fourth pass's core, at commit
+862574b (run record 'Camera reference and incremental ECO route'); the chip
+around the fifth pass's core is built, with the same layout, but not signed
+off. Both recorded runs are in runs/signoff.csv. Timing figures are
+sign-off's, with extracted parasitics and 5% derates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 7.5 ns, setup and hold in every mode and corner | setup -0.081 ns at slow on 1 endpoint (a register-file clock-gate enable); every other setup, hold, removal and recovery item passes | core sign-off |
-| chip timing | port budgets, setup and hold | setup +0.639 ns, hold +0.298 ns (the core by its Liberty views) | chip sign-off |
-| flat timing (own check) | both levels flat, both modes | setup -0.081 ns (the core's endpoint above), hold +0.056 ns | own check on the sign-off outputs |
+| core clock | 7.5 ns, setup and hold in every mode and corner | setup -0.0055 ns at slow on 2 endpoints (a scorer map value, and a register-file clock-gate enable at -0.0017 ns); every other setup, hold, removal and recovery item passes | core sign-off (fifth pass) |
+| chip timing | port budgets, setup and hold | setup +0.639 ns, hold +0.298 ns (the core by its Liberty views) | chip sign-off (fourth pass) |
+| flat timing (own check) | both levels flat, both modes | setup -0.081 ns (the fourth pass's core endpoint), hold +0.056 ns; not run on the fifth pass | own check on the fourth pass's sign-off outputs |
 | throughput (ple_chip goal) | at most 8.0 cycles per peak | 8 | testbench workload |
 | cell count | at most 93,000 | 48,583 after synthesis | core sign-off (size) |
 | ple_core outline | 1952.64 x 1779.12 um | as specified | check_floorplan, size goal |
 | ple_chip die | 2738.88 x 2565.36 um | as specified | chip sign-off (goals) |
-| static IR drop | 1.0% core plus 2.0% chip, 3% in all | VDD 0.089% + 0.299%, VSS 0.091% + 0.456% | own check on the sign-off outputs |
-| supply pads and straps | the technology LEF's current limits | pass (worst pad 30.2 of 374 mA) | own check |
+| static IR drop | 1.0% core plus 2.0% chip, 3% in all | VDD 0.089% + 0.299%, VSS 0.091% + 0.456% (fourth pass) | own check on the sign-off outputs |
+| supply pads and straps | the technology LEF's current limits | pass (worst pad 30.2 of 374 mA, fourth pass) | own check |
 | clock-pin slew | at most 150 ps at typical | pass (16 of 16 items) | core sign-off (clocks) |
 | ports and SRAM pins | Liberty and SDC limits, a buffer at each port | pass at both levels | sign-off (electrical) |
 | testbench | every host word against the model | 12 runs, gatesim 24 of 24 at both levels | sign-off |
-| RTL against the final netlist | every register's next state | pass (11 of 32,455 points rest on random cycles) | core sign-off (rtl) |
+| netlist against synthesis | every register's next state | pass: 9,633 registers and 3,128 SRAM inputs proved | core sign-off (equiv) |
+| RTL against the final netlist | every register's next state | fails on the fifth pass (1,365 of 9,678 registers not paired or not equal), passed on the fourth (11 of 32,455 points on random cycles); see Status | core sign-off (rtl) |
 | mutants | 85% of 30 | core 25 of 30, chip 25 of 30 | core and chip sign-off |
-| DRC | the kit's decks | pass at both levels (core 7,793 s, chip 3,596 s) | sign-off |
+| DRC | the kit's decks | pass at both levels (core 6,631 s, chip 3,596 s) | sign-off |
 | LVS | layout against netlist | pass at both levels | sign-off |
 | power | (no limit) | core 67.3 mW, chip 79.5 mW at typical | sign-off (power) |
 
 ## Status
 
-Not signed off. Both levels' recorded runs are SIGNOFF OPEN:
+Not signed off. The recorded runs:
 
-- ple_core (commit f6c9521): open are setup at slow (-0.081 ns on one
-  endpoint) and mutants (25 of 30).
-- ple_chip (commit 862574b): 28 items pass, DRC and LVS among them; open are
-  mutants (25 of 30) and levels, since ple_core is not PASS.
-
-Closed this session: the chip's DRC, run to its end inside the full
-sign-off; the pad views, with every pad timed by its corner's I/O library in
-that run; flat timing's camera misses (-1.174 ns), which came from the
-chip's constraints referring the camera budget to the mean clk_pix arrival
-at the core's registers, where the core was closed against the clock at the
-pin; the IR shares and supply currents, which pass.
+- ple_core, fifth pass (commit 654251a): SIGNOFF FAIL. 26 checks pass.
+  Open are setup at slow (-0.0055 ns on two endpoints) and mutants (25 of
+  30). The rtl check fails; its pending row (reason 'tool:') was added after
+  the run: in the same run equiv proves every register of the layout equal
+  to the synthesized netlist, and that netlist is byte for byte the one
+  whose fourth-pass layout passed rtl. The stand-in own check is named in
+  the row.
+- ple_chip, around the fourth pass's core (commit 862574b): SIGNOFF OPEN,
+  28 items pass, DRC and LVS among them; open are mutants (25 of 30) and
+  levels, since ple_core is not PASS.
 
 Open:
 
-- Core setup at slow, -0.081 ns on the enable of one register-file clock
-  gate (u_regs/_2611_). The path is the saturation chain of a counter, and
-  the gate's clock arrives 0.84 ns before the launching flop's. The ECO
-  rounds repaired it to a 0.3 ns margin, and the route, which laid every
-  signal wire again, took that margin. Five attempts (the fourth full pass
-  and four timing ECO passes) missed it; the best figure is this one. A
-  trial route that keeps the untouched wires (`ECO_ROUTE_INCREMENTAL=1`)
-  came out at -0.01 ns on a scratch copy, not signed off (run record
-  'Camera reference and incremental ECO route').
+- Core setup at slow, -0.0055 ns. Eight attempts: the fourth full pass and
+  seven timing ECO passes (best signed-off figures -0.081 ns on the fourth,
+  -0.0055 ns on the fifth). The sixth and seventh passes repaired to a
+  positive estimate and came out at -0.088 and -0.271 ns on the register
+  file's clock-gate enable: in its dense fence a pin swap or a resize
+  reroutes or moves cells and lengthens their nets.
 - Mutants below the bar at both levels; the survivors are argued in the
-  mutants record.
+  mutants record, and no test that the specification supports can show
+  them, so 25 of 30 is the most either level's draw can reach.
+- The rtl check on the fifth pass (above).
 - The clock structure's planned SRAM clock offsets (0.75 to 1.25 ns ahead):
-  six SRAM clock pins are up to 1.391 ns ahead (own check).
-- The per-plane tolerance ECO on the fourth pass's core: edited and checked,
-  its route, sign-off and the chip around it are not finished; the hand-off
-  views and release 1.0.
+  six SRAM clock pins are up to 1.391 ns ahead (own check, fourth pass).
+- The chip's sign-off around the fifth pass's core, and flat timing on it.
+- The per-plane tolerance ECO: edited and repaired on the fourth pass's core,
+  its afresh route stopped at 2,969 markers after nine iterations, from
+  guides with congestion. It is to be taken again on the fifth pass's core.
+  Its sign-off, the chip around it, the ECO hand-off views and release 1.0
+  are not done. The closed design's hand-off views build (`make handoff`),
+  and the report excerpts of the fourth pass's sign-off are in runs/handoff/.
+- One `make signoff` from a clean checkout: the core flow with five ECO
+  passes and the four sign-offs take far longer than a session here.
 
 RTL freeze: the RTL of commit 03303d9 is frozen. An RTL change needs a reason
 from a report, a review or a failing test, recorded in runs/.
@@ -106,7 +113,8 @@ step and a closing count.
 the ECO design (`core-eco-change`, `chip-eco`), runs `signoff run --record`
 at each of the four configurations and then the own checks (`own-checks`:
 scan shift, four-state, flat timing, utilization, IR shares, supply current,
-clock structure). It takes hours and runs outside CI.
+clock structure; `own-checks-eco` runs them on the ECO design). It takes
+hours and runs outside CI.
 
 ## Tools
 

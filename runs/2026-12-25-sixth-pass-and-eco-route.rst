@@ -266,3 +266,16 @@ with ``clone_1_`` and hold a ``/`` (for example
 ``clone_1_u_output/_3193_``) are dropped. Those couplings are a few fF at
 most, and sign-off extracts its own parasitics, but the ECO rounds and the
 core's Liberty views leave them out.
+
+As a stand-in for the rtl check, a Yosys equivalence of the fifth pass's
+final netlist against the fourth pass's was run by hand (the kit's typical
+Liberty for the cells, the SRAMs as black boxes; ``flatten``,
+``async2sync``, ``equiv_make``, ``equiv_struct``, ``equiv_simple -seq 1``).
+``equiv_struct`` left 45,076 of 292,776 points. ``equiv_simple`` had proved
+11,818 of them after about 15 minutes, at which rate it needs about an hour
+more, and 7 local proofs had failed: ``u_linker/_13213_``, three pins of
+``u_linker/_17639_``, the IQ of ``scan_lockup_7`` and the scan inputs of
+``u_clocks/u_host_rst_sync/meta_q`` and ``u_host/ready_q``. A local proof
+takes one sequential step and cuts its cone at points not yet proved, so a
+failure there is not a counterexample; these were not read further. So no
+own check stands in for the rtl check yet, and none is committed.

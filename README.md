@@ -61,8 +61,9 @@ Not signed off. The recorded runs:
   30). The rtl check fails; its pending row (reason 'tool:') was added after
   the run: in the same run equiv proves every register of the layout equal
   to the synthesized netlist, and that netlist is byte for byte the one
-  whose fourth-pass layout passed rtl. The stand-in own check is named in
-  the row.
+  whose fourth-pass layout passed rtl. No own check stands in yet: a Yosys
+  equivalence of the fifth pass's netlist against the fourth's did not
+  finish in the session.
 - ple_chip, around the fourth pass's core (commit 862574b): SIGNOFF OPEN,
   28 items pass, DRC and LVS among them; open are mutants (25 of 30) and
   levels, since ple_core is not PASS.

@@ -188,12 +188,14 @@ include mk/handoff.mk
 # routes incrementally (run record 'Camera reference and incremental ECO
 # route'). The passes of the closed core ran with the scripts of their own
 # commits; this sequence has not been run end to end with today's scripts.
+# The fourth pass's netlist is kept for check-netlist-equiv.
 core-all:
 	$(ORFS_CORE) route
 	$(MAKE) --no-print-directory core-eco
 	$(MAKE) --no-print-directory core-eco CORE_ECO_AGAIN=1
 	$(MAKE) --no-print-directory core-eco CORE_ECO_AGAIN=1
 	$(MAKE) --no-print-directory core-eco CORE_ECO_AGAIN=1
+	ECO_IN=$(CORE_ECO_ROUTED) ECO_NETLIST=$(CORE_RESULTS)/5_4_eco_pass4.v $(call CORE_RUN,5_4_eco_pass4_netlist,flow/ple_core_eco/netlist.tcl)
 	ECO_WEAK_DRIVERS=0 ECO_ROUTE_INCREMENTAL=1 $(MAKE) --no-print-directory core-eco CORE_ECO_AGAIN=1
 	$(ORFS_CORE) finish
 	$(MAKE) --no-print-directory core-views
@@ -204,7 +206,7 @@ signoff-core: pad-views
 signoff-chip: pad-views
 	signoff run signoff/ple_chip.toml --record
 
-own-checks: scan-shift four-state four-state-netlist checks
+own-checks: scan-shift four-state four-state-netlist checks check-netlist-equiv
 
 signoff:
 	rm -rf $(CORE_BUILD) $(CURDIR)/build/ple_chip $(ECO_CORE_BUILD) $(ECO_CHIP_BUILD)

@@ -25,7 +25,7 @@ CHECKS_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 checks: flat-timing check-utilization check-ir-share check-supply-current check-clock-structure
 
-test-checks-bad: test-flat-timing-bad test-flat-timing-names test-utilization-bad test-ir-share-bad test-supply-current-bad \
+test-checks-bad: test-netlist-equiv-bad test-flat-timing-bad test-flat-timing-names test-utilization-bad test-ir-share-bad test-supply-current-bad \
   test-clock-structure-bad
 
 # DEVELOPMENT VIEWS
@@ -148,3 +148,34 @@ test-clock-structure-bad: checks-views
 	! $(CHECKS_PYTHON) scripts/checks/clock_structure.py --core $(CHECKS_CASES)/clock_structure/ple_core \
 	  --out $(CHECKS_CASES)/clock_structure/run --jobs $(CHECKS_THREADS) --development > $(CHECKS_CASES)/clock_structure/run.log
 	grep -E "^FAIL check-clock-structure: .*clk_host branch ([2-9]|[1-9][0-9]+)\.[0-9]+ to ([2-9]|[1-9][0-9]+)\.[0-9]+ ns late" $(CHECKS_CASES)/clock_structure/run.log
+
+# NETLIST EQUIVALENCE
+# Stands in for sign-off's rtl check on the closed core (see signoff/pending):
+# the final netlist against the fourth timing ECO pass's, whose layout passed
+# rtl. Registers, latches, clock gates and SRAMs are cut into ports and ABC
+# proves the rest equal (scripts/checks/netlist_equiv.py). core-all writes
+# the fourth pass's netlist from its routed database.
+NETLIST_EQUIV_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+NETLIST_EQUIV_MACROS := $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
+  --macro-lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+NETLIST_EQUIV_GOLD ?= $(CHECKS_CORE_RESULTS)/5_4_eco_pass4.v
+NETLIST_EQUIV_GATE ?= $(CHECKS_CORE_RESULTS)/6_final.v
+NETLIST_EQUIV = $(CHECKS_PYTHON) scripts/checks/netlist_equiv.py --lib $(NETLIST_EQUIV_LIB) $(NETLIST_EQUIV_MACROS)
+NETLIST_EQUIV_CASES := tests/cases/netlist_equiv
+
+.PHONY: check-netlist-equiv test-netlist-equiv-bad
+
+check-netlist-equiv:
+	$(NETLIST_EQUIV) --gold $(NETLIST_EQUIV_GOLD) --gate $(NETLIST_EQUIV_GATE) --out $(CHECKS_BUILD)/netlist_equiv
+
+# The small cases: an equal ECO passes; a changed gate, an undriven net and a
+# renamed register fail.
+test-netlist-equiv-bad:
+	mkdir -p $(CHECKS_CASES)
+	$(NETLIST_EQUIV) --gold $(NETLIST_EQUIV_CASES)/gold.v --gate $(NETLIST_EQUIV_CASES)/gate_equal.v \
+	  --out $(CHECKS_CASES)/netlist_equiv/equal | tail -1 | grep "^NETLIST EQUIV PASS"
+	for case in function undriven register; do \
+	  ! $(NETLIST_EQUIV) --gold $(NETLIST_EQUIV_CASES)/gold.v --gate $(NETLIST_EQUIV_CASES)/gate_$$case.v \
+	    --out $(CHECKS_CASES)/netlist_equiv/$$case > $(CHECKS_CASES)/netlist_equiv_$$case.log || exit 1; \
+	  grep "^NETLIST EQUIV FAIL" $(CHECKS_CASES)/netlist_equiv_$$case.log || exit 1; \
+	done

@@ -5,11 +5,11 @@ ple_chip,core_area_um2,3.61428e+06
 ple_chip,die_area_um2,7.02621e+06
 ple_chip,excepted_endpoints,8
 ple_chip,exceptions,11
-ple_chip,hold_slack_ns,0.297778
+ple_chip,hold_slack_ns,0.302408
 ple_chip,max_delays_ns,34.5
 ple_chip,period_ns,7.5
-ple_chip,power_mw,79.4529
-ple_chip,setup_slack_ns,0.638822
+ple_chip,power_mw,79.4554
+ple_chip,setup_slack_ns,0.63824
 ple_chip,synth_cells,48
 ple_chip,timed_endpoints,70
 ple_chip,wire_length_um,10803.2

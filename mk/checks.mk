@@ -150,9 +150,10 @@ test-clock-structure-bad: checks-views
 	grep -E "^FAIL check-clock-structure: .*clk_host branch ([2-9]|[1-9][0-9]+)\.[0-9]+ to ([2-9]|[1-9][0-9]+)\.[0-9]+ ns late" $(CHECKS_CASES)/clock_structure/run.log
 
 # NETLIST EQUIVALENCE
-# Stands in for sign-off's rtl check on the closed core (see signoff/pending):
-# the final netlist against the fourth timing ECO pass's, whose layout passed
-# rtl. Registers, latches, clock gates and SRAMs are cut into ports and ABC
+# The closed core's final netlist against the fourth timing ECO pass's, whose
+# layout passed sign-off's rtl check. Written when rtl failed once on the
+# fifth pass (it passed when run again, alone), to show the two netlists equal
+# by a proof of our own. Registers, latches, clock gates and SRAMs are cut into ports and ABC
 # proves the rest equal (scripts/checks/netlist_equiv.py). core-all writes
 # the fourth pass's netlist from its routed database.
 NETLIST_EQUIV_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib

@@ -146,7 +146,7 @@ ECO_NUM_CORES ?= 8
 # Cells of these units go into the ECO reserve, others beside their unit.
 export ECO_RESERVE_UNITS ?= u_scorer
 
-ECO_CORE_BUILD := $(CURDIR)/build/ple_core_eco
+ECO_CORE_BUILD ?= $(CURDIR)/build/ple_core_eco
 ECO_CORE_RESULTS := $(ECO_CORE_BUILD)/results
 ECO_CORE_REPORTS := $(ECO_CORE_BUILD)/reports
 ECO_CORE_LOGS := $(ECO_CORE_BUILD)/logs
@@ -209,7 +209,7 @@ core-eco-change-edit:
 
 # TIMING AND EDGES
 # The rounds of the closed core's timing ECO, in the same order and with the
-# same script, then one detailed route from the last round's guides.
+# same script, then every net routed again, globally and in detail.
 core-eco-change-repair:
 	input=$(ECO_CORE_RESULTS)/5_3_eco_guides.odb; round=0; \
 	for step in $(CORE_ECO_ROUNDS); do \
@@ -219,7 +219,8 @@ core-eco-change-repair:
 	    $(call ECO_CORE_RUN,5_4_eco_$${round}_$${mode}_$$corner,flow/ple_core/eco.tcl) || exit 1; \
 	  input=$$output; \
 	done; \
-	ECO_IN=$$input ECO_OUT=$(ECO_CORE_RESULTS)/5_4_eco_routed.odb $(call ECO_CORE_RUN,5_4_eco_route,flow/ple_core/eco_route.tcl) || exit 1
+	ECO_ROUTE_GLOBAL=1 ECO_IN=$$input ECO_OUT=$(ECO_CORE_RESULTS)/5_4_eco_routed.odb \
+	  $(call ECO_CORE_RUN,5_4_eco_route,flow/ple_core/eco_route.tcl) || exit 1
 	cp $(ECO_CORE_RESULTS)/5_4_eco_routed.odb $(ECO_CORE_RESULTS)/5_route.odb
 	grep -h "^ECO\|^worst slack\|^tns" $(ECO_CORE_LOGS)/5_4_eco_*.log
 

@@ -49,6 +49,19 @@ if {$afresh} {
   }
 }
 
+# GLOBAL ROUTE AGAIN
+# ECO_ROUTE_GLOBAL=1, with the afresh mode, routes every net globally again
+# before the detailed route, in place of the last round's guides. On the
+# tolerance ECO those guides came from incremental global routes around the
+# closed core's kept routes and ended with congestion (GRT-0115); detailed
+# routes from them, afresh or incremental, stalled at 2,969 and 5,877
+# markers.
+if {$afresh && [info exists ::env(ECO_ROUTE_GLOBAL)] && $::env(ECO_ROUTE_GLOBAL)} {
+  source $::env(FASTROUTE_TCL)
+  global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+  puts "ECO route: every net routed globally again"
+}
+
 # CELLS AT THE ROUTE'S LEFT VIOLATIONS
 # The first detailed route of the fourth pass kept 16 shorts at one pin of a
 # cell in the register fence for many iterations. Each cell under a violation

@@ -71,39 +71,74 @@ foreach inst $new_cells {
   dict set neighbours [$inst getName] $others
 }
 set reserve_units $::env(ECO_RESERVE_UNITS)
-for {set pass 0} {$pass < 20} {incr pass} {
-  foreach inst $new_cells {
-    set name [$inst getName]
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach other [dict get $neighbours $name] {
-      if {[is_new $other]} {
-        lassign [dict get $place [$other getName]] x y
-      } else {
-        lassign [$other getLocation] x y
+
+# WHICH CELLS THE RESERVE HOLDS
+# On the fourth and fifth passes' ECO every new cell of the reserve's units
+# was held inside it, and the new compare logic of the scorer's lanes, whose
+# other pins lie some 500 um away beside the lanes, made 210 changed nets
+# longer than 600 um; global routing ended with congestion and detailed
+# routing did not converge. Now each new cell is first placed freely at the
+# mean of its neighbours. The reserve holds the new registers and every cell
+# of its units whose free place lies within ECO_RESERVE_REACH um (default
+# 150) of the reserve; the others stay beside the cells that they are wired
+# to, in the room that the removed cells and the fillers leave.
+proc ::eco_mean_places {new_cells neighbours place held reserve passes} {
+  lassign $reserve x1 y1 x2 y2
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    foreach inst $new_cells {
+      set name [$inst getName]
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach other [dict get $neighbours $name] {
+        if {[odb::dbStringProperty_find $other eco_new] ne "NULL"} {
+          lassign [dict get $place [$other getName]] x y
+        } else {
+          lassign [$other getLocation] x y
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
       }
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr count
+      if {!$count} continue
+      set x [expr {int($sum_x / $count)}]
+      set y [expr {int($sum_y / $count)}]
+      if {[dict exists $held $name]} {
+        set x [expr {min(max($x, $x1), $x2)}]
+        set y [expr {min(max($y, $y1), $y2)}]
+      }
+      dict set place $name [list $x $y]
     }
-    if {!$count} continue
-    set x [expr {int($sum_x / $count)}]
-    set y [expr {int($sum_y / $count)}]
-    if {[unit_of $inst] in $reserve_units || [unit_of $inst] eq ""} {
-      set x [expr {min(max($x, $reserve_x1), $reserve_x2)}]
-      set y [expr {min(max($y, $reserve_y1), $reserve_y2)}]
-    }
-    dict set place $name [list $x $y]
+  }
+  return $place
+}
+set reach [ord::microns_to_dbu [expr {[info exists ::env(ECO_RESERVE_REACH)] ? $::env(ECO_RESERVE_REACH) : 150}]]
+set reserve_box [list $reserve_x1 $reserve_y1 $reserve_x2 $reserve_y2]
+set free_place [::eco_mean_places $new_cells $neighbours $place [dict create] $reserve_box 20]
+set held [dict create]
+set away 0
+foreach inst $new_cells {
+  set name [$inst getName]
+  if {!([unit_of $inst] in $reserve_units || [unit_of $inst] eq "")} continue
+  lassign [dict get $free_place $name] x y
+  set dx [expr {max(0, $reserve_x1 - $x, $x - $reserve_x2)}]
+  set dy [expr {max(0, $reserve_y1 - $y, $y - $reserve_y2)}]
+  if {[[$inst getMaster] isSequential] || max($dx, $dy) <= $reach} {
+    dict set held $name 1
+  } else {
+    incr away
   }
 }
+puts "ECO place: [dict size $held] cells of [join $reserve_units {, }] held in the reserve, $away placed beside their neighbours"
+set place [::eco_mean_places $new_cells $neighbours $free_place $held $reserve_box 20]
+
 
 # SPREADING
 # The reserve's cells keep their order in x and in y but are spread evenly
 # over it in columns, so that legalization moves them little.
 set reserve_cells {}
 foreach inst $new_cells {
-  if {[unit_of $inst] in $reserve_units || [unit_of $inst] eq ""} {
+  if {[dict exists $held [$inst getName]]} {
     lappend reserve_cells [list $inst {*}[dict get $place [$inst getName]]]
   }
 }

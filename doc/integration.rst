@@ -633,8 +633,9 @@ The late change gives the continuity scorer one tolerance per laser plane.
 Sixteen 8-bit registers at 0x0010 to 0x001F, loaded over SPI, replace the
 single ``TOLERANCE`` register at 0x0006. The closed design reserves those
 addresses and reads them as zero. The change is made as an ECO
-on the closed core's database. The ECO cells go into the reserve beside the
-scorer, a placement blockage that only the ECO removes.
+on the closed core's database. The new registers go into the reserve beside
+the scorer, a placement blockage that only the ECO removes, with the scorer
+cells that sit near it; the new lane logic goes beside the lanes.
 
 What changes for integration:
 

@@ -695,6 +695,16 @@ to be read from the closed routed database before the ECO script places them.
 The counts are from each run's own mapping, and the netlist that the ECO
 script synthesizes can map these cones differently.
 
+Placed so on the fifth timing ECO pass's core, the key stage's new cells sat
+in the reserve some 500 um from the lanes that they compare for, 210 changed
+nets were longer than 600 um, and the detailed route did not converge (run
+record 'The fifth pass signed off again, and the tolerance ECO's placement
+and route'). The ECO script therefore holds in the reserve only the new
+registers and the scorer cells whose place at the mean of their neighbours
+lies within 150 um of it (148 cells in that run); the others are legalized
+beside the cells that they are wired to, where the removed key-stage cells
+and the fillers leave room.
+
 Clock tree and scan chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

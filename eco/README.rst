@@ -7,9 +7,11 @@ sixteen 8-bit entries at 0x0010 to 0x001F in place of the single
 choice per lane in the ranking-key stage, writes applied between peaks and the
 read-back), the register file (the entry select and the later reply),
 ple_core's wiring between the two, the reference model and the testbench. The
-outline, pads and macro placement stay as they are. The scorer's new cells go
-into the reserve beside it, and the register file's beside ``u_regs`` in the
-output channel. The rules are in the Charleston-PLE
+outline, pads and macro placement stay as they are. The scorer's new
+registers, and its new cells that sit within 150 um of the reserve, go into
+the reserve beside it; its other new cells (the lanes' compare logic) go
+beside the cells they are wired to, and the register file's beside
+``u_regs`` in the output channel. The rules are in the Charleston-PLE
 specification, section ECO: per-plane continuity tolerance, and the registers
 in the Charleston-PLE interface, section ECO: per-plane tolerance.
 

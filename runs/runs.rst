@@ -230,3 +230,13 @@ each run's record in this folder.
      - 0 (core sign-off drc)
      - 1952.64 x 1779.12 um
      - Fifth and sixth timing ECO passes, and the tolerance ECO's route
+   * - fifth pass signed off again at both levels; own netlist equivalence; tolerance ECO on the fifth pass, placed anew, route not finished
+     - f6966b1 (core sign-off), 8ef262a (chip sign-off), c8c05c5 (ECO scripts), 03303d9 (RTL)
+     - core FAIL (rtl inside the full run, passes alone; open: slack, mutants 24 of 30); chip OPEN (mutants, levels); ECO edited, repaired, routing
+     - -0.0055 (core); +0.638 (chip); -0.005 (flat)
+     - -0.007 (core)
+     - +0.050 (core); +0.302 (chip); +0.053 (flat)
+     - tolerance ECO: incremental routes stopped at 5,877 markers (iteration 5) and during iteration 0
+     - 0 (core and chip sign-off drc)
+     - 1952.64 x 1779.12 um
+     - The fifth pass signed off again, and the tolerance ECO's placement and route

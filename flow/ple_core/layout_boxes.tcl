@@ -24,6 +24,10 @@ foreach inst [$block getInsts] {
     set kind corner
   } elseif {[$master isFiller] || [$master isEndCap] || [string match *tap* [$master getName]]} {
     set kind physical
+  } elseif {[info exists ::env(PICTURE_ECO_NEW)] && $::env(PICTURE_ECO_NEW)
+            && [odb::dbStringProperty_find $inst eco_new] ne "NULL"} {
+    # PICTURE_ECO_NEW=1: the cells that an ECO added, as a unit of their own
+    set kind "unit:ECO_new"
   } elseif {[string first / $name] > 0} {
     set kind "unit:[lindex [split $name /] 0]"
   } else {

@@ -24,31 +24,32 @@ white box is the reserve that the per-plane tolerance ECO fills.
 The closed core is the fifth timing ECO pass (run record 'Fifth and sixth
 timing ECO passes, and the tolerance ECO's route'): RTL of commit 03303d9
 (frozen), the fourth pass's core with one more pass of ECO rounds and an
-incremental route. Its sign-off is recorded at commit 654251a. The chip's
-recorded sign-off is the one around the fourth pass's core, at commit
-862574b (run record 'Camera reference and incremental ECO route'); the chip
-around the fifth pass's core is built, with the same layout, but not signed
-off. Both recorded runs are in runs/signoff.csv. Timing figures are
-sign-off's, with extracted parasitics and 5% derates.
+incremental route. Its latest sign-off ran from commit f6966b1 and the
+chip's, around it, from 8ef262a (run record 'The fifth pass signed off
+again, and the tolerance ECO's placement and route'); both are recorded in
+runs/signoff.csv. Timing figures are sign-off's, with extracted parasitics
+and 5% derates. The per-plane tolerance ECO is not routed yet, so it has no
+column of figures.
 
-| target | specification | measured | run |
+| target | specification | measured (closed design) | run |
 |---|---|---|---|
-| core clock | 7.5 ns, setup and hold in every mode and corner | setup -0.0055 ns at slow on 2 endpoints (a scorer map value, and a register-file clock-gate enable at -0.0017 ns); every other setup, hold, removal and recovery item passes | core sign-off (fifth pass) |
-| chip timing | port budgets, setup and hold | setup +0.639 ns, hold +0.298 ns (the core by its Liberty views) | chip sign-off (fourth pass) |
-| flat timing (own check) | both levels flat, both modes | setup -0.081 ns (the fourth pass's core endpoint), hold +0.056 ns; not run on the fifth pass | own check on the fourth pass's sign-off outputs |
+| core clock | 7.5 ns, setup and hold in every mode and corner | setup -0.0055 ns at slow on 2 endpoints (a scorer map value, and a register-file clock-gate enable at -0.0017 ns); every other setup, hold, removal and recovery item passes; hold +0.050 ns | core sign-off |
+| chip timing | port budgets, setup and hold | setup +0.638 ns, hold +0.302 ns (the core by its Liberty views) | chip sign-off |
+| flat timing (own check) | both levels flat, both modes | setup -0.005 ns (the core's two endpoints), hold +0.053 ns | own check on the two sign-off folders |
 | throughput (ple_chip goal) | at most 8.0 cycles per peak | 8 | testbench workload |
 | cell count | at most 93,000 | 48,583 after synthesis | core sign-off (size) |
 | ple_core outline | 1952.64 x 1779.12 um | as specified | check_floorplan, size goal |
 | ple_chip die | 2738.88 x 2565.36 um | as specified | chip sign-off (goals) |
-| static IR drop | 1.0% core plus 2.0% chip, 3% in all | VDD 0.089% + 0.299%, VSS 0.091% + 0.456% (fourth pass) | own check on the sign-off outputs |
-| supply pads and straps | the technology LEF's current limits | pass (worst pad 30.2 of 374 mA, fourth pass) | own check |
+| static IR drop | 1.0% core plus 2.0% chip, 3% in all | VDD 0.089% + 0.299%, VSS 0.091% + 0.456% | own check on the sign-off outputs |
+| supply pads and straps | the technology LEF's current limits | pass (worst pad 30.2 of 374 mA) | own check |
 | clock-pin slew | at most 150 ps at typical | pass (16 of 16 items) | core sign-off (clocks) |
 | ports and SRAM pins | Liberty and SDC limits, a buffer at each port | pass at both levels | sign-off (electrical) |
 | testbench | every host word against the model | 12 runs, gatesim 24 of 24 at both levels | sign-off |
 | netlist against synthesis | every register's next state | pass: 9,633 registers and 3,128 SRAM inputs proved | core sign-off (equiv) |
-| RTL against the final netlist | every register's next state | fails on the fifth pass (1,365 of 9,678 registers not paired or not equal), passed on the fourth (11 of 32,455 points on random cycles); see Status | core sign-off (rtl) |
-| mutants | 85% of 30 | core 25 of 30, chip 25 of 30 | core and chip sign-off |
-| DRC | the kit's decks | pass at both levels (core 6,631 s, chip 3,596 s) | sign-off |
+| RTL against the final netlist | every register's next state | passes alone (7 of 7, 11 of 32,455 points on random cycles), fails inside full runs (1,365 registers); own netlist equivalence to the fourth pass passes; see Status | core sign-off (rtl), own check |
+| mutants | 85% of 30 | core 24 of 30 in the latest run (25 before), chip 25 of 30 | core and chip sign-off |
+| scan | every chain shifts | 8 chains of 1,203 to 1,205 flops, every bit intact (own check) | own check |
+| DRC | the kit's decks | pass at both levels (chip 2,925 s) | sign-off |
 | LVS | layout against netlist | pass at both levels | sign-off |
 | power | (no limit) | core 67.3 mW, chip 79.5 mW at typical | sign-off (power) |
 
@@ -56,17 +57,17 @@ sign-off's, with extracted parasitics and 5% derates.
 
 Not signed off. The recorded runs:
 
-- ple_core, fifth pass (commit 654251a): SIGNOFF FAIL. 26 checks pass.
-  Open are setup at slow (-0.0055 ns on two endpoints) and mutants (25 of
-  30). The rtl check fails; its pending row (reason 'tool:') was added after
-  the run: in the same run equiv proves every register of the layout equal
-  to the synthesized netlist, and that netlist is byte for byte the one
-  whose fourth-pass layout passed rtl. No own check stands in yet: a Yosys
-  equivalence of the fifth pass's netlist against the fourth's did not
-  finish in the session.
-- ple_chip, around the fourth pass's core (commit 862574b): SIGNOFF OPEN,
-  28 items pass, DRC and LVS among them; open are mutants (25 of 30) and
-  levels, since ple_core is not PASS.
+- ple_core, fifth pass (from commit f6966b1): SIGNOFF FAIL. 26 checks pass.
+  Open are setup at slow (-0.0055 ns on two endpoints) and mutants (24 of
+  30 in this draw). rtl fails inside the full run at -j 5 and passes when
+  run alone on the same layout; its pending row (reason 'tool:') was removed
+  after the pass alone and put back after the full run failed. The own
+  check that stands in, `make check-netlist-equiv`, proves the fifth pass's
+  final netlist equal to the fourth pass's, whose layout passed rtl in a
+  full run.
+- ple_chip, around the fifth pass's core (from commit 8ef262a): SIGNOFF
+  OPEN, 28 items pass, DRC and LVS among them; open are mutants (25 of 30)
+  and levels, since ple_core is not PASS.
 
 Open:
 
@@ -79,16 +80,18 @@ Open:
 - Mutants below the bar at both levels; the survivors are argued in the
   mutants record, and no test that the specification supports can show
   them, so 25 of 30 is the most either level's draw can reach.
-- The rtl check on the fifth pass (above).
+- The rtl check inside full runs (above).
 - The clock structure's planned SRAM clock offsets (0.75 to 1.25 ns ahead):
-  six SRAM clock pins are up to 1.391 ns ahead (own check, fourth pass).
-- The chip's sign-off around the fifth pass's core, and flat timing on it.
-- The per-plane tolerance ECO: edited and repaired on the fourth pass's core,
-  its afresh route stopped at 2,969 markers after nine iterations, from
-  guides with congestion. It is to be taken again on the fifth pass's core.
-  Its sign-off, the chip around it, the ECO hand-off views and release 1.0
-  are not done. The closed design's hand-off views build (`make handoff`),
-  and the report excerpts of the fourth pass's sign-off are in runs/handoff/.
+  six SRAM clock pins are up to 1.386 ns ahead (own check).
+- The per-plane tolerance ECO, taken again on the fifth pass's core: edited
+  and repaired (the netlist check passes; five new flops join scan chain 7),
+  but not routed. Incremental routes stalled (5,877 markers after six
+  iterations); the new lane logic now sits beside its lanes instead of in
+  the reserve, and a route with every net routed globally again was
+  started. Its finish, the chip around it, its sign-off, the ECO hand-off
+  views and release 1.0 are not done. The closed design's hand-off views
+  build (`make handoff`); the report excerpts in runs/handoff/ are from the
+  fourth pass's sign-off.
 - One `make signoff` from a clean checkout: the core flow with five ECO
   passes and the four sign-offs take far longer than a session here.
 
@@ -104,7 +107,8 @@ bash .ci/run        # installs what it uses, then runs: make ci
 `make ci` runs the model's self-test, the pad views with their timing run
 and bad inputs, `signoff run --only lock,design,bench` at both levels, the
 mutants and coverage of ple_core, the ECO bench and its bad inputs, the
-four-state simulation and its failing case, the flow of ple_core through
+four-state simulation and its failing case, the netlist-equivalence check
+on its small cases (one passes, three must fail), the flow of ple_core through
 global placement with its checks, the floorplan check and its failing cases
 (orientation, outline, fence), the tests of the hand-off scripts and of the
 chip fill, and `signoff run --early` at both levels. It prints one line per
@@ -113,8 +117,8 @@ step and a closing count.
 `make signoff` rebuilds both levels from an empty build folder to GDS, then
 the ECO design (`core-eco-change`, `chip-eco`), runs `signoff run --record`
 at each of the four configurations and then the own checks (`own-checks`:
-scan shift, four-state, flat timing, utilization, IR shares, supply current,
-clock structure; `own-checks-eco` runs them on the ECO design). It takes
+scan shift, four-state, netlist equivalence, flat timing, utilization, IR
+shares, supply current, clock structure; `own-checks-eco` runs them on the ECO design). It takes
 hours and runs outside CI.
 
 ## Tools
@@ -127,8 +131,8 @@ The project needs:
   for the ECO design, with the specification's limits in the
   `*.limits.toml` files), and open items in signoff/pending.
 - OpenROAD-flow-scripts with its ihp-sg13g2 platform (`$FLOW_HOME`), OpenROAD,
-  Yosys with read_slang, Verilator, KLayout, and the IHP SG13G2 kit in
-  `$PDK_ROOT`.
+  Yosys with read_slang and its ABC (`yosys-abc`), Verilator, KLayout, and
+  the IHP SG13G2 kit in `$PDK_ROOT`.
 - Python 3 (standard library) for the reference model and the case generator.
 
 ## Layout of the repository

@@ -90,8 +90,8 @@ Open:
   the reserve, and a route with every net routed globally again was
   started. Its finish, the chip around it, its sign-off, the ECO hand-off
   views and release 1.0 are not done. The closed design's hand-off views
-  build (`make handoff`); the report excerpts in runs/handoff/ are from the
-  fourth pass's sign-off.
+  build (`make handoff`, 16 files); the report excerpts in runs/handoff/ are
+  from the fifth pass's sign-offs above (`make handoff-reports`).
 - One `make signoff` from a clean checkout: the core flow with five ECO
   passes and the four sign-offs take far longer than a session here.
 

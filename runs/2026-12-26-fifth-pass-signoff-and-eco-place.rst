@@ -158,9 +158,27 @@ sets it. The session read no SDC, so the global router found no clock
 nets and routed the clock nets as signals, dropping their non-default
 rule where congested (GRT-0273, clk_core among them).
 
-At the time of this record the global route was still in its passes of
-extra iterations to remove overflow (four rounds of up to 50 after 47
-minutes); the detailed route had not started.
+With the closed core's layer adjustments (0.5 on Metal2, 0.4 on Metal3,
+0.1 above) the global route was still in rounds of up to 50 extra
+iterations to remove overflow after 78 minutes (its seventh round), and it
+was stopped. The same route in a session of its own with 0.35 on Metal2 and
+0.3 on Metal3 (2 threads) ended in 21 minutes::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          360112        177594           49.32%             0 /  1 / 10
+    Metal3          516289        268335           51.97%             0 /  0 /  0
+    Metal4          524408        111881           21.33%             0 /  1 / 14
+    Metal5          680779        162558           23.88%             1 /  0 /  2
+    Total          2081588        720368           34.61%             1 /  2 / 26
+    [INFO GRT-0018] Total wirelength: 6589332 um
+
+Its congestion report names, among others, the new tolerance registers'
+outputs running to the lanes' entry choices (near x 1,015 to 1,930 um,
+y 880 um). eco_route.tcl now sets those two adjustments for its global
+route. The afresh detailed route from these guides (12 threads) started at
+00:42.
+
+The detailed route's progress is added below when it is read.
 
 Not done in this session: the ECO core's finish, views, the chip around
 it, the ECO sign-offs, the ECO hand-off and release 1.0.

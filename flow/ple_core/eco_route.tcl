@@ -56,8 +56,14 @@ if {$afresh} {
 # closed core's kept routes and ended with congestion (GRT-0115); detailed
 # routes from them, afresh or incremental, stalled at 2,969 and 5,877
 # markers.
+# The closed core's layer adjustments (0.5 on Metal2, 0.4 on Metal3) left the
+# tolerance ECO's global route in rounds of extra iterations for over 75
+# minutes; with 0.35 and 0.3 it ended in 21 minutes with an overflow of 26
+# (10 on Metal2, 14 on Metal4, 2 on Metal5), which detailed routing clears.
 if {$afresh && [info exists ::env(ECO_ROUTE_GLOBAL)] && $::env(ECO_ROUTE_GLOBAL)} {
   source $::env(FASTROUTE_TCL)
+  set_global_routing_layer_adjustment Metal2 0.35
+  set_global_routing_layer_adjustment Metal3 0.3
   global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
   puts "ECO route: every net routed globally again"
 }

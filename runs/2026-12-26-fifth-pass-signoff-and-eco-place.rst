@@ -178,7 +178,28 @@ y 880 um). eco_route.tcl now sets those two adjustments for its global
 route. The afresh detailed route from these guides (12 threads) started at
 00:42.
 
-The detailed route's progress is added below when it is read.
+Markers after each iteration, against the closed core's first route and
+the fourth pass's ECO routed afresh from incremental guides:
+
+=========  ====================  ===========  =====================
+iteration  this route (12 thr.)  closed core  fourth pass's ECO
+=========  ====================  ===========  =====================
+0          39,721                29,445       45,583
+1          16,701                10,423       16,422
+2          15,556                 9,079       14,753
+3           1,774                 1,059        4,748
+4             754                   547        4,144
+5             461                   301        3,713
+6             358                   112        3,464
+7             319                    78        3,110
+8             198                    58        2,969
+=========  ====================  ===========  =====================
+
+Iteration 0 took 16 minutes, the later ones 4 to 13. The route was still
+converging at iteration 8 (02:06) when the session's runs had to end; it
+did not reach its antenna repair, fill or write. The next run of
+``make core-eco-change-repair ECO_CORE_BUILD=<folder>`` repeats the rounds,
+this global route and the detailed route.
 
 Not done in this session: the ECO core's finish, views, the chip around
 it, the ECO sign-offs, the ECO hand-off and release 1.0.

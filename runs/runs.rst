@@ -236,7 +236,7 @@ each run's record in this folder.
      - -0.0055 (core); +0.638 (chip); -0.005 (flat)
      - -0.007 (core)
      - +0.050 (core); +0.302 (chip); +0.053 (flat)
-     - tolerance ECO: incremental routes stopped at 5,877 markers (iteration 5) and during iteration 0
+     - tolerance ECO: incremental routes stopped at 5,877 markers (iteration 5) and during iteration 0; global route of every net overflow 26; afresh route 198 markers after iteration 8, ended with the session
      - 0 (core and chip sign-off drc)
      - 1952.64 x 1779.12 um
      - The fifth pass signed off again, and the tolerance ECO's placement and route

@@ -87,8 +87,9 @@ Open:
   and repaired (the netlist check passes; five new flops join scan chain 7),
   but not routed. Incremental routes stalled (5,877 markers after six
   iterations); the new lane logic now sits beside its lanes instead of in
-  the reserve, and a route with every net routed globally again was
-  started. Its finish, the chip around it, its sign-off, the ECO hand-off
+  the reserve, every net is routed globally again (overflow 26), and the
+  afresh detailed route from there was converging (198 markers after nine
+  iterations) when the session's runs ended. Its finish, the chip around it, its sign-off, the ECO hand-off
   views and release 1.0 are not done. The closed design's hand-off views
   build (`make handoff`, 16 files); the report excerpts in runs/handoff/ are
   from the fifth pass's sign-offs above (`make handoff-reports`).

@@ -20,8 +20,8 @@ from commit 8ef262a and recorded at d92ff25::
 rtl on the fifth pass: alone and in a full run
 ----------------------------------------------
 
-The environment notes of this machine ask for every 'tool:' row to be tried
-again. The rtl check alone on the fifth pass's core (signoff 1.6d, the same
+Every 'tool:' row is to be tried again when the sign-off tools may have
+changed. The rtl check alone on the fifth pass's core (signoff 1.6d, the same
 version as the full run at 654251a)::
 
     signoff run signoff/ple_core.toml --only rtl --out <scratch> -j 2

@@ -1,6 +1,11 @@
 include = "signoff/ple_core.limits.toml"
 design = "designs/ple_core_eco.json"
-patience = 3
+# patience: 6, against the closed core's 3. The closed core's rtl check
+# passed alone (452 s) and failed inside three full runs, where its first
+# read's folder stayed without output for 41 to 81 minutes before a second
+# read took over. Whether a time-out ends the first read is not known; the
+# longer patience is a trial of that cause, and changes no limit.
+patience = 6
 
 # The ECO core is built from the closed core's final database by
 # make core-eco-change, and files.synth is the patched RTL's synthesis.

@@ -136,6 +136,12 @@ set end_iter [expr {$afresh ? 64 : ([info exists ::env(ECO_ROUTE_END_ITER)] ? $:
 set drc_report $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter $end_iter -verbose 1]
 detailed_route {*}$route_args
+# A copy of the routed core before antenna repair, since each repair round
+# routes again from the router's first passes: on the tolerance ECO's afresh
+# route (2 h 38 min to no violation at 12 threads) the first round's
+# iteration 0 left 11,497 markers around 51 new diodes. A stop in a round
+# then loses only that round.
+write_db [file rootname $::env(ECO_OUT)]_before_antenna.odb
 set antenna_round 0
 while {[check_antennas] && $antenna_round < 3} {
   repair_antennas

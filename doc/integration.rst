@@ -658,10 +658,13 @@ targets.
 Not yet checked
 ---------------
 
-* Flat timing, the IR shares, the supply current and the clock structure were
-  first run on the second pass's sign-off outputs (run record 'Own checks on
-  the second pass'). Flat timing fails on the core's own setup miss in the
-  tester (-0.42 ns at slow); the other three pass.
+* Flat timing, the IR shares, the supply current and the clock structure
+  last ran on the fifth timing ECO pass's sign-off outputs (run record 'The
+  fifth pass signed off again, and the tolerance ECO's placement and
+  route'). Flat timing fails on the core's own setup miss (-0.005 ns at
+  slow), and the clock structure on six SRAM clock pins up to 1.386 ns
+  ahead of the registers' mean insertion; the IR shares and the supply
+  current pass. None of them has run on the ECO design.
 * The clock-to-output tables of the host outputs are taken from the late
   path alone, so the chip's output hold on the host ports reads the late
   delay of each corner's view.
@@ -672,9 +675,9 @@ Not yet checked
   library, as in the chip flow and sign-off, it gives the pads their arcs
   (``signoff/ple_chip.toml``, pad views).
 * ``make handoff``, ``make handoff-reports`` and ``make pad-list`` have run
-  only on the generated and hand-written inputs of their tests, not on a
-  built design. The excerpts under ``runs/handoff`` and the pad table are
-  written once the closed build and its sign-off exist.
+  on the closed design (the fifth timing ECO pass's core and the chip
+  around it) and on the inputs of their tests. The excerpts under
+  ``runs/handoff`` named ``closed-*`` come from that design's sign-offs.
 * Extracted SPEF is the flow's nominal extraction at every corner, not
   sign-off's corner parasitics.
 * No target compares the ECO's core LEF, pin positions and pad list with the

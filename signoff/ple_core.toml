@@ -1,6 +1,11 @@
 include = "signoff/ple_core.limits.toml"
 design = "designs/ple_core.json"
-patience = 3
+# patience: 6, 3 before. The rtl check passed alone
+# (452 s) and failed inside three full runs, where its first read's folder
+# stayed without output for 41 to 81 minutes before a second read took
+# over. Whether a time-out ends the first read is not known; the longer
+# patience is a trial of that cause, and changes no limit.
+patience = 6
 
 [files]
 synth = "build/ple_core/results/1_2_yosys.v"

@@ -240,3 +240,13 @@ each run's record in this folder.
      - 0 (core and chip sign-off drc)
      - 1952.64 x 1779.12 um
      - The fifth pass signed off again, and the tolerance ECO's placement and route
+   * - release runs of the closed design at both levels; tolerance ECO routed again afresh, antenna round not finished; rtl trial with patience 6
+     - 2e147d2 (release runs), bb14ae7 (patience trial), 03303d9 (RTL)
+     - closed core --release FAIL (slack, rtl, mutants 25 of 30); closed chip --release FAIL (mutants 25 of 30, levels); ECO routed to 0 markers, antenna round running at the end
+     - -0.0055 (core, release run); +0.638 (chip)
+     - -0.007 (core)
+     - +0.050 (core); +0.302 (chip)
+     - tolerance ECO: 0 markers after iteration 28 (2 h 38 min); antenna round 78 markers after iteration 15, ended with the session
+     - 0 (core and chip release runs' drc)
+     - 1952.64 x 1779.12 um
+     - The tolerance ECO routed, and the release runs

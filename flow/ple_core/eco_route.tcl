@@ -66,6 +66,21 @@ if {$afresh && [info exists ::env(ECO_ROUTE_GLOBAL)] && $::env(ECO_ROUTE_GLOBAL)
   set_global_routing_layer_adjustment Metal3 0.3
   global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
   puts "ECO route: every net routed globally again"
+  # ECO_ROUTE_ANTENNA_GRT=1 repairs antennas on the global routes, before
+  # the detailed route. Without it, on the tolerance ECO's afresh route,
+  # check_antennas found 131 nets after the detailed route; the repair
+  # round placed 51 diodes and its detailed route began again with 11,497
+  # markers after iteration 0 and 2,683, 2,022, 1,102, 900, 834, 647, 561
+  # and 509 after the next eight (about 15 minutes an iteration), against
+  # 2 h 38 min for the whole first route. A trial on the same global route
+  # found 153 nets, put 102 jumpers on 92 nets and 75 diodes, and was still
+  # routing 1,049 nets again after 35 minutes when the session's runs had
+  # to end; so the mode is off until a trial ends.
+  if {[info exists ::env(ECO_ROUTE_ANTENNA_GRT)] && $::env(ECO_ROUTE_ANTENNA_GRT)} {
+    repair_antennas -iterations 3
+    check_placement -verbose
+    check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_grt_antennas.log
+  }
 }
 
 # CELLS AT THE ROUTE'S LEFT VIOLATIONS

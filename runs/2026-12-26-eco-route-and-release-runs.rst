@@ -119,15 +119,16 @@ runs. The closed core was signed off again so, from commit bb14ae7, at
 
     signoff run signoff/ple_core.toml --record -j 3
 
-At 08:00 it had passed lock, design, size, structure, placement, equiv,
+At 08:01 it had passed lock, design, size, structure, placement, equiv,
 crossings, grid, bench, parasitics, electrical, corners, antenna, lvs,
-routing, macros, coverage and power, and slack was open at the same
--0.005471 ns. rtl had read the RTL once (read_slang-written and
-read_verilog-written, 05:54) and had run ABC proofs at 06:05, 06:23,
-06:31, 06:39, 07:01 and 07:37 without a second read of the RTL, which the
-failed runs had begun after 41 and 81 minutes. rtl, gatesim, drc and
-mutants had not ended when the session's runs had to end, so the trial has
-no result. The run emptied build/signoff/ple_core, the folder of f6966b1's
+routing, macros, coverage, power, exceptions, clocks and sdc, and slack
+was open at the same -0.005471 ns. rtl read the RTL once (read_slang-written
+and read_verilog-written, 05:54), ran ABC proofs at 06:05, 06:23, 06:31,
+06:39, 07:01 and 07:37, and began the second read (read_slang-optimised)
+at 07:53, 119 minutes after the first; the failed runs had begun it after
+41 and 81 minutes. So the longer patience did not keep the check on its
+first read. rtl, gatesim, drc and mutants had not ended when the session's
+runs had to end, so the run has no verdict. The run emptied build/signoff/ple_core, the folder of f6966b1's
 sign-off; the release run's folder (build/signoff_release/ple_core) holds
 a whole run of the same layout.
 

@@ -5,6 +5,8 @@ design = "designs/ple_core.json"
 # stayed without output for 41 to 81 minutes before a second read took
 # over. Whether a time-out ends the first read is not known; the longer
 # patience is a trial of that cause, and changes no limit.
+# In the closed core's first run with it (commit bb14ae7) the second read
+# still began, 119 minutes after the first.
 patience = 6
 
 [files]

@@ -87,10 +87,11 @@ Not signed off. The recorded runs:
   mutants (25 of 30) and levels; every failed item is on the pending list.
   The ECO levels have had no release run.
 - The closed core signed off again with patience 6 (from commit bb14ae7),
-  as a trial of whether a time-out ends rtl's first read in full runs: it
-  had not ended when the session's runs ended (slack the same, 18 checks
-  passed; rtl, gatesim, drc and mutants still running), so it has no
-  result and recorded nothing.
+  as a trial of whether a time-out ends rtl's first read in full runs:
+  rtl still began its second read, after 119 minutes, and the run had not
+  ended when the session's runs ended (slack the same, 21 checks passed;
+  rtl, gatesim, drc and mutants still running), so it has no verdict and
+  recorded nothing.
 
 Open:
 

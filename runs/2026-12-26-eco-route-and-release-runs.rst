@@ -1,5 +1,5 @@
-The tolerance ECO routed, and the release runs
-==============================================
+The tolerance ECO's route to its antenna round, and the release runs
+====================================================================
 
 Release runs of the closed design
 ---------------------------------

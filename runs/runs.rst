@@ -249,4 +249,4 @@ each run's record in this folder.
      - tolerance ECO: 0 markers after iteration 28 (2 h 38 min); antenna round 78 markers after iteration 15, ended with the session
      - 0 (core and chip release runs' drc)
      - 1952.64 x 1779.12 um
-     - The tolerance ECO routed, and the release runs
+     - The tolerance ECO's route to its antenna round, and the release runs

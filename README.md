@@ -35,8 +35,7 @@ an incremental route) and the chip around it. The core's figures come from
 its sign-off at commit f6966b1 and the chip's from its sign-off at 8ef262a
 (run record 'The fifth pass signed off again, and the tolerance ECO's
 placement and route'), both recorded in runs/signoff.csv; the release runs
-of both levels at 2e147d2 gave the same figures (run record 'The tolerance
-ECO routed, and the release runs'). Timing figures are sign-off's, with
+of both levels at 2e147d2 gave the same figures (run record 'The tolerance ECO's route to its antenna round, and the release runs'). Timing figures are sign-off's, with
 extracted parasitics and 5% derates.
 
 The ECO design is the per-plane tolerance ECO on that core. It has been

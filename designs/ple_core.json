@@ -79,7 +79,9 @@
       "+test=id_recycle",
       "+test=coef_reload",
       "+test=r7_truncate",
-      "+test=tolerance"
+      "+test=tolerance",
+      "+test=short_lines",
+      "+test=short_frames"
     ],
     "instance": "dut.u_core"
   },

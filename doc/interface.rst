@@ -64,6 +64,12 @@ discarded. The chip needs no blanking between lines for the extraction, but the
 output of a dense row takes 96 core cycles, and rows keep their slot only while
 the host takes them.
 
+Lines, line blanking and frames may be one cycle long. Between two frames,
+``cam_fv`` must be low for at least three cycles when either frame has
+``cam_lv`` high in its first or last ``cam_fv`` cycle. Such an edge gives the
+camera port two entries in one cycle, and it passes one a cycle, so shorter
+gaps there can lose an event.
+
 Host port
 ---------
 

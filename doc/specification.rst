@@ -296,10 +296,31 @@ Peak extractor and peak queue
 The extractor holds an 11-pixel window, decides a peak 5 columns after it, and
 runs the centroid through a pipelined divider (the quotient is at most 48 in
 magnitude, so seven quotient bits suffice). It writes peaks and markers into a
-16-entry peak queue. A peak is accepted only while the queue has at least three
-free entries, so markers always fit. A peak refused by a full queue is counted
-in ``PEAKS_DROPPED``; this needs a downstream stall of many rows and does not
-occur at the camera's rate.
+16-entry peak queue, which takes every marker. A peak is accepted only while at
+most 10 entries are used, and a refused peak is counted in ``PEAKS_DROPPED``.
+
+Markers can arrive faster than the linker ends rows, since lines and frames may
+be one cycle long. Markers with no peak between them therefore merge in the
+queue:
+
+- A row end merges into a queued row end whose row queued no peak, or into a
+  queued frame start. The entry takes the new row number (a row end only) and
+  the last band that the rows opened.
+- A frame end replaces a queued row end whose row queued no peak.
+- A frame end that would complete a second empty frame in a row (frame start,
+  frame end, frame start, frame end) removes the second frame start and is not
+  queued.
+
+The merged entries leave the scorer and linker as the separate markers would.
+Rows without peaks close and release nothing after the first of them, and a
+band that only such rows opened reads 0 whether it was cleared or left not
+valid. An empty frame leaves an empty read buffer whatever came before it, so
+two leave the same map as one. After a peak, at most five markers need entries
+of their own (its row end, a frame end, a frame start, a frame end and a frame
+start), and the six entries that a peak leaves free hold them. The queue's
+assertions check that no marker is refused, and a bounded model check (``make
+formal-queue``) holds the queue to that for any stream that the extractor can
+push, up to 40 cycles from reset.
 
 Plane tester
 ~~~~~~~~~~~~
@@ -320,8 +341,10 @@ Continuity scorer
 The scorer receives ``LANES`` (candidate, w) results per cycle and keeps the
 best two in a compare tree. It writes the map cell, performs the band clears
 when a row-end or frame-start marker passes, swaps the buffers and applies the
-valid-bit rules above. It holds the ``TOLERANCE`` register, decoded from the
-registered configuration write bus, and returns it for read-back.
+valid-bit rules above. A merged marker clears and validates only the last band
+that its rows opened, and the bands before it stay not valid. It holds the
+``TOLERANCE`` register, decoded from the registered configuration write bus,
+and returns it for read-back.
 
 Segment linker and segment table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

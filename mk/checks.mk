@@ -180,3 +180,31 @@ test-netlist-equiv-bad:
 	    --out $(CHECKS_CASES)/netlist_equiv/$$case > $(CHECKS_CASES)/netlist_equiv_$$case.log || exit 1; \
 	  grep "^NETLIST EQUIV FAIL" $(CHECKS_CASES)/netlist_equiv_$$case.log || exit 1; \
 	done
+
+# PEAK QUEUE
+# A bounded model check of the peak queue: up to 40 cycles from reset, under
+# any stream that the extractor can push and any pops, every marker is taken.
+# The cover task must reach a full queue. The bad case lets a peak in at 11
+# used entries, one more than the queue allows, and must fail.
+FORMAL_QUEUE := $(CHECKS_BUILD)/formal_queue
+FORMAL_QUEUE_FILES := rtl/ple_pkg.sv rtl/ple_peak_queue.sv tests/formal/peak_queue_env.sv tests/formal/peak_queue.sby
+
+.PHONY: formal-queue test-formal-queue-bad
+
+formal-queue:
+	rm -rf $(FORMAL_QUEUE)/good
+	mkdir -p $(FORMAL_QUEUE)/good
+	cp $(FORMAL_QUEUE_FILES) $(FORMAL_QUEUE)/good/
+	cd $(FORMAL_QUEUE)/good && sby -f peak_queue.sby bmc cover > sby.log 2>&1; \
+	  grep -q "^PASS" peak_queue_bmc/status && grep -q "^PASS" peak_queue_cover/status || { tail -5 sby.log; exit 1; }
+	echo "FORMAL QUEUE PASS: bmc to depth 40, cover reached a full queue"
+
+test-formal-queue-bad:
+	rm -rf $(FORMAL_QUEUE)/bad
+	mkdir -p $(FORMAL_QUEUE)/bad
+	cp $(FORMAL_QUEUE_FILES) $(FORMAL_QUEUE)/bad/
+	sed -i "s/PEAK_LIMIT = 5'd10;/PEAK_LIMIT = 5'd11;/" $(FORMAL_QUEUE)/bad/ple_peak_queue.sv
+	grep -q "PEAK_LIMIT = 5'd11;" $(FORMAL_QUEUE)/bad/ple_peak_queue.sv
+	cd $(FORMAL_QUEUE)/bad && sby -f peak_queue.sby bmc > sby.log 2>&1; \
+	  grep -q "^FAIL" peak_queue_bmc/status || { tail -5 sby.log; exit 1; }
+	echo "FORMAL QUEUE BAD CASE FAILS, as it must"

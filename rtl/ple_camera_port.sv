@@ -131,7 +131,8 @@ module ple_camera_port
     end
   end
 
-  // Two-entry cycles happen only at frame edges, and a frame end and the next start leave three
+  // Two-entry cycles happen only at frame edges, and the three cycles of cam_fv low that the
+  // interface asks for between frames with lines at their edges leave room
   always_ff @(posedge clk_pix) begin
     assert (write_pointer_q - read_pointer_q <= 3'd4);
   end

@@ -123,8 +123,7 @@ module ple_continuity_scorer
   logic               out_is_peak;
   logic [4:0]         score_cell;
   logic               score_opens_band;         // frame start, or a row end before a new band
-  logic [5:0]         score_next_band;          // score_row[9:4] + 1
-  logic [5:0]         score_clear_band;
+  logic [5:0]         score_band;               // the band that the marker opens
   logic               peak_write;
 
   logic [LANES-1:0] key_invalid;
@@ -209,29 +208,31 @@ module ple_continuity_scorer
         KIND_FRAME_START: begin
           read_buffer <= !read_buffer;
           if (read_buffer) begin
-            valid_b <= 64'd1;
+            valid_b <= 64'd1 << score_band;
           end else begin
-            valid_a <= 64'd1;
+            valid_a <= 64'd1 << score_band;
           end
-          fill_band <= 6'd0;
+          fill_band <= score_band;
           fill_open <= 1'b1;
         end
         KIND_ROW_END: begin
-          if (score_row[3:0] == 4'hF) begin
-            fill_band <= score_next_band;
-            fill_open <= score_row[9:4] != 6'h3F;
-            if (score_row[9:4] != 6'h3F) begin
-              if (read_buffer) begin
-                valid_a[score_next_band] <= 1'b1;
-              end else begin
-                valid_b[score_next_band] <= 1'b1;
-              end
+          if (score_u[MARKER_OPENS_BIT]) begin
+            fill_band <= score_band;
+            fill_open <= 1'b1;
+            if (read_buffer) begin
+              valid_a[score_band] <= 1'b1;
+            end else begin
+              valid_b[score_band] <= 1'b1;
             end
+          end
+          if (score_row == 10'h3FF) begin
+            fill_open <= 1'b0;
           end
         end
         KIND_FRAME_END: begin
-          // A truncated frame drops the band that was still filling
-          if (score_truncated && fill_open) begin
+          // A truncated frame drops the band that was still filling. A frame end merged with
+          // empty rows that opened a band leaves that band not valid already.
+          if (score_truncated && fill_open && !score_u[MARKER_OPENS_BIT]) begin
             if (read_buffer) begin
               valid_a[fill_band] <= 1'b0;
             end else begin
@@ -247,12 +248,11 @@ module ple_continuity_scorer
 
   // BAND CLEAR
   // A clear writes eight words in eight cycles, and the tester holds its pops to keep peak writes out.
-  assign score_clear_band = score_kind == KIND_FRAME_START ? 6'd0 : score_next_band;
   assign clear_start = score_valid && score_opens_band;
-  assign start_sram = {score_kind == KIND_FRAME_START ? read_buffer : !read_buffer, score_clear_band[5]};
+  assign start_sram = {score_kind == KIND_FRAME_START ? read_buffer : !read_buffer, score_band[5]};
   assign clear_go = clear_start || clear_active;
   assign clear_target = clear_start ? start_sram : clear_sram;
-  assign clear_address = clear_start ? {score_clear_band[4:0], 3'd0} : {clear_band, clear_word};
+  assign clear_address = clear_start ? {score_band[4:0], 3'd0} : {clear_band, clear_word};
 
   always_ff @(posedge clk or negedge rst_dp_n) begin
     if (!rst_dp_n) begin
@@ -270,7 +270,7 @@ module ple_continuity_scorer
   always_ff @(posedge clk) begin
     if (clear_start) begin
       clear_sram <= start_sram;
-      clear_band <= score_clear_band[4:0];
+      clear_band <= score_band[4:0];
     end
   end
 
@@ -541,8 +541,8 @@ module ple_continuity_scorer
       score_u <= head.u;
       score_truncated <= head.truncated;
       score_cell <= head.map_cell;
-      score_opens_band <= (head.kind == KIND_FRAME_START) || (head.kind == KIND_ROW_END && head.row[3:0] == 4'hF && head.row[9:4] != 6'h3F);
-      score_next_band <= head.row[9:4] + 6'd1;
+      score_opens_band <= (head.kind == KIND_FRAME_START) || (head.kind == KIND_ROW_END && head.u[MARKER_OPENS_BIT]);
+      score_band <= head.u[5:0];
       score_best1_plane <= best_first_next.plane;
       score_best1_w <= best_first_next.w;
       score_best2_plane <= best_second_next.plane;

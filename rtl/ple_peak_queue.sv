@@ -18,26 +18,100 @@ module ple_peak_queue
   input  logic        queue_pop
 );
 
-  localparam int ITEM_WIDTH = 28;
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [9:0]  row;
+    logic [14:0] u;
+    logic        truncated;
+  } item_t;
 
-  logic [ITEM_WIDTH-1:0] memory_q [16];
+  // A peak needs six free entries: its row end and four frame markers fit behind it after merging
+  localparam logic [4:0] PEAK_LIMIT = 5'd10;
+
+  item_t      memory_q [16];
   logic [4:0] write_pointer_q;
   logic [4:0] read_pointer_q;
+  logic       peak_since_marker_q;
   logic [4:0] used;
-  logic       room_for_peak;
-  logic       accept;
   logic       empty;
   logic       load;
-  logic [ITEM_WIDTH-1:0] head;
+  item_t      head;
+  item_t      tail;
+  logic [1:0] before_tail_kind;
+  logic [1:0] third_tail_kind;
+  logic       tail_stays;
+  logic       push_peak;
+  logic       push_marker;
+  logic       opens_band;
+  logic [5:0] opened_band;
+  item_t      push_item;
+  logic [3:0] tail_index;
+  logic [15:0] write_entry;
+  logic [15:0] write_row;
+  logic [15:0] write_band;
+  logic [15:0] write_end;
+  logic       merge_row_end;
+  logic       merge_frame_end;
+  logic       drop_empty_frame;
+  logic       merged;
+  logic       accept;
 
-  // A peak needs three free entries, so the markers behind it always fit
   assign used = write_pointer_q - read_pointer_q;
-  assign room_for_peak = used <= 5'd13;
-  assign accept = push_valid & ((push_kind != KIND_PEAK) ? ~used[4] : room_for_peak);
   assign empty = used == 5'd0;
   assign load = ~empty & (~queue_valid | queue_pop);
   assign head = memory_q[read_pointer_q[3:0]];
+  assign tail_index = write_pointer_q[3:0] - 4'd1;
+  assign tail = memory_q[tail_index];
+  assign before_tail_kind = memory_q[write_pointer_q[3:0] - 4'd2].kind;
+  assign third_tail_kind = memory_q[write_pointer_q[3:0] - 4'd3].kind;
+  assign tail_stays = used >= 5'd2;
 
+  assign push_peak = push_valid & (push_kind == KIND_PEAK);
+  assign push_marker = push_valid & (push_kind != KIND_PEAK);
+
+  // MARKER FIELDS
+  // Markers carry the band that they open in u, and row ends whether their row queued a peak.
+  assign opens_band = push_row[3:0] == 4'hF && push_row[9:4] != 6'h3F;
+  assign opened_band = push_row[9:4] + 6'd1;
+
+  always_comb begin
+    push_item = '{kind: push_kind, row: push_row, u: push_u, truncated: push_truncated};
+    case (push_kind)
+      KIND_ROW_END: push_item.u = {7'd0, ~peak_since_marker_q, opens_band, opened_band};
+      KIND_FRAME_START: push_item.u = {8'd0, 1'b1, 6'd0};
+      KIND_FRAME_END: push_item.u = '0;
+      default: begin
+      end
+    endcase
+  end
+
+  // MARKER MERGES
+  // A marker that follows an empty row or an empty frame is merged into the entries before it,
+  // so markers at any line and frame rate take a bounded number of entries. The merged entries
+  // leave the tester, scorer and linker in the state that the separate markers would. A merge
+  // writes only the fields that change, from the pushed item.
+  assign merge_row_end = push_valid && push_kind == KIND_ROW_END && tail_stays &&
+                         ((tail.kind == KIND_ROW_END && tail.u[MARKER_EMPTY_BIT]) || tail.kind == KIND_FRAME_START);
+  assign merge_frame_end = push_valid && push_kind == KIND_FRAME_END && tail_stays &&
+                           tail.kind == KIND_ROW_END && tail.u[MARKER_EMPTY_BIT];
+  assign drop_empty_frame = push_valid && push_kind == KIND_FRAME_END && used >= 5'd3 &&
+                            tail.kind == KIND_FRAME_START && before_tail_kind == KIND_FRAME_END &&
+                            third_tail_kind == KIND_FRAME_START;
+  assign merged = merge_row_end | merge_frame_end | drop_empty_frame;
+  assign accept = push_valid & ~merged & (push_peak ? used <= PEAK_LIMIT : ~used[4]);
+
+  // Each field has one write enable an entry and always takes the pushed item
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      write_entry[i] = accept && write_pointer_q[3:0] == 4'(i);
+      write_row[i] = write_entry[i] ||
+                     (((merge_row_end && tail.kind == KIND_ROW_END) || merge_frame_end) && tail_index == 4'(i));
+      write_band[i] = write_entry[i] || (merge_row_end && opens_band && tail_index == 4'(i));
+      write_end[i] = write_entry[i] || (merge_frame_end && tail_index == 4'(i));
+    end
+  end
+
+  // QUEUE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 16; i++) begin
@@ -45,6 +119,7 @@ module ple_peak_queue
       end
       write_pointer_q <= '0;
       read_pointer_q <= '0;
+      peak_since_marker_q <= 1'b0;
       peak_refused <= 1'b0;
       queue_valid <= 1'b0;
       queue_kind <= KIND_PEAK;
@@ -52,11 +127,35 @@ module ple_peak_queue
       queue_u <= '0;
       queue_truncated <= 1'b0;
     end else begin
-      if (accept) begin
-        memory_q[write_pointer_q[3:0]] <= {push_kind, push_row, push_u, push_truncated};
-        write_pointer_q <= write_pointer_q + 5'd1;
+      for (int i = 0; i < 16; i++) begin
+        if (write_entry[i]) begin
+          memory_q[i].u[14:MARKER_OPENS_BIT+1] <= push_item.u[14:MARKER_OPENS_BIT+1];
+        end
+        if (write_row[i]) begin
+          memory_q[i].row <= push_item.row;
+        end
+        if (write_band[i]) begin
+          memory_q[i].u[MARKER_OPENS_BIT:0] <= push_item.u[MARKER_OPENS_BIT:0];
+        end
+        if (write_end[i]) begin
+          memory_q[i].kind <= push_item.kind;
+          memory_q[i].truncated <= push_item.truncated;
+        end
       end
-      peak_refused <= push_valid & (push_kind == KIND_PEAK) & ~room_for_peak;
+
+      if (accept) begin
+        write_pointer_q <= write_pointer_q + 5'd1;
+      end else if (drop_empty_frame) begin
+        write_pointer_q <= write_pointer_q - 5'd1;
+      end
+
+      if (push_marker) begin
+        peak_since_marker_q <= 1'b0;
+      end else if (push_peak && accept) begin
+        peak_since_marker_q <= 1'b1;
+      end
+
+      peak_refused <= push_peak & ~accept;
       if (load) begin
         {queue_kind, queue_row, queue_u, queue_truncated} <= head;
         read_pointer_q <= read_pointer_q + 5'd1;
@@ -67,10 +166,11 @@ module ple_peak_queue
     end
   end
 
-  // Markers are never refused
+  // CHECKS
   always_ff @(posedge clk) begin
-    if (push_valid && push_kind != KIND_PEAK) begin
-      assert (!used[4]);
+    if (rst_n) begin
+      markers_never_refused: assert (!(push_marker && !accept && !merged));
+      merges_keep_tail: assert (!((merge_row_end || merge_frame_end) && load && used == 5'd1));
     end
   end
 

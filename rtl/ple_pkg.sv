@@ -22,6 +22,10 @@ package ple_pkg;
   localparam logic [1:0] KIND_FRAME_START = 2'd2;
   localparam logic [1:0] KIND_FRAME_END = 2'd3;
 
+  // MARKER FIELDS IN U
+  localparam int MARKER_EMPTY_BIT = 7;                  // row end of a row that queued no peak
+  localparam int MARKER_OPENS_BIT = 6;                  // a band opens, u[5:0] is its number
+
   // PIXEL FIFO ENTRIES
   localparam int ENTRY_WIDTH = 18;
   localparam logic [1:0] ENTRY_PIXELS = 2'd0;

@@ -110,7 +110,7 @@ module ple_plane_tester
   assign queue_is_peak = queue_kind == KIND_PEAK;
 
   // Row ends that open a new band, and frame starts, make the scorer clear eight map words.
-  assign queue_clears_band = (queue_kind == KIND_FRAME_START) || (queue_kind == KIND_ROW_END && queue_row[3:0] == 4'hF && queue_row[9:4] != 6'h3F);
+  assign queue_clears_band = (queue_kind == KIND_FRAME_START) || (queue_kind == KIND_ROW_END && queue_u[MARKER_OPENS_BIT]);
 
   assign pop_allowed = link_room_q && in_flight < 4'(IN_FLIGHT_LIMIT) && !frame_hold && clear_hold == 3'd0;
   assign queue_pop = queue_valid && pop_allowed && (!queue_is_peak || (slot_free && !coef_pending));

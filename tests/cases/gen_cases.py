@@ -2039,8 +2039,100 @@ def tolerance():
     return case
 
 
+# SHORT LINES AND FRAMES
+def short_lines():
+    case = Case("short_lines", 1414)
+    rng = case.rng
+
+    # 200 lines of one pixel pair, one cycle of blanking after each, registers at reset
+    case.step()
+    case.write(pm.CONTROL, pm.CONTROL_ENABLE)
+    case.frame([blank_row(2)] * 200, blank=1, start_blank=0)
+    case.read(pm.STATUS)
+    case.read(COUNTER["FRAMES"])
+    case.read(COUNTER["FRAMES_TRUNCATED"])
+
+    # Band 8 has one candidate, plane 1 at w 5000, so the first frame writes 5000 into the
+    # map cell of column 100, but only if the core has seen the end of every short line
+    # before it. Plane 0 then joins at w 1000, and the second frame must find plane 1 near
+    # in that cell. Without the map value plane 0 wins by its number (label 0, depth 16777).
+    case.step()
+    case.configure(W_MAX=50000, VOTE_MARGIN=1)
+    words = {(plane, 8): (60000, 0, 0, 0) for plane in range(pm.PLANES)}
+    words[(1, 8)] = (5000, 0, 0, 0)
+    case.load_planes(words, staged=True)
+    peak_rows = []
+    for _ in range(16):
+        pixels = [rng.randint(0, 15) for _ in range(200)]
+        pixels[99:102] = [100, 200, 100]
+        peak_rows.append(pixels)
+    case.frame([blank_row(2)] * 128 + peak_rows, blank=150, row_blanks={row: 1 for row in range(128)})
+    case.load_planes({(0, 8): (1000, 0, 0, 0)})
+    words = case.frame([blank_row(8)] * 128 + peak_rows, blank=150, row_blanks={row: 8 for row in range(128)})
+    assert all(peak["label"] == 1 and peak["depth"] == 3355 for peak in pm.decode(words))
+
+    # Each short line shape in turn, as cycles with cam_lv high and low: four rows of a
+    # scene, 200 empty short lines, then 16 rows of the scene whose row numbers, bands and
+    # map cells count every short line
+    lines = dense_scene(rng, 60.0)
+    setup(case, (0, 12, 13), centers_of(lines))
+    for cycles, blank in ((1, 1), (1, 2), (2, 1), (2, 2), (1, 3)):
+        case.step()
+        scene = rows_of(lines, rng, 220, 256)
+        rows = scene[:4] + [blank_row(2 * cycles)] * 200 + scene[204:]
+        case.frame(rows, row_blanks={row: blank for row in range(4, 204)})
+    case.step()
+    case.check_counters()
+    return case
+
+
+def short_frames():
+    # Band 0 holds two planes of constant w, plane 2 at 1000 and plane 5 at 1200, and
+    # VOTE_MARGIN 1 labels each peak with its best plane. A peak takes plane 2 in an empty
+    # cell and plane 5 in a cell that holds 1200.
+    case = Case("short_frames", 1515)
+    rng = case.rng
+    case.step()
+    case.configure(W_MIN=900, W_MAX=1300, VOTE_MARGIN=1)
+    words = {(plane, 0): (0, 0, 0, 0) for plane in range(pm.PLANES)}
+    words[(5, 0)] = (1200, 0, 0, 0)
+    case.load_planes(words, staged=True)
+    case.write(pm.CONTROL, pm.CONTROL_ENABLE)
+    case.host_ready(1)
+    row = blank_row(384)
+    for cell in range(8):
+        add_spot(row, 40.0 * cell + 20.0 + rng.uniform(-0.3, 0.3), 200)
+
+    def labels(words):
+        return {peak["label"] for peak in pm.decode(words)}
+
+    # plane 5 alone writes 1200 into the map
+    case.step()
+    assert labels(case.frame([row])) == {5}
+    case.load_planes({(2, 0): (1000, 0, 0, 0)})
+
+    # 100 frames without lines, each with cam_fv high for one cycle and low for two. Each
+    # clears the map that it writes, so the frame that follows two cycles after the last
+    # of them must find its cells empty and take plane 2.
+    case.step()
+    for _ in range(100):
+        case.frame([], start_blank=0, end_blank=1, drain=False, wait=False)
+    assert labels(case.frame([row])) == {2}
+    case.read(pm.STATUS)
+    case.read(COUNTER["FRAMES"])
+    case.read(COUNTER["FRAMES_TRUNCATED"])
+
+    # plane 9 takes the place of plane 2 and must be near the 1000 of the frame before
+    case.step()
+    case.load_planes({(2, 0): (0, 0, 0, 0), (9, 0): (1000, 0, 0, 0)})
+    assert labels(case.frame([row])) == {9}
+    case.step()
+    case.check_counters()
+    return case
+
+
 RUNS = (workload, reset_rst, reset_pixel, reset_datapath, reset_min, reset_spi_bits, r1_meeting, host_pause,
-        id_recycle, coef_reload, r7_truncate, tolerance)
+        id_recycle, coef_reload, r7_truncate, tolerance, short_lines, short_frames)
 
 
 def main():

@@ -73,10 +73,11 @@ gaps there can lose an event.
 Host port
 ---------
 
-``host_clk`` is ``core_clk`` divided by two. It is held low while the core is
-in reset. The chip changes ``host_data``, ``host_valid`` and ``host_fs`` after
-a rising edge of ``host_clk``, and the host samples them at the next rising
-edge. A word is transferred at every rising edge at which ``host_valid`` is 1.
+``host_clk`` is ``core_clk`` divided by two. It is held low during ``rst_n``
+and runs during the soft resets. The chip changes ``host_data``,
+``host_valid`` and ``host_fs`` after a rising edge of ``host_clk``, and the
+host samples them at the next rising edge. A word is transferred at every
+rising edge at which ``host_valid`` is 1.
 
 Each peak gives three words in this order, which a host pause may split but
 never reorder:
@@ -125,8 +126,14 @@ edges        content
   period: read data bit 15 is launched at edge 23 and bit 0 at edge 38, and the
   host samples bit 15 - (k - 24) at edge k. ``spi_miso`` is 0 outside the data
   bits and while ``spi_cs_n`` is high.
-- A write takes effect when edge 31 has been received. A frame that ends early
-  has no effect, and bits after the last one are ignored.
+- A read acts once edge 15 has been received, so a read of a _LO counter that
+  ends early still latches its _HI. A write acts only once edge 31 has been
+  received. A read that ends before edge 15 and a write that ends before edge
+  31 have no effect, and bits after the last one are ignored.
+- A write reaches the register file at the fourth rising edge of ``core_clk``
+  after edge 31, or the fifth when the request synchronizer resolves late.
+  TOLERANCE and the two soft resets of CONTROL change one ``core_clk`` edge
+  later.
 - ``spi_cs_n`` must stay high for at least 80 ns between frames.
 - A read returns the register's value as it is when the request reaches the
   core, at most 180 ns after edge 15.
@@ -135,6 +142,7 @@ Registers
 ---------
 
 Registers are 16 bits wide. Unlisted addresses read 0 and ignore writes.
+Bits outside a register's fields ignore writes and read 0.
 
 =============  ====================  ======  ========  ===============================================
 address        name                  access  reset     content
@@ -142,18 +150,24 @@ address        name                  access  reset     content
 0x0000         ID                    R       0x504C    identifies the chip
 0x0001         CONTROL               RW      0x0000    [0] enable, [1] pixel_reset, [2] datapath_reset
 0x0002         STATUS                R/W1C   0x0000    [0] fifo_overflow (sticky, write 1 to clear),
-                                                       [1] frame_open (read only)
+                                                       [1] frame_open: a frame that CONTROL.enable
+                                                       accepted is open at the core (read only)
 0x0003         THRESHOLD             RW      0x0020    [7:0] pixel threshold T
 0x0004         W_MIN                 RW      0x0000    smallest inverse depth of a candidate
 0x0005         W_MAX                 RW      0xFFFF    largest inverse depth of a candidate
 0x0006         TOLERANCE             RW      0x0010    [7:0] continuity tolerance
 0x0007         VOTE_MARGIN           RW      0x0008    [5:0] vote count that resolves a segment
-0x0008         COUNTER_CLEAR         W       -         writing any value clears every counter
+0x0008         COUNTER_CLEAR         W       -         writing any value clears every counter,
+                                                       reads 0
 0x0010-0x001F  (reserved)            R       0x0000    per-plane tolerances, planned
 0x0020         PEAKS_TESTED_LO       R       0         peaks issued to the tester, bits 15:0
-0x0021         PEAKS_TESTED_HI       R       0         bits 31:16, as latched by the last read of _LO
+0x0021         PEAKS_TESTED_HI       R       0         bits 31:16, as latched by the last read of _LO,
+                                                       0 after ``rst_n`` or COUNTER_CLEAR until _LO is
+                                                       read
 0x0022         BUSY_CYCLES_LO        R       0         tester issue cycles, bits 15:0
-0x0023         BUSY_CYCLES_HI        R       0         bits 31:16, as latched by the last read of _LO
+0x0023         BUSY_CYCLES_HI        R       0         bits 31:16, as latched by the last read of _LO,
+                                                       0 after ``rst_n`` or COUNTER_CLEAR until _LO is
+                                                       read
 0x0024         PEAKS_DROPPED         R       0         peaks beyond 16 in a row or refused by the queue
 0x0025         FIFO_OVERFLOWS        R       0         rows cut by a full pixel FIFO
 0x0026         IDS_EXHAUSTED         R       0         peaks labeled alone for want of an id
@@ -165,19 +179,28 @@ address        name                  access  reset     content
 
 - Counters are 16 bits (32 for the tested and busy counts) and saturate. They
   are cleared by ``rst_n`` and by COUNTER_CLEAR, and kept by the soft resets.
-- ``peak_interval_cycles`` = BUSY_CYCLES / PEAKS_TESTED is 16 / LANES.
-- CONTROL.enable is sampled at each frame start. The two reset bits hold their
-  part of the chip in reset while they are 1.
+- ``peak_interval_cycles`` = BUSY_CYCLES / PEAKS_TESTED is 16 / LANES. A
+  COUNTER_CLEAR or a datapath reset that lands within a peak's issue cycles can
+  leave BUSY_CYCLES up to 16/LANES - 1 away from 16/LANES x PEAKS_TESTED.
+- CONTROL.enable is sampled as each frame start reaches the core. A written
+  value applies to a frame whose ``cam_fv`` is first sampled high 2
+  ``core_clk`` cycles or more after edge 31 of the write, and a frame that
+  starts closer to the write may take the old or the new value. The two reset
+  bits hold their part of the chip in reset while they are 1.
+- A write of THRESHOLD, W_MIN, W_MAX, TOLERANCE or VOTE_MARGIN during a frame
+  takes effect from a pixel, plane or peak that depends on SPI timing, so a
+  host changes them between frames.
 
 Coefficient window
 ~~~~~~~~~~~~~~~~~~
 
 Address 0x4000 + plane * 256 + band * 4 + index holds coefficient a (index
 0), b (1), c (2) or d (3) of that plane and band. Writes of a, b and c go to a
-staging register shared by all planes. A write of d writes the whole word {d,
-staged c, staged b, staged a} to the plane's SRAM at once. A read returns the
-field of the word stored in the SRAM, not the staging register. The SRAMs are
-not cleared by any reset: the host loads every band that its frames use.
+staging register. A write of d writes the whole word {d, staged c, staged b,
+staged a} to the plane's SRAM at once. The staging register keeps its values
+after a write of d and serves every plane and band. A read returns the field
+of the word stored in the SRAM, not the staging register. The SRAMs are not
+cleared by any reset: the host loads every band that its frames use.
 
 Meeting rules
 -------------
@@ -221,9 +244,12 @@ reset that ends           first access
                           ignored; one that starts after ``spi_cs_n`` has been high for 80 ns
                           is served. Camera frames are ignored until CONTROL.enable is set.
                           ``host_valid`` is 0.
-``CONTROL.pixel_reset``   A frame whose ``cam_fv`` rises within 4 ``cam_pclk`` cycles of the
-                          clearing write is dropped whole; later frames are processed. SPI is
-                          served normally.
+``CONTROL.pixel_reset``   Counted from edge 31 of the write that clears the bit, a frame whose
+                          ``cam_fv`` is first sampled high within 4 ``core_clk`` cycles plus
+                          4 ``cam_pclk`` cycles is dropped whole, and one first sampled high
+                          6 ``core_clk`` cycles plus 7 ``cam_pclk`` cycles or more later is
+                          processed. In between, either can happen. At 133 MHz and 100 MHz
+                          the two bounds are 70 ns and 115 ns. SPI is served normally.
 ``CONTROL.datapath_reset`` As for the pixel reset; the first frame is scored against an empty
                           map, and the host port starts with word 0 of the next peak.
 ``spi_cs_n`` rising       The next frame is decoded from its first bit, even when it starts

@@ -219,7 +219,8 @@ rows with peaks occupy a slot. After the close step at the end of row r, the
 held rows are visited in row order:
 
 - F is the smallest first_row of the unresolved roots in cur (r+1 when there
-  are none).
+  are none). F takes each root's current state, so a root that a later peak of
+  the row resolved holds no row back.
 - A held row q < F is released.
 - A held row q >= F with q <= r - 30 is forced: every unresolved root in cur
   whose first_row <= q is resolved with the vote that it has then (frozen), and
@@ -274,6 +275,10 @@ the write buffer's bands from floor(R/16) up are marked not valid, since only
 the bands below are complete. The swap at the next frame start follows as
 usual.
 
+A frame that is open when the datapath reset is set is lost, and is counted in
+neither ``FRAMES`` nor ``FRAMES_TRUNCATED``. The same holds for a frame whose
+end marker has not yet left the extractor.
+
 Units
 -----
 
@@ -285,10 +290,11 @@ One 18-bit entry per clock is written into a 16-entry asynchronous FIFO with
 Gray pointers and two-flop synchronizers: a pixel pair, a line end, a frame
 start or a frame end. The core side reads one entry per cycle, which is 266
 Mpixel/s against the camera's 200 Mpixel/s. A full FIFO drops the rest of that
-row, sets ``STATUS.fifo_overflow`` and counts in ``FIFO_OVERFLOWS``. Markers
-are never dropped: a marker that finds the FIFO full waits in a holding
-register. The core side reads faster than the camera writes, so the FIFO fills
-only when the core is stopped.
+row, sets ``STATUS.fifo_overflow`` and counts in ``FIFO_OVERFLOWS``. A marker
+that finds the FIFO full waits in a holding register of one entry. The core
+side reads faster than the camera writes, so the FIFO fills only when the core
+is stopped. ``core_clk`` may stop while the camera ends at most one line, and
+no frame starts or ends in that time. After more, the result is free.
 
 Peak extractor and peak queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

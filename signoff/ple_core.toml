@@ -159,4 +159,4 @@ reason = "pixel-side reset request: it asserts both stages of the pixel reset sy
 scheme = "other"
 from = ["u_clocks.u_core_rst_sync.sync_q"]
 to = ["u_spi.*"]
-reason = "the core reset holds the SPI shift logic asynchronously; it is released only while spi_sclk is stopped, because the SPI logic also waits for spi_cs_n high after reset"
+reason = "the core reset can be released while a frame runs spi_sclk, so the bit count, shift register and read flag may take either value then. They act only through frame_valid_q, which takes armed_at_spi, and that stays 0 until the core has seen spi_cs_n high after the reset. Every other flop that the reset releases has its reset value at its D input"

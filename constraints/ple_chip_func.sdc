@@ -49,8 +49,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-source /opt/signoff/sdc.tcl
-
 # CAMERA
 # The camera is source synchronous, and its budget holds at the pins (the port
 # plan's "input 1.0 / 4.0 ns at the pin"): data and cam_pclk leave the camera
@@ -75,12 +73,14 @@ set_input_delay -clock clk_host_out -max 9.8 [get_ports host_ready]
 set_input_delay -clock clk_host_out -min 0.0 [get_ports host_ready]
 
 # SPI
+# The budget is given at the pins, so it counts from spi_sclk at its pin. From
+# the mean clk_spi arrival it would leave out the pad and the core's SPI tree,
+# which hid hold misses at the inputs.
 set spi_budget [expr {0.45 * 40.0}]
-set spi_outside [at_mean_arrival clk_spi]
-set_input_delay {*}$spi_outside -max $spi_budget [get_ports {spi_cs_n spi_mosi}]
-set_input_delay {*}$spi_outside -min 0.0 [get_ports {spi_cs_n spi_mosi}]
-set_output_delay {*}$spi_outside -max $spi_budget [get_ports spi_miso]
-set_output_delay {*}$spi_outside -min 0.0 [get_ports spi_miso]
+set_input_delay -clock clk_spi -max $spi_budget [get_ports {spi_cs_n spi_mosi}]
+set_input_delay -clock clk_spi -min 0.0 [get_ports {spi_cs_n spi_mosi}]
+set_output_delay -clock clk_spi -max $spi_budget [get_ports spi_miso]
+set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
 
 # spi_cs_n also reaches the core's two-flop synchronizer on clk_core, which
 # holds the SPI logic in reset. As in the core's constraints, that crossing is

@@ -38,14 +38,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-source /opt/signoff/sdc.tcl
-
 # SCAN PORTS
-# Every data port takes 40% of the scan period each way.
+# Every data port takes 40% of the scan period each way, counted from scan_clk
+# at its pin. From the mean clk_scan arrival it would leave out the pad and the
+# core's scan tree, which hid hold misses at the inputs.
 set scan_budget [expr {0.40 * 40.0}]
-set scan_outside [at_mean_arrival clk_scan]
 set data_inputs [get_ports {cam_data[*] cam_lv cam_fv host_ready spi_cs_n spi_mosi rst_n}]
-set_input_delay {*}$scan_outside -max $scan_budget $data_inputs
-set_input_delay {*}$scan_outside -min 0.0 $data_inputs
-set_output_delay {*}$scan_outside -max $scan_budget [all_outputs]
-set_output_delay {*}$scan_outside -min 0.0 [all_outputs]
+set_input_delay -clock clk_scan -max $scan_budget $data_inputs
+set_input_delay -clock clk_scan -min 0.0 $data_inputs
+set_output_delay -clock clk_scan -max $scan_budget [all_outputs]
+set_output_delay -clock clk_scan -min 0.0 [all_outputs]

@@ -22,9 +22,8 @@ read_sdc constraints/ple_chip_$mode.sdc
 flat_inner_constraints $mode
 if {$signoff_views} { set_propagated_clock [all_clocks] }
 
-# The SDC asks for clock arrivals as it is read, and the timer keeps each
-# net's reduced model from then on, which a later load or drive would not
-# reach. The parasitics are read again once every constraint stands, as the
+# A load or drive set after the parasitics is timed wrongly until they are
+# read again, so they are read again once every constraint stands, as the
 # sign-off sessions do.
 if {$::env(FLAT_SPEF) ne ""} { read_spef $::env(FLAT_SPEF) }
 set_operating_conditions -analysis_type on_chip_variation

@@ -46,13 +46,12 @@ proc flat_inner_constraints {mode} {
   set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_host]
 
   # The camera data inputs carry the scan inputs (cam_data[7:0]) in shift
-  # mode. In functional mode they reach clk_core registers only at the scan
-  # data pins of the chain heads,
-  # which scan_en = 0 deselects inside the cell. The timer keeps those checks,
-  # since they carry no condition, and the camera budget counts from the mean
-  # clk_pix arrival at the registers, so the crossing bound above, which
-  # ignores clock latency for a register launch, would take in the whole
-  # clk_pix tree. Shift mode times these paths.
+  # mode. In functional mode they reach clk_core registers only at the chain
+  # heads' scan data pins, which scan_en = 0 deselects inside the cell. The
+  # Liberty gives those checks no scan-enable condition, so the timer keeps
+  # them, and the crossing bound would have to carry the pad and the scan
+  # inputs' hold delay cells on a path that no functional data takes. Shift
+  # mode times these paths against scan_clk.
   set_false_path -from [get_ports {cam_data[*]}] -to [get_pins u_core/*/SCD]
 
   # spi_cs_n also reaches a core synchronizer. The bound is the chip's SPI

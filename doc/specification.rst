@@ -400,9 +400,15 @@ Rates and sizes
   most from the extractor.
 - Tester: 16/``LANES`` cycles per peak. ``LANES`` is 2, the value that came
   nearest the planned cell count at the first synthesis, so a full row of 16
-  peaks takes 128 core cycles, well inside the line time. Lines 6 px apart at
-  200 Mpixel/s give one peak every 4 core cycles (30 ns), which only 4 lanes
-  sustain within a row; with 2 lanes the 16-entry peak queue holds the burst.
+  peaks takes 128 core cycles, well inside the line time. Peaks 6 px apart at
+  200 Mpixel/s give one every 4 core cycles (30 ns), which only 4 lanes
+  sustain within a row; with 2 lanes the peak queue holds the burst.
+- A row also takes 6 core cycles beyond its peaks, so a row of 16 peaks needs
+  134 core cycles. Lines of such rows are held at a period of 101
+  ``cam_pclk`` cycles (134.7 core cycles) or more. At 100 (133.3) the queue
+  fills, and the refused peaks count in ``PEAKS_DROPPED``. Testbench sweeps
+  of 40 to 480 rows gave these figures, and in 40-row frames rows of packed
+  peaks are refused at 100 while spread ones are not.
 - Host: 3 words per peak at 66.5 MHz, 6 core cycles per peak, 96 per full row.
 - Segment ids: at most 16 roots are open at once; closed ids stay until their
   peaks are sent, so 255 ids cover 30 held rows at the usual 16 new segments

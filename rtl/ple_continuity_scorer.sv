@@ -213,7 +213,7 @@ module ple_continuity_scorer
             valid_a <= 64'd1 << score_band;
           end
           fill_band <= score_band;
-          fill_open <= 1'b1;
+          fill_open <= !score_u[MARKER_LAST_ROW_BIT];
         end
         KIND_ROW_END: begin
           if (score_u[MARKER_OPENS_BIT]) begin
@@ -225,14 +225,15 @@ module ple_continuity_scorer
               valid_b[score_band] <= 1'b1;
             end
           end
-          if (score_row == 10'h3FF) begin
+          if (score_u[MARKER_LAST_ROW_BIT]) begin
             fill_open <= 1'b0;
           end
         end
         KIND_FRAME_END: begin
-          // A truncated frame drops the band that was still filling. A frame end merged with
-          // empty rows that opened a band leaves that band not valid already.
-          if (score_truncated && fill_open && !score_u[MARKER_OPENS_BIT]) begin
+          // A truncated frame drops the band that was still filling. A frame end merged over
+          // empty rows that opened a band has left that band not valid, and one merged over the
+          // end of row 1023 has none filling.
+          if (score_truncated && fill_open && !score_u[MARKER_OPENS_BIT] && !score_u[MARKER_LAST_ROW_BIT]) begin
             if (read_buffer) begin
               valid_a[fill_band] <= 1'b0;
             end else begin

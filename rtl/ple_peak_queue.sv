@@ -49,6 +49,7 @@ module ple_peak_queue
   logic [15:0] write_entry;
   logic [15:0] write_row;
   logic [15:0] write_band;
+  logic [15:0] write_last;
   logic [15:0] write_end;
   logic       merge_row_end;
   logic       merge_frame_end;
@@ -70,14 +71,15 @@ module ple_peak_queue
   assign push_marker = push_valid & (push_kind != KIND_PEAK);
 
   // MARKER FIELDS
-  // Markers carry the band that they open in u, and row ends whether their row queued a peak.
+  // Markers carry the band that they open in u, row ends whether their row queued a peak, and
+  // whether row 1023 has ended.
   assign opens_band = push_row[3:0] == 4'hF && push_row[9:4] != 6'h3F;
   assign opened_band = push_row[9:4] + 6'd1;
 
   always_comb begin
     push_item = '{kind: push_kind, row: push_row, u: push_u, truncated: push_truncated};
     case (push_kind)
-      KIND_ROW_END: push_item.u = {7'd0, ~peak_since_marker_q, opens_band, opened_band};
+      KIND_ROW_END: push_item.u = {6'd0, push_row == 10'h3FF, ~peak_since_marker_q, opens_band, opened_band};
       KIND_FRAME_START: push_item.u = {8'd0, 1'b1, 6'd0};
       KIND_FRAME_END: push_item.u = '0;
       default: begin
@@ -107,6 +109,7 @@ module ple_peak_queue
       write_row[i] = write_entry[i] ||
                      (((merge_row_end && tail.kind == KIND_ROW_END) || merge_frame_end) && tail_index == 4'(i));
       write_band[i] = write_entry[i] || (merge_row_end && opens_band && tail_index == 4'(i));
+      write_last[i] = write_entry[i] || (merge_row_end && tail_index == 4'(i));
       write_end[i] = write_entry[i] || (merge_frame_end && tail_index == 4'(i));
     end
   end
@@ -129,7 +132,11 @@ module ple_peak_queue
     end else begin
       for (int i = 0; i < 16; i++) begin
         if (write_entry[i]) begin
-          memory_q[i].u[14:MARKER_OPENS_BIT+1] <= push_item.u[14:MARKER_OPENS_BIT+1];
+          memory_q[i].u[14:MARKER_LAST_ROW_BIT+1] <= push_item.u[14:MARKER_LAST_ROW_BIT+1];
+          memory_q[i].u[MARKER_EMPTY_BIT] <= push_item.u[MARKER_EMPTY_BIT];
+        end
+        if (write_last[i]) begin
+          memory_q[i].u[MARKER_LAST_ROW_BIT] <= push_item.u[MARKER_LAST_ROW_BIT];
         end
         if (write_row[i]) begin
           memory_q[i].row <= push_item.row;

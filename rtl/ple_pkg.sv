@@ -23,6 +23,7 @@ package ple_pkg;
   localparam logic [1:0] KIND_FRAME_END = 2'd3;
 
   // MARKER FIELDS IN U
+  localparam int MARKER_LAST_ROW_BIT = 8;               // row 1023 has ended
   localparam int MARKER_EMPTY_BIT = 7;                  // row end of a row that queued no peak
   localparam int MARKER_OPENS_BIT = 6;                  // a band opens, u[5:0] is its number
 

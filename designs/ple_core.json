@@ -79,9 +79,7 @@
       "+test=id_recycle",
       "+test=coef_reload",
       "+test=r7_truncate",
-      "+test=tolerance",
-      "+test=short_lines",
-      "+test=short_frames"
+      "+test=tolerance"
     ],
     "instance": "dut.u_core"
   },

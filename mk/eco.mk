@@ -9,7 +9,7 @@ ECO_OLD_CASES := $(ECO_BUILD)/cases
 ECO_BENCH := $(ECO_BUILD)/bench
 ECO_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 ECO_OLD_RUNS := workload reset_rst reset_pixel reset_datapath reset_min reset_spi_bits r1_meeting host_pause \
-  id_recycle coef_reload r7_truncate tolerance short_lines short_frames
+  id_recycle coef_reload r7_truncate tolerance
 ECO_NEW_RUNS := eco_entries eco_outer eco_soft_reset eco_first_access eco_window eco_sweep
 
 .PHONY: eco-rtl eco-cases eco-bench-build eco-bench eco-bench-bad eco-synth

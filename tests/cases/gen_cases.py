@@ -1945,6 +1945,16 @@ def r7_truncate():
     case.frame(noise)
     case.step()
     case.check_counters()
+
+    # Short lines and frames, whose markers the core must keep at any rate, from reset
+    case.step()
+    case.reset_pulse()
+    case.host_ready(1)
+    short_lines(case)
+    short_frames(case)
+    last_row_truncation(case)
+    case.step()
+    case.check_counters()
     return case
 
 # CONTINUITY TOLERANCE
@@ -2040,8 +2050,7 @@ def tolerance():
 
 
 # SHORT LINES AND FRAMES
-def short_lines():
-    case = Case("short_lines", 1414)
+def short_lines(case):
     rng = case.rng
 
     # 200 lines of one pixel pair, one cycle of blanking after each, registers at reset
@@ -2083,14 +2092,12 @@ def short_lines():
         case.frame(rows, row_blanks={row: blank for row in range(4, 204)})
     case.step()
     case.check_counters()
-    return case
 
 
-def short_frames():
+def short_frames(case):
     # Band 0 holds two planes of constant w, plane 2 at 1000 and plane 5 at 1200, and
     # VOTE_MARGIN 1 labels each peak with its best plane. A peak takes plane 2 in an empty
     # cell and plane 5 in a cell that holds 1200.
-    case = Case("short_frames", 1515)
     rng = case.rng
     case.step()
     case.configure(W_MIN=900, W_MAX=1300, VOTE_MARGIN=1)
@@ -2128,11 +2135,48 @@ def short_frames():
     assert labels(case.frame([row])) == {9}
     case.step()
     case.check_counters()
-    return case
+
+
+def last_row_truncation(case):
+    # A frame of 1024 one-cycle lines but row 1022, which holds 16 peaks in band 63, is
+    # truncated by the pixel reset just after row 1023 has ended, while the queue still
+    # holds row 1022's peaks behind that row end. Truncation after 1024 rows drops no band,
+    # so the next frame's peaks in band 63 must find plane 5's 1200 there and take plane 5,
+    # and not plane 2, which wins an empty cell by its number.
+    rng = case.rng
+    case.step()
+    case.configure(W_MIN=900, W_MAX=1300, VOTE_MARGIN=1)
+    words = {(plane, 63): (0, 0, 0, 0) for plane in range(pm.PLANES)}
+    words[(5, 63)] = (1200, 0, 0, 0)
+    case.load_planes(words, staged=True)
+    case.write(pm.CONTROL, pm.CONTROL_ENABLE)
+    dense = blank_row(110)
+    for index in range(16):
+        add_spot(dense, 10.0 + 6.0 * index + rng.uniform(-0.2, 0.2), 200)
+    rows = [blank_row(2)] * 1022 + [dense, blank_row(2)]
+    row_blanks = {row: 1 for row in range(1021)}
+    row_blanks.update({1021: 400, 1022: 1, 1023: 3000})
+
+    def truncate():
+        case.wait_row(1021, 352)
+        case.write(pm.CONTROL, pm.CONTROL_ENABLE | pm.CONTROL_PIXEL_RESET)
+
+    case.start_camera(case.descriptor(rows, blank=1, start_blank=2, row_blanks=row_blanks))
+    case.expect_words(case.model.frame(rows, after_row=lambda model, row: truncate() if row == 1023 else None))
+    case.wait_camera()
+    case.write(pm.CONTROL, pm.CONTROL_ENABLE)
+    case.wait(1000.0)
+    case.drain()
+    case.read(COUNTER["FRAMES_TRUNCATED"])
+
+    case.step()
+    case.load_planes({(2, 63): (1000, 0, 0, 0)})
+    words = case.frame([blank_row(2)] * 1008 + [dense] * 2, blank=1, start_blank=2, row_blanks={1007: 400, 1008: 400})
+    assert {peak["label"] for peak in pm.decode(words)} == {5}
 
 
 RUNS = (workload, reset_rst, reset_pixel, reset_datapath, reset_min, reset_spi_bits, r1_meeting, host_pause,
-        id_recycle, coef_reload, r7_truncate, tolerance, short_lines, short_frames)
+        id_recycle, coef_reload, r7_truncate, tolerance)
 
 
 def main():

@@ -208,3 +208,35 @@ interface and in eco/README.rst.
      - low
      - Two ``sg13g2_mux4_1`` and one ``sg13g2_mux2_1`` per bit, two levels.
      - Text fix. Synthesis of the patched RTL maps the choice itself.
+
+Review of the marker merging in the peak queue
+----------------------------------------------
+
+The peak queue's marker merging changes what the scorer and linker receive,
+so it was reviewed after the change by a reviewer who had no part in it and
+got the requirements, the specification and the RTL. Every finding came with
+a failing run of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - A frame of 1024 rows, row 1022 with peaks in band 63 and row 1023
+       empty, truncated by the pixel reset just after row 1023 ends while
+       row 1022's peaks are still queued. The frame end replaces row 1023's
+       row end, the scorer never sees the end of row 1023, which closes the
+       filling band, and it marks band 63 not valid. The next frame's peaks
+       in band 63 are scored against empty cells (label 2, depth 16777 where
+       the specification gives label 5 and depth 13981).
+     - medium
+     - Row ends carry whether row 1023 has ended, through every merge, and
+       the scorer closes the filling band on that flag at a row end, a frame
+       start or a frame end.
+     - Run ``r7_truncate`` (its last scene), seen to fail on the RTL before
+       the fix.

@@ -28,44 +28,41 @@ module ple_peak_queue
   // A peak needs six free entries: its row end and four frame markers fit behind it after merging
   localparam logic [4:0] PEAK_LIMIT = 5'd10;
 
-  item_t      memory_q [16];
-  logic [4:0] write_pointer_q;
-  logic [4:0] read_pointer_q;
-  logic       peak_since_marker_q;
-  logic [4:0] used;
-  logic       empty;
-  logic       load;
-  item_t      head;
-  item_t      tail;
-  logic [1:0] before_tail_kind;
-  logic [1:0] third_tail_kind;
-  logic       tail_stays;
-  logic       push_peak;
-  logic       push_marker;
-  logic       opens_band;
-  logic [5:0] opened_band;
-  item_t      push_item;
-  logic [3:0] tail_index;
+  item_t       memory_q [16];
+  logic [15:0] write_select_q;      // one-hot of the next entry to write
+  logic [3:0]  read_pointer_q;
+  logic [4:0]  used_q;
+  logic [1:0]  tail_kind_q;         // kinds of the last three entries written
+  logic        tail_empty_q;
+  logic [1:0]  before_tail_kind_q;
+  logic [1:0]  third_tail_kind_q;
+  logic        peak_since_marker_q;
+  logic [15:0] tail_select;
+  logic        empty;
+  logic        load;
+  item_t       head;
+  logic        tail_stays;
+  logic        push_peak;
+  logic        push_marker;
+  logic        opens_band;
+  logic [5:0]  opened_band;
+  item_t       push_item;
   logic [15:0] write_entry;
   logic [15:0] write_row;
   logic [15:0] write_band;
   logic [15:0] write_last;
   logic [15:0] write_end;
-  logic       merge_row_end;
-  logic       merge_frame_end;
-  logic       drop_empty_frame;
-  logic       merged;
-  logic       accept;
+  logic        merge_row_end;
+  logic        merge_frame_end;
+  logic        drop_empty_frame;
+  logic        merged;
+  logic        accept;
 
-  assign used = write_pointer_q - read_pointer_q;
-  assign empty = used == 5'd0;
+  assign tail_select = {write_select_q[0], write_select_q[15:1]};
+  assign empty = used_q == 5'd0;
   assign load = ~empty & (~queue_valid | queue_pop);
-  assign head = memory_q[read_pointer_q[3:0]];
-  assign tail_index = write_pointer_q[3:0] - 4'd1;
-  assign tail = memory_q[tail_index];
-  assign before_tail_kind = memory_q[write_pointer_q[3:0] - 4'd2].kind;
-  assign third_tail_kind = memory_q[write_pointer_q[3:0] - 4'd3].kind;
-  assign tail_stays = used >= 5'd2;
+  assign head = memory_q[read_pointer_q];
+  assign tail_stays = used_q >= 5'd2;
 
   assign push_peak = push_valid & (push_kind == KIND_PEAK);
   assign push_marker = push_valid & (push_kind != KIND_PEAK);
@@ -93,24 +90,24 @@ module ple_peak_queue
   // leave the tester, scorer and linker in the state that the separate markers would. A merge
   // writes only the fields that change, from the pushed item.
   assign merge_row_end = push_valid && push_kind == KIND_ROW_END && tail_stays &&
-                         ((tail.kind == KIND_ROW_END && tail.u[MARKER_EMPTY_BIT]) || tail.kind == KIND_FRAME_START);
+                         ((tail_kind_q == KIND_ROW_END && tail_empty_q) || tail_kind_q == KIND_FRAME_START);
   assign merge_frame_end = push_valid && push_kind == KIND_FRAME_END && tail_stays &&
-                           tail.kind == KIND_ROW_END && tail.u[MARKER_EMPTY_BIT];
-  assign drop_empty_frame = push_valid && push_kind == KIND_FRAME_END && used >= 5'd3 &&
-                            tail.kind == KIND_FRAME_START && before_tail_kind == KIND_FRAME_END &&
-                            third_tail_kind == KIND_FRAME_START;
+                           tail_kind_q == KIND_ROW_END && tail_empty_q;
+  assign drop_empty_frame = push_valid && push_kind == KIND_FRAME_END && used_q >= 5'd3 &&
+                            tail_kind_q == KIND_FRAME_START && before_tail_kind_q == KIND_FRAME_END &&
+                            third_tail_kind_q == KIND_FRAME_START;
   assign merged = merge_row_end | merge_frame_end | drop_empty_frame;
-  assign accept = push_valid & ~merged & (push_peak ? used <= PEAK_LIMIT : ~used[4]);
+  assign accept = push_valid & ~merged & (push_peak ? used_q <= PEAK_LIMIT : ~used_q[4]);
 
   // Each field has one write enable an entry and always takes the pushed item
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      write_entry[i] = accept && write_pointer_q[3:0] == 4'(i);
+      write_entry[i] = accept && write_select_q[i];
       write_row[i] = write_entry[i] ||
-                     (((merge_row_end && tail.kind == KIND_ROW_END) || merge_frame_end) && tail_index == 4'(i));
-      write_band[i] = write_entry[i] || (merge_row_end && opens_band && tail_index == 4'(i));
-      write_last[i] = write_entry[i] || (merge_row_end && tail_index == 4'(i));
-      write_end[i] = write_entry[i] || (merge_frame_end && tail_index == 4'(i));
+                     (((merge_row_end && tail_kind_q == KIND_ROW_END) || merge_frame_end) && tail_select[i]);
+      write_band[i] = write_entry[i] || (merge_row_end && opens_band && tail_select[i]);
+      write_last[i] = write_entry[i] || (merge_row_end && tail_select[i]);
+      write_end[i] = write_entry[i] || (merge_frame_end && tail_select[i]);
     end
   end
 
@@ -120,8 +117,13 @@ module ple_peak_queue
       for (int i = 0; i < 16; i++) begin
         memory_q[i] <= '0;
       end
-      write_pointer_q <= '0;
+      write_select_q <= 16'd1;
       read_pointer_q <= '0;
+      used_q <= '0;
+      tail_kind_q <= KIND_PEAK;
+      tail_empty_q <= 1'b0;
+      before_tail_kind_q <= KIND_PEAK;
+      third_tail_kind_q <= KIND_PEAK;
       peak_since_marker_q <= 1'b0;
       peak_refused <= 1'b0;
       queue_valid <= 1'b0;
@@ -135,14 +137,14 @@ module ple_peak_queue
           memory_q[i].u[14:MARKER_LAST_ROW_BIT+1] <= push_item.u[14:MARKER_LAST_ROW_BIT+1];
           memory_q[i].u[MARKER_EMPTY_BIT] <= push_item.u[MARKER_EMPTY_BIT];
         end
-        if (write_last[i]) begin
-          memory_q[i].u[MARKER_LAST_ROW_BIT] <= push_item.u[MARKER_LAST_ROW_BIT];
-        end
         if (write_row[i]) begin
           memory_q[i].row <= push_item.row;
         end
         if (write_band[i]) begin
           memory_q[i].u[MARKER_OPENS_BIT:0] <= push_item.u[MARKER_OPENS_BIT:0];
+        end
+        if (write_last[i]) begin
+          memory_q[i].u[MARKER_LAST_ROW_BIT] <= push_item.u[MARKER_LAST_ROW_BIT];
         end
         if (write_end[i]) begin
           memory_q[i].kind <= push_item.kind;
@@ -150,11 +152,24 @@ module ple_peak_queue
         end
       end
 
+      // The dropped frame start leaves a frame end behind a frame start at the tail. The kind
+      // before them is not needed again until two more entries have been written.
       if (accept) begin
-        write_pointer_q <= write_pointer_q + 5'd1;
+        write_select_q <= {write_select_q[14:0], write_select_q[15]};
+        tail_kind_q <= push_kind;
+        tail_empty_q <= push_item.u[MARKER_EMPTY_BIT];
+        before_tail_kind_q <= tail_kind_q;
+        third_tail_kind_q <= before_tail_kind_q;
+      end else if (merge_frame_end) begin
+        tail_kind_q <= KIND_FRAME_END;
       end else if (drop_empty_frame) begin
-        write_pointer_q <= write_pointer_q - 5'd1;
+        write_select_q <= tail_select;
+        tail_kind_q <= KIND_FRAME_END;
+        tail_empty_q <= 1'b0;
+        before_tail_kind_q <= KIND_FRAME_START;
+        third_tail_kind_q <= KIND_PEAK;
       end
+      used_q <= used_q + 5'(accept) - 5'(drop_empty_frame) - 5'(load);
 
       if (push_marker) begin
         peak_since_marker_q <= 1'b0;
@@ -165,7 +180,7 @@ module ple_peak_queue
       peak_refused <= push_peak & ~accept;
       if (load) begin
         {queue_kind, queue_row, queue_u, queue_truncated} <= head;
-        read_pointer_q <= read_pointer_q + 5'd1;
+        read_pointer_q <= read_pointer_q + 4'd1;
         queue_valid <= 1'b1;
       end else if (queue_pop) begin
         queue_valid <= 1'b0;
@@ -177,7 +192,9 @@ module ple_peak_queue
   always_ff @(posedge clk) begin
     if (rst_n) begin
       markers_never_refused: assert (!(push_marker && !accept && !merged));
-      merges_keep_tail: assert (!((merge_row_end || merge_frame_end) && load && used == 5'd1));
+      merges_keep_tail: assert (!((merge_row_end || merge_frame_end) && load && used_q == 5'd1));
+      used_in_range: assert (used_q <= 5'd16);
+      one_write_select: assert (write_select_q != 16'd0 && (write_select_q & (write_select_q - 16'd1)) == 16'd0);
     end
   end
 

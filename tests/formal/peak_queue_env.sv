@@ -67,7 +67,7 @@ module peak_queue_env
   // The check must reach a full queue, or it proves nothing
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      cover (u_queue.used == 5'd16);
+      cover (u_queue.used_q == 5'd16);
     end
   end
 

@@ -326,7 +326,7 @@ of their own (its row end, a frame end, a frame start, a frame end and a frame
 start), and the six entries that a peak leaves free hold them. The queue's
 assertions check that no marker is refused, and a bounded model check (``make
 formal-queue``) holds the queue to that for any stream that the extractor can
-push, up to 40 cycles from reset.
+push, up to 64 cycles from reset.
 
 Plane tester
 ~~~~~~~~~~~~

@@ -182,7 +182,7 @@ test-netlist-equiv-bad:
 	done
 
 # PEAK QUEUE
-# A bounded model check of the peak queue: up to 40 cycles from reset, under
+# A bounded model check of the peak queue: up to 64 cycles from reset, under
 # any stream that the extractor can push and any pops, every marker is taken.
 # The cover task must reach a full queue. The bad case lets a peak in at 11
 # used entries, one more than the queue allows, and must fail.
@@ -197,7 +197,7 @@ formal-queue:
 	cp $(FORMAL_QUEUE_FILES) $(FORMAL_QUEUE)/good/
 	cd $(FORMAL_QUEUE)/good && sby -f peak_queue.sby bmc cover > sby.log 2>&1; \
 	  grep -q "^PASS" peak_queue_bmc/status && grep -q "^PASS" peak_queue_cover/status || { tail -5 sby.log; exit 1; }
-	echo "FORMAL QUEUE PASS: bmc to depth 40, cover reached a full queue"
+	echo "FORMAL QUEUE PASS: bmc to depth 64, cover reached a full queue"
 
 test-formal-queue-bad:
 	rm -rf $(FORMAL_QUEUE)/bad

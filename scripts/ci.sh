@@ -55,6 +55,8 @@ step eco_bench_bad_inputs make eco-bench-bad
 step four_state make four-state
 step four_state_bad_input make test-four-state-bad
 step netlist_equiv_bad_inputs make test-netlist-equiv-bad
+step formal_queue make formal-queue
+step formal_queue_bad_input make test-formal-queue-bad
 
 # FLOW OF PLE_CORE TO GLOBAL PLACEMENT
 step core_flow make ci-core NUM_CORES=8

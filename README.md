@@ -140,7 +140,8 @@ bash .ci/run        # installs what it uses, then runs: make ci
 and bad inputs, `signoff run --only lock,design,bench` at both levels, the
 mutants and coverage of ple_core, the ECO bench and its bad inputs, the
 four-state simulation and its failing case, the netlist-equivalence check
-on its small cases (one passes, three must fail), the flow of ple_core through
+on its small cases (one passes, three must fail), the peak queue's bounded
+model check and its failing case, the flow of ple_core through
 global placement with its checks, the floorplan check and its failing cases
 (orientation, outline, fence), the tests of the hand-off scripts and of the
 chip fill, and `signoff run --early` at both levels. It prints one line per

@@ -8,28 +8,28 @@ is in the Charleston-PLE specification.
 Ports
 -----
 
-=================  ===  ============  =========================================
-port               dir  clock         use
-=================  ===  ============  =========================================
-``core_clk``       in   clk_core      core clock, 133 MHz (7.5 ns)
-``rst_n``          in   async         chip reset, active low
-``cam_pclk``       in   clk_pix       pixel clock, 100 MHz
-``cam_data[15:0]`` in   clk_pix       two pixels: [7:0] even column, [15:8] odd
-``cam_lv``         in   clk_pix       line valid
-``cam_fv``         in   clk_pix       frame valid
-``host_clk``       out  clk_host_out  forwarded host clock, core_clk / 2
-``host_data[15:0]``out  clk_host_out  output word
-``host_valid``     out  clk_host_out  a word is presented
-``host_fs``        out  clk_host_out  first word of a frame
-``host_ready``     in   clk_host_out  host can take words
-``spi_sclk``       in   clk_spi       SPI clock, 25 MHz at most, mode 0
-``spi_cs_n``       in   clk_spi       SPI chip select, active low
-``spi_mosi``       in   clk_spi       SPI data in
-``spi_miso``       out  clk_spi       SPI data out
-``scan_clk``       in   clk_scan      scan shift clock, 25 MHz (shift mode)
-``scan_en``        in   static        scan shift enable, 0 in functional mode
-``test_mode``      in   static        test clock select, 0 in functional mode
-=================  ===  ============  =========================================
+===================  ===  ============  =========================================
+port                 dir  clock         use
+===================  ===  ============  =========================================
+``core_clk``         in   clk_core      core clock, 133 MHz (7.5 ns)
+``rst_n``            in   async         chip reset, active low
+``cam_pclk``         in   clk_pix       pixel clock, 100 MHz
+``cam_data[15:0]``   in   clk_pix       two pixels: [7:0] even column, [15:8] odd
+``cam_lv``           in   clk_pix       line valid
+``cam_fv``           in   clk_pix       frame valid
+``host_clk``         out  clk_host_out  forwarded host clock, core_clk / 2
+``host_data[15:0]``  out  clk_host_out  output word
+``host_valid``       out  clk_host_out  a word is presented
+``host_fs``          out  clk_host_out  first word of a frame
+``host_ready``       in   clk_host_out  host can take words
+``spi_sclk``         in   clk_spi       SPI clock, 25 MHz at most, mode 0
+``spi_cs_n``         in   clk_spi       SPI chip select, active low
+``spi_mosi``         in   clk_spi       SPI data in
+``spi_miso``         out  clk_spi       SPI data out
+``scan_clk``         in   clk_scan      scan shift clock, 25 MHz (shift mode)
+``scan_en``          in   static        scan shift enable, 0 in functional mode
+``test_mode``        in   static        test clock select, 0 in functional mode
+===================  ===  ============  =========================================
 
 In shift mode (``test_mode`` = 1, ``scan_en`` = 1) ``cam_data[7:0]`` are the
 scan inputs of chains 0 to 7 and ``host_data[7:0]`` their scan outputs, and
@@ -237,24 +237,24 @@ STATUS set and write-1-to-clear  The new overflow wins.
 First access after each reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-========================  =====================================================================
-reset that ends           first access
-========================  =====================================================================
-``rst_n``                 An SPI frame that starts in the first cycle after ``rst_n`` rises is
-                          ignored; one that starts after ``spi_cs_n`` has been high for 80 ns
-                          is served. Camera frames are ignored until CONTROL.enable is set.
-                          ``host_valid`` is 0.
-``CONTROL.pixel_reset``   Counted from edge 31 of the write that clears the bit, a frame whose
-                          ``cam_fv`` is first sampled high within 4 ``core_clk`` cycles plus
-                          4 ``cam_pclk`` cycles is dropped whole, and one first sampled high
-                          6 ``core_clk`` cycles plus 7 ``cam_pclk`` cycles or more later is
-                          processed. In between, either can happen. At 133 MHz and 100 MHz
-                          the two bounds are 70 ns and 115 ns. SPI is served normally.
-``CONTROL.datapath_reset`` As for the pixel reset; the first frame is scored against an empty
-                          map, and the host port starts with word 0 of the next peak.
-``spi_cs_n`` rising       The next frame is decoded from its first bit, even when it starts
-                          80 ns later.
-========================  =====================================================================
+==========================  =====================================================================
+reset that ends             first access
+==========================  =====================================================================
+``rst_n``                   An SPI frame that starts in the first cycle after ``rst_n`` rises is
+                            ignored; one that starts after ``spi_cs_n`` has been high for 80 ns
+                            is served. Camera frames are ignored until CONTROL.enable is set.
+                            ``host_valid`` is 0.
+``CONTROL.pixel_reset``     Counted from edge 31 of the write that clears the bit, a frame whose
+                            ``cam_fv`` is first sampled high within 4 ``core_clk`` cycles plus
+                            4 ``cam_pclk`` cycles is dropped whole, and one first sampled high
+                            6 ``core_clk`` cycles plus 7 ``cam_pclk`` cycles or more later is
+                            processed. In between, either can happen. At 133 MHz and 100 MHz
+                            the two bounds are 70 ns and 115 ns. SPI is served normally.
+``CONTROL.datapath_reset``  As for the pixel reset; the first frame is scored against an empty
+                            map, and the host port starts with word 0 of the next peak.
+``spi_cs_n`` rising         The next frame is decoded from its first bit, even when it starts
+                            80 ns later.
+==========================  =====================================================================
 
 ECO: per-plane tolerance
 ------------------------

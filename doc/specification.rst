@@ -124,7 +124,7 @@ Continuity score and candidate choice
 - The map value m of a peak is the read buffer's cell for the peak's band and
   cell, or 0 when that band is not valid. m = 0 means an empty cell.
 - Candidates are ranked by a key, and the lowest key is best. With dist =
-  |w - m|, a candidate is near when m is not 0 and dist <= ``TOLERANCE``. A
+  ``|w - m|``, a candidate is near when m is not 0 and dist <= ``TOLERANCE``. A
   near candidate has the key (0, dist, plane) and any other the key (1, 0,
   plane), compared in that order. Near candidates rank first, nearest first,
   and the rest follow by plane number.
@@ -166,7 +166,7 @@ in both sets, with first_row and resolved.
 For each peak of row r, with vote plane = best1's plane when it has a
 candidate:
 
-1. Matches are the prev entries with |u - prev.u| <= 32 (2 px), in column
+1. Matches are the prev entries with ``|u - prev.u|`` <= 32 (2 px), in column
    order.
 2. No match: allocate the lowest free id. The new root gets label = vote plane
    (0 without one), count = 1 with a vote plane else 0, refs = 1, closed = 0,
@@ -457,15 +457,15 @@ clk_scan       port ``scan_clk``                   40 ns    shift
 Resets
 ------
 
-=========================  ======================  ==============================
-reset                      clears                  minimum length
-=========================  ======================  ==============================
-``rst_n`` low              everything              40 ns
-``CONTROL.pixel_reset``    camera port, FIFO       4 clk_pix and 4 clk_core cycles
-``CONTROL.datapath_reset`` every unit but the      4 clk_pix and 4 clk_core cycles
-                           register file and SPI
-``spi_cs_n`` high          SPI shift logic         80 ns between frames
-=========================  ======================  ==============================
+============================  ======================  ==============================
+reset                         clears                  minimum length
+============================  ======================  ==============================
+``rst_n`` low                 everything              40 ns
+``CONTROL.pixel_reset``       camera port, FIFO       4 clk_pix and 4 clk_core cycles
+``CONTROL.datapath_reset``    every unit but the      4 clk_pix and 4 clk_core cycles
+                              register file and SPI
+``spi_cs_n`` high             SPI shift logic         80 ns between frames
+============================  ======================  ==============================
 
 - ``rst_n`` asserts asynchronously everywhere and is released through a
   synchronizer in each free-running domain (core, pixel, host). 40 ns covers

@@ -50,8 +50,12 @@ Patches
 Status
 ------
 
-The patches, the test cases and the make targets above exist, and their runs
-are in the run record 'Per-plane tolerance ECO: patches, tests and
-synthesis'. The ECO script on the routed core and the ECO's sign-off
-configuration do not exist yet, so nothing of the ECO has been placed, routed
-or timed.
+The patches apply to the RTL of commit 4bbf81d, whose peak-queue mend
+touches none of their hunks, and the ECO bench passes there (12 old runs, 6
+new). The ECO script, its sign-off configuration and its make targets
+(``core-eco-change``, ``chip-eco``) exist. They ran on the previous closed
+core, the fifth timing ECO pass of the RTL of commit 03303d9, as far as a
+detailed route whose antenna round did not end (run record 'The tolerance
+ECO's route to its antenna round, and the release runs'). The core has since
+been laid out again from the RTL of 4bbf81d, so the ECO has to be made again
+on that core, and nothing of it has been placed there.

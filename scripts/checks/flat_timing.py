@@ -17,6 +17,9 @@ WIRELESS = [("wireless_unconnected", "unconnected outputs (clock tree dummy load
             ("wireless_no_load", "nets without a load"),
             ("wireless_bond_pad", "port nets under bond pads")]
 HOST = ["host_ready_setup", "host_ready_hold", "host_outputs_setup", "host_outputs_hold"]
+# Slacks at the ports of each mode, each against its clock at the pin.
+PORTS = {"func": HOST + ["spi_inputs_setup", "spi_inputs_hold", "spi_output_setup", "spi_output_hold"],
+         "shift": ["scan_inputs_setup", "scan_inputs_hold", "scan_outputs_setup", "scan_outputs_hold"]}
 
 parser = argparse.ArgumentParser(description="Flat timing of ple_chip with ple_core under u_core, "
                                  "in every mode at the slow and fast corners.")
@@ -122,13 +125,12 @@ for mode, corner, figures in results:
     for name in ("unclocked", "unconstrained"):
         if figures.get(name):
             problems.append(f"{mode}/{corner}: {figures[name]:.0f} {name} endpoints")
-    if mode == "func":
-        for name in HOST:
-            value = figures.get(name)
-            print(f"       {name.replace('_', ' ')}: " + ("no path" if value is None else f"{value:.3f} ns"))
-            if value is None or value < 0:
-                problems.append(f"{mode}/{corner} {name.replace('_', ' ')} " +
-                                ("has no path" if value is None else f"{value:.3f} ns"))
+    for name in PORTS[mode]:
+        value = figures.get(name)
+        print(f"       {name.replace('_', ' ')}: " + ("no path" if value is None else f"{value:.3f} ns"))
+        if value is None or value < 0:
+            problems.append(f"{mode}/{corner} {name.replace('_', ' ')} " +
+                            ("has no path" if value is None else f"{value:.3f} ns"))
 
 for note in notes:
     print(f"note: {note}")

@@ -135,6 +135,33 @@ if {$mode eq "func"} {
     > $reports/host_outputs.rpt
 }
 
+# SPI AND SCAN PORTS
+# Their budgets count from spi_sclk and scan_clk at the pins, so each port's
+# worst setup and hold is given on its own.
+if {$mode eq "func"} {
+  set port_checks [list spi_inputs [get_ports {spi_cs_n spi_mosi}] {} spi_output {} [get_ports spi_miso]]
+} else {
+  set port_checks [list scan_inputs [all_inputs -no_clocks] {} scan_outputs {} [all_outputs]]
+}
+foreach {name from to} $port_checks {
+  foreach side {max min} suffix {setup hold} {
+    set arguments [list -path_delay $side]
+    if {$from ne ""} { lappend arguments -from $from }
+    if {$to ne ""} { lappend arguments -to $to }
+    set ends [find_timing_paths {*}$arguments]
+    if {[llength $ends]} {
+      figure ${name}_$suffix [get_property [lindex $ends 0] slack]
+    } else {
+      figure ${name}_$suffix none
+    }
+  }
+  if {$from ne ""} {
+    report_checks -from $from -path_delay min_max -format full_clock_expanded > $reports/$name.rpt
+  } else {
+    report_checks -to $to -path_delay min_max -format full_clock_expanded > $reports/$name.rpt
+  }
+}
+
 # PATHS
 # The worst paths first, over all path groups, each endpoint once.
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \

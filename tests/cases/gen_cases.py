@@ -1953,6 +1953,7 @@ def r7_truncate():
     short_lines(case)
     short_frames(case)
     last_row_truncation(case)
+    band_merges(case)
     case.step()
     case.check_counters()
     return case
@@ -2173,6 +2174,25 @@ def last_row_truncation(case):
     case.load_planes({(2, 63): (1000, 0, 0, 0)})
     words = case.frame([blank_row(2)] * 1008 + [dense] * 2, blank=1, start_blank=2, row_blanks={1007: 400, 1008: 400})
     assert {peak["label"] for peak in pm.decode(words)} == {5}
+
+
+def band_merges(case):
+    # Row 13 of bands 0 and 1 holds five to eight peaks and rows 14 and 15 are one-cycle
+    # lines, so the row end that opens the next band merges into row 14's while the last
+    # peaks of row 13 still wait for the tester. A band merge writes the tail entry alone,
+    # and a peak that it also wrote would leave with a wrong u. The peak count changes from
+    # row to row, which moves the merge around the queue memory. The queue drains in the
+    # 200 cycles of blanking after row 12.
+    rng = case.rng
+    case.step()
+    for frame in range(8):
+        rows = []
+        for count in (5 + frame % 4, 8 - frame // 2):
+            peaks = blank_row(64)
+            for index in range(count):
+                add_spot(peaks, 10.0 + 6.0 * index + rng.uniform(-0.2, 0.2), 200)
+            rows += [blank_row(2)] * 13 + [peaks] + [blank_row(2)] * 2
+        case.frame(rows, blank=1, start_blank=2, row_blanks={12: 200, 28: 200})
 
 
 RUNS = (workload, reset_rst, reset_pixel, reset_datapath, reset_min, reset_spi_bits, r1_meeting, host_pause,

@@ -250,3 +250,13 @@ each run's record in this folder.
      - 0 (core and chip release runs' drc)
      - 1952.64 x 1779.12 um
      - The tolerance ECO's route to its antenna round, and the release runs
+   * - peak queue mend; core laid out again from synthesis; both levels signed off before the timing ECO; timing ECO rounds on a copy
+     - 4bbf81d (RTL), 200e1dd (sign-offs)
+     - core routed (0 violations); core sign-off OPEN/FAIL (slack, clocks, electrical, rtl, mutants 25 of 30); chip built and signed off (shift hold, electrical, lvs read the core's unfinished run); ECO rounds ended, their route running
+     - -0.475 (core); +0.554 (chip); -0.475 (flat)
+     - -3.275 (core)
+     - -2.334 (core, func), -3.077 (core, shift); +0.222 (chip, func)
+     - 0 (global route)
+     - 0 (detailed route); sign-off DRC not ended when recorded
+     - 1952.64 x 1779.12 um
+     - Markers at any line and frame rate, and the core laid out again

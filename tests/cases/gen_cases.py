@@ -1954,6 +1954,7 @@ def r7_truncate():
     short_frames(case)
     last_row_truncation(case)
     band_merges(case)
+    queued_row_ends(case)
     case.step()
     case.check_counters()
     return case
@@ -2193,6 +2194,32 @@ def band_merges(case):
                 add_spot(peaks, 10.0 + 6.0 * index + rng.uniform(-0.2, 0.2), 200)
             rows += [blank_row(2)] * 13 + [peaks] + [blank_row(2)] * 2
         case.frame(rows, blank=1, start_blank=2, row_blanks={12: 200, 28: 200})
+
+
+def queued_row_ends(case):
+    # Three lines step 2 px right and back in every row, between the zones of two planes,
+    # so their votes swing between 1 and 0 and never resolve at VOTE_MARGIN 63. Eight
+    # lines to their right have no candidates. The lines start in rows 0, 3 and 6, which
+    # are forced at the ends of rows 30, 33 and 36 with the vote of that row. Each row's
+    # eight right-hand peaks arrive twice as fast as the tester takes them, so the row end
+    # still waits in the queue when the next row's first peak is pushed 160 ns later. A
+    # row end that took that peak's row would force its row one row end early, with the
+    # other vote.
+    case.step()
+    case.configure(W_MIN=MERGE_W_MIN, W_MAX=MERGE_W_MAX, VOTE_MARGIN=63)
+    scene = MergeScene(45, 152)
+    for index, column in enumerate((10, 18, 26)):
+        for row in range(3 * index, 45):
+            scene.spots(column + 2 * (row % 2), row, row)
+        scene.zone((0, 1, 2), column - 1.0, column + 0.9, 1 + 2 * index)
+        scene.zone((0, 1, 2), column + 1.1, column + 3.0, 2 + 2 * index)
+    for index in range(8):
+        scene.spots(96 + 6 * index, 0, 44)
+    case.load_planes(scene.plane_words((0, 1, 2)), staged=True)
+    words = case.frame(scene.rows(case.model), blank=4)
+    forced = sorted({peak["row"] for peak in pm.decode(words) if peak["provisional"]})
+    assert forced == [0, 3, 6], forced
+    case.read(COUNTER["PEAKS_DROPPED"])
 
 
 RUNS = (workload, reset_rst, reset_pixel, reset_datapath, reset_min, reset_spi_bits, r1_meeting, host_pause,

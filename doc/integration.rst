@@ -658,13 +658,13 @@ targets.
 Not yet checked
 ---------------
 
-* Flat timing, the IR shares, the supply current and the clock structure
-  last ran on the fifth timing ECO pass's sign-off outputs (run record 'The
-  fifth pass signed off again, and the tolerance ECO's placement and
-  route'). Flat timing fails on the core's own setup miss (-0.005 ns at
-  slow), and the clock structure on six SRAM clock pins up to 1.386 ns
-  ahead of the registers' mean insertion; the IR shares and the supply
-  current pass. None of them has run on the ECO design.
+* The core was laid out again at the RTL of commit 4bbf81d, and its timing
+  ECO has not yet been applied, so its views, and the chip built around
+  them, miss setup and hold inside the core (run record 'Markers at any line
+  and frame rate, and the core laid out again'). Flat timing and the clock
+  structure ran on their sign-off outputs: the SPI ports pass hold at their
+  pins, and the scan inputs miss it by the core's own unrepaired hold. The
+  IR shares and the supply current have not run on them.
 * The clock-to-output tables of the host outputs are taken from the late
   path alone, so the chip's output hold on the host ports reads the late
   delay of each corner's view.
@@ -674,10 +674,11 @@ Not yet checked
   and the I/O fillers, and also defines all pads. Listed after the corner's
   library, as in the chip flow and sign-off, it gives the pads their arcs
   (``signoff/ple_chip.toml``, pad views).
-* ``make handoff``, ``make handoff-reports`` and ``make pad-list`` have run
-  on the closed design (the fifth timing ECO pass's core and the chip
-  around it) and on the inputs of their tests. The excerpts under
-  ``runs/handoff`` named ``closed-*`` come from that design's sign-offs.
+* ``make handoff``, ``make handoff-reports`` and ``make pad-list`` last ran
+  on the previous design (the fifth timing ECO pass of the RTL of 03303d9)
+  and on the inputs of their tests. The excerpts under ``runs/handoff``
+  named ``closed-*`` come from that design's sign-offs, not from the
+  current one.
 * Extracted SPEF is the flow's nominal extraction at every corner, not
   sign-off's corner parasitics.
 * No target compares the ECO's core LEF, pin positions and pad list with the

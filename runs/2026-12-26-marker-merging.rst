@@ -173,7 +173,20 @@ through the core's views). Hold in shift mode fails at the 8 scan inputs
 (-3.003 ns at slow), which is the core's own miss as its views give it, and
 the test_mode pad's output slew (1.966 ns) is the core's unbuffered input.
 LVS gave an error: the chip's run read the core's folder before the core's
-run had ended, so nothing showed the core clean.
+run had ended, so nothing showed the core clean. Run alone once the core's
+run had ended (``signoff run signoff/ple_chip.toml --only lvs`` with a
+folder of its own), the chip's LVS passed (24 of 25 items, the 25th being
+the pending row written for that error, since removed).
+
+The core's run ended at 19:45 (DRC 3 of 3 in 4,396 s)::
+
+    SIGNOFF FAIL ple_core (not signed off): 24 passed; failed: clocks, electrical; open: mutants, rtl, slack
+
+clocks and electrical count as failed because their pending rows were
+written after the run. Two control mutants also survived in the peak queue
+(the band-field and row-field write enables of a merge). r7_truncate has
+since gained a scene for each, and each was seen to fail on a copy of the
+RTL with its mutant; no sign-off has run with them.
 
 The timing ECO's four rounds (``make core-eco``) ran on a copy of the routed
 core (4 threads, then its route at 8). Their estimates at the end of each

@@ -47,10 +47,10 @@ figures before the route are the flow's estimates at the slow corner.
 | chip timing | port budgets, setup and hold | functional setup +0.554 ns and hold +0.222 ns at slow; shift-mode hold -3.003 ns at the scan inputs (the core's, through its views) | setup +0.638 ns, hold +0.302 ns (the core by its Liberty views) | current: chip sign-off, 200e1dd; previous: chip sign-off, 8ef262a |
 | flat timing (own check) | both levels flat, both modes | setup -0.475 ns, hold -2.334 ns (func) and -3.224 ns (shift), the core's misses before its timing ECO; the SPI ports, now timed at their pins, pass (inputs hold +1.350 ns slow, +0.490 ns fast); scan inputs hold -3.224 ns, the core's unrepaired scan inputs | setup -0.005 ns, hold +0.053 ns, with the SPI and scan ports timed from the mean clock arrival at the core's registers, which left their hold unchecked | make checks on the sign-off folders |
 | throughput (ple_chip goal) | at most 8.0 cycles per peak | 8 in the testbench (12 runs, every host word against the model) | 8 | testbench workload |
-| cell count | at most 93,000 | 48,583 after synthesis (size passes) | 48,583 after synthesis | core sign-off (size) |
+| cell count | at most 93,000 | 49,551 after synthesis (size passes) | 48,583 after synthesis | core sign-off (size) |
 | ple_core outline | 1952.64 x 1779.12 um | as specified (columns west 130.6 and east 92.6 um) | as specified | floorplan, check_floorplan |
 | ple_chip die | 2738.88 x 2565.36 um | as specified (size passes) | as specified | chip sign-off (goals) |
-| static IR drop | 1.0% core plus 2.0% chip, 3% in all | ir passes at both levels; the own shares check has not run | VDD 0.089% + 0.299%, VSS 0.091% + 0.456% | own check on the sign-off outputs |
+| static IR drop | 1.0% core plus 2.0% chip, 3% in all | ir passes at both levels; the own shares check waits for the chip's run | VDD 0.089% + 0.299%, VSS 0.091% + 0.456% | own check on the sign-off outputs |
 | clock-pin slew | at most 150 ps at typical | 588.8 ps on 7 register clock pins (u_tester issue_row); the ECO's reach buffers take them | pass (16 of 16 items) | core sign-off (clocks) |
 | ports and SRAM pins | Liberty and SDC limits, a buffer at each port | test_mode slew 1.551 ns at the core (1.966 ns at the chip pad) against 1.2, and 7 cam_data inputs with no port buffer; the ECO adds both buffers | pass at both levels | sign-off (electrical) |
 | testbench | every host word against the model | 12 runs pass on the RTL, among them the short-line, short-frame and last-row truncation scenes of r7_truncate, which fail on 03303d9; ECO bench 18 of 18 on the patched RTL | 12 runs, gatesim 24 of 24 at both levels; loses markers in those scenes | signoff --only bench in CI; make eco-bench |
@@ -59,9 +59,9 @@ figures before the route are the flow's estimates at the slow corner.
 | RTL against the final netlist | every register's next state | passes alone (7 of 7, 251 s), fails inside the full run (1,512 registers), as on the previous design | passes alone, fails inside full runs (1,365 registers); see Status | core sign-off (rtl) |
 | mutants | 85% of 30 | core 25 of 30; chip not ended at the time of writing | core 24 and 25 of 30, chip 25 of 30 | core and chip sign-off |
 | scan | every chain shifts | 8 chains of 1,203 to 1,204 flops stitched (flow); not shifted | 8 chains of 1,203 to 1,205 flops, every bit intact (own check) | flow log; make scan-shift |
-| DRC | the kit's decks | not ended at the time of writing | pass at both levels | sign-off |
-| LVS | layout against netlist | core pass (11 of 11); chip: error, its run read the core's sign-off before that run had ended | pass at both levels | sign-off |
-| power | (no limit) | power passes (figures in runs/signoff.csv) | core 67.3 mW, chip 79.5 mW at typical | sign-off (power) |
+| DRC | the kit's decks | core pass (3 of 3, 4,396 s); chip not ended at the time of writing | pass at both levels | sign-off |
+| LVS | layout against netlist | core pass (11 of 11); chip: the full run read the core's sign-off before it had ended (error), and a run of lvs alone afterwards passes | pass at both levels | sign-off |
+| power | (no limit) | core 69.7 mW at typical | core 67.3 mW, chip 79.5 mW at typical | sign-off (power) |
 
 ## Status
 

@@ -168,7 +168,9 @@ the port buffers and the clock pins that the tree left far from their
 buffer. The rtl check again failed inside the full run and passed alone
 (``--only rtl -j 2``, 7 of 7 items, 251 s), as on the previous design.
 
-ple_chip: functional setup and hold pass (+0.554 and +0.222 ns at slow,
+ple_chip's run had not ended when the session's runs ended (its mutants and
+DRC were still running), so it recorded no verdict. Of its items that had
+ended, functional setup and hold pass (+0.554 and +0.222 ns at slow,
 through the core's views). Hold in shift mode fails at the 8 scan inputs
 (-3.003 ns at slow), which is the core's own miss as its views give it, and
 the test_mode pad's output slew (1.966 ns) is the core's unbuffered input.
@@ -204,6 +206,40 @@ shift, fast         (16.61)          +0.05
 
 The first round put port buffers on cam_data[7:0] and test_mode and four
 clock reach buffers (u_tester/issue_row among them).
+
+The ECO's afresh detailed route (8 threads, at a lower priority beside the
+sign-off runs) reached 0 violations at 20:20. Its antenna round was still
+routing when the session's runs ended, so the ECO has no final database.
+The route's database from before that round, written by eco_route.tcl, was
+finished in a scratch folder (the flow's do-finish) and timed with
+``signoff run --only slack,clocks,electrical``, through a copy of
+signoff/ple_core.toml whose [files] pointed at that folder. This copy was
+not committed, and the result is no sign-off of the ECO::
+
+    PASS  electrical   19 of 19 items passed
+    FAIL  slack        30 of 36 items passed
+          setup/func/slow_1p08V_125C: -0.64955 ns, u_tester/lane_v[2] to u_tester/u_lane_1/e[11]; 27 of 10931 endpoints
+          hold/func/slow_1p08V_125C: -0.019508 ns, cam_fv to u_camera/fv_q; 2 endpoints
+          hold/func/fast_1p32V_m40C: -0.11803 ns, u_scorer/lookup_delay[3] to lookup_delay[4]; 2 endpoints
+          hold/shift/slow_1p08V_125C: -0.16251 ns, u_scorer/held_select[11] to u_scorer/score_row[7]/SCD; 1 endpoint
+    PASS  clocks       16 of 16 items passed
+
+=====================================  ===================  ======================
+figure, slow unless named              before the ECO       after one ECO pass
+=====================================  ===================  ======================
+setup WNS (ns)                         -0.475 (26)          -0.650 (27)
+hold WNS, func (ns)                    -2.334 (20)          -0.020 (2)
+hold WNS, func, fast (ns)              -1.007 (93)          -0.118 (2)
+hold WNS, shift (ns)                   -3.077 (18)          -0.163 (1)
+clock-pin slew at typical              588.8 ps (7 pins)    pass
+electrical                             2 items fail         pass
+=====================================  ===================  ======================
+
+The pass repaired hold, the clock pins and the ports, and the afresh route
+made the tester's lane path 0.64 ns worse than the round's estimate
+(-0.01 ns), as the previous design's passes also found between their
+estimates and sign-off. The previous design closed setup to -0.0055 ns only
+after five such passes.
 
 Flat timing
 -----------

@@ -168,9 +168,19 @@ the port buffers and the clock pins that the tree left far from their
 buffer. The rtl check again failed inside the full run and passed alone
 (``--only rtl -j 2``, 7 of 7 items, 251 s), as on the previous design.
 
-ple_chip's run had not ended when the session's runs ended (its mutants and
-DRC were still running), so it recorded no verdict. Of its items that had
-ended, functional setup and hold pass (+0.554 and +0.222 ns at slow,
+ple_chip's run ended at 20:44::
+
+    SIGNOFF FAIL ple_chip (not signed off): 24 passed; failed: drc, lvs, slack, electrical; open: mutants, levels
+
+    ERROR drc          2 of 3 items passed, 5915 s
+          error run: klayout exited with -9: no output; see .../drc/extra0.log
+    OPEN  mutants      1 of 2 items passed, 5808 s
+          all: 83.333 % (at least 85), 25 of 30 caught
+
+KLayout was killed in one DRC item while the ECO's route, the core's
+checks and other runs shared the machine. Three control mutants of the
+peak queue's merge logic survived here. Functional setup and hold pass
+(+0.554 and +0.222 ns at slow,
 through the core's views). Hold in shift mode fails at the 8 scan inputs
 (-3.003 ns at slow), which is the core's own miss as its views give it, and
 the test_mode pad's output slew (1.966 ns) is the core's unbuffered input.
@@ -208,9 +218,10 @@ The first round put port buffers on cam_data[7:0] and test_mode and four
 clock reach buffers (u_tester/issue_row among them).
 
 The ECO's afresh detailed route (8 threads, at a lower priority beside the
-sign-off runs) reached 0 violations at 20:20. Its antenna round was still
-routing when the session's runs ended, so the ECO has no final database.
-The route's database from before that round, written by eco_route.tcl, was
+sign-off runs) reached 0 violations at 20:20, and after its antenna round
+ended at 20:36 with no antenna violation (108 min in all). That final
+database has not been finished or signed off. The route's database from
+before the antenna round, written by eco_route.tcl, was
 finished in a scratch folder (the flow's do-finish) and timed with
 ``signoff run --only slack,clocks,electrical``, through a copy of
 signoff/ple_core.toml whose [files] pointed at that folder. This copy was

@@ -252,11 +252,11 @@ each run's record in this folder.
      - The tolerance ECO's route to its antenna round, and the release runs
    * - peak queue mend; core laid out again from synthesis; both levels signed off before the timing ECO; timing ECO rounds on a copy
      - 4bbf81d (RTL), 200e1dd (sign-offs)
-     - core routed (0 violations); core sign-off OPEN/FAIL (slack, clocks, electrical, rtl, mutants 25 of 30); chip built and signed off (shift hold, electrical, lvs read the core's unfinished run); ECO rounds ended, their route running
+     - core routed (0 violations); core sign-off FAIL (clocks, electrical; open slack, rtl, mutants 25 of 30); chip sign-off FAIL (drc item killed, lvs read the core's unfinished run, shift hold, electrical; mutants 25 of 30); one timing ECO pass on a copy routed clean, timed before its antenna round at setup -0.650, hold -0.163
      - -0.475 (core); +0.554 (chip); -0.475 (flat)
      - -3.275 (core)
      - -2.334 (core, func), -3.077 (core, shift); +0.222 (chip, func)
      - 0 (global route)
-     - 0 (detailed route); sign-off DRC not ended when recorded
+     - 0 (detailed route); core sign-off DRC pass; chip DRC one item could not run
      - 1952.64 x 1779.12 um
      - Markers at any line and frame rate, and the core laid out again

@@ -44,7 +44,7 @@ figures before the route are the flow's estimates at the slow corner.
 | target | specification | current design (RTL of 4bbf81d) | previous design (RTL of 03303d9) | runs |
 |---|---|---|---|---|
 | core clock | 7.5 ns, setup and hold in every mode and corner | before the timing ECO: setup -0.475 ns at slow (the linker's match path, 26 endpoints); hold -2.334 ns (u_output to u_host, into the late clk_host branch), removal -1.639 ns, shift-mode hold -3.077 ns (scan inputs). After one ECO pass on a copy, before its antenna round: setup -0.650 ns (a tester lane path), hold -0.020 ns, -0.118 ns fast, -0.163 ns shift (signoff --only slack on a scratch copy, not a sign-off) | setup -0.0055 ns at slow on 2 endpoints; every other setup, hold, removal and recovery item passes; hold +0.050 ns | current: core sign-off of the routed core before the timing ECO, from 200e1dd; ECO rounds; previous: core sign-off, f6966b1 |
-| chip timing | port budgets, setup and hold | functional setup +0.554 ns and hold +0.222 ns at slow; shift-mode hold -3.003 ns at the scan inputs (the core's, through its views) | setup +0.638 ns, hold +0.302 ns (the core by its Liberty views) | current: chip sign-off from 200e1dd, not ended; previous: chip sign-off, 8ef262a |
+| chip timing | port budgets, setup and hold | functional setup +0.554 ns and hold +0.222 ns at slow; shift-mode hold -3.003 ns at the scan inputs (the core's, through its views) | setup +0.638 ns, hold +0.302 ns (the core by its Liberty views) | current: chip sign-off, 200e1dd; previous: chip sign-off, 8ef262a |
 | flat timing (own check) | both levels flat, both modes | setup -0.475 ns, hold -2.334 ns (func) and -3.224 ns (shift), the core's misses before its timing ECO; the SPI ports, now timed at their pins, pass (inputs hold +1.350 ns slow, +0.490 ns fast); scan inputs hold -3.224 ns, the core's unrepaired scan inputs | setup -0.005 ns, hold +0.053 ns, with the SPI and scan ports timed from the mean clock arrival at the core's registers, which left their hold unchecked | make checks on the sign-off folders |
 | throughput (ple_chip goal) | at most 8.0 cycles per peak | 8 in the testbench (12 runs, every host word against the model) | 8 | testbench workload |
 | cell count | at most 93,000 | 49,551 after synthesis (size passes) | 48,583 after synthesis | core sign-off (size) |
@@ -57,9 +57,9 @@ figures before the route are the flow's estimates at the slow corner.
 | peak queue bound (own check) | markers never refused | bounded model check to 64 cycles from reset passes; its failing case fails | fails at step 19 | make formal-queue in CI |
 | netlist against synthesis | every register's next state | pass at the core | pass: 9,633 registers and 3,128 SRAM inputs proved | core sign-off (equiv) |
 | RTL against the final netlist | every register's next state | passes alone (7 of 7, 251 s), fails inside the full run (1,512 registers), as on the previous design | passes alone, fails inside full runs (1,365 registers); see Status | core sign-off (rtl) |
-| mutants | 85% of 30 | core 25 of 30; the chip's run had not ended | core 24 and 25 of 30, chip 25 of 30 | core and chip sign-off |
+| mutants | 85% of 30 | core 25 of 30, chip 25 of 30; five control mutants of the peak queue survived, two of which now have scenes in r7_truncate | core 24 and 25 of 30, chip 25 of 30 | core and chip sign-off |
 | scan | every chain shifts | 8 chains of 1,206 to 1,207 flops stitched (flow); not shifted | 8 chains of 1,203 to 1,205 flops, every bit intact (own check) | flow log; make scan-shift |
-| DRC | the kit's decks | core pass (3 of 3, 4,396 s); the chip's run had not ended | pass at both levels | sign-off |
+| DRC | the kit's decks | core pass (3 of 3, 4,396 s); chip: one item could not run (KLayout killed, exit -9), two passed | pass at both levels | sign-off |
 | LVS | layout against netlist | core pass (11 of 11); chip: the full run read the core's sign-off before it had ended (error), and a run of lvs alone afterwards passes | pass at both levels | sign-off |
 | power | (no limit) | core 69.7 mW at typical | core 67.3 mW, chip 79.5 mW at typical | sign-off (power) |
 
@@ -83,12 +83,12 @@ core flow at 8 threads (the route at 12):
   clocks and electrical, open slack, rtl and mutants (figures in the table
   and signoff/pending). These are the classes that the timing ECO repairs.
 - ple_chip built around that core's views and signed off (from 200e1dd):
-  not ended when this was written: 23 items had passed,
-  slack (hold in shift mode at the scan inputs, the core's own miss through
-  its views) and electrical (the test_mode pad's slew into the core's
-  unbuffered input) had failed, lvs had given an error because it read the
-  core's run before that had ended (alone afterwards it passes), and
-  mutants and drc were still running, so the run recorded no verdict.
+  SIGNOFF FAIL, 24 items passed; failed slack (hold in shift mode at the
+  scan inputs, the core's own miss through its views), electrical (the
+  test_mode pad's slew into the core's unbuffered input), lvs (it read the
+  core's run before that had ended; alone afterwards it passes) and drc
+  (one item could not run: KLayout was killed, exit -9, beside the other
+  runs); open mutants (25 of 30) and levels.
 
 The previous design (RTL of 03303d9, fifth timing ECO pass) and its runs:
 
@@ -107,19 +107,21 @@ Open:
 
 - The timing ECO on the current core (`make core-eco`, as `make core-all`
   runs it): its four rounds ran on a copy of the routed core (setup -0.01
-  ns, hold +0.02 ns at slow, estimates), and its afresh route reached 0
-  violations. Timed before its antenna round, which had not ended when the
-  session's runs ended, it read setup -0.650 ns at slow and hold -0.020 ns
+  ns, hold +0.02 ns at slow, estimates), and its afresh route ended with no
+  violation and no antenna violation (108 min at 8 threads). Timed before
+  its antenna round, it read setup -0.650 ns at slow and hold -0.020 ns
   (-0.118 ns fast, -0.163 ns shift), with the clock pins and ports passing
   (signoff --only slack,clocks,electrical on a scratch copy, not a
-  sign-off). More passes are needed, as the previous design needed five.
+  sign-off). Its final database has not been finished or signed off, and
+  more passes are needed, as the previous design needed five.
+- The chip's DRC item that could not run, and its LVS in the full run.
 - The per-plane tolerance ECO has to be made again on the current core; its
   cells-added goal of 1,500 was missed on the previous core (1,520).
 - Mutants: 25 of 30 at the current core, as on the previous design, whose
   survivors are argued in the mutants record. Two control mutants of the
-  peak queue survived the current core's run; r7_truncate has since gained
-  a scene for each, seen to fail on its mutant, and no sign-off has run
-  with them.
+  peak queue survived the current core's run and three more the chip's;
+  r7_truncate has since gained a scene for each of the first two, seen to
+  fail on its mutant, and no sign-off has run with them.
 - The rtl check passes alone on the current core (7 of 7, 251 s) and fails
   inside the full run (1,512 registers), as on the previous design; its
   pending row has reason 'tool:'.

@@ -277,3 +277,17 @@ The SPI ports meet hold at their pins. The scan inputs miss by the core's
 own unrepaired hold, which the timing ECO's shift rounds repair. Before
 this change the flat check timed those ports from the mean clock arrival
 at the core's registers, so it never checked them against their pins.
+
+Own checks on the sign-off outputs
+----------------------------------
+
+``make check-clock-structure``: three of the twelve SRAM clock pins run
+more than the planned 0.75 to 1.25 ns ahead at slow (map SRAMs 0 to 2 at
+1.438, 1.339 and 1.254 ns). ``make check-utilization`` passes (53.27%).
+``make check-ir-share`` passes with VDD 0.096% in the core and 0.000% in the
+chip, and ``make check-supply-current`` fails: the chip's power run gave
+12.2 mW, the pads' alone, with no current for ple_core (79.5 mW on the
+previous design), so the chip's IR solution feeds nothing through its
+pads. Why the core's power did not reach the chip's run was not found, and
+the chip's IR share here is no measurement. Scan shift, the four-state
+simulation of the netlist and the hand-off were not run on this layout.

@@ -50,7 +50,7 @@ figures before the route are the flow's estimates at the slow corner.
 | cell count | at most 93,000 | 49,551 after synthesis (size passes) | 48,583 after synthesis | core sign-off (size) |
 | ple_core outline | 1952.64 x 1779.12 um | as specified (columns west 130.6 and east 92.6 um) | as specified | floorplan, check_floorplan |
 | ple_chip die | 2738.88 x 2565.36 um | as specified (size passes) | as specified | chip sign-off (goals) |
-| static IR drop | 1.0% core plus 2.0% chip, 3% in all | ir passes at both levels; the own shares check waits for the chip's run | VDD 0.089% + 0.299%, VSS 0.091% + 0.456% | own check on the sign-off outputs |
+| static IR drop | 1.0% core plus 2.0% chip, 3% in all | core VDD 0.096%, VSS 0.150%; the chip's run gave 0.000%, its power (12.2 mW) had no current for the core, so the chip share is no measurement, and the supply-current check fails on it | VDD 0.089% + 0.299%, VSS 0.091% + 0.456% | own check on the sign-off outputs |
 | clock-pin slew | at most 150 ps at typical | 588.8 ps on 7 register clock pins (u_tester issue_row); the ECO's reach buffers take them | pass (16 of 16 items) | core sign-off (clocks) |
 | ports and SRAM pins | Liberty and SDC limits, a buffer at each port | test_mode slew 1.551 ns at the core (1.966 ns at the chip pad) against 1.2, and 7 cam_data inputs with no port buffer; the ECO adds both buffers | pass at both levels | sign-off (electrical) |
 | testbench | every host word against the model | 12 runs pass on the RTL, among them the short-line, short-frame and last-row truncation scenes of r7_truncate, which fail on 03303d9; ECO bench 18 of 18 on the patched RTL | 12 runs, gatesim 24 of 24 at both levels; loses markers in those scenes | signoff --only bench in CI; make eco-bench |

@@ -1955,6 +1955,7 @@ def r7_truncate():
     last_row_truncation(case)
     band_merges(case)
     queued_row_ends(case)
+    merges_behind_peaks(case)
     case.step()
     case.check_counters()
     return case
@@ -2220,6 +2221,46 @@ def queued_row_ends(case):
     forced = sorted({peak["row"] for peak in pm.decode(words) if peak["provisional"]})
     assert forced == [0, 3, 6], forced
     case.read(COUNTER["PEAKS_DROPPED"])
+
+
+def merges_behind_peaks(case):
+    # Rows 13 and 16 end with 13 and 12 peaks 6 px apart, which reach the queue twice as
+    # fast as the tester takes them, and are each followed by empty one-cycle lines. The
+    # end of row 15 opens band 1 and merges into row 14's, and the frame end merges into
+    # row 17's, both while the last peaks of the row before still wait. A merge must write
+    # the tail entry alone: a waiting peak that it also wrote would leave as a marker, or
+    # would be tested at the pushed row, where plane 5 of band 0 has another w. Band 1 must
+    # be opened by the merge, or the next frame reads its map cells as empty and its peaks
+    # take plane 2 by number instead of plane 5, whose 1200 the map holds. Rows 0 to 12
+    # are spaced so that none of their row ends merges, so each frame writes 43 entries,
+    # and in 16 frames every entry holds a waiting peak at each merge and is the merged
+    # tail at another.
+    rng = case.rng
+    case.step()
+    case.configure(W_MIN=900, W_MAX=1300, VOTE_MARGIN=1)
+    words = {(plane, band): (0, 0, 0, 0) for plane in range(pm.PLANES) for band in (0, 1)}
+    words[(5, 0)] = (800, 0, 512, 0)
+    words[(5, 1)] = (1200, 0, 0, 0)
+    case.load_planes(words, staged=True)
+    dense = []
+    for count in (13, 12):
+        pixels = blank_row(112)
+        for index in range(count):
+            add_spot(pixels, 30.0 + 6.0 * index + rng.uniform(-0.2, 0.2), 200)
+        assert len(case.model.peaks_of_row(pixels)) == count
+        dense.append(pixels)
+    rows = [blank_row(2)] * 13 + [dense[0]] + [blank_row(2)] * 2 + [dense[1], blank_row(2)]
+    timing = {"blank": 20, "start_blank": 20, "row_blanks": {13: 1, 14: 1, 15: 60, 16: 1, 17: 1}}
+
+    # plane 5 alone writes 1200 into band 1
+    words = case.frame(rows, **timing)
+    assert {peak["label"] for peak in pm.decode(words)} == {5}
+
+    # merges over every queue entry
+    case.load_planes({(2, 1): (1000, 0, 0, 0)})
+    for _ in range(16):
+        words = case.frame(rows, **timing)
+        assert {(peak["row"], peak["label"]) for peak in pm.decode(words)} == {(13, 5), (16, 5)}
 
 
 RUNS = (workload, reset_rst, reset_pixel, reset_datapath, reset_min, reset_spi_bits, r1_meeting, host_pause,

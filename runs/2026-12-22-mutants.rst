@@ -672,3 +672,97 @@ therefore reach at most 25 of 30 with the tests that the specification
 supports, one short of the bar, and both misses stay in signoff/pending.
 Gatesim was not run, because this worktree has no netlists, and coverage
 was not rerun.
+
+
+Queue merge survivors of the chip's draw on the current design
+--------------------------------------------------------------
+
+The chip's sign-off of the current design (RTL of 4bbf81d) left three
+control mutants of the peak queue's merge logic alive. We wrote each one by
+hand into a copy of the RTL outside the repository, with the RTL's
+assertions removed as the mutants run reads it, and ran the bench on it.
+
+``write_select_q[7]`` inverted in ``write_end`` makes a frame-end merge
+rewrite the kind and truncated flag of entry 6 whenever entry 6 is not the
+tail, and skip it when it is. ``r7_truncate`` passed on it, because its
+frame-end merges found entry 6 free or holding a row end. The run now ends
+with 17 frames in which rows 13 and 16 end with 13 and 12 peaks 6 px apart,
+each followed by empty one-cycle lines. The end of row 15 opens band 1 and
+merges into row 14's, and the frame end merges into row 17's, each while
+the last peaks of the row before still wait for the tester. Each frame
+writes 43 entries, so the merges move by 11 entries from frame to frame and
+meet every entry both as the tail and behind it. Plane 5 of band 0 has a w
+that rises with the row, and band 1 holds planes 2 and 5 over a map of 1200,
+so a peak tested at a pushed row or a band that a merge failed to open
+shows in its depth or label. On the mutant, from zeros, all ones and a
+random start::
+
+  ERROR at 2346731.2 ns, step 31: segment 32: 6 words missing after 60000 ns, next expected 059e (unlabeled 0, u 1438)
+
+Entry 6 held a waiting peak of row 16, which left the queue as a frame end.
+Two peaks of that row never reached the host, and the next frame's first row
+carried the gap flag. Copies with entry 6's tail term stuck in each of the
+four merge enables gave:
+
+====================================  ===================  ===================================
+entry 6's tail term                   old ``r7_truncate``  new ``r7_truncate``
+====================================  ===================  ===================================
+kind enable, inverted (the mutant)    passes               6 words missing, step 31
+kind enable, stuck at 1               passes               6 words missing, step 31
+row enable, stuck at 1                passes               depth 13107, expected 13797
+band enable, stuck at 1               fails, step 29       fails, step 29
+band enable, stuck at 0               passes               row 16 label 2, expected 5
+last-row enable, stuck at 1           passes               u 1086, expected 1342
+row enable, stuck at 0                passes               passes
+last-row enable, stuck at 0           passes               passes
+kind enable, stuck at 0               passes               passes
+====================================  ===================  ===================================
+
+The stuck-at-0 rows leave the merged tail of entry 6 unwritten. A row end
+that keeps the earlier empty row's number, a last-row bit that matters only
+at row 1023, and a frame end lost after rows whose segments have all
+closed and been sent change no host word in these frames. The sign-off's
+summary names the second survivor only as ``write_select_q[7]`` stuck in a
+merge write enable, so which of these rows it is was not known here.
+
+``tail_kind_q == KIND_ROW_END`` stuck at 1 in ``merge_frame_end`` survives
+the new scene. By reading the RTL, the term decides only when a frame end
+is pushed with ``tail_empty_q`` set and a tail that is not a row end.
+``tail_empty_q`` is taken from bit 7 of every accepted item's u. A frame
+start's u has that bit at 0 and row-end merges into it leave it there, so
+the tail is then a peak whose column has bit 3 set, or a merged frame end.
+The extractor pushes the row end of every row with pixels before its frame
+end, truncated rows included (specification, Frame end and truncation),
+and a frame end only inside a frame, so a frame end follows a row end or a
+frame start and never a peak or another frame end. The extractor and the
+queue share the datapath reset. A k-induction of the queue alone, outside
+the repository, with the formal environment's stream rules, that rule on
+frame ends, and the queue's own assertions assumed (``make formal-queue``
+checks them to 64 cycles), proves that a frame end pushed with
+``tail_empty_q`` set finds a row end at the tail. Without the rule on frame
+ends it fails at step 4, on a frame end pushed right after a peak whose u
+has bit 7 set. No test can catch this mutant.
+
+Long-standing survivors of the chip's all-modules draw, read again on this
+RTL:
+
+- The SPI bit counter stopping at 56 instead of 40. The counter is cleared
+  while ``spi_cs_n`` is high and while the core is in reset, and from there
+  it never passes its stop. Every compare of the shift logic (0, 2, 15, 23,
+  31, below 32, 24 to 38) takes the same branch at 40 as at 41 to 56, so a
+  frame of any length decodes the same.
+- Bit 2 of the frame-end entry's data. The extractor reads entry data only
+  from pixel entries, and the pixel FIFO rewrites line ends and reads bit 0
+  of line ends alone, so no unit reads a frame-end entry's data.
+- ``busy_cycles_hi_q[6]`` stuck at 0, bit 22 of BUSY_CYCLES. The tester
+  counts 8 busy cycles per tested peak, so the bit needs 524,288 tested
+  peaks, 31.5 ms of simulated time with the tester never idle. The bench
+  runs about 1.2 ms of simulated time per CPU second (``r7_truncate``: 2.39
+  ms in 1.9 s), so that run alone would take at least 25 s, against 40 s for
+  all twelve runs, which take 13 s now. The counter can only be cleared.
+
+No scene was added for these four. ``r7_truncate`` takes 1.9 s (2.22 ms of
+simulated time before, 2.39 ms now), the other runs' files are unchanged,
+all twelve runs pass on the RTL, ``signoff run signoff/ple_core.toml --only
+bench`` passes (18 of 18 items), and the ECO bench passes 18 of 18. No
+mutants run of the sign-off command was made with the new scene.

@@ -57,7 +57,7 @@ figures before the route are the flow's estimates at the slow corner.
 | peak queue bound (own check) | markers never refused | bounded model check to 64 cycles from reset passes; its failing case fails | fails at step 19 | make formal-queue in CI |
 | netlist against synthesis | every register's next state | pass at the core | pass: 9,633 registers and 3,128 SRAM inputs proved | core sign-off (equiv) |
 | RTL against the final netlist | every register's next state | passes alone (7 of 7, 251 s), fails inside the full run (1,512 registers), as on the previous design | passes alone, fails inside full runs (1,365 registers); see Status | core sign-off (rtl) |
-| mutants | 85% of 30 | core 25 of 30, chip 25 of 30; five control mutants of the peak queue survived, two of which now have scenes in r7_truncate | core 24 and 25 of 30, chip 25 of 30 | core and chip sign-off |
+| mutants | 85% of 30 | core 25 of 30, chip 25 of 30; five control mutants of the peak queue survived, three of which now have scenes in r7_truncate, and one of the other two changes nothing that the extractor can push | core 24 and 25 of 30, chip 25 of 30 | core and chip sign-off |
 | scan | every chain shifts | 8 chains of 1,206 to 1,207 flops stitched (flow); not shifted | 8 chains of 1,203 to 1,205 flops, every bit intact (own check) | flow log; make scan-shift |
 | DRC | the kit's decks | core pass (3 of 3, 4,396 s); chip: one item could not run (KLayout killed, exit -9), two passed | pass at both levels | sign-off |
 | LVS | layout against netlist | core pass (11 of 11); chip: the full run read the core's sign-off before it had ended (error), and a run of lvs alone afterwards passes | pass at both levels | sign-off |
@@ -120,8 +120,10 @@ Open:
 - Mutants: 25 of 30 at the current core, as on the previous design, whose
   survivors are argued in the mutants record. Two control mutants of the
   peak queue survived the current core's run and three more the chip's;
-  r7_truncate has since gained a scene for each of the first two, seen to
-  fail on its mutant, and no sign-off has run with them.
+  r7_truncate has since gained a scene for each of the first two and for
+  the chip's write_select_q[7] inverted, each seen to fail on its mutant,
+  and no sign-off has run with them. The chip's row-end condition of a
+  frame-end merge changes nothing that the extractor can push.
 - The rtl check passes alone on the current core (7 of 7, 251 s) and fails
   inside the full run (1,512 registers), as on the previous design; its
   pending row has reason 'tool:'.

@@ -1956,6 +1956,7 @@ def r7_truncate():
     band_merges(case)
     queued_row_ends(case)
     merges_behind_peaks(case)
+    last_row_merges(case)
     case.step()
     case.check_counters()
     return case
@@ -2261,6 +2262,47 @@ def merges_behind_peaks(case):
     for _ in range(16):
         words = case.frame(rows, **timing)
         assert {(peak["row"], peak["label"]) for peak in pm.decode(words)} == {(13, 5), (16, 5)}
+
+
+def last_row_merges(case):
+    # Frames of 1024 one-cycle lines whose row 1021 holds peaks in band 63, so that the end
+    # of row 1023 merges into row 1022's while they wait, truncated by the pixel reset after
+    # row 1023 has ended. Truncation after 1024 rows drops no band, so each frame's peaks
+    # must find plane 5's 1200 in band 63 and take plane 5, not plane 2, which wins an
+    # empty cell by its number. A merge that left out the last-row bit would leave band 63
+    # filling, and the truncation would drop it. The empty lines merge alike in every
+    # frame, so each frame of 15 peaks moves the merge back by one entry, and the 16 frames
+    # after the first merge over every entry.
+    rng = case.rng
+    case.step()
+    case.configure(W_MIN=900, W_MAX=1300, VOTE_MARGIN=1)
+    words = {(plane, 63): (0, 0, 0, 0) for plane in range(pm.PLANES)}
+    words[(5, 63)] = (1200, 0, 0, 0)
+    case.load_planes(words, staged=True)
+    row_blanks = {row: 1 for row in range(1020)}
+    row_blanks.update({1020: 100, 1021: 1, 1022: 1, 1023: 250})
+
+    def truncate():
+        case.wait_row(1023, 20)
+        case.write(pm.CONTROL, pm.CONTROL_ENABLE | pm.CONTROL_PIXEL_RESET)
+
+    # plane 5 alone writes 1200 into band 63 in the first frame
+    for frame in range(17):
+        if frame == 1:
+            case.load_planes({(2, 63): (1000, 0, 0, 0)})
+        dense = blank_row(112)
+        for index in range(16 if frame == 0 else 15):
+            add_spot(dense, 10.0 + 6.0 * index + rng.uniform(-0.2, 0.2), 200)
+        rows = [blank_row(2)] * 1021 + [dense] + [blank_row(2)] * 2
+        case.start_camera(case.descriptor(rows, blank=1, start_blank=2, row_blanks=row_blanks))
+        words = case.model.frame(rows, after_row=lambda model, row: truncate() if row == 1023 else None)
+        assert {peak["label"] for peak in pm.decode(words)} == {5}
+        case.expect_words(words)
+        case.wait_camera()
+        case.write(pm.CONTROL, pm.CONTROL_ENABLE)
+        case.wait(1000.0)
+        case.drain()
+    case.read(COUNTER["FRAMES_TRUNCATED"])
 
 
 RUNS = (workload, reset_rst, reset_pixel, reset_datapath, reset_min, reset_spi_bits, r1_meeting, host_pause,

@@ -713,17 +713,30 @@ row enable, stuck at 1                passes               depth 13107, expected
 band enable, stuck at 1               fails, step 29       fails, step 29
 band enable, stuck at 0               passes               row 16 label 2, expected 5
 last-row enable, stuck at 1           passes               u 1086, expected 1342
+last-row enable, stuck at 0           passes               row 1021 label 2, expected 5
 row enable, stuck at 0                passes               passes
-last-row enable, stuck at 0           passes               passes
 kind enable, stuck at 0               passes               passes
 ====================================  ===================  ===================================
 
-The stuck-at-0 rows leave the merged tail of entry 6 unwritten. A row end
-that keeps the earlier empty row's number, a last-row bit that matters only
-at row 1023, and a frame end lost after rows whose segments have all
-closed and been sent change no host word in these frames. The sign-off's
-summary names the second survivor only as ``write_select_q[7]`` stuck in a
-merge write enable, so which of these rows it is was not known here.
+The stuck-at-0 rows leave the merged tail of entry 6 unwritten. The
+last-row bit counts only at the end of row 1023, so ``r7_truncate`` also
+ends with 17 truncated frames of 1024 one-cycle lines whose row 1021 holds
+16 and then 15 peaks of band 63. The end of row 1023 merges into row 1022's
+while they wait, and the pixel reset truncates the frame after row 1023
+has ended, which drops no band. The empty lines merge alike in every
+frame, so each frame of 15 peaks moves that merge back by one entry, and a
+merge that leaves out the last-row bit leaves band 63 filling, to be
+dropped by the truncation::
+
+  ERROR at 2531756.2 ns, step 32: segment 52 peak 0 word 1: got ff48 (row 1021, label 2, provisional 0, gap 0) fs 0, expected ff54 (row 1021, label 5, provisional 0, gap 0) fs 0
+
+A row end that keeps the earlier empty row's number decides only the
+linker's releases and forced releases at that row end, and after an empty
+row every segment is closed, so it changes no host word in these frames.
+A frame end lost after rows whose segments have all closed and been sent
+changes none either. The sign-off's summary names the second survivor only
+as ``write_select_q[7]`` stuck in a merge write enable, so which of these
+rows it is was not known here.
 
 ``tail_kind_q == KIND_ROW_END`` stuck at 1 in ``merge_frame_end`` survives
 the new scene. By reading the RTL, the term decides only when a frame end
@@ -757,12 +770,13 @@ RTL:
 - ``busy_cycles_hi_q[6]`` stuck at 0, bit 22 of BUSY_CYCLES. The tester
   counts 8 busy cycles per tested peak, so the bit needs 524,288 tested
   peaks, 31.5 ms of simulated time with the tester never idle. The bench
-  runs about 1.2 ms of simulated time per CPU second (``r7_truncate``: 2.39
-  ms in 1.9 s), so that run alone would take at least 25 s, against 40 s for
-  all twelve runs, which take 13 s now. The counter can only be cleared.
+  runs about 1.2 ms of simulated time per CPU second (``r7_truncate``: 2.90
+  ms in 2.4 s), so that run alone would take at least 25 s, against 40 s for
+  all twelve runs, which take 12 s now. The counter can only be cleared.
 
-No scene was added for these four. ``r7_truncate`` takes 1.9 s (2.22 ms of
-simulated time before, 2.39 ms now), the other runs' files are unchanged,
-all twelve runs pass on the RTL, ``signoff run signoff/ple_core.toml --only
-bench`` passes (18 of 18 items), and the ECO bench passes 18 of 18. No
-mutants run of the sign-off command was made with the new scene.
+No scene was added for these four. ``r7_truncate`` takes 2.4 to 2.9 s
+(1.9 s and 2.22 ms of simulated time before, 2.90 ms now), the other runs'
+files are unchanged, and all twelve runs pass on the RTL (12 s together).
+``signoff run signoff/ple_core.toml --only bench`` passes (18 of 18 items),
+and the ECO bench passes 18 of 18. No mutants run of the sign-off command
+was made with the new scenes.

@@ -182,21 +182,17 @@ include mk/handoff.mk
 # each level and the project's own checks. It takes hours and runs outside CI.
 .PHONY: core-all signoff signoff-core signoff-chip own-checks
 
-# The timing ECO runs five times, as the closed core was made: each pass
-# after the first repairs with the wires of the last pass's own cells, which
-# that pass timed unrouted. The fifth leaves out the weak-driver step and
-# routes incrementally (run record 'Camera reference and incremental ECO
-# route'). The passes of the closed core ran with the scripts of their own
-# commits; this sequence has not been run end to end with today's scripts.
-# The fourth pass's netlist is kept for check-netlist-equiv.
+# The timing ECO runs twice on the current design. The first pass routes
+# afresh, and the second repairs with the wires of the first pass's own
+# cells, which that pass timed unrouted, and routes only the nets that its
+# rounds changed (run record 'The timing ECO on the current core'). The
+# previous design's five passes are in the run records of their own commits.
+# The first pass's netlist is kept for check-netlist-equiv.
 core-all:
 	$(ORFS_CORE) route
 	$(MAKE) --no-print-directory core-eco
-	$(MAKE) --no-print-directory core-eco CORE_ECO_AGAIN=1
-	$(MAKE) --no-print-directory core-eco CORE_ECO_AGAIN=1
-	$(MAKE) --no-print-directory core-eco CORE_ECO_AGAIN=1
-	ECO_IN=$(CORE_ECO_ROUTED) ECO_NETLIST=$(CORE_RESULTS)/5_4_eco_pass4.v $(call CORE_RUN,5_4_eco_pass4_netlist,flow/ple_core_eco/netlist.tcl)
-	ECO_WEAK_DRIVERS=0 ECO_ROUTE_INCREMENTAL=1 $(MAKE) --no-print-directory core-eco CORE_ECO_AGAIN=1
+	ECO_IN=$(CORE_ECO_ROUTED) ECO_NETLIST=$(CORE_RESULTS)/5_4_eco_before_last.v $(call CORE_RUN,5_4_eco_before_last_netlist,flow/ple_core_eco/netlist.tcl)
+	ECO_ROUTE_INCREMENTAL=1 $(MAKE) --no-print-directory core-eco CORE_ECO_AGAIN=1
 	$(ORFS_CORE) finish
 	$(MAKE) --no-print-directory core-views
 

@@ -191,7 +191,7 @@ include mk/handoff.mk
 core-all:
 	$(ORFS_CORE) route
 	$(MAKE) --no-print-directory core-eco
-	ECO_IN=$(CORE_ECO_ROUTED) ECO_NETLIST=$(CORE_RESULTS)/5_4_eco_before_last.v $(call CORE_RUN,5_4_eco_before_last_netlist,flow/ple_core_eco/netlist.tcl)
+	ECO_IN=$(CORE_ECO_ROUTED) ECO_NETLIST=$(CORE_RESULTS)/5_4_eco_pass1.v $(call CORE_RUN,5_4_eco_pass1_netlist,flow/ple_core_eco/netlist.tcl)
 	ECO_ROUTE_INCREMENTAL=1 $(MAKE) --no-print-directory core-eco CORE_ECO_AGAIN=1
 	$(ORFS_CORE) finish
 	$(MAKE) --no-print-directory core-views

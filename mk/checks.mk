@@ -150,8 +150,8 @@ test-clock-structure-bad: checks-views
 	grep -E "^FAIL check-clock-structure: .*clk_host branch ([2-9]|[1-9][0-9]+)\.[0-9]+ to ([2-9]|[1-9][0-9]+)\.[0-9]+ ns late" $(CHECKS_CASES)/clock_structure/run.log
 
 # NETLIST EQUIVALENCE
-# The core's final netlist against the one before the last timing ECO
-# pass, to show by a proof of our own that the last pass changed no logic.
+# The core's final netlist against the first timing ECO pass's, to show by
+# a proof of our own that the later passes changed no logic.
 # It was written when sign-off's rtl check failed inside a full run and
 # passed alone. Registers, latches, clock gates and SRAMs are cut into ports
 # and ABC proves the rest equal (scripts/checks/netlist_equiv.py). core-all
@@ -159,7 +159,7 @@ test-clock-structure-bad: checks-views
 NETLIST_EQUIV_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 NETLIST_EQUIV_MACROS := $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
   --macro-lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-NETLIST_EQUIV_GOLD ?= $(CHECKS_CORE_RESULTS)/5_4_eco_before_last.v
+NETLIST_EQUIV_GOLD ?= $(CHECKS_CORE_RESULTS)/5_4_eco_pass1.v
 NETLIST_EQUIV_GATE ?= $(CHECKS_CORE_RESULTS)/6_final.v
 NETLIST_EQUIV = $(CHECKS_PYTHON) scripts/checks/netlist_equiv.py --lib $(NETLIST_EQUIV_LIB) $(NETLIST_EQUIV_MACROS)
 NETLIST_EQUIV_CASES := tests/cases/netlist_equiv

@@ -658,13 +658,11 @@ targets.
 Not yet checked
 ---------------
 
-* The core was laid out again at the RTL of commit 4bbf81d, and its timing
-  ECO has not yet been applied, so its views, and the chip built around
-  them, miss setup and hold inside the core (run record 'Markers at any line
-  and frame rate, and the core laid out again'). Flat timing and the clock
-  structure ran on their sign-off outputs: the SPI ports pass hold at their
-  pins, and the scan inputs miss it by the core's own unrepaired hold. The
-  IR shares and the supply current have not run on them.
+* Flat timing of the current design misses hold by 0.014 ns at slow on
+  ``cam_data[8]``, which the chip's sign-off through the core's views passes,
+  and setup by the core's own -0.087 ns (run record 'The timing ECO on the
+  current core'). An integrator who times the chip through the views alone
+  does not see the hold miss.
 * The clock-to-output tables of the host outputs are taken from the late
   path alone, so the chip's output hold on the host ports reads the late
   delay of each corner's view.
@@ -674,11 +672,10 @@ Not yet checked
   and the I/O fillers, and also defines all pads. Listed after the corner's
   library, as in the chip flow and sign-off, it gives the pads their arcs
   (``signoff/ple_chip.toml``, pad views).
-* ``make handoff``, ``make handoff-reports`` and ``make pad-list`` last ran
-  on the previous design (the fifth timing ECO pass of the RTL of 03303d9)
-  and on the inputs of their tests. The excerpts under ``runs/handoff``
-  named ``closed-*`` come from that design's sign-offs, not from the
-  current one.
+* ``make handoff`` and ``make handoff-reports`` ran on the current closed
+  design, and the excerpts under ``runs/handoff`` named ``closed-*`` come
+  from its sign-offs (commits a18b9a3 and 169f284). ``make pad-list`` last
+  ran on the previous design. No ECO design of the current core exists yet.
 * Extracted SPEF is the flow's nominal extraction at every corner, not
   sign-off's corner parasitics.
 * No target compares the ECO's core LEF, pin positions and pad list with the

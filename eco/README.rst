@@ -56,6 +56,8 @@ new). The ECO script, its sign-off configuration and its make targets
 (``core-eco-change``, ``chip-eco``) exist. They ran on the previous closed
 core, the fifth timing ECO pass of the RTL of commit 03303d9, as far as a
 detailed route whose antenna round did not end (run record 'The tolerance
-ECO's route to its antenna round, and the release runs'). The core has since
-been laid out again from the RTL of 4bbf81d, so the ECO has to be made again
-on that core, and nothing of it has been placed there.
+ECO's route to its antenna round, and the release runs'). On the current core
+(the second timing ECO pass of the RTL of 4bbf81d), ``make core-eco-change``
+has run its edits (1,161 cells added, 536 removed), its netlist check
+(pass) and its four rounds; its route, finish, views and sign-off have not
+run (run record 'The timing ECO on the current core').

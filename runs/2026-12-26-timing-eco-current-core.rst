@@ -71,3 +71,115 @@ gate's clock pin (2.65 ns). The second path is the same chain of the
 peaks-tested counter, through the buffer that the weak-driver step added.
 clocks and electrical count as failed only because their pending rows
 (written for the core before the ECO) were still on the list.
+
+Every other check of the run passed, DRC (3 of 3, 3,471 s) and LVS (11 of
+11) among them. The rtl check passed inside the full run (7 of 7), where on
+this design's routed core before the ECO and on the previous design it had
+failed and passed only alone; its 'tool:' row is removed. Mutants are 25 of
+30 (the all-modules draw, bar 85%) and 90% of the control set (bar 70%).
+
+====================================  ===================  ===================
+figure (slow unless named)            before the ECO       second pass
+====================================  ===================  ===================
+setup WNS, func (ns)                  -0.475 (26)          -0.087 (2)
+hold WNS, func (ns)                   -2.334               +0.042
+hold WNS, func, fast (ns)             -1.007               +0.057
+hold WNS, shift (ns)                  -3.077               +0.140
+hold WNS, shift, fast (ns)            (not read)           +0.039
+clock-pin slew at typical             588.8 ps (7 pins)    pass (112 ps worst)
+electrical                            2 items fail         pass
+wire length                           4.54 m               4.56 m
+power at typical                      69.7 mW              69.8 mW
+====================================  ===================  ===================
+
+The third pass, tried
+---------------------
+
+The third pass ran on a copy of the second pass's routed core. Its first
+round read the two endpoints at -0.09 ns, as sign-off had, and repaired
+them to +0.12 ns with one resize and 44 pin swaps. Its route kept every
+wire but those of 136 nets and ended with no marker and no antenna. Timed
+with ``signoff run --only slack,clocks,electrical`` through a copy of
+signoff/ple_core.toml whose [files] named the copy (not committed, no
+sign-off), it read::
+
+    PASS  electrical   19 of 19 items passed, 125 s
+    FAIL  slack        35 of 36 items passed, 125 s
+          fail setup/func/slow_1p08V_125C: -0.080975 ns (at least 0),
+          u_regs/busy_cycles_q[0]$_DFFE_PN0P_/Q to u_regs/_2610_/GATE; 2 of 10931 endpoints miss, by 0.09473 ns in all
+    PASS  clocks       16 of 16 items passed, 199 s
+
+The path's gates and delays are those of the second pass within 0.03 ns
+a gate, so the swaps gained nothing once routed. The route did lay the
+swapped nets again: the rounds counted 33 nets of new or resized cells, and
+the route found 136 without a wire, the global route's incremental end
+having removed those whose pins had changed. So the round's own timing of
+its swaps was optimistic, most likely because the parasitics that it had
+read name each swapped pin as it was before the swap; this was not proved.
+The previous design's sixth pass showed the same (+0.14 ns in the round,
+-0.088 ns at sign-off), and ``ECO_SKIP_PIN_SWAP=1`` leaves swaps out.
+The 6 ps of the third pass were not worth a second sign-off of both levels,
+so the second pass stays the core. The same round on a second copy with
+``ECO_SKIP_PIN_SWAP=1`` resized 37 cells and stopped at -0.083 ns; its
+route was stopped, and nothing of it is kept.
+
+The chip around the second pass
+-------------------------------
+
+ple_chip was built around the second pass's views (``make chip-all``, 4
+threads, 34 min) and signed off from commit 169f284 once the core's run had
+ended::
+
+    SIGNOFF OPEN ple_chip (not signed off): 28 passed; open: mutants, levels
+
+Setup +0.550 ns and hold +0.282 ns (worst of both modes and all corners),
+electrical, DRC (3 of 3, 1,712 s), LVS (24 of 24) and gatesim (24 of 24)
+pass. Mutants are 25 of 30, and levels stays open while the core is not
+PASS. The chip's power is 82.1 mW at typical, the core's 69.8 mW among it.
+In the run before the ECO the chip's power had been 12.2 mW, the pads'
+alone: sign-off counts a hardened block with the power of its own run, and
+that chip run had begun before the core's had ended.
+
+Own checks
+----------
+
+On the two sign-off folders and the core's final database:
+
+=============================  =========  =========================================
+check                          result     figure
+=============================  =========  =========================================
+make scan-shift                PASS       8 chains of 1,206 to 1,207 flops, 3,813
+                                          shift cycles, every bit intact
+make four-state-netlist        PASS       the chip with the core's final netlist,
+                                          24 host words, no unknown output
+make check-netlist-equiv       PASS       final netlist against the first pass's
+make check-utilization         PASS       53.27%
+make check-ir-share            PASS       VDD 0.097% + 0.311%, VSS 0.150% + 0.473%
+make check-supply-current      PASS       worst pad 31.4 of 374 mA
+make flat-timing               FAIL       setup -0.087 ns (the core's two
+                                          endpoints); hold -0.014 ns at slow,
+                                          cam_data[8] to u_camera/data_q[8]
+make check-clock-structure     FAIL       map SRAMs 0 and 1 at 1.429 and 1.359 ns
+                                          ahead (plan 0.75 to 1.25 ns)
+=============================  =========  =========================================
+
+The flat hold miss is on a camera input that the core's own sign-off passes
+at its pin (+0.042 ns) and the chip's sign-off passes through the core's
+views. Flat timing reads the path 0.056 ns shorter than the core's pin
+budget; the pad's slew and the boundary wires are the likely cause, which
+was not analysed. Scan
+shift and four-state ran on the second pass's netlist before the chip's
+sign-off; the netlist-equivalence check proves that the second pass changed
+no logic of the first. ``make handoff`` and ``make handoff-reports`` ran on
+the closed design, and the excerpts under runs/handoff come from these two
+sign-offs.
+
+Tolerance ECO
+-------------
+
+``make core-eco-change`` was started on the second pass's core (4 threads)
+beside the chip's sign-off. Its edits added 1,161 cells and removed 536,
+its netlist check passed (every register, gate, macro and output port of
+the patched netlist has its function), and its four rounds ran; its global
+route of every net was in its extra iterations when this record was
+written. It has no routed database and no sign-off.

@@ -5,11 +5,11 @@ ple_chip,core_area_um2,3.61428e+06
 ple_chip,die_area_um2,7.02621e+06
 ple_chip,excepted_endpoints,8
 ple_chip,exceptions,11
-ple_chip,hold_slack_ns,-3.00279
+ple_chip,hold_slack_ns,0.281811
 ple_chip,max_delays_ns,34.5
 ple_chip,period_ns,7.5
-ple_chip,power_mw,12.2492
-ple_chip,setup_slack_ns,0.553547
+ple_chip,power_mw,82.0529
+ple_chip,setup_slack_ns,0.550441
 ple_chip,synth_cells,48
 ple_chip,timed_endpoints,70
 ple_chip,wire_length_um,10842.9

@@ -59,19 +59,6 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-
-# ECO_SWAPPED_NETS=1 also routes again every net whose pins a pin swap
-# changed. A swap keeps the cell's master and place, so without it those nets
-# keep their wires and, in the later rounds, the parasitics read from the
-# last route, which name the pins as they were before the swap.
-set swap_nets [expr {[info exists ::env(ECO_SWAPPED_NETS)] && $::env(ECO_SWAPPED_NETS)}]
-set pins_before [dict create]
-if {$swap_nets} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-  }
-}
 remove_fillers
 global_route -start_incremental
 
@@ -329,24 +316,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set swapped 0
-if {$swap_nets} {
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[dict exists $touched $name] || ![dict exists $pins_before $name]} continue
-    if {[dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
-      dict set touched $name $net
-      incr swapped
-    }
-  }
-}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO $mode at $corner: $changed cells new, resized or moved, [dict size $touched] nets routed again ($swapped for pin swaps alone)"
+puts "ECO $mode at $corner: $changed cells new, resized or moved, [dict size $touched] nets routed again"
 
 # GUIDES
 # The changed nets get new guides here. eco_route.tcl routes the core again

@@ -1,10 +1,10 @@
 # Charleston-PLE
 
-![ple_chip after fill: pad ring, supply ring and straps around the core](runs/ple_chip_final_marker.png)
+![ple_chip after fill: pad ring, supply ring and straps around the core](runs/ple_chip_final_timing_eco.png)
 
-ple_chip after fill, around the current design's routed core (RTL of commit
-4bbf81d, before its timing ECO): 64 pads, the supply ring and straps as
-outlines, and ple_core in the middle.
+ple_chip after fill, around the current core (RTL of commit 4bbf81d, after
+its timing ECO): 64 pads, the supply ring and straps as outlines, and
+ple_core in the middle.
 
 Charleston-PLE is the laser-plane labeling engine of a handheld multi-line 3D
 scanner, built as a full chip in IHP SG13G2. It takes two 8-bit pixels per
@@ -24,111 +24,100 @@ lost markers when lines were shorter than about 6 `cam_pclk` cycles or
 frames closer than about 15, and then labelled the next frame against a
 wrong map (run record 'Markers at any line and frame rate, and the core laid
 out again'). The chip's SPI and scan ports are now timed against their
-clocks at the pins. The core is being laid out again from synthesis at that
-RTL, and the column "current design" below gives what has run. The column
-"previous design" keeps the figures of the fifth timing ECO pass of the RTL
-of 03303d9, which was the closed design until then and no longer matches the
-RTL. The per-plane tolerance ECO was made on that previous core and has to be
-made again on the new one.
+clocks at the pins. The core of that RTL was laid out from synthesis and
+repaired by two passes of the timing ECO (run record 'The timing ECO on the
+current core'), and both levels were signed off on it. The column "current
+design" below gives those runs, the column "previous design" the figures
+of the RTL of 03303d9, which no longer matches the RTL. The per-plane
+tolerance ECO was made on that previous core and has not yet been made and
+signed off on the new one.
 
-Below, that core after routing, drawn from its final database; the white box
-is the reserve that the per-plane tolerance ECO fills.
+Below, the current core after routing, drawn from its final database; the
+white box is the reserve that the per-plane tolerance ECO fills.
 
-![ple_core after routing: macro rows in grey, cells coloured by unit](runs/ple_core_route_marker.png)
+![ple_core after routing: macro rows in grey, cells coloured by unit](runs/ple_core_route_marker_eco.png)
 
 ## Targets and results
 
 Timing figures of a sign-off are with extracted parasitics and 5% derates;
 figures before the route are the flow's estimates at the slow corner.
+Current-design figures come from the sign-offs of commits a18b9a3 (ple_core)
+and 169f284 (ple_chip), and the own checks on their outputs.
 
 | target | specification | current design (RTL of 4bbf81d) | previous design (RTL of 03303d9) | runs |
 |---|---|---|---|---|
-| core clock | 7.5 ns, setup and hold in every mode and corner | before the timing ECO: setup -0.475 ns at slow (the linker's match path, 26 endpoints); hold -2.334 ns (u_output to u_host, into the late clk_host branch), removal -1.639 ns, shift-mode hold -3.077 ns (scan inputs). After one ECO pass on a copy, before its antenna round: setup -0.650 ns (a tester lane path), hold -0.020 ns, -0.118 ns fast, -0.163 ns shift (signoff --only slack on a scratch copy, not a sign-off) | setup -0.0055 ns at slow on 2 endpoints; every other setup, hold, removal and recovery item passes; hold +0.050 ns | current: core sign-off of the routed core before the timing ECO, from 200e1dd; ECO rounds; previous: core sign-off, f6966b1 |
-| chip timing | port budgets, setup and hold | functional setup +0.554 ns and hold +0.222 ns at slow; shift-mode hold -3.003 ns at the scan inputs (the core's, through its views) | setup +0.638 ns, hold +0.302 ns (the core by its Liberty views) | current: chip sign-off, 200e1dd; previous: chip sign-off, 8ef262a |
-| flat timing (own check) | both levels flat, both modes | setup -0.475 ns, hold -2.334 ns (func) and -3.224 ns (shift), the core's misses before its timing ECO; the SPI ports, now timed at their pins, pass (inputs hold +1.350 ns slow, +0.490 ns fast); scan inputs hold -3.224 ns, the core's unrepaired scan inputs | setup -0.005 ns, hold +0.053 ns, with the SPI and scan ports timed from the mean clock arrival at the core's registers, which left their hold unchecked | make checks on the sign-off folders |
+| core clock | 7.5 ns, setup and hold in every mode and corner | setup -0.087 ns at slow on 2 of 10,931 endpoints (the clock-gate enables of two register-file counters); every hold, removal and recovery item passes (worst hold +0.039 ns, shift mode at fast) | setup -0.0055 ns at slow on 2 endpoints; every other item passes; hold +0.050 ns | core sign-off |
+| chip timing | port budgets, setup and hold | setup +0.550 ns and hold +0.282 ns (worst of both modes and corners), the core by its Liberty views | setup +0.638 ns, hold +0.302 ns | chip sign-off |
+| flat timing (own check) | both levels flat, both modes | setup -0.087 ns (the core's endpoints); hold -0.014 ns at slow on cam_data[8] into u_camera/data_q[8], which the chip's sign-off through the core's views passes; SPI and scan ports pass at their pins (SPI inputs hold +1.337 ns slow, +0.486 ns fast; scan inputs hold +0.344 and +0.117 ns); fast corner and shift mode pass | setup -0.005 ns, hold +0.053 ns, with the SPI and scan ports timed from the mean clock arrival at the core's registers, which left their hold unchecked | make flat-timing |
 | throughput (ple_chip goal) | at most 8.0 cycles per peak | 8 in the testbench (12 runs, every host word against the model) | 8 | testbench workload |
 | cell count | at most 93,000 | 49,551 after synthesis (size passes) | 48,583 after synthesis | core sign-off (size) |
 | ple_core outline | 1952.64 x 1779.12 um | as specified (columns west 130.6 and east 92.6 um) | as specified | floorplan, check_floorplan |
 | ple_chip die | 2738.88 x 2565.36 um | as specified (size passes) | as specified | chip sign-off (goals) |
-| static IR drop | 1.0% core plus 2.0% chip, 3% in all | core VDD 0.096%, VSS 0.150%; the chip's run gave 0.000%, its power (12.2 mW) had no current for the core, so the chip share is no measurement, and the supply-current check fails on it | VDD 0.089% + 0.299%, VSS 0.091% + 0.456% | own check on the sign-off outputs |
-| clock-pin slew | at most 150 ps at typical | 588.8 ps on 7 register clock pins (u_tester issue_row); the ECO's reach buffers take them | pass (16 of 16 items) | core sign-off (clocks) |
-| ports and SRAM pins | Liberty and SDC limits, a buffer at each port | test_mode slew 1.551 ns at the core (1.966 ns at the chip pad) against 1.2, and 7 cam_data inputs with no port buffer; the ECO adds both buffers | pass at both levels | sign-off (electrical) |
-| testbench | every host word against the model | 12 runs pass on the RTL, among them the short-line, short-frame and last-row truncation scenes of r7_truncate, which fail on 03303d9; ECO bench 18 of 18 on the patched RTL | 12 runs, gatesim 24 of 24 at both levels; loses markers in those scenes | signoff --only bench in CI; make eco-bench |
+| static IR drop | 1.0% core plus 2.0% chip, 3% in all | VDD 0.097% core + 0.311% chip, VSS 0.150% + 0.473%; supply current passes (worst pad 31.4 of 374 mA) | VDD 0.089% + 0.299%, VSS 0.091% + 0.456% | make check-ir-share |
+| clock-pin slew | at most 150 ps at typical | pass at the core (worst 112 ps) | pass | core sign-off (clocks) |
+| ports and SRAM pins | Liberty and SDC limits, a buffer at each port | pass at both levels | pass at both levels | sign-off (electrical) |
+| testbench | every host word against the model | 12 runs pass on the RTL, among them the short-line, short-frame and last-row truncation scenes of r7_truncate, which fail on 03303d9; gatesim 24 of 24 at both levels; ECO bench 18 of 18 on the patched RTL | 12 runs, gatesim 24 of 24 at both levels; loses markers in those scenes | sign-off (bench, gatesim); make eco-bench |
 | peak queue bound (own check) | markers never refused | bounded model check to 64 cycles from reset passes; its failing case fails | fails at step 19 | make formal-queue in CI |
-| netlist against synthesis | every register's next state | pass at the core | pass: 9,633 registers and 3,128 SRAM inputs proved | core sign-off (equiv) |
-| RTL against the final netlist | every register's next state | passes alone (7 of 7, 251 s), fails inside the full run (1,512 registers), as on the previous design | passes alone, fails inside full runs (1,365 registers); see Status | core sign-off (rtl) |
-| mutants | 85% of 30 | core 25 of 30, chip 25 of 30; five control mutants of the peak queue survived, three of which now have scenes in r7_truncate, and one of the other two changes nothing that the extractor can push | core 24 and 25 of 30, chip 25 of 30 | core and chip sign-off |
-| scan | every chain shifts | 8 chains of 1,206 to 1,207 flops stitched (flow); not shifted | 8 chains of 1,203 to 1,205 flops, every bit intact (own check) | flow log; make scan-shift |
-| DRC | the kit's decks | core pass (3 of 3, 4,396 s); chip: one item could not run (KLayout killed, exit -9), two passed | pass at both levels | sign-off |
-| LVS | layout against netlist | core pass (11 of 11); chip: the full run read the core's sign-off before it had ended (error), and a run of lvs alone afterwards passes | pass at both levels | sign-off |
-| power | (no limit) | core 69.7 mW at typical | core 67.3 mW, chip 79.5 mW at typical | sign-off (power) |
+| netlist against synthesis | every register's next state | pass at the core (6 of 6) | pass | core sign-off (equiv) |
+| RTL against the final netlist | every register's next state | pass inside the full run (7 of 7) | passed alone, failed inside full runs | core sign-off (rtl) |
+| netlist equivalence (own check) | later ECO passes change no logic | pass: the final netlist against the first ECO pass's | pass (fifth against fourth pass) | make check-netlist-equiv |
+| mutants | 85% of 30 | core 25 of 30, control 90%; chip 25 of 30; the survivors are argued in the mutants record | core 24 and 25 of 30, chip 25 of 30 | core and chip sign-off |
+| scan | every chain shifts | 8 chains of 1,206 to 1,207 flops, every bit intact (3,813 shift cycles) | 8 chains of 1,203 to 1,205 flops, every bit intact | make scan-shift |
+| four-state (own check) | no unknown control output after reset | pass on the RTL and on the core's final netlist (24 host words) | pass | make four-state, four-state-netlist |
+| DRC | the kit's decks | core pass (3 of 3, 3,471 s); chip pass (3 of 3, 1,712 s) | pass at both levels | sign-off |
+| LVS | layout against netlist | pass at both levels (11 of 11, 24 of 24) | pass at both levels | sign-off |
+| power | (no limit) | core 69.8 mW, chip 82.1 mW at typical | core 67.3 mW, chip 79.5 mW | sign-off (power) |
 
 ## Status
 
 Not signed off.
 
-The current design, RTL of commit 4bbf81d, laid out from synthesis with the
-core flow at 8 threads (the route at 12):
+The current design, RTL of commit 4bbf81d:
 
-- Placement: before timing repair, setup -3.03 ns at slow (the segment
-  linker's match path, as in earlier passes; the peak queue +1.53 ns).
-- Clock tree and hold: setup +0.03 ns after the tree's repair; hold
-  repaired one corner at a time with 146 delay cells (slow) and 1,407
-  (fast).
-- Global route: no overflow, 32.2% of the resources; after repair setup
-  -0.24 ns and hold -0.53 ns (estimates).
-- Detailed route: 0 violations (87 min at 12 threads), one antenna round.
-- ple_core sign-off of that routed core, before its timing ECO (from
-  200e1dd): SIGNOFF FAIL, 24 checks passed, DRC and LVS among them; failed
-  clocks and electrical, open slack, rtl and mutants (figures in the table
-  and signoff/pending). These are the classes that the timing ECO repairs.
-- ple_chip built around that core's views and signed off (from 200e1dd):
-  SIGNOFF FAIL, 24 items passed; failed slack (hold in shift mode at the
-  scan inputs, the core's own miss through its views), electrical (the
-  test_mode pad's slew into the core's unbuffered input), lvs (it read the
-  core's run before that had ended; alone afterwards it passes) and drc
-  (one item could not run: KLayout was killed, exit -9, beside the other
-  runs); open mutants (25 of 30) and levels.
+- Laid out from synthesis with the core flow at 8 threads (the route at 12,
+  87 min, 0 violations), then repaired by two timing ECO passes: the first
+  routed afresh (108 min at 8 threads), the second incrementally (252 nets,
+  about 40 min at 6 threads), each with 0 router markers and 0 antenna
+  violations. `make core-all` runs this sequence.
+- ple_core sign-off (from a18b9a3): SIGNOFF FAIL, 25 checks passed, DRC,
+  LVS, rtl and equiv among them. It failed clocks and electrical only
+  because their pending rows, written for the core before the ECO, had
+  nothing left under them; both pass, and the rows are removed. Open are
+  setup (-0.087 ns on two endpoints) and mutants (25 of 30).
+- ple_chip built around that core's views and signed off (from 169f284):
+  SIGNOFF OPEN, 28 checks passed, slack, electrical, DRC, LVS, power and
+  IR among them; open are mutants (25 of 30) and levels (the core is not
+  PASS). Its power now includes the core's (82.1 mW), because its run began
+  after the core's had ended; in the run before the ECO it had begun
+  earlier and counted the core at 0 mW.
+- A third ECO pass on a copy, which the round had put at +0.12 ns with pin
+  swaps, read -0.081 ns in sign-off's timing and was not adopted; the same
+  round without pin swaps reached only -0.083 ns.
 
-The previous design (RTL of 03303d9, fifth timing ECO pass) and its runs:
-
-- ple_core (sign-off from commit f6966b1): SIGNOFF FAIL, 26 checks passed,
-  open were setup at slow (-0.0055 ns on two endpoints), mutants (24 of
-  30) and rtl inside full runs (passes alone; reason 'tool:').
-- ple_chip (from commit 8ef262a): SIGNOFF OPEN, 28 items passed, DRC and LVS
-  among them; open were mutants (25 of 30) and levels.
-- `signoff run --release` at both levels (from 2e147d2): SIGNOFF FAIL, every
-  failed item on the pending list.
-- The tolerance ECO on that core reached a detailed route with no violation,
-  but its antenna round did not end (run record 'The tolerance ECO's route
-  to its antenna round, and the release runs').
+The previous design (RTL of 03303d9, fifth timing ECO pass): ple_core
+SIGNOFF FAIL (from f6966b1) with setup -0.0055 ns, mutants and rtl open;
+ple_chip SIGNOFF OPEN (from 8ef262a), mutants and levels open. Its
+tolerance ECO reached a routed database whose antenna round did not end.
 
 Open:
 
-- The timing ECO on the current core (`make core-eco`, as `make core-all`
-  runs it): its four rounds ran on a copy of the routed core (setup -0.01
-  ns, hold +0.02 ns at slow, estimates), and its afresh route ended with no
-  violation and no antenna violation (108 min at 8 threads). Timed before
-  its antenna round, it read setup -0.650 ns at slow and hold -0.020 ns
-  (-0.118 ns fast, -0.163 ns shift), with the clock pins and ports passing
-  (signoff --only slack,clocks,electrical on a scratch copy, not a
-  sign-off). Its final database has not been finished or signed off, and
-  more passes are needed, as the previous design needed five.
-- The chip's DRC item that could not run, and its LVS in the full run.
-- The per-plane tolerance ECO has to be made again on the current core; its
-  cells-added goal of 1,500 was missed on the previous core (1,520).
-- Mutants: 25 of 30 at the current core, as on the previous design, whose
-  survivors are argued in the mutants record. Two control mutants of the
-  peak queue survived the current core's run and three more the chip's;
-  r7_truncate has since gained a scene for each of the first two and for
-  the chip's write_select_q[7] inverted, each seen to fail on its mutant,
-  and no sign-off has run with them. The chip's row-end condition of a
-  frame-end merge changes nothing that the extractor can push.
-- The rtl check passes alone on the current core (7 of 7, 251 s) and fails
-  inside the full run (1,512 registers), as on the previous design; its
-  pending row has reason 'tool:'.
+- Setup at the core: -0.087 ns at slow on the clock-gate enables of the
+  register file's busy-cycles and peaks-tested counters, a 13-gate carry
+  launched behind the counters' own gated clock. Neither a further ECO
+  pass with pin swaps nor one with sizing alone reached 0.
+- Flat hold at the camera inputs: -0.014 ns at slow on cam_data[8], where
+  the chip's sign-off through the core's views passes.
+- The per-plane tolerance ECO on the current core (`make core-eco-change`,
+  `chip-eco`) and its sign-off; it was started on this core and had not
+  ended. Its cells-added goal of 1,500 was missed on the previous core
+  (1,520).
+- Mutants: 25 of 30 at both levels (bar 85%). The survivors are registers
+  that are never reset, two merge conditions of the linker and, at the chip,
+  the SPI counter's stop value, the frame-end entry's data bit and
+  busy_cycles_hi_q[6], each argued in the mutants record.
 - The clock structure's planned SRAM clock offsets (0.75 to 1.25 ns
-  ahead): three map SRAM clock pins run up to 1.438 ns ahead (own check).
+  ahead): map SRAMs 0 and 1 run 1.429 and 1.359 ns ahead at slow, the
+  other ten 0.867 to 1.248 ns (own check).
 - The camera port passes one entry a cycle, so frames with a line in their
   first or last `cam_fv` cycle need three cycles of `cam_fv` low between
   them. The interface states it; below that, events are lost.

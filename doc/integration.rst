@@ -674,7 +674,7 @@ Not yet checked
   (``signoff/ple_chip.toml``, pad views).
 * ``make handoff`` and ``make handoff-reports`` ran on the current closed
   design, and the excerpts under ``runs/handoff`` named ``closed-*`` come
-  from its sign-offs (commits a18b9a3 and 169f284). ``make pad-list`` last
+  from its sign-offs (commits f26d3db and 169f284). ``make pad-list`` last
   ran on the previous design. No ECO design of the current core exists yet.
 * Extracted SPEF is the flow's nominal extraction at every corner, not
   sign-off's corner parasitics.

@@ -59,5 +59,6 @@ detailed route whose antenna round did not end (run record 'The tolerance
 ECO's route to its antenna round, and the release runs'). On the current core
 (the second timing ECO pass of the RTL of 4bbf81d), ``make core-eco-change``
 has run its edits (1,161 cells added, 536 removed), its netlist check
-(pass) and its four rounds; its route, finish, views and sign-off have not
-run (run record 'The timing ECO on the current core').
+(pass) and its four rounds. Its global route of every net ended with an
+overflow of 540, and its detailed route had not ended; finish, views and
+sign-off have not run (run record 'The timing ECO on the current core').

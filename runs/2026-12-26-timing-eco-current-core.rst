@@ -180,6 +180,17 @@ Tolerance ECO
 ``make core-eco-change`` was started on the second pass's core (4 threads)
 beside the chip's sign-off. Its edits added 1,161 cells and removed 536,
 its netlist check passed (every register, gate, macro and output port of
-the patched netlist has its function), and its four rounds ran; its global
-route of every net was in its extra iterations when this record was
-written. It has no routed database and no sign-off.
+the patched netlist has its function), and its four rounds ran. Its global route of every net ended with congestion
+(GRT-0115, overflow 540: 182 on Metal2, 131 on Metal3, 192 on Metal4, 35
+on Metal5), and its afresh detailed route began with 42,493 markers after
+iteration 0 and 17,873 after iteration 1 (4 threads). It has no routed
+database and no sign-off; the route's congestion is the first thing to read
+in the next run of it.
+
+The core's sign-off was run again from commit f26d3db, with the pending
+rows of the core before the ECO removed, and gave the same figures::
+
+    SIGNOFF OPEN ple_core (not signed off): 27 passed; open: mutants, slack
+
+DRC took 3,794 s there. The hand-off excerpts under runs/handoff were
+written again from it.

@@ -261,8 +261,8 @@ each run's record in this folder.
      - 1952.64 x 1779.12 um
      - Markers at any line and frame rate, and the core laid out again
    * - timing ECO on the current core, two passes adopted (third tried); both levels signed off; own checks; tolerance ECO started
-     - a18b9a3 (core sign-off), 169f284 (chip sign-off), 4bbf81d (RTL)
-     - core sign-off FAIL (stale clocks and electrical rows; open slack, mutants 25 of 30); chip OPEN (mutants, levels)
+     - a18b9a3 and f26d3db (core sign-offs), 169f284 (chip sign-off), 4bbf81d (RTL)
+     - core sign-off OPEN (slack, mutants 25 of 30; the first run FAIL on two stale rows); chip OPEN (mutants, levels)
      - -0.087 (core); +0.550 (chip); -0.087 (flat)
      - -0.170 (core)
      - +0.039 (core); +0.282 (chip); -0.014 (flat, a camera input)

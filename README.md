@@ -41,7 +41,7 @@ white box is the reserve that the per-plane tolerance ECO fills.
 
 Timing figures of a sign-off are with extracted parasitics and 5% derates;
 figures before the route are the flow's estimates at the slow corner.
-Current-design figures come from the sign-offs of commits a18b9a3 (ple_core)
+Current-design figures come from the sign-offs of commits f26d3db (ple_core)
 and 169f284 (ple_chip), and the own checks on their outputs.
 
 | target | specification | current design (RTL of 4bbf81d) | previous design (RTL of 03303d9) | runs |
@@ -79,11 +79,11 @@ The current design, RTL of commit 4bbf81d:
   routed afresh (108 min at 8 threads), the second incrementally (252 nets,
   about 40 min at 6 threads), each with 0 router markers and 0 antenna
   violations. `make core-all` runs this sequence.
-- ple_core sign-off (from a18b9a3): SIGNOFF FAIL, 25 checks passed, DRC,
-  LVS, rtl and equiv among them. It failed clocks and electrical only
-  because their pending rows, written for the core before the ECO, had
-  nothing left under them; both pass, and the rows are removed. Open are
-  setup (-0.087 ns on two endpoints) and mutants (25 of 30).
+- ple_core sign-off (from f26d3db): SIGNOFF OPEN, 27 checks passed, DRC,
+  LVS, rtl and equiv among them; open are setup (-0.087 ns on two
+  endpoints) and mutants (25 of 30). A first run from a18b9a3 gave the same
+  figures and FAIL only on two pending rows left from the core before the
+  ECO, since removed.
 - ple_chip built around that core's views and signed off (from 169f284):
   SIGNOFF OPEN, 28 checks passed, slack, electrical, DRC, LVS, power and
   IR among them; open are mutants (25 of 30) and levels (the core is not

@@ -64,7 +64,7 @@ and 169f284 (ple_chip), and the own checks on their outputs.
 | mutants | 85% of 30 | core 25 of 30, control 90%; chip 25 of 30; the survivors are argued in the mutants record | core 24 and 25 of 30, chip 25 of 30 | core and chip sign-off |
 | scan | every chain shifts | 8 chains of 1,206 to 1,207 flops, every bit intact (3,813 shift cycles) | 8 chains of 1,203 to 1,205 flops, every bit intact | make scan-shift |
 | four-state (own check) | no unknown control output after reset | pass on the RTL and on the core's final netlist (24 host words) | pass | make four-state, four-state-netlist |
-| DRC | the kit's decks | core pass (3 of 3, 3,471 s); chip pass (3 of 3, 1,712 s) | pass at both levels | sign-off |
+| DRC | the kit's decks | core pass (3 of 3, 3,794 s); chip pass (3 of 3, 1,712 s) | pass at both levels | sign-off |
 | LVS | layout against netlist | pass at both levels (11 of 11, 24 of 24) | pass at both levels | sign-off |
 | power | (no limit) | core 69.8 mW, chip 82.1 mW at typical | core 67.3 mW, chip 79.5 mW | sign-off (power) |
 
@@ -108,9 +108,10 @@ Open:
 - Flat hold at the camera inputs: -0.014 ns at slow on cam_data[8], where
   the chip's sign-off through the core's views passes.
 - The per-plane tolerance ECO on the current core (`make core-eco-change`,
-  `chip-eco`) and its sign-off; it was started on this core and had not
-  ended. Its cells-added goal of 1,500 was missed on the previous core
-  (1,520).
+  `chip-eco`) and its sign-off. On this core its edits added 1,161 cells
+  and passed its netlist check; its global route ended with an overflow of
+  540, and its detailed route had not ended. Its cells-added goal of 1,500
+  was missed on the previous core (1,520).
 - Mutants: 25 of 30 at both levels (bar 85%). The survivors are registers
   that are never reset, two merge conditions of the linker and, at the chip,
   the SPI counter's stop value, the frame-end entry's data bit and

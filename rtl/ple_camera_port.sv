@@ -23,16 +23,8 @@ module ple_camera_port
   logic        frame_end;
   logic        pixels;
   logic        line_end;
-  logic        first_valid;
-  logic        second_valid;
-  logic [ENTRY_WIDTH-1:0] first_entry;
-  logic [ENTRY_WIDTH-1:0] second_entry;
-
-  logic [ENTRY_WIDTH-1:0] order_q [4];
-  logic [2:0]  write_pointer_q;
-  logic [2:0]  read_pointer_q;
-  logic        order_empty;
-  logic [2:0]  write_pointer_next;
+  logic        next_valid;
+  logic [ENTRY_WIDTH-1:0] next_entry;
 
   // PIN REGISTERS
   // cam_fv resets high so that a frame already running when the reset ends is not taken as a start.
@@ -80,61 +72,45 @@ module ple_camera_port
     end
   end
 
-  // EVENT ORDER
-  // A cycle carries at most two entries: a line end with a frame end, or a frame start with
-  // the first pixel pair.
+  // ENTRY
+  // One entry a cycle at most, so nothing waits. A frame end also ends the line that is
+  // still open, and a frame start carries the pixel pair of its first cycle.
   always_comb begin
-    first_valid = 1'b1;
-    first_entry = {ENTRY_LINE_END, 16'd0};
-    if (line_end) begin
-      first_entry = {ENTRY_LINE_END, 16'd0};
-    end else if (frame_end) begin
-      first_entry = {ENTRY_FRAME_END, 16'd0};
+    next_valid = 1'b1;
+    next_entry = '0;
+    if (frame_end) begin
+      next_entry[17:16] = ENTRY_FRAME_END;
+    end else if (line_end) begin
+      next_entry[17:16] = ENTRY_LINE_END;
     end else if (frame_start) begin
-      first_entry = {ENTRY_FRAME_START, 16'd0};
+      next_entry[17:16] = ENTRY_FRAME_START;
+      next_entry[ENTRY_FIRST_PAIR_BIT] = pixels;
+      next_entry[15:0] = pixels ? data_q : 16'd0;
     end else if (pixels) begin
-      first_entry = {ENTRY_PIXELS, data_q};
+      next_entry[17:16] = ENTRY_PIXELS;
+      next_entry[15:0] = data_q;
     end else begin
-      first_valid = 1'b0;
+      next_valid = 1'b0;
     end
   end
-
-  assign second_valid = (line_end & frame_end) | (frame_start & pixels);
-  assign second_entry = frame_end ? {ENTRY_FRAME_END, 16'd0} : {ENTRY_PIXELS, data_q};
-
-  // ORDER QUEUE
-  assign order_empty = write_pointer_q == read_pointer_q;
-  assign write_pointer_next = write_pointer_q + {1'b0, second_valid, first_valid & ~second_valid};
 
   always_ff @(posedge clk_pix or negedge rst_pix_n) begin
     if (!rst_pix_n) begin
-      for (int i = 0; i < 4; i++) begin
-        order_q[i] <= '0;
-      end
-      write_pointer_q <= 3'd0;
-      read_pointer_q <= 3'd0;
       entry_valid <= 1'b0;
       entry <= '0;
     end else begin
-      if (first_valid) begin
-        order_q[write_pointer_q[1:0]] <= first_entry;
-      end
-      if (second_valid) begin
-        order_q[write_pointer_q[1:0] + 2'd1] <= second_entry;
-      end
-      write_pointer_q <= write_pointer_next;
-      entry_valid <= ~order_empty;
-      if (!order_empty) begin
-        entry <= order_q[read_pointer_q[1:0]];
-        read_pointer_q <= read_pointer_q + 3'd1;
-      end
+      entry_valid <= next_valid;
+      entry <= next_entry;
     end
   end
 
-  // Two-entry cycles happen only at frame edges, and the three cycles of cam_fv low that the
-  // interface asks for between frames with lines at their edges leave room
+  // A line end, a frame end and a frame start are only merged in the pairs above, which
+  // leaves no cycle with two events that one entry cannot hold
   always_ff @(posedge clk_pix) begin
-    assert (write_pointer_q - read_pointer_q <= 3'd4);
+    if (rst_pix_n) begin
+      assert (!(line_end && frame_start));
+      assert (!(frame_end && (frame_start || pixels)));
+    end
   end
 
 endmodule

@@ -90,6 +90,7 @@ module ple_core
   logic [9:0]  push_row;
   logic [14:0] push_u;
   logic        push_truncated;
+  logic        push_first;
   logic        queue_valid;
   logic [1:0]  queue_kind;
   logic [9:0]  queue_row;
@@ -290,6 +291,7 @@ module ple_core
     .push_row              (push_row),
     .push_u                (push_u),
     .push_truncated        (push_truncated),
+    .push_first            (push_first),
     .count_peak_dropped    (count_peak_dropped),
     .count_frame           (count_frame),
     .count_frame_truncated (count_frame_truncated),
@@ -304,6 +306,7 @@ module ple_core
     .push_row        (push_row),
     .push_u          (push_u),
     .push_truncated  (push_truncated),
+    .push_first      (push_first),
     .peak_refused    (count_peak_refused),
     .queue_valid     (queue_valid),
     .queue_kind      (queue_kind),

@@ -15,6 +15,7 @@ module ple_peak_extractor
   output logic [9:0]             push_row,
   output logic [14:0]            push_u,
   output logic                   push_truncated,
+  output logic                   push_first,
   output logic                   count_peak_dropped,
   output logic                   count_frame,
   output logic                   count_frame_truncated,
@@ -28,6 +29,8 @@ module ple_peak_extractor
   localparam logic [2:0] SLOT_FRAME_END = 3'd3;
   localparam logic [2:0] SLOT_FRAME_TRUNCATED = 3'd4;
   localparam logic [2:0] SLOT_FRAME_START = 3'd5;
+  localparam logic [2:0] SLOT_PAIR_START = 3'd6;        // a frame start, then the frame's first pair
+  localparam logic [2:0] SLOT_ROW_FRAME_END = 3'd7;     // a row end, then the frame end
   localparam int DIVIDER_STAGES = 6;    // the quotient is at most 48
 
   // INPUT STAGE STATE
@@ -39,12 +42,16 @@ module ple_peak_extractor
   logic        pending_frame_end_q;
   logic        pending_truncated_q;
   logic        pending_frame_start_q;
+  logic        pending_first_pair_q;
+  logic [15:0] pending_pixels_q;
   logic        pending_any;
   logic        take;
   logic [1:0]  entry_kind;
   logic        rows_left;
   logic        slot_in_valid;
   logic [2:0]  slot_in_kind;
+  logic [15:0] slot_in_pixels;
+  logic        first_pair;
 
   // WINDOW
   logic [2:0]  slot_kind_q [7];
@@ -63,12 +70,14 @@ module ple_peak_extractor
   logic [9:0]  decision_row_q;
   logic [9:0]  decision_pair_q;
   logic        center_pair;
+  logic        center_start;
   logic        center_marker;
   logic [7:0]  tap [7];
 
   // CENTROID AND DIVIDER PIPELINE
   logic        d_valid_q;
   logic [1:0]  d_kind_q;
+  logic        d_first_q;
   logic        d_truncated_q;
   logic [9:0]  d_row_q;
   logic [10:0] d_column_q;
@@ -79,6 +88,7 @@ module ple_peak_extractor
 
   logic        stage_valid_q [DIVIDER_STAGES+1];
   logic [1:0]  stage_kind_q [DIVIDER_STAGES+1];
+  logic        stage_first_q [DIVIDER_STAGES+1];
   logic        stage_truncated_q [DIVIDER_STAGES+1];
   logic [9:0]  stage_row_q [DIVIDER_STAGES+1];
   logic [10:0] stage_column_q [DIVIDER_STAGES+1];
@@ -91,6 +101,7 @@ module ple_peak_extractor
   logic [4:0]  row_peaks_q;
   logic        last_valid;
   logic [1:0]  last_kind;
+  logic        last_first;
   logic [5:0]  quotient;
   logic [14:0] column_u;
   logic [14:0] peak_u;
@@ -102,10 +113,14 @@ module ple_peak_extractor
   assign take = fifo_valid & ~pending_any & ~ctrl_pixel_reset;
   assign entry_kind = fifo_entry[17:16];
   assign rows_left = ~input_row_q[10];
+  assign first_pair = fifo_entry[ENTRY_FIRST_PAIR_BIT];
 
+  // A frame start that carries its first pair, and a frame end that ends a row, take one slot
+  // each, so that frames as short as one cycle pass at the camera's entry rate.
   always_comb begin
     slot_in_valid = 1'b0;
     slot_in_kind = SLOT_BUBBLE;
+    slot_in_pixels = pending_frame_start_q ? pending_pixels_q : fifo_entry[15:0];
     if (pending_row_end_q) begin
       slot_in_valid = 1'b1;
       slot_in_kind = SLOT_ROW_END;
@@ -114,7 +129,7 @@ module ple_peak_extractor
       slot_in_kind = pending_truncated_q ? SLOT_FRAME_TRUNCATED : SLOT_FRAME_END;
     end else if (pending_frame_start_q) begin
       slot_in_valid = 1'b1;
-      slot_in_kind = SLOT_FRAME_START;
+      slot_in_kind = pending_first_pair_q ? SLOT_PAIR_START : SLOT_FRAME_START;
     end else if (ctrl_pixel_reset) begin
       if (frame_open_q) begin
         slot_in_valid = 1'b1;
@@ -132,7 +147,7 @@ module ple_peak_extractor
         end
         ENTRY_FRAME_END: begin
           slot_in_valid = frame_open_q;
-          slot_in_kind = row_active_q ? SLOT_ROW_END : SLOT_FRAME_END;
+          slot_in_kind = row_active_q ? SLOT_ROW_FRAME_END : SLOT_FRAME_END;
         end
         default: begin
           if (frame_open_q) begin
@@ -140,7 +155,7 @@ module ple_peak_extractor
             slot_in_kind = row_active_q ? SLOT_ROW_END : SLOT_FRAME_TRUNCATED;
           end else begin
             slot_in_valid = cfg_enable;
-            slot_in_kind = SLOT_FRAME_START;
+            slot_in_kind = first_pair ? SLOT_PAIR_START : SLOT_FRAME_START;
           end
         end
       endcase
@@ -157,6 +172,8 @@ module ple_peak_extractor
       pending_frame_end_q <= 1'b0;
       pending_truncated_q <= 1'b0;
       pending_frame_start_q <= 1'b0;
+      pending_first_pair_q <= 1'b0;
+      pending_pixels_q <= '0;
     end else if (pending_any) begin
       if (pending_row_end_q) begin
         pending_row_end_q <= 1'b0;
@@ -164,6 +181,8 @@ module ple_peak_extractor
         pending_frame_end_q <= 1'b0;
       end else begin
         pending_frame_start_q <= 1'b0;
+        input_pair_q <= {9'd0, pending_first_pair_q};
+        row_active_q <= pending_first_pair_q;
       end
     end else if (ctrl_pixel_reset) begin
       if (frame_open_q) begin
@@ -188,10 +207,6 @@ module ple_peak_extractor
           row_active_q <= 1'b0;
         end
         ENTRY_FRAME_END: begin
-          if (frame_open_q) begin
-            pending_frame_end_q <= row_active_q;
-            pending_truncated_q <= 1'b0;
-          end
           frame_open_q <= 1'b0;
           row_active_q <= 1'b0;
         end
@@ -200,11 +215,13 @@ module ple_peak_extractor
             pending_frame_end_q <= row_active_q;
             pending_truncated_q <= 1'b1;
             pending_frame_start_q <= cfg_enable;
+            pending_first_pair_q <= first_pair;
+            pending_pixels_q <= fifo_entry[15:0];
           end
           frame_open_q <= cfg_enable;
           input_row_q <= '0;
-          input_pair_q <= '0;
-          row_active_q <= 1'b0;
+          input_pair_q <= {9'd0, !frame_open_q && cfg_enable && first_pair};
+          row_active_q <= !frame_open_q && cfg_enable && first_pair;
         end
       endcase
     end
@@ -215,11 +232,15 @@ module ple_peak_extractor
   // WINDOW SHIFT
   // Pairs shift in as they come. Once a row has ended, bubbles push its last pairs and its
   // marker to the decision slot even when no entry arrives.
-  function automatic logic is_marker(input logic [2:0] kind);
-    return kind != SLOT_BUBBLE && kind != SLOT_PAIR;
+  function automatic logic is_pair(input logic [2:0] kind);
+    return kind == SLOT_PAIR || kind == SLOT_PAIR_START;
   endfunction
 
-  assign flush = slot_kind_q[6] != SLOT_PAIR &&
+  function automatic logic is_marker(input logic [2:0] kind);
+    return kind != SLOT_BUBBLE && !is_pair(kind);
+  endfunction
+
+  assign flush = !is_pair(slot_kind_q[6]) &&
                  (is_marker(slot_kind_q[4]) || is_marker(slot_kind_q[5]) || is_marker(slot_kind_q[6]));
   assign shift = slot_in_valid | flush;
 
@@ -237,7 +258,7 @@ module ple_peak_extractor
           slot_pixels_q[i] <= slot_pixels_q[i+1];
         end
         slot_kind_q[6] <= slot_in_valid ? slot_in_kind : SLOT_BUBBLE;
-        slot_pixels_q[6] <= (slot_in_valid && slot_in_kind == SLOT_PAIR) ? fifo_entry[15:0] : 16'd0;
+        slot_pixels_q[6] <= (slot_in_valid && is_pair(slot_in_kind)) ? slot_in_pixels : 16'd0;
       end
       shifted_q <= shift;
     end
@@ -250,9 +271,9 @@ module ple_peak_extractor
     right_run[4] = slot_kind_q[4] == SLOT_PAIR;
     right_run[5] = right_run[4] && slot_kind_q[5] == SLOT_PAIR;
     right_run[6] = right_run[5] && slot_kind_q[6] == SLOT_PAIR;
-    left_run[2] = slot_kind_q[2] == SLOT_PAIR;
-    left_run[1] = left_run[2] && slot_kind_q[1] == SLOT_PAIR;
-    left_run[0] = left_run[1] && slot_kind_q[0] == SLOT_PAIR;
+    left_run[2] = is_pair(slot_kind_q[2]);
+    left_run[1] = left_run[2] && slot_kind_q[2] == SLOT_PAIR && is_pair(slot_kind_q[1]);
+    left_run[0] = left_run[1] && slot_kind_q[1] == SLOT_PAIR && is_pair(slot_kind_q[0]);
     for (int x = -6; x <= 7; x++) begin
       pixel[x] = slot_pixels_q[3 + (x + 6) / 2 - 3][((x + 6) % 2) * 8 +: 8];
     end
@@ -297,7 +318,8 @@ module ple_peak_extractor
     end
   end
 
-  assign center_pair = shifted_q && slot_kind_q[3] == SLOT_PAIR;
+  assign center_pair = shifted_q && is_pair(slot_kind_q[3]);
+  assign center_start = shifted_q && slot_kind_q[3] == SLOT_PAIR_START;
   assign center_marker = shifted_q && is_marker(slot_kind_q[3]);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -306,6 +328,7 @@ module ple_peak_extractor
       decision_pair_q <= '0;
       d_valid_q <= 1'b0;
       d_kind_q <= KIND_PEAK;
+      d_first_q <= 1'b0;
       d_truncated_q <= 1'b0;
       d_row_q <= '0;
       d_column_q <= '0;
@@ -313,27 +336,34 @@ module ple_peak_extractor
         d_tap_q[k] <= '0;
       end
     end else begin
-      d_valid_q <= (center_pair && (peak_even || peak_odd)) || center_marker;
+      // A frame start with its first pair goes on with the pair's peak, if any, as one item,
+      // and a row end with its frame end as one item carrying the row end's row.
+      d_valid_q <= (center_pair && (peak_even || peak_odd)) || center_start || center_marker;
+      d_first_q <= (center_start && (peak_even || peak_odd)) ||
+                   (center_marker && slot_kind_q[3] == SLOT_ROW_FRAME_END);
       d_truncated_q <= slot_kind_q[3] == SLOT_FRAME_TRUNCATED;
       d_row_q <= decision_row_q;
-      d_column_q <= {decision_pair_q, peak_odd};
+      d_column_q <= {center_start ? 10'd0 : decision_pair_q, peak_odd};
       for (int k = 0; k < 7; k++) begin
         d_tap_q[k] <= tap[k];
       end
       case (slot_kind_q[3])
         SLOT_ROW_END: d_kind_q <= KIND_ROW_END;
         SLOT_FRAME_START: d_kind_q <= KIND_FRAME_START;
-        SLOT_FRAME_END, SLOT_FRAME_TRUNCATED: d_kind_q <= KIND_FRAME_END;
+        SLOT_PAIR_START: d_kind_q <= (peak_even || peak_odd) ? KIND_PEAK : KIND_FRAME_START;
+        SLOT_FRAME_END, SLOT_FRAME_TRUNCATED, SLOT_ROW_FRAME_END: d_kind_q <= KIND_FRAME_END;
         default: d_kind_q <= KIND_PEAK;
       endcase
-      if (center_pair) begin
+      if (center_start) begin
+        decision_pair_q <= 10'd1;
+      end else if (center_pair) begin
         decision_pair_q <= decision_pair_q + 10'd1;
       end else if (center_marker) begin
         decision_pair_q <= '0;
       end
-      if (center_marker && slot_kind_q[3] == SLOT_FRAME_START) begin
+      if (center_start || (center_marker && slot_kind_q[3] == SLOT_FRAME_START)) begin
         decision_row_q <= '0;
-      end else if (center_marker && slot_kind_q[3] == SLOT_ROW_END) begin
+      end else if (center_marker && (slot_kind_q[3] == SLOT_ROW_END || slot_kind_q[3] == SLOT_ROW_FRAME_END)) begin
         decision_row_q <= decision_row_q + 10'd1;
       end
     end
@@ -351,6 +381,7 @@ module ple_peak_extractor
     if (!rst_n) begin
       stage_valid_q[0] <= 1'b0;
       stage_kind_q[0] <= KIND_PEAK;
+      stage_first_q[0] <= 1'b0;
       stage_truncated_q[0] <= 1'b0;
       stage_row_q[0] <= '0;
       stage_column_q[0] <= '0;
@@ -361,6 +392,7 @@ module ple_peak_extractor
     end else begin
       stage_valid_q[0] <= d_valid_q;
       stage_kind_q[0] <= d_kind_q;
+      stage_first_q[0] <= d_first_q;
       stage_truncated_q[0] <= d_truncated_q;
       stage_row_q[0] <= d_row_q;
       stage_column_q[0] <= d_column_q;
@@ -384,6 +416,7 @@ module ple_peak_extractor
       if (!rst_n) begin
         stage_valid_q[s+1] <= 1'b0;
         stage_kind_q[s+1] <= KIND_PEAK;
+        stage_first_q[s+1] <= 1'b0;
         stage_truncated_q[s+1] <= 1'b0;
         stage_row_q[s+1] <= '0;
         stage_column_q[s+1] <= '0;
@@ -394,6 +427,7 @@ module ple_peak_extractor
       end else begin
         stage_valid_q[s+1] <= stage_valid_q[s];
         stage_kind_q[s+1] <= stage_kind_q[s];
+        stage_first_q[s+1] <= stage_first_q[s];
         stage_truncated_q[s+1] <= stage_truncated_q[s];
         stage_row_q[s+1] <= stage_row_q[s];
         stage_column_q[s+1] <= stage_column_q[s];
@@ -408,15 +442,17 @@ module ple_peak_extractor
   // OUTPUT STAGE
   assign last_valid = stage_valid_q[DIVIDER_STAGES];
   assign last_kind = stage_kind_q[DIVIDER_STAGES];
+  assign last_first = stage_first_q[DIVIDER_STAGES];
   assign quotient = stage_quotient_q[DIVIDER_STAGES];
   assign column_u = {stage_column_q[DIVIDER_STAGES], 4'd0};
   assign peak_u = stage_negative_q[DIVIDER_STAGES] ? column_u - 15'(quotient) : column_u + 15'(quotient);
 
-  // Only the first 16 peaks of a row go on
+  // Only the first 16 peaks of a row go on. A peak behind its frame start is the first of row 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_peaks_q <= '0;
       push_valid <= 1'b0;
+      push_first <= 1'b0;
       push_kind <= KIND_PEAK;
       push_row <= '0;
       push_u <= '0;
@@ -425,16 +461,19 @@ module ple_peak_extractor
       count_frame <= 1'b0;
       count_frame_truncated <= 1'b0;
     end else begin
-      push_valid <= last_valid && (last_kind != KIND_PEAK || !row_peaks_q[4]);
+      push_valid <= last_valid && (last_kind != KIND_PEAK || last_first || !row_peaks_q[4]);
+      push_first <= last_first;
       push_kind <= last_kind;
       push_row <= stage_row_q[DIVIDER_STAGES];
       push_u <= (last_kind == KIND_PEAK) ? peak_u : 15'd0;
       push_truncated <= stage_truncated_q[DIVIDER_STAGES];
-      count_peak_dropped <= last_valid && last_kind == KIND_PEAK && row_peaks_q[4];
+      count_peak_dropped <= last_valid && last_kind == KIND_PEAK && !last_first && row_peaks_q[4];
       count_frame <= last_valid && last_kind == KIND_FRAME_END && !stage_truncated_q[DIVIDER_STAGES];
       count_frame_truncated <= last_valid && last_kind == KIND_FRAME_END && stage_truncated_q[DIVIDER_STAGES];
       if (last_valid && last_kind != KIND_PEAK) begin
         row_peaks_q <= '0;
+      end else if (last_valid && last_first) begin
+        row_peaks_q <= 5'd1;
       end else if (last_valid && !row_peaks_q[4]) begin
         row_peaks_q <= row_peaks_q + 5'd1;
       end

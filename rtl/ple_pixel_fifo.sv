@@ -48,11 +48,11 @@ module ple_pixel_fifo
   assign incoming_pixels = write_valid & (write_entry[17:16] == ENTRY_PIXELS);
   assign incoming_marker = write_valid & (write_entry[17:16] != ENTRY_PIXELS);
 
-  // A line end carries the cut flag of its line to the core side
+  // A line end or a frame end carries the cut flag of its line to the core side
   always_comb begin
     incoming_entry = write_entry;
-    if (write_entry[17:16] == ENTRY_LINE_END) begin
-      incoming_entry = {ENTRY_LINE_END, 15'd0, cut_q};
+    if (write_entry[17:16] == ENTRY_LINE_END || write_entry[17:16] == ENTRY_FRAME_END) begin
+      incoming_entry[15:0] = {15'd0, cut_q};
     end
   end
 
@@ -145,7 +145,8 @@ module ple_pixel_fifo
       end else if (read_ready) begin
         read_valid <= 1'b0;
       end
-      overflow_q <= read_load & (head_entry[17:16] == ENTRY_LINE_END) & head_entry[0];
+      overflow_q <= read_load & head_entry[0] &
+                    (head_entry[17:16] == ENTRY_LINE_END || head_entry[17:16] == ENTRY_FRAME_END);
     end
   end
 

@@ -28,11 +28,12 @@ package ple_pkg;
   localparam int MARKER_OPENS_BIT = 6;                  // a band opens, u[5:0] is its number
 
   // PIXEL FIFO ENTRIES
-  localparam int ENTRY_WIDTH = 18;
+  localparam int ENTRY_WIDTH = 19;
+  localparam int ENTRY_FIRST_PAIR_BIT = 18;             // a frame start that carries its first pixel pair
   localparam logic [1:0] ENTRY_PIXELS = 2'd0;
   localparam logic [1:0] ENTRY_LINE_END = 2'd1;         // data bit 0: the line was cut by a full FIFO
   localparam logic [1:0] ENTRY_FRAME_START = 2'd2;
-  localparam logic [1:0] ENTRY_FRAME_END = 2'd3;
+  localparam logic [1:0] ENTRY_FRAME_END = 2'd3;        // ends the line in progress too, data bit 0 as a line end
 
   // REGISTER ADDRESSES
   localparam int ADDRESS_WIDTH = 15;

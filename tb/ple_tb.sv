@@ -150,6 +150,7 @@ module ple_tb;
   bit         camera_request;
   bit         camera_busy;
   int         camera_rows_done;
+  bit         frame_rise_pending;    // cam_fv rises with the next camera cycle
 
   function automatic logic [7:0] op_of(input logic [63:0] word);
     return word[63:56];
@@ -166,6 +167,10 @@ module ple_tb;
   task automatic camera_cycle(input logic lv, input logic [15:0] data);
     @(posedge cam_pclk);
     #2.0;
+    if (frame_rise_pending) begin
+      cam_fv = 1'b1;
+      frame_rise_pending = 1'b0;
+    end
     cam_lv = lv;
     cam_data = lv ? data : 16'hFFFF;
   endtask
@@ -185,10 +190,16 @@ module ple_tb;
       word = stimulus[index];
       index++;
       case (op_of(word))
+        // With a[0] set, cam_fv rises in the first cycle that the descriptor drives next,
+        // so a line can start in the first cam_fv cycle.
         CAM_FRAME: begin
-          @(posedge cam_pclk);
-          #2.0;
-          cam_fv = 1'b1;
+          if (word[32]) begin
+            frame_rise_pending = 1'b1;
+          end else begin
+            @(posedge cam_pclk);
+            #2.0;
+            cam_fv = 1'b1;
+          end
           camera_rows_done = 0;
           camera_blank(field_b(word));
         end
@@ -261,6 +272,7 @@ module ple_tb;
     camera_request = 1'b0;
     camera_busy = 1'b0;
     camera_rows_done = 0;
+    frame_rise_pending = 1'b0;
     cam_clock_run = 1'b1;
     cam_lv = 1'b0;
     cam_fv = 1'b0;

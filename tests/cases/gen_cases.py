@@ -55,8 +55,9 @@
 #                                                       test_mode is 1)
 #
 #   camera op                a                          b
-#   80 frame start           -                          cycles with cam_fv high before the
-#                                                       first line
+#   80 frame start           [0] cam_fv rises with the  cycles with cam_fv high before the
+#                            first cycle that follows,  first line: b with a[0] set, else
+#                            not one cycle ahead        b + 1
 #   81 line                  [15:0] pixels, [16] no     [31:16] spans that follow,
 #                            line end (cam_lv stays     [15:0] cycles from cam_lv falling to
 #                            high)                      the next line
@@ -362,13 +363,16 @@ class Case:
 
     # CAMERA
     def descriptor(self, rows, blank=16, start_blank=32, end_blank=64, widths=None, row_blanks=None,
-                   hold_last=False, stop_ns=None, frame=True):
+                   hold_last=False, stop_ns=None, frame=True, exact_start=False):
+        # exact_start: cam_fv is high for start_blank cycles before the first line, not one
+        # more, so that with start_blank 0 the first line starts with the frame
         words = []
         cycles = 0
         row_ends = []
         if frame:
-            words.append((CAM_FRAME << 56) | start_blank)
-            cycles += start_blank + 1
+            assert not exact_start or rows or start_blank > 0, "a frame needs a cycle with cam_fv high"
+            words.append((CAM_FRAME << 56) | (int(exact_start) << 32) | start_blank)
+            cycles += start_blank + int(not exact_start)
         for index, pixels in enumerate(rows):
             width = len(pixels) if widths is None else widths[index]
             row_blank = blank if row_blanks is None else row_blanks.get(index, blank)
@@ -1959,6 +1963,16 @@ def r7_truncate():
     last_row_merges(case)
     case.step()
     case.check_counters()
+
+    # Frames one or two cycles apart with lines at their edges, from reset
+    frame_spacing(case)
+    case.step()
+    case.check_counters()
+
+    # Long trains of the shortest frames, from reset
+    camera_trains(case)
+    case.step()
+    case.check_counters()
     return case
 
 # CONTINUITY TOLERANCE
@@ -2303,6 +2317,76 @@ def last_row_merges(case):
         case.wait(1000.0)
         case.drain()
     case.read(COUNTER["FRAMES_TRUNCATED"])
+
+
+def frame_spacing(case):
+    # Every register at its reset value. Frames of one line two cycles long, which starts
+    # with cam_fv and is still high in its last cycle, 20 of them with one cycle of cam_fv
+    # low between frames and 20 with two.
+    case.step()
+    case.reset_pulse()
+    case.write(pm.CONTROL, pm.CONTROL_ENABLE)
+    case.host_ready(1)
+    for low in (1, 2):
+        case.step()
+        for _ in range(20):
+            case.frame([blank_row(4)], start_blank=0, exact_start=True, hold_last=True, end_blank=low - 1,
+                       drain=False, wait=False)
+        case.wait_camera()
+        case.drain()
+        case.read(pm.STATUS)
+        case.read(COUNTER["FRAMES"])
+        case.read(COUNTER["FRAMES_TRUNCATED"])
+
+    # Frames of one to three lines of one to three cycles, one cycle of cam_lv low between
+    # lines, a line in the first or the last cam_fv cycle or in both, and one or two
+    # cycles of cam_fv low between frames. Every eighth frame has a peak in its first or
+    # its last line, so a lost line end moves a row number and a lost frame start moves
+    # host_fs. Peaks are kept this far apart so that the peak queue, which holds them while
+    # the tester works, never refuses one, since the model does not predict refusals.
+    rng = case.rng
+    case.step()
+    case.configure(W_MIN=900, W_MAX=1300, VOTE_MARGIN=1)
+    words = {(plane, 0): (0, 0, 0, 0) for plane in range(pm.PLANES)}
+    words[(5, 0)] = (1200, 0, 0, 0)
+    case.load_planes(words, staged=True)
+    for frame in range(64):
+        rows = [blank_row(rng.choice((2, 4, 6))) for _ in range(rng.randint(1, 3))]
+        if frame % 8 == 7:
+            pixels = rows[-1] if frame % 16 == 15 else rows[0]
+            add_spot(pixels, rng.uniform(0.0, len(pixels) - 1.0), rng.randint(120, 250), 0.8)
+            assert len(case.model.peaks_of_row(pixels)) == 1
+        at_start, at_end = rng.choice(((True, True), (True, True), (True, False), (False, True)))
+        case.frame(rows, blank=1, start_blank=0 if at_start else 1, exact_start=True, hold_last=at_end,
+                   end_blank=rng.randint(0, 1), drain=False, wait=False)
+    case.wait_camera()
+    case.drain()
+    case.read(pm.STATUS)
+    case.read(COUNTER["FRAMES"])
+    case.read(COUNTER["FRAMES_TRUNCATED"])
+    case.read(COUNTER["PEAKS_DROPPED"])
+
+
+def camera_trains(case):
+    # 60 frames of one line that fills every cam_fv cycle, one cycle long and then, after a
+    # reset, two cycles long, with one cycle of cam_fv low after each. These come faster than
+    # one FIFO entry a cycle would carry if frame edges took entries of their own.
+    for high in (1, 2):
+        case.step()
+        case.reset_pulse()
+        case.write(pm.CONTROL, pm.CONTROL_ENABLE)
+        case.host_ready(1)
+        case.step()
+        for _ in range(60):
+            case.frame([blank_row(2 * high)], start_blank=0, exact_start=True, hold_last=True, end_blank=0,
+                       drain=False, wait=False)
+        assert case.model.counters["FRAMES"] == 60
+        case.wait_camera()
+        case.drain()
+        case.read(pm.STATUS)
+        case.read(COUNTER["FRAMES"])
+        case.read(COUNTER["FRAMES_TRUNCATED"])
+        case.read(COUNTER["FIFO_OVERFLOWS"])
 
 
 RUNS = (workload, reset_rst, reset_pixel, reset_datapath, reset_min, reset_spi_bits, r1_meeting, host_pause,

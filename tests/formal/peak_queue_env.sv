@@ -8,6 +8,7 @@ module peak_queue_env
   input logic [9:0]  push_row,
   input logic [14:0] push_u,
   input logic        push_truncated,
+  input logic        push_first,
   input logic        queue_pop
 );
 
@@ -26,7 +27,7 @@ module peak_queue_env
 
   always_ff @(posedge clk) begin
     rst_n <= 1'b1;
-    if (push_valid && push_kind == KIND_FRAME_START) begin
+    if (push_valid && (push_kind == KIND_FRAME_START || (push_first && push_kind == KIND_PEAK))) begin
       in_frame <= 1'b1;
     end else if (push_valid && push_kind == KIND_FRAME_END) begin
       in_frame <= 1'b0;
@@ -34,15 +35,19 @@ module peak_queue_env
   end
 
   // STREAM RULES
-  // Frame starts come between frames, and peaks, row ends and frame ends inside one.
+  // Frame starts come between frames, and peaks, row ends and frame ends inside one. A two-item
+  // push is a frame start with a peak behind it, or a row end with the frame end behind it.
   always_comb begin
     if (!rst_n) begin
       assume (!push_valid);
     end
-    if (push_valid && push_kind == KIND_FRAME_START) begin
+    if (push_valid && push_first) begin
+      assume (push_kind == KIND_PEAK || push_kind == KIND_FRAME_END);
+    end
+    if (push_valid && (push_kind == KIND_FRAME_START || (push_first && push_kind == KIND_PEAK))) begin
       assume (!in_frame);
     end
-    if (push_valid && push_kind != KIND_FRAME_START) begin
+    if (push_valid && push_kind != KIND_FRAME_START && !(push_first && push_kind == KIND_PEAK)) begin
       assume (in_frame);
     end
   end
@@ -55,6 +60,7 @@ module peak_queue_env
     .push_row        (push_row),
     .push_u          (push_u),
     .push_truncated  (push_truncated),
+    .push_first      (push_first),
     .peak_refused    (peak_refused),
     .queue_valid     (queue_valid),
     .queue_kind      (queue_kind),

@@ -1973,6 +1973,11 @@ def r7_truncate():
     camera_trains(case)
     case.step()
     case.check_counters()
+
+    # Peaks in the first pair and the last line of back-to-back frames
+    edge_peak_frames(case)
+    case.step()
+    case.check_counters()
     return case
 
 # CONTINUITY TOLERANCE
@@ -2387,6 +2392,69 @@ def camera_trains(case):
         case.read(COUNTER["FRAMES"])
         case.read(COUNTER["FRAMES_TRUNCATED"])
         case.read(COUNTER["FIFO_OVERFLOWS"])
+
+
+def edge_peak_frames(case):
+    # Frames whose first line starts with cam_fv and has a peak at column 0 or 1, so that the
+    # frame start and that peak reach the peak queue in one push, and whose last line ends in
+    # the last cam_fv cycle, so that its row end and the frame end share one too. One to three
+    # cycles of cam_fv low separate the frames. Every row holds a peak, so no marker merges
+    # and each frame takes one queue entry for each peak and marker. The counts vary from
+    # frame to frame, and frames follow until both pushes have landed on every entry.
+    # Plane 2 is a candidate up to column 60 and plane 5 (w 1200) in every column. A peak in
+    # columns 40 to 58 (map cell 1) takes plane 5 only when the frame before left 1200 in
+    # that cell, so a frame start that is lost shows as a missing host_fs and as labels read
+    # from the wrong map buffer.
+    rng = case.rng
+    case.step()
+    case.configure(W_MIN=900, W_MAX=1300, VOTE_MARGIN=1)
+    words = {(plane, 0): (0, 0, 0, 0) for plane in range(pm.PLANES)}
+    words[(2, 0)] = plane_word(30.0, 30.0, 900, 1100)
+    words[(5, 0)] = (1200, 0, 0, 0)
+    case.load_planes(words, staged=True)
+    case.write(pm.CONTROL, pm.CONTROL_ENABLE)
+    case.host_ready(1)
+
+    # At most two peaks a row, so that the queue never refuses one, since the model does
+    # not predict refusals
+    case.step()
+    zones = ((12.0, 34.0), (42.0, 57.0), (63.0, 78.0), (86.0, 120.0))
+    entry = 0
+    starts = set()
+    ends = set()
+    labels = collections.Counter()
+    frames = 0
+    while len(starts) < 16 or len(ends) < 16:
+        assert frames < 80
+        frames += 1
+        rows = []
+        for row in range(rng.randint(2, 4)):
+            pixels = blank_row(128)
+            if row == 0:
+                pixels[:6] = rng.choice(([rng.randint(150, 250), 90, 40, 20, 10, 5],
+                                         [90, rng.randint(150, 250), 80, 30, 10, 5]))
+            for zone in sorted(rng.sample(zones, rng.randint(0, 1) if row == 0 else rng.randint(1, 2))):
+                add_spot(pixels, rng.uniform(*zone), rng.randint(120, 240))
+            rows.append(pixels)
+        counts = [len(case.model.peaks_of_row(pixels)) for pixels in rows]
+        assert case.model.peaks_of_row(rows[0])[0][0] <= 1
+        assert all(1 <= count <= 2 for count in counts)
+        starts.add(entry % 16)
+        entry += 1 + sum(counts) + len(rows)
+        ends.add((entry - 1) % 16)
+        entry += 1
+        words = case.frame(rows, blank=rng.randint(4, 12), start_blank=0, exact_start=True, hold_last=True,
+                           end_blank=rng.randint(0, 2), drain=False, wait=False)
+        peaks = pm.decode(words)
+        assert peaks[0]["fs"] == 1 and peaks[0]["row"] == 0
+        labels.update(peak["label"] for peak in peaks if 40 * 16 <= peak["u"] < 59 * 16)
+    assert labels[2] >= 5 and labels[5] >= 5, labels
+    case.wait_camera()
+    case.drain()
+    case.read(pm.STATUS)
+    case.read(COUNTER["FRAMES"])
+    case.read(COUNTER["FRAMES_TRUNCATED"])
+    case.read(COUNTER["PEAKS_DROPPED"])
 
 
 RUNS = (workload, reset_rst, reset_pixel, reset_datapath, reset_min, reset_spi_bits, r1_meeting, host_pause,

@@ -64,11 +64,9 @@ discarded. The chip needs no blanking between lines for the extraction, but the
 output of a dense row takes 96 core cycles, and rows keep their slot only while
 the host takes them.
 
-Lines, line blanking and frames may be one cycle long. Between two frames,
-``cam_fv`` must be low for at least three cycles when either frame has
-``cam_lv`` high in its first or last ``cam_fv`` cycle. Such an edge gives the
-camera port two entries in one cycle, and it passes one a cycle, so shorter
-gaps there can lose an event.
+Lines, line blanking, frames and the gap between frames may be one cycle
+long, and a line may start in the first ``cam_fv`` cycle and end in the
+last.
 
 Host port
 ---------
@@ -180,8 +178,11 @@ address        name                  access  reset     content
 - Counters are 16 bits (32 for the tested and busy counts) and saturate. They
   are cleared by ``rst_n`` and by COUNTER_CLEAR, and kept by the soft resets.
 - ``peak_interval_cycles`` = BUSY_CYCLES / PEAKS_TESTED is 16 / LANES. A
-  COUNTER_CLEAR or a datapath reset that lands within a peak's issue cycles can
-  leave BUSY_CYCLES up to 16/LANES - 1 away from 16/LANES x PEAKS_TESTED.
+  datapath reset that lands within a peak's issue cycles can take up to
+  16/LANES - 1 from BUSY_CYCLES, and these add up until the next
+  COUNTER_CLEAR or ``rst_n``. A COUNTER_CLEAR that lands within a peak's
+  issue cycles leaves BUSY_CYCLES up to 16/LANES - 1 above 16/LANES x
+  PEAKS_TESTED.
 - CONTROL.enable is sampled as each frame start reaches the core. A written
   value applies to a frame whose ``cam_fv`` is first sampled high 2
   ``core_clk`` cycles or more after edge 31 of the write, and a frame that

@@ -286,9 +286,12 @@ Camera port and pixel FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``cam_data``, ``cam_lv`` and ``cam_fv`` are registered at the pins on clk_pix.
-One 18-bit entry per clock is written into a 16-entry asynchronous FIFO with
-Gray pointers and two-flop synchronizers: a pixel pair, a line end, a frame
-start or a frame end. The core side reads one entry per cycle, which is 266
+At most one 19-bit entry per clock is written into a 16-entry asynchronous
+FIFO with Gray pointers and two-flop synchronizers: a pixel pair, a line end,
+a frame start or a frame end. A frame end also ends a line that is still
+open, and a frame start whose first ``cam_fv`` cycle carries pixels holds
+that pair too (entry bit 18), so frames of any length and spacing need no
+more than one entry a cycle. The core side reads one entry per cycle, which is 266
 Mpixel/s against the camera's 200 Mpixel/s. A full FIFO drops the rest of that
 row, sets ``STATUS.fifo_overflow`` and counts in ``FIFO_OVERFLOWS``. A marker
 that finds the FIFO full waits in a holding register of one entry. The core
@@ -304,6 +307,10 @@ runs the centroid through a pipelined divider (the quotient is at most 48 in
 magnitude, so seven quotient bits suffice). It writes peaks and markers into a
 16-entry peak queue, which takes every marker. A peak is accepted only while at
 most 10 entries are used, and a refused peak is counted in ``PEAKS_DROPPED``.
+
+The extractor takes every FIFO entry in one cycle. A frame start with its
+first pair, and a line end with its frame end, go on as one item, and the
+queue takes such a push of two items as two pushes in the same cycle.
 
 Markers can arrive faster than the linker ends rows, since lines and frames may
 be one cycle long. Markers with no peak between them therefore merge in the
@@ -403,12 +410,25 @@ Rates and sizes
   peaks takes 128 core cycles, well inside the line time. Peaks 6 px apart at
   200 Mpixel/s give one every 4 core cycles (30 ns), which only 4 lanes
   sustain within a row; with 2 lanes the peak queue holds the burst.
-- A row also takes 6 core cycles beyond its peaks, so a row of 16 peaks needs
-  134 core cycles. Lines of such rows are held at a period of 101
-  ``cam_pclk`` cycles (134.7 core cycles) or more. At 100 (133.3) the queue
-  fills, and the refused peaks count in ``PEAKS_DROPPED``. Testbench sweeps
-  of 40 to 480 rows gave these figures, and in 40-row frames rows of packed
-  peaks are refused at 100 while spread ones are not.
+- Once peaks wait in the queue, a row of 16 peaks takes 135 core cycles: 128
+  for its peaks and 7 in which the tester waits for the linker, whose row-end
+  work outlasts what its input FIFO hides. The 7 are not issue cycles, so
+  ``peak_interval_cycles`` stays 16/``LANES``. A frame end, which closes
+  every open segment, and a frame start, after which the tester waits for
+  the buffer swap and the band clear, add about 40 core cycles at each frame
+  boundary (estimate).
+- Rows of 16 peaks at the same columns in every row lose no peak in the
+  queue when their lines start at least 102 ``cam_pclk`` cycles (136 core
+  cycles) apart within a frame and at least 134 cycles apart across a frame
+  boundary. At a line period of 102, the boundary must then add at least 32
+  cycles to the last line's blanking, in any mix of ``cam_fv`` high after
+  that blanking, ``cam_fv`` low and ``cam_fv`` high before the first line.
+  The blanking counts whether ``cam_fv`` is still high or already low, so
+  the last line may end in the last ``cam_fv`` cycle. Below either figure
+  peaks can be refused, at a line period of 101 cycles even within one long
+  frame, and the refused peaks count in ``PEAKS_DROPPED``. Peaks that bunch
+  across a line boundary, at the end of one line and the start of the next,
+  can be refused at longer line periods too.
 - Host: 3 words per peak at 66.5 MHz, 6 core cycles per peak, 96 per full row.
 - Segment ids: at most 16 roots are open at once; closed ids stay until their
   peaks are sent, so 255 ids cover 30 held rows at the usual 16 new segments

@@ -50,15 +50,12 @@ Patches
 Status
 ------
 
-The patches apply to the RTL of commit 4bbf81d, whose peak-queue mend
-touches none of their hunks, and the ECO bench passes there (12 old runs, 6
-new). The ECO script, its sign-off configuration and its make targets
-(``core-eco-change``, ``chip-eco``) exist. They ran on the previous closed
-core, the fifth timing ECO pass of the RTL of commit 03303d9, as far as a
-detailed route whose antenna round did not end (run record 'The tolerance
-ECO's route to its antenna round, and the release runs'). On the current core
-(the second timing ECO pass of the RTL of 4bbf81d), ``make core-eco-change``
-has run its edits (1,161 cells added, 536 removed), its netlist check
-(pass) and its four rounds. Its global route of every net ended with an
-overflow of 540, and its detailed route had not ended; finish, views and
-sign-off have not run (run record 'The timing ECO on the current core').
+The patches apply to the RTL of commit 4bbf81d, and the ECO bench passes
+there (12 old runs, 6 new). The ECO script, its sign-off configuration and
+its make targets (``core-eco-change``, ``chip-eco``) exist. On the current
+core (the second timing ECO pass of the RTL of 4bbf81d), ``make
+core-eco-change`` has run its edits (1,161 cells added, 536 removed), its
+netlist check (pass) and its four rounds. Its global route of every net
+ended with an overflow of 540, and its detailed route had not ended; finish,
+views and sign-off have not run (run record 'The timing ECO on the current
+core').

@@ -84,7 +84,9 @@ iteration     markers   iteration     markers   iteration     markers
 ============  ========  ============  ========  ============  ========
 
 At the end: 5,202,991 um of wire and 525,977 vias (the closed core's
-sign-off reads 4.479 million um of wire).
+sign-off reads 4.479 million um of wire). The ECO stage counted 1,520 cells
+added on this core, 1,218 by the edit and 302 by the repair rounds, its
+antenna diodes not included, against the ECO's own goal of 1,500.
 
 check_antennas then found 131 nets (138 pins) over the ratio. The repair
 round placed 51 diodes, and its detailed route began again from the

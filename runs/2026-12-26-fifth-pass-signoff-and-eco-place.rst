@@ -44,7 +44,8 @@ f6966b1::
           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
     SIGNOFF FAIL ple_core (not signed off): 26 passed; failed: rtl; open: mutants, slack
 
-The same 1,365 registers as at 654251a. In the run's rtl folder, the first
+Its size item counted 48,583 cells after synthesis. The same 1,365
+registers as at 654251a. In the run's rtl folder, the first
 read of the RTL (read_slang-written) ran from 21:50 to 21:53, a second read
 (read_slang-optimised) began at 23:14 and the points were written at 23:26;
 alone, the check took 6 minutes from start to end. What the check did

@@ -270,3 +270,13 @@ each run's record in this folder.
      - 0 (core and chip sign-off drc)
      - 1952.64 x 1779.12 um
      - The timing ECO on the current core
+   * - row rate of rows of 16 peaks, testbench runs on a scratch copy of the bench
+     - 4bbf81d (RTL, from 7ff01c3) and ba2bac8
+     - RTL testbench (Verilator), about 700 short runs on each RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Row rate of rows of 16 peaks

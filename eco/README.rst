@@ -50,12 +50,8 @@ Patches
 Status
 ------
 
-The patches apply to the RTL of commit 4bbf81d, and the ECO bench passes
+The patches apply to the RTL of commit 8dd8a46, and the ECO bench passes
 there (12 old runs, 6 new). The ECO script, its sign-off configuration and
-its make targets (``core-eco-change``, ``chip-eco``) exist. On the current
-core (the second timing ECO pass of the RTL of 4bbf81d), ``make
-core-eco-change`` has run its edits (1,161 cells added, 536 removed), its
-netlist check (pass) and its four rounds. Its global route of every net
-ended with an overflow of 540, and its detailed route had not ended; finish,
-views and sign-off have not run (run record 'The timing ECO on the current
-core').
+its make targets (``core-eco-change``, ``chip-eco``) exist. They have not
+run on a core of this RTL, whose own layout is not finished (README,
+Status).

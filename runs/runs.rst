@@ -280,3 +280,13 @@ each run's record in this folder.
      - n/a
      - n/a
      - Row rate of rows of 16 peaks
+   * - ple_core from synthesis of the frame-edge RTL, to global route
+     - 8dd8a46 (RTL)
+     - global route (detailed route running)
+     - -0.37
+     - -0.85
+     - -1.03
+     - 0
+     - not run
+     - 1952.64 x 1779.12 um
+     - Frames one cycle apart with lines at their edges

@@ -1,0 +1,124 @@
+Frames one cycle apart with lines at their edges
+================================================
+
+Lost events
+-----------
+
+A frame whose first ``cam_fv`` cycle carries a line gives a frame start and
+the first pixel pair in one ``cam_pclk`` cycle, and a line that is still
+high in the last ``cam_fv`` cycle gives a line end and the frame end in the
+first low cycle. The camera port of 4bbf81d wrote one FIFO entry a cycle and
+held the second in a four-entry order queue, which drained only in cycles
+that brought no entry. With fewer than three cycles of ``cam_fv`` low between
+such frames it gained entries at every frame until it overwrote them. The
+interface had asked for three cycles there, a limit at which events are
+lost.
+
+Merging the two events of a cycle into one entry was not enough on its own.
+The extractor then took each merged entry as two window slots and the queue
+took one item a cycle, so a frame of N ``cam_fv`` cycles with lines at both
+edges cost N + 3 core cycles against 4 (N + 1) / 3 available. Trains of 1 + 1
+and 2 + 1 cycle frames fell behind by one to two core cycles a frame.
+
+The mend
+--------
+
+- The camera port writes at most one entry a cycle. A frame end also ends
+  the open line and carries its cut flag, and a frame start carries its
+  first pixel pair in a new entry bit, so entries are 19 bits. The order
+  queue is gone.
+- The extractor takes each entry in one cycle. A frame start with its first
+  pair is one window slot, and so is a row end with its frame end. The
+  decision passes each on as one item, with ``push_first`` set when a frame
+  start comes before a peak of the first pair, or a row end before the
+  frame end.
+- The peak queue takes such a push as the two pushes that it stands for,
+  one cycle apart, and merges each as before. Each case of the pair is
+  decided from the registered state.
+
+Runs
+----
+
+Testbench runs (Verilator, assertions on unless stated), core_clk 133 MHz,
+cam_pclk 100 MHz:
+
+================================================  ======================  ======================  ============
+run                                               4bbf81d                 ba2bac8, port only      8dd8a46
+                                                                          (first version)
+================================================  ======================  ======================  ============
+20 frames of 2 + 1 cycles                         port assertion, frame   pass                    pass
+                                                  3 (FRAMES 9, TRUNCATED
+                                                  2 with assertions off)
+20 frames of 2 + 2 cycles                         port assertion, frame   pass                    pass
+                                                  5 (FRAMES 11,
+                                                  TRUNCATED 3)
+60 frames of 1 + 1 cycles                         port assertion          FIFO marker assertion,  pass
+                                                                          frame 24 (FRAMES 37,
+                                                                          TRUNCATED 9)
+60 frames of 2 + 1 cycles                         port assertion          FIFO_OVERFLOWS 33       pass
+64 frames of 1 to 3 short lines, some peaks       port assertion          pass                    pass
+74 frames starting with a peak in their first     not run                 not run                 pass
+pair and ending with their last line
+================================================  ======================  ======================  ============
+
+The "port only" column is the first version of the mend, with merged
+entries but one window slot and one queue item for each event; it was not
+committed. The last three rows are scenes of r7_truncate, whose 12 runs
+pass at both levels on 8dd8a46. The ECO bench passes on the patched RTL of
+ba2bac8.
+
+The queue's bounded model check (``make formal-queue``) now lets the
+environment push two items at once and passes to depth 64; its failing
+case still fails. The core's mutant check on 8dd8a46 catches 26 of 30 (all)
+and 19 of 20 (control). On ba2bac8 it had left used_q[4] inverted in the
+queue's first_accept alive, since no run had a peak in the first pair of a
+frame; the 74-frame scene was written for it and catches it. Coverage
+passes.
+
+The first queue of ba2bac8 took the first item as a push of its own and the
+second behind it. Placement from synthesis read -1.810 ns in u_peak_queue
+at slow (455 endpoints, 34 cells from the extractor's ``push_kind`` through
+both decisions to the entries), where 4bbf81d read +1.530 ns. 8dd8a46
+decides each case from the registered state.
+
+Floorplan
+---------
+
+The west column (camera port, pixel FIFO, extractor, queue) is sized from
+its units' area. Synthesis of 8dd8a46 gives 801,894 um2 of cells against
+798,196 um2 for 4bbf81d, the queue 50,603 um2 (41,661), the camera port
+2,488 um2 (9,178). The west column grew to 135.8 um and left the east
+column 87.3 um, under the floorplan's own minimum of 90 um, and the
+floorplan stopped (FLW-0904). The minimum is now 85 um. The east column
+holds only the host port and the clk_host divider besides its share of
+north-south nets::
+
+    [INFO FLW-0903] Columns west 135.8 and east 87.3 um, channels tester 153.7, map 124.7, output 752.2 um.
+
+The core laid out again
+-----------------------
+
+ple_core was built from synthesis of 8dd8a46 with the core flow (make
+core-synth core-floorplan core-place core-cts core-grt, 8 threads),
+stage by stage from an empty build folder:
+
+================================  =====================================================
+stage                             figures (slow corner)
+================================  =====================================================
+synthesis                         50,184 cells in the synthesis report, 801,894 um2 of
+                                  cells
+placement (ideal clocks)          WNS -2.643 ns, TNS -772.5 ns, worst unit u_linker
+                                  (592 endpoints); u_peak_queue +0.059 ns
+clock tree, repaired              setup +0.11 ns; hold -1.03 ns at slow before repair
+hold repair, slow then fast       148 and 1,730 hold buffers; setup +0.02 ns, hold
+                                  +0.05 ns at slow and +0.10 ns at fast
+global route                      0 overflow on every layer, 5.79 m of wire; after the
+                                  stage's repair setup -0.37 ns (TNS -0.85 ns) and hold
+                                  -0.53 ns
+================================  =====================================================
+
+The previous RTL's core read setup -0.24 ns, TNS -0.65 ns and hold -0.53
+ns at the same point (run record 'Markers at any line and frame rate, and
+the core laid out again'). Sign-off's gatesim check on the synthesized netlist
+passes every run (12 of 12, each from three random starts and from all
+ones); its final-netlist item could not run without a final database.

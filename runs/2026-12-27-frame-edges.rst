@@ -115,7 +115,15 @@ hold repair, slow then fast       148 and 1,730 hold buffers; setup +0.02 ns, ho
 global route                      0 overflow on every layer, 5.79 m of wire; after the
                                   stage's repair setup -0.37 ns (TNS -0.85 ns) and hold
                                   -0.53 ns
+detailed route (12 threads)       0 violations after the antenna repair (26 diodes) and
+                                  its second route, 4.50 m of wire, 493,895 vias,
+                                  1 h 43 min
 ================================  =====================================================
+
+``make core-finish`` then wrote the routed core's final database and GDS
+before the timing ECO. The picture below is drawn from it.
+
+.. image:: ple_core_route_frame_edges.png
 
 The previous RTL's core read setup -0.24 ns, TNS -0.65 ns and hold -0.53
 ns at the same point (run record 'Markers at any line and frame rate, and

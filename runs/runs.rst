@@ -280,11 +280,11 @@ each run's record in this folder.
      - n/a
      - n/a
      - Row rate of rows of 16 peaks
-   * - ple_core from synthesis of the frame-edge RTL, to global route
+   * - ple_core from synthesis of the frame-edge RTL, routed before the timing ECO
      - 8dd8a46 (RTL)
-     - global route (detailed route running)
-     - -0.37
-     - -0.85
+     - detailed route, finish (0 router violations)
+     - -0.37 (global route)
+     - -0.85 (global route)
      - -1.03
      - 0
      - not run

@@ -1,9 +1,10 @@
 # Charleston-PLE
 
-![ple_core after placement: macro rows in grey, cells coloured by unit](runs/ple_core_place_frame_edges.png)
+![ple_core after routing: macro rows in grey, cells coloured by unit](runs/ple_core_route_frame_edges.png)
 
-ple_core after placement from synthesis of the current RTL (commit
-8dd8a46): macro rows in grey, cells coloured by unit.
+ple_core of the current RTL (commit 8dd8a46) after its detailed route,
+before the timing ECO: macro rows in grey, cells coloured by unit, and the
+white box is the reserve that the per-plane tolerance ECO fills.
 
 Charleston-PLE is the laser-plane labeling engine of a handheld multi-line 3D
 scanner, built as a full chip in IHP SG13G2. It takes two 8-bit pixels per
@@ -29,6 +30,7 @@ their run records under runs/.
 |---|---|---|---|
 | core clock | 7.5 ns, setup and hold in every mode and corner | not yet signed off; after global routing the flow's estimate reads setup -0.37 ns (TNS -0.85 ns) and hold -0.53 ns, before the detailed route and the timing ECO | make core-grt |
 | global routing | no overflow | 0 on every layer (5.79 m of wire) | make core-grt |
+| detailed routing | no violation | 0 violations and 0 antenna violations after 26 diodes (4.50 m of wire, 493,895 vias), before the timing ECO | make core-route |
 | cell count | at most 93,000 | 50,184 in the synthesis report (sign-off's size check not yet run) | make core-synth |
 | gate-level runs | every run on the netlists | the 12 runs pass on the synthesized netlist from three random starts and all ones; the final netlist not yet | signoff --only gatesim |
 | throughput (ple_chip goal) | at most 8.0 cycles per peak | 8 in the testbench (12 runs, every host word against the model) | sign-off bench |
@@ -52,15 +54,15 @@ edges').
 
 ple_core of this RTL was built from synthesis with the core flow at 8
 threads: floorplan, placement, the clock tree with hold repaired one
-corner at a time, and a global route without overflow. Its detailed route
-(12 threads) was running when these figures were written. The timing ECO
-passes, finish, views, sign-off, the chip and the tolerance ECO have not
-run on it (run record 'Frames one cycle apart with lines at their edges').
+corner at a time, a global route without overflow, and a detailed route at 12 threads with
+0 violations (1 h 43 min). The timing ECO passes, views, sign-off, the chip
+and the tolerance ECO have not run to their end on it (run record 'Frames
+one cycle apart with lines at their edges').
 
 Open:
 
-- The layout of ple_core from its route on, the timing ECO passes, finish
-  and views, and the core's sign-off.
+- The timing ECO passes of ple_core, its finish and views, and the core's
+  sign-off.
 - ple_chip built around the new core and signed off; its mutants.
 - The per-plane tolerance ECO on the new core (`make core-eco-change`,
   `chip-eco`) and its sign-off.
@@ -68,6 +70,12 @@ Open:
   equivalence, four-state on the netlist, utilization, IR shares, supply
   current and clock structure. On the previous RTL's layout flat timing
   and clock structure failed (signoff/pending).
+- Frames of one row of 16 peaks lose that row at its peak-buffer slot, with
+  the host ready, when `cam_fv` is low for 60 cycles or fewer between them
+  at a line period of 102 cycles (`ROWS_DROPPED` counts them; none at 80 or
+  more). Each frame's row 0 finds slot 0 not yet sent. Found by testbench
+  runs (run record 'Row rate of rows of 16 peaks'); the specification gives
+  no figure for it.
 - One `make signoff` from a clean checkout: the core flow with its ECO
   passes and the four sign-offs take far longer than a session here.
 

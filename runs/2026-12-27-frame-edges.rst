@@ -130,3 +130,54 @@ ns at the same point (run record 'Markers at any line and frame rate, and
 the core laid out again'). Sign-off's gatesim check on the synthesized netlist
 passes every run (12 of 12, each from three random starts and from all
 ones); its final-netlist item could not run without a final database.
+
+Sign-off before the timing ECO
+------------------------------
+
+The finished core, before the timing ECO, was signed off without
+``--record`` (``signoff run signoff/ple_core.toml -j 3``, started 06:14
+beside the ECO) to see where it stood. By 07:52 these had ended::
+
+    PASS  size, structure, placement, antenna, crossings, equiv (6 of 6),
+          grid, bench (18 of 18), routing (6 of 6), lvs (11 of 11),
+          parasitics, corners, coverage, macros, power, ir, constrained,
+          sdc, exceptions, drc (3 of 3, 5,636 s)
+    FAIL  clocks       14 of 16: u_tester/coef_rdata[44] and one more clock
+          pin at 422 ps slew at typical (at most 150)
+    FAIL  electrical   16 of 19: test_mode slew 1.654 ns (at most 1.2),
+          u_buffer_sram_1 A_DIN[1] slew 0.752 ns (at most 0.595), 8 camera
+          and test ports meet logic with no buffer
+    OPEN  slack        25 of 36: setup -0.341 ns at slow (41 of 10,890
+          endpoints), hold -2.219 ns at slow in functional mode
+          (u_output/out_word to u_host/host_data), hold -3.314 ns in shift
+          mode (cam_data[7] to a scan input), removal -1.902 ns on the
+          clk_host reset synchronizer
+
+rtl, mutants and gatesim had not ended, and levels, goals, faults and
+record were not reached. These are the misses that the timing ECO is
+made for; the previous RTL's core showed the same kinds before it. Scan
+shift passes on this database (8 chains of 1,202 to 1,203 flops, 3,801
+shift cycles) and four-state passes on its netlist.
+
+Timing ECO, first pass
+----------------------
+
+``make core-eco NUM_CORES=12`` ran its four rounds on the routed core:
+
+==================  ============================  =====================================
+round               before                        after (the round's own estimate)
+==================  ============================  =====================================
+func at slow        setup -0.34, hold -2.22 ns    setup +0.30, hold +0.03 ns; 9 port
+                                                  buffers, 3 useful-skew flops; 201
+                                                  cells, 353 nets
+shift at slow       hold -3.27 ns                 hold +0.04 ns; 56 cells, 79 nets
+func at fast        hold -0.04 ns                 hold +0.05 ns; 26 cells, 52 nets
+shift at fast       hold -0.14 ns                 hold +0.05 ns; 103 cells, 206 nets
+==================  ============================  =====================================
+
+Its afresh detailed route (12 threads, beside the sign-off) went from
+28,239 markers after iteration 0 to 0, then found 10 antenna violations,
+placed 12 diodes and began to route again. It had not ended when this
+session's runs had to end, so the pass has no routed database, and its
+figures above are the rounds' estimates only. The second pass, finish,
+views, the recorded sign-off and the chip follow from here.

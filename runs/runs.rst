@@ -282,11 +282,11 @@ each run's record in this folder.
      - Row rate of rows of 16 peaks
    * - ple_core from synthesis of the frame-edge RTL, routed before the timing ECO
      - 8dd8a46 (RTL)
-     - detailed route, finish (0 router violations)
+     - detailed route, finish (0 router violations), sign-off not recorded
+     - -0.341 (sign-off, before the timing ECO)
      - -0.37 (global route)
-     - -0.85 (global route)
      - -1.03
      - 0
-     - not run
+     - 0 (sign-off drc)
      - 1952.64 x 1779.12 um
      - Frames one cycle apart with lines at their edges

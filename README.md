@@ -28,9 +28,11 @@ their run records under runs/.
 
 | target | specification | current design (RTL of 8dd8a46) | runs |
 |---|---|---|---|
-| core clock | 7.5 ns, setup and hold in every mode and corner | not yet signed off; after global routing the flow's estimate reads setup -0.37 ns (TNS -0.85 ns) and hold -0.53 ns, before the detailed route and the timing ECO | make core-grt |
+| core clock | 7.5 ns, setup and hold in every mode and corner | not met yet. Routed, before the timing ECO, sign-off's slack check reads setup -0.341 ns at slow (41 of 10,890 endpoints) and hold -2.219 ns (functional) and -3.314 ns (shift) at slow. The ECO's first pass estimates setup +0.30 ns and hold +0.03 ns or better in every round; its route had not ended | signoff (not recorded); make core-eco |
 | global routing | no overflow | 0 on every layer (5.79 m of wire) | make core-grt |
 | detailed routing | no violation | 0 violations and 0 antenna violations after 26 diodes (4.50 m of wire, 493,895 vias), before the timing ECO | make core-route |
+| layout checks before the timing ECO | sign-off's checks | pass: routing, antenna, LVS (11 of 11), equiv, grid, IR, power, macros, placement, structure, crossings, sdc, constrained; fail: electrical (test_mode and one SRAM pin slew, 8 ports without a buffer) and clocks (2 clock pins at 422 ps), which the ECO's first round repairs; DRC passes (3 of 3, 5,636 s) | signoff (not recorded) |
+| scan | every chain shifts | 8 chains of 1,202 to 1,203 flops, every bit intact (3,801 shift cycles), before the timing ECO | make scan-shift |
 | cell count | at most 93,000 | 50,184 in the synthesis report (sign-off's size check not yet run) | make core-synth |
 | gate-level runs | every run on the netlists | the 12 runs pass on the synthesized netlist from three random starts and all ones; the final netlist not yet | signoff --only gatesim |
 | throughput (ple_chip goal) | at most 8.0 cycles per peak | 8 in the testbench (12 runs, every host word against the model) | sign-off bench |
@@ -38,7 +40,7 @@ their run records under runs/.
 | peak queue bound (own check) | markers never refused | bounded model check to 64 cycles from reset passes, with two-item pushes; its failing case fails | make formal-queue in CI |
 | mutants | 85% of 30 | core 26 of 30, control 19 of 20 (pass); chip not yet run on this RTL | signoff --only mutants (core) |
 | coverage | 90% of lines and branches | pass at the core | signoff --only coverage |
-| four-state (own check) | no unknown control output after reset | pass on the RTL (24 host words) | make four-state |
+| four-state (own check) | no unknown control output after reset | pass on the RTL and on the routed netlist before the timing ECO (24 host words) | make four-state, four-state-netlist |
 | ple_core outline | 1952.64 x 1779.12 um | as specified (columns west 135.8 and east 87.3 um) | floorplan |
 
 ## Status
@@ -55,9 +57,12 @@ edges').
 ple_core of this RTL was built from synthesis with the core flow at 8
 threads: floorplan, placement, the clock tree with hold repaired one
 corner at a time, a global route without overflow, and a detailed route at 12 threads with
-0 violations (1 h 43 min). The timing ECO passes, views, sign-off, the chip
-and the tolerance ECO have not run to their end on it (run record 'Frames
-one cycle apart with lines at their edges').
+0 violations (1 h 43 min). Its sign-off before the timing ECO (not
+recorded) passes the layout checks except electrical and clocks, and its
+timing misses are of the kinds that the ECO repairs. The ECO's first pass
+ran its four rounds; its detailed route reached 0 violations and was routing again after 12 antenna diodes when this session's runs ended, so it has no routed database yet. The second pass, views,
+the recorded sign-off, the chip and the tolerance ECO have not run on it
+(run record 'Frames one cycle apart with lines at their edges').
 
 Open:
 

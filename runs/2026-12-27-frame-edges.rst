@@ -175,9 +175,13 @@ func at fast        hold -0.04 ns                 hold +0.05 ns; 26 cells, 52 ne
 shift at fast       hold -0.14 ns                 hold +0.05 ns; 103 cells, 206 nets
 ==================  ============================  =====================================
 
-Its afresh detailed route (12 threads, beside the sign-off) went from
-28,239 markers after iteration 0 to 0, then found 10 antenna violations,
-placed 12 diodes and began to route again. It had not ended when this
-session's runs had to end, so the pass has no routed database, and its
-figures above are the rounds' estimates only. The second pass, finish,
-views, the recorded sign-off and the chip follow from here.
+Its afresh detailed route (12 threads, beside the sign-off, 06:21 to
+08:05) went from 28,239 markers after iteration 0 to 0, found 10 antenna
+violations, placed 12 diodes, routed again and placed 1 more::
+
+    ECO route: 0 markers left, 0 of them on nets routed in this run
+    [INFO ANT-0002] Found 0 net violations.
+
+The routed database is the pass's own. Its timing after the route was not
+measured, so the figures above are the rounds' estimates only. The second
+pass, finish, views, the recorded sign-off and the chip follow from here.

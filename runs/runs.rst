@@ -290,3 +290,13 @@ each run's record in this folder.
      - 0 (sign-off drc)
      - 1952.64 x 1779.12 um
      - Frames one cycle apart with lines at their edges
+   * - ple_core of 8dd8a46, first timing ECO pass, routed afresh
+     - 8dd8a46 (RTL)
+     - ECO route (0 markers, 0 antenna violations); not timed after it
+     - +0.30 (the rounds' estimate)
+     - 0.00 (the rounds' estimate)
+     - -2.22
+     - n/a
+     - not run
+     - 1952.64 x 1779.12 um
+     - Frames one cycle apart with lines at their edges

@@ -28,7 +28,7 @@ their run records under runs/.
 
 | target | specification | current design (RTL of 8dd8a46) | runs |
 |---|---|---|---|
-| core clock | 7.5 ns, setup and hold in every mode and corner | not met yet. Routed, before the timing ECO, sign-off's slack check reads setup -0.341 ns at slow (41 of 10,890 endpoints) and hold -2.219 ns (functional) and -3.314 ns (shift) at slow. The ECO's first pass estimates setup +0.30 ns and hold +0.03 ns or better in every round; its route had not ended | signoff (not recorded); make core-eco |
+| core clock | 7.5 ns, setup and hold in every mode and corner | not met yet. Routed, before the timing ECO, sign-off's slack check reads setup -0.341 ns at slow (41 of 10,890 endpoints) and hold -2.219 ns (functional) and -3.314 ns (shift) at slow. The ECO's first pass estimates setup +0.30 ns and hold +0.03 ns or better in every round, and its route ended with 0 markers; its timing after the route has not been measured | signoff (not recorded); make core-eco |
 | global routing | no overflow | 0 on every layer (5.79 m of wire) | make core-grt |
 | detailed routing | no violation | 0 violations and 0 antenna violations after 26 diodes (4.50 m of wire, 493,895 vias), before the timing ECO | make core-route |
 | layout checks before the timing ECO | sign-off's checks | pass: routing, antenna, LVS (11 of 11), equiv, grid, IR, power, macros, placement, structure, crossings, sdc, constrained; fail: electrical (test_mode and one SRAM pin slew, 8 ports without a buffer) and clocks (2 clock pins at 422 ps), which the ECO's first round repairs; DRC passes (3 of 3, 5,636 s) | signoff (not recorded) |
@@ -60,14 +60,14 @@ corner at a time, a global route without overflow, and a detailed route at 12 th
 0 violations (1 h 43 min). Its sign-off before the timing ECO (not
 recorded) passes the layout checks except electrical and clocks, and its
 timing misses are of the kinds that the ECO repairs. The ECO's first pass
-ran its four rounds; its detailed route reached 0 violations and was routing again after 12 antenna diodes when this session's runs ended, so it has no routed database yet. The second pass, views,
+ran its four rounds; its afresh detailed route ended with 0 markers and 0 antenna violations (13 diodes). Its timing after the route has not been measured. The second pass, views,
 the recorded sign-off, the chip and the tolerance ECO have not run on it
 (run record 'Frames one cycle apart with lines at their edges').
 
 Open:
 
-- The timing ECO passes of ple_core, its finish and views, and the core's
-  sign-off.
+- The timing of ple_core after the ECO's first pass, its second pass,
+  finish and views, and the core's recorded sign-off.
 - ple_chip built around the new core and signed off; its mutants.
 - The per-plane tolerance ECO on the new core (`make core-eco-change`,
   `chip-eco`) and its sign-off.

@@ -18,7 +18,7 @@ ORFS_CORE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A script of our own, run by the flow with its settings: $(call CORE_RUN,log,script)
 CORE_RUN = $(ORFS_CORE) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/$(2)
 
-.PHONY: core-synth core-floorplan core-place core-cts core-grt core-route core-finish core-eco core-views \
+.PHONY: core-synth core-floorplan core-place core-cts core-grt core-route core-finish core-eco core-eco-fix core-views \
   core-report-place core-check-floorplan core-picture ci-core test-check-floorplan test-ci-core core-clean
 
 core-synth:
@@ -73,7 +73,8 @@ CORE_ECO_ROUTED := $(CORE_RESULTS)/5_4_eco_routed.odb
 CORE_ECO_AGAIN ?= 0
 
 core-eco:
-	cmp -s $(CORE_RESULTS)/5_route.odb $(CORE_ECO_ROUTED) || cp $(CORE_RESULTS)/5_route.odb $(CORE_PRE_ECO)
+	cmp -s $(CORE_RESULTS)/5_route.odb $(CORE_ECO_ROUTED) || cmp -s $(CORE_RESULTS)/5_route.odb $(CORE_ECO_FIXED) \
+	  || cp $(CORE_RESULTS)/5_route.odb $(CORE_PRE_ECO)
 	input=$(CORE_PRE_ECO); \
 	if [ "$(CORE_ECO_AGAIN)" = 1 ]; then cp $(CORE_ECO_ROUTED) $(CORE_RESULTS)/5_4_eco_again.odb; input=$(CORE_RESULTS)/5_4_eco_again.odb; fi; \
 	round=0; \
@@ -87,6 +88,20 @@ core-eco:
 	ECO_IN=$$input ECO_OUT=$(CORE_ECO_ROUTED) $(call CORE_RUN,5_4_eco_route,flow/ple_core/eco_route.tcl) || exit 1
 	cp $(CORE_ECO_ROUTED) $(CORE_RESULTS)/5_route.odb
 	grep -h "^ECO\|^worst slack\|^tns" $(CORE_LOGS)/5_4_eco_*.log
+
+# LAST FIXES
+# After the passes, eco_fix.tcl mends on the last pass's routed core what
+# sign-off still finds and the rounds cannot see (the script names each
+# fix and its reason), and the changed nets are routed incrementally.
+CORE_ECO_FIXED := $(CORE_RESULTS)/5_4_eco_fix_routed.odb
+
+core-eco-fix:
+	ECO_IN=$(CORE_ECO_ROUTED) ECO_OUT=$(CORE_RESULTS)/5_4_eco_fix.odb \
+	  $(call CORE_RUN,5_4_eco_fix,flow/ple_core/eco_fix.tcl)
+	ECO_ROUTE_INCREMENTAL=1 ECO_IN=$(CORE_RESULTS)/5_4_eco_fix.odb ECO_OUT=$(CORE_ECO_FIXED) \
+	  $(call CORE_RUN,5_4_eco_fix_route,flow/ple_core/eco_route.tcl)
+	cp $(CORE_ECO_FIXED) $(CORE_RESULTS)/5_route.odb
+	grep -h "^ECO fix\|^worst slack\|^tns\|^ECO route" $(CORE_LOGS)/5_4_eco_fix.log $(CORE_LOGS)/5_4_eco_fix_route.log
 
 # CORE VIEWS
 # The chip reads the routed core as a macro: its abstract, a timing view per
@@ -193,6 +208,7 @@ core-all:
 	$(MAKE) --no-print-directory core-eco
 	ECO_IN=$(CORE_ECO_ROUTED) ECO_NETLIST=$(CORE_RESULTS)/5_4_eco_pass1.v $(call CORE_RUN,5_4_eco_pass1_netlist,flow/ple_core_eco/netlist.tcl)
 	ECO_ROUTE_INCREMENTAL=1 $(MAKE) --no-print-directory core-eco CORE_ECO_AGAIN=1
+	$(MAKE) --no-print-directory core-eco-fix
 	$(ORFS_CORE) finish
 	$(MAKE) --no-print-directory core-views
 

@@ -182,6 +182,38 @@ violations, placed 12 diodes, routed again and placed 1 more::
     ECO route: 0 markers left, 0 of them on nets routed in this run
     [INFO ANT-0002] Found 0 net violations.
 
-The routed database is the pass's own. Its timing after the route was not
-measured, so the figures above are the rounds' estimates only. The second
-pass, finish, views, the recorded sign-off and the chip follow from here.
+The routed database is the pass's own. Its netlist was written for
+check-netlist-equiv (5_4_eco_pass1.v).
+
+Timing ECO, second pass
+-----------------------
+
+``ECO_ROUTE_INCREMENTAL=1 make core-eco CORE_ECO_AGAIN=1 NUM_CORES=12``
+(08:50 to 09:43) ran the same rounds on the first pass's routed core, whose
+wires they now read. The first round's reading before repair is the first
+pass's timing after its route:
+
+==================  ============================  =====================================
+round               before                        after (the round's own estimate)
+==================  ============================  =====================================
+func at slow        setup -0.38 ns (TNS -1.39),   setup +0.28, hold +0.03 ns; setup
+                    hold +0.03 ns                 repair stopped on RSZ-0074 and ran
+                                                  again without buffering; 4 weak
+                                                  drivers in u_regs buffered; 28 cells,
+                                                  68 nets
+shift at slow       hold +0.11 ns                 nothing to repair
+func at fast        hold -0.02 ns                 hold +0.05 ns; 5 cells, 10 nets
+shift at fast       hold -0.02 ns                 hold +0.05 ns; 7 cells, 14 nets
+==================  ============================  =====================================
+
+So the first pass's estimate of setup +0.30 ns read -0.38 ns once routed.
+The incremental route laid 172 nets beside 69,465 kept ones: 1,912 markers
+after iteration 0, 276 after iteration 3, 23 after iteration 7, 1 from
+iteration 12 and 0 after iteration 16 (45 minutes), with 0 antenna
+violations, 4,510,427 um of wire and 495,902 vias::
+
+    ECO route: 69465 nets kept their wires before the route; 0 nets have no wire after it
+    ECO route: 0 markers left, 0 of them on nets routed in this run
+
+``make core-finish core-views NUM_CORES=12`` then wrote the final database,
+GDS and the core's views (09:44 to 09:54).

@@ -92,7 +92,10 @@ core-eco:
 # LAST FIXES
 # After the passes, eco_fix.tcl mends on the last pass's routed core what
 # sign-off still finds and the rounds cannot see (the script names each
-# fix and its reason), and the changed nets are routed incrementally.
+# fix and its reason), and the changed nets are routed incrementally. It is
+# not yet part of core-all: no trial of it has ended with a core that
+# sign-off passes (run record 'Frames one cycle apart with lines at their
+# edges'), and the core signed off is the second pass's.
 CORE_ECO_FIXED := $(CORE_RESULTS)/5_4_eco_fix_routed.odb
 
 core-eco-fix:
@@ -208,7 +211,6 @@ core-all:
 	$(MAKE) --no-print-directory core-eco
 	ECO_IN=$(CORE_ECO_ROUTED) ECO_NETLIST=$(CORE_RESULTS)/5_4_eco_pass1.v $(call CORE_RUN,5_4_eco_pass1_netlist,flow/ple_core_eco/netlist.tcl)
 	ECO_ROUTE_INCREMENTAL=1 $(MAKE) --no-print-directory core-eco CORE_ECO_AGAIN=1
-	$(MAKE) --no-print-directory core-eco-fix
 	$(ORFS_CORE) finish
 	$(MAKE) --no-print-directory core-views
 

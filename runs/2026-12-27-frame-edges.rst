@@ -217,3 +217,63 @@ violations, 4,510,427 um of wire and 495,902 vias::
 
 ``make core-finish core-views NUM_CORES=12`` then wrote the final database,
 GDS and the core's views (09:44 to 09:54).
+
+Sign-off's slack, electrical and clocks checks on this core (a full run from
+commit 3f970aa, stopped after them, since the core was to change)::
+
+    OPEN  electrical   17 of 19: u_peak_buffer/u_buffer_sram_1 A_DIN[1]
+          slew 0.749 ns at slow (at most 0.595), in both modes
+    OPEN  slack        35 of 36: setup -0.228 ns at slow in functional mode,
+          u_regs/busy_cycles_q[0] to the clock gate u_regs/_2610_ (1 of
+          10,890 endpoints); hold +0.04 ns
+    PASS  clocks, size, structure, antenna, placement, crossings, coverage,
+          bench, equiv, grid, parasitics, corners
+
+Last fixes on the routed core
+-----------------------------
+
+Both misses come from what the rounds cannot see. The setup miss is the
+enable of BUSY_CYCLES' clock gate: count_up32 counts only while the value
+is not all ones, and synthesis made that detect a ripple of nand4 and nor3
+gates from bit 0 to bit 31, shared with the increment's carry, with the
+rounds' buffers on it (about 6 ns of the 7.5 ns period). The rounds time
+their new buffers without wires, so they read +0.28 ns where sign-off
+reads -0.228 ns. The SRAM pin is driven by a flop whose net also runs 350
+um to a buffer (172 fF, 158 fF of it wire).
+
+``make core-eco-fix`` (flow/ple_core/eco_fix.tcl, then an incremental
+route) replaces the chain's last nand4 by a tree of the 32 bits with the
+same output (eight nand4, two nor4, one nand2; the chain stays for the
+increment) and puts a sg13g2_buf_8 at the flop for the net's other loads.
+Its own reading before the edits matches sign-off's (-0.23 ns, 0.75 ns). The
+edited netlist, written before the route, was proved equal to the first
+pass's netlist by ``make check-netlist-equiv`` (NETLIST EQUIV PASS).
+
+=====================  ==================================================
+trial                  result
+=====================  ==================================================
+1: the global route's  0 markers after 9 iterations (10:10 to 10:40), but
+guides                 sign-off's slack check then read setup -0.570 ns
+                       (u_regs/busy_cycles_q[1] to busy_cycles_q[30]/D, 3
+                       endpoints), with electrical and clocks passing. The
+                       incremental global route had sent the changed nets
+                       round the register file: busy_cycles_q bits that had
+                       16 to 51 fF came back with 53 to 176 fF, and the
+                       increment's carry net _0652_ went from 27 to 132 fF
+                       (guides from x = 1,094 to 1,468 um for pins within
+                       60 um), 12 mm more wire in all
+2: layer adjustments   guides still reached up to 228 um beyond their pins;
+at 0                   stopped before its detailed route ended
+3: local guides        each changed net's guides replaced by its pins' box,
+                       one global-route cell wider, on Metal1 to Metal5
+                       (worst 55 um beyond the pins); its detailed route
+                       went 1,044, 785, 799, 241, 146, 129, 107, 88 markers
+                       over its first eight iterations, 3 to 9 minutes
+                       each, and had not ended at 11:40
+=====================  ==================================================
+
+The core signed off is therefore the second pass's, without these fixes:
+its routed database was put back as 5_route.odb and finished again, so
+that the chip, the sign-offs and the tolerance ECO could run in this
+session. The setup miss and the slew stand in signoff/pending. The third
+trial was left running at low priority to see where it ends.

@@ -273,4 +273,68 @@ puts "ECO fix: $changed cells new or moved, [dict size $touched] nets routed aga
 # The new nets are timed without wires here, so this reading is an estimate.
 ::fix_report "after the edits (new nets without wires)"
 global_route -end_incremental -allow_congestion
+
+# LOCAL GUIDES
+# The incremental global route found the register file's region full and
+# sent the changed nets' guides round it: on the first trial busy_cycles_q
+# bits that had 16 to 51 fF of wire came back with 53 to 176 fF, and a
+# carry net of the increment went from 27 to 132 fF, so the increment's own
+# paths fell to -0.570 ns. With every layer adjustment at 0 the guides still
+# reached up to 228 um beyond their pins. The changed nets are few and
+# short, so each one's guides are replaced by the box of its pins, one
+# global-route cell wider on each side, on every routing layer, and the
+# detailed router, which sees the real wires, finds the way inside it.
+# ECO_FIX_GLOBAL_GUIDES=1 keeps the global route's guides.
+set grid [$block getGCellGrid]
+set cell_x [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+set cell_y [expr {[lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}]
+set die [$block getDieArea]
+set layers [lmap name {Metal1 Metal2 Metal3 Metal4 Metal5} {[ord::get_db_tech] findLayer $name}]
+if {!([info exists ::env(ECO_FIX_GLOBAL_GUIDES)] && $::env(ECO_FIX_GLOBAL_GUIDES))} {
+  dict for {name net} $touched {
+    set xs {}; set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x; lappend ys $y
+    }
+    if {[llength $xs] == 0} continue
+    set x1 [expr {max([$die xMin], (int([tcl::mathfunc::min {*}$xs] / $cell_x) - 1) * $cell_x)}]
+    set y1 [expr {max([$die yMin], (int([tcl::mathfunc::min {*}$ys] / $cell_y) - 1) * $cell_y)}]
+    set x2 [expr {min([$die xMax], (int([tcl::mathfunc::max {*}$xs] / $cell_x) + 2) * $cell_x)}]
+    set y2 [expr {min([$die yMax], (int([tcl::mathfunc::max {*}$ys] / $cell_y) + 2) * $cell_y)}]
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach layer $layers next [concat [lrange $layers 1 end] [list [lindex $layers end]]] {
+      odb::dbGuide_create $net $layer $next [odb::new_Rect $x1 $y1 $x2 $y2] 0
+    }
+  }
+  puts "ECO fix: local guides for [dict size $touched] nets"
+}
+
+# How far each changed net's guides reach beyond the box of its pins.
+set detours {}
+dict for {name net} $touched {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend pins $x $y
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  if {[llength $pins] < 4 || [llength $guides] == 0} continue
+  set pin_span 0
+  set guide_span 0
+  foreach {spans list} [list pin_span $pins guide_span $guides] {
+    set xs [lmap {x y} $list {set x}]
+    set ys [lmap {x y} $list {set y}]
+    set $spans [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+  }
+  lappend detours [list [expr {$guide_span - $pin_span}] $name]
+}
+set detours [lsort -real -decreasing -index 0 $detours]
+puts "ECO fix: guide span beyond the pins' span, worst five: [join [lmap item [lrange $detours 0 4] {format "%s %.0f um" [lindex $item 1] [lindex $item 0]}] {, }]"
 write_db $::env(ECO_OUT)

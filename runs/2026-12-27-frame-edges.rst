@@ -269,11 +269,13 @@ at 0                   stopped before its detailed route ended
                        (worst 55 um beyond the pins); its detailed route
                        went 1,044, 785, 799, 241, 146, 129, 107, 88 markers
                        over its first eight iterations, 3 to 9 minutes
-                       each, and had not ended at 11:40
+                       each; it ran at the lowest priority from 11:40 and
+                       was stopped at 12:15, still at 88
 =====================  ==================================================
 
 The core signed off is therefore the second pass's, without these fixes:
 its routed database was put back as 5_route.odb and finished again, so
 that the chip, the sign-offs and the tolerance ECO could run in this
-session. The setup miss and the slew stand in signoff/pending. The third
-trial was left running at low priority to see where it ends.
+session. The setup miss and the slew stand in signoff/pending. Why the
+third trial's route converged so much more slowly than the first's (9
+markers after five iterations there) was not analysed.

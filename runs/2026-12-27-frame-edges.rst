@@ -279,3 +279,105 @@ that the chip, the sign-offs and the tolerance ECO could run in this
 session. The setup miss and the slew stand in signoff/pending. Why the
 third trial's route converged so much more slowly than the first's (9
 markers after five iterations there) was not analysed.
+
+Sign-off of the core after the timing ECO
+-----------------------------------------
+
+The second pass's core was finished again (``make core-finish core-views``,
+11:40 to 11:52) and signed off from commit 00fd7c2, at -j 6 beside the chip
+flow, the chip's sign-off and the tolerance ECO::
+
+    signoff run signoff/ple_core.toml --record -j 6
+
+    PASS  lock, design, size, bench (18 of 18), structure, antenna, placement,
+          crossings, coverage, equiv (6 of 6), grid, parasitics, corners,
+          exceptions, constrained, clocks (16 of 16), sdc, lvs (11 of 11),
+          power, routing, ir, macros, gatesim (24 of 24: the 12 runs on the
+          synthesized and on the final netlist), mutants (both draws),
+          drc (3 of 3, 5,500 s), goals
+    OPEN  electrical   17 of 19: u_peak_buffer/u_buffer_sram_1/u_macro/A_DIN[1]
+          0.7493 ns at slow (at most 0.5952), in both modes
+    OPEN  slack        35 of 36: setup -0.22784 ns at slow in functional
+          mode, u_regs/busy_cycles_q[0] to u_regs/_2610_/GATE, 1 of 10,890
+          endpoints; hold +0.039 ns
+    FAIL  rtl          4 of 6
+    SIGNOFF FAIL ple_core (not signed off): 26 passed; failed: rtl; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures went to runs/signoff.csv: 50,173 cells, 1.2777 mm2 of cells,
+4.5104 m of wire, 69.18 mW, setup -0.228 ns and hold +0.039 ns.
+
+rtl failed inside the full run as it had on earlier cores: its second read
+(read_slang-optimised) left 199 RTL and 67 netlist registers without a
+partner, store_slot and u_linker.store_slot among them, and 1,530 of 9,651
+registers and 90 SRAM inputs unequal after 4,016 s. Run alone on the same
+layout it passes::
+
+    signoff run signoff/ple_core.toml --only rtl --out build/so_rtl_alone -j 2
+    PASS  rtl          7 of 7 items passed, 326 s
+
+with 11 of 32,416 compare points resting on 20,000 random cycles. Its
+'tool:' row is back in signoff/pending. equiv in the full run proves every
+register equal to the synthesized netlist, and ``make check-netlist-equiv``
+proves the final netlist equal to the first ECO pass's.
+
+Own checks on the signed-off core, before the sign-offs ended::
+
+    make scan-shift          SCAN SHIFT PASS: 8 chains of 1202 to 1203 flops, every bit intact and known, 3801 shift cycles at 40.0 ns
+    make four-state          FOUR-STATE PASS (the RTL, 24 host words)
+    make four-state-netlist  FOUR-STATE PASS (the chip with the core's final netlist, 24 host words)
+    make check-netlist-equiv NETLIST EQUIV PASS: every output of the cut netlists is proved equal
+
+The chip around it
+------------------
+
+``make chip-all CHIP_CORE_VIEWS=build/ple_core/views`` (4 threads, 11:52 to
+12:32: floorplan 628 s, place 456 s, cts 159 s, route 346 s, finish 281 s,
+gds 47 s, fill 491 s) built ple_chip around the core's views, and it was
+signed off from commit 0df7699 at -j 4::
+
+    signoff run signoff/ple_chip.toml --record -j 4
+
+CHIP_SIGNOFF_BLOCK
+
+.. image:: ple_chip_final_frame_edges.png
+
+The chip's mutants, run first on their own (``--only mutants --out
+build/so_chip_mut -j 2``), caught 24 of 30 (80%, bar 85%); the control set
+passes. The survivors are in the row ple_chip:mutants:all. One is new with
+this RTL: u_peak_queue.first_merge_at_tail stuck at 0, which loses the band
+and last fields of a row end that is merged into the tail together with a
+frame end. No run makes such a pair behind a waiting row end that opens a
+band, with a next frame that reads that band; no better test was written
+in this session.
+
+OWN_CHECKS_BLOCK
+
+The tolerance ECO on the new core
+---------------------------------
+
+``make core-eco-change-edit core-eco-change-repair ECO_NUM_CORES=4``
+started at 11:52 from the signed-off core's final database:
+
+- Compare and edit: 134 new registers, 51 changed, 16 new clock gates; 910
+  cells copied; 1,060 cells added (17,000.9 um2) and 415 removed; the
+  netlist check passed (every register, gate, macro and output port of the
+  patched netlist has its function).
+- Place: 149 cells of u_scorer held in the reserve and 686 placed beside
+  their neighbours; 365 of the 1,060 new cells inside the reserve, which
+  they fill to 34.2%.
+- Scan: 129 new flops of u_scorer and 5 of u_regs joined; chains of 1,202
+  to 1,207 and one of 1,332 (1,202 to 1,203 before).
+- The four rounds: setup +0.21 ns and hold -0.10 ns at slow before the
+  first (the changed nets timed without wires), then hold repaired to
+  +0.03 ns (shift, slow) and +0.05 ns (fast, both modes); 182, 9, 98 and 90
+  cells new, resized or moved.
+- Global route of every net (0.35 on Metal2, 0.3 on Metal3; 30 minutes):
+  overflow 69 (35 on Metal2, 10 on Metal3, 21 on Metal4, 3 on Metal5), at
+  most 2 a cell. Of the 68 congested cells in its report, 42 lie at the
+  east edge (x 1,800 to 1,953 um, y 800 to 1,000 um), 22 at x 900 to 1,100
+  um, y 1,100 to 1,200 um, at the reserve's west end, and 4 in the reserve.
+  What the ECO puts there was not read. The previous RTL's core gave an
+  overflow of 540 at this step.
+- Its afresh detailed route began at 12:51 on 4 threads. ECO_ROUTE_LINE
+
+It has no routed database, no sign-off and no chip around it yet.

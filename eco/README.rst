@@ -52,6 +52,10 @@ Status
 
 The patches apply to the RTL of commit 8dd8a46, and the ECO bench passes
 there (12 old runs, 6 new). The ECO script, its sign-off configuration and
-its make targets (``core-eco-change``, ``chip-eco``) exist. They have not
-run on a core of this RTL, whose own layout is not finished (README,
-Status).
+its make targets (``core-eco-change``, ``chip-eco``) exist. On the closed
+core of this RTL after its timing ECO, the edits (1,060 cells added, 415
+removed, the netlist check passing), the placement, the scan chains, the
+four timing rounds and the global route of every net (overflow 69) have
+run; the detailed route, finish, views, the chip around the ECO core and
+both sign-offs have not (run record 'Frames one cycle apart with lines at
+their edges').

@@ -332,12 +332,20 @@ The chip around it
 
 ``make chip-all CHIP_CORE_VIEWS=build/ple_core/views`` (4 threads, 11:52 to
 12:32: floorplan 628 s, place 456 s, cts 159 s, route 346 s, finish 281 s,
-gds 47 s, fill 491 s) built ple_chip around the core's views, and it was
-signed off from commit 0df7699 at -j 4::
+gds 47 s, fill 491 s) built ple_chip around the core's views, and its
+sign-off was started from commit 0df7699 at -j 4::
 
     signoff run signoff/ple_chip.toml --record -j 4
 
-CHIP_SIGNOFF_BLOCK
+    PASS  lock, size, structure, equiv, placement, crossings, antenna, rtl,
+          parasitics, grid, slack (24 of 24), corners, electrical, macros,
+          clocks, constrained, sdc, exceptions, design, routing, power, ir,
+          bench (18 of 18), coverage
+
+By the time this record was written its DRC, LVS, gatesim, mutants and
+levels had not ended (DRC alone took 2,925 s on an earlier chip), so the
+run has no verdict and wrote no figures. The chip's levels check can only
+fail while ple_core is not at PASS (row ple_chip:levels).
 
 .. image:: ple_chip_final_frame_edges.png
 
@@ -350,7 +358,38 @@ frame end. No run makes such a pair behind a waiting row end that opens a
 band, with a next frame that reads that band; no better test was written
 in this session.
 
-OWN_CHECKS_BLOCK
+Own checks on both levels
+-------------------------
+
+Run on the core's sign-off folder and on the chip's, once the chip's
+layout, parasitics and timing checks had ended and before its run ended::
+
+    make check-utilization    PASS: 53.38% (target 53 +/- 1 points)
+    make check-clock-structure PASS: core clk_host 1.499 to 1.627 ns after host_clk;
+                              SRAM pins 0.766 to 1.153 ns ahead (0.75 to 1.25 planned);
+                              chip clk_host 1.605 to 1.734 ns; port skew 12 of 12, worst 0.382 ns
+    make flat-timing          FAIL: setup WNS -0.228 ns (the core's endpoint), hold WNS +0.039 ns
+
+============  ===============  =========  ========  ===========================
+mode          corner           setup WNS  hold WNS  ports, hold at their pins
+============  ===============  =========  ========  ===========================
+func          slow_1p08V_125C  -0.228     +0.039    SPI inputs +1.475, host
+                                                    ready +2.907, host outputs
+                                                    +1.632
+func          fast_1p32V_m40C  +2.862     +0.051    SPI inputs +0.533, host
+                                                    ready +1.203, host outputs
+                                                    +0.420
+shift         slow_1p08V_125C  +13.726    +0.141    scan inputs +0.339, scan
+                                                    outputs +7.756
+shift         fast_1p32V_m40C  +18.872    +0.051    scan inputs +0.114, scan
+                                                    outputs +2.986
+============  ===============  =========  ========  ===========================
+
+The SPI and scan ports are timed against spi_sclk and scan_clk at their
+pins, and hold passes at every one. The camera-input hold miss of the
+previous RTL's layout (-0.014 ns) is gone. check-ir-share and
+check-supply-current read the chip's report.json, which its unfinished run
+had not written, so they did not run.
 
 The tolerance ECO on the new core
 ---------------------------------
@@ -378,6 +417,10 @@ started at 11:52 from the signed-off core's final database:
   um, y 1,100 to 1,200 um, at the reserve's west end, and 4 in the reserve.
   What the ECO puts there was not read. The previous RTL's core gave an
   overflow of 540 at this step.
-- Its afresh detailed route began at 12:51 on 4 threads. ECO_ROUTE_LINE
+- Its afresh detailed route began at 12:51 on 4 threads: 41,456 markers
+  after iteration 0 and 17,199 after iteration 1, about 30 minutes each. It
+  could not end within the session and was stopped with it; the rounds'
+  database (build/ple_core_eco/results/5_4_eco_4.odb) is where it starts
+  again.
 
 It has no routed database, no sign-off and no chip around it yet.

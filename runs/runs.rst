@@ -300,3 +300,33 @@ each run's record in this folder.
      - not run
      - 1952.64 x 1779.12 um
      - Frames one cycle apart with lines at their edges
+   * - ple_core of 8dd8a46, second timing ECO pass, routed incrementally; signed off
+     - 00fd7c2 (core sign-off), 8dd8a46 (RTL)
+     - core sign-off FAIL (rtl, which passes alone); open: slack, electrical
+     - -0.228 (core); -0.228 (flat)
+     - -0.228 (core)
+     - +0.039 (core); +0.039 (flat)
+     - n/a
+     - 0 (core sign-off drc)
+     - 1952.64 x 1779.12 um
+     - Frames one cycle apart with lines at their edges
+   * - last-fix stage on the second pass's core, three trials
+     - bb090b5 and 87afb2a (flow), 8dd8a46 (RTL)
+     - incremental ECO route; slack, electrical and clocks of sign-off on the first trial
+     - -0.570 (first trial, sign-off --only)
+     - -1.384 (first trial)
+     - +0.039 (first trial)
+     - n/a
+     - not run
+     - 1952.64 x 1779.12 um
+     - Frames one cycle apart with lines at their edges
+   * - ple_chip around the signed-off core; tolerance ECO to its global route
+     - 0df7699 (chip sign-off, not ended), 8dd8a46 (RTL)
+     - chip flow to fill; chip sign-off had passed 26 checks; ECO global route
+     - n/a (chip sign-off not ended)
+     - n/a
+     - n/a
+     - 69 (ECO global route)
+     - not run
+     - 1952.64 x 1779.12 um (core)
+     - Frames one cycle apart with lines at their edges

@@ -1,9 +1,9 @@
 # Charleston-PLE
 
-![ple_core after routing: macro rows in grey, cells coloured by unit](runs/ple_core_route_frame_edges.png)
+![ple_core after its timing ECO: macro rows in grey, cells coloured by unit](runs/ple_core_route_frame_edges_eco.png)
 
-ple_core of the current RTL (commit 8dd8a46) after its detailed route,
-before the timing ECO: macro rows in grey, cells coloured by unit, and the
+ple_core of the current RTL (commit 8dd8a46) after the timing ECO's two
+passes, as signed off: macro rows in grey, cells coloured by unit, and the
 white box is the reserve that the per-plane tolerance ECO fills.
 
 Charleston-PLE is the laser-plane labeling engine of a handheld multi-line 3D
@@ -15,32 +15,34 @@ their depth to the host over a forwarded-clock port. The core runs at 133 MHz
 hardened partition `ple_core`.
 
 **Not signed off, and not released.** No level reaches SIGNOFF PASS, and
-release 1.0 has not been made: there is no v1.0 tag. The current RTL
-(commit 8dd8a46) has not yet been laid out to the end or signed off. What
-is closed and what is open is listed under Status.
+release 1.0 has not been made: there is no v1.0 tag. What is closed and
+what is open is listed under Status.
 
 ## Targets and results
 
-Figures are of the RTL of commit 8dd8a46 and come from the runs named in
-the last column. Timing before sign-off is the flow's own estimate at the
-slow corner. Layout, sign-off and own-check figures of earlier RTLs are in
-their run records under runs/.
+Figures are of the RTL of commit 8dd8a46, laid out from synthesis with the
+flow of commit 00fd7c2, and come from the runs named in the last column.
+Layout, sign-off and own-check figures of earlier RTLs are in their run
+records under runs/.
 
 | target | specification | current design (RTL of 8dd8a46) | runs |
 |---|---|---|---|
-| core clock | 7.5 ns, setup and hold in every mode and corner | not met yet. Routed, before the timing ECO, sign-off's slack check reads setup -0.341 ns at slow (41 of 10,890 endpoints) and hold -2.219 ns (functional) and -3.314 ns (shift) at slow. The ECO's first pass estimates setup +0.30 ns and hold +0.03 ns or better in every round, and its route ended with 0 markers; its timing after the route has not been measured | signoff (not recorded); make core-eco |
+| core clock | 7.5 ns, setup and hold in every mode and corner | not met. Sign-off of the core after the timing ECO's two passes reads setup -0.228 ns at slow in functional mode on 1 of 10,890 endpoints (BUSY_CYCLES' clock-gate enable, behind a 32-bit ripple all-ones detect), hold +0.04 ns; every other mode and corner passes (signoff/pending, ple_core:slack) | signoff of ple_core, recorded from 00fd7c2 |
 | global routing | no overflow | 0 on every layer (5.79 m of wire) | make core-grt |
-| detailed routing | no violation | 0 violations and 0 antenna violations after 26 diodes (4.50 m of wire, 493,895 vias), before the timing ECO | make core-route |
-| layout checks before the timing ECO | sign-off's checks | pass: routing, antenna, LVS (11 of 11), equiv, grid, IR, power, macros, placement, structure, crossings, sdc, constrained; fail: electrical (test_mode and one SRAM pin slew, 8 ports without a buffer) and clocks (2 clock pins at 422 ps), which the ECO's first round repairs; DRC passes (3 of 3, 5,636 s) | signoff (not recorded) |
-| scan | every chain shifts | 8 chains of 1,202 to 1,203 flops, every bit intact (3,801 shift cycles), before the timing ECO | make scan-shift |
-| cell count | at most 93,000 | 50,184 in the synthesis report (sign-off's size check not yet run) | make core-synth |
-| gate-level runs | every run on the netlists | the 12 runs pass on the synthesized netlist from three random starts and all ones; the final netlist not yet | signoff --only gatesim |
+| detailed routing | no violation | 0 violations and 0 antenna violations after the timing ECO's two passes (4.51 m of wire, 495,902 vias) | make core-eco |
+| layout checks | sign-off's checks | ple_core: SIGNOFF FAIL on rtl alone (26 passed). Pass: DRC (3 of 3, 5,500 s), LVS (11 of 11), routing, antenna, equiv, grid, IR, power, macros, placement, structure, crossings, clocks, sdc, constrained, exceptions, corners, parasitics, gatesim, coverage, mutants. Open: electrical (one SRAM data pin at 0.749 ns slew) and slack. rtl fails inside the full run and passes alone on the same layout (tool) | signoff of ple_core, recorded from 00fd7c2 |
+| scan | every chain shifts | 8 chains of 1,202 to 1,203 flops, every bit intact (3,801 shift cycles), on the signed-off core | make scan-shift |
+| cell count | at most 93,000 | 50,173 (sign-off's size check passes) | signoff size |
+| gate-level runs | every run on the netlists | pass: the 12 runs on the synthesized and on the final netlist (24 of 24) | signoff gatesim |
 | throughput (ple_chip goal) | at most 8.0 cycles per peak | 8 in the testbench (12 runs, every host word against the model) | sign-off bench |
-| testbench | every host word against the model | 12 runs pass at both levels, among them r7_truncate with its short-line, short-frame, frame-spacing, 60-frame train and edge-peak scenes; ECO bench 18 of 18 on the patched RTL | signoff --only bench; make eco-bench |
+| testbench | every host word against the model | 12 runs pass at both levels, among them r7_truncate with its short-line, short-frame, frame-spacing, 60-frame train and edge-peak scenes; ECO bench 18 of 18 on the patched RTL | signoff bench; make eco-bench |
 | peak queue bound (own check) | markers never refused | bounded model check to 64 cycles from reset passes, with two-item pushes; its failing case fails | make formal-queue in CI |
-| mutants | 85% of 30 | core 26 of 30, control 19 of 20 (pass); chip not yet run on this RTL | signoff --only mutants (core) |
-| coverage | 90% of lines and branches | pass at the core | signoff --only coverage |
-| four-state (own check) | no unknown control output after reset | pass on the RTL and on the routed netlist before the timing ECO (24 host words) | make four-state, four-state-netlist |
+| mutants | 85% of 30 | core pass (all-modules draw and control set); chip 24 of 30 (80%), control set passes (signoff/pending, ple_chip:mutants) | signoff mutants |
+| coverage | 90% of lines and branches | pass at the core | signoff coverage |
+| four-state (own check) | no unknown control output after reset | pass on the RTL and on the signed-off core's netlist (24 host words) | make four-state, four-state-netlist |
+| netlist equivalence (own check) | the ECO changes no logic | the signed-off core's netlist equals the first ECO pass's (ABC proof) | make check-netlist-equiv |
+| ple_chip | sign-off's checks | built around the core's views (`make chip-all`). Its sign-off from 0df7699 had passed 26 checks when this commit was made (among them slack, 24 of 24 items, electrical, rtl, routing, antenna, grid, IR, power, bench, coverage) and was still running DRC, LVS, gatesim and mutants; it is not recorded. Chip mutants run alone: 24 of 30 | signoff of ple_chip, not recorded |
+| flat timing (own check) | both modes, both corners | setup -0.228 ns at slow (the core's endpoint); hold passes in both modes and corners, worst +0.039 ns, SPI and scan inputs at their pins +0.114 ns or more | make flat-timing |
 | ple_core outline | 1952.64 x 1779.12 um | as specified (columns west 135.8 and east 87.3 um) | floorplan |
 
 ## Status
@@ -54,27 +56,39 @@ cycle of `cam_fv` low with lines in their first and last `cam_fv` cycles,
 keep every event (run record 'Frames one cycle apart with lines at their
 edges').
 
-ple_core of this RTL was built from synthesis with the core flow at 8
-threads: floorplan, placement, the clock tree with hold repaired one
-corner at a time, a global route without overflow, and a detailed route at 12 threads with
-0 violations (1 h 43 min). Its sign-off before the timing ECO (not
-recorded) passes the layout checks except electrical and clocks, and its
-timing misses are of the kinds that the ECO repairs. The ECO's first pass
-ran its four rounds; its afresh detailed route ended with 0 markers and 0 antenna violations (13 diodes). Its timing after the route has not been measured. The second pass, views,
-the recorded sign-off, the chip and the tolerance ECO have not run on it
-(run record 'Frames one cycle apart with lines at their edges').
+ple_core of this RTL was built from synthesis with the core flow: floorplan,
+placement, the clock tree with hold repaired one corner at a time, a global
+route without overflow, a detailed route with 0 violations, and the timing
+ECO's two passes (the first routed afresh, the second incrementally), both
+ending with 0 markers and 0 antenna violations. Its sign-off, recorded
+from commit 00fd7c2, is SIGNOFF FAIL on rtl alone, a miss of the command
+that passes when rtl runs alone, with setup and one SRAM pin's slew open.
+ple_chip was built around it; its sign-off from 0df7699 had passed every
+check that had ended and was still running when this was written, so it
+has no verdict and is not recorded (run record 'Frames one cycle apart
+with lines at their edges').
+
+A last-fix stage (`make core-eco-fix`) rebuilds BUSY_CYCLES' all-ones
+detect as a tree and buffers the far loads of the slow SRAM pin. Its
+netlist is proved equal to the design, but its incremental route sent the
+changed nets round the register file (setup -0.570 ns on the first trial),
+and the trial with local guides had not ended. It is not part of
+`make signoff`, and the core signed off does not contain it.
 
 Open:
 
-- The timing of ple_core after the ECO's first pass, its second pass,
-  finish and views, and the core's recorded sign-off.
-- ple_chip built around the new core and signed off; its mutants.
-- The per-plane tolerance ECO on the new core (`make core-eco-change`,
-  `chip-eco`) and its sign-off.
-- The own checks on the new layout: flat timing, scan shift, netlist
-  equivalence, four-state on the netlist, utilization, IR shares, supply
-  current and clock structure. On the previous RTL's layout flat timing
-  and clock structure failed (signoff/pending).
+- ple_core setup at slow in functional mode: -0.228 ns at BUSY_CYCLES'
+  clock-gate enable (signoff/pending, ple_core:slack).
+- One peak-buffer SRAM data pin at 0.749 ns slew at slow, limit 0.595 ns
+  (signoff/pending, ple_core:electrical).
+- rtl (tool): it fails inside the full run and passes alone on the same
+  layout; `make check-netlist-equiv` stands in (signoff/pending,
+  ple_core:rtl).
+- ple_chip: mutants 24 of 30 (bar 85%), and levels, which waits for
+  ple_core's PASS (signoff/pending).
+- The per-plane tolerance ECO on the new core: its edits, placement, scan,
+  rounds and global route have run (overflow 69); its detailed route, finish,
+  views, the chip around it and both sign-offs have not.
 - Frames of one row of 16 peaks lose that row at its peak-buffer slot, with
   the host ready, when `cam_fv` is low for 60 cycles or fewer between them
   at a line period of 102 cycles (`ROWS_DROPPED` counts them; none at 80 or

@@ -672,10 +672,14 @@ Not yet checked
   and the I/O fillers, and also defines all pads. Listed after the corner's
   library, as in the chip flow and sign-off, it gives the pads their arcs
   (``signoff/ple_chip.toml``, pad views).
-* ``make handoff`` and ``make handoff-reports`` ran on the current closed
-  design, and the excerpts under ``runs/handoff`` named ``closed-*`` come
-  from its sign-offs (commits f26d3db and 169f284). ``make pad-list`` last
-  ran on the previous design. No ECO design of the current core exists yet.
+* ``make handoff`` and ``make pad-list`` ran on the current closed design
+  (the RTL of 8dd8a46, its core after the timing ECO's two passes).
+  ``runs/handoff/closed-ple_core.txt`` comes from that core's sign-off
+  (commit 00fd7c2). ``closed-ple_chip.txt`` still comes from the previous
+  RTL's chip sign-off (commit 169f284): the current chip's sign-off had not
+  ended when the excerpts were written, and ``make handoff-reports``
+  stopped on its missing report. No ECO design of the current core exists
+  yet.
 * Extracted SPEF is the flow's nominal extraction at every corner, not
   sign-off's corner parasitics.
 * No target compares the ECO's core LEF, pin positions and pad list with the

@@ -20,8 +20,10 @@ what is open is listed under Status.
 
 ## Targets and results
 
-Figures are of the RTL of commit 8dd8a46, laid out from synthesis with the
-flow of commit 00fd7c2, and come from the runs named in the last column.
+Figures are of the RTL of commit 8dd8a46, laid out from synthesis, and come
+from the runs named in the last column: the core's sign-off was recorded
+from commit 00fd7c2, and the own checks ran on it and on the chip built
+around it.
 Layout, sign-off and own-check figures of earlier RTLs are in their run
 records under runs/.
 
@@ -72,7 +74,7 @@ A last-fix stage (`make core-eco-fix`) rebuilds BUSY_CYCLES' all-ones
 detect as a tree and buffers the far loads of the slow SRAM pin. Its
 netlist is proved equal to the design, but its incremental route sent the
 changed nets round the register file (setup -0.570 ns on the first trial),
-and the trial with local guides had not ended. It is not part of
+and the trial with local guides was stopped with 88 markers left. It is not part of
 `make signoff`, and the core signed off does not contain it.
 
 Open:
@@ -86,6 +88,9 @@ Open:
   ple_core:rtl).
 - ple_chip: mutants 24 of 30 (bar 85%), and levels, which waits for
   ple_core's PASS (signoff/pending).
+- ple_chip's sign-off to its end, and the own checks that read its report
+  (`check-ir-share`, `check-supply-current`) and the chip's hand-off
+  excerpt, which is still the previous RTL's.
 - The per-plane tolerance ECO on the new core: its edits, placement, scan,
   rounds and global route have run (overflow 69); its detailed route, finish,
   views, the chip around it and both sign-offs have not.

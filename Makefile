@@ -207,7 +207,7 @@ include mk/handoff.mk
 # previous design's five passes are in the run records of their own commits.
 # The first pass's netlist is kept for check-netlist-equiv.
 core-all:
-	$(ORFS_CORE) route
+	$(MAKE) --no-print-directory core-place core-cts core-grt core-route
 	$(MAKE) --no-print-directory core-eco
 	ECO_IN=$(CORE_ECO_ROUTED) ECO_NETLIST=$(CORE_RESULTS)/5_4_eco_pass1.v $(call CORE_RUN,5_4_eco_pass1_netlist,flow/ple_core_eco/netlist.tcl)
 	ECO_ROUTE_INCREMENTAL=1 $(MAKE) --no-print-directory core-eco CORE_ECO_AGAIN=1

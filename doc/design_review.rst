@@ -36,8 +36,9 @@ last column names the test or run that covers it; the testbench runs are the
      - A segment resolves when it closes or its vote reaches the vote margin. A
        row is forced out at 30 rows. A slot is rewritten only after it is sent;
        otherwise the new row is dropped, counted and flagged as a gap.
-     - Runs ``host_pause`` (short and long pauses) and ``id_recycle`` (id
-       recycling, forced rows).
+     - Runs ``host_pause`` (short and long pauses, and frame starts behind
+       unsent rows with the host ready) and ``id_recycle`` (id recycling,
+       forced rows).
    * - R3
      - After a reset, frame 0 reads a depth-map buffer that nobody wrote and
        locks in a wrong plane.

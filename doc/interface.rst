@@ -91,8 +91,8 @@ word   bits
 - unlabeled: the peak has no label (no plane voted for its segment, or it has
   no candidate and no segment). The label field is then 0.
 - provisional: the row was forced out before its segments resolved.
-- gap: one or more rows before this one were dropped because their buffer slot
-  was still unsent.
+- gap: one or more rows before this one were dropped because every buffer
+  slot still held an unsent row.
 - ``host_fs`` is 1 with word 0 of the first peak of each frame that has peaks.
 
 ``host_ready`` is sampled by the chip at the rising edge of ``host_clk``. When
@@ -171,7 +171,7 @@ address        name                  access  reset     content
 0x0026         IDS_EXHAUSTED         R       0         peaks labeled alone for want of an id
 0x0027         FRAMES                R       0         frames ended normally
 0x0028         FRAMES_TRUNCATED      R       0         frames ended by truncation
-0x0029         ROWS_DROPPED          R       0         rows dropped at an unsent slot
+0x0029         ROWS_DROPPED          R       0         rows dropped with no free slot
 0x4000-0x4FFF  COEFFICIENT           RW      -         plane coefficients (below)
 =============  ====================  ======  ========  ===============================================
 
@@ -222,8 +222,8 @@ depth-map buffers at the swap    The swap happens as the frame-start marker pass
                                  every peak of the old frame is scored and written before it,
                                  every peak of the new frame after it.
 band clear and peak write        A band's clear passes the scorer before any peak of that band.
-peak buffer slot reuse           A row whose slot still holds an unsent row is dropped whole,
-                                 counted, and the next row stored carries the gap flag.
+peak buffer slot reuse           A row that finds every slot holding an unsent row is dropped
+                                 whole, counted, and the next row stored carries the gap flag.
 peak buffer, store and read      Store and read address different entries; which goes first in
                                  one cycle is free.
 host pause                       At most two words follow the edge after which ``host_ready``

@@ -214,9 +214,11 @@ on when the host takes the row.
 Release, provisional rows and the buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The peak buffer has 32 row slots of 16 peaks; row r uses slot r mod 32. Only
-rows with peaks occupy a slot. After the close step at the end of row r, the
-held rows are visited in row order:
+The peak buffer has 32 row slots of 16 peaks. Only rows with peaks occupy a
+slot. Rows take the slots in turn, in the order of their first peaks and
+without regard to frames, and a slot is free again once the output stage has
+read its last entry. After the close step at the end of row r, the held rows
+are visited in row order:
 
 - F is the smallest first_row of the unresolved roots in cur (r+1 when there
   are none). F takes each root's current state, so a root that a later peak of
@@ -227,12 +229,13 @@ held rows are visited in row order:
   q is released with the provisional flag. F is then computed again.
 - The first held row that is neither ends the visit.
 
-At most one row is forced at each row end, so two slots are always free for
-the rows that follow. At the frame end, every root in prev is closed and every
-held row is released. A frame start empties prev and cur.
+At most one row is forced at each row end, so at most 30 rows stay held and
+two slots are free for the rows that follow while the host keeps up. At the
+frame end, every root in prev is closed and every held row is released. A
+frame start empties prev and cur.
 
-When the first peak of a row arrives and its slot still holds a row that has
-not been sent (the host has paused for about 28 rows), the whole row is dropped
+When the first peak of a row arrives and every slot holds a row that has not
+been sent (the host has paused for about 28 rows), the whole row is dropped
 before linking and counted in ``ROWS_DROPPED``. Its peaks have been tested and
 scored as usual. The linker sees it as a row without peaks, so every open
 segment closes and prev is emptied, and no peak after the gap joins a segment

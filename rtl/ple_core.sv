@@ -137,6 +137,7 @@ module ple_core
   logic        held_valid;
   logic [9:0]  held_row;
   logic [31:0] slot_occupied;
+  logic [4:0]  claim_slot;
 
   // PEAK BUFFER TO OUTPUT STAGE
   logic        ready_valid;
@@ -416,6 +417,7 @@ module ple_core
     .held_valid          (held_valid),
     .held_row            (held_row),
     .slot_occupied       (slot_occupied),
+    .claim_slot          (claim_slot),
     .find_valid          (find_valid),
     .find_id             (find_id),
     .find_done           (find_done),
@@ -443,6 +445,7 @@ module ple_core
     .held_valid          (held_valid),
     .held_row            (held_row),
     .slot_occupied       (slot_occupied),
+    .claim_slot          (claim_slot),
     .ready_valid         (ready_valid),
     .ready_slot          (ready_slot),
     .ready_count         (ready_count),

@@ -17,6 +17,7 @@ module ple_peak_buffer (
   output logic        held_valid,
   output logic [9:0]  held_row,
   output logic [31:0] slot_occupied,
+  output logic [4:0]  claim_slot,
 
   output logic        ready_valid,
   output logic [4:0]  ready_slot,
@@ -43,7 +44,8 @@ module ple_peak_buffer (
 
   // RELEASE QUEUE
   // Rows enter at their claim. Entries between the output and release pointers are released, those between the
-  // release and claim pointers are held. A row's slot is its row[4:0].
+  // release and claim pointers are held. A row's slot is its place in the queue, so the slots are taken in turn
+  // across rows and frames, and the next claim's slot is occupied only while 32 rows wait unsent.
   logic [9:0]  queue_row [32];
   logic [5:0]  claim_pointer;
   logic [5:0]  release_pointer;
@@ -54,8 +56,10 @@ module ple_peak_buffer (
   // The head row is looked up a cycle ahead of the ready registers, so a pop hides the ready row for two cycles.
   logic        head_valid;
   logic [9:0]  head_row;
+  logic [4:0]  head_slot;
 
-  assign held_slot = queue_row[release_pointer[4:0]][4:0];
+  assign claim_slot = claim_pointer[4:0];
+  assign held_slot = release_pointer[4:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -70,6 +74,7 @@ module ple_peak_buffer (
       held_row <= '0;
       head_valid <= 1'b0;
       head_row <= '0;
+      head_slot <= '0;
       ready_valid <= 1'b0;
       ready_slot <= '0;
       ready_count <= '0;
@@ -85,11 +90,11 @@ module ple_peak_buffer (
       if (claim_valid) begin
         queue_row[claim_pointer[4:0]] <= claim_row;
         claim_pointer <= claim_pointer + 6'd1;
-        slot_occupied[claim_row[4:0]] <= 1'b1;
-        slot_count[claim_row[4:0]] <= '0;
-        slot_provisional[claim_row[4:0]] <= 1'b0;
-        slot_gap[claim_row[4:0]] <= claim_gap;
-        slot_frame_start[claim_row[4:0]] <= claim_frame_start;
+        slot_occupied[claim_slot] <= 1'b1;
+        slot_count[claim_slot] <= '0;
+        slot_provisional[claim_slot] <= 1'b0;
+        slot_gap[claim_slot] <= claim_gap;
+        slot_frame_start[claim_slot] <= claim_frame_start;
       end
       if (store_valid) begin
         slot_count[store_slot] <= slot_count[store_slot] + 5'd1;
@@ -107,13 +112,14 @@ module ple_peak_buffer (
       held_row <= queue_row[release_pointer[4:0]];
       head_valid <= (output_pointer != release_pointer) && !ready_pop;
       head_row <= queue_row[output_pointer[4:0]];
+      head_slot <= output_pointer[4:0];
       ready_valid <= head_valid && !ready_pop;
-      ready_slot <= head_row[4:0];
-      ready_count <= slot_count[head_row[4:0]];
+      ready_slot <= head_slot;
+      ready_count <= slot_count[head_slot];
       ready_row <= head_row;
-      ready_provisional <= slot_provisional[head_row[4:0]];
-      ready_gap <= slot_gap[head_row[4:0]];
-      ready_frame_start <= slot_frame_start[head_row[4:0]];
+      ready_provisional <= slot_provisional[head_slot];
+      ready_gap <= slot_gap[head_slot];
+      ready_frame_start <= slot_frame_start[head_slot];
     end
   end
 

@@ -38,6 +38,7 @@ module ple_segment_linker
   input  logic        held_valid,
   input  logic [9:0]  held_row,
   input  logic [31:0] slot_occupied,
+  input  logic [4:0]  claim_slot,
 
   input  logic        find_valid,
   input  logic [7:0]  find_id,
@@ -1057,7 +1058,7 @@ module ple_segment_linker
           if (claim_step) begin
             row_open <= 1'b1;
             store_count <= '0;
-            if (slot_occupied[item.row[4:0]]) begin
+            if (slot_occupied[claim_slot]) begin
               row_drop <= 1'b1;
               gap_pending <= 1'b1;
               count_row_dropped <= 1'b1;
@@ -1068,7 +1069,7 @@ module ple_segment_linker
               claim_frame_start <= frame_start_pending;
               gap_pending <= 1'b0;
               frame_start_pending <= 1'b0;
-              row_slot <= item.row[4:0];
+              row_slot <= claim_slot;
             end
           end else if (marker_item && !match_valid) begin
             state <= ST_DRAIN;
@@ -1284,6 +1285,8 @@ module ple_segment_linker
   // CHECKS
   always_ff @(posedge clk) begin
     input_overflow_check: assert (!(score_valid && fifo_count == 5'(FIFO_DEPTH)));
+    // The peak buffer moves claim_slot on in the cycle after a claim, while row_open bars the next claim.
+    claim_slot_check: assert (!(claim_step && claim_valid));
     merge_slot_check: assert (!(merge_y_valid && (compare_write_valid || second_write_valid)));
     merge_match_check: assert (!(merge_y_valid && (match_valid || match_load)));
     join_root_check: assert (!(compare_op == OP_JOIN && compare_word[PARENT_MSB:PARENT_LSB] != compare_id));

@@ -1483,7 +1483,60 @@ def host_pause():
         case.drain()
     assert sent[0] == sent[1]
     case.check_counters()
+
+    # Rows across frame starts with the host ready, from reset
+    row_slots(case)
     return case
+
+
+def row_slots(case):
+    # Rows of 16 peaks at the same columns, with W_MIN above W_MAX so that no plane is a
+    # candidate. Rows take the buffer's slots in turn, so a frame's first rows find free
+    # slots while the host is still sending the last frame's rows. Slots taken by row number
+    # would put each frame's row 0 in slot 0, which the rows of the frame before can still
+    # hold unsent.
+    case.step()
+    case.reset_pulse()
+    case.wait(200.0)
+    case.host_ready(1)
+    case.configure(W_MIN=1, W_MAX=0)
+    case.write(pm.CONTROL, pm.CONTROL_ENABLE)
+    pixels = [5] * 100
+    for column in range(4, 100, 6):
+        pixels[column] = 200
+    assert len(case.model.peaks_of_row(pixels)) == 16
+
+    # Frames of one row, whose lines start 150 cycles apart. At VOTE_MARGIN 0 every root
+    # resolves when it is made. A row's 48 words leave from about 1.6 us after its line
+    # starts and take 765 ns, and the next frame's row is stored in that time.
+    case.step()
+    case.write(pm.VOTE_MARGIN, 0)
+    words = []
+    for _ in range(20):
+        words += case.frame([pixels], start_blank=4, exact_start=True, blank=56, end_blank=39, drain=False,
+                            wait=False)
+    assert len(pm.decode(words)) == 320
+    case.wait_camera()
+    case.drain()
+    case.check_counters()
+
+    # Frames of 40 rows at a line period of 160 cycles, with 200 cycles of cam_fv low between
+    # them. At VOTE_MARGIN 63 no segment resolves, and rows 0 to 30 wait until row 0 is
+    # forced at the end of row 30. About 18 of a frame's rows are still unsent when the next
+    # frame's first row is stored.
+    case.step()
+    case.write(pm.COUNTER_CLEAR, 0)
+    case.write(pm.VOTE_MARGIN, 63)
+    words = []
+    for _ in range(3):
+        words += case.frame([pixels] * 40, start_blank=4, exact_start=True, blank=110, row_blanks={39: 114},
+                            end_blank=199, drain=False, wait=False)
+    peaks = pm.decode(words)
+    assert len(peaks) == 1920
+    assert [peak["row"] for peak in peaks if peak["provisional"]] == [0] * 48
+    case.wait_camera()
+    case.drain()
+    case.check_counters()
 
 
 class LeakingModel(MergeCountingModel):

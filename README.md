@@ -94,12 +94,6 @@ Open:
 - The per-plane tolerance ECO on the new core: its edits, placement, scan,
   rounds and global route have run (overflow 69); its detailed route, finish,
   views, the chip around it and both sign-offs have not.
-- Frames of one row of 16 peaks lose that row at its peak-buffer slot, with
-  the host ready, when `cam_fv` is low for 60 cycles or fewer between them
-  at a line period of 102 cycles (`ROWS_DROPPED` counts them; none at 80 or
-  more). Each frame's row 0 finds slot 0 not yet sent. Found by testbench
-  runs (run record 'Row rate of rows of 16 peaks'); the specification gives
-  no figure for it.
 - One `make signoff` from a clean checkout: the core flow with its ECO
   passes and the four sign-offs take far longer than a session here.
 

@@ -420,18 +420,34 @@ Rates and sizes
   every open segment, and a frame start, after which the tester waits for
   the buffer swap and the band clear, add about 40 core cycles at each frame
   boundary (estimate).
-- Rows of 16 peaks at the same columns in every row lose no peak in the
-  queue when their lines start at least 102 ``cam_pclk`` cycles (136 core
-  cycles) apart within a frame and at least 134 cycles apart across a frame
-  boundary. At a line period of 102, the boundary must then add at least 32
-  cycles to the last line's blanking, in any mix of ``cam_fv`` high after
-  that blanking, ``cam_fv`` low and ``cam_fv`` high before the first line.
-  The blanking counts whether ``cam_fv`` is still high or already low, so
-  the last line may end in the last ``cam_fv`` cycle. Below either figure
-  peaks can be refused, at a line period of 101 cycles even within one long
-  frame, and the refused peaks count in ``PEAKS_DROPPED``. Peaks that bunch
-  across a line boundary, at the end of one line and the start of the next,
-  can be refused at longer line periods too.
+- Rows of 16 peaks at the same columns in every row lose no peak in the queue,
+  with the host ready and whatever their segments do, when their lines start
+  at least 134 ``cam_pclk`` cycles (about 179 core cycles) apart within a
+  frame and at least 175 cycles apart across a frame boundary, and ``cam_fv``
+  falls at least 15 cycles before the first line of the next frame. At a line
+  period of 134 the boundary must therefore add at least 41 cycles to the last
+  line's blanking, and at least 15 of them must be ``cam_fv`` low or
+  ``cam_fv`` high before the first line. The blanking counts whether
+  ``cam_fv`` is still high or already low, so the last line may end in the
+  last ``cam_fv`` cycle, and its blanking then counts towards the 15. These
+  figures are set by the row ends that release held rows. A row end that
+  forces a row freezes the open roots (2 core cycles each) and then releases
+  every held row (3 core cycles each), which takes 169 core cycles for 16
+  roots and 31 rows against 45 for a row end that releases one row. A frame
+  end that releases 30 held rows takes 129 core cycles, which start only when
+  ``cam_fv`` falls.
+- When every segment resolves at its first peak (``VOTE_MARGIN`` = 0, for
+  example), no row is held, and lines 102 cycles (136 core cycles) apart
+  within a frame and 134 cycles apart across a frame boundary are enough.
+  The 32 extra cycles at the boundary may then come in any mix of
+  ``cam_fv`` high after the last line's blanking, ``cam_fv`` low and
+  ``cam_fv`` high before the first line. In either case lines closer than
+  the figures can lose peaks, and the refused peaks count in
+  ``PEAKS_DROPPED``. A refused peak ends its segment, so the rows after it
+  are held again. Peaks that bunch across a line boundary, at the end of one
+  line and the start of the next, can be refused at longer line periods
+  too. The figures come from the run records 'Row rate of rows of 16 peaks'
+  and 'Row rate while rows are held'.
 - Host: 3 words per peak at 66.5 MHz, 6 core cycles per peak, 96 per full row.
 - Segment ids: at most 16 roots are open at once; closed ids stay until their
   peaks are sent, so 255 ids cover 30 held rows at the usual 16 new segments

@@ -330,3 +330,13 @@ each run's record in this folder.
      - not run
      - 1952.64 x 1779.12 um (core)
      - Frames one cycle apart with lines at their edges
+   * - row rate while rows are held, testbench runs on a scratch copy of the bench
+     - 1bfff10 (RTL); 268d1b7 for four runs
+     - RTL testbench (Verilator), about 6,000 short runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Row rate while rows are held

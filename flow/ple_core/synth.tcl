@@ -86,7 +86,13 @@ puts "Clock gates inserted: [llength $inserted_gates]"
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
-abc {*}$abc_args
+
+# The area script maps the register file's saturating counters as carry
+# ripples of up to 30 gates (about 6.5 ns at slow), which no later repair can
+# shorten, so that module is mapped with the speed script.
+set speed_args [lreplace $abc_args 1 1 $::env(SCRIPTS_DIR)/abc_speed.script]
+abc {*}$speed_args ple_register_file*
+abc {*}$abc_args * ple_register_file* %d
 splitnets
 opt_clean -purge
 hilomap -singleton \

@@ -129,5 +129,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # clear those overflows.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(CORE_FLOW)/post_grt.tcl
+export PRE_DETAIL_ROUTE_TCL = $(CORE_FLOW)/drt_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

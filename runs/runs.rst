@@ -340,3 +340,33 @@ each run's record in this folder.
      - n/a
      - n/a
      - Row rate while rows are held
+   * - ple_core of 1bfff10, synthesis as before
+     - 1bfff10
+     - global route; detailed route stopped 4 minutes in
+     - -1.46 (u_regs/fifo_overflows_q, counter carry ripple)
+     - -24.75
+     - -0.94
+     - 0
+     - not run
+     - 1952.64 x 1779.12 um
+     - Row slots in turn, and the core laid out again
+   * - ple_core of 1bfff10, register file on the speed script
+     - 2aba93d
+     - global route (8 overflows left to the detailed route); detailed route running
+     - -0.75
+     - -2.40
+     - -0.72
+     - 8
+     - not run
+     - 1952.64 x 1779.12 um
+     - Row slots in turn, and the core laid out again
+   * - ple_chip of 8dd8a46, sign-off again (stopped)
+     - 268d1b7
+     - 26 checks passed, stopped in DRC
+     - n/a (slack 24 of 24)
+     - n/a
+     - n/a
+     - n/a
+     - not ended
+     - n/a
+     - Row slots in turn, and the core laid out again

@@ -1,0 +1,166 @@
+Row slots in turn, and the core laid out again
+==============================================
+
+Rows dropped at a frame boundary
+--------------------------------
+
+The peak buffer gave row r slot r mod 32, and the row number restarts at 0
+at every frame start. A frame end releases every held row at once (up to
+30, and a forced release up to 31), and the host then takes them at 96 core
+cycles a dense row. The first rows of the next frame need the slots of the
+previous frame's last rows, which are the last in that backlog, so they
+found them unsent and were dropped whole with ``host_ready`` high all the
+time. Within a frame, row r + 32 reuses the slot of row r, sent about 32
+rows earlier, so the loss came only at a frame boundary.
+
+In the RTL of 1bfff10 a row's slot is its place in the peak buffer's
+release queue. The linker takes the claim slot from the peak buffer
+(``claim_pointer[4:0]``), and the slot state, the held row's slot and the
+head row's slot all follow the queue's pointers. A slot is then occupied at
+a claim only while 32 rows wait unsent, so a row is dropped only after a
+host pause. An assertion in the linker checks that no claim comes in the
+cycle in which the peak buffer moves the claim slot on.
+
+Two scenes at the end of ``host_pause`` check it with the host ready, every
+host word against the model (the design check allows at most 12 bench
+runs, so no run of its own):
+
+=====================================  ===============  ===============
+scene                                  RTL of 268d1b7   RTL of 1bfff10
+=====================================  ===============  ===============
+20 frames of one row, VOTE_MARGIN 0    BENCH FAIL,      pass,
+                                       ROWS_DROPPED 10  ROWS_DROPPED 0
+3 frames of 40 held rows,              ROWS_DROPPED 16  pass,
+VOTE_MARGIN 63                                          ROWS_DROPPED 0
+=====================================  ===============  ===============
+
+On the old RTL the run stops at the first scene's host-word compare (frame
+2's row missing, frame 3's row in its place with the gap flag). The drop
+counts were read with the testbench's error limit raised in a scratch copy.
+The other 11 runs pass on both. ``signoff run signoff/ple_core.toml --only
+design,bench``: 18 of 18 on 1bfff10, 13 to 14 s. The tolerance ECO's
+patches still apply, its cases come out as committed, and ``make
+eco-bench`` passes 18 of 18.
+
+The scenes do not fill all 32 slots with the host ready. Case B leaves
+about 18 rows unsent at the next frame start. A drop with every slot full
+is reached only by the long-pause scene, with the host paused.
+
+The chip's sign-off of 8dd8a46, stopped
+---------------------------------------
+
+The chip built around the signed-off core of 8dd8a46 was signed off again
+from 268d1b7 (``--record -j 6``) and stopped after 14 minutes, in DRC, once
+the RTL was to change. Every check that had ended before the RTL edits
+passed, 26 in all, among them slack (24 of 24), electrical (19 of 19), rtl
+(3 of 3), bench (18 of 18), gatesim (24 of 24, 226 s) and lvs (24 of 24,
+334 s). The mutants check ran while the RTL files were being edited, so
+its reading (24 of 30, the same six survivors as before) is not counted.
+The run has no verdict and is not recorded.
+
+The tolerance ECO's afresh detailed route of the same core was stopped at
+its global route for the same reason.
+
+Synthesis of the register file
+------------------------------
+
+The core of 1bfff10 was first laid out with the synthesis script as it
+was. After the global route, setup read -1.46 ns at slow (TNS -24.6 ns),
+hold -0.94 ns, against -0.37 ns on 8dd8a46's core at the same stage. The
+worst 14 endpoints were ``u_regs/fifo_overflows_q``, and the path ran from
+``u_pixel_fifo/count_fifo_overflow`` through 30 alternating nor2 and
+inverter stages of the counter's carry::
+
+    u_pixel_fifo/count_fifo_overflow$_DFF_PN0_/CLK       3.568
+    u_regs/_1691_/Y (sg13g2_nand2_2)                     4.734
+    u_regs/_1716_/Y (sg13g2_nor2_2)                     10.253
+    u_regs/fifo_overflows_q[10]$_DFF_PN0_/D             11.695
+                                    -1.459   slack (VIOLATED)
+
+The synthesis maps the adders' carry with a Kogge-Stone prefix, but ABC's
+area script turns a 16-bit saturating counter back into a ripple, the same
+structure as the 32-bit BUSY_CYCLES detect behind the previous core's last
+setup miss. No later repair can shorten it, so the detailed route was
+stopped 4 minutes in.
+
+flow/ple_core/synth.tcl now maps the register file alone with the flow's
+speed script, and every other module with the area script as before. On the
+synthesized netlist, timed without wires at slow:
+
+==========================  ==================  ==================
+register file               area script         speed script
+==========================  ==================  ==================
+worst path into a register  3.66 ns             2.16 ns
+worst clock-gate enable     3.67 ns             1.99 ns
+cells                       1,746               1,546
+area                        32,000 um2          33,200 um2
+==========================  ==================  ==================
+
+The core's cell area grew by 0.06%.
+
+The core laid out again
+-----------------------
+
+ple_core of 1bfff10 with that synthesis, from an empty build folder (make
+core-place core-cts at 8 threads, core-grt and core-route at 12):
+
+================================  =====================================================
+stage                             figures (slow corner)
+================================  =====================================================
+synthesis                         49,822 cells in the synthesis report, 1,864,524 um2
+                                  with the macros
+placement (ideal clocks)          WNS -3.82 ns, TNS -249.8 ns, worst unit u_linker
+                                  (411 endpoints, close_mask to close_held through a
+                                  ripple of 30 nand2 in the close pick); u_regs +1.90 ns
+clock tree, repaired              setup -0.13 ns; hold -1.15 ns at slow before repair
+hold repair, slow then fast       125 and 1,471 hold buffers; setup -0.24 ns, hold
+                                  +0.05 ns at slow and +0.10 ns at fast
+global route                      8 overflows (single cells at y = 871 um: 5 on
+                                  Metal4, 2 on Metal3, 1 on Metal2), 6.19 m of wire;
+                                  setup -2.03 ns before the stage's repair, -0.75 ns
+                                  (TNS -2.40 ns) and hold -0.72 ns after it, 0 antenna
+                                  violations
+================================  =====================================================
+
+The first global route stopped the flow on its overflows (GRT-0116), and so
+did the incremental route after the flow's power recovery once the first
+route was allowed its congestion. The stage's pre hook (grt_pre.tcl) now
+lets every incremental route of the stage allow congestion, as the repair
+hook already did, and the overflows go to the detailed router. The previous
+RTL's global route had none, with 5.79 m of wire and 31.9% of the routing
+resources used, against 34.5% here for a placement with 1.1% more HPWL.
+
+Of the setup misses at global route, close_held in the linker is behind a
+ripple too: the close pick's priority over 32 roots, 30 nand2 gates from
+the area script. It read -0.20 ns on placement parasitics of the repaired
+database. The linker was left on the area script for this run.
+
+Mutants at the chip
+-------------------
+
+``signoff run signoff/ple_chip.toml --only mutants`` on the tree of 7f7fffd
+(RTL of 1bfff10, with the new scenes) drew the same 30 mutants as on
+8dd8a46 and caught 24 (80%, bar 85%), the control set passing. The six
+survivors are the same. The new one of the previous record,
+``u_peak_queue.first_merge_at_tail`` stuck at 0, was probed in scratch
+copies of the RTL with a monitor on the queue's pair merges and on every
+marker that the scorer reads:
+
+- Of the bench runs, only ``r7_truncate`` reaches the pair merges (179
+  times), never with the band or last bit set.
+- Three directed scenes (a row end merging behind an empty row end that
+  opens a band, a frame of 16 one-cycle lines behind a frame whose last row
+  has 13 peaks, and row 1023's end with the frame end) and 80 random frames
+  reached both merge kinds with the band bit set. The scorer then reads
+  other marker entries (a frame end's u of 0x00c1 against 0x0081), but all
+  7,978 host words and every counter are the same.
+
+By reading the RTL (not proved): the scorer reads a frame end's band and
+last fields only when the frame end is truncated, and a merged pair never
+is. A frame start's band only chooses which band of the new buffer is
+cleared, and a frame that queued no peak reads 0 in every band either way.
+So no test of the bench's kind catches this mutant, and none was added. The
+other five stay for the reasons in the run record 'Mutants of ple_core'.
+Even a run that reached ``busy_cycles_hi_q[6]`` (2^22 busy cycles, beyond
+the bench's 10 s a run) would give 25 of 30.
+

@@ -2,7 +2,7 @@
 
 ![ple_core after its timing ECO: macro rows in grey, cells coloured by unit](runs/ple_core_route_frame_edges_eco.png)
 
-ple_core of the current RTL (commit 8dd8a46) after the timing ECO's two
+ple_core of the previous RTL (commit 8dd8a46) after the timing ECO's two
 passes, as signed off: macro rows in grey, cells coloured by unit, and the
 white box is the reserve that the per-plane tolerance ECO fills.
 
@@ -20,84 +20,80 @@ what is open is listed under Status.
 
 ## Targets and results
 
-Figures are of the RTL of commit 8dd8a46, laid out from synthesis, and come
-from the runs named in the last column: the core's sign-off was recorded
-from commit 00fd7c2, and the own checks ran on it and on the chip built
-around it.
-Layout, sign-off and own-check figures of earlier RTLs are in their run
-records under runs/.
+The current design is the RTL of commit 1bfff10. Its core is being laid out
+again from synthesis and has no sign-off yet, and no chip has been built
+around it. The column for it gives what has run on it. The last RTL laid out
+to the end is that of commit 8dd8a46, one change earlier (the peak buffer's
+choice of a row's slot), and its column gives that layout's figures, from the
+runs named in the last column: the core's sign-off was recorded from commit
+00fd7c2, and the own checks ran on it and on the chip built around it.
+Figures of earlier RTLs are in their run records under runs/.
 
-| target | specification | current design (RTL of 8dd8a46) | runs |
-|---|---|---|---|
-| core clock | 7.5 ns, setup and hold in every mode and corner | not met. Sign-off of the core after the timing ECO's two passes reads setup -0.228 ns at slow in functional mode on 1 of 10,890 endpoints (BUSY_CYCLES' clock-gate enable, behind a 32-bit ripple all-ones detect), hold +0.04 ns; every other mode and corner passes (signoff/pending, ple_core:slack) | signoff of ple_core, recorded from 00fd7c2 |
-| global routing | no overflow | 0 on every layer (5.79 m of wire) | make core-grt |
-| detailed routing | no violation | 0 violations and 0 antenna violations after the timing ECO's two passes (4.51 m of wire, 495,902 vias) | make core-eco |
-| layout checks | sign-off's checks | ple_core: SIGNOFF FAIL on rtl alone (26 passed). Pass: DRC (3 of 3, 5,500 s), LVS (11 of 11), routing, antenna, equiv, grid, IR, power, macros, placement, structure, crossings, clocks, sdc, constrained, exceptions, corners, parasitics, gatesim, coverage, mutants. Open: electrical (one SRAM data pin at 0.749 ns slew) and slack. rtl fails inside the full run and passes alone on the same layout (tool) | signoff of ple_core, recorded from 00fd7c2 |
-| scan | every chain shifts | 8 chains of 1,202 to 1,203 flops, every bit intact (3,801 shift cycles), on the signed-off core | make scan-shift |
-| cell count | at most 93,000 | 50,173 (sign-off's size check passes) | signoff size |
-| gate-level runs | every run on the netlists | pass: the 12 runs on the synthesized and on the final netlist (24 of 24) | signoff gatesim |
-| throughput (ple_chip goal) | at most 8.0 cycles per peak | 8 in the testbench (12 runs, every host word against the model) | sign-off bench |
-| testbench | every host word against the model | 12 runs pass at both levels, among them r7_truncate with its short-line, short-frame, frame-spacing, 60-frame train and edge-peak scenes; ECO bench 18 of 18 on the patched RTL | signoff bench; make eco-bench |
-| peak queue bound (own check) | markers never refused | bounded model check to 64 cycles from reset passes, with two-item pushes; its failing case fails | make formal-queue in CI |
-| mutants | 85% of 30 | core pass (all-modules draw and control set); chip 24 of 30 (80%), control set passes (signoff/pending, ple_chip:mutants) | signoff mutants |
-| coverage | 90% of lines and branches | pass at the core | signoff coverage |
-| four-state (own check) | no unknown control output after reset | pass on the RTL and on the signed-off core's netlist (24 host words) | make four-state, four-state-netlist |
-| netlist equivalence (own check) | the ECO changes no logic | the signed-off core's netlist equals the first ECO pass's (ABC proof) | make check-netlist-equiv |
-| ple_chip | sign-off's checks | built around the core's views (`make chip-all`). Its sign-off from 0df7699 had passed 26 checks when this commit was made (among them slack, 24 of 24 items, electrical, rtl, routing, antenna, grid, IR, power, bench, coverage) and was still running DRC, LVS, gatesim and mutants; it is not recorded. Chip mutants run alone: 24 of 30 | signoff of ple_chip, not recorded |
-| flat timing (own check) | both modes, both corners | setup -0.228 ns at slow (the core's endpoint); hold passes in both modes and corners, worst +0.039 ns, SPI and scan inputs at their pins +0.114 ns or more | make flat-timing |
-| ple_core outline | 1952.64 x 1779.12 um | as specified (columns west 135.8 and east 87.3 um) | floorplan |
+| target | specification | current RTL (1bfff10) | previous RTL (8dd8a46), laid out to the end | runs |
+|---|---|---|---|---|
+| core clock | 7.5 ns, setup and hold in every mode and corner | not yet judged: after global route and its repair, setup -0.75 ns (TNS -2.40 ns) and hold -0.72 ns at slow on global-route parasitics, before the timing ECO | not met. Sign-off of the core after the timing ECO's two passes reads setup -0.228 ns at slow in functional mode on 1 of 10,890 endpoints (BUSY_CYCLES' clock-gate enable, behind a 32-bit ripple all-ones detect), hold +0.04 ns; every other mode and corner passes (signoff/pending, ple_core:slack) | make core-grt; signoff of ple_core, recorded from 00fd7c2 |
+| global routing | no overflow | 8 overflows, single cells in the row at y = 871 um, left to the detailed route | 0 on every layer (5.79 m of wire) | make core-grt |
+| detailed routing | no violation | running when this was written (make core-route, 12 threads) | 0 violations and 0 antenna violations after the timing ECO's two passes (4.51 m of wire, 495,902 vias) | make core-route; make core-eco |
+| layout checks | sign-off's checks | not run | ple_core: SIGNOFF FAIL on rtl alone (26 passed). Pass: DRC (3 of 3, 5,500 s), LVS (11 of 11), routing, antenna, equiv, grid, IR, power, macros, placement, structure, crossings, clocks, sdc, constrained, exceptions, corners, parasitics, gatesim, coverage, mutants. Open: electrical (one SRAM data pin at 0.749 ns slew) and slack. rtl fails inside the full run and passes alone on the same layout (tool) | signoff of ple_core, recorded from 00fd7c2 |
+| scan | every chain shifts | not run | 8 chains of 1,202 to 1,203 flops, every bit intact (3,801 shift cycles), on the signed-off core | make scan-shift |
+| cell count | at most 93,000 | 49,822 in the synthesis report | 50,173 (sign-off's size check passes) | synthesis report; signoff size |
+| gate-level runs | every run on the netlists | not run | pass: the 12 runs on the synthesized and on the final netlist (24 of 24) | signoff gatesim |
+| throughput (ple_chip goal) | at most 8.0 cycles per peak | 8 in the testbench | 8 in the testbench | sign-off bench |
+| testbench | every host word against the model | 12 runs pass at the core (`--only design,bench`, 18 of 18 items), host_pause with two scenes of frame starts behind unsent rows with the host ready; ECO bench 18 of 18 on the patched RTL | 12 runs pass at both levels, among them r7_truncate with its short-line, short-frame, frame-spacing, 60-frame train and edge-peak scenes | signoff bench; make eco-bench |
+| peak queue bound (own check) | markers never refused | pass in CI at 3953039; its failing case fails | pass | make formal-queue in CI |
+| mutants | 85% of 30 | core pass in CI at 3953039; chip 24 of 30 (80%), the same six survivors, none found reachable by a test (signoff/pending, ple_chip:mutants) | core pass; chip 24 of 30 | signoff mutants |
+| coverage | 90% of lines and branches | pass at the core in CI at 3953039 | pass at the core | signoff coverage |
+| four-state (own check) | no unknown control output after reset | pass on the RTL in CI at 3953039; netlist not run | pass on the RTL and on the signed-off core's netlist (24 host words) | make four-state, four-state-netlist |
+| netlist equivalence (own check) | the ECO changes no logic | not run | the signed-off core's netlist equals the first ECO pass's (ABC proof) | make check-netlist-equiv |
+| ple_chip | sign-off's checks | not built | built around the core's views; two sign-offs of it were stopped before their end (from 0df7699, and from 268d1b7 once the RTL was to change), with every check that had ended passing (slack 24 of 24, electrical, LVS 24 of 24, gatesim 24 of 24 and more); not recorded | signoff of ple_chip, not recorded |
+| flat timing (own check) | both modes, both corners | not run | setup -0.228 ns at slow (the core's endpoint); hold passes in both modes and corners, worst +0.039 ns, SPI and scan inputs at their pins +0.114 ns or more | make flat-timing |
+| ple_core outline | 1952.64 x 1779.12 um | as specified | as specified (columns west 135.8 and east 87.3 um) | floorplan |
 
 ## Status
 
 Not signed off.
 
-The current design is the RTL of commit 8dd8a46. Its camera port writes at
-most one FIFO entry a camera cycle and the peak queue takes a frame edge's
-two items in one push, so frames of any length and spacing, down to one
-cycle of `cam_fv` low with lines in their first and last `cam_fv` cycles,
-keep every event (run record 'Frames one cycle apart with lines at their
-edges').
+The current design is the RTL of commit 1bfff10. A row's peak-buffer slot
+is its place in the release queue, so rows take the slots in turn across
+frames, and a row is dropped only when all 32 slots hold unsent rows (run
+record 'Row slots in turn, and the core laid out again'). Its camera port
+and peak queue keep every event at any frame length and spacing, down to one
+cycle of `cam_fv` low with lines in the first and last `cam_fv` cycles (run
+record 'Frames one cycle apart with lines at their edges'). The row rates
+that lose no peak, with rows held or not, are in the specification's Rates
+and sizes (run record 'Row rate while rows are held').
 
-ple_core of this RTL was built from synthesis with the core flow: floorplan,
-placement, the clock tree with hold repaired one corner at a time, a global
-route without overflow, a detailed route with 0 violations, and the timing
-ECO's two passes (the first routed afresh, the second incrementally), both
-ending with 0 markers and 0 antenna violations. Its sign-off, recorded
-from commit 00fd7c2, is SIGNOFF FAIL on rtl alone, a miss of the command
-that passes when rtl runs alone, with setup and one SRAM pin's slew open.
-ple_chip was built around it; its sign-off from 0df7699 had passed every
-check that had ended and was still running when this was written, so it
-has no verdict and is not recorded (run record 'Frames one cycle apart
-with lines at their edges').
-
-A last-fix stage (`make core-eco-fix`) rebuilds BUSY_CYCLES' all-ones
-detect as a tree and buffers the far loads of the slow SRAM pin. Its
-netlist is proved equal to the design, but its incremental route sent the
-changed nets round the register file (setup -0.570 ns on the first trial),
-and the trial with local guides was stopped with 88 markers left. It is not part of
-`make signoff`, and the core signed off does not contain it.
+ple_core of this RTL is being built from synthesis with the core flow, with
+the register file now mapped by the speed script (its counters' carry ripple
+had read -1.46 ns at global route). It has been placed, given its clock tree with hold repaired one corner
+at a time, and globally routed (8 overflows left to the detailed route),
+and its detailed route was running when this was written (run record
+'Row slots in turn, and the core laid out again').
 
 Open:
 
-- ple_core setup at slow in functional mode: -0.228 ns at BUSY_CYCLES'
-  clock-gate enable (signoff/pending, ple_core:slack).
-- One peak-buffer SRAM data pin at 0.749 ns slew at slow, limit 0.595 ns
-  (signoff/pending, ple_core:electrical).
-- rtl (tool): it fails inside the full run and passes alone on the same
-  layout; `make check-netlist-equiv` stands in (signoff/pending,
-  ple_core:rtl).
-- ple_chip: mutants 24 of 30 (bar 85%), and levels, which waits for
-  ple_core's PASS (signoff/pending).
-- ple_chip's sign-off to its end, and the own checks that read its report
-  (`check-ir-share`, `check-supply-current`) and the chip's hand-off
-  excerpt, which is still the previous RTL's.
-- The per-plane tolerance ECO on the new core: its edits, placement, scan,
-  rounds and global route have run (overflow 69); its detailed route, finish,
-  views, the chip around it and both sign-offs have not.
+- ple_core of 1bfff10: its detailed route, the timing ECO's two passes, the
+  finish and views, and its sign-off. The previous RTL's core missed setup
+  by 0.228 ns and one SRAM pin's slew (0.749 ns against 0.595), and its rtl
+  check failed inside the full run only (tool); the rows in signoff/pending
+  give those figures until the new core's sign-off replaces them.
+- ple_chip around the new core, its sign-off, and the own checks on both
+  (scan shift, four-state on the netlist, netlist equivalence, flat timing,
+  utilization, IR share, supply current, clock structure).
+- ple_chip mutants: 24 of 30 (bar 85%). No test has been found that reaches
+  any of the six survivors (signoff/pending, ple_chip:mutants).
+- The per-plane tolerance ECO on the new core, the chip around it and both
+  sign-offs. Its patches apply to the new RTL and its bench passes.
+- The hand-off views and report excerpts of the new layout. Those in the
+  tree are of the previous RTL's layout.
+- The last-fix stage (`make core-eco-fix`), which rebuilds BUSY_CYCLES'
+  all-ones detect as a tree, was written for the previous RTL's netlist
+  (no trial of it gave a core that passes) and is not part of `make
+  signoff`. It runs at commit 268d1b7.
 - One `make signoff` from a clean checkout: the core flow with its ECO
   passes and the four sign-offs take far longer than a session here.
 
-RTL freeze: the RTL of commit 8dd8a46 is frozen. An RTL change needs a
+RTL freeze: the RTL of commit 1bfff10 is frozen. An RTL change needs a
 failing testbench run or a review finding, recorded in runs/.
 
 ## Test

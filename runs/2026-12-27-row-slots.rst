@@ -135,6 +135,28 @@ ripple too: the close pick's priority over 32 roots, 30 nand2 gates from
 the area script. It read -0.20 ns on placement parasitics of the repaired
 database. The linker was left on the area script for this run.
 
+The detailed route (make core-route, 12 threads) had to be told to accept
+the overflows too. The flow checks for routes before it starts, and that
+check is false while congestion is not allowed. The router then stops on
+any guide flagged congested (DRT-0352), and the global router had flagged
+19,912 guides on 1,151 nets. The stage's pre hook (drt_pre.tcl) writes
+those guides again without the flag and allows congestion. The route then
+ran from 17:18:
+
+==========  ========  ==========  ========
+iteration   markers   iteration   markers
+==========  ========  ==========  ========
+0           31,738    13          107
+1           10,603    16          89
+3           1,467     18          69
+6           556       21          41
+10          270       26          41
+==========  ========  ==========  ========
+
+From iteration 8 on, an iteration took 3 to 8 minutes while using about
+1.5 of its 12 threads. The previous RTL's core routed to 0 in 1 h 43 min.
+Where the last markers lie is not known until the route writes its report.
+
 Mutants at the chip
 -------------------
 

@@ -352,7 +352,7 @@ each run's record in this folder.
      - Row slots in turn, and the core laid out again
    * - ple_core of 1bfff10, register file on the speed script
      - 2aba93d
-     - global route (8 overflows left to the detailed route); detailed route running
+     - global route (8 overflows left to the detailed route); detailed route at 41 markers after iteration 26, not ended
      - -0.75
      - -2.40
      - -0.72

@@ -33,7 +33,7 @@ Figures of earlier RTLs are in their run records under runs/.
 |---|---|---|---|---|
 | core clock | 7.5 ns, setup and hold in every mode and corner | not yet judged: after global route and its repair, setup -0.75 ns (TNS -2.40 ns) and hold -0.72 ns at slow on global-route parasitics, before the timing ECO | not met. Sign-off of the core after the timing ECO's two passes reads setup -0.228 ns at slow in functional mode on 1 of 10,890 endpoints (BUSY_CYCLES' clock-gate enable, behind a 32-bit ripple all-ones detect), hold +0.04 ns; every other mode and corner passes (signoff/pending, ple_core:slack) | make core-grt; signoff of ple_core, recorded from 00fd7c2 |
 | global routing | no overflow | 8 overflows, single cells in the row at y = 871 um, left to the detailed route | 0 on every layer (5.79 m of wire) | make core-grt |
-| detailed routing | no violation | running when this was written (make core-route, 12 threads) | 0 violations and 0 antenna violations after the timing ECO's two passes (4.51 m of wire, 495,902 vias) | make core-route; make core-eco |
+| detailed routing | no violation | not ended: the detailed route (make core-route, 12 threads, from 17:18) went from 31,738 markers after iteration 0 to 1,467 after iteration 3, 107 after 13 and 41 after 21, where it stood through iteration 26 when this was written | 0 violations and 0 antenna violations after the timing ECO's two passes (4.51 m of wire, 495,902 vias) | make core-route; make core-eco |
 | layout checks | sign-off's checks | not run | ple_core: SIGNOFF FAIL on rtl alone (26 passed). Pass: DRC (3 of 3, 5,500 s), LVS (11 of 11), routing, antenna, equiv, grid, IR, power, macros, placement, structure, crossings, clocks, sdc, constrained, exceptions, corners, parasitics, gatesim, coverage, mutants. Open: electrical (one SRAM data pin at 0.749 ns slew) and slack. rtl fails inside the full run and passes alone on the same layout (tool) | signoff of ple_core, recorded from 00fd7c2 |
 | scan | every chain shifts | not run | 8 chains of 1,202 to 1,203 flops, every bit intact (3,801 shift cycles), on the signed-off core | make scan-shift |
 | cell count | at most 93,000 | 49,822 in the synthesis report | 50,173 (sign-off's size check passes) | synthesis report; signoff size |
@@ -43,7 +43,7 @@ Figures of earlier RTLs are in their run records under runs/.
 | peak queue bound (own check) | markers never refused | pass in CI at 3953039; its failing case fails | pass | make formal-queue in CI |
 | mutants | 85% of 30 | core pass in CI at 3953039; chip 24 of 30 (80%), the same six survivors, none found reachable by a test (signoff/pending, ple_chip:mutants) | core pass; chip 24 of 30 | signoff mutants |
 | coverage | 90% of lines and branches | pass at the core in CI at 3953039 | pass at the core | signoff coverage |
-| four-state (own check) | no unknown control output after reset | pass on the RTL in CI at 3953039; netlist not run | pass on the RTL and on the signed-off core's netlist (24 host words) | make four-state, four-state-netlist |
+| four-state (own check) | no unknown control output after reset | pass on the RTL in CI at 3953039 and on the synthesized netlist (24 host words); the routed netlist not yet | pass on the RTL and on the signed-off core's netlist (24 host words) | make four-state, four-state-netlist |
 | netlist equivalence (own check) | the ECO changes no logic | not run | the signed-off core's netlist equals the first ECO pass's (ABC proof) | make check-netlist-equiv |
 | ple_chip | sign-off's checks | not built | built around the core's views; two sign-offs of it were stopped before their end (from 0df7699, and from 268d1b7 once the RTL was to change), with every check that had ended passing (slack 24 of 24, electrical, LVS 24 of 24, gatesim 24 of 24 and more); not recorded | signoff of ple_chip, not recorded |
 | flat timing (own check) | both modes, both corners | not run | setup -0.228 ns at slow (the core's endpoint); hold passes in both modes and corners, worst +0.039 ns, SPI and scan inputs at their pins +0.114 ns or more | make flat-timing |
@@ -67,8 +67,9 @@ ple_core of this RTL is being built from synthesis with the core flow, with
 the register file now mapped by the speed script (its counters' carry ripple
 had read -1.46 ns at global route). It has been placed, given its clock tree with hold repaired one corner
 at a time, and globally routed (8 overflows left to the detailed route),
-and its detailed route was running when this was written (run record
-'Row slots in turn, and the core laid out again').
+and its detailed route had come down to 41 markers, and was still running,
+when this was written (run record 'Row slots in turn, and the core laid
+out again').
 
 Open:
 

@@ -122,6 +122,16 @@ global route                      8 overflows (single cells at y = 871 um: 5 on
                                   violations
 ================================  =====================================================
 
+The placed core (make core-picture), macro rows in grey and cells coloured
+by unit:
+
+.. image:: ple_core_place_row_slots.png
+
+The overflows lie along the pin side of the lower macro row, where the
+logic below reaches up into the SRAMs' pins. The register file sits in two
+parts by the bottom edge, far from the pixel FIFO whose overflow event
+started the worst path above.
+
 The first global route stopped the flow on its overflows (GRT-0116), and so
 did the incremental route after the flow's power recovery once the first
 route was allowed its congestion. The stage's pre hook (grt_pre.tcl) now
@@ -150,12 +160,75 @@ iteration   markers   iteration   markers
 1           10,603    16          89
 3           1,467     18          69
 6           556       21          41
-10          270       26          41
+10          270       36          41
 ==========  ========  ==========  ========
 
 From iteration 8 on, an iteration took 3 to 8 minutes while using about
 1.5 of its 12 threads. The previous RTL's core routed to 0 in 1 h 43 min.
-Where the last markers lie is not known until the route writes its report.
+
+The router's report after iteration 30 (5_route_drc.rpt-30.rpt) puts all
+41 markers in one area of about 30 by 25 um at the register file's lower
+part, x = 1,270 to 1,300 um and y = 70 to 95 um, a few rows above the
+core's bottom edge: 30 shorts and 11 spacing violations on Metal2, between
+u_regs nets and between them and VSS or VDD::
+
+    violation type: Short
+        srcs: net:u_regs/_0559_ net:u_regs/_0568_
+        bbox = (1294.9400, 82.1750) - (1295.1400, 82.2100) on Layer Metal2
+
+The 118 cells in that box are small multi-input gates packed without
+filler (13 nand3, 13 a21oi, 11 a22oi, 8 nand4, 8 a21oi_2 and more), from
+the speed script's netlist of the register file. Read from the global
+route's database:
+
+================================  ==========  ======================
+box (30 x 25 um)                  cell area   signal pins per um2
+================================  ==========  ======================
+the markers, x 1,270 to 1,300     97%         0.30
+beside them, x 1,230 to 1,260     95%         0.29
+linker, (900, 400)                63%         0.09
+linker, (700, 300)                77%         0.05
+================================  ==========  ======================
+
+The register fence (560 x 200 um for u_regs and u_spi) is mostly empty,
+but the placement script maps each fenced unit from its placed box into
+its share of the fence and keeps its internal arrangement, so the register
+file sits in two dense islands (see the picture). Pin access on Metal2 in
+those islands is the likely cause of the last markers. The route was
+still at 41 markers in its stubborn-tiles iterations when the session's
+runs had to end, so the core has no routed database yet.
+
+The register file's fence placement
+-----------------------------------
+
+The register fence (flow/ple_core/post_gpl.tcl) mapped u_regs from its
+placed box, (128, 1146) to (1126, 1623) um, about 1,000 by 477 um, into its
+share of the fence, 437 by 200 um, keeping the arrangement: a squeeze of
+about 5.5 times, from which legalization made the dense islands above. The
+script now places each fenced cell by its rank among its unit's cells in x
+and in y, which keeps their order and spreads them evenly over the share.
+Judged at placement (make core-place, a build folder of its own, 8
+threads):
+
+==========================  ========================  ========================
+placement (ideal clocks)    linear map (the route     rank map
+                            above)
+==========================  ========================  ========================
+WNS, TNS                    -3.82 ns, -249.8 ns       -3.48 ns, -237.0 ns
+u_regs worst setup          +1.90 ns                  +0.93 ns
+u_tester worst setup        -1.45 ns                  -0.03 ns
+u_linker                    -3.82 ns, 411 endpoints   -3.48 ns, 397 endpoints
+==========================  ========================  ========================
+
+.. image:: ple_core_place_row_slots_spread.png
+
+The register file (teal) and the SPI slave now fill their shares of the
+fence at an even density. A scan for the densest 30 by 25 um window near
+the fence, counting every cell, read 100% before and 99% after, both at the
+fence's ends, so it does not show the change; the density of the register
+file's own cells was not measured. Whether the detailed route now ends cleanly is not yet
+known: the next layout of the core starts from this placement. The stalled
+route's database was not kept.
 
 Mutants at the chip
 -------------------

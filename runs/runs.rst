@@ -352,7 +352,7 @@ each run's record in this folder.
      - Row slots in turn, and the core laid out again
    * - ple_core of 1bfff10, register file on the speed script
      - 2aba93d
-     - global route (8 overflows left to the detailed route); detailed route at 41 markers after iteration 26, not ended
+     - global route (8 overflows left to the detailed route); detailed route at 41 markers from iteration 21 to 36, stopped with the session
      - -0.75
      - -2.40
      - -0.72
@@ -369,4 +369,14 @@ each run's record in this folder.
      - n/a
      - not ended
      - n/a
+     - Row slots in turn, and the core laid out again
+   * - ple_core of 1bfff10, register fence by rank (placement only)
+     - the tree of 8cd39b7 with post_gpl.tcl as committed after it
+     - placement
+     - -3.48 (u_linker)
+     - -237.0
+     - n/a
+     - not run
+     - not run
+     - 1952.64 x 1779.12 um
      - Row slots in turn, and the core laid out again

@@ -1,7 +1,11 @@
 # REGISTER FENCE
-# Each fenced unit is mapped from its own placed box into a share of the
-# fence, west to east in the order of the settings and in proportion to its
-# area, which keeps its internal arrangement. The fenced cells are then held
+# Each fenced unit goes into a share of the fence, west to east in the order
+# of the settings and in proportion to its area. A cell's place in the share
+# follows its rank among the unit's cells in x and in y, which keeps their
+# order and spreads them evenly. A linear map of the unit's placed box kept
+# its clusters, and on the RTL of 1bfff10 legalization packed the register
+# file at 97% of the rows, where the detailed route stalled at 41 markers.
+# The fenced cells are then held
 # while a second global placement, from the present positions, moves the
 # other cells off the fence, and legalization settles them later. The
 # placer's incremental mode places only unplaced cells, so it is not used.
@@ -43,14 +47,28 @@ foreach unit $units {
   set xs [lmap inst $cells {lindex [$inst getLocation] 0}]
   set ys [lmap inst $cells {lindex [$inst getLocation] 1}]
   set ux1 [tcl::mathfunc::min {*}$xs]
-  set ux2 [expr {max([tcl::mathfunc::max {*}$xs], $ux1 + 1)}]
+  set ux2 [tcl::mathfunc::max {*}$xs]
   set uy1 [tcl::mathfunc::min {*}$ys]
-  set uy2 [expr {max([tcl::mathfunc::max {*}$ys], $uy1 + 1)}]
+  set uy2 [tcl::mathfunc::max {*}$ys]
+  set count [llength $cells]
+  set rank_x [dict create]
+  set rank_y [dict create]
+  set rank 0
+  foreach index [lsort -integer -indices $xs] {
+    dict set rank_x $index $rank
+    incr rank
+  }
+  set rank 0
+  foreach index [lsort -integer -indices $ys] {
+    dict set rank_y $index $rank
+    incr rank
+  }
+  set index 0
   foreach inst $cells {
-    lassign [$inst getLocation] x y
     set master [$inst getMaster]
-    set new_x [expr {$share_x1 + int(double($x - $ux1) / ($ux2 - $ux1) * ($share_x2 - $share_x1 - [$master getWidth]))}]
-    set new_y [expr {$fence_y1 + int(double($y - $uy1) / ($uy2 - $uy1) * ($fence_y2 - $fence_y1 - [$master getHeight]))}]
+    set new_x [expr {$share_x1 + int(([dict get $rank_x $index] + 0.5) / $count * ($share_x2 - $share_x1 - [$master getWidth]))}]
+    set new_y [expr {$fence_y1 + int(([dict get $rank_y $index] + 0.5) / $count * ($fence_y2 - $fence_y1 - [$master getHeight]))}]
+    incr index
     $inst setLocation $new_x $new_y
     $inst setPlacementStatus FIRM
     lappend fenced $inst

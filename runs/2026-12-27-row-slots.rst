@@ -226,9 +226,26 @@ The register file (teal) and the SPI slave now fill their shares of the
 fence at an even density. A scan for the densest 30 by 25 um window near
 the fence, counting every cell, read 100% before and 99% after, both at the
 fence's ends, so it does not show the change; the density of the register
-file's own cells was not measured. Whether the detailed route now ends cleanly is not yet
-known: the next layout of the core starts from this placement. The stalled
-route's database was not kept.
+file's own cells was not measured. The same build went on through the clock tree and the global route (make
+core-cts core-grt, 8 threads):
+
+=================================  ===========================  ===========================
+stage (slow corner)                linear map                   rank map
+=================================  ===========================  ===========================
+clock tree, repaired               setup -0.13 ns               setup -0.08 ns
+hold repair, slow then fast        125 and 1,471 buffers,       95 and 1,338 buffers,
+                                   setup -0.24 ns               setup -0.20 ns
+global route                       8 overflows, 6.19 m of       0 overflows, 5.83 m of
+                                   wire, 34.5% of the           wire, 32.2% of the
+                                   resources                    resources
+after the stage's repair           setup -0.75 ns (TNS -2.40),  setup -0.49 ns (TNS -0.70),
+                                   hold -0.72 ns                hold -0.39 ns
+=================================  ===========================  ===========================
+
+So the squeezed register file also caused the overflows. Whether the
+detailed route now ends cleanly is not yet known; it was not started in
+this session. The stalled route was stopped at iteration 37 and its
+database was not kept.
 
 Mutants at the chip
 -------------------

@@ -370,13 +370,13 @@ each run's record in this folder.
      - not ended
      - n/a
      - Row slots in turn, and the core laid out again
-   * - ple_core of 1bfff10, register fence by rank (placement only)
-     - the tree of 8cd39b7 with post_gpl.tcl as committed after it
-     - placement
-     - -3.48 (u_linker)
-     - -237.0
-     - n/a
-     - not run
+   * - ple_core of 1bfff10, register fence by rank
+     - 4c140a4
+     - global route (detailed route not started)
+     - -0.49 (-3.48 at placement)
+     - -0.70
+     - -0.39
+     - 0
      - not run
      - 1952.64 x 1779.12 um
      - Row slots in turn, and the core laid out again

@@ -31,8 +31,8 @@ Figures of earlier RTLs are in their run records under runs/.
 
 | target | specification | current RTL (1bfff10) | previous RTL (8dd8a46), laid out to the end | runs |
 |---|---|---|---|---|
-| core clock | 7.5 ns, setup and hold in every mode and corner | not yet judged: after global route and its repair, setup -0.75 ns (TNS -2.40 ns) and hold -0.72 ns at slow on global-route parasitics, before the timing ECO | not met. Sign-off of the core after the timing ECO's two passes reads setup -0.228 ns at slow in functional mode on 1 of 10,890 endpoints (BUSY_CYCLES' clock-gate enable, behind a 32-bit ripple all-ones detect), hold +0.04 ns; every other mode and corner passes (signoff/pending, ple_core:slack) | make core-grt; signoff of ple_core, recorded from 00fd7c2 |
-| global routing | no overflow | 8 overflows, single cells in the row at y = 871 um, left to the detailed route | 0 on every layer (5.79 m of wire) | make core-grt |
+| core clock | 7.5 ns, setup and hold in every mode and corner | not yet judged: after global route and its repair, setup -0.49 ns (TNS -0.70 ns) and hold -0.39 ns at slow on global-route parasitics, before the timing ECO (fence by rank; -0.75 ns before it) | not met. Sign-off of the core after the timing ECO's two passes reads setup -0.228 ns at slow in functional mode on 1 of 10,890 endpoints (BUSY_CYCLES' clock-gate enable, behind a 32-bit ripple all-ones detect), hold +0.04 ns; every other mode and corner passes (signoff/pending, ple_core:slack) | make core-grt; signoff of ple_core, recorded from 00fd7c2 |
+| global routing | no overflow | 0 on every layer (5.83 m of wire) with the fence by rank; 8 before it | 0 on every layer (5.79 m of wire) | make core-grt |
 | detailed routing | no violation | not ended: the detailed route (make core-route, 12 threads) went from 31,738 markers after iteration 0 to 1,467 after iteration 3, 107 after 13 and 41 after 21, where it stood through iteration 36; all 41 lie in one dense island of the register file (Metal2 shorts). The route was stopped with the session, and the fence placement has been changed since | 0 violations and 0 antenna violations after the timing ECO's two passes (4.51 m of wire, 495,902 vias) | make core-route; make core-eco |
 | layout checks | sign-off's checks | not run | ple_core: SIGNOFF FAIL on rtl alone (26 passed). Pass: DRC (3 of 3, 5,500 s), LVS (11 of 11), routing, antenna, equiv, grid, IR, power, macros, placement, structure, crossings, clocks, sdc, constrained, exceptions, corners, parasitics, gatesim, coverage, mutants. Open: electrical (one SRAM data pin at 0.749 ns slew) and slack. rtl fails inside the full run and passes alone on the same layout (tool) | signoff of ple_core, recorded from 00fd7c2 |
 | scan | every chain shifts | not run | 8 chains of 1,202 to 1,203 flops, every bit intact (3,801 shift cycles), on the signed-off core | make scan-shift |
@@ -69,16 +69,18 @@ had read -1.46 ns at global route). It has been placed, given its clock tree wit
 at a time, and globally routed (8 overflows left to the detailed route),
 and its detailed route stalled at 41 markers, all in one dense island of
 the register file, where the register fence had squeezed the unit's placed
-cells about 5.5 times. The fence now spreads each unit's cells by rank,
-which was judged at placement (setup WNS -3.48 ns against -3.82 ns, the
-register file at +0.93 ns), and the next layout of the core starts from it
-(run record 'Row slots in turn, and the core laid out again').
+cells about 5.5 times. The fence now spreads each unit's cells by rank.
+With it the core was placed and globally routed again: 0 overflows, 5.83 m
+of wire, and setup -0.49 ns (TNS -0.70 ns) and hold -0.39 ns at slow after
+the stage's repair, against 8 overflows and -0.75 ns before. Its detailed
+route has not run yet (run record 'Row slots in turn, and the core laid out
+again').
 
 Open:
 
-- ple_core of 1bfff10: its layout again from placement with the new fence
-  placement, the detailed route, the timing ECO's two passes, the finish and
-  views, and its sign-off. The previous RTL's core missed setup
+- ple_core of 1bfff10: the detailed route from its global route with the
+  fence by rank, the timing ECO's two passes, the finish and views, and its
+  sign-off. The previous RTL's core missed setup
   by 0.228 ns and one SRAM pin's slew (0.749 ns against 0.595), and its rtl
   check failed inside the full run only (tool); the rows in signoff/pending
   give those figures until the new core's sign-off replaces them.

@@ -117,10 +117,10 @@ export SKIP_REPORT_METRICS = 1
 # ROUTING
 # The layer adjustments are set at the floorplan and again ahead of global
 # routing, which reads its own copy.
-# The first global route of the RTL of 1bfff10 left 8 overflows, single
-# global-route cells in the row at y = 871 um and mostly on Metal4, the kind
-# that the repair's incremental routes leave too and that detailed routing
-# clears, so the stage goes on with them instead of stopping the flow.
+# A global route can leave a few single-cell overflows, the kind that the
+# repair's incremental routes leave too and that detailed routing clears, so
+# the stage goes on with them instead of stopping the flow. The RTL of
+# 1bfff10 left 8 while the register fence still squeezed its units.
 export PRE_GLOBAL_ROUTE_TCL = $(CORE_FLOW)/grt_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # The flow's own repair after global routing stops on the 18 to 42 overflows

@@ -64,17 +64,17 @@ that lose no peak, with rows held or not, are in the specification's Rates
 and sizes (run record 'Row rate while rows are held').
 
 ple_core of this RTL is being built from synthesis with the core flow, with
-the register file now mapped by the speed script (its counters' carry ripple
-had read -1.46 ns at global route). It has been placed, given its clock tree with hold repaired one corner
-at a time, and globally routed (8 overflows left to the detailed route),
-and its detailed route stalled at 41 markers, all in one dense island of
-the register file, where the register fence had squeezed the unit's placed
-cells about 5.5 times. The fence now spreads each unit's cells by rank.
-With it the core was placed and globally routed again: 0 overflows, 5.83 m
-of wire, and setup -0.49 ns (TNS -0.70 ns) and hold -0.39 ns at slow after
-the stage's repair, against 8 overflows and -0.75 ns before. Its detailed
-route has not run yet (run record 'Row slots in turn, and the core laid out
-again').
+the register file now mapped by the speed script (its counters' carry
+ripple had read -1.46 ns at global route). The first build was placed,
+given its clock tree with hold repaired one corner at a time, and globally
+routed with 8 overflows. Its detailed route stalled at 41 markers, all in
+one dense island of the register file, where the register fence had
+squeezed the unit's placed cells about 5.5 times. The fence now spreads
+each unit's cells by rank. With it the core was placed and globally routed
+again: 0 overflows, 5.83 m of wire, and setup -0.49 ns (TNS -0.70 ns) and
+hold -0.39 ns at slow after the stage's repair, against 8 overflows and
+-0.75 ns before. Its detailed route has not run yet (run record 'Row slots
+in turn, and the core laid out again').
 
 Open:
 

@@ -242,10 +242,86 @@ after the stage's repair           setup -0.75 ns (TNS -2.40),  setup -0.49 ns (
                                    hold -0.72 ns                hold -0.39 ns
 =================================  ===========================  ===========================
 
-So the squeezed register file also caused the overflows. Whether the
-detailed route now ends cleanly is not yet known; it was not started in
-this session. The stalled route was stopped at iteration 37 and its
-database was not kept.
+So the squeezed register file also caused the overflows. The stalled
+route was stopped at iteration 37 and its database was not kept. The rank
+map went on to the detailed route (next section).
+
+The core routed, and its timing ECO
+-----------------------------------
+
+The rank map's build (the tree of 4c140a4; later commits changed only
+comments and documents) was routed in detail with ``make core-route
+NUM_CORES=12``, 20:53 to 21:19:
+
+==========  ========  ==========  ========
+iteration   markers   iteration   markers
+==========  ========  ==========  ========
+0           28,394    4           53
+1           9,159     5 to 7      10, 9, 9
+2           8,426     8 to 10     2, 2, 2
+3           468       11          0
+==========  ========  ==========  ========
+
+The antenna repair placed 17 diodes and, after a second route, 1 more; the
+third route left 0 markers and 0 antenna violations, with 4,546,510 um of
+wire and 488,269 vias, in 26 minutes 43 seconds in all. The linear map's
+route had stalled at 41 markers near the register file's islands; the
+previous RTL's core took 1 h 43 min to reach 0.
+
+The timing ECO then ran as core-all runs it, both passes (12 threads):
+
+==================  ===========================  ===========================
+round               first pass (afresh route)    second pass (incremental)
+==================  ===========================  ===========================
+func at slow,       setup -0.60 (TNS -1.64),     setup -0.27 (TNS -0.85),
+before              hold -2.42 ns                hold -0.05 ns
+func at slow,       setup -0.11, hold +0.03 ns;  setup +0.00, hold +0.04 ns;
+after               9 port buffers, 17 clock     6 useful-skew clock
+                    reach buffers, 3 useful-skew buffers; 50 cells
+                    clock buffers; 179 cells
+shift at slow       hold -2.99 to +0.03 ns;      hold -0.42 to +0.03 ns;
+                    52 cells                     10 cells
+func at fast        hold -0.19 to +0.05 ns;      hold -0.16 to +0.05 ns;
+                    27 cells                     8 cells
+shift at fast       hold -0.10 to +0.05 ns;      hold -0.13 to +0.05 ns;
+                    131 cells                    43 cells
+route               68,806 nets afresh: 28,147   279 nets beside 68,605
+                    markers after iteration 0,   kept: 1,729 markers after
+                    0 after 13; 9 antenna nets,  iteration 0, 0 after 6;
+                    12 diodes, routed again to   0 antenna violations;
+                    0                            4,544,120 um, 490,404 vias
+time                21:19 to 21:48               21:48 to 21:58
+==================  ===========================  ===========================
+
+The second pass's "before" is the first pass's routed timing. The useful
+skew of both passes went to u_linker/close_held, the end of the close
+pick's 30-gate ripple (the area script's netlist of the linker). The
+first pass's netlist was written for check-netlist-equiv (5_4_eco_pass1.v).
+``make core-finish core-views`` then wrote the final database, GDS and the
+views, each corner and mode in a session of its own (22:06).
+
+.. image:: ple_core_route_row_slots_eco.png
+
+Sign-off's timing checks on the finished core, before its full run
+(``signoff run signoff/ple_core.toml --only slack,electrical,clocks``)::
+
+    FAIL  electrical   19 of 20: only the pending row with nothing under it
+    FAIL  slack        36 of 37: only the pending row with nothing under it
+    PASS  clocks       16 of 16
+    figures: setup_slack_ns=0.13775 hold_slack_ns=0.046324
+
+So the setup miss of the previous RTL's core (BUSY_CYCLES' all-ones detect,
+now from the speed script) and the SRAM data pin's slew are gone, and
+their rows were taken out of signoff/pending before the full run. The
+last-fix stage (make core-eco-fix, flow/ple_core/eco_fix.tcl) is not
+needed by this core and did not run; it was written for the netlist of
+8dd8a46.
+
+The core's mutants, bench and coverage checks, run alone on the RTL of
+1bfff10 (``--only mutants,bench,coverage -j 2``) beside the route, passed:
+bench 18 of 18, coverage 3 of 3, mutants 2 of 2 items (568 s). The
+tolerance ECO's patches apply to this RTL and ``make eco-bench`` passes 18
+of 18 (12 old runs from the patched model, 6 new).
 
 Mutants at the chip
 -------------------

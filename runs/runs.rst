@@ -372,11 +372,21 @@ each run's record in this folder.
      - Row slots in turn, and the core laid out again
    * - ple_core of 1bfff10, register fence by rank
      - 4c140a4
-     - global route (detailed route not started)
+     - global route
      - -0.49 (-3.48 at placement)
      - -0.70
      - -0.39
      - 0
      - not run
+     - 1952.64 x 1779.12 um
+     - Row slots in turn, and the core laid out again
+   * - ple_core of 1bfff10 routed, timing ECO's two passes, finished
+     - 4c140a4 (flow), 3001d61 (sign-off's timing checks)
+     - views; sign-off's slack, electrical and clocks checks
+     - +0.138 (sign-off)
+     - 0
+     - +0.046 (sign-off, after repair)
+     - 0
+     - 0 markers, 0 antenna violations
      - 1952.64 x 1779.12 um
      - Row slots in turn, and the core laid out again

@@ -381,7 +381,7 @@ each run's record in this folder.
      - 1952.64 x 1779.12 um
      - Row slots in turn, and the core laid out again
    * - ple_core of 1bfff10 routed, timing ECO's two passes, finished
-     - 4c140a4 (flow), 3001d61 (sign-off's timing checks)
+     - 4c140a4 (flow), 2108cc6 (sign-off's timing checks)
      - views; sign-off's slack, electrical and clocks checks
      - +0.138 (sign-off)
      - 0

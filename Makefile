@@ -90,12 +90,12 @@ core-eco:
 	grep -h "^ECO\|^worst slack\|^tns" $(CORE_LOGS)/5_4_eco_*.log
 
 # LAST FIXES
-# After the passes, eco_fix.tcl mends on the last pass's routed core what
-# sign-off still finds and the rounds cannot see (the script names each
-# fix and its reason), and the changed nets are routed incrementally. It is
-# not yet part of core-all: no trial of it has ended with a core that
-# sign-off passes (run record 'Frames one cycle apart with lines at their
-# edges'), and the core signed off is the second pass's.
+# eco_fix.tcl mends on a routed core what sign-off found and the rounds
+# could not see on the netlist of the RTL of 8dd8a46 (the script names each
+# fix and its reason), and the changed nets are routed incrementally. The
+# current core passes sign-off's timing checks without it, so it is not part
+# of core-all or CI; it runs on the tree of commit 268d1b7 (run record 'Frames
+# one cycle apart with lines at their edges').
 CORE_ECO_FIXED := $(CORE_RESULTS)/5_4_eco_fix_routed.odb
 
 core-eco-fix:

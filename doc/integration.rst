@@ -658,11 +658,12 @@ targets.
 Not yet checked
 ---------------
 
-* Flat timing of the current design misses hold by 0.014 ns at slow on
-  ``cam_data[8]``, which the chip's sign-off through the core's views passes,
-  and setup by the core's own -0.087 ns (run record 'The timing ECO on the
-  current core'). An integrator who times the chip through the views alone
-  does not see the hold miss.
+* Flat timing of the current design misses hold by 0.003 ns at slow on
+  ``cam_data[10]``, which the chip's sign-off through the core's views passes;
+  setup is met by 0.138 ns, and the SPI and scan inputs, timed against their
+  clocks at the pins, hold by 0.099 ns or more (run record 'Row slots in turn,
+  and the core laid out again'). An integrator who times the chip through the
+  views alone does not see the hold miss.
 * The clock-to-output tables of the host outputs are taken from the late
   path alone, so the chip's output hold on the host ports reads the late
   delay of each corner's view.
@@ -672,14 +673,12 @@ Not yet checked
   and the I/O fillers, and also defines all pads. Listed after the corner's
   library, as in the chip flow and sign-off, it gives the pads their arcs
   (``signoff/ple_chip.toml``, pad views).
-* ``make handoff`` and ``make pad-list`` ran on the current closed design
-  (the RTL of 8dd8a46, its core after the timing ECO's two passes).
-  ``runs/handoff/closed-ple_core.txt`` comes from that core's sign-off
-  (commit 00fd7c2). ``closed-ple_chip.txt`` still comes from the previous
-  RTL's chip sign-off (commit 169f284): the current chip's sign-off had not
-  ended when the excerpts were written, and ``make handoff-reports``
-  stopped on its missing report. No ECO design of the current core exists
-  yet.
+* ``make handoff`` (closed design only) and ``make pad-list`` ran on the
+  current closed design, the RTL of 1bfff10 with its core after the timing
+  ECO's two passes. ``runs/handoff/closed-ple_core.txt`` comes from the
+  core's sign-off from commit ffec3ef and ``closed-ple_chip.txt`` from the
+  chip's from commit 6d02ba0. The ECO design of this core has no routed
+  database yet, so it is not handed off.
 * Extracted SPEF is the flow's nominal extraction at every corner, not
   sign-off's corner parasitics.
 * No target compares the ECO's core LEF, pin positions and pad list with the

@@ -323,6 +323,189 @@ bench 18 of 18, coverage 3 of 3, mutants 2 of 2 items (568 s). The
 tolerance ECO's patches apply to this RTL and ``make eco-bench`` passes 18
 of 18 (12 old runs from the patched model, 6 new).
 
+Sign-off of the core
+--------------------
+
+With the slack and electrical rows gone, the core was signed off from
+commit 3001d61 (``signoff run signoff/ple_core.toml --record -j 6``, from
+22:13). Every check that ended passed: lock, design, size, bench (18 of
+18), structure, placement, antenna, grid, crossings, equiv (6 of 6),
+coverage, macros, parasitics, electrical (19 of 19), slack (36 of 36),
+corners, clocks (16 of 16), constrained, sdc, exceptions, power, lvs (11 of
+11), routing, ir, gatesim (24 of 24, 2,787 s), mutants (2 of 2) and rtl (7
+of 7 items, 2,840 s). rtl had failed inside every earlier full run, and its
+'tool:' row then had nothing under it, which fails the run. The run was
+stopped in DRC at 23:05, the row taken out (ffec3ef), and the core signed
+off again from that commit at -j 6 from 23:06. In that run rtl failed::
+
+    FAIL  rtl   4 of 6 items passed, 2997 s
+          fail registers: 1492 of 9670 registers' next states differ from
+          the RTL: u_peak_buffer.sram_write, u_scorer.fill_band, ...
+          fail macros: 90 of 3128 macro inputs differ from the RTL
+          note: 184 registers of the RTL have no partner: u_output.peak_entry[47], ...
+          note: 62 registers of the final netlist have no partner: u_output.fifo_count[0], ...
+
+The run ended at 00:25::
+
+    PASS  drc          3 of 3 items passed, 3623 s
+    SIGNOFF FAIL ple_core (not signed off): 28 passed; failed: rtl; not
+          applicable: frozen, rebuilt, levels, faults, record
+
+with every other check passing as in the first run, and its figures went to
+runs/signoff.csv: 49,811 cells, 1.2738 mm2 of cells, 4.5441 m of wire,
+69.63 mW, setup +0.138 ns and hold +0.046 ns, 25,580 timed endpoints.
+
+So the same check on the same layout, RTL and command passed in one full
+run and failed in the next. Its 'tool:' row is back (ea66f27), with both
+runs' figures. equiv proves every register of the final netlist equal to
+the synthesized one in both runs, and ``make check-netlist-equiv`` proves
+the final netlist equal to the first ECO pass's.
+
+The chip around the core
+------------------------
+
+``make chip-all CHIP_CORE_VIEWS=build/ple_core/views`` (4 threads, 22:06 to
+22:31: floorplan 395 s, place 286 s, cts 94 s, route 213 s, finish 170 s,
+gds 26 s, fill 309 s) built ple_chip around the core's views; its route
+ended with 0 violations and 0 antenna violations.
+
+.. image:: ple_chip_final_row_slots.png
+
+Its sign-off from 3001d61 (``--record -j 4``, from 22:31) passed 26 checks,
+among them slack (24 of 24), electrical, rtl (3 of 3), equiv, gatesim (24
+of 24, 4,408 s), bench (18 of 18), coverage, ir and power, and ended
+SIGNOFF FAIL on two errors that the runs beside it caused: lvs found no
+sign-off of the core's GDS (inside/ple_core), since the core's run had been
+restarted and had emptied its folder, and one DRC deck's KLayout was
+killed by the kernel for memory (exit -9, 9.8 GB), with both levels' DRC
+and the tolerance ECO's route running. mutants (24 of 30) and levels stay
+open as listed. Its figures, written to runs/signoff.csv, were not kept:
+without the core's run the chip's power read 12.2 mW, the pads alone.
+
+Once the core's run had ended, the chip was signed off again from 6d02ba0
+(``--record -j 4``, 00:25 to 00:58)::
+
+    PASS  lock, size, structure, equiv, placement, antenna, crossings, rtl (3
+          of 3), grid, parasitics, slack (24 of 24), clocks, constrained, sdc,
+          corners, electrical (19 of 19), exceptions, design, macros, routing,
+          power, bench (18 of 18), ir, lvs (24 of 24), coverage, gatesim (24
+          of 24), drc (3 of 3, 1,354 s), goals
+    OPEN  mutants      1 of 2: 80 % (at least 85), 24 of 30 caught
+    OPEN  levels       0 of 1: build/signoff/ple_core/report.json says FAIL
+    SIGNOFF OPEN ple_chip (not signed off): 28 passed; open: mutants, levels
+
+Its figures went to runs/signoff.csv: setup +0.660 ns and hold +0.191 ns on
+the chip's own paths, 81.87 mW with the core's power.
+
+Own checks on the layout
+------------------------
+
+On the core's final database and the first core sign-off's folder, with the
+chip's parasitics and timing checks ended::
+
+    make check-netlist-equiv  NETLIST EQUIV PASS: every output of the cut netlists is proved equal
+    make scan-shift           SCAN SHIFT PASS: 8 chains of 1204 to 1204 flops, every bit intact and known, 3804 shift cycles at 40.0 ns
+    make four-state-netlist FOUR_STATE_NETLIST=build/ple_core/results/6_final.v
+                              FOUR-STATE PASS: ... 24 host words, ID 504c
+    make check-utilization    PASS: 53.39% (target 53 +/- 1 points)
+    make flat-timing          FAIL: setup WNS 0.138 ns, hold WNS -0.003 ns
+
+==========  ===============  =========  ========  ================================
+mode        corner           setup WNS  hold WNS  ports, hold at their pins
+==========  ===============  =========  ========  ================================
+func        slow_1p08V_125C  +0.138     -0.003    SPI inputs +1.241, host ready
+                                                  +2.854, host outputs +1.670
+func        fast_1p32V_m40C  +2.981     +0.046    SPI inputs +0.457, host ready
+                                                  +1.189, host outputs +0.425
+shift       slow_1p08V_125C  +13.389    +0.181    scan inputs +0.274, scan
+                                                  outputs +7.426
+shift       fast_1p32V_m40C  +18.794    +0.046    scan inputs +0.099, scan
+                                                  outputs +2.847
+==========  ===============  =========  ========  ================================
+
+The hold miss is one endpoint, cam_data[10] to u_core/u_camera/data_q[10],
+through its pad, two hold buffers and an input buffer, against the pixel
+clock's tree of eleven delay buffers: 2.73 ns against 2.73 ns required. The
+core's sign-off (camera inputs timed at the core's pins) and the chip's
+(the core through its views) both pass it. The SPI and scan inputs, timed
+against spi_sclk and scan_clk at their pins, hold at every corner. flat-timing was run again on the recorded sign-offs' folders (the core's
+from ffec3ef, the chip's from 6d02ba0) with the same figures. On those
+folders::
+
+    make check-clock-structure  FAIL: core SRAM pins 1.130 to 1.704 ns ahead;
+                                clk_host 1.532 to 1.660 ns after host_clk (core),
+                                1.639 to 1.766 ns (chip); port skew 12 of 12,
+                                worst 0.537 ns; 8 of 12 SRAM clock pins outside
+                                the planned 0.75 to 1.25 ns at slow
+    make check-ir-share         PASS: VDD 0.160% + 0.310%, VSS 0.114% + 0.472%
+    make check-supply-current   PASS: VDD 58.1 mA and VSS 58.8 mA in four pads
+                                each, every path within its limit
+
+The eight SRAM pins outside the plan are the scorer's map SRAMs (1.402 to
+1.704 ns) and the tester's coefficient SRAMs (1.416 to 1.520 ns). The
+register tree of clk_core spreads from 2.546 to 3.723 ns at the core, and
+both levels meet timing with these offsets. The row clock_structure holds
+the figures.
+
+``make handoff HANDOFF_DESIGNS=closed``, ``make pad-list`` and ``make
+handoff-reports HANDOFF_DESIGNS=closed`` then collected the closed design's
+views (16 files) and wrote runs/handoff/closed-ple_core.txt and
+closed-ple_chip.txt from these two sign-offs.
+
+The tolerance ECO on the new core
+---------------------------------
+
+``make core-eco-change ECO_NUM_CORES=6`` started at 22:13 from the core's
+final database:
+
+- Compare and edit: 134 new registers, 51 changed, 16 new clock gates; 904
+  cells copied; 1,054 cells added (17,118.9 um2) and 317 removed; the
+  netlist check passed (every register, gate, macro and output port of the
+  patched netlist has its function).
+- Place: 148 cells of u_scorer held in the reserve and 687 placed beside
+  their neighbours; 307 of the 1,054 new cells inside the reserve, which
+  they fill to 32.8%.
+- Scan: 129 new flops of u_scorer and 5 of u_regs joined; chains of 1,204
+  to 1,209 and one of 1,333.
+- The four rounds: setup -0.58 ns (TNS -9.73) and hold -0.07 ns at slow
+  before the first, the changed nets timed without wires; after them setup
+  +0.33 ns, hold +0.06 ns (func, slow), +0.03 ns (shift, slow) and +0.05
+  ns (fast, both modes); 193, 9, 66 and 91 cells new, resized or moved.
+- Global route of every net again (ECO_ROUTE_GLOBAL=1, 0.35 on Metal2 and
+  0.3 on Metal3; 34 minutes): overflow 560 (220 on Metal2, 148 on Metal3,
+  173 on Metal4, 19 on Metal5), 7.20 m of wire and 37.4% of the resources,
+  against 0, 5.83 m and 32.2% at the closed core's global route. Of the 487
+  congested cells in its report, 198 lie at the east edge (x 1,700 to 1,900
+  um, y 800 to 1,000 um), right of and below the lower macro row's east
+  end, and most others at x 800 to 1,200 um, y 800 to 1,200 um, the
+  scorer's column between the macro rows and the logic below the lower
+  row. Its detailed route was stopped after a
+  few minutes, since it started from an overflow.
+- A detailed route afresh from the last round's incremental guides instead
+  (8 threads, from 23:07) went 56,510, 18,308, 16,160, 6,359, 5,613, 5,353,
+  5,292 and 5,233 markers over iterations 0 to 7, about 7 minutes each, and
+  was stopped at 00:02 as not converging. The closed core's first ECO pass
+  routed afresh from its rounds' guides went 28,147, 9,246, 8,735, 386.
+
+The placed ECO core was drawn from its last round's database
+(layout_boxes.tcl and picture.py, not kept): the reserve is full of
+u_scorer's new cells in rows, and the east column beside the lower macro
+row's end holds u_output's cells, as in the closed core; its density was
+not measured. Counted
+from the databases (cells by centre, fillers left out), the east-edge box
+holds 458 cells (25.9% of its area, macro included) in both the closed
+core's final database and the ECO's last round, and the box of the scorer's
+column 3,155 and 3,228 (39.8% and 41.5%): the ECO's placement did not crowd
+them. Two differences in the global routers' own reports stand out: the
+closed core's stage found 3,047 clock nets and a largest net of 9 pins, and
+the ECO's route found 0 clock nets (its session reads no constraints, so
+the 3,095 clock nets of the database are routed as signals) and a largest
+net of 136 pins, the scan enable of the new flops in the reserve (one
+buffer's output over 350 by 87 um). Why the
+ECO's global route needs 24% more routing than the closed core's for 2% more
+cells was not found. The ECO has no routed database, no sign-off and no chip
+around it yet.
+
 Mutants at the chip
 -------------------
 

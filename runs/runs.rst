@@ -390,3 +390,33 @@ each run's record in this folder.
      - 0 markers, 0 antenna violations
      - 1952.64 x 1779.12 um
      - Row slots in turn, and the core laid out again
+   * - ple_core of 1bfff10, sign-off
+     - 3001d61 (stopped in DRC), ffec3ef (recorded)
+     - SIGNOFF FAIL on rtl alone (28 passed); rtl passed 7 of 7 in the stopped run
+     - +0.138
+     - 0
+     - +0.046 (sign-off, after repair)
+     - 0
+     - pass (3 of 3)
+     - 1952.64 x 1779.12 um
+     - Row slots in turn, and the core laid out again
+   * - ple_chip around the core of 1bfff10, sign-off
+     - 6d02ba0
+     - SIGNOFF OPEN (28 passed; mutants 24 of 30, levels)
+     - +0.660 (chip paths)
+     - 0
+     - +0.191 (sign-off)
+     - 0
+     - pass (3 of 3)
+     - 1952.64 x 1779.12 um (core)
+     - Row slots in turn, and the core laid out again
+   * - tolerance ECO on the core of 1bfff10
+     - 3001d61 (flow as at 4c140a4)
+     - edit, placement, scan and timing rounds; global route overflow 560; detailed route stopped at 5,233 markers
+     - +0.33 (rounds' estimate)
+     - 0
+     - +0.03 (rounds' estimate)
+     - 560
+     - not ended
+     - 1952.64 x 1779.12 um
+     - Row slots in turn, and the core laid out again

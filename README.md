@@ -1,9 +1,9 @@
 # Charleston-PLE
 
-![ple_core after its timing ECO: macro rows in grey, cells coloured by unit](runs/ple_core_route_frame_edges_eco.png)
+![ple_core after its timing ECO: macro rows in grey, cells coloured by unit](runs/ple_core_route_row_slots_eco.png)
 
-ple_core of the previous RTL (commit 8dd8a46) after the timing ECO's two
-passes, as signed off: macro rows in grey, cells coloured by unit, and the
+ple_core of the current RTL (commit 1bfff10) after the timing ECO's two
+passes, signed off from ffec3ef: macro rows in grey, cells coloured by unit, and the
 white box is the reserve that the per-plane tolerance ECO fills.
 
 Charleston-PLE is the laser-plane labeling engine of a handheld multi-line 3D
@@ -14,89 +14,97 @@ their depth to the host over a forwarded-clock port. The core runs at 133 MHz
 (7.5 ns) with 11 SRAMs. The chip is `ple_chip`, a 64-pad ring around the
 hardened partition `ple_core`.
 
-**Not signed off, and not released.** No level reaches SIGNOFF PASS, and
-release 1.0 has not been made: there is no v1.0 tag. What is closed and
+**Not signed off, and not released.** No level reaches SIGNOFF PASS yet,
+and release 1.0 has not been made: there is no v1.0 tag. What is closed and
 what is open is listed under Status.
 
 ## Targets and results
 
-The current design is the RTL of commit 1bfff10. Its core is being laid out
-again from synthesis and has no sign-off yet, and no chip has been built
-around it. The column for it gives what has run on it. The last RTL laid out
-to the end is that of commit 8dd8a46, one change earlier (the peak buffer's
-choice of a row's slot), and its column gives that layout's figures, from the
-runs named in the last column: the core's sign-off was recorded from commit
-00fd7c2, and the own checks ran on it and on the chip built around it.
-Figures of earlier RTLs are in their run records under runs/.
+The design is the RTL of commit 1bfff10, laid out with the flow of commit
+4c140a4 (later commits changed only comments, documents and pending rows).
+The figures come from the runs named in the last column, all on this
+layout; the run record 'Row slots in turn, and the core laid out again'
+gives each run's commit and output. Figures of earlier RTLs are in their run
+records under runs/.
 
-| target | specification | current RTL (1bfff10) | previous RTL (8dd8a46), laid out to the end | runs |
-|---|---|---|---|---|
-| core clock | 7.5 ns, setup and hold in every mode and corner | not yet judged: after global route and its repair, setup -0.49 ns (TNS -0.70 ns) and hold -0.39 ns at slow on global-route parasitics, before the timing ECO (fence by rank; -0.75 ns before it) | not met. Sign-off of the core after the timing ECO's two passes reads setup -0.228 ns at slow in functional mode on 1 of 10,890 endpoints (BUSY_CYCLES' clock-gate enable, behind a 32-bit ripple all-ones detect), hold +0.04 ns; every other mode and corner passes (signoff/pending, ple_core:slack) | make core-grt; signoff of ple_core, recorded from 00fd7c2 |
-| global routing | no overflow | 0 on every layer (5.83 m of wire) with the fence by rank; 8 before it | 0 on every layer (5.79 m of wire) | make core-grt |
-| detailed routing | no violation | not ended: the detailed route (make core-route, 12 threads) went from 31,738 markers after iteration 0 to 1,467 after iteration 3, 107 after 13 and 41 after 21, where it stood through iteration 36; all 41 lie in one dense island of the register file (Metal2 shorts). The route was stopped with the session, and the fence placement has been changed since | 0 violations and 0 antenna violations after the timing ECO's two passes (4.51 m of wire, 495,902 vias) | make core-route; make core-eco |
-| layout checks | sign-off's checks | not run | ple_core: SIGNOFF FAIL on rtl alone (26 passed). Pass: DRC (3 of 3, 5,500 s), LVS (11 of 11), routing, antenna, equiv, grid, IR, power, macros, placement, structure, crossings, clocks, sdc, constrained, exceptions, corners, parasitics, gatesim, coverage, mutants. Open: electrical (one SRAM data pin at 0.749 ns slew) and slack. rtl fails inside the full run and passes alone on the same layout (tool) | signoff of ple_core, recorded from 00fd7c2 |
-| scan | every chain shifts | not run | 8 chains of 1,202 to 1,203 flops, every bit intact (3,801 shift cycles), on the signed-off core | make scan-shift |
-| cell count | at most 93,000 | 49,822 in the synthesis report | 50,173 (sign-off's size check passes) | synthesis report; signoff size |
-| gate-level runs | every run on the netlists | not run | pass: the 12 runs on the synthesized and on the final netlist (24 of 24) | signoff gatesim |
-| throughput (ple_chip goal) | at most 8.0 cycles per peak | 8 in the testbench | 8 in the testbench | sign-off bench |
-| testbench | every host word against the model | 12 runs pass at the core (`--only design,bench`, 18 of 18 items), host_pause with two scenes of frame starts behind unsent rows with the host ready; ECO bench 18 of 18 on the patched RTL | 12 runs pass at both levels, among them r7_truncate with its short-line, short-frame, frame-spacing, 60-frame train and edge-peak scenes | signoff bench; make eco-bench |
-| peak queue bound (own check) | markers never refused | pass in CI at 3953039; its failing case fails | pass | make formal-queue in CI |
-| mutants | 85% of 30 | core pass in CI at 3953039; chip 24 of 30 (80%), the same six survivors, none found reachable by a test (signoff/pending, ple_chip:mutants) | core pass; chip 24 of 30 | signoff mutants |
-| coverage | 90% of lines and branches | pass at the core in CI at 3953039 | pass at the core | signoff coverage |
-| four-state (own check) | no unknown control output after reset | pass on the RTL in CI at 3953039 and on the synthesized netlist (24 host words); the routed netlist not yet | pass on the RTL and on the signed-off core's netlist (24 host words) | make four-state, four-state-netlist |
-| netlist equivalence (own check) | the ECO changes no logic | not run | the signed-off core's netlist equals the first ECO pass's (ABC proof) | make check-netlist-equiv |
-| ple_chip | sign-off's checks | not built | built around the core's views; two sign-offs of it were stopped before their end (from 0df7699, and from 268d1b7 once the RTL was to change), with every check that had ended passing (slack 24 of 24, electrical, LVS 24 of 24, gatesim 24 of 24 and more); not recorded | signoff of ple_chip, not recorded |
-| flat timing (own check) | both modes, both corners | not run | setup -0.228 ns at slow (the core's endpoint); hold passes in both modes and corners, worst +0.039 ns, SPI and scan inputs at their pins +0.114 ns or more | make flat-timing |
-| ple_core outline | 1952.64 x 1779.12 um | as specified | as specified (columns west 135.8 and east 87.3 um) | floorplan |
+| target | specification | result | runs |
+|---|---|---|---|
+| core clock | 7.5 ns, setup and hold in every mode and corner | met at the core: setup +0.138 ns and hold +0.046 ns (worst of both modes and three corners) | signoff of ple_core, slack 36 of 36 |
+| global routing | no overflow | 0 on every layer, 5.83 m of wire | make core-grt |
+| detailed routing | no violation | 0 violations and 0 antenna violations after the timing ECO's two passes (4.54 m of wire, 490,404 vias); the first route took 27 minutes on 12 threads | make core-route; make core-eco |
+| layout checks | sign-off's checks | ple_core: SIGNOFF FAIL on rtl alone, recorded from ffec3ef (28 passed): DRC (3 of 3, 3,623 s), LVS (11 of 11), routing, antenna, equiv, grid, IR, power (69.6 mW), macros, placement, structure, crossings, clocks, electrical, slack, sdc, constrained, exceptions, corners, parasitics, gatesim, coverage, mutants, goals. The rtl check passed inside the full run before it (7 of 7 items) on the same layout, so its result differs from run to run (tool; signoff/pending, ple_core:rtl) | signoff of ple_core, recorded from ffec3ef |
+| scan | every chain shifts | 8 chains of 1,204 flops, every bit intact (3,804 shift cycles) | make scan-shift |
+| cell count | at most 93,000 | 49,811 (sign-off's size check passes); 1.274 mm2 of cells, 4.54 m of wire | signoff size |
+| gate-level runs | every run on the netlists | pass: the 12 runs on the synthesized and on the final netlist, at the core (24 of 24) and at the chip (24 of 24) | signoff gatesim |
+| throughput (ple_chip goal) | at most 8.0 cycles per peak | 8 in the testbench | sign-off bench |
+| testbench | every host word against the model | 12 runs pass at both levels (18 of 18 items), host_pause with two scenes of frame starts behind unsent rows with the host ready; ECO bench 18 of 18 on the patched RTL | signoff bench; make eco-bench |
+| peak queue bound (own check) | markers never refused | pass in CI; its failing case fails | make formal-queue in CI |
+| mutants | 85% of 30 | core pass (2 of 2 items); chip 24 of 30 (80%), six survivors, none found reachable by a test (signoff/pending, ple_chip:mutants) | signoff mutants |
+| coverage | 90% of lines and branches | pass at both levels | signoff coverage |
+| four-state (own check) | no unknown control output after reset | pass on the RTL and on the chip with the core's final netlist (24 host words) | make four-state, four-state-netlist |
+| netlist equivalence (own check) | the ECO changes no logic | the final netlist equals the first ECO pass's (every output proved) | make check-netlist-equiv |
+| ple_chip | sign-off's checks | SIGNOFF OPEN, recorded from 6d02ba0 (28 passed): DRC (3 of 3), LVS (24 of 24), slack (24 of 24: setup +0.660 ns, hold +0.191 ns at the chip's own paths), electrical, clocks, rtl, equiv, gatesim, bench, coverage, IR, power (81.9 mW with the core's), routing, antenna, goals and more. Open: mutants (24 of 30) and levels (the core's run says FAIL) | signoff of ple_chip, recorded from 6d02ba0 |
+| flat timing (own check) | both modes, both corners | not met: hold -0.003 ns at slow in functional mode on one camera input (cam_data[10]), which the core's and the chip's own sign-offs pass; setup +0.138 ns; the SPI and scan inputs, timed against their clocks at the pins, hold by +0.099 ns or more (signoff/pending, flat_timing) | make flat-timing |
+| starting utilization (own check) | 53 +/- 1 points | 53.39% | make check-utilization |
+| clock structure (own check) | SRAM clock pins 0.75 to 1.25 ns ahead of their registers; clk_host after the forwarded clock | not met: 8 of 12 SRAM pins 1.40 to 1.70 ns ahead (signoff/pending, clock_structure); clk_host 1.53 to 1.77 ns after host_clk, port skew 12 of 12 | make check-clock-structure |
+| IR shares and supply current (own checks) | drop within the core's 1% and the chip's 2% shares; every supply path within its current limit | pass: VDD 0.160% + 0.310%, VSS 0.114% + 0.472%; VDD 58.1 mA and VSS 58.8 mA in four pads each, every path within its limit | make check-ir-share, check-supply-current |
+| ple_core outline | 1952.64 x 1779.12 um | as specified (columns west 135.8 and east 87.3 um) | floorplan |
 
 ## Status
 
 Not signed off.
 
-The current design is the RTL of commit 1bfff10. A row's peak-buffer slot
-is its place in the release queue, so rows take the slots in turn across
-frames, and a row is dropped only when all 32 slots hold unsent rows (run
-record 'Row slots in turn, and the core laid out again'). Its camera port
-and peak queue keep every event at any frame length and spacing, down to one
-cycle of `cam_fv` low with lines in the first and last `cam_fv` cycles (run
-record 'Frames one cycle apart with lines at their edges'). The row rates
-that lose no peak, with rows held or not, are in the specification's Rates
-and sizes (run record 'Row rate while rows are held').
+The design is the RTL of commit 1bfff10. A row's peak-buffer slot is its
+place in the release queue, so rows take the slots in turn across frames,
+and a row is dropped only when all 32 slots hold unsent rows (run record
+'Row slots in turn, and the core laid out again'). Its camera port and peak
+queue keep every event at any frame length and spacing, down to one cycle
+of `cam_fv` low with lines in the first and last `cam_fv` cycles (run record
+'Frames one cycle apart with lines at their edges'). The row rates that lose
+no peak, with rows held or not, are in the specification's Rates and sizes
+(run record 'Row rate while rows are held').
 
-ple_core of this RTL is being built from synthesis with the core flow, with
-the register file now mapped by the speed script (its counters' carry
-ripple had read -1.46 ns at global route). The first build was placed,
-given its clock tree with hold repaired one corner at a time, and globally
-routed with 8 overflows. Its detailed route stalled at 41 markers, all in
-one dense island of the register file, where the register fence had
-squeezed the unit's placed cells about 5.5 times. The fence now spreads
-each unit's cells by rank. With it the core was placed and globally routed
-again: 0 overflows, 5.83 m of wire, and setup -0.49 ns (TNS -0.70 ns) and
-hold -0.39 ns at slow after the stage's repair, against 8 overflows and
--0.75 ns before. Its detailed route has not run yet (run record 'Row slots
-in turn, and the core laid out again').
+ple_core was built from synthesis with the core flow: the register file on
+the speed script, the register fence placing each unit's cells by rank, the
+clock tree with hold repaired one corner at a time, a global route with no
+overflow, a detailed route to 0 markers and the timing ECO's two passes.
+Sign-off of the core passes every check but rtl (28 passed, DRC and LVS
+among them). rtl passed inside the full run before the recorded one, on the
+same layout, and failed inside the recorded one, so it stands on a 'tool:'
+row and the core's verdict cannot reach PASS until a run passes it with no
+row (run record 'Row slots in turn, and the core laid out again'). The chip
+was built around the core's views and signed off: SIGNOFF OPEN, with only
+its mutants and its levels check open.
 
 Open:
 
-- ple_core of 1bfff10: the detailed route from its global route with the
-  fence by rank, the timing ECO's two passes, the finish and views, and its
-  sign-off. The previous RTL's core missed setup
-  by 0.228 ns and one SRAM pin's slew (0.749 ns against 0.595), and its rtl
-  check failed inside the full run only (tool); the rows in signoff/pending
-  give those figures until the new core's sign-off replaces them.
-- ple_chip around the new core, its sign-off, and the own checks on both
-  (scan shift, four-state on the netlist, netlist equivalence, flat timing,
-  utilization, IR share, supply current, clock structure).
-- ple_chip mutants: 24 of 30 (bar 85%). No test has been found that reaches
-  any of the six survivors (signoff/pending, ple_chip:mutants).
-- The per-plane tolerance ECO on the new core, the chip around it and both
-  sign-offs. Its patches apply to the new RTL and its bench passes.
-- The hand-off views and report excerpts of the new layout. Those in the
-  tree are of the previous RTL's layout.
-- The last-fix stage (`make core-eco-fix`), which rebuilds BUSY_CYCLES'
-  all-ones detect as a tree, was written for the previous RTL's netlist
-  (no trial of it gave a core that passes) and is not part of `make
-  signoff`. It runs at commit 268d1b7.
+- ple_core: sign-off's rtl check, whose result differs between full runs
+  on the same layout (signoff/pending, ple_core:rtl, tool). The own check
+  that stands in is `make check-netlist-equiv`, which proves the final
+  netlist equal to the first ECO pass's; equiv proves it equal to the
+  synthesized netlist.
+- ple_chip: its levels check needs a core run that says PASS
+  (ple_chip:levels), and its mutants catch 24 of 30 (bar 85%). No test has
+  been found that reaches any of the six survivors (ple_chip:mutants).
+- Flat timing misses hold by 0.003 ns at slow on one camera input
+  (`cam_data[10]`), which both levels' sign-offs pass (flat_timing).
+- Clock structure: 8 of the 12 SRAM clock pins run 1.40 to 1.70 ns ahead of
+  the registers around them, against the planned 0.75 to 1.25 ns; timing is
+  met with these offsets (clock_structure).
+- The per-plane tolerance ECO on this core: its edit, placement, scan and
+  timing rounds ran and its netlist check passed, but its route does not
+  converge. A global route of every net left an overflow of 560 with 24%
+  more routing demand than the closed core's for 2% more cells, and a
+  detailed route from the rounds' guides stood at 5,233 markers after eight
+  iterations. It has no routed database, chip or sign-off yet. Its patches
+  apply to the RTL and its bench passes (18 of 18).
+- The hand-off of the tolerance ECO design. The closed design's views
+  (`make handoff`, `make pad-list`) and report excerpts (runs/handoff) come
+  from this layout and its sign-offs, the core's from ffec3ef and the
+  chip's from 6d02ba0.
+- The last-fix stage (`make core-eco-fix`) was written for the previous
+  RTL's netlist and is not needed by this core; it is not part of `make
+  signoff` or CI and runs at commit 268d1b7.
 - One `make signoff` from a clean checkout: the core flow with its ECO
   passes and the four sign-offs take far longer than a session here.
 

@@ -501,10 +501,30 @@ closed core's stage found 3,047 clock nets and a largest net of 9 pins, and
 the ECO's route found 0 clock nets (its session reads no constraints, so
 the 3,095 clock nets of the database are routed as signals) and a largest
 net of 136 pins, the scan enable of the new flops in the reserve (one
-buffer's output over 350 by 87 um). Why the
-ECO's global route needs 24% more routing than the closed core's for 2% more
-cells was not found. The ECO has no routed database, no sign-off and no chip
-around it yet.
+buffer's output over 350 by 87 um). Two global routes in a session of their own (a trial script outside the
+repository: constraints and the slow corner read, every wire removed, the
+core's own layer adjustments of 0.5, 0.4 and 0.1, 30 congestion iterations)
+separate the database from the settings:
+
+==========================  ==============  ==============  ============
+database                    demand          wire (GR)       overflow
+==========================  ==============  ==============  ============
+closed core, routed         637,104 (32.7%) 5.92 m          0, 81 s
+ECO, after its rounds       801,191 (41.2%) not reached     4,753
+==========================  ==============  ==============  ============
+
+So the ECO's database, not the route's settings, needs the extra routing:
+its nets' half-perimeters sum to 4.059 m against 3.807 m (+6.6%), but its
+congestion then detours wires onto Metal4 and Metal5 (demand +37% and +38%
+there). The trial's 4,229 congested cells lie mostly in a band along y = 900
+to 1,000 um from x = 500 to 1,800 um, inside the lower pair of macro rows
+(y = 865 to 1,135 um), with capacity 0 in many of them; the nets named most often
+there are the new tolerance registers' outputs (u_scorer/tolerance[0]
+in 63 cells), the ECO's new scorer nets (eco_net_*) and coef_rdata. The reserve,
+where the new registers sit, lies just above that pair of rows, and their
+loads in the scorer's logic lie beside and below it, so their nets cross
+the pair. The ECO has no routed database, no
+sign-off and no chip around it yet.
 
 Mutants at the chip
 -------------------

@@ -633,9 +633,9 @@ The late change gives the continuity scorer one tolerance per laser plane.
 Sixteen 8-bit registers at 0x0010 to 0x001F, loaded over SPI, replace the
 single ``TOLERANCE`` register at 0x0006. The closed design reserves those
 addresses and reads them as zero. The change is made as an ECO
-on the closed core's database. The new registers go into the reserve beside
-the scorer, a placement blockage that only the ECO removes, with the scorer
-cells that sit near it; the new lane logic goes beside the lanes.
+on the closed core's database. Every new cell, the new registers included, goes
+beside the cells that it is wired to; the ECO removes the reserve's
+placement blockage, so the legalizer may use that room too.
 
 What changes for integration:
 

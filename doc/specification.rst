@@ -759,7 +759,7 @@ read choice (``read_value_q``)                     274 cells, 2,457 um2  267 cel
 
 The key cone holds the new lane choices, which are part of the scorer's 839
 new cells, and the 667 cells of the frozen key stage, which are placed again.
-The reserve beside the scorer therefore takes at most about 20,400 um2 of its
+The reserve beside the scorer would therefore take at most about 20,400 um2 of its
 30,000 um2 (68%), and the frozen key stage's cells are removed from their
 present place. That leaves room for the buffers that repair adds. The register
 file's new cells and its two copied cones, at most about 520 cells and
@@ -773,11 +773,17 @@ Placed so on the fifth timing ECO pass's core, the key stage's new cells sat
 in the reserve some 500 um from the lanes that they compare for, 210 changed
 nets were longer than 600 um, and the detailed route did not converge (run
 record 'The fifth pass signed off again, and the tolerance ECO's placement
-and route'). The ECO script therefore holds in the reserve only the new
-registers and the scorer cells whose place at the mean of their neighbours
-lies within 150 um of it (148 cells in that run); the others are legalized
-beside the cells that they are wired to, where the removed key-stage cells
-and the fillers leave room.
+and route'). Holding only the new registers and the scorer cells whose place at the
+mean of their neighbours lay within 150 um of the reserve did not serve
+either: the reserve lies just above the lower pair of macro rows, the new
+registers' nets to the scorer's logic beside and below crossed that pair,
+and a global route of the ECO core of the RTL of 1bfff10 left an overflow
+of 4,753 (run record 'Row slots in turn, and the core laid out again'). The
+ECO script therefore holds no cell in the reserve (``ECO_RESERVE_UNITS`` is
+``none``): every new cell, registers included, is placed at the mean of the
+cells that it is wired to and legalized there, where the removed key-stage
+cells, the fillers and the opened reserve leave room. The same global route
+then left no overflow.
 
 Clock tree and scan chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

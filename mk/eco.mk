@@ -144,7 +144,13 @@ ECO_CORE_SOURCES ?= $(ECO_BUILD)
 ECO_CORE_RTL = $(filter-out %/ple_chip.sv,$(sort $(wildcard $(ECO_CORE_SOURCES)/rtl/*.sv)))
 ECO_NUM_CORES ?= 8
 # Cells of these units go into the ECO reserve, others beside their unit.
-export ECO_RESERVE_UNITS ?= u_scorer
+# None do: with u_scorer's new registers held in the reserve, which lies just
+# above the lower pair of macro rows, their nets to the scorer's logic beside
+# and below crossed that pair, and a global route of the ECO core left an
+# overflow of 4,753; with every new cell beside the cells it is wired to, the
+# same global route left none (run record 'Row slots in turn, and the core
+# laid out again').
+export ECO_RESERVE_UNITS ?= none
 
 ECO_CORE_BUILD ?= $(CURDIR)/build/ple_core_eco
 ECO_CORE_RESULTS := $(ECO_CORE_BUILD)/results

@@ -4,7 +4,8 @@
 
 ple_core of the current RTL (commit 1bfff10) after the timing ECO's two
 passes, signed off from ffec3ef: macro rows in grey, cells coloured by unit, and the
-white box is the reserve that the per-plane tolerance ECO fills.
+white box is the ECO reserve, a placement blockage that the per-plane
+tolerance ECO opens.
 
 Charleston-PLE is the laser-plane labeling engine of a handheld multi-line 3D
 scanner, built as a full chip in IHP SG13G2. It takes two 8-bit pixels per

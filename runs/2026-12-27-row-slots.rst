@@ -356,10 +356,23 @@ runs/signoff.csv: 49,811 cells, 1.2738 mm2 of cells, 4.5441 m of wire,
 69.63 mW, setup +0.138 ns and hold +0.046 ns, 25,580 timed endpoints.
 
 So the same check on the same layout, RTL and command passed in one full
-run and failed in the next. Its 'tool:' row is back (ea66f27), with both
-runs' figures. equiv proves every register of the final netlist equal to
-the synthesized one in both runs, and ``make check-netlist-equiv`` proves
-the final netlist equal to the first ECO pass's.
+run and failed in the next. Its 'tool:' row went back in (ea66f27), with
+both runs' figures; equiv proves every register of the final netlist equal
+to the synthesized one in both runs, and ``make check-netlist-equiv``
+proves the final netlist equal to the first ECO pass's.
+
+The row was taken out again (9e94fed) for a third full run from that
+commit at -j 6 (01:03 to 02:02), beside CI and the tolerance ECO's
+edit::
+
+    PASS  rtl          7 of 7 items passed, 2645 s
+    PASS  drc          3 of 3 items passed, 3206 s
+    SIGNOFF PASS ple_core: 29 passed; not applicable: frozen, rebuilt,
+          levels, faults, record
+
+with every figure as in the second run. This is the core's sign-off. The
+rtl check's result on this layout stands at two passes in three full runs;
+what made the second differ was not found.
 
 The chip around the core
 ------------------------
@@ -525,6 +538,50 @@ where the new registers sit, lies just above that pair of rows, and their
 loads in the scorer's logic lie beside and below it, so their nets cross
 the pair. The ECO has no routed database, no
 sign-off and no chip around it yet.
+
+The tolerance ECO with its new cells beside their loads
+-------------------------------------------------------
+
+The ECO's edit was run again in a build folder of its own with
+``ECO_RESERVE_UNITS=none`` (``make core-eco-change-edit``, 2 threads), so
+that no cell is held in the reserve and every new cell, the registers
+included, is placed at the mean of the cells that it is wired to: 1,054
+new cells, 3 of them inside the opened reserve; the netlist check passed;
+the scorer's 129 new flops and the register file's 5 joined one chain
+(1,338 flops, the others 1,204). The same trial global route on the
+database before the rounds:
+
+=====================================  =================  ==========  ========
+placement of the new cells             demand             wire (GR)   overflow
+=====================================  =================  ==========  ========
+beside the cells they are wired to     669,809 (34.4%)    6.21 m      0 (111 s)
+registers and near cells in reserve    not ended: still   n/a         n/a
+                                       in its extra
+                                       iterations (175)
+                                       after 30 minutes,
+                                       stopped
+=====================================  =================  ==========  ========
+
+So mk/eco.mk now sets ``ECO_RESERVE_UNITS`` to ``none``, and the
+specification's ECO section says so. The build folder with the reserve
+placement was kept aside, and ``make core-eco-change-repair
+core-eco-change-finish core-eco-views ECO_NUM_CORES=8`` went on from the new
+edit:
+
+- The four rounds: setup -0.22 ns (TNS -2.33) and hold -0.05 ns at slow
+  before the first, against -0.58 ns (TNS -9.73) with the reserve; after
+  them setup +0.31 ns and hold +0.02 ns (func, slow), +0.02 ns (shift, slow)
+  and +0.05 ns (fast, both modes); 190, 15, 50 and 87 cells new, resized or
+  moved.
+- Global route of every net again (the ECO route's own settings): 0
+  overflow, 5.97 m of wire, 30.8% of the resources, 36 seconds.
+- Detailed route afresh (8 threads, from 01:44): 35,085 markers after
+  iteration 0, then 15,821, 14,339, 775, 238, 200, 172, 119, 117, 114, 95,
+  90, 90 and 0 after iteration 13. The antenna check then found 112 nets,
+  190 diodes were placed, and the second route began with 5,784 markers
+  after its iteration 0. It had not ended when this record was written, so
+  the ECO core has no routed database, views, chip or sign-off yet; the
+  closed core's afresh route needed only 12 diodes here.
 
 Mutants at the chip
 -------------------

@@ -391,8 +391,8 @@ each run's record in this folder.
      - 1952.64 x 1779.12 um
      - Row slots in turn, and the core laid out again
    * - ple_core of 1bfff10, sign-off
-     - 3001d61 (stopped in DRC), ffec3ef (recorded)
-     - SIGNOFF FAIL on rtl alone (28 passed); rtl passed 7 of 7 in the stopped run
+     - 3001d61 (stopped in DRC), ffec3ef, 9e94fed
+     - SIGNOFF FAIL on rtl alone (28 passed) from ffec3ef; SIGNOFF PASS (29 passed) from 9e94fed; rtl passed 7 of 7 in the stopped run
      - +0.138
      - 0
      - +0.046 (sign-off, after repair)
@@ -417,6 +417,16 @@ each run's record in this folder.
      - 0
      - +0.03 (rounds' estimate)
      - 560
+     - not ended
+     - 1952.64 x 1779.12 um
+     - Row slots in turn, and the core laid out again
+   * - tolerance ECO on the core of 1bfff10, new cells beside their loads
+     - 9e94fed (ECO_RESERVE_UNITS none, as committed in 1749120)
+     - rounds; global route; detailed route to 0 markers before its antenna repair, whose second route had not ended
+     - +0.31 (rounds' estimate)
+     - 0
+     - +0.02 (rounds' estimate)
+     - 0
      - not ended
      - 1952.64 x 1779.12 um
      - Row slots in turn, and the core laid out again

@@ -676,8 +676,8 @@ Not yet checked
 * ``make handoff`` (closed design only) and ``make pad-list`` ran on the
   current closed design, the RTL of 1bfff10 with its core after the timing
   ECO's two passes. ``runs/handoff/closed-ple_core.txt`` comes from the
-  core's sign-off from commit ffec3ef and ``closed-ple_chip.txt`` from the
-  chip's from commit 6d02ba0. The ECO design of this core has no routed
+  core's sign-off from commit 9e94fed and ``closed-ple_chip.txt`` from the
+  chip's from commit 1749120. The ECO design of this core has no routed
   database yet, so it is not handed off.
 * Extracted SPEF is the flow's nominal extraction at every corner, not
   sign-off's corner parasitics.

@@ -410,6 +410,18 @@ Once the core's run had ended, the chip was signed off again from 6d02ba0
 Its figures went to runs/signoff.csv: setup +0.660 ns and hold +0.191 ns on
 the chip's own paths, 81.87 mW with the core's power.
 
+Once the core had passed, the chip's levels row was taken out and the chip
+signed off again from 1749120 (``--record -j 4``, 02:02 to 02:32)::
+
+    PASS  drc          3 of 3 items passed, 1350 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN ple_chip (not signed off): 29 passed; open: mutants
+
+with every figure as in the run from 6d02ba0. ``make handoff
+HANDOFF_DESIGNS=closed``, ``make pad-list`` and ``make handoff-reports
+HANDOFF_DESIGNS=closed`` were run again on these two sign-offs (the core's
+from 9e94fed).
+
 Own checks on the layout
 ------------------------
 

@@ -430,3 +430,13 @@ each run's record in this folder.
      - not ended
      - 1952.64 x 1779.12 um
      - Row slots in turn, and the core laid out again
+   * - ple_chip around the core of 1bfff10, sign-off with the core at PASS
+     - 1749120
+     - SIGNOFF OPEN (29 passed; mutants 24 of 30)
+     - +0.660 (chip paths)
+     - 0
+     - +0.191 (sign-off)
+     - 0
+     - pass (3 of 3)
+     - 1952.64 x 1779.12 um (core)
+     - Row slots in turn, and the core laid out again

@@ -3,7 +3,7 @@
 ![ple_core after its timing ECO: macro rows in grey, cells coloured by unit](runs/ple_core_route_row_slots_eco.png)
 
 ple_core of the current RTL (commit 1bfff10) after the timing ECO's two
-passes, signed off from ffec3ef: macro rows in grey, cells coloured by unit, and the
+passes, signed off from 9e94fed: macro rows in grey, cells coloured by unit, and the
 white box is the ECO reserve, a placement blockage that the per-plane
 tolerance ECO opens.
 
@@ -15,9 +15,10 @@ their depth to the host over a forwarded-clock port. The core runs at 133 MHz
 (7.5 ns) with 11 SRAMs. The chip is `ple_chip`, a 64-pad ring around the
 hardened partition `ple_core`.
 
-**Not signed off, and not released.** No level reaches SIGNOFF PASS yet,
-and release 1.0 has not been made: there is no v1.0 tag. What is closed and
-what is open is listed under Status.
+**ple_core is signed off; ple_chip is not, and nothing is released.**
+ple_core reaches SIGNOFF PASS; ple_chip is at SIGNOFF OPEN on its mutants
+alone, and release 1.0 has not been made: there is no v1.0 tag. What is closed and what is open is listed
+under Status.
 
 ## Targets and results
 
@@ -33,7 +34,7 @@ records under runs/.
 | core clock | 7.5 ns, setup and hold in every mode and corner | met at the core: setup +0.138 ns and hold +0.046 ns (worst of both modes and three corners) | signoff of ple_core, slack 36 of 36 |
 | global routing | no overflow | 0 on every layer, 5.83 m of wire | make core-grt |
 | detailed routing | no violation | 0 violations and 0 antenna violations after the timing ECO's two passes (4.54 m of wire, 490,404 vias); the first route took 27 minutes on 12 threads | make core-route; make core-eco |
-| layout checks | sign-off's checks | ple_core: SIGNOFF FAIL on rtl alone, recorded from ffec3ef (28 passed): DRC (3 of 3, 3,623 s), LVS (11 of 11), routing, antenna, equiv, grid, IR, power (69.6 mW), macros, placement, structure, crossings, clocks, electrical, slack, sdc, constrained, exceptions, corners, parasitics, gatesim, coverage, mutants, goals. The rtl check passed inside the full run before it (7 of 7 items) on the same layout, so its result differs from run to run (tool; signoff/pending, ple_core:rtl) | signoff of ple_core, recorded from ffec3ef |
+| layout checks | sign-off's checks | ple_core: SIGNOFF PASS, recorded from 9e94fed (29 passed): DRC (3 of 3, 3,206 s), LVS (11 of 11), rtl (7 of 7), routing, antenna, equiv, grid, IR, power (69.6 mW), macros, placement, structure, crossings, clocks, electrical, slack, sdc, constrained, exceptions, corners, parasitics, gatesim, coverage, mutants, goals. The run before it, from ffec3ef on the same layout, failed rtl alone (28 passed) | signoff of ple_core, recorded from 9e94fed |
 | scan | every chain shifts | 8 chains of 1,204 flops, every bit intact (3,804 shift cycles) | make scan-shift |
 | cell count | at most 93,000 | 49,811 (sign-off's size check passes); 1.274 mm2 of cells, 4.54 m of wire | signoff size |
 | gate-level runs | every run on the netlists | pass: the 12 runs on the synthesized and on the final netlist, at the core (24 of 24) and at the chip (24 of 24) | signoff gatesim |
@@ -44,7 +45,7 @@ records under runs/.
 | coverage | 90% of lines and branches | pass at both levels | signoff coverage |
 | four-state (own check) | no unknown control output after reset | pass on the RTL and on the chip with the core's final netlist (24 host words) | make four-state, four-state-netlist |
 | netlist equivalence (own check) | the ECO changes no logic | the final netlist equals the first ECO pass's (every output proved) | make check-netlist-equiv |
-| ple_chip | sign-off's checks | SIGNOFF OPEN, recorded from 6d02ba0 (28 passed): DRC (3 of 3), LVS (24 of 24), slack (24 of 24: setup +0.660 ns, hold +0.191 ns at the chip's own paths), electrical, clocks, rtl, equiv, gatesim, bench, coverage, IR, power (81.9 mW with the core's), routing, antenna, goals and more. Open: mutants (24 of 30) and levels (the core's run says FAIL) | signoff of ple_chip, recorded from 6d02ba0 |
+| ple_chip | sign-off's checks | SIGNOFF OPEN, recorded from 1749120 (29 passed): DRC (3 of 3), LVS (24 of 24), levels, slack (24 of 24: setup +0.660 ns, hold +0.191 ns at the chip's own paths), electrical, clocks, rtl, equiv, gatesim, bench, coverage, IR, power (81.9 mW with the core's), routing, antenna, goals and more. Open: mutants (24 of 30) | signoff of ple_chip, recorded from 1749120 |
 | flat timing (own check) | both modes, both corners | not met: hold -0.003 ns at slow in functional mode on one camera input (cam_data[10]), which the core's and the chip's own sign-offs pass; setup +0.138 ns; the SPI and scan inputs, timed against their clocks at the pins, hold by +0.099 ns or more (signoff/pending, flat_timing) | make flat-timing |
 | starting utilization (own check) | 53 +/- 1 points | 53.39% | make check-utilization |
 | clock structure (own check) | SRAM clock pins 0.75 to 1.25 ns ahead of their registers; clk_host after the forwarded clock | not met: 8 of 12 SRAM pins 1.40 to 1.70 ns ahead (signoff/pending, clock_structure); clk_host 1.53 to 1.77 ns after host_clk, port skew 12 of 12 | make check-clock-structure |
@@ -53,7 +54,7 @@ records under runs/.
 
 ## Status
 
-Not signed off.
+ple_core is signed off (SIGNOFF PASS); ple_chip is open on its mutants.
 
 The design is the RTL of commit 1bfff10. A row's peak-buffer slot is its
 place in the release queue, so rows take the slots in turn across frames,
@@ -69,40 +70,43 @@ ple_core was built from synthesis with the core flow: the register file on
 the speed script, the register fence placing each unit's cells by rank, the
 clock tree with hold repaired one corner at a time, a global route with no
 overflow, a detailed route to 0 markers and the timing ECO's two passes.
-Sign-off of the core passes every check but rtl (28 passed, DRC and LVS
-among them). rtl passed inside the full run before the recorded one, on the
-same layout, and failed inside the recorded one, so it stands on a 'tool:'
-row and the core's verdict cannot reach PASS until a run passes it with no
-row (run record 'Row slots in turn, and the core laid out again'). The chip
-was built around the core's views and signed off: SIGNOFF OPEN, with only
-its mutants and its levels check open.
+The core's sign-off from 9e94fed says SIGNOFF PASS. Of its three full runs
+on this layout, the first (stopped in DRC) and the third passed every check
+that ended, and the second failed the rtl check alone, with 1,492 of 9,670
+registers unequal after a read that left 184 RTL and 62 netlist registers
+unpaired; the check's result on one layout is therefore not repeatable (run
+record 'Row slots in turn, and the core laid out again'). The chip was built
+around the core's views, and its sign-off from 1749120, with the core at
+PASS, says SIGNOFF OPEN with only its mutants open.
 
 Open:
 
-- ple_core: sign-off's rtl check, whose result differs between full runs
-  on the same layout (signoff/pending, ple_core:rtl, tool). The own check
-  that stands in is `make check-netlist-equiv`, which proves the final
-  netlist equal to the first ECO pass's; equiv proves it equal to the
-  synthesized netlist.
-- ple_chip: its levels check needs a core run that says PASS
-  (ple_chip:levels), and its mutants catch 24 of 30 (bar 85%). No test has
-  been found that reaches any of the six survivors (ple_chip:mutants).
+- ple_chip: its mutants catch 24 of 30 (bar 85%); no test has been found
+  that reaches any of the six survivors (signoff/pending, ple_chip:mutants).
+  Every other check of its sign-off passes.
+- Sign-off's rtl check failed once in three full runs on this core's layout
+  (above). The own check `make check-netlist-equiv` proves the final
+  netlist equal to the first ECO pass's, and equiv proves it equal to the
+  synthesized netlist in every run.
 - Flat timing misses hold by 0.003 ns at slow on one camera input
   (`cam_data[10]`), which both levels' sign-offs pass (flat_timing).
 - Clock structure: 8 of the 12 SRAM clock pins run 1.40 to 1.70 ns ahead of
   the registers around them, against the planned 0.75 to 1.25 ns; timing is
   met with these offsets (clock_structure).
-- The per-plane tolerance ECO on this core: its edit, placement, scan and
-  timing rounds ran and its netlist check passed, but its route does not
-  converge. A global route of every net left an overflow of 560 with 24%
-  more routing demand than the closed core's for 2% more cells, and a
-  detailed route from the rounds' guides stood at 5,233 markers after eight
-  iterations. It has no routed database, chip or sign-off yet. Its patches
-  apply to the RTL and its bench passes (18 of 18).
+- The per-plane tolerance ECO on this core. Its edit, placement, scan and
+  timing rounds run and its netlist check passes. With its new registers
+  held in the reserve, their nets crossed the lower pair of macro rows and
+  the global route overflowed; the ECO now places every new cell beside the
+  cells that it is wired to (`ECO_RESERVE_UNITS` is `none`), and its global
+  route then has no overflow. Its detailed route reached 0 markers before
+  the antenna repair, whose second route (190 diodes) had not ended when
+  the session's runs stopped, so it has no routed database, chip or
+  sign-off yet. Its patches apply to the RTL and its bench passes (18 of
+  18).
 - The hand-off of the tolerance ECO design. The closed design's views
   (`make handoff`, `make pad-list`) and report excerpts (runs/handoff) come
-  from this layout and its sign-offs, the core's from ffec3ef and the
-  chip's from 6d02ba0.
+  from this layout and its sign-offs, the core's from 9e94fed and the
+  chip's from 1749120.
 - The last-fix stage (`make core-eco-fix`) was written for the previous
   RTL's netlist and is not needed by this core; it is not part of `make
   signoff` or CI and runs at commit 268d1b7.

@@ -780,3 +780,50 @@ files are unchanged, and all twelve runs pass on the RTL (12 s together).
 ``signoff run signoff/ple_core.toml --only bench`` passes (18 of 18 items),
 and the ECO bench passes 18 of 18. No mutants run of the sign-off command
 was made with the new scenes.
+
+Latched counter halves after a reset or a clear
+-----------------------------------------------
+
+A reset value of all ones for ``busy_cycles_hi_q`` (the ``rst_n`` branch of
+the counter block in ``ple_register_file.sv``) passed every run. The
+specification's register table gives PEAKS_TESTED_HI and BUSY_CYCLES_HI as 0
+after ``rst_n`` or COUNTER_CLEAR until _LO is read, but every run read a
+_HI register only right after its _LO, which loads it. The bench cases now
+read both _HI registers before their _LO (``check_latched_halves`` in
+tests/cases/gen_cases.py) after each of the three ``rst_n`` pulses of
+``reset_rst`` and after the COUNTER_CLEAR of ``reset_datapath``. Only
+those two cases changed when all cases were written again.
+
+We ran ``signoff run signoff/ple_chip.toml --only design,bench`` on copies
+of the RTL with one line changed at a time:
+
+===========================================  ========================
+line changed to ``<= '1``                    result
+===========================================  ========================
+none                                         bench 18 of 18
+``busy_cycles_hi_q``, ``rst_n`` branch       ``reset_rst`` fails
+``busy_cycles_hi_q``, COUNTER_CLEAR branch   ``reset_datapath`` fails
+``peaks_tested_hi_q``, ``rst_n`` branch      ``reset_rst`` fails
+``peaks_tested_hi_q``, COUNTER_CLEAR branch  ``reset_datapath`` fails
+===========================================  ========================
+
+::
+
+  ERROR at 291496.2 ns, step 3: SPI read of 0023 returned ffff, expected 0000 (mask ffff)
+  ERROR at 397087.0 ns, step 4: SPI read of 0023 returned ffff, expected 0000 (mask ffff)
+
+The first line is from ``reset_rst`` with the ``rst_n`` branch changed. It
+fails again after each scan-mode reset (steps 8 and 13). The second is
+from ``reset_datapath`` with the COUNTER_CLEAR branch changed. The ECO
+bench (``make eco-bench``) writes the old cases again from the patched
+model and passes 18 of 18. No mutants run of the sign-off command was made
+with these cases.
+
+A weakness remains. The counts in these runs stay below 65,536, so each _HI
+register already holds 0 when the reset or the clear comes. The new reads
+therefore catch a reset or clear value other than 0, but not a latch that
+loses its reset or its clear and keeps its value: a copy with the ``rst_n``
+line of ``busy_cycles_hi_q`` removed passes 18 of 18. Catching that needs
+BUSY_CYCLES above 65,535 before a reset, about 8,200 tested peaks or 0.5 ms
+of simulated time with the tester never idle, and for PEAKS_TESTED 65,536
+tested peaks (3.9 ms). No such run was written.

@@ -298,6 +298,12 @@ class Case:
             if width == 32:
                 self.read(low + 1)
 
+    def check_latched_halves(self):
+        # each _HI read before its _LO, so that it gives the value left by a reset or a clear
+        for name, low, width in pm.COUNTERS:
+            if width == 32:
+                self.read(low + 1)
+
     def figure(self):
         self.op(OP_SPI_FIGURE)
         for address in (0x20, 0x21, 0x22, 0x23):
@@ -612,6 +618,7 @@ def reset_rst():
         case.set_gap(SPI_GAP_MIN)
         case.read(pm.THRESHOLD)
         case.read(pm.ID)
+        case.check_latched_halves()
         case.check_registers()
         case.read(COUNTER["FRAMES"])
         case.set_gap(SPI_GAP_DEFAULT)
@@ -663,6 +670,7 @@ def reset_rst():
     case.frame(rows_of(lines, rng, 32, 320), events={12: scan_now}, row_blanks={12: 1500}, drain=False)
     case.cut()
     case.step()
+    case.check_latched_halves()
     case.check_registers()
     case.check_counters()
     for plane, band in sorted(case.model.coefficients):
@@ -705,6 +713,7 @@ def reset_rst():
     case.frame(tall, events={527: scan_in_band_32}, row_blanks={527: 1500}, drain=False)
     case.cut()
     case.step()
+    case.check_latched_halves()
     case.check_registers()
     case.check_counters()
     for plane in range(pm.PLANES):
@@ -779,6 +788,7 @@ def reset_datapath():
     case.wait_camera()
     case.quiet(False)
     case.write(pm.COUNTER_CLEAR, 0)
+    case.check_latched_halves()
 
     # the first frame is scored against an empty map
     case.step()

@@ -113,6 +113,15 @@ Open:
 - One `make signoff` from a clean checkout: the core flow with its ECO
   passes and the four sign-offs take far longer than a session here.
 
+The bench cases `reset_rst` and `reset_datapath` read the latched _HI
+counter registers before their _LO after each reset and counter clear, so
+an all-ones reset or clear value of either latch fails them (run record
+'Mutants of ple_core', section 'Latched counter halves after a reset or a
+clear'). The recorded sign-offs above ran the cases of their own commits,
+without these reads. CI runs the bench with them at both levels. A latch
+that loses its reset or clear is not caught, since no run counts past
+65,535 before a reset.
+
 RTL freeze: the RTL of commit 1bfff10 is frozen. An RTL change needs a
 failing testbench run or a review finding, recorded in runs/.
 
